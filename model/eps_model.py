@@ -188,9 +188,12 @@ def expected_stream(beats, registers=RESET_REGISTERS):
                 registers = beat.registers
         pixel = False
 
+        # Border slots of virtual rows belong to FLUSH
+        named = "FLUSH" if state == "BORDER" and row >= frame.frame_lines else state
+
         if beat is not None and beat.tuser:
-            if state in CUT_FLAGS:
-                flags.append((cycle, CUT_FLAGS[state]))
+            if named in CUT_FLAGS:
+                flags.append((cycle, CUT_FLAGS[named]))
             if frame is not None:
                 outputs += frame.outputs()
             frame = Frame(*registers)
@@ -201,7 +204,7 @@ def expected_stream(beats, registers=RESET_REGISTERS):
             row, column, pixel = row + 1, 0, True
         elif state == "BORDER":
             if beat is not None:
-                flags.append((cycle, "LINE_GAP"))
+                flags.append((cycle, "LINE_GAP" if named == "BORDER" else "UNFRAMED"))
             frame.slot(cycle, row, frame.line_length + border)
             border += 1
             if border == BORDER_SLOTS:

@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+"""Hand-computed checks of the reference model."""
+
+import os
+import sys
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import eps_model as model  # noqa: E402
+
+
+def window_frame(background, pixels):
+    """9 x 9 frame whose centre pixel sees pixels {(dx, dy): value} in its window."""
+    frame = np.full((9, 9), background, np.int64)
+    for (dx, dy), value in pixels.items():
+        frame[4 - dy, 4 + dx] = value
+    return frame
+
+
+def centre_output(frame, gain):
+    output, detail = model.filter_frame(frame, gain, detail=True)
+    return int(output[4, 4]), {name: value[..., 4, 4] for name, value in detail.items()}
+
+
+# Tap table
+
+def test_tap_table():
+    assert model.TAP_TABLE == model.PRINTED_TAPS
+    assert model.ACROSS == model.PRINTED_ACROSS
+    assert len(model.POSITIONS) == 57
+    assert all(taps[4] == (0, 0) for taps in model.TAP_TABLE)
+    assert sum(model.WEIGHTS) == 256
+
+
+# Frame level
+
+def test_flat_image_gives_itself():
+    for value in (0, 1, 100, 255):
+        for gain in (0, 16, 63):
+            for shape in ((1, 1), (3, 7), (12, 5)):
+                frame = np.full(shape, value)
+                assert (model.filter_frame(frame, gain) == value).all()
+
+
+def test_single_bright_pixel():
+    # Centre: every direction holds the bright pixel, so all V tie at 80,000 and d0 is taken.
+    # N = 256*100 + 70*100 + 16*2*200 = 39,000, out 152.
+    # Just above and below: d0 is the lowest direction with V = 0, and its across tap is bright.
+    # N = 25,600 + 16*2*(200 - 200 - 100) = 22,400, exactly 87.5, out 88.
+    frame = np.full((11, 11), 100)
+    frame[5, 5] = 200
+    expected = np.full((11, 11), 100)
+    expected[5, 5] = 152
+    expected[4, 5] = 88
+    expected[6, 5] = 88
+    assert (model.filter_frame(frame, 2) == expected).all()
+
+
+def test_single_bright_pixel_variance():
+    value, detail = centre_output(window_frame(100, {(0, 0): 200}), 0)
+    assert (detail["variance"] == 80000).all()
+    assert detail["direction"] == 0
+    assert value == 127
+
+
+def test_tie_goes_to_lower_direction():
+    # d0 and d4 each hold one 200 (V = 80,000), the other six one 255 at k = 4 (V = 192,200).
+    # d0 gives 25,600 + 28*100 = 28,400, out 111, and d4 would give 26,400, out 103.
+    pixels = {(2, 0): 200, (0, 3): 200}
+    for d in (1, 2, 3, 5, 6, 7):
+        pixels[model.TAP_TABLE[d][8]] = 255
+    value, detail = centre_output(window_frame(100, pixels), 16)
+    assert detail["variance"].tolist() == [80000, 192200, 192200, 192200, 80000, 192200, 192200, 192200]
+    assert detail["direction"] == 0
+    assert detail["numerator"][0] == 28400
+    assert detail["numerator"][4] == 26400
+    assert value == 111
+
+
+def test_rounding_half_up():
+    # Background 1, a 9 just above: d0 wins and N = 256 - 16*1*8 = 128, exactly one half, out 1
+    value, detail = centre_output(window_frame(1, {(0, 1): 9}), 1)
+    assert detail["direction"] == 0
+    assert detail["chosen"] == 128
+    assert value == 1
+
+    # Background 100, a 200 just above: N = 25,600 - 1,600*gain
+    value, detail = centre_output(window_frame(100, {(0, 1): 200}), 2)
+    assert detail["chosen"] == 22400
+    assert value == 88
+    value, detail = centre_output(window_frame(100, {(0, 1): 200}), 3)
+    assert detail["chosen"] == 20800
+    assert value == 81
+
+
+def test_clamp():
+    frame = np.full((11, 11), 100)
+    frame[5, 5] = 200
+    output, detail = model.filter_frame(frame, 63, detail=True)
+    assert detail["chosen"][5, 5] == 32600 + 16 * 63 * 200
+    assert output[5, 5] == 255
+    assert detail["chosen"][4, 5] == 25600 - 16 * 63 * 100
+    assert output[4, 5] == 0
+
+
+def test_extremes():
+    # Horizontal stripes of 255 and 0 reach the largest V and both ends of N.
+    frame = np.zeros((12, 16), np.int64)
+    frame[0::2] = 255
+    output, detail = model.filter_frame(frame, 63, detail=True)
+    assert detail["variance"].max() == 1300500
+    assert detail["chosen"].max() == 579360
+    assert detail["chosen"].min() == -514080
+    assert (output == frame).all()
+
+
+def test_output_range_random():
+    rng = np.random.default_rng(1)
+    for gain in (0, 17, 63):
+        frame = rng.integers(0, 256, (20, 30))
+        output, detail = model.filter_frame(frame, gain, detail=True)
+        assert output.dtype == np.uint8
+        assert (output == np.clip((detail["chosen"] + 128) // 256, 0, 255)).all()
+
+
+# Stream level
+
+def test_stream_single_pixel_frame():
+    # Pixel at 0, border slots 1..4, virtual rows 1..4 at 5, 10, 15, 20, each with 4 border slots.
+    # Output (0, 0) comes from slot (4, 4), the last border slot of row 4 at cycle 24.
+    beats = model.frame_beats(np.array([[7]]), registers=(1, 1, 16))
+    outputs, flags = model.expected_stream(beats)
+    assert flags == []
+    assert outputs == [model.Output(32, 0, 0, 7, 1, 1, 24)]
+
+
+def test_stream_two_line_frame():
+    # Rows of 3 take 7 cycles: rows 0 and 1 at 0 and 7, virtual rows 2 to 5 at 14, 21, 28, 35.
+    pixels = np.arange(6).reshape(2, 3) * 40
+    beats = model.frame_beats(pixels, start=100, registers=(3, 2, 16))
+    outputs, flags = model.expected_stream(beats)
+    assert flags == []
+    assert [out.slot - 100 for out in outputs] == [32, 33, 34, 39, 40, 41]
+    assert all(out.cycle == out.slot + model.LATENCY for out in outputs)
+    assert [(out.tuser, out.tlast) for out in outputs] == [(1, 0), (0, 0), (0, 1), (0, 0), (0, 0), (0, 1)]
+    image = model.filter_frame(pixels, 16)
+    assert [out.data for out in outputs] == image.ravel().tolist()
+
+
+def test_stream_back_to_back_frames():
+    rng = np.random.default_rng(2)
+    beats, images, start = [], [], 0
+    for rows, columns, gain in ((4, 6, 16), (1, 2, 0), (5, 1, 63)):
+        pixels = rng.integers(0, 256, (rows, columns))
+        beats += model.frame_beats(pixels, start, registers=(columns, rows, gain))
+        images.append(model.filter_frame(pixels, gain))
+        start = model.next_frame_start(beats[-1].cycle, columns)
+    outputs, flags = model.expected_stream(beats)
+    assert flags == []
+    assert [out.data for out in outputs] == np.concatenate([image.ravel() for image in images]).tolist()
+    assert sum(out.tuser for out in outputs) == 3
+
+
+def test_stream_rule_breaks():
+    line = [model.Beat(c, 10, int(c == 0), int(c == 3), (4, 2, 16) if c == 0 else None) for c in range(4)]
+
+    # tuser in mid-line abandons the frame, and a wrong tlast is flagged
+    beats = line[:2] + [model.Beat(2, 10, 1, 0), model.Beat(3, 10, 0, 1)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags[0] == (2, "SOF_IN_LINE")
+    assert (3, "TLAST_ERR") in flags
+
+    # A pixel in a border slot is dropped, and the next one starts row 1 after the border
+    beats = line + [model.Beat(5, 10, 0, 0)] + [model.Beat(8 + c, 10, 0, int(c == 3)) for c in range(4)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags == [(5, "LINE_GAP")]
+    assert len(outputs) == 8
+
+    # tuser while waiting for row 1, then a pixel after the flush
+    beats = line + [model.Beat(9, 10, 1, 0)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags[0] == (9, "FRAME_SHORT")
+    assert outputs == []
+    end = model.next_frame_start(3 + 8, 4)
+    beats = line + [model.Beat(8 + c, 10, 0, int(c == 3)) for c in range(4)] + [model.Beat(end, 10, 0, 0)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags == [(end, "UNFRAMED")]
+    assert len(outputs) == 8
+    assert outputs[-1].slot == end - 1
+
+    # Virtual row 2 has pixel slots at 16..19 and border slots at 20..23, all of them FLUSH
+    rows = line + [model.Beat(8 + c, 10, 0, int(c == 3)) for c in range(4)]
+    outputs, flags = model.expected_stream(rows + [model.Beat(17, 10, 0, 0), model.Beat(21, 10, 0, 0)])
+    assert flags == [(17, "UNFRAMED"), (21, "UNFRAMED")]
+    assert len(outputs) == 8
+    for cut in (16, 20):
+        outputs, flags = model.expected_stream(rows + [model.Beat(cut, 10, 1, 0)])
+        assert flags[0] == (cut, "FLUSH_CUT")
+        assert outputs == []
+
+
+def main():
+    tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc()
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
