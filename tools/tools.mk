@@ -1,0 +1,33 @@
+# Team tools: synthesis, layout, simulation and equivalence
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := /usr/local/bin/laypnr
+SIMULATION_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Layout tool for the flow, which takes OpenROAD's commands
+export OPENROAD_EXE := $(LAYOUT_TOOL)
+
+# Simulator, for the testbench's own make include
+SIMULATE = $(SIMULATION_TOOL) sim --threads $(THREADS)
+
+# Synthesis at the slow corner
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS_TOOL) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Note|Warning): \[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log || true
+
+# Equivalence of a netlist against the RTL: make equiv NETLIST=file [EQUIV_NAME=folder]
+EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
+
+equiv-netlist:
+	@test -n "$(NETLIST)" || { echo "equivalence: no NETLIST given"; exit 1; }
+	THREADS=$(THREADS) TOP=$(TOP) STAGES=$(SYNTH_STAGES) \
+	  tools/equiv.sh $(NETLIST) build/equiv/$(EQUIV_NAME) $(RTL_FILES)
+
+.PHONY: equiv-netlist
