@@ -1,0 +1,749 @@
+==========================
+Smiltene-EPS Specification
+==========================
+
+Smiltene-EPS smooths speckle in B-mode ultrasound images along the local edge direction. In the handheld
+cardiac ultrasound SoC it sits between the scan converter, which sends it 8-bit log-compressed pixels at one
+per clock, and the display compositor, which takes the smoothed image at a fixed delay and draws overlay
+graphics on it. The chip has one smoother, so the block is built at its full size. It is a flat hard macro
+on IHP SG13G2, clocked at 120 MHz, with about 31,000 cells and four two-port SRAMs.
+
+For each pixel the block measures how much the image varies along eight lines through it, picks the line
+with the least variance and averages along that line. Speckle along an edge is smoothed while the edge itself
+stays sharp. A term across the chosen line, scaled by a programmable gain, adds back contrast at the edge.
+
+The ports, registers and the rules of the pixel streams are given in Smiltene-EPS Interface.
+
+
+Data flow
+=========
+
+Pixels move through the block from west to east. The framer places each arriving pixel in its frame and
+decides what every core cycle stands for (section Slots and borders). Four SRAMs hold the previous eight
+lines, and in each slot they return the column of the arriving pixel. The nine pixels of that column pass a
+vertical border multiplexer, are squared once, and enter the east column of a 9x9 window register together
+with their squares. Eight directional units take nine taps each from the window and form the variance along
+their line. A compare tree picks the direction with the smallest variance. A delay line carries the window
+positions that any direction uses, and the chosen direction selects its nine line taps and its two across
+taps from it for the output stage, which forms the output pixel.
+
+Line buffers
+------------
+
+The line buffers are four RM_IHPSG13_2P_512x16_c2_bm_bist, two lines per 16-bit word, addressed by column.
+Line m of a column is image row k − m while row k arrives. For the slot of column c at edge n, port B reads
+column c at edge n, the data is captured at edge n + 1 in flops with no logic before them, and port A writes
+column c at edge n + 2, moved down by one line. Line 8 drops out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Bits 15:8
+     - Bits 7:0
+     - Word written at edge n + 2
+   * - RAM0
+     - line 1
+     - line 2
+     - {new pixel, line 1}
+   * - RAM1
+     - line 3
+     - line 4
+     - {line 2, line 3}
+   * - RAM2
+     - line 5
+     - line 6
+     - {line 4, line 5}
+   * - RAM3
+     - line 7
+     - line 8
+     - {line 6, line 7}
+
+The new pixel is the arriving pixel, or line 1 in a virtual slot. A read is issued in every cycle in which a
+pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or in a virtual pixel slot) and never in a
+border slot. The write trails the read by two columns and each row ends with four border slots, so a read and a
+write never meet on one address.
+
+Both ports run on the gated core clock. Port B only reads and port A only writes. The pins are tied as
+follows: A_DLY = B_DLY = 1, A_BM = B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, every BIST input 0,
+A_MEN = A_WEN = write enable and B_MEN = B_REN = read enable. The SRAMs sit behind the wrapper eps_line_ram.
+
+
+Filter
+======
+
+Window coordinates
+------------------
+
+A tap is named by its offset (dx, dy) from the centre, with dx and dy from −4 to 4. Positive dx points right
+(later columns) and positive dy points up (earlier rows), as seen on the display. Offset (dx, dy) of output
+pixel (r, c) is input pixel (r − dy, c + dx), clamped to the frame as section Slots and borders describes.
+In the window register, column p = dx + 4 and row j = dy + 4. Column p = 8 is the newest (east) column, row
+j = 0 is the newest row (the arriving pixel) and row j = 8 is line 8.
+
+Directions and taps
+-------------------
+
+Direction d (0 to 7) lies at 22.5°·d counterclockwise from the line direction, so positive angles point right
+and up. Tap k (k = −4 … 4) of direction d is k·v rounded to the nearest pixel, where
+v = (cos 22.5°·d, sin 22.5°·d) is scaled so that its larger component is 1. No rounding tie occurs. The
+across taps x_a and x_b of direction d are the taps k = +1 and k = −1 of direction (d + 4) mod 8. The table
+gives every tap as (dx, dy). Together the taps use 57 window positions, and the across taps are among them.
+
+.. list-table:: Taps of the eight directions
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - d
+     - k = −4
+     - −3
+     - −2
+     - −1
+     - 0
+     - +1
+     - +2
+     - +3
+     - +4
+     - x_a
+     - x_b
+   * - 0
+     - (−4, 0)
+     - (−3, 0)
+     - (−2, 0)
+     - (−1, 0)
+     - (0, 0)
+     - (1, 0)
+     - (2, 0)
+     - (3, 0)
+     - (4, 0)
+     - (0, 1)
+     - (0, −1)
+   * - 1
+     - (−4, −2)
+     - (−3, −1)
+     - (−2, −1)
+     - (−1, 0)
+     - (0, 0)
+     - (1, 0)
+     - (2, 1)
+     - (3, 1)
+     - (4, 2)
+     - (0, 1)
+     - (0, −1)
+   * - 2
+     - (−4, −4)
+     - (−3, −3)
+     - (−2, −2)
+     - (−1, −1)
+     - (0, 0)
+     - (1, 1)
+     - (2, 2)
+     - (3, 3)
+     - (4, 4)
+     - (−1, 1)
+     - (1, −1)
+   * - 3
+     - (−2, −4)
+     - (−1, −3)
+     - (−1, −2)
+     - (0, −1)
+     - (0, 0)
+     - (0, 1)
+     - (1, 2)
+     - (1, 3)
+     - (2, 4)
+     - (−1, 0)
+     - (1, 0)
+   * - 4
+     - (0, −4)
+     - (0, −3)
+     - (0, −2)
+     - (0, −1)
+     - (0, 0)
+     - (0, 1)
+     - (0, 2)
+     - (0, 3)
+     - (0, 4)
+     - (1, 0)
+     - (−1, 0)
+   * - 5
+     - (2, −4)
+     - (1, −3)
+     - (1, −2)
+     - (0, −1)
+     - (0, 0)
+     - (0, 1)
+     - (−1, 2)
+     - (−1, 3)
+     - (−2, 4)
+     - (1, 0)
+     - (−1, 0)
+   * - 6
+     - (4, −4)
+     - (3, −3)
+     - (2, −2)
+     - (1, −1)
+     - (0, 0)
+     - (−1, 1)
+     - (−2, 2)
+     - (−3, 3)
+     - (−4, 4)
+     - (1, 1)
+     - (−1, −1)
+   * - 7
+     - (4, −2)
+     - (3, −1)
+     - (2, −1)
+     - (1, 0)
+     - (0, 0)
+     - (−1, 0)
+     - (−2, 1)
+     - (−3, 1)
+     - (−4, 2)
+     - (0, 1)
+     - (0, −1)
+
+Variance and direction choice
+-----------------------------
+
+For each direction, S1 is the sum of its nine taps (12 bits), S2 the sum of their squares (20 bits), and
+
+::
+
+    V_d = 9·S2 − S1²
+
+is the exact variance times 81, from 0 to 1,300,500, which fits 21 bits. The chosen direction is the one with
+the smallest V_d, and a tie goes to the lower d. A flat window ties all eight directions and picks d = 0.
+
+Output pixel
+------------
+
+With x_k the taps of the chosen direction (k = −4 … 4), x_c = x_0 the centre, x_a and x_b its across taps and
+g the frame's GAIN (6 bits, unsigned, two integer and four fraction bits, so g = 16 is a gain of 1.0):
+
+::
+
+    N   = Σ w[k+4]·x_k + 16·g·(2·x_c − x_a − x_b)      w = 1, 8, 28, 56, 70, 56, 28, 8, 1
+    out = clamp(floor((N + 128) / 256), 0, 255)
+
+N is a signed integer from −514,080 to 579,360. It is rounded once, half up, and then clamped to 8 bits. The
+weighted sum and the gain term are not rounded on their own. Some examples:
+
+- A flat area of value 100 gives N = 25,600 and out = 100 at any gain.
+- Line taps all 120, x_a = 100, x_b = 110 and g = 8 (0.5) give N = 30,720 + 3,840 = 34,560 and out = 135.
+- N = 128 gives 1, N = −128 gives 0, and N = −129 gives −1, which is clamped to 0.
+
+The GAIN of a frame is the value copied at its accepted start of frame. It travels down the pipeline with the
+start-of-frame marker and is loaded into the output stage with output pixel (0, 0), so a register write or an
+AXI reset after the start of frame leaves the frame in progress unchanged.
+
+
+Slots and borders
+=================
+
+Row k of a frame runs from 0 to R − 1 and column c from 0 to L − 1, where L and R are the copies of
+LINE_LENGTH and FRAME_LINES taken at the frame's start. Every core cycle at the input register is one of the
+following:
+
+- a pixel slot, an accepted pixel at (k, c),
+- a border slot, one of the four cycles right after the last pixel slot of a row, real or virtual, numbered
+  c = L … L + 3,
+- a virtual pixel slot, in rows R … R + 3 at c < L, which the block makes itself,
+- an empty cycle, in which nothing moves.
+
+Output pixel (r, c) comes from slot (r + 4, c + 4). So the slots of rows 0 to 3 and of columns 0 to 3 produce
+no output, and the border slots and virtual rows produce the right and bottom edges of the image.
+
+Borders replicate the edge pixel. Every tap (dx, dy) of output pixel (r, c) reads input pixel
+(clamp(r − dy, 0, R − 1), clamp(c + dx, 0, L − 1)). The window does this with four column operations,
+chosen at E1 and applied at E2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Slot
+     - Window
+   * - HOLD
+     - empty cycle
+     - nothing shifts
+   * - SHIFT
+     - pixel or virtual pixel slot with c > 0
+     - shifts one column west, the new column enters at p = 8
+   * - LOAD
+     - slot with c = 0
+     - all nine columns take the new column, pixels and squares
+   * - REPEAT
+     - border slot
+     - shifts one column west, and the east column enters again
+
+Rows are handled by the vertical multiplexer. Window row j takes line min(j, s), where s = min(k, 8) counts the
+rows of the frame so far (line 0 is the new pixel, and virtual rows count on). Rows before row 0 therefore
+repeat row 0. In a virtual row the new pixel is line 1, so rows after R − 1 repeat row R − 1.
+
+Virtual rows
+------------
+
+The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual row R starts in
+the cycle after the fourth border slot of row R − 1. Rows R to R + 3 follow back to back, each with L virtual
+pixel slots and four border slots, so a virtual row takes L + 4 cycles and the four take 4·(L + 4). These are
+the slots of the bottom four output rows, and they fit in the four idle lines that the input leaves after a
+frame. After the last border slot of row R + 3 the framer is idle. The gaps between real rows may vary, as
+long as each has its four border slots, but the virtual rows keep to this fixed timing.
+
+Framer
+------
+
+The framer acts in each core cycle according to its state before the cycle. Its states are IDLE (no frame
+open), LINE (row k in progress, 1 to L − 1 pixels received), BORDER (one of the four border slots after a
+row), GAP (row k < R − 1 has ended with its border slots, and row k + 1 has not begun) and FLUSH (virtual rows,
+their pixel and border slots). A cycle without an accepted pixel is a bubble in LINE, waits in GAP and IDLE,
+and is a slot in BORDER and FLUSH.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - State
+     - Accepted pixel with tuser = 1
+     - Accepted pixel with tuser = 0
+     - Next state after the slot
+   * - IDLE
+     - new frame
+     - dropped, UNFRAMED
+     -
+   * - LINE
+     - new frame, SOF_IN_LINE
+     - next column of row k
+     - BORDER after column L − 1
+   * - BORDER
+     - new frame, LINE_GAP
+     - dropped, LINE_GAP, and the border slot still happens
+     - after the fourth, GAP if k < R − 1, else FLUSH
+   * - GAP
+     - new frame, FRAME_SHORT
+     - column 0 of row k + 1
+     - LINE, or BORDER if L = 1
+   * - FLUSH
+     - new frame, FLUSH_CUT
+     - dropped, UNFRAMED
+     - IDLE after the last border slot of row R + 3
+
+A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES and GAIN in that cycle, and
+goes to LINE (BORDER if L = 1). Whatever the
+old frame still had (the rest of its line, its border slots, its rows or its flush) is abandoned. Its outputs
+already in the pipeline still leave, and outputs whose slots never happen are never produced. Framing follows
+LINE_LENGTH only. On every pixel that is taken into a frame, TLAST_ERR is set when tlast is 1 on a column other
+than L − 1, or 0 on column L − 1. Dropped pixels are not checked. The flags are STATUS bits (Smiltene-EPS
+Interface, section Registers), and that document gives their timing and the outcome of each broken rule as
+seen at the ports.
+
+
+Pipeline
+========
+
+Edges are counted from the edge n at which the input register takes the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before the edge
+     - Estimate, slow corner
+   * - E0, n
+     - input register, framer state and shadows, SRAM read address (presented before n)
+     - pixel from the port, column counter
+     -
+   * - E1, n + 1
+     - SRAM capture flops at the macro pins, framer markers and column operation
+     - SRAM access
+     - 7.33 ns (next section)
+   * - E2, n + 2
+     - window east column
+     - vertical multiplexer, nine squares, shift or load, wire across the channel
+     - 6.0 ns, plus about 0.5 ns of wire
+   * - E3, n + 3
+     - directional sums
+     - S1 (12 bits) and S2 (20 bits) over nine taps, in each unit
+     - 5 ns
+   * - E4, n + 4
+     - variance
+     - S1² and 9·S2 − S1² in one carry-save tree
+     - 5 to 6 ns
+   * - E5, n + 5
+     - compare, 8 to 2
+     - two levels of compare and select
+     - 5 ns
+   * - E6, n + 6
+     - selected taps, carry-save form allowed
+     - last compare, its buffer tree to the select, 8-to-1 select of 11 taps, first levels of Σ w·x
+     - 5.3 ns
+   * - E7, n + 7
+     - output register
+     - rest of Σ w·x, gain term, final add, rounding and clamp
+     - 6.2 ns
+
+The estimates are totals of a stage at the slow corner, clock-to-output, setup, uncertainty and derate
+included, from the kit's gate delays with short wires. The first synthesis reports each stage's delay and
+settles the split.
+
+The output register is transferred at E8, n + 8, so the latency is 8 cycles against the bound of 14, with six
+cycles to spare. Every output flag (tvalid, tuser, tlast) and the frame's GAIN travel as
+markers beside their pixel, set at E1 and carried to E7.
+
+The tail from a registered direction to the clamp is about 7.3 ns of logic, too long for one stage and too
+short for two. With the last compare in a stage of its own, E6 would use about 2.95 ns and leave 65% of the
+period unused, so the last compare shares E6 with the select.
+
+The delay line carries the 57 window positions, 8 bits each, through E3, E4 and E5 (3 × 456 = 1,368 flops) to
+the select at E6. Each stage moved ahead of the select would save 456 flops.
+
+A centre pixel bit feeds eight units, its shift multiplexer, the delay line and a scan input. After
+placement no flop in the window, the delay line or the direction select may drive more than 16 sinks, and the
+kit's Liberty allows a fanout of 8 on any net. The centre taps and the direction therefore have copies in the RTL, sized for 8
+sinks, placed from timing and kept by synthesis.
+
+
+Timing budgets
+==============
+
+Budgets are at the slow corner (1.08 V, 125 °C) with 5% derate early and late, 250 ps setup uncertainty and
+50 ps hold uncertainty. Flop figures are those of sg13g2_sdfrbp_1 in the kit's slow Liberty.
+
+SRAM read
+---------
+
+The read from the B_CLK edge to the capture flops sets the period. The clock-to-DOUT arc of the slow Liberty
+runs from 6.36 ns to 6.67 ns over its range of clock slew and load, and the rising output is the slower. At a
+clock slew of 0.15 ns and 10 fF of load (a flop's D pin and a few tens of microns of wire) it is 6.43 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.333
+   * - Clock to DOUT, rising
+     - 6.43
+   * - Derate, 5% of the access
+     - 0.32
+   * - Setup uncertainty
+     - 0.25
+   * - Setup of the capture flop, 0.08 ns data slew, 0.15 ns clock slew
+     - 0.33
+   * - Left for the DOUT wire and clock skew
+     - 1.00
+
+Each further 10 fF on DOUT costs about 0.02 ns, so a short wire is cheap. Logic before the capture flops or a
+late SRAM clock would not fit. The capture flops therefore sit within a few tens of microns of the DOUT pins,
+and the SRAM clock pins must not be clocked later than their capture flops.
+
+The SRAM inputs have a small setup (negative for the address, up to about 0.5 ns for B_MEN at moderate slews)
+and a hold of about 0.34 ns for the address at the fast corner. An SRAM clock that arrives early also helps
+this hold.
+
+Register stages
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 8.333
+   * - Setup uncertainty
+     - 0.25
+   * - Clock to Q at 23 fF and 0.15 ns clock slew (0.45), derated
+     - 0.48
+   * - Setup at 0.2 ns data slew
+     - 0.35
+   * - Derate of the clock branches below their common point (estimate)
+     - 0.05
+   * - Left for logic and wire, derated
+     - 7.20
+   * - The same before derate
+     - 6.86
+
+No stage between the window register and the output register (E2 to E3 up to E6 to E7) may leave more
+than 40% of the period unused. We measure this as the worst setup slack of each stage at the
+slow corner, so every such slack lies between 0 and 3.333 ns, and each stage needs at least 3.87 ns of derated
+logic and wire (3.69 ns before derate).
+
+Stage E1 to E2 also carries the column from the capture flops, which line the SRAM pin edges, to the window at
+the east mouth of the channel (section Floorplan). From the westmost DOUT bits this is about 0.8 mm of
+buffered wire, estimated at 0.5 ns.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the block's registers, so the insertion delay cancels and
+each budget below is what the block has from its register clock pins to the pin, or back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - s_axis_*
+     - core_clk, 8.333 ns
+     - 3.3 ns input delay
+     - 4.43 ns from the pin to the input register's setup
+   * - m_axis_*
+     - core_clk, 8.333 ns
+     - 3.75 ns output delay
+     - 4.33 ns for clock to Q and the wire to the pin
+   * - s_axi_* inputs
+     - axi_clk, 16.666 ns
+     - 8.3 ns input delay
+     - 7.77 ns
+   * - s_axi_* outputs
+     - axi_clk, 16.666 ns
+     - 8.3 ns output delay
+     - 8.12 ns
+   * - scan_*
+     - shift mode, 40 ns
+     - 8.3 ns in and out
+     - 31.1 ns in, 31.45 ns out
+
+The input register sits at the west pins and the output register at the east pins, so the pixel ports keep
+most of their budget. Minimum input and output delays are 0.
+
+
+Throughput and latency
+======================
+
+The block takes one pixel per clock and gives one per clock. A frame at the input's minimum blanking, with
+four idle cycles after each line and four idle lines after the frame, takes (L + 4)·(R + 4) cycles. For a
+512x512 frame that is 516 × 516 = 266,256 cycles, so 120 MHz carries 450.7 frames per second, which covers the
+multi-plane cardiac mode. The output stream has the same frame period. The workload run of the testbench
+measures the rate, and the latency is measured in netlist simulation.
+
+The latency is 8 core cycles from each slot to its output (section Pipeline), the same for every pixel. At
+full rate this puts output pixel (r, c) 4·(L + 4) + 4 + 8 cycles after input pixel (r, c), which is 2,076
+cycles for 512-pixel lines. For example, with the start of frame at edge 0, output pixel (0, 0) leaves at edge
+2,076 and the last output pixel (511, 511) at edge 266,263, seven cycles after the next frame's start at edge
+266,256.
+
+
+Size
+====
+
+Kernel length
+-------------
+
+The owner's sizing parameter is the kernel length, 9 to 11 taps. Only 9 taps meets the other requirements.
+An 11-tap output needs the input pixel five lines below, which arrives one line (517 cycles at 512-pixel
+lines) after the pixel from which the 14-cycle latency is counted, so no pipeline could meet the bound. Its
+borders would also need five idle cycles after each line and five idle lines after each frame, where the input
+guarantees four. TAPS therefore stays 9. It is held in the package eps_pkg that the RTL, the reference model
+and the testbench share.
+
+Cells
+-----
+
+.. list-table:: Planned size, TAPS = 9 (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - Window (81 × 8 pixel bits, 77 × 16 square bits)
+     - 1,880 flops, 1,880 multiplexers
+   * - Delay line (57 × 8 bits, 3 stages)
+     - 1,370 flops
+   * - Directional units, 8
+     - 12,000 to 20,000 cells, 600 flops
+   * - Squarers, compare tree, select, output stage
+     - 3,000 cells
+   * - Line buffer control, AXI4-Lite slave, resets
+     - 1,500 cells
+
+That is 24,000 to 31,000 cells with about 4,600 flops, roughly two thirds of them in the directional units.
+Squares are kept at 77 window positions, those from which the square can still shift to a used tap. The first
+synthesis counts the cells. If the count is far from 31,000 this section corrects the planned size, and no
+logic is added or removed to reach it. The sign-off size check uses a planned size of 62,000 cells, so it only
+catches a gross error, and the first synthesis count is compared with 31,000 instead.
+
+Area and outline
+----------------
+
+The outline is derived from the synthesized area at RTL freeze, by this method:
+
+1. Take the standard-cell area of the synthesized netlist, with every flop at the area of its scan twin.
+2. Add the four SRAMs, 4 × 88,481.6 µm² = 353,926 µm² (each 402.61 × 219.77 µm).
+3. Divide by the starting utilization of 53%. The utilization counts the SRAMs, as the flow's floorplan does.
+4. Make the die twice as wide as tall, with a margin between die and core on every side, and round the core
+   to whole rows (3.78 µm) and sites (0.48 µm).
+
+The planned estimate, at the upper end of the cell count, takes 4,600 scan flops at 63.5 µm²
+(sg13g2_sdfrbpq_1) for 292,000 µm² and about 230,000 µm² of logic. With the SRAMs that is 876,000 µm², and at
+53% a core of 1.65 mm². With a 10 µm margin this gives a core of about 1,830 × 903 µm and a die of about
+1,850 × 923 µm (estimate). The standard cells then fill about 42% of the core area left beside the SRAMs and
+their halos.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - core_clk
+     - core_clk
+     - 8.333 ns
+     - framer, line buffers, datapath, STATUS flags, clear toggle copy
+   * - axi_clk
+     - axi_clk
+     - 16.666 ns
+     - AXI4-Lite slave, LINE_LENGTH, FRAME_LINES, GAIN, clear toggle and mask
+
+axi_clk is divided from core_clk outside the block, and its rising edges meet every other rising edge of
+core_clk at the pins. The constraints create both clocks on their ports in phase and time them together, so a
+transfer between them is an ordinary synchronous path of one core period in either direction, with no
+synchronizer. These paths are few and short:
+
+- from axi_clk to core_clk, LINE_LENGTH, FRAME_LINES and GAIN, which the framer copies at an accepted start
+  of frame, and the clear toggle and clear mask, which the core samples every cycle,
+- from core_clk to axi_clk, the STATUS flags, BUSY and the core's internal reset, which the slave samples at a
+  STATUS access.
+
+A STATUS write stores the written flags in the clear mask and inverts the clear toggle on axi_clk. The core
+keeps a copy of the toggle, updated every core cycle, and in the one core cycle in which copy and toggle
+differ it clears the flags of the mask. A write therefore clears once in either phase of the 2:1 relation, and
+a flag set in that same cycle stays set. An AXI reset zeroes the toggle and the mask at one edge, so the
+difference that it causes clears nothing. After a core reset the copy may also differ for one cycle, which is
+harmless because the flags are then zero and a set wins.
+
+Resets
+------
+
+Each domain has one active-low reset port (core_rst_n, axi_rst_n), asynchronous at the pin. A two-flop
+synchronizer in the domain (wrapper eps_reset_sync) samples the port, and its flops have no asynchronous
+clear, so the internal reset both asserts and releases on a clock edge. The internal reset drives the
+asynchronous clear or set pin of every other flop of its domain. A reset of one domain alone therefore leaves the
+other domain's flops alone, and the flops that the other domain samples change only on clock edges. While the core alone is in reset, a STATUS access is answered SLVERR, because the
+slave reads the core's internal reset directly. The timing of assertion and release, the minimum lengths and
+what each reset does at the ports are given in Smiltene-EPS Interface, section Resets.
+
+In scan mode (scan_mode = 1) the synchronizers are bypassed inside the wrapper, so the internal resets come
+straight from the ports.
+
+Clock gates
+-----------
+
+The clock gates are sg13g2_slgcp_1 behind the wrapper eps_clock_gate, with scan_en on the test enable (SCE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enabled
+   * - core
+     - line buffers and datapath, E1 onward
+     - while a frame is open or the pipeline holds an output pixel
+   * - LINE_LENGTH, FRAME_LINES, GAIN
+     - one register each on axi_clk
+     - by an accepted write to that register
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - core_clk 8.333 ns, axi_clk 16.666 ns
+     - scan_mode = 0, scan_en = 0
+   * - shift
+     - both 40 ns (25 MHz), in phase
+     - scan_mode = 1, scan_en = 1
+
+Every flop is a scan flop, in eight chains from scan_in[7:0] to scan_out[7:0]. A chain that passes from
+axi_clk flops to core_clk flops gets a lockup latch, and no chain ends on the first stage of a synchronizer.
+The scan ports stand in the RTL with scan_out tied low, and the chains are stitched in the layout.
+
+
+Floorplan
+=========
+
+The die is about twice as wide as tall. The four SRAMs form a 2x2 group at the west end. The north pair is
+placed R0 against the north core edge and the south pair MX against the south edge, so the pins of all four
+face a horizontal channel between them. The pixel input enters the west edge at the height of this channel.
+The SRAM capture flops and write registers line the two pin edges, and the window sits at the east mouth of
+the channel. The directional units fill the middle of the die, fed from the window on the west. The compare
+tree, the tap select and the output stage lie east of them, next to the output pins on the east edge. The delay
+line runs beside the units from the window to the select. The AXI4-Lite slave sits at the south edge east of
+the SRAMs, where its pins, the clocks and the scan ports arrive.
+
+The SRAMs block Metal1 to Metal4. Each keeps a halo (planned 10 µm) wide enough for its pins to be reached,
+and the channel mouths get soft blockages if the placer fills them. Signals route on Metal1 to Metal5.
+
+core_clk enters on the south edge and is taken up a trunk to the middle of the die. The SRAM clock pins hang
+on the register tree at or before the arrival of their capture flops. The small axi_clk tree is balanced to
+the insertion delay of core_clk.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - s_axis_tvalid, s_axis_tdata[7:0], s_axis_tuser, s_axis_tlast
+     - 11
+   * - East
+     - m_axis_tvalid, m_axis_tdata[7:0], m_axis_tuser, m_axis_tlast
+     - 11
+   * - South
+     - AXI4-Lite (98), core_clk, axi_clk, core_rst_n, axi_rst_n (4), scan_mode, scan_en, scan_in[7:0],
+       scan_out[7:0] (18)
+     - 120
+   * - North
+     - none
+     - 0
+
+That is 142 signal pins. The south pins lie east of the SRAM group, which leaves about 1,000 µm of edge for
+120 pins. VDD and VSS are the TopMetal1 straps of the grid.
+
+Power grid
+----------
+
+The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip, so the block draws nothing on it.
+
+- Metal1 followpins run along every row, horizontally.
+- TopMetal1 straps run vertically across the whole core, over the SRAMs too, in VDD and VSS pairs, 2.2 µm
+  wide at a pitch of 75.6 µm (20 rows). They are the block's supply pins.
+- Metal5 runs horizontally like the followpins, so the two never cross. The followpins join the TopMetal1
+  straps through via stacks where they cross them.
+- Over each SRAM, horizontal Metal5 straps cross its Metal4 supply pins and join the TopMetal1 straps above.
+  One VDD strap lies inside the VDD! band, which reaches 47 µm from the pin edge, and further VDD and VSS
+  straps lie over VDDARRAY! and VSS!, which cover the array. VDD! and VDDARRAY! both join VDD.
+
+The IR limit is a static drop of 3% of the supply on each rail (36 mV at the nominal 1.2 V),
+fed from the TopMetal1 pins. We estimate the power at about 50 mW, of which the SRAMs take about 20 mW (one
+read and one write per cycle at the typical Liberty's 19.6 pJ and 23.5 pJ). At that power a followpin between
+two straps 75.6 µm apart drops well under 1 mV, and the estimate for the whole grid is a few millivolts
+(estimate). The strap pitch is therefore set by the routing taken by the via stacks and by the chip's access to
+the pins, not by the drop. The sign-off power and IR checks measure both at the workload's activity.
+
+
+RTL freeze
+==========
+
+The outline is not frozen yet. At RTL freeze the first synthesis area gives the core by the method in section
+Area and outline, the outline joins the sign-off limits, and this section records the frozen figures.
