@@ -1,0 +1,491 @@
+======================
+Smiltene-EPS Interface
+======================
+
+Smiltene-EPS takes a stream of 8-bit pixels from the scan converter and gives the smoothed image to the display
+compositor as a second stream, one pixel per core clock in each direction. An AXI4-Lite slave holds the line
+length, the number of lines per frame, the gain and a status register. This document gives what is seen at
+the ports and registers, fully enough to verify the block from. How each output value is computed is given in
+Smiltene-EPS Specification, section Filter.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 120 MHz (8.333 ns)
+   * - axi_clk
+     - in
+     - 1
+     -
+     - register clock, 60 MHz (16.666 ns), divided from core_clk, rising on every other rising edge of core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - reset of the core domain, active low
+   * - axi_rst_n
+     - in
+     - 1
+     - asynchronous
+     - reset of the AXI domain, active low
+   * - s_axis_tvalid
+     - in
+     - 1
+     - core_clk
+     - input pixel valid
+   * - s_axis_tdata
+     - in
+     - 8
+     - core_clk
+     - input pixel, unsigned
+   * - s_axis_tuser
+     - in
+     - 1
+     - core_clk
+     - start of frame, marks pixel (0, 0)
+   * - s_axis_tlast
+     - in
+     - 1
+     - core_clk
+     - end of line, checked against LINE_LENGTH only
+   * - m_axis_tvalid
+     - out
+     - 1
+     - core_clk
+     - output pixel valid
+   * - m_axis_tdata
+     - out
+     - 8
+     - core_clk
+     - output pixel, unsigned
+   * - m_axis_tuser
+     - out
+     - 1
+     - core_clk
+     - marks output pixel (0, 0)
+   * - m_axis_tlast
+     - out
+     - 1
+     - core_clk
+     - marks the last pixel of each output line
+   * - s_axi_awvalid, s_axi_awaddr
+     - in
+     - 1, 8
+     - axi_clk
+     - write address
+   * - s_axi_awready
+     - out
+     - 1
+     - axi_clk
+     - write address ready, the same signal as s_axi_wready
+   * - s_axi_wvalid, s_axi_wdata, s_axi_wstrb
+     - in
+     - 1, 32, 4
+     - axi_clk
+     - write data and byte strobes
+   * - s_axi_wready
+     - out
+     - 1
+     - axi_clk
+     - write data ready
+   * - s_axi_bvalid, s_axi_bresp
+     - out
+     - 1, 2
+     - axi_clk
+     - write response
+   * - s_axi_bready
+     - in
+     - 1
+     - axi_clk
+     - write response ready
+   * - s_axi_arvalid, s_axi_araddr
+     - in
+     - 1, 8
+     - axi_clk
+     - read address
+   * - s_axi_arready
+     - out
+     - 1
+     - axi_clk
+     - read address ready
+   * - s_axi_rvalid, s_axi_rdata, s_axi_rresp
+     - out
+     - 1, 32, 2
+     - axi_clk
+     - read data and response
+   * - s_axi_rready
+     - in
+     - 1
+     - axi_clk
+     - read data ready
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 0 in functional use, 1 in scan
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional use
+   * - scan_in
+     - in
+     - 8
+     - shift mode
+     - scan chain inputs, unused in functional use
+   * - scan_out
+     - out
+     - 8
+     - shift mode
+     - scan chain outputs, 0 in the RTL, the last flop of each chain in the netlist
+   * - VDD, VSS
+     - supply
+     -
+     -
+     - TopMetal1 straps
+
+That is 142 signal pins. Neither stream has tready, because neither has backpressure, and the AXI4-Lite slave
+has no prot signals. In functional use scan_mode and scan_en are held at 0, and the value of scan_out is not
+defined.
+
+
+Pixel input
+===========
+
+A pixel is transferred at each rising edge of core_clk at which s_axis_tvalid is 1 and the core domain is out
+of reset. There is no tready, so the block takes every such pixel. A frame must keep these rules, where L and R
+are the values of LINE_LENGTH and FRAME_LINES that its start of frame copies (section Registers):
+
+1. The first pixel of the frame has tuser = 1, and no other pixel of the frame has.
+2. Each line has L pixels, with tlast = 1 on its last pixel and 0 on the others.
+3. After the last pixel of a line at edge n, no pixel is transferred before edge n + 5 (at least four idle
+   cycles).
+4. The frame has R lines.
+5. After the last pixel of the frame at edge n, no pixel is transferred before edge n + 5 + 4·(L + 4) (four
+   idle cycles and four idle lines).
+
+s_axis_tvalid may be low inside a line. Such a bubble moves nothing, and the line continues with the next
+transferred pixel. The gaps between lines may vary as long as each keeps rule 3. At full rate a frame of
+512-pixel lines has a line every 516 cycles and a frame every 516 lines, 266,256 cycles.
+
+
+Pixel output
+============
+
+The block gives R lines of L output pixels in raster order for each frame. Output pixel (r, c) is
+transferred, with m_axis_tvalid = 1, exactly 8 core cycles after the slot (r + 4, c + 4), so a slot at edge n
+gives its output at edge n + 8. The slots are the following, with e_k the edge of the last pixel of input row k:
+
+- for c + 4 < L and r + 4 < R, the edge that transferred input pixel (r + 4, c + 4),
+- for c + 4 ≥ L and r + 4 < R, edge e_k + 1 + (c + 4 − L) with k = r + 4 (a border slot of that row),
+- for r + 4 ≥ R, edge e_(R−1) + 5 + (r + 4 − R)·(L + 4) + (c + 4) (a slot of the virtual rows that the block
+  makes after the last line).
+
+The latency is therefore the same for every pixel. At full rate it puts output pixel (r, c) 2,076 cycles after
+input pixel (r, c) for 512-pixel lines, at the same place in the image. Output lines keep the bubbles of the
+input line from which they come.
+
+m_axis_tuser is 1 on output pixel (0, 0) only, and m_axis_tlast is 1 on output pixel (r, L − 1) of every
+output line. While m_axis_tvalid is 0, m_axis_tdata, m_axis_tuser and m_axis_tlast are 0. The receiver cannot
+stall the output.
+
+
+Broken input rules
+==================
+
+The block does not stop on a broken rule. It keeps to LINE_LENGTH and FRAME_LINES, as the table says, and
+sets a sticky STATUS flag. When a new frame starts early, the old frame's outputs that are already in the
+pipeline (up to 8 cycles of them) still leave with their own gain, and its outputs whose slots never happen are
+never produced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Flag
+   * - tuser = 1 on a pixel in mid-line
+     - The pixel starts a new frame as its pixel (0, 0). The rest of the old frame is not produced, and its
+       last output line ends without tlast.
+     - SOF_IN_LINE
+   * - A line starts within four cycles of the last (a pixel at edge e_k + 1 to e_k + 4) with tuser = 0
+     - The pixel is dropped and the border cycle happens as usual. The first pixel after the four border
+       cycles becomes column 0 of the next line, so that line and the lines after it are framed from there.
+     - LINE_GAP
+   * - tuser = 1 within four cycles after a line
+     - The pixel starts a new frame. The old frame's outputs that needed the rest of its border cycles and
+       its later rows are not produced.
+     - LINE_GAP
+   * - tlast = 1 on a column other than L − 1, or tlast = 0 on column L − 1
+     - The pixel is used as usual. Framing follows LINE_LENGTH only.
+     - TLAST_ERR
+   * - A frame with fewer lines than FRAME_LINES, followed by a new tuser
+     - The block waits for the missing lines, with the frame's last four lines still inside and BUSY at 1.
+       The new tuser starts a new frame, and the old frame's last output lines are never produced.
+     - FRAME_SHORT
+   * - A frame with more lines than FRAME_LINES
+     - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
+       pixels are dropped.
+     - UNFRAMED
+   * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it
+     - The flush stops and the new frame starts. The bottom output lines not yet produced are never produced.
+     - FLUSH_CUT
+   * - Pixels with tuser = 0 while no frame is open, for example after a reset until the next tuser
+     - The pixels are dropped.
+     - UNFRAMED
+   * - Pixels during a core reset
+     - Ignored, as if tvalid were 0.
+     - none
+
+Each flag of a pixel is set at the first core edge after the edge that transferred the pixel, and TLAST_ERR is
+checked only on pixels that are taken into a frame. A broken rule can lead to others, a short line giving
+TLAST_ERR on the following lines, for example.
+
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Contents
+   * - 0x00
+     - LINE_LENGTH
+     - R/W
+     - 9:0
+     - 512 (0x200)
+     - pixels per line, 1 to 512
+   * - 0x04
+     - FRAME_LINES
+     - R/W
+     - 10:0
+     - 512 (0x200)
+     - lines per frame, 1 to 1,024
+   * - 0x08
+     - GAIN
+     - R/W
+     - 5:0
+     - 0x10
+     - unsigned, two integer and four fraction bits (gain = value / 16)
+   * - 0x0C
+     - STATUS
+     - R, W1C
+     - 6:0
+     - 0
+     - BUSY and sticky flags, below
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - BUSY
+     - R
+     - a frame is open, or an output pixel is still to leave
+   * - 1
+     - SOF_IN_LINE
+     - R, W1C
+     - a start of frame came in mid-line
+   * - 2
+     - LINE_GAP
+     - R, W1C
+     - a pixel came within four cycles after a line
+   * - 3
+     - FRAME_SHORT
+     - R, W1C
+     - a start of frame came before FRAME_LINES lines
+   * - 4
+     - FLUSH_CUT
+     - R, W1C
+     - a start of frame came during the bottom flush
+   * - 5
+     - UNFRAMED
+     - R, W1C
+     - a pixel came while no frame was open, or after the frame's last line
+   * - 6
+     - TLAST_ERR
+     - R, W1C
+     - tlast disagreed with LINE_LENGTH
+
+The slave decodes address bits 7:2 and ignores bits 1:0. Bits above a register's field read 0 and are ignored
+when written. Responses are OKAY (0b00) and SLVERR (0b10).
+
+- A write honours wstrb by byte. The new field is taken from (old & ~mask) | (wdata & mask), where mask has
+  the bytes whose strobe is 1. For example, a write of 0x10 with wstrb = 0b0001 to LINE_LENGTH holding 0x200
+  gives 0x210, which is out of range.
+- A LINE_LENGTH or FRAME_LINES write whose new field lies outside its range (0, or above 512 or 1,024) is
+  answered SLVERR and changes nothing. Every GAIN value is legal.
+- A STATUS write clears the flags whose wdata bit is 1, if wstrb[0] is 1. Bit 0 and the other bytes are
+  ignored, so a write with wstrb[0] = 0 is answered OKAY and clears nothing.
+- Offsets 0x10 to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered SLVERR and has no
+  effect.
+- rdata and rresp are defined while rvalid is 1, and bresp while bvalid is 1.
+
+A write changes its register at the handshake edge, so a read with a later handshake returns the new value.
+The core copies LINE_LENGTH, FRAME_LINES and GAIN when it accepts a start of frame, and the frame keeps those
+copies to its last output pixel. A start of frame transferred at a core edge after a write's handshake edge
+copies the new value, and one transferred at the handshake edge itself copies the old one.
+
+BUSY reads 1 in a read whose handshake edge follows the transfer of an accepted start of frame. It reads 0 from
+the edge after the one that transfers the frame's last output pixel, if no new frame has started by then. A
+frame with fewer lines than FRAME_LINES keeps BUSY at 1 until the next start of frame.
+
+A flag set at core edge t is returned by a read whose handshake edge comes after t. A STATUS write with its
+handshake at edge T clears at the next core edge, T + 1, so a read at the following axi_clk edge sees the
+cleared flags. A flag set at edge T + 1 stays set, as does any flag set later.
+
+
+AXI4-Lite transfers
+===================
+
+The slave handles one write and one read at a time, and the two are independent.
+
+A write needs awvalid and wvalid together, in either order of arrival. At an axi_clk edge that finds both at 1,
+with awready at 0, no write response pending and the AXI domain out of reset, awready and wready (one signal)
+rise for one cycle. The next edge is the handshake edge. The write takes effect there, and bvalid rises with
+bresp and stays at 1 until an edge at which bready is 1. A new write is not taken while bvalid is 1.
+
+A read works alike with arvalid and arready. At the handshake edge rdata and rresp are captured and rvalid
+rises, and it stays at 1 until an edge at which rready is 1.
+
+For example, with bready held at 1, awvalid and wvalid seen at edge 1 give ready in the cycle after edge 1, the
+handshake at edge 2, bvalid from edge 2 to edge 3, and for a second write held on the bus, ready after edge 4
+and its handshake at edge 5. So a write or a read takes at least three axi_clk cycles. Masters must hold valid
+until ready, as AXI requires. If a master drops valid early, ready can still rise for one cycle with no
+transfer.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write handshake at one edge on one register
+     - The read returns the value before the write.
+   * - A read and a write on different registers, or at different edges
+     - Independent. A read returns the effect of every write whose handshake came at an earlier edge. The order
+       in which a master issues them is free.
+   * - A STATUS clear (write at edge T) and a hardware set of the same flag
+     - The clear acts at core edge T + 1. A flag set at T + 1 or later stays set, one set at T or earlier is
+       cleared.
+   * - A STATUS read and a hardware set at its handshake edge
+     - The read returns the flag as it stood before that edge, and the next read returns it set.
+   * - A register write in mid-frame
+     - The register changes at once. The frame in progress keeps its copies, and the next start of frame
+       copies the new value.
+   * - A register write and a start of frame at one edge
+     - The start of frame copies the old value.
+   * - A GAIN write or an AXI reset between frames at minimum blanking
+     - The earlier frame keeps its gain for every output pixel, the 7 that leave after the next start of frame
+       included.
+   * - A start of frame while the AXI domain is in reset
+     - The frame copies the reset values (512, 512, 0x10).
+   * - A STATUS access while the core alone is in reset
+     - Answered SLVERR with rdata 0, and changes nothing. A write then clears nothing, now or after the reset.
+   * - A LINE_LENGTH, FRAME_LINES or GAIN access while the core alone is in reset
+     - Answered as usual.
+   * - An AXI reset during a transfer (port first sampled low at edge n, section Resets)
+     - A transfer whose handshake comes at edge n + 1 or later is lost without a response. A write with its
+       handshake at edge n or earlier took effect, a STATUS clear included, and its response reaches the
+       master only if bready is 1 at edge n + 1. The reset then restores LINE_LENGTH, FRAME_LINES and GAIN.
+
+
+Resets
+======
+
+Each domain has its own reset port, sampled by a two-flop synchronizer on its own clock. The clocks must run
+during a reset. Let n be the first rising edge of a domain's clock at which its port is sampled low.
+
+- Up to edge n the domain works as usual.
+- At edge n + 1 its flops still take their inputs, but the internal reset asserts right after that edge and
+  clears them. A transfer at edge n + 1 (a pixel, an AXI handshake) is therefore lost, while a receiver that
+  samples the outputs at edge n + 1 still sees the values of edge n. Outputs may pulse briefly in the cycle after
+  edge n + 1, between the capture and the clear, which a receiver that samples on edges does not see.
+- From edge n + 2 the domain is in reset.
+
+Let m be the first rising edge at which the port is sampled high again. The internal reset releases right after
+edge m + 1, and edge m + 2 is the first edge at which the domain works again. Where the port changes close to
+an edge, the synchronizer may see the change one edge later.
+
+Minimum length
+--------------
+
+A reset port must be low at two consecutive rising edges of its clock with the clock running, at least 2
+periods: 16.7 ns for core_rst_n and 33.3 ns for axi_rst_n. A low that starts close to an edge may be missed at
+that edge, so the second edge gives one clean sample, and that sample asserts the internal reset for at least
+one full cycle. One cycle is enough. Every flop of the domain other than the synchronizer clears
+asynchronously as soon as the internal reset asserts, so the framer, the pipeline with its markers and output
+register, the flags, the AXI handshake, the registers and the clear toggle and mask are all cleared at once, and
+no pipeline or handshake needs further cycles. The line buffers are not cleared and need not be, because the
+rows of a new frame never read lines from before its row 0. The only state that passes between the clocks, the
+clear toggle, is made harmless because the mask is cleared with it. A shorter low either resets the domain
+fully or is not seen at all.
+
+Core reset alone
+----------------
+
+- The pixel input is ignored, and m_axis_tvalid, tdata, tuser and tlast are 0.
+- The frame in progress is abandoned, and its outputs still in the pipeline are lost.
+- The STATUS flags and BUSY are 0, and a STATUS access is answered SLVERR.
+- LINE_LENGTH, FRAME_LINES and GAIN keep their values and answer as usual.
+- After the reset no frame is open. The block waits for the next start of frame and drops other pixels
+  (UNFRAMED).
+
+AXI reset alone
+---------------
+
+- awready, wready, bvalid, arready and rvalid are 0, and no transfer is accepted.
+- LINE_LENGTH, FRAME_LINES and GAIN return to 512, 512 and 0x10, and the clear toggle and mask to 0.
+- The frame in progress goes on with its copies and its gain, and the STATUS flags are kept.
+
+Both resets together do both of these.
+
+First access after a reset
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Access at the first working edge (m + 2)
+     - Outcome
+   * - core reset
+     - pixel with tuser = 1
+     - Starts a frame as pixel (0, 0). Its outputs follow at the usual latency.
+   * - core reset
+     - pixel with tuser = 0
+     - Dropped, UNFRAMED set at edge m + 3.
+   * - core reset
+     - STATUS read with its handshake at core edge m + 2
+     - OKAY, with the flags and BUSY 0. A handshake at an earlier edge is answered SLVERR.
+   * - core reset
+     - m_axis
+     - tvalid stays 0 until the first output of a new frame.
+   * - AXI reset
+     - write with awvalid and wvalid at 1
+     - Ready rises after edge m + 2 and the write takes effect at edge m + 3.
+   * - AXI reset
+     - read with arvalid at 1
+     - Handshake at edge m + 3, returning the reset values, or STATUS as the core holds it.
