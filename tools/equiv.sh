@@ -8,6 +8,8 @@ shift 2
 top=${TOP:-smiltene_eps}
 threads=${THREADS:-4}
 stages=${STAGES:-build/synth/stages}
+synthesis=${SYNTHESIS_TOOL:-gatesyn}
+equivalence=${EQUIVALENCE_TOOL:-eqcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
@@ -16,7 +18,7 @@ for input in "$netlist" "$stages" "$@"; do
   test -e "$input" || { echo "equivalence: $input is missing"; exit 1; }
 done
 
-# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real
+# The checker refuses a path through a link and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below
 mkdir -p "$folder"
 work=$(realpath "$folder")
@@ -24,7 +26,7 @@ rm -rf "${work:?}"/*
 mkdir -p "$work/in"
 
 # Reference from the RTL, without the scan outputs that the chains drive
-gatesyn ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" \
+"$synthesis" ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref.log"; exit 1; }
 
@@ -77,7 +79,7 @@ EOF
 
 cd "$work"
 status=0
-eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+"$equivalence" --config job.yaml > eqcheck.log 2>&1 || status=$?
 tail -n 15 eqcheck.log
 echo "equivalence: exit $status ($netlist)"
 exit $status

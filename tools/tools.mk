@@ -1,12 +1,11 @@
 # Team tools: synthesis, layout, simulation and equivalence
 
 SYNTHESIS_TOOL := gatesyn
-LAYOUT_TOOL := /usr/local/bin/laypnr
 SIMULATION_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 
-# Layout tool for the flow, which takes OpenROAD's commands
-export OPENROAD_EXE := $(LAYOUT_TOOL)
+# Layout tool, which the flow's make include passes to OpenROAD-flow-scripts as OPENROAD_EXE
+LAYOUT_EXE := /usr/local/bin/laypnr
 
 # Simulator, for the testbench's own make include
 SIMULATE = $(SIMULATION_TOOL) sim --threads $(THREADS)
@@ -28,6 +27,6 @@ EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
 equiv-netlist:
 	@test -n "$(NETLIST)" || { echo "equivalence: no NETLIST given"; exit 1; }
 	THREADS=$(THREADS) TOP=$(TOP) STAGES=$(SYNTH_STAGES) \
-	  tools/equiv.sh $(NETLIST) build/equiv/$(EQUIV_NAME) $(RTL_FILES)
+	  SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) tools/equiv.sh $(NETLIST) build/equiv/$(EQUIV_NAME) $(RTL_FILES)
 
 .PHONY: equiv-netlist
