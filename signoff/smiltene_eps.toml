@@ -1,0 +1,38 @@
+include = "signoff/smiltene_eps.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/smiltene_eps/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/smiltene_eps/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/smiltene_eps/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each sampled by the two-flop reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the resets bypass their synchronizers to reach the clear pins, and the tester holds them released while it shifts"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement; scan_en is 0 in functional mode"
