@@ -1,0 +1,96 @@
+# Smiltene-EPS build: RTL checks, synthesis, layout, checks and sign-off
+
+TOP := smiltene_eps
+THREADS := 4
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_SDC := constraints/flow.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OPENROAD := openroad
+
+.DEFAULT_GOAL := synth
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+# RTL lint, with the kit's models for the cells and SRAMs that the RTL places
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+rtl-check:
+	verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) scripts/rtl_lint.vlt \
+	  $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS))
+
+# Synthesis and its stage delays
+synth: $(SYNTH_NETLIST)
+
+stage-report: $(SYNTH_NETLIST)
+	NETLIST=$(SYNTH_NETLIST) sta -no_splash -exit scripts/stage_report.tcl | tee $(SYNTH_DIR)/stages.txt
+
+# Equivalence with the RTL, of the synthesized and of the placed netlist
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
+
+equiv: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(SYNTH_NETLIST) EQUIV_NAME=synth
+
+equiv-place: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(PLACED_NETLIST) EQUIV_NAME=place
+
+# Layout through placement with the chains stitched, with the flow's own checks
+place: flow-place
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	$(OPENROAD) -no_init -no_splash -exit scripts/def_netlist.tcl $< $@
+
+views: flow-views
+
+# Sign-off
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# Continuous integration
+# A step that belongs to a make include that is not written yet is reported as skipped.
+CI_STEPS := rtl-check model-test signoff-function place equiv-place early
+
+ci-rtl-check: rtl-check
+ci-model-test: model-test
+ci-signoff-function: signoff-function
+ci-place: place
+ci-equiv-place: equiv-place
+ci-early: signoff-early
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; skipped=0; \
+	for step in $(CI_STEPS); do \
+	  case $$step in \
+	    model-test) needs=model/model.mk ;; \
+	    place|equiv-place|early) needs=flow/flow.mk ;; \
+	    *) needs= ;; \
+	  esac; \
+	  if [ -n "$$needs" ] && [ ! -e "$$needs" ]; then \
+	    skipped=$$((skipped + 1)); echo "SKIP $$step: $$needs is not written yet"; continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -n 25 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	test $$failed -eq 0
+
+.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff signoff-function signoff-early \
+        ci $(addprefix ci-,$(CI_STEPS))
