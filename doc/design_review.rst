@@ -1,0 +1,111 @@
+==========================
+Smiltene-EPS Design Review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it, and each fault found has a
+failing case. The first nine came from that review and the last four from reading the plan again while the
+specification was written. The plan and Smiltene-EPS Specification include every fix. The last column names
+the testbench run (+test=NAME) or the run record that shows each case handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With 11 taps an output pixel needs the input pixel five lines below. That pixel arrives one line (517
+       cycles at 512-pixel lines) after the pixel from which the 14-cycle latency is counted, and the borders
+       would need five idle cycles and five idle lines where the input gives four. A rule that chose the
+       kernel length closest to 31,000 cells would have picked 11 taps whenever 9 taps came out below about
+       27,000.
+     - critical
+     - TAPS stays 9. The first synthesis count is recorded, and the planned size is corrected if it is far
+       from 31,000.
+     - first synthesis cell count, in its run record
+   * - 2
+     - With the last compare level in a stage of its own, stage E6 uses about 2.95 ns of 8.333 ns and leaves
+       65% of the period unused. The tail from a registered direction to the clamp, about 7.3 ns, is too
+       long for one stage and too short for two.
+     - critical
+     - The last compare shares E6 with its buffer tree and the tap select. Five stages from the window to the
+       output register, latency 8. The first synthesis reports each stage.
+     - stage-balance script on placed and final timing
+   * - 3
+     - GAIN was copied at the input start of frame. At minimum blanking the next tuser comes one cycle after
+       the last border slot, so the last 7 output pixels of a frame left with the next frame's gain. An AXI
+       reset between frames did the same.
+     - major
+     - The output stage takes its gain with the start-of-frame marker of output pixel (0, 0). Every output
+       flag travels as a marker with its pixel.
+     - gain_timing
+   * - 4
+     - The end of a frame was found when no line started within a set time after the last. A legal gap of 5
+       idle cycles after a gap of 4 then ended a frame after two lines, and a one-line frame gave no time to
+       measure.
+     - major
+     - FRAME_LINES register. Four virtual lines of LINE_LENGTH + 4 cycles follow the last line.
+     - geometry (random gaps of 4 cycles or more, frames of 1, 2, 4 and 5 lines)
+   * - 5
+     - A reset of one domain alone changed flops that the other domain samples between its own edges, so a
+       start of frame could capture LINE_LENGTH as 0 or 768. STATUS could still be accessed while the core
+       was in reset.
+     - major
+     - Flops read by the other domain take their domain's synchronized reset on both edges. A STATUS access
+       during a core reset is answered SLVERR.
+     - core_reset, axi_reset, both_resets (in mid-traffic, in each phase of the 2:1 clocks, with an access in
+       the first cycle after each reset)
+   * - 6
+     - A STATUS write registered on axi_clk was seen by the core for two core cycles, so a flag set in the
+       second cycle was cleared and lost.
+     - major
+     - A toggle on axi_clk clears the flags for one core cycle, and a set in that cycle wins.
+     - status_clear (a flag set in each of the two core cycles after a STATUS write)
+   * - 7
+     - Metal1 followpins and Metal5 straps both run horizontally and never cross, so rails away from a strap
+       would float and the grid and IR checks would fail.
+     - major
+     - The followpins join the vertical TopMetal1 straps through via stacks. Metal5 straps cross the SRAMs'
+       Metal4 supply pins and join TopMetal1.
+     - sign-off grid and ir checks
+   * - 8
+     - The kit's Liberty allows a fanout of 8 on any net, which sign-off holds, so copies sized for the 16
+       sinks of the requirements would leave buffers in the E3 paths.
+     - minor
+     - The copies of the centre taps and the direction are sized for 8 sinks.
+     - fanout script after placement, sign-off electrical check
+   * - 9
+     - The plan took 0.15 ns for the scan flop setup, where the slow corner gives about 0.30 ns, and counted
+       75 window positions with squares where 77 are needed.
+     - minor
+     - Figures corrected. The SRAM read keeps about 1.0 ns.
+     - SRAM read path in the first placed timing report, in its run record
+   * - 10
+     - The output stage loaded GAIN from the register at output pixel (0, 0), four lines after the start of
+       frame, so a GAIN write or an AXI reset in those four lines changed the frame in progress.
+     - major
+     - GAIN is copied at the input start of frame and carried down the pipeline with the (0, 0) marker.
+     - gain_timing
+   * - 11
+     - An asynchronous reset assertion in one domain could catch registers that the other domain reads in the
+       middle of a write through their enables, so a LINE_LENGTH write from 0x200 to 0x100 could be captured
+       as 0x300 or 0.
+     - major
+     - Every flop of a domain takes the reset synchronized on both edges, so assertion too falls on a clock
+       edge.
+     - core_reset, axi_reset
+   * - 12
+     - An AXI reset alone after an odd number of STATUS writes returned the toggle to 0 while the core's copy
+       held 1, so the core repeated the last clear and could lose a flag set since.
+     - major
+     - The AXI reset clears the mask with the toggle, so that difference clears nothing.
+     - axi_reset
+   * - 13
+     - A frame with more lines than FRAME_LINES sent its extra lines into the bottom flush, and the plan did
+       not say which of the two won.
+     - minor
+     - Settled. The extra lines are dropped, the flush completes, and UNFRAMED records it.
+     - input_errors
