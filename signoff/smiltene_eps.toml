@@ -36,3 +36,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first global placement; scan_en is 0 in functional mode"
+
+# Ports
+# Every port is driven by a 4x buffer and loaded with 10 fF. In shift mode the functional ports keep
+# their functional budgets, so that every endpoint stays timed.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
