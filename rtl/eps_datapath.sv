@@ -23,7 +23,7 @@ module eps_datapath
 );
 
   localparam int CENTRE_COPIES = 3;
-  localparam int DIRECTION_COPIES = 10;
+  localparam int DIRECTION_COPIES = 5;
   localparam int MARKER_STAGES = 5;
 
   // markers, E2 to E6

@@ -7,7 +7,7 @@
 module eps_min_select
   import eps_pkg::*;
 #(
-  parameter int DIRECTION_COPIES = 10
+  parameter int DIRECTION_COPIES = 5
 )
 (
   input  logic                                       clk,

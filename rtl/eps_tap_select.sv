@@ -6,7 +6,7 @@
 module eps_tap_select
   import eps_pkg::*;
 #(
-  parameter int DIRECTION_COPIES = 10
+  parameter int DIRECTION_COPIES = 5
 )
 (
   input  logic                                   clk,
