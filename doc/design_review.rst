@@ -4,7 +4,7 @@ Smiltene-EPS Design Review
 
 The plan was reviewed before design work by working concrete cases through it, and each fault found has a
 failing case. The first nine came from that review and the last four from reading the plan again while the
-specification was written. The plan and Smiltene-EPS Specification include every fix. The last column names
+specification was written. The plan and Smiltene-EPS Specification include all the fixes. The last column names
 the testbench run (+test=NAME) or the run record that shows each case handled.
 
 .. list-table::
@@ -75,7 +75,7 @@ the testbench run (+test=NAME) or the run record that shows each case handled.
      - The kit's Liberty allows a fanout of 8 on any net, which sign-off holds, so copies sized for the 16
        sinks of the requirements would leave buffers in the E3 paths.
      - minor
-     - The copies of the centre taps and the direction are sized for 8 sinks.
+     - The copies of the center taps and the direction are sized for 8 sinks.
      - fanout script after placement, sign-off electrical check
    * - 9
      - The plan took 0.15 ns for the scan flop setup, where the slow corner gives about 0.30 ns, and counted

@@ -128,10 +128,10 @@ its own grid by TopVia2 anywhere along their length. The block draws nothing on 
 TopMetal2 over it freely. Those lines keep the kit's TM2.bR spacing of 5 µm wherever one is wider than 5 µm and
 they run side by side for over 50 µm, power straps included.
 
-The block is built to keep its static IR drop within 3% of the supply on each rail, counted from its TopMetal1 pins. The
-drop of the chip's grid down to those pins adds to it and must come out of the chip's own budget. The power is
-estimated at about 50 mW at full rate, and the sign-off power check of the final layout measures it on the
-workload.
+The block is built to keep its static IR drop within 3% of the supply on each rail, counted from its TopMetal1
+pins. The drop of the chip's grid down to those pins adds to it and must come out of the chip's own budget. The
+power is estimated at about 50 mW at full rate, and the sign-off power check of the final layout measures it on
+the workload.
 
 
 Hand-off views
@@ -167,11 +167,11 @@ Latency for the overlay
 
 The output image has the same geometry as the input. Output pixel (r, c) lies at the same place as input pixel
 (r, c), so the overlay needs no spatial offset, only a time offset. Output pixel (r, c) leaves 8 core cycles
-after the input slot (r + 4, c + 4), for every pixel of the frame. The bottom four output lines come from
+after the input slot (r + 4, c + 4), for all pixels of the frame. The bottom four output lines come from
 virtual lines that the block runs itself at the same line period.
 
 With the input at full rate, lines of L pixels every L + 4 cycles, that puts each output pixel
 4·(L + 4) + 12 core cycles after the input pixel at the same place. For 512-pixel lines this is 2,076 cycles,
 four lines and 12 cycles. Where the input's line gaps are longer, the output keeps the same relation to the
 input slots, and a compositor that aligns to m_axis_tuser and m_axis_tlast needs no count at all. The output
-cannot be stalled, so the compositor must take every pixel as it comes.
+cannot be stalled, so the compositor must take each pixel as it comes.

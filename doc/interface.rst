@@ -165,7 +165,7 @@ Pixel input
 ===========
 
 A pixel is transferred at each rising edge of core_clk at which s_axis_tvalid is 1 and the core domain is out
-of reset. There is no tready, so the block takes every such pixel. A frame must keep these rules, where L and R
+of reset. There is no tready, so the block takes each such pixel. A frame must keep these rules, where L and R
 are the values of LINE_LENGTH and FRAME_LINES that its start of frame copies (section Registers):
 
 1. The first pixel of the frame has tuser = 1, and no other pixel of the frame has.
@@ -185,15 +185,15 @@ Pixel output
 ============
 
 The block gives R lines of L output pixels in raster order for each frame. Output pixel (r, c) is
-transferred, with m_axis_tvalid = 1, exactly 8 core cycles after the slot (r + 4, c + 4), so a slot at edge n
-gives its output at edge n + 8. The slots are the following, with e_k the edge of the last pixel of input row k:
+transferred, with m_axis_tvalid = 1, 8 core cycles after the slot (r + 4, c + 4), so a slot at edge n gives
+its output at edge n + 8. The slots are the following, with e_k the edge of the last pixel of input row k:
 
 - for c + 4 < L and r + 4 < R, the edge that transferred input pixel (r + 4, c + 4),
 - for c + 4 ≥ L and r + 4 < R, edge e_k + 1 + (c + 4 − L) with k = r + 4 (a border slot of that row),
 - for r + 4 ≥ R, edge e_(R−1) + 5 + (r + 4 − R)·(L + 4) + (c + 4) (a slot of the virtual rows that the block
   makes after the last line).
 
-The latency is therefore the same for every pixel. At full rate it puts output pixel (r, c) 2,076 cycles after
+The latency is therefore the same for all pixels. At full rate it puts output pixel (r, c) 2,076 cycles after
 input pixel (r, c) for 512-pixel lines, at the same place in the image. Output lines keep the bubbles of the
 input line from which they come.
 
@@ -205,10 +205,9 @@ stall the output.
 Broken input rules
 ==================
 
-The block does not stop on a broken rule. It keeps to LINE_LENGTH and FRAME_LINES, as the table says, and
-sets a sticky STATUS flag. When a new frame starts early, the old frame's outputs that are already in the
-pipeline (up to 8 cycles of them) still leave with their own gain, and its outputs whose slots never happen are
-never produced.
+The block does not stop on a broken rule. It keeps to LINE_LENGTH and FRAME_LINES, as the table says, and sets a
+sticky STATUS flag. When a new frame starts early, the old frame's outputs that are already in the pipeline (up
+to 8 cycles of them) still leave with their own gain, and its outputs whose slots do not happen are not produced.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +216,8 @@ never produced.
      - Outcome
      - Flag
    * - tuser = 1 on a pixel in mid-line
-     - The pixel starts a new frame as its pixel (0, 0). The rest of the old frame is not produced, and its
-       last output line ends without tlast.
+     - The pixel starts a new frame as its pixel (0, 0). The rest of the old frame is not produced, and the
+       output line in progress ends without tlast.
      - SOF_IN_LINE
    * - A line starts within four cycles of the last (a pixel at edge e_k + 1 to e_k + 4) with tuser = 0
      - The pixel is dropped and the border cycle happens as usual. The first pixel after the four border
@@ -233,14 +232,14 @@ never produced.
      - TLAST_ERR
    * - A frame with fewer lines than FRAME_LINES, followed by a new tuser
      - The block waits for the missing lines, with the frame's last four lines still inside and BUSY at 1.
-       The new tuser starts a new frame, and the old frame's last output lines are never produced.
+       The new tuser starts a new frame, and the old frame's last output lines are not produced.
      - FRAME_SHORT
    * - A frame with more lines than FRAME_LINES
      - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
        pixels are dropped.
      - UNFRAMED
    * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it
-     - The flush stops and the new frame starts. The bottom output lines not yet produced are never produced.
+     - The flush stops and the new frame starts. The bottom output lines not yet produced are dropped.
      - FLUSH_CUT
    * - Pixels with tuser = 0 while no frame is open, for example after a reset until the next tuser
      - The pixels are dropped.
@@ -330,7 +329,7 @@ Registers
 The slave decodes address bits 7:2 and ignores bits 1:0. Bits above a register's field read 0 and are ignored
 when written. Responses are OKAY (0b00) and SLVERR (0b10).
 
-- A write honours wstrb by byte. The new field is taken from (old & ~mask) | (wdata & mask), where mask has
+- A write honors wstrb by byte. The new field is taken from (old & ~mask) | (wdata & mask), where mask has
   the bytes whose strobe is 1. For example, a write of 0x10 with wstrb = 0b0001 to LINE_LENGTH holding 0x200
   gives 0x210, which is out of range.
 - A LINE_LENGTH or FRAME_LINES write whose new field lies outside its range (0, or above 512 or 1,024) is
@@ -385,7 +384,7 @@ Requests that meet
    * - A read and a write handshake at one edge on one register
      - The read returns the value before the write.
    * - A read and a write on different registers, or at different edges
-     - Independent. A read returns the effect of every write whose handshake came at an earlier edge. The order
+     - Independent. A read returns the effect of all writes whose handshake came at an earlier edge. The order
        in which a master issues them is free.
    * - A STATUS clear (write at edge T) and a hardware set of the same flag
      - The clear acts at core edge T + 1. A flag set at T + 1 or later stays set, one set at T or earlier is
@@ -398,8 +397,8 @@ Requests that meet
    * - A register write and a start of frame at one edge
      - The start of frame copies the old value.
    * - A GAIN write or an AXI reset between frames at minimum blanking
-     - The earlier frame keeps its gain for every output pixel, the 7 that leave after the next start of frame
-       included.
+     - The earlier frame keeps its gain for all its output pixels, the 7 that leave after the next start of
+       frame included.
    * - A start of frame while the AXI domain is in reset
      - The frame copies the reset values (512, 512, 0x10).
    * - A STATUS access while the core alone is in reset
@@ -432,16 +431,16 @@ an edge, the synchronizer may see the change one edge later.
 Minimum length
 --------------
 
-A reset port must be low at two consecutive rising edges of its clock with the clock running, at least 2
-periods: 16.7 ns for core_rst_n and 33.3 ns for axi_rst_n. A low that starts close to an edge may be missed at
-that edge, so the second edge gives one clean sample, and that sample asserts the internal reset for at least
-one full cycle. One cycle is enough. Every flop of the domain other than the synchronizer clears
+A reset port must be low at two consecutive rising edges of its clock with the clock running, which takes at
+least two periods (16.7 ns for core_rst_n and 33.3 ns for axi_rst_n). A low that starts close to an edge may be
+missed at that edge, so the second edge gives one clean sample, and that sample asserts the internal reset for at
+least one full cycle. One cycle is enough. All flops of the domain other than the synchronizer clear
 asynchronously as soon as the internal reset asserts, so the framer, the pipeline with its markers and output
 register, the flags, the AXI handshake, the registers and the clear toggle and mask are all cleared at once, and
-no pipeline or handshake needs further cycles. The line buffers are not cleared and need not be, because the
-rows of a new frame never read lines from before its row 0. The only state that passes between the clocks, the
-clear toggle, is made harmless because the mask is cleared with it. A shorter low either resets the domain
-fully or is not seen at all.
+no pipeline or handshake needs further cycles. The line buffers are not cleared and need not be, because the rows
+of a new frame never read lines from before its row 0. The only state that passes between the clocks, the clear
+toggle, is made harmless because the mask is cleared with it. A shorter low either resets the domain fully or is
+not seen at all.
 
 Core reset alone
 ----------------

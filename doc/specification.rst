@@ -19,7 +19,7 @@ Data flow
 =========
 
 Pixels move through the block from west to east. The framer places each arriving pixel in its frame and
-decides what every core cycle stands for (section Slots and borders). Four SRAMs hold the previous eight
+decides what each core cycle stands for (section Slots and borders). Four SRAMs hold the previous eight
 lines, and in each slot they return the column of the arriving pixel. The nine pixels of that column pass a
 vertical border multiplexer, are squared once, and enter the east column of a 9x9 window register together
 with their squares. Eight directional units take nine taps each from the window and form the variance along
@@ -61,11 +61,11 @@ column c at edge n + 2, moved down by one line. Line 8 drops out.
 
 The new pixel is the arriving pixel, or line 1 in a virtual slot. A read is issued in every cycle in which a
 pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or in a virtual pixel slot) and never in a
-border slot. The write trails the read by two columns and each row ends with four border slots, so a read and a
+border slot. The write trails the read by two cycles and each row ends with four border slots, so a read and a
 write never meet on one address.
 
 Both ports run on the gated core clock. Port B only reads and port A only writes. The pins are tied as
-follows: A_DLY = B_DLY = 1, A_BM = B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, every BIST input 0,
+follows: A_DLY = B_DLY = 1, A_BM = B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, all BIST inputs 0,
 A_MEN = A_WEN = write enable and B_MEN = B_REN = read enable. The SRAMs sit behind the wrapper eps_line_ram.
 
 
@@ -75,7 +75,7 @@ Filter
 Window coordinates
 ------------------
 
-A tap is named by its offset (dx, dy) from the centre, with dx and dy from −4 to 4. Positive dx points right
+A tap is named by its offset (dx, dy) from the center, with dx and dy from −4 to 4. Positive dx points right
 (later columns) and positive dy points up (earlier rows), as seen on the display. Offset (dx, dy) of output
 pixel (r, c) is input pixel (r − dy, c + dx), clamped to the frame as section Slots and borders describes.
 In the window register, column p = dx + 4 and row j = dy + 4. Column p = 8 is the newest (east) column, row
@@ -88,7 +88,7 @@ Direction d (0 to 7) lies at 22.5°·d counterclockwise from the line direction,
 and up. Tap k (k = −4 … 4) of direction d is k·v rounded to the nearest pixel, where
 v = (cos 22.5°·d, sin 22.5°·d) is scaled so that its larger component is 1. No rounding tie occurs. The
 across taps x_a and x_b of direction d are the taps k = +1 and k = −1 of direction (d + 4) mod 8. The table
-gives every tap as (dx, dy). Together the taps use 57 window positions, and the across taps are among them.
+gives the taps as (dx, dy). Together the taps use 57 window positions, and the across taps are among them.
 
 .. list-table:: Taps of the eight directions
    :header-rows: 1
@@ -218,7 +218,7 @@ the smallest V_d, and a tie goes to the lower d. A flat window ties all eight di
 Output pixel
 ------------
 
-With x_k the taps of the chosen direction (k = −4 … 4), x_c = x_0 the centre, x_a and x_b its across taps and
+With x_k the taps of the chosen direction (k = −4 … 4), x_c = x_0 the center, x_a and x_b its across taps and
 g the frame's GAIN (6 bits, unsigned, two integer and four fraction bits, so g = 16 is a gain of 1.0):
 
 ::
@@ -242,7 +242,7 @@ Slots and borders
 =================
 
 Row k of a frame runs from 0 to R − 1 and column c from 0 to L − 1, where L and R are the copies of
-LINE_LENGTH and FRAME_LINES taken at the frame's start. Every core cycle at the input register is one of the
+LINE_LENGTH and FRAME_LINES taken at the frame's start. Each core cycle at the input register is one of the
 following:
 
 - a pixel slot, an accepted pixel at (k, c),
@@ -254,7 +254,7 @@ following:
 Output pixel (r, c) comes from slot (r + 4, c + 4). So the slots of rows 0 to 3 and of columns 0 to 3 produce
 no output, and the border slots and virtual rows produce the right and bottom edges of the image.
 
-Borders replicate the edge pixel. Every tap (dx, dy) of output pixel (r, c) reads input pixel
+Borders replicate the edge pixel. Each tap (dx, dy) of output pixel (r, c) reads input pixel
 (clamp(r − dy, 0, R − 1), clamp(c + dx, 0, L − 1)). The window does this with four column operations,
 chosen at E1 and applied at E2:
 
@@ -329,14 +329,13 @@ and is a slot in BORDER and FLUSH.
      - dropped, UNFRAMED
      - IDLE after the last border slot of row R + 3
 
-A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES and GAIN in that cycle, and
-goes to LINE (BORDER if L = 1). Whatever the
-old frame still had (the rest of its line, its border slots, its rows or its flush) is abandoned. Its outputs
-already in the pipeline still leave, and outputs whose slots never happen are never produced. Framing follows
-LINE_LENGTH only. On every pixel that is taken into a frame, TLAST_ERR is set when tlast is 1 on a column other
-than L − 1, or 0 on column L − 1. Dropped pixels are not checked. The flags are STATUS bits (Smiltene-EPS
-Interface, section Registers), and that document gives their timing and the outcome of each broken rule as
-seen at the ports.
+A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES and GAIN in that cycle, and goes to LINE
+(BORDER if L = 1). Whatever the old frame still had (the rest of its line, its border slots, its rows or its
+flush) is abandoned. Its outputs already in the pipeline still leave, and outputs whose slots do not happen are
+not produced. Framing follows LINE_LENGTH only. On each pixel that is taken into a frame, TLAST_ERR is set when
+tlast is 1 on a column other than L − 1, or 0 on column L − 1. Dropped pixels are not checked. The flags are
+STATUS bits (Smiltene-EPS Interface, section Registers), and that document gives their timing and the outcome of
+each broken rule as seen at the ports.
 
 
 Pipeline
@@ -389,8 +388,8 @@ included, from the kit's gate delays with short wires. The first synthesis repor
 settles the split.
 
 The output register is transferred at E8, n + 8, so the latency is 8 cycles against the bound of 14, with six
-cycles to spare. Every output flag (tvalid, tuser, tlast) and the frame's GAIN travel as
-markers beside their pixel, set at E1 and carried to E7.
+cycles to spare. Every output flag (tvalid, tuser, tlast) and the frame's GAIN travel as markers beside their
+pixel, set at E1 and carried to E7.
 
 The tail from a registered direction to the clamp is about 7.3 ns of logic, too long for one stage and too
 short for two. With the last compare in a stage of its own, E6 would use about 2.95 ns and leave 65% of the
@@ -399,10 +398,10 @@ period unused, so the last compare shares E6 with the select.
 The delay line carries the 57 window positions, 8 bits each, through E3, E4 and E5 (3 × 456 = 1,368 flops) to
 the select at E6. Each stage moved ahead of the select would save 456 flops.
 
-A centre pixel bit feeds eight units, its shift multiplexer, the delay line and a scan input. After
-placement no flop in the window, the delay line or the direction select may drive more than 16 sinks, and the
-kit's Liberty allows a fanout of 8 on any net. The centre taps and the direction therefore have copies in the RTL, sized for 8
-sinks, placed from timing and kept by synthesis.
+A center pixel bit feeds eight units, its shift multiplexer, the delay line and a scan input. After placement
+no flop in the window, the delay line or the direction select may drive more than 16 sinks, and the kit's
+Liberty allows a fanout of 8 on any net. The center taps and the direction therefore have copies in the RTL,
+sized for 8 sinks, placed from timing and kept by synthesis.
 
 
 Timing budgets
@@ -469,7 +468,7 @@ Register stages
 
 No stage between the window register and the output register (E2 to E3 up to E6 to E7) may leave more
 than 40% of the period unused. We measure this as the worst setup slack of each stage at the
-slow corner, so every such slack lies between 0 and 3.333 ns, and each stage needs at least 3.87 ns of derated
+slow corner, so each such slack lies between 0 and 3.333 ns, and each stage needs at least 3.87 ns of derated
 logic and wire (3.69 ns before derate).
 
 Stage E1 to E2 also carries the column from the capture flops, which line the SRAM pin edges, to the window at
@@ -523,7 +522,7 @@ four idle cycles after each line and four idle lines after the frame, takes (L +
 multi-plane cardiac mode. The output stream has the same frame period. The workload run of the testbench
 measures the rate, and the latency is measured in netlist simulation.
 
-The latency is 8 core cycles from each slot to its output (section Pipeline), the same for every pixel. At
+The latency is 8 core cycles from each slot to its output (section Pipeline), the same for all pixels. At
 full rate this puts output pixel (r, c) 4·(L + 4) + 4 + 8 cycles after input pixel (r, c), which is 2,076
 cycles for 512-pixel lines. For example, with the start of frame at edge 0, output pixel (0, 0) leaves at edge
 2,076 and the last output pixel (511, 511) at edge 266,263, seven cycles after the next frame's start at edge
@@ -573,10 +572,10 @@ Area and outline
 
 The outline is derived from the synthesized area at RTL freeze, by this method:
 
-1. Take the standard-cell area of the synthesized netlist, with every flop at the area of its scan twin.
+1. Take the standard-cell area of the synthesized netlist, with each flop at the area of its scan twin.
 2. Add the four SRAMs, 4 × 88,481.6 µm² = 353,926 µm² (each 402.61 × 219.77 µm).
 3. Divide by the starting utilization of 53%. The utilization counts the SRAMs, as the flow's floorplan does.
-4. Make the die twice as wide as tall, with a margin between die and core on every side, and round the core
+4. Make the die twice as wide as tall, with a margin between die and core on each side, and round the core
    to whole rows (3.78 µm) and sites (0.48 µm).
 
 The planned estimate, at the upper end of the cell count, takes 4,600 scan flops at 63.5 µm²
@@ -611,12 +610,12 @@ transfer between them is an ordinary synchronous path of one core period in eith
 synchronizer. These paths are few and short:
 
 - from axi_clk to core_clk, LINE_LENGTH, FRAME_LINES and GAIN, which the framer copies at an accepted start
-  of frame, and the clear toggle and clear mask, which the core samples every cycle,
+  of frame, and the clear toggle and clear mask, which the core samples in each cycle,
 - from core_clk to axi_clk, the STATUS flags, BUSY and the core's internal reset, which the slave samples at a
   STATUS access.
 
 A STATUS write stores the written flags in the clear mask and inverts the clear toggle on axi_clk. The core
-keeps a copy of the toggle, updated every core cycle, and in the one core cycle in which copy and toggle
+keeps a copy of the toggle, updated in each core cycle, and in the one core cycle in which copy and toggle
 differ it clears the flags of the mask. A write therefore clears once in either phase of the 2:1 relation, and
 a flag set in that same cycle stays set. An AXI reset zeroes the toggle and the mask at one edge, so the
 difference that it causes clears nothing. After a core reset the copy may also differ for one cycle, which is
@@ -626,12 +625,13 @@ Resets
 ------
 
 Each domain has one active-low reset port (core_rst_n, axi_rst_n), asynchronous at the pin. A two-flop
-synchronizer in the domain (wrapper eps_reset_sync) samples the port, and its flops have no asynchronous
-clear, so the internal reset both asserts and releases on a clock edge. The internal reset drives the
-asynchronous clear or set pin of every other flop of its domain. A reset of one domain alone therefore leaves the
-other domain's flops alone, and the flops that the other domain samples change only on clock edges. While the core alone is in reset, a STATUS access is answered SLVERR, because the
-slave reads the core's internal reset directly. The timing of assertion and release, the minimum lengths and
-what each reset does at the ports are given in Smiltene-EPS Interface, section Resets.
+synchronizer in the domain (wrapper eps_reset_sync) samples the port, and its flops have no asynchronous clear,
+so the internal reset both asserts and releases on a clock edge. The internal reset drives the asynchronous clear
+or set pin of all other flops of its domain. A reset of one domain alone therefore leaves the other domain's
+flops alone, and the flops that the other domain samples change only on clock edges. While the core alone is in
+reset, a STATUS access is answered SLVERR, because the slave reads the core's internal reset directly. The timing
+of assertion and release, the minimum lengths and what each reset does at the ports are given in Smiltene-EPS
+Interface, section Resets.
 
 In scan mode (scan_mode = 1) the synchronizers are bypassed inside the wrapper, so the internal resets come
 straight from the ports.
@@ -670,7 +670,7 @@ Modes and scan
      - both 40 ns (25 MHz), in phase
      - scan_mode = 1, scan_en = 1
 
-Every flop is a scan flop, in eight chains from scan_in[7:0] to scan_out[7:0]. A chain that passes from
+All flops are scan flops, in eight chains from scan_in[7:0] to scan_out[7:0]. A chain that passes from
 axi_clk flops to core_clk flops gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 The scan ports stand in the RTL with scan_out tied low, and the chains are stitched in the layout.
 
@@ -725,7 +725,7 @@ Power grid
 
 The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip, so the block draws nothing on it.
 
-- Metal1 followpins run along every row, horizontally.
+- Metal1 followpins run horizontally along the rows.
 - TopMetal1 straps run vertically across the whole core, over the SRAMs too, in VDD and VSS pairs, 2.2 µm
   wide at a pitch of 75.6 µm (20 rows). They are the block's supply pins.
 - Metal5 runs horizontally like the followpins, so the two never cross. The followpins join the TopMetal1
