@@ -1,0 +1,288 @@
+// Pixel input framing, slot generation and line-buffer addressing
+//
+// The framer takes the pixel stream straight into its state at E0 and classifies every core cycle
+// as a pixel slot, a border slot, a virtual pixel slot or an empty cycle. Its column and row
+// counters always hold the position of the next possible slot, so the counter is the SRAM read
+// address for the next edge. After the last line of a frame it runs four virtual rows of
+// LINE_LENGTH + 4 cycles on its own, and it reports every broken input rule as a one-cycle event.
+module eps_framer
+  import eps_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // pixel input
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
+  input  logic [7:0]  s_axis_tdata,
+
+  // registers, copied at every start of frame
+  input  logic [9:0]  line_length,
+  input  logic [10:0] frame_lines,
+  input  logic [5:0]  gain,
+
+  // line-buffer read for the next edge
+  output logic        read_enable,
+  output logic [8:0]  read_address,
+
+  // slot at E1
+  output logic        write_enable,
+  output logic [8:0]  write_address,
+  output logic [7:0]  new_pixel,
+  output logic        virtual_slot,
+  output logic [3:0]  rows_since_sof,
+  output logic [1:0]  column_op,
+  output logic        marker_valid,
+  output logic        marker_sof,
+  output logic        marker_eol,
+  output logic [5:0]  marker_gain,
+
+  // status
+  output logic [5:0]  error_events,
+  output logic        frame_open,
+  output logic        slots_pending
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LINE,
+    BORDER,
+    GAP,
+    FLUSH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SLOT_NONE,
+    SLOT_PIXEL,
+    SLOT_VIRTUAL,
+    SLOT_BORDER
+  } slot_t;
+
+  // event bits, in STATUS order
+  localparam int SOF_IN_LINE = 0;
+  localparam int LINE_GAP = 1;
+  localparam int FRAME_SHORT = 2;
+  localparam int FLUSH_CUT = 3;
+  localparam int UNFRAMED = 4;
+  localparam int TLAST_ERROR = 5;
+
+  state_t      state;
+  logic [9:0]  column;
+  logic [10:0] row;
+  logic [9:0]  line_length_shadow;
+  logic [10:0] frame_lines_shadow;
+  logic [5:0]  gain_shadow;
+
+  // slot at E0
+  slot_t       slot_kind;
+  logic [9:0]  slot_column;
+  logic [3:0]  slot_rows;
+  logic        slot_eol;
+  logic [7:0]  slot_pixel;
+
+  // position tests, from flops only
+  logic [9:0]  column_plus_one;
+  logic        last_pixel;
+  logic        last_border;
+  logic        last_row;
+  logic        last_virtual_row;
+  logic        in_border;
+  logic        flush_reads_next;
+  logic [3:0]  rows_clamped;
+  logic        single_column_frame;
+
+  assign column_plus_one = column + 10'd1;
+  assign last_pixel = column_plus_one == line_length_shadow;
+  assign last_border = column == line_length_shadow + 10'd3;
+  assign last_row = row + 11'd1 == frame_lines_shadow;
+  assign last_virtual_row = row == frame_lines_shadow + 11'd3;
+  assign in_border = column >= line_length_shadow;
+  assign flush_reads_next = last_border | (!in_border && !last_pixel);
+  assign rows_clamped = (row > 11'd8) ? 4'd8 : row[3:0];
+  assign single_column_frame = line_length == 10'd1;
+
+  // input classification
+  logic accepted;
+  logic start;
+  logic pixel;
+
+  assign accepted = s_axis_tvalid;
+  assign start = s_axis_tvalid & s_axis_tuser;
+  assign pixel = s_axis_tvalid & !s_axis_tuser;
+
+  // next state
+  state_t      state_next;
+  logic [9:0]  column_next;
+  logic [10:0] row_next;
+  slot_t       slot_kind_next;
+  logic        taken;
+  logic        expect_last;
+  logic        read_enable_next;
+  logic [5:0]  events_next;
+
+  always_comb begin
+    state_next = state;
+    column_next = column;
+    row_next = row;
+    slot_kind_next = SLOT_NONE;
+    taken = 1'b0;
+    expect_last = last_pixel;
+    events_next = '0;
+
+    unique case (state)
+      IDLE: begin
+        events_next[UNFRAMED] = pixel;
+      end
+
+      LINE: begin
+        events_next[SOF_IN_LINE] = start;
+        if (pixel) begin
+          slot_kind_next = SLOT_PIXEL;
+          taken = 1'b1;
+          column_next = column_plus_one;
+          if (last_pixel) begin
+            state_next = BORDER;
+          end
+        end
+      end
+
+      BORDER: begin
+        events_next[LINE_GAP] = accepted;
+        slot_kind_next = SLOT_BORDER;
+        column_next = column_plus_one;
+        if (last_border) begin
+          column_next = '0;
+          row_next = row + 11'd1;
+          state_next = last_row ? FLUSH : GAP;
+        end
+      end
+
+      GAP: begin
+        events_next[FRAME_SHORT] = start;
+        if (pixel) begin
+          slot_kind_next = SLOT_PIXEL;
+          taken = 1'b1;
+          column_next = column_plus_one;
+          state_next = last_pixel ? BORDER : LINE;
+        end
+      end
+
+      FLUSH: begin
+        events_next[FLUSH_CUT] = start;
+        events_next[UNFRAMED] = pixel;
+        slot_kind_next = in_border ? SLOT_BORDER : SLOT_VIRTUAL;
+        column_next = column_plus_one;
+        if (last_border) begin
+          column_next = '0;
+          row_next = row + 11'd1;
+          if (last_virtual_row) begin
+            row_next = '0;
+            state_next = IDLE;
+          end
+        end
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+
+    // A start of frame overrides whatever the old frame had left.
+    if (start) begin
+      slot_kind_next = SLOT_PIXEL;
+      taken = 1'b1;
+      expect_last = single_column_frame;
+      column_next = 10'd1;
+      row_next = '0;
+      state_next = single_column_frame ? BORDER : LINE;
+    end
+
+    events_next[TLAST_ERROR] = taken && (s_axis_tlast != expect_last);
+
+    unique case (state_next)
+      BORDER: read_enable_next = 1'b0;
+      FLUSH: read_enable_next = flush_reads_next;
+      default: read_enable_next = 1'b1;
+    endcase
+  end
+
+  // E0: state, counters, shadows and the slot
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      column <= '0;
+      row <= '0;
+      read_enable <= 1'b0;
+      line_length_shadow <= '0;
+      frame_lines_shadow <= '0;
+      gain_shadow <= '0;
+      slot_kind <= SLOT_NONE;
+      slot_column <= '0;
+      slot_rows <= '0;
+      slot_eol <= 1'b0;
+      slot_pixel <= '0;
+      error_events <= '0;
+    end else begin
+      state <= state_next;
+      column <= column_next;
+      row <= row_next;
+      read_enable <= read_enable_next;
+      if (start) begin
+        line_length_shadow <= line_length;
+        frame_lines_shadow <= frame_lines;
+        gain_shadow <= gain;
+      end
+      slot_kind <= slot_kind_next;
+      slot_column <= start ? 10'd0 : column;
+      slot_rows <= start ? 4'd0 : rows_clamped;
+      slot_eol <= slot_kind_next == SLOT_BORDER && last_border;
+      slot_pixel <= s_axis_tdata;
+      error_events <= events_next;
+    end
+  end
+
+  assign read_address = column[8:0];
+
+  // E1: column operation and markers
+  logic slot_present;
+  logic slot_outputs;
+
+  assign slot_present = slot_kind != SLOT_NONE;
+  assign slot_outputs = slot_present && slot_rows >= 4'd4 && slot_column >= 10'd4;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      column_op <= COLUMN_HOLD;
+      marker_valid <= 1'b0;
+      marker_sof <= 1'b0;
+      marker_eol <= 1'b0;
+      marker_gain <= '0;
+      write_enable <= 1'b0;
+      write_address <= '0;
+      new_pixel <= '0;
+      virtual_slot <= 1'b0;
+      rows_since_sof <= '0;
+    end else begin
+      unique case (slot_kind)
+        SLOT_NONE: column_op <= COLUMN_HOLD;
+        SLOT_BORDER: column_op <= COLUMN_REPEAT;
+        default: column_op <= (slot_column == 10'd0) ? COLUMN_LOAD : COLUMN_SHIFT;
+      endcase
+      marker_valid <= slot_outputs;
+      marker_sof <= slot_outputs && slot_rows == 4'd4 && slot_column == 10'd4;
+      marker_eol <= slot_outputs && slot_eol;
+      marker_gain <= gain_shadow;
+      write_enable <= slot_kind == SLOT_PIXEL || slot_kind == SLOT_VIRTUAL;
+      write_address <= slot_column[8:0];
+      new_pixel <= slot_pixel;
+      virtual_slot <= slot_kind == SLOT_VIRTUAL;
+      rows_since_sof <= slot_rows;
+    end
+  end
+
+  // activity
+  assign frame_open = state != IDLE;
+  assign slots_pending = slot_present || column_op != COLUMN_HOLD;
+
+endmodule
