@@ -44,7 +44,7 @@ may be asserted alone at any time, and the other domain goes on working. The clo
 and each reset must be low for at least two rising edges of its own clock. Smiltene-EPS Interface, section
 Resets, gives the lengths and the behavior cycle by cycle.
 
-A power-up sequence that works is the following:
+A simple power-up sequence is the following:
 
 1. Start both clocks, and hold both resets low for at least two axi_clk periods.
 2. Release the resets in either order.

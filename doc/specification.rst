@@ -746,4 +746,6 @@ RTL freeze
 ==========
 
 The outline is not frozen yet. At RTL freeze the first synthesis area gives the core by the method in section
-Area and outline, the outline joins the sign-off limits, and this section records the frozen figures.
+Area and outline, the outline joins the sign-off limits, and this section records the frozen figures. Until
+then the stage delays, the cell count, the area, the power and the IR drop in this document are estimates, and
+the first synthesis and layout runs replace them.
