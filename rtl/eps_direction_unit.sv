@@ -38,17 +38,28 @@ module eps_direction_unit
     square_sum <= next_square_sum;
   end
 
-  // 9*S2 - S1^2 lies in 0 .. 1,300,500, so the low 21 bits of the difference are exact
+  // 9*S2 - S1^2 lies in 0 .. 1,300,500, so its low 21 bits are exact
+  logic [VARIANCE_BITS-1:0] square_sum_wide;
+  logic [VARIANCE_BITS-1:0] sum_wide;
+
+  assign square_sum_wide = VARIANCE_BITS'(square_sum);
+  assign sum_wide = VARIANCE_BITS'(sum);
+
   always_ff @(posedge clk) begin
-    variance <= VARIANCE_BITS'(9 * VARIANCE_BITS'(square_sum)) - VARIANCE_BITS'(VARIANCE_BITS'(sum) * VARIANCE_BITS'(sum));
+    variance <= (square_sum_wide << 3) + square_sum_wide - sum_wide * sum_wide;
   end
 
   // variance range
   localparam int FULL_BITS = SQUARE_SUM_BITS + 6;
+  localparam logic signed [FULL_BITS-1:0] NINE = 9;
 
+  logic signed [FULL_BITS-1:0] full_square_sum;
+  logic signed [FULL_BITS-1:0] full_sum;
   logic signed [FULL_BITS-1:0] full_variance;
 
-  assign full_variance = signed'(FULL_BITS'(9 * FULL_BITS'(square_sum))) - signed'(FULL_BITS'(FULL_BITS'(sum) * FULL_BITS'(sum)));
+  assign full_square_sum = signed'(FULL_BITS'(square_sum));
+  assign full_sum = signed'(FULL_BITS'(sum));
+  assign full_variance = NINE * full_square_sum - full_sum * full_sum;
 
   always_ff @(posedge clk) begin
     if (valid) begin

@@ -60,12 +60,20 @@ module eps_tap_select
   end
 
   // first sums
+  logic signed [PIXEL_BITS+1:0] twice_centre;
+  logic signed [PIXEL_BITS+1:0] across_a;
+  logic signed [PIXEL_BITS+1:0] across_b;
+
+  assign twice_centre = signed'({1'b0, delayed_pixels[tap_position(0, CENTRE_TAP)], 1'b0});
+  assign across_a = signed'((PIXEL_BITS+2)'(tap[TAPS-1]));
+  assign across_b = signed'((PIXEL_BITS+2)'(tap[TAPS]));
+
   always_ff @(posedge clk) begin
     for (int m = 0; m < CENTRE_TAP; m++) begin
       pair_sums[m] <= (PIXEL_BITS+1)'(tap[CENTRE_TAP-1-m]) + (PIXEL_BITS+1)'(tap[CENTRE_TAP+m]);
     end
     centre <= delayed_pixels[tap_position(0, CENTRE_TAP)];
-    across <= signed'({1'b0, delayed_pixels[tap_position(0, CENTRE_TAP)], 1'b0}) - signed'((PIXEL_BITS+2)'(tap[TAPS-1])) - signed'((PIXEL_BITS+2)'(tap[TAPS]));
+    across <= twice_centre - across_a - across_b;
   end
 
 endmodule
