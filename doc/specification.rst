@@ -512,6 +512,11 @@ each budget below is what the block has from its register clock pins to the pin,
 The input register sits at the west pins and the output register at the east pins, so the pixel ports keep
 most of their budget. Minimum input and output delays are 0.
 
+Every input, the clock ports included, is taken as driven by an sg13g2_buf_4, a buffer of middle strength
+such as the neighbouring block's output would have. Every output drives 10 fF, which stands for the inputs of
+the next block and a short wire to them. The kit's Liberty counts capacitance in pF, so the constraints write
+this load as 0.01.
+
 
 Throughput and latency
 ======================
