@@ -46,7 +46,7 @@ equiv-place: $(PLACED_NETLIST)
 place: flow-place
 
 $(PLACED_NETLIST): $(PLACED_DEF)
-	$(OPENROAD) -no_init -no_splash -exit scripts/def_netlist.tcl $< $@
+	DEF=$< NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit scripts/def_netlist.tcl
 
 views: flow-views
 

@@ -39,7 +39,8 @@ reason = "the chains are stitched after the first global placement; scan_en is 0
 
 # Ports
 # Every port is driven by a 4x buffer and loaded with 10 fF. In shift mode the functional ports keep
-# their functional budgets, so that every endpoint stays timed.
+# their functional budgets, and in functional mode the chain ports take the pixel stream's, so that
+# every endpoint stays timed.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -60,3 +61,15 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 8.3]
 output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.75]
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from axi_clk to core_clk flops holds one lockup latch behind its last axi_clk flop, open while that clock is low"
