@@ -1,0 +1,236 @@
+// Stream case through the netlist, printing every input and output transfer for the model checker
+`timescale 1ns / 1ps
+
+module netlist_latency_tb;
+
+`include "netlist_ports.svh"
+`include "netlist_axi.svh"
+
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_FRAMES = 64;
+
+  // Clocks: axi_clk rises on every other rising edge of core_clk
+  int edge_count = 0;
+
+  initial begin : clocks
+    forever begin
+      #4166ps;
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      edge_count++;
+      #4167ps;
+      core_clk = 1'b0;
+    end
+  end
+
+  // Stream case
+  int beat_count = 0;
+  int beat_cycle [MAX_BEATS];
+  int beat_data [MAX_BEATS];
+  int beat_user [MAX_BEATS];
+  int beat_last [MAX_BEATS];
+  int beat_line_length [MAX_BEATS];
+  int beat_frame_lines [MAX_BEATS];
+  int beat_gain [MAX_BEATS];
+  int frame_count = 0;
+  int frame_beat [MAX_FRAMES];
+  int longest_line = 1;
+
+  task automatic read_case(string path);
+    int handle;
+    string text;
+    int fields;
+    int values [7];
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("ERROR: cannot open stream case %s", path);
+      $display("STREAM FAIL");
+      $finish;
+    end
+    while ($fgets(text, handle) > 0) begin
+      if (text.len() < 2 || text.substr(0, 1) == "//") continue;
+      fields = $sscanf(text, "%d %d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4],
+                       values[5], values[6]);
+      if (fields != 7 || beat_count == MAX_BEATS) begin
+        $display("ERROR: %s: cannot read line \"%s\"", path, text);
+        $display("STREAM FAIL");
+        $finish;
+      end
+      beat_cycle[beat_count] = values[0];
+      beat_data[beat_count] = values[1];
+      beat_user[beat_count] = values[2];
+      beat_last[beat_count] = values[3];
+      beat_line_length[beat_count] = values[4];
+      beat_frame_lines[beat_count] = values[5];
+      beat_gain[beat_count] = values[6];
+      if (values[4] > longest_line) longest_line = values[4];
+      if (values[2] == 1 && frame_count < MAX_FRAMES) begin
+        frame_beat[frame_count] = beat_count;
+        frame_count++;
+      end
+      beat_count++;
+    end
+    $fclose(handle);
+  endtask
+
+  // Registers in force, and the frames whose values are written
+  int line_length = 512;
+  int frame_lines = 512;
+  int gain = 16;
+  int frames_written = 0;
+  int frames_started = 0;
+
+  task automatic write_frame_registers(int frame);
+    int beat = frame_beat[frame];
+    if (beat_line_length[beat] != line_length) begin
+      write_register(ADDRESS_LINE_LENGTH, beat_line_length[beat]);
+      line_length = beat_line_length[beat];
+    end
+    if (beat_frame_lines[beat] != frame_lines) begin
+      write_register(ADDRESS_FRAME_LINES, beat_frame_lines[beat]);
+      frame_lines = beat_frame_lines[beat];
+    end
+    if (beat_gain[beat] != gain) begin
+      write_register(ADDRESS_GAIN, beat_gain[beat]);
+      gain = beat_gain[beat];
+    end
+  endtask
+
+  // A frame's registers are written after the previous frame's tuser, because the core loads its
+  // shadows at that transfer.
+  task automatic register_writer();
+    for (int frame = 1; frame < frame_count; frame++) begin
+      wait (frames_started >= frame);
+      write_frame_registers(frame);
+      frames_written = frame + 1;
+    end
+  endtask
+
+  // Inputs keep the case's spacing. A tuser whose registers are not yet written waits, and the rest of
+  // the stream moves with it.
+  int delayed_cycles = 0;
+
+  task automatic stream_player();
+    int offset = edge_count + 2 - beat_cycle[0];
+    int frame = 0;
+    for (int beat = 0; beat < beat_count; beat++) begin
+      while (edge_count + 1 < beat_cycle[beat] + offset ||
+             (beat_user[beat] == 1 && frames_written <= frame)) begin
+        if (edge_count + 1 >= beat_cycle[beat] + offset) begin
+          offset++;
+          delayed_cycles++;
+        end
+        @(negedge core_clk);
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata = 8'h00;
+        s_axis_tuser = 1'b0;
+        s_axis_tlast = 1'b0;
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = 8'(beat_data[beat]);
+      s_axis_tuser = beat_user[beat] == 1;
+      s_axis_tlast = beat_last[beat] == 1;
+      $display("IN %0d %0d %0d %0d %0d %0d %0d", edge_count + 1, beat_data[beat], beat_user[beat],
+               beat_last[beat], line_length, frame_lines, gain);
+      @(negedge core_clk);
+      if (beat_user[beat] == 1) begin
+        frame++;
+        frames_started = frame;
+      end
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = 8'h00;
+      s_axis_tuser = 1'b0;
+      s_axis_tlast = 1'b0;
+    end
+  endtask
+
+  // Output transfers; row and column follow tuser and tlast as a sink would count them
+  int output_count = 0;
+  int unknown_count = 0;
+  int row = 0;
+  int column = -1;
+  bit after_last = 1'b0;
+  bit watching = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (watching && $isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast})) begin
+      if (unknown_count < 10) begin
+        $display("ERROR: unknown stream control at cycle %0d: tvalid %b tuser %b tlast %b", edge_count + 1,
+                 m_axis_tvalid, m_axis_tuser, m_axis_tlast);
+      end
+      unknown_count++;
+    end else if (watching && m_axis_tvalid) begin
+      if (m_axis_tuser) begin
+        row = 0;
+        column = 0;
+      end else if (after_last) begin
+        row++;
+        column = 0;
+      end else begin
+        column++;
+      end
+      after_last = m_axis_tlast;
+      if ($isunknown(m_axis_tdata)) begin
+        $display("ERROR: unknown pixel at cycle %0d", edge_count + 1);
+        unknown_count++;
+      end
+      $display("OUT %0d %0d %0d %0d %0d %0d", edge_count + 1, row, column, m_axis_tdata, m_axis_tuser,
+               m_axis_tlast);
+      output_count++;
+    end
+  end
+
+  // Run
+  string case_path;
+
+  initial begin : main
+    if (!$value$plusargs("case=%s", case_path)) begin
+      $display("ERROR: no +case=FILE given");
+      $display("STREAM FAIL");
+      $finish;
+    end
+    read_case(case_path);
+    if (beat_count == 0 || frame_count == 0) begin
+      $display("ERROR: %s holds no frame", case_path);
+      $display("STREAM FAIL");
+      $finish;
+    end
+    $display("case %s: %0d input transfers in %0d frames", case_path, beat_count, frame_count);
+
+    // both resets, longer than their minimum
+    repeat (2) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    watching = 1'b1;
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+
+    write_frame_registers(0);
+    frames_written = 1;
+    fork
+      register_writer();
+      stream_player();
+    join
+
+    // drain: four virtual rows of the longest line, and the pipeline
+    repeat (5 * (longest_line + 4) + 64) @(negedge core_clk);
+    $display("%0d output transfers, %0d cycles added ahead of frames for register writes", output_count,
+             delayed_cycles);
+    if (unknown_count > 0 || axi_errors > 0) begin
+      $display("STREAM FAIL");
+    end else begin
+      $display("STREAM DONE");
+    end
+    $finish;
+  end
+
+  initial begin : watchdog
+    #5ms;
+    $display("ERROR: watchdog expired");
+    $display("STREAM FAIL");
+    $finish;
+  end
+
+endmodule
