@@ -1,0 +1,94 @@
+# Netlist checks, each on NETLIST=file
+#   make netlist-scan NETLIST=netlist.v [CHAIN_REPORT=flow log with the chain lengths]
+#   make netlist-reset NETLIST=netlist.v
+#   make netlist-latency NETLIST=netlist.v [NETLIST_CASES=stream cases]
+
+NETLIST_THREADS ?= 3
+NETLIST_TIMEOUT ?= 1800
+NETLIST_NAME ?= $(basename $(notdir $(NETLIST)))
+NETLIST_DIR = build/netlist_checks/$(NETLIST_NAME)
+NETLIST_PYTHON ?= python3
+NETLIST_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETLIST_MODELS = $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+                 $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETLIST_CASES ?= tests/cases/stream_frames.in.txt tests/cases/stream_rule_breaks.in.txt
+SCAN_CHAIN_COUNT ?= 8
+SCAN_CELLS ?= sg13g2_sdf*
+PLAIN_FLOPS ?= sg13g2_df*
+CHAIN_REPORT ?=
+
+include tools/netlist_sim.mk
+
+# A missing netlist, model or report stops a check before it runs.
+define netlist_prepare
+	@test -n "$(NETLIST)" || { echo "CHECK FAIL: no NETLIST given"; exit 1; }
+	@for file in $(NETLIST) $(NETLIST_MODELS) $(CHAIN_REPORT); do \
+	  test -f $$file || { echo "CHECK FAIL: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(NETLIST_DIR)
+	@printf -- '-v %s\n' $(NETLIST_MODELS) > $(NETLIST_DIR)/$(1).f
+	@printf '%s\n' $(abspath $(NETLIST)) tests/netlist/$(1).sv >> $(NETLIST_DIR)/$(1).f
+endef
+
+# Run time and exit status of a run; a run passes only if its log ends on the bench's closing line.
+netlist_report = echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status, log $(2)"; \
+  test $$status -ne 124 || echo "  timed out after $(NETLIST_TIMEOUT) s"
+netlist_closed = test $$status -eq 0 && tail -n 1 $(1) | grep -qx '$(2)'
+
+# The pattern is longer than the netlist's scan flops, so it is longer than any chain.
+NETLIST_SCAN_LOG = $(NETLIST_DIR)/scan.log
+
+netlist-scan:
+	$(call netlist_prepare,netlist_scan_tb)
+	@length=$$($(NETLIST_PYTHON) scripts/scan_chain_check.py --count --scan-cells '$(SCAN_CELLS)' $(NETLIST)) \
+	  || { echo "CHECK FAIL: no scan flops in $(NETLIST)"; exit 1; }; \
+	start=$$(date +%s); \
+	$(call netlist_simulate,netlist_scan_tb,$(NETLIST_DIR)/netlist_scan_tb.f,+max_length=$$length,$(NETLIST_SCAN_LOG)); \
+	status=$$?; \
+	$(call netlist_report,scan shift,$(NETLIST_SCAN_LOG)); \
+	grep -E '^(ERROR|CHAIN [0-9]+ [BI])' $(NETLIST_SCAN_LOG) | head -n 20; \
+	$(NETLIST_PYTHON) scripts/scan_chain_check.py --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' \
+	  --plain-flops '$(PLAIN_FLOPS)' $(addprefix --chain-report ,$(CHAIN_REPORT)) \
+	  $(NETLIST) $(NETLIST_SCAN_LOG) || exit 1; \
+	$(call netlist_closed,$(NETLIST_SCAN_LOG),SCAN SHIFT DONE) \
+	  || { echo "CHECK FAIL: the scan shift run did not end cleanly"; exit 1; }
+
+NETLIST_RESET_LOG = $(NETLIST_DIR)/reset.log
+
+netlist-reset:
+	$(call netlist_prepare,netlist_reset_tb)
+	@start=$$(date +%s); \
+	$(call netlist_simulate,netlist_reset_tb,$(NETLIST_DIR)/netlist_reset_tb.f,,$(NETLIST_RESET_LOG)); \
+	status=$$?; \
+	grep -v 'warning:' $(NETLIST_RESET_LOG); \
+	$(call netlist_report,reset check,$(NETLIST_RESET_LOG)); \
+	$(call netlist_closed,$(NETLIST_RESET_LOG),RESET CHECK PASS) || { echo "CHECK FAIL"; exit 1; }
+
+# Every case must agree with the model, and the figure is the largest latency that a case shows.
+netlist-latency:
+	$(call netlist_prepare,netlist_latency_tb)
+	@failed=0; latencies=; \
+	for case in $(NETLIST_CASES); do \
+	  test -f $$case || { echo "CHECK FAIL: $$case is missing"; exit 1; }; \
+	  name=$$(basename $$case .in.txt); \
+	  log=$(NETLIST_DIR)/latency_$$name.log; \
+	  start=$$(date +%s); \
+	  $(call netlist_simulate,netlist_latency_tb,$(NETLIST_DIR)/netlist_latency_tb.f,+case=$$case,$$log); \
+	  status=$$?; \
+	  $(call netlist_report,$$name,$$log); \
+	  grep -E '^(ERROR|case|[0-9]+ output)' $$log | sed 's/^/  /'; \
+	  if ! { $(call netlist_closed,$$log,STREAM DONE); }; then \
+	    echo "  the run did not end cleanly"; failed=1; continue; \
+	  fi; \
+	  $(NETLIST_PYTHON) scripts/check_output_stream.py --input-tag IN --output-tag OUT $$log $$log \
+	    > $$log.check 2>&1 || failed=1; \
+	  sed 's/^/  /' $$log.check; \
+	  latencies="$$latencies $$(sed -n 's/^latency: //p' $$log.check | grep -oE '[0-9]+ cycles' | cut -d' ' -f1)"; \
+	done; \
+	largest=$$(printf '%s\n' $$latencies | sort -n | tail -n 1); \
+	test -z "$$largest" || echo "FIGURE latency_cycles $$largest"; \
+	test $$failed -eq 0 && test -n "$$largest" && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+
+.PHONY: netlist-scan netlist-reset netlist-latency
