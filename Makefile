@@ -16,6 +16,7 @@ OPENROAD := openroad
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include scripts/netlist.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
