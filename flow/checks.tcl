@@ -1,0 +1,93 @@
+# Stage checks for CI, and the DEF that the open tools read
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(CHECK_DATABASE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+set failures {}
+
+# Until global placement the scan pins are open and the cells unplaced, so
+# the floorplan is held only to its constraints, macros and supply pins.
+set placed [expr { ![string match 2_* $stage] }]
+
+# Constraints: the committed SDC, where a name that matches nothing is an error
+utl::redirectStringBegin
+read_sdc $::env(SDC_FILE)
+set messages [utl::redirectStringEnd]
+puts $messages
+foreach line [split $messages "\n"] {
+  if { [regexp {WARNING STA-\d+|ERROR} $line] } {
+    lappend failures "sdc: $line"
+  }
+}
+
+# Timing setup: unconstrained endpoints, missing clocks, loops and the like.
+# Inputs without an input delay are not listed, because the asynchronous
+# resets are bounded by a maximum delay alone. The timer counts the first
+# synchroniser stages behind them as unconstrained all the same, so an
+# endpoint that a path exception bounds is let through.
+utl::redirectStringBegin
+if { $placed } {
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+} else {
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+}
+set messages [utl::redirectStringEnd]
+puts $messages
+set section ""
+foreach line [split $messages "\n"] {
+  if { [regexp {^(Warning|Error)} $line] } {
+    set section $line
+    if { ![string match "*unconstrained endpoints*" $line] } {
+      lappend failures "setup: $line"
+    }
+  } elseif { [string match "*unconstrained endpoints*" $section] && [regexp {^\s+(\S+)} $line -> endpoint] } {
+    set pin [get_pins -quiet $endpoint]
+    if { $pin == "" } {
+      set pin [get_ports -quiet $endpoint]
+    }
+    set paths [find_timing_paths -to $pin]
+    if { $paths == {} || [get_property [lindex $paths 0] slack] == "INF" } {
+      lappend failures "setup: unconstrained endpoint $endpoint"
+    } else {
+      puts "bounded by a path exception: $endpoint"
+    }
+  }
+}
+
+# Legal placement, macros included
+if { $placed && [catch { check_placement -verbose } message] } {
+  lappend failures "placement: $message"
+}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && ![$inst isFixed] } {
+    lappend failures "macro: [$inst getName] is not fixed"
+  }
+}
+
+# Every supply net reaches its pins
+foreach net [$block getNets] {
+  if { $placed && [$net getSigType] in {POWER GROUND} } {
+    if { [catch { check_power_grid -net [$net getName] } message] } {
+      lappend failures "grid: [$net getName] $message"
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+write_def $::env(RESULTS_DIR)/$stage.def
+
+if { $failures != {} } {
+  foreach failure [lrange $failures 0 49] {
+    puts "FAIL $failure"
+  }
+  utl::error FLW 30 "$stage: [llength $failures] check failures."
+}
+puts "PASS $stage checks"

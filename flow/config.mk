@@ -1,0 +1,79 @@
+# Smiltene-EPS layout settings for OpenROAD-flow-scripts
+
+export DESIGN_NAME = smiltene_eps
+export DESIGN_NICKNAME = smiltene_eps
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+SRAM_NAME = RM_IHPSG13_2P_512x16_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Netlist and constraints
+# SYNTH_NETLIST_FILES and SDC_FILE come from the make fragment.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+# The outline is frozen: scripts/outline.tcl derives it from the netlist at
+# FLOORPLAN_UTILIZATION, and the figures are pinned here.
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN_X = 10.08
+export FLOORPLAN_MARGIN_Y = 11.34
+export DIE_AREA = 0 0 1803.84 899.64
+export CORE_AREA = 10.08 11.34 1793.76 888.30
+export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export FOOTPRINT_TCL = $(FLOW_DIR)floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export FLOORPLAN_PIN_HALO = 20
+export FLOORPLAN_SIDE_HALO = 5
+export FLOORPLAN_MOUTH_BLOCKAGE = 0
+export FLOORPLAN_STREAM_PIN_SPAN = 40
+export FLOORPLAN_AXI_PIN_SPAN = 300
+export FLOORPLAN_HORIZONTAL_PIN_LAYER = Metal3
+export FLOORPLAN_VERTICAL_PIN_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Scan replacement
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_replace.tcl
+export SCAN_PLAIN_FLOP = ^sg13g2_dfrbp(q?)_([0-9])$$
+export SCAN_TWIN_FLOP = sg13g2_sdfrbp\1_\2
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export PDN_RAIL_WIDTH = 0.44
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_SPACING = 2.0
+export PDN_STRAP_PITCH = 75.6
+export PDN_STRAP_OFFSET = 13.6
+export PDN_SRAM_STRAP_WIDTH = 2.0
+export PDN_SRAM_STRAP_SPACING = 8.0
+export PDN_SRAM_STRAP_PITCH = 20.0
+export PDN_SRAM_STRAP_OFFSET = 4.0
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+
+# Scan stitching
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_FIRST_CLOCK = axi_clk
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_SYNC_PATTERN = *reset_sync*
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_TIE_CELL = sg13g2_tiehi L_HI
+export SCAN_PORT_BUFFER = sg13g2_buf_2 A X
+
+# Placement checks
+export FANOUT_LIMIT = 16
+export FANOUT_GROUPS = window=*u_window.* delay_line=*u_delay_line.* direction=*u_min_select.gen_direction_copy*
