@@ -1,0 +1,68 @@
+# Utilization, cell counts and timing of a placed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(FIGURES_DATABASE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set micron [$block getDefUnits]
+proc area { master } {
+  set micron [[ord::get_db_block] getDefUnits]
+  return [expr { double([$master getWidth]) * [$master getHeight] / $micron / $micron }]
+}
+
+# Area by kind of cell
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if { [$master isBlock] } {
+    set kind sram
+  } elseif { [$master findMTerm SCD] != "NULL" } {
+    set kind scan_flop
+  } elseif { [$master findMTerm GATE_N] != "NULL" } {
+    set kind lockup_latch
+  } elseif { [$master findMTerm GCLK] != "NULL" } {
+    set kind clock_gate
+  } elseif { $cell != "" && [get_property $cell is_buffer] } {
+    set kind buffer
+  } elseif { $cell != "" && [get_property $cell is_inverter] } {
+    set kind inverter
+  } elseif { [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isInputSignal}] 1] < 0 } {
+    set kind tie
+  } else {
+    set kind logic
+  }
+  dict update kinds $kind entry {
+    lassign [expr { [info exists entry] ? $entry : {0 0.0} }] count sum
+    set entry [list [incr count] [expr { $sum + [area $master] }]]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr { double([$core dx]) * [$core dy] / $micron / $micron }]
+set total 0.0
+set cells 0
+puts [format "%-14s %8s %12s" kind cells "area um2"]
+foreach kind [lsort [dict keys $kinds]] {
+  lassign [dict get $kinds $kind] count sum
+  puts [format "%-14s %8d %12.0f" $kind $count $sum]
+  set total [expr { $total + $sum }]
+  if { $kind != "sram" } {
+    incr cells $count
+  }
+}
+puts [format "%-14s %8d %12.0f" "all but SRAMs" $cells [expr { $total - [lindex [dict get $kinds sram] 1] }]]
+puts [format "core %.0f um2, utilization %.2f%%" $core_area [expr { 100.0 * $total / $core_area }]]
+
+# Timing at each corner, ideal clocks, with the SDC's derates and uncertainty
+foreach scene [sta::scenes] {
+  puts [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns   hold WNS %7.3f ns  TNS %9.3f ns" [$scene name] \
+    [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
+    [expr { 1e9 * [sta::worst_slack_scene $scene min] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene min] }]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
