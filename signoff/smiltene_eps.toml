@@ -1,6 +1,9 @@
 include = "signoff/smiltene_eps.limits.toml"
 design = "design.json"
 
+# axi_clk is divided from core_clk outside the block, so the two keep a fixed phase
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/smiltene_eps/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/smiltene_eps/base/6_final.def"
@@ -73,3 +76,14 @@ output_ns = [0.0, 3.75]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from axi_clk to core_clk flops holds one lockup latch behind its last axi_clk flop, open while that clock is low"
+
+# Register inputs that no field reads
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are decoded on address bits 7:2 and every access is a whole word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies in the upper data bits or in byte lanes 2 and 3"
