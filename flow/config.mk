@@ -77,3 +77,22 @@ export SCAN_PORT_BUFFER = sg13g2_buf_2 A X
 # Placement checks
 export FANOUT_LIMIT = 16
 export FANOUT_GROUPS = window=*u_window.* delay_line=*u_delay_line.* direction=*u_min_select.gen_direction_copy*
+
+# Clock tree
+# The timing repair after the tree runs in POST_CTS_TCL, behind the SDC read
+# again with the tree built.
+export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
+export CTS_CORE_CLOCK_PORT = core_clk
+export CTS_BALANCED_CLOCK_PORT = axi_clk
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antennas.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_RATIO_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -29,7 +29,7 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 
-# The site grid sets the columns, so the east pair starts on a site.
+# Both columns start on a site, which is also a Metal2 and Metal4 track.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set pin_halo [um $::env(FLOORPLAN_PIN_HALO)]
 set side_halo [um $::env(FLOORPLAN_SIDE_HALO)]

@@ -26,10 +26,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
-.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-checks flow-figures flow-picture \
+.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-checks \
+  flow-figures flow-picture \
   flow-clean-floorplan flow-clean-place
 
 # A new netlist or SDC invalidates every stage from the first database on.
@@ -60,6 +62,16 @@ flow-floorplan: $(FLOW_INPUTS)
 flow-place: $(FLOW_INPUTS)
 	$(FLOW_MAKE) place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-checks
+
+flow-cts: $(FLOW_INPUTS)
+	$(FLOW_MAKE) cts
+
+flow-route: $(FLOW_INPUTS)
+	$(FLOW_MAKE) route
+
+# Fill, final report and GDS
+flow-final: $(FLOW_INPUTS)
+	$(FLOW_MAKE) finish
 
 flow-checks:
 	$(FLOW_RUN) CHECK_DATABASE=2_floorplan RUN_SCRIPT=$(abspath flow/checks.tcl) RUN_LOG_NAME_STEM=2_checks

@@ -1,0 +1,149 @@
+# After the clock tree: SRAM clocks, the constraints again, timing repair
+
+set block [ord::get_db_block]
+
+proc is_buffer { inst } {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  return [expr { $cell != "" && [get_property $cell is_buffer] }]
+}
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc location { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Flops that take an SRAM's read data, through buffers if repair put any in
+proc capture_flops { sram } {
+  set flops {}
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while { $nets != {} } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      if { [$inst findITerm CLK] != "NULL" && [[$load getMTerm] getName] == "D" } {
+        lappend flops $inst
+      } elseif { [is_buffer $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# SRAM clocks: each SRAM's clock pins join the net one level above the leaf
+# net of its nearest capture flop, so that the SRAM is clocked a buffer's
+# delay ahead of the flops that take its data. That leaves the read path
+# its full period and gives the hold checks at the SRAM's inputs margin.
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm gated_net
+  set sram [$iterm getInst]
+  set pin [location $iterm]
+  set nearest ""
+  foreach flop [capture_flops $sram] {
+    set clock_pin [$flop findITerm CLK]
+    if { $nearest == "" || [distance [location $clock_pin] $pin] < [distance [location $nearest] $pin] } {
+      set nearest $clock_pin
+    }
+  }
+  if { $nearest == "" } {
+    utl::error FLW 43 "[$sram getName] has no capture flops."
+  }
+  set leaf [$nearest getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set net $leaf
+  if { [is_buffer $driver] } {
+    foreach input [$driver getITerms] {
+      if { [$input isInputSignal] } {
+        set net [$input getNet]
+      }
+    }
+  }
+  $iterm connect $net
+  utl::info FLW 44 "[$sram getName]/[[$iterm getMTerm] getName] on [$net getName], above [[$nearest getInst] getName]."
+}
+
+# Mean late clock arrival at a clock's registers
+proc mean_arrival { clock } {
+  set sum 0.0
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / max(1, [llength $pins]) }]
+}
+
+# axi_clk meets core_clk in phase at the pins, and registers pass data
+# between them, so its small tree gets the big one's insertion delay: buffers
+# of the tree's own kind go in at its root, by the port, one at a time.
+estimate_parasitics -placement
+set port [$block findBTerm $::env(CTS_BALANCED_CLOCK_PORT)]
+set kinds [dict create]
+foreach pin [all_registers -clock [get_clocks $::env(CTS_BALANCED_CLOCK_PORT)] -clock_pins] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if { $driver != "NULL" && [is_buffer [$driver getInst]] } {
+    dict incr kinds [[[$driver getInst] getMaster] getName]
+  }
+}
+set tree_buffer [lindex [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0]
+set pin_box [$port getBBox]
+set target [mean_arrival $::env(CTS_CORE_CLOCK_PORT)]
+set arrival [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT)]
+set added 0
+while { 1 } {
+  set before $arrival
+  set name "$::env(CTS_BALANCED_CLOCK_PORT)_balance_$added"
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $tree_buffer \
+    -location [list [expr { [$pin_box xMin] / 1000.0 }] [expr { [[$block getCoreArea] yMin] / 1000.0 + 5 }]] \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+  set arrival [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT)]
+  incr added
+  if { $arrival >= $target || $target - $arrival < ($arrival - $before) / 2 || $added >= 20 } {
+    break
+  }
+}
+utl::info FLW 45 [format "%s: %d buffers at the root, mean arrival %.3f ns against %.3f ns of %s." \
+  $::env(CTS_BALANCED_CLOCK_PORT) $added $arrival $target $::env(CTS_CORE_CLOCK_PORT)]
+detailed_placement
+
+# Constraints again, now that the tree is built, so that the port budgets
+# count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Clock arrival at each SRAM against its capture flops
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set sram [$iterm getInst]
+  set sram_arrival [get_property [get_pins "[$sram getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  set flop_arrivals [lmap flop [capture_flops $sram] {get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise}]
+  utl::info FLW 46 [format "%s/%s clocked at %.3f ns, its %d capture flops at %.3f to %.3f ns." \
+    [$sram getName] [[$iterm getMTerm] getName] $sram_arrival [llength $flop_arrivals] \
+    [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+}
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
