@@ -150,14 +150,22 @@ foreach inst $srams {
   } else {
     fail "$name is [$inst getOrient], not $wanted"
   }
+  set pins 0
+  set away 0
   foreach iterm [$inst getITerms] {
     if { ![$iterm isInputSignal] && ![$iterm isOutputSignal] } {
       continue
     }
+    incr pins
     set pin [$iterm getBBox]
     if { ($wanted == "R0" && [$pin yMin] != [$box yMin]) || ($wanted == "MX" && [$pin yMax] != [$box yMax]) } {
-      fail "$name/[[$iterm getMTerm] getName] does not face the channel"
+      incr away
     }
+  }
+  if { $away } {
+    fail "$away of the $pins signal pins of $name do not face the channel"
+  } else {
+    pass "all $pins signal pins of $name face the channel"
   }
 }
 if { [llength $north] == 2 && [llength $south] == 2 } {
@@ -242,7 +250,7 @@ set misplaced 0
 set signal_ports 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { [[$bterm getNet] getSigType] != "SIGNAL" } {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
     continue
   }
   incr signal_ports
@@ -429,6 +437,7 @@ set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 set supply_layers {Metal1 Metal5 TopMetal1}
 set drawn [dict create]
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   set supply [expr { [$net getSigType] in {POWER GROUND} }]
   foreach swire [$net getSWires] {
@@ -447,14 +456,27 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      dict incr drawn [$layer getName]
-      if { [$layer getRoutingLevel] > $top_signal } {
-        fail "signal [$net getName] is routed on [$layer getName]"
-      }
+  if { $wire == "NULL" } {
+    continue
+  }
+  # Decoder codes: 0 to 5 are path segments and points, 6 and 7 vias, 12 the end.
+  $decoder begin $wire
+  set highest 0
+  while { [set code [$decoder next]] != 12 } {
+    if { $code <= 5 } {
+      set layer [$decoder getLayer]
+    } elseif { $code == 6 } {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif { $code == 7 } {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } else {
+      continue
     }
+    dict incr drawn [$layer getName]
+    set highest [expr { max($highest, [$layer getRoutingLevel]) }]
+  }
+  if { $highest > $top_signal } {
+    fail "signal [$net getName] is routed above [setting MAX_ROUTING_LAYER]"
   }
 }
 foreach bterm [$block getBTerms] {

@@ -8,11 +8,40 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $::env(PICTURE_DEF)
 file delete -force $picture
 
-# About 900 pixels across, which keeps the file small. Supply nets and the
+# Cells of the data flow's blocks in colours, west to east. Synthesis names
+# only the flops after the RTL, so the picture shows the registers and
+# leaves the logic between them out.
+set blocks {
+  *u_line_buffer.* 0
+  *u_framer.* 0
+  *u_datapath.u_window.* 1
+  *u_datapath.gen_direction* 2
+  *u_datapath.u_delay_line.* 3
+  *u_datapath.u_min_select.* 4
+  *u_datapath.u_tap_select.* 5
+  *u_datapath.u_output_stage.* 5
+  *u_axi_regs.* 6
+  *u_status.* 6
+}
+set commands {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set name [$inst getName]
+  foreach { pattern group } $blocks {
+    if { [string match $pattern $name] } {
+      lappend commands [list gui::highlight_inst $name $group]
+      break
+    }
+  }
+}
+
+# About 700 pixels across, which keeps the file small. Supply nets and the
 # TopMetal1 straps are hidden, or they cover the cells.
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr { double([$die dx]) / [[ord::get_db_block] getDefUnits] / 900.0 }]
-gui::show [join [list \
+set resolution [expr { double([$die dx]) / [[ord::get_db_block] getDefUnits] / 700.0 }]
+gui::show [join [concat [list \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible true} \
   {gui::set_display_controls "Layers/TopMetal1" visible false} \
@@ -22,8 +51,9 @@ gui::show [join [list \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Shape Types/*" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  {gui::fit} \
-  "save_image -resolution $resolution $picture"] "; "] false
+  {gui::set_display_controls "Instances/StdCells/*" visible false}] \
+  $commands \
+  [list {gui::fit} "save_image -resolution $resolution $picture"]] "; "] false
 
 if { ![file exists $picture] } {
   utl::error CHK 20 "No picture was written to $picture."

@@ -1,12 +1,23 @@
-# Utilization, cell counts and timing of a placed database
+# Utilization, cell counts and timing of a placed or routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(FIGURES_DATABASE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# From the clock tree on, clocks are propagated and port budgets follow them;
+# a routed stage is timed with its extracted parasitics.
+set ::clock_tree_built [regexp {^[4-6]_} $stage]
 read_sdc $::env(SDC_FILE)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set micron [$block getDefUnits]
@@ -32,6 +43,8 @@ foreach inst [$block getInsts] {
     set kind buffer
   } elseif { $cell != "" && [get_property $cell is_inverter] } {
     set kind inverter
+  } elseif { [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1] < 0 } {
+    set kind fill
   } elseif { [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isInputSignal}] 1] < 0 } {
     set kind tie
   } else {
@@ -51,14 +64,15 @@ foreach kind [lsort [dict keys $kinds]] {
   lassign [dict get $kinds $kind] count sum
   puts [format "%-14s %8d %12.0f" $kind $count $sum]
   set total [expr { $total + $sum }]
-  if { $kind != "sram" } {
+  if { $kind ni {sram fill} } {
     incr cells $count
   }
 }
-puts [format "%-14s %8d %12.0f" "all but SRAMs" $cells [expr { $total - [lindex [dict get $kinds sram] 1] }]]
-puts [format "core %.0f um2, utilization %.2f%%" $core_area [expr { 100.0 * $total / $core_area }]]
+set fill [expr { [dict exists $kinds fill] ? [lindex [dict get $kinds fill] 1] : 0.0 }]
+puts [format "%-14s %8d %12.0f" "placed cells" $cells [expr { $total - $fill - [lindex [dict get $kinds sram] 1] }]]
+puts [format "core %.0f um2, utilization %.2f%% without fill" $core_area [expr { 100.0 * ($total - $fill) / $core_area }]]
 
-# Timing at each corner, ideal clocks, with the SDC's derates and uncertainty
+# Timing at each corner, with the SDC's derates and uncertainty
 foreach scene [sta::scenes] {
   puts [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns   hold WNS %7.3f ns  TNS %9.3f ns" [$scene name] \
     [expr { 1e9 * [sta::worst_slack_scene $scene max] }] [expr { 1e9 * [sta::total_negative_slack_scene_cmd $scene max] }] \
