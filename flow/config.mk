@@ -86,6 +86,7 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
 export CTS_CORE_CLOCK_PORT = core_clk
 export CTS_BALANCED_CLOCK_PORT = axi_clk
 export CTS_CLUSTER_SIZE = 8
+export CTS_SRAM_CLOCK_LEAD = 0.08 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0.1

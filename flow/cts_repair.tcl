@@ -47,36 +47,89 @@ proc capture_flops { sram } {
   return $flops
 }
 
-# SRAM clocks: each SRAM's clock pins join the net one level above the leaf
-# net of its nearest capture flop, so that the SRAM is clocked a buffer's
-# delay ahead of the flops that take its data. That leaves the read path
-# its full period and gives the hold checks at the SRAM's inputs margin.
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm gated_net
-  set sram [$iterm getInst]
-  set pin [location $iterm]
-  set nearest ""
-  foreach flop [capture_flops $sram] {
-    set clock_pin [$flop findITerm CLK]
-    if { $nearest == "" || [distance [location $clock_pin] $pin] < [distance [location $nearest] $pin] } {
-      set nearest $clock_pin
-    }
-  }
-  if { $nearest == "" } {
-    utl::error FLW 43 "[$sram getName] has no capture flops."
-  }
-  set leaf [$nearest getNet]
-  set driver [[$leaf getFirstOutput] getInst]
-  set net $leaf
-  if { [is_buffer $driver] } {
-    foreach input [$driver getITerms] {
-      if { [$input isInputSignal] } {
-        set net [$input getNet]
+# Nets of the tree below a clock gate's output, with their drivers
+proc tree_nets { root } {
+  set found {}
+  set nets [list $root]
+  while { $nets != {} } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { [$load isInputSignal] && [is_buffer $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
   }
-  $iterm connect $net
-  utl::info FLW 44 "[$sram getName]/[[$iterm getMTerm] getName] on [$net getName], above [[$nearest getInst] getName]."
+  return $found
+}
+
+proc loads { net } {
+  return [llength [lmap iterm [$net getITerms] {expr { [$iterm isInputSignal] ? $iterm : [continue] }}]]
+}
+
+proc arrival { iterm } {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# SRAM clocks: each pin joins the nearest net of the tree that has room
+# under the fanout limit and whose driver switches within a window ahead of
+# the SRAM's earliest capture flop. The window's near end leaves room for the
+# new wire and load. The SRAM is then clocked no later than
+# the flops that take its data, which leaves the read path its period, and
+# the hold checks at its inputs gain the difference.
+estimate_parasitics -placement
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+lassign $::env(CTS_SRAM_CLOCK_LEAD) least_lead most_lead
+set candidates {}
+foreach entry $::sram_clock_pins {
+  set gated_net [lindex $entry 1]
+  foreach net [tree_nets $gated_net] {
+    set driver [$net getFirstOutput]
+    if { [lsearch -exact $candidates $net] < 0 && [is_buffer [$driver getInst]] } {
+      lappend candidates $net
+    }
+  }
+}
+set room [dict create]
+set times [dict create]
+foreach net $candidates {
+  dict set room $net [expr { $fanout_limit - [loads $net] }]
+  dict set times $net [arrival [$net getFirstOutput]]
+}
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set sram [$iterm getInst]
+  set pin [location $iterm]
+  set flops [capture_flops $sram]
+  if { $flops == {} } {
+    utl::error FLW 43 "[$sram getName] has no capture flops."
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap flop $flops {arrival [$flop findITerm CLK]}]]
+  set best ""
+  foreach net $candidates {
+    set time [dict get $times $net]
+    if { [dict get $room $net] < 1 || $time > $earliest - $least_lead || $time < $earliest - $most_lead } {
+      continue
+    }
+    set reach [distance [location [$net getFirstOutput]] $pin]
+    if { $best == "" || $reach < $best_reach } {
+      set best $net
+      set best_reach $reach
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 47 "No clock net with room for [$sram getName]/[[$iterm getMTerm] getName]."
+  }
+  $iterm connect $best
+  dict incr room $best -1
+  utl::info FLW 44 [format "%s/%s on %s, %.0f um from its driver." [$sram getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr { $best_reach / 1000.0 }]]
 }
 
 # Mean late clock arrival at a clock's registers
@@ -92,7 +145,6 @@ proc mean_arrival { clock } {
 # axi_clk meets core_clk in phase at the pins, and registers pass data
 # between them, so its small tree gets the big one's insertion delay: buffers
 # of the tree's own kind go in at its root, by the port, one at a time.
-estimate_parasitics -placement
 set port [$block findBTerm $::env(CTS_BALANCED_CLOCK_PORT)]
 set kinds [dict create]
 foreach pin [all_registers -clock [get_clocks $::env(CTS_BALANCED_CLOCK_PORT)] -clock_pins] {

@@ -131,13 +131,23 @@ set axi_start [expr { $control_end + $clock_pitch }]
 set axi_end [expr { $axi_start + [um $::env(FLOORPLAN_AXI_PIN_SPAN)] }]
 set_io_pin_constraint -pin_names [ports s_axi_*] -group -order -region [edge_span bottom $axi_start $axi_end]
 
-# Scan pins pair up, in the west-to-east order of the chains' stripes.
+# Scan pins pair up and spread evenly over the rest of the south edge, so
+# that the chains, which take their stripes in the pins' west-to-east order,
+# start and end near them.
 set scan_pins {}
 foreach in [ports scan_in*] out [ports scan_out*] {
   lappend scan_pins $in $out
 }
-set_io_pin_constraint -pin_names $scan_pins -group -order \
-  -region [edge_span bottom [expr { $axi_end + $clock_pitch }] [expr { $core_urx - $pin_halo }]]
+set scan_start [expr { $axi_end + $clock_pitch }]
+set scan_step [expr { ($core_urx - $pin_halo - $scan_start) / [llength $scan_pins] }]
+set position 0
+foreach name $scan_pins {
+  set x [expr { $scan_start + ($position + 0.5) * $scan_step }]
+  place_pin -pin_name $name -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
+    -location [list [expr { double($x) / $micron }] [expr { double([$die yMin]) / $micron }]] \
+    -pin_size {0.3 1.0} -force_to_die_boundary
+  incr position
+}
 
 place_pins -hor_layers $::env(FLOORPLAN_HORIZONTAL_PIN_LAYER) -ver_layers $::env(FLOORPLAN_VERTICAL_PIN_LAYER) -min_distance 2 \
   -corner_avoidance $::env(FLOORPLAN_PIN_HALO)
