@@ -316,6 +316,39 @@ proc source_port { net } {
   }
   return ""
 }
+# The next cell of a chain behind a net: a scan flop's SCD, a lockup latch's
+# D or the chain's scan output, searched through cells with one input.
+proc chain_step { net out_name } {
+  set nets [list $net]
+  for { set depth 0 } { $depth < 16 && $nets != {} } { incr depth } {
+    set further {}
+    foreach net $nets {
+      if { [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $out_name] >= 0 } {
+        return [list port ""]
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if { [is_scan_cell $inst] && $pin == "SCD" } {
+          return [list flop $inst]
+        } elseif { [$inst findITerm GATE_N] != "NULL" && $pin == "D" } {
+          return [list latch $inst]
+        } elseif { [llength [signal_iterms $inst in]] == 1 && [llength [signal_iterms $inst out]] == 1 } {
+          set output [[lindex [signal_iterms $inst out] 0] getNet]
+          if { $output != "NULL" } {
+            lappend further $output
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list none ""]
+}
+
 proc is_scan_cell { inst } {
   set master [$inst getMaster]
   return [expr { [$master findMTerm SCD] != "NULL" && [$master findMTerm SCE] != "NULL" }]
@@ -336,36 +369,25 @@ foreach in_name $chain_ports {
   set latches 0
   set reached 0
   for { set step 0 } { $step < 100000 } { incr step } {
-    if { [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $out_name] >= 0 } {
+    lassign [chain_step $net $out_name] kind inst
+    set next ""
+    if { $kind == "port" } {
       set reached 1
       break
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
+    } elseif { $kind == "flop" } {
+      set next [[$inst findITerm Q] getNet]
+      lappend flops $inst
+      set domain [source_port [[$inst findITerm CLK] getNet]]
+      if { [llength $domains] && [lindex $domains end] != $domain && [lindex $domains end] != "latch" } {
+        fail "chain $index passes from [lindex $domains end] to $domain at [$inst getName] without a lockup latch"
       }
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if { [is_scan_cell $inst] && $pin == "SCD" } {
-        set next [[$inst findITerm Q] getNet]
-        lappend flops $inst
-        set domain [source_port [[$inst findITerm CLK] getNet]]
-        if { [llength $domains] && [lindex $domains end] != $domain && [lindex $domains end] != "latch" } {
-          fail "chain $index passes from [lindex $domains end] to $domain at [$inst getName] without a lockup latch"
-        }
-        lappend domains $domain
-        break
-      } elseif { [$inst findITerm GATE_N] != "NULL" && $pin == "D" } {
-        set next [[lindex [signal_iterms $inst out] 0] getNet]
-        lappend domains latch
-        incr latches
-        if { [[$inst findITerm RESET_B] getNet] == "NULL" || [source_port [[$inst findITerm RESET_B] getNet]] != "" } {
-          fail "lockup latch [$inst getName] has no tie on RESET_B"
-        }
-        break
-      } elseif { [llength [signal_iterms $inst in]] == 1 } {
-        set next [[lindex [signal_iterms $inst out] 0] getNet]
+      lappend domains $domain
+    } elseif { $kind == "latch" } {
+      set next [[lindex [signal_iterms $inst out] 0] getNet]
+      lappend domains latch
+      incr latches
+      if { [[$inst findITerm RESET_B] getNet] == "NULL" || [source_port [[$inst findITerm RESET_B] getNet]] != "" } {
+        fail "lockup latch [$inst getName] has no tie on RESET_B"
       }
     }
     if { $next == "" || $next == "NULL" } {
