@@ -85,10 +85,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
 export CTS_CORE_CLOCK_PORT = core_clk
 export CTS_BALANCED_CLOCK_PORT = axi_clk
+# The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_SRAM_CLOCK_LEAD = 0.08 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
+# Hold into the SRAMs' inputs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
@@ -96,4 +98,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antennas.tcl
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_RATIO_MARGIN = 30
+# No decap cells: they break the kit's rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
