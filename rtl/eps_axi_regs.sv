@@ -118,28 +118,37 @@ module eps_axi_regs (
     end
   end
 
-  // register clock gates
+  // Register clock gates. They also open during reset, so that the clear reaches the registers in a
+  // simulation that starts with the reset already asserted, where an asynchronous clear acts only at an
+  // edge.
   logic line_length_clk;
   logic frame_lines_clk;
   logic gain_clk;
+  logic line_length_clock_enable;
+  logic frame_lines_clock_enable;
+  logic gain_clock_enable;
+
+  assign line_length_clock_enable = line_length_write | !reset_n;
+  assign frame_lines_clock_enable = frame_lines_write | !reset_n;
+  assign gain_clock_enable = gain_write | !reset_n;
 
   eps_clock_gate u_line_length_gate (
     .clk       (clk),
-    .enable    (line_length_write),
+    .enable    (line_length_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (line_length_clk)
   );
 
   eps_clock_gate u_frame_lines_gate (
     .clk       (clk),
-    .enable    (frame_lines_write),
+    .enable    (frame_lines_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (frame_lines_clk)
   );
 
   eps_clock_gate u_gain_gate (
     .clk       (clk),
-    .enable    (gain_write),
+    .enable    (gain_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (gain_clk)
   );

@@ -167,12 +167,16 @@ module smiltene_eps (
     .busy          (status_busy)
   );
 
-  // core clock gate
+  // Core clock gate, open while BUSY is set and during reset. Reset opens it so that the clear reaches
+  // the gated flops in a simulation that starts with the reset already asserted.
   logic filter_clk;
+  logic filter_clock_enable;
+
+  assign filter_clock_enable = status_busy | !core_reset_n;
 
   eps_clock_gate u_core_gate (
     .clk       (core_clk),
-    .enable    (status_busy),
+    .enable    (filter_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (filter_clk)
   );
