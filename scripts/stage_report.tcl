@@ -9,10 +9,13 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_verilog $::env(NETLIST)
 link_design smiltene_eps
+read_sdc $sdc
+
+# A routed netlist comes with its parasitics and a built clock tree
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
 }
-read_sdc $sdc
 
 # Stages by the registers that capture them, edge E1 to E7
 set stages {
