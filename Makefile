@@ -49,7 +49,20 @@ place: flow-place
 $(PLACED_NETLIST): $(PLACED_DEF)
 	DEF=$< NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit scripts/def_netlist.tcl
 
-views: flow-views
+# Hand-off views of the routed block, each corner's timing model in a session of its own
+VIEWS_DIR := build/views
+
+# The models are timed without the ports' driving cell, which would count into every arc.
+views: flow-final
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	for corner in slow fast; do \
+	  $(FLOW_RUN) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_DIR)/model.sdc) \
+	    RUN_SCRIPT=$(abspath scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 
 # Sign-off
 signoff: flow-final
