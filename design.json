@@ -28,12 +28,26 @@
     {"port": "axi_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
-    "top": null,
-    "files": [],
-    "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "top": "smiltene_eps_tb",
+    "files": ["tb/smiltene_eps_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=filter",
+      "+test=geometry",
+      "+test=registers",
+      "+test=input_errors",
+      "+test=status_clear",
+      "+test=gain_timing",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=random",
+      "+test=cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eps_model.py",
