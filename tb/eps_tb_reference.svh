@@ -118,7 +118,6 @@
   localparam int CONTENT_KINDS = 9;
 
   function automatic int unsigned mix(int unsigned a, int unsigned b, int unsigned c);
-    /*verilator no_inline_task*/
     int unsigned x;
     x = a * 32'h9E3779B1 ^ b * 32'h85EBCA77 ^ c * 32'hC2B2AE3D;
     x = x ^ (x >> 15);
@@ -130,7 +129,6 @@
   endfunction
 
   function automatic int clamp_byte(int value);
-    /*verilator no_inline_task*/
     if (value < 0) return 0;
     if (value > 255) return 255;
     return value;
@@ -138,7 +136,6 @@
 
   // Content of pixel (row, column); the direction of edges and lines is picked by the seed
   function automatic bit [7:0] content_pixel(int kind, int unsigned content_seed, int row, int column);
-    /*verilator no_inline_task*/
     int unsigned h;
     int direction;
     int x;
