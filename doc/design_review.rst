@@ -5,7 +5,8 @@ Smiltene-EPS Design Review
 The plan was reviewed before design work by working concrete cases through it, and each fault found has a
 failing case. The first nine came from that review and the last four from reading the plan again while the
 specification was written. The plan and Smiltene-EPS Specification include all the fixes. The last column names
-the testbench run (+test=NAME) or the run record that shows each case handled.
+the testbench run (+test=NAME) or the run record, First synthesis or First layout, that shows each case handled,
+and says what is not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ the testbench run (+test=NAME) or the run record that shows each case handled.
      - critical
      - TAPS stays 9. The first synthesis count is recorded, and the planned size is corrected if it is far
        from 31,000.
-     - first synthesis cell count, in its run record
+     - First synthesis, section Cell count
    * - 2
      - With the last compare level in a stage of its own, stage E6 uses about 2.95 ns of 8.333 ns and leaves
        65% of the period unused. The tail from a registered direction to the clamp, about 7.3 ns, is too
@@ -33,7 +34,8 @@ the testbench run (+test=NAME) or the run record that shows each case handled.
      - critical
      - The last compare shares E6 with its buffer tree and the tap select. Five stages from the window to the
        output register, latency 8. The first synthesis reports each stage.
-     - stage-balance script on placed and final timing
+     - First synthesis, section Stage delays (69 to 73% used at E2 to E7). The stage report on placed and final
+       timing is not recorded yet.
    * - 3
      - GAIN was copied at the input start of frame. At minimum blanking the next tuser comes one cycle after
        the last border slot, so the last 7 output pixels of a frame left with the next frame's gain. An AXI
@@ -70,39 +72,40 @@ the testbench run (+test=NAME) or the run record that shows each case handled.
      - major
      - The followpins join the vertical TopMetal1 straps through via stacks. Metal5 straps cross the SRAMs'
        Metal4 supply pins and join TopMetal1.
-     - sign-off grid and ir checks
+     - First layout, section Timing (the sign-off grid check passed). The sign-off IR check is not run yet.
    * - 8
      - The kit's Liberty allows a fanout of 8 on any net, which sign-off holds, so copies sized for the 16
        sinks of the requirements would leave buffers in the E3 paths.
      - minor
      - The copies of the center taps and the direction are sized for 8 sinks.
-     - fanout script after placement, sign-off electrical check
+     - First layout, sections Checks (fanout check after placement) and Timing (sign-off electrical check)
    * - 9
      - The plan took 0.15 ns for the scan flop setup, where the slow corner gives about 0.30 ns, and counted
        75 window positions with squares where 77 are needed.
      - minor
      - Figures corrected. The SRAM read keeps about 1.0 ns.
-     - SRAM read path in the first placed timing report, in its run record
+     - First layout, section Timing (the SRAM read is the worst setup path, +1.013 ns after routing)
    * - 10
      - The output stage loaded GAIN from the register at output pixel (0, 0), four lines after the start of
        frame, so a GAIN write or an AXI reset in those four lines changed the frame in progress.
      - major
-     - GAIN is copied at the input start of frame and carried down the pipeline with the (0, 0) marker.
+     - GAIN is copied at the input start of frame, and the output stage loads its own copy from it when the
+       (0, 0) marker enters E2.
      - gain_timing
    * - 11
      - An asynchronous reset assertion in one domain could catch registers that the other domain reads in the
        middle of a write through their enables, so a LINE_LENGTH write from 0x200 to 0x100 could be captured
        as 0x300 or 0.
      - major
-     - Every flop of a domain takes the reset synchronized on both edges, so assertion too falls on a clock
-       edge.
-     - core_reset, axi_reset
+     - Every control flop of a domain and every flop that the other domain reads takes the reset synchronized
+       on both edges, so assertion too falls on a clock edge.
+     - core_reset, axi_reset, both_resets
    * - 12
      - An AXI reset alone after an odd number of STATUS writes returned the toggle to 0 while the core's copy
        held 1, so the core repeated the last clear and could lose a flag set since.
      - major
      - The AXI reset clears the mask with the toggle, so that difference clears nothing.
-     - axi_reset
+     - status_clear (an AXI reset after one to four STATUS writes)
    * - 13
      - A frame with more lines than FRAME_LINES sent its extra lines into the bottom flush, and the plan did
        not say which of the two won.

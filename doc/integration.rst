@@ -106,21 +106,20 @@ Pins and supplies
      - Ports
      - Pins
    * - West
-     - pixel input (s_axis_*), at the height of the channel between the SRAMs, about half the die height
+     - pixel input (s_axis_*), at the height of the channel between the SRAMs, y 430.5 to 438.9 µm
      - 11
    * - East
-     - pixel output (m_axis_*), near the output stage
+     - pixel output (m_axis_*), near the output stage, y 430.5 to 438.9 µm
      - 11
    * - South
-     - AXI4-Lite, clocks, resets and scan, east of the SRAM group
+     - AXI4-Lite, clocks, resets and scan, east of the SRAM group, with core_clk at the middle (x 901.92 µm)
      - 120
    * - North
      - none
      - 0
 
-The outline is not frozen yet (Smiltene-EPS Specification, section RTL freeze). The planned die is about
-twice as wide as tall (Smiltene-EPS Specification, section Area and outline), and the LEF gives the final size
-and every pin.
+The current die is 1803.84 × 899.64 µm (Smiltene-EPS Specification, section Outline). It is frozen at RTL
+freeze, which is not declared yet, and the LEF gives the final size and every pin.
 
 Signals route on Metal1 to Metal5 inside the block. VDD and VSS are vertical TopMetal1 straps across the whole
 block, 2.2 µm wide in pairs at a pitch of 75.6 µm, and they are the supply pins. The chip connects them from

@@ -174,7 +174,7 @@ are the values of LINE_LENGTH and FRAME_LINES that its start of frame copies (se
    cycles).
 4. The frame has R lines.
 5. After the last pixel of the frame at edge n, no pixel is transferred before edge n + 5 + 4·(L + 4) (four
-   idle cycles and four idle lines).
+   idle cycles and four idle lines, each of which counts L + 4 cycles).
 
 s_axis_tvalid may be low inside a line. Such a bubble moves nothing, and the line continues with the next
 transferred pixel. The gaps between lines may vary as long as each keeps rule 3. At full rate a frame of
@@ -219,7 +219,8 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
      - The pixel starts a new frame as its pixel (0, 0). The rest of the old frame is not produced, and the
        output line in progress ends without tlast.
      - SOF_IN_LINE
-   * - A line starts within four cycles of the last (a pixel at edge e_k + 1 to e_k + 4) with tuser = 0
+   * - A line starts within four cycles of the last real line (a pixel at edge e_k + 1 to e_k + 4) with
+       tuser = 0
      - The pixel is dropped and the border cycle happens as usual. The first pixel after the four border
        cycles becomes column 0 of the next line, so that line and the lines after it are framed from there.
      - LINE_GAP
@@ -238,18 +239,21 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
      - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
        pixels are dropped.
      - UNFRAMED
-   * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it
+   * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it, including the border cycles of
+       the virtual lines
      - The flush stops and the new frame starts. The bottom output lines not yet produced are dropped.
      - FLUSH_CUT
-   * - Pixels with tuser = 0 while no frame is open, for example after a reset until the next tuser
+   * - Pixels with tuser = 0 during the bottom flush, its border cycles included, or while no frame is open, for
+       example after a reset until the next tuser
      - The pixels are dropped.
      - UNFRAMED
    * - Pixels during a core reset
      - Ignored, as if tvalid were 0.
      - none
 
-Each flag of a pixel is set at the first core edge after the edge that transferred the pixel, and TLAST_ERR is
-checked only on pixels that are taken into a frame. A broken rule can lead to others, a short line giving
+Each flag of a pixel is set at the first core edge after the edge that transferred the pixel. The framer
+registers the broken rule at the pixel's edge n, and the flag takes it at edge n + 1. TLAST_ERR is checked only
+on pixels that are taken into a frame. A broken rule can lead to others, a short line giving
 TLAST_ERR on the following lines, for example.
 
 
@@ -343,7 +347,9 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
 A write changes its register at the handshake edge, so a read with a later handshake returns the new value.
 The core copies LINE_LENGTH, FRAME_LINES and GAIN when it accepts a start of frame, and the frame keeps those
 copies to its last output pixel. A start of frame transferred at a core edge after a write's handshake edge
-copies the new value, and one transferred at the handshake edge itself copies the old one.
+copies the new value, and one transferred at the handshake edge itself copies the old one, because the register
+changes only after that edge. The gain of a frame, which every one of its output pixels uses, is therefore the
+value that GAIN holds at the edge that transfers the frame's start of frame.
 
 BUSY reads 1 in a read whose handshake edge follows the transfer of an accepted start of frame. It reads 0 from
 the edge after the one that transfers the frame's last output pixel, if no new frame has started by then. A
@@ -434,11 +440,13 @@ Minimum length
 A reset port must be low at two consecutive rising edges of its clock with the clock running, which takes at
 least two periods (16.7 ns for core_rst_n and 33.3 ns for axi_rst_n). A low that starts close to an edge may be
 missed at that edge, so the second edge gives one clean sample, and that sample asserts the internal reset for at
-least one full cycle. One cycle is enough. All flops of the domain other than the synchronizer clear
-asynchronously as soon as the internal reset asserts, so the framer, the pipeline with its markers and output
-register, the flags, the AXI handshake, the registers and the clear toggle and mask are all cleared at once, and
-no pipeline or handshake needs further cycles. The line buffers are not cleared and need not be, because the rows
-of a new frame never read lines from before its row 0. The only state that passes between the clocks, the clear
+least one full cycle. One cycle is enough. Every control flop of the domain, and every flop that the other
+domain reads, clears asynchronously as soon as the internal reset asserts. The framer, the pipeline markers, the
+SRAM capture flops, the output register, the flags, the AXI handshake, the registers and the clear toggle and
+mask are therefore all cleared at once, and no pipeline or handshake needs further cycles. The data flops of the
+datapath (about 3,800) and the line buffers are not cleared and need not be. No output depends on the data flops
+before valid data has passed, because the markers and the output register are reset, and the rows of a new frame
+never read lines from before its row 0. The only state that passes between the clocks, the clear
 toggle, is made harmless because the mask is cleared with it. A shorter low either resets the domain fully or is
 not seen at all.
 

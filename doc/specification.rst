@@ -6,7 +6,7 @@ Smiltene-EPS smooths speckle in B-mode ultrasound images along the local edge di
 cardiac ultrasound SoC it sits between the scan converter, which sends it 8-bit log-compressed pixels at one
 per clock, and the display compositor, which takes the smoothed image at a fixed delay and draws overlay
 graphics on it. The chip has one smoother, so the block is built at its full size. It is a flat hard macro
-on IHP SG13G2, clocked at 120 MHz, with about 31,000 cells and four two-port SRAMs.
+on IHP SG13G2, clocked at 120 MHz, with about 23,600 cells at its first synthesis and four two-port SRAMs.
 
 For each pixel the block measures how much the image varies along eight lines through it, picks the line
 with the least variance and averages along that line. Speckle along an edge is smoothed while the edge itself
@@ -59,10 +59,21 @@ column c at edge n + 2, moved down by one line. Line 8 drops out.
      - line 8
      - {line 6, line 7}
 
-The new pixel is the arriving pixel, or line 1 in a virtual slot. A read is issued in every cycle in which a
-pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or in a virtual pixel slot) and never in a
-border slot. The write trails the read by two cycles and each row ends with four border slots, so a read and a
-write never meet on one address.
+The new pixel is the arriving pixel, held in a framer flop at E1, or line 1 in a virtual slot. RAM0's upper write
+byte therefore passes one 2:1 multiplexer before A_DIN[15:8], which takes line 1 from the capture flops in a
+virtual slot and the new pixel otherwise. Every other write byte goes from the capture flops to A_DIN without
+logic.
+
+A read is enabled in every cycle in which a pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or
+in a virtual pixel slot) and never in a border slot. The SRAMs are on the gated clock, so in IDLE with BUSY at 0
+no read takes place. The only slot that can follow is pixel (0, 0) of a new frame, which uses no SRAM data.
+
+In traffic that keeps the input rules, port A writes a column two edges after port B read it, when the reads have
+moved on to a later column or, at the end of a row, paused for its four border slots. A read and a write
+therefore never meet on one address. A start of frame at the edge right after the pixel or virtual pixel slot of
+column 1 (in mid-line or mid-flush, which breaks the rules) makes port B read and port A write column 1 at one
+edge. Only data that the new frame never uses is involved. The read belongs to row 0 of the new frame, which
+takes no line from the SRAMs, and no row of a frame reads lines from before its row 0.
 
 Both ports run on the gated core clock. Port B only reads and port A only writes. The pins are tied as
 follows: A_DLY = B_DLY = 1, A_BM = B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, all BIST inputs 0,
@@ -233,9 +244,10 @@ weighted sum and the gain term are not rounded on their own. Some examples:
 - Line taps all 120, x_a = 100, x_b = 110 and g = 8 (0.5) give N = 30,720 + 3,840 = 34,560 and out = 135.
 - N = 128 gives 1, N = −128 gives 0, and N = −129 gives −1, which is clamped to 0.
 
-The GAIN of a frame is the value copied at its accepted start of frame. It travels down the pipeline with the
-start-of-frame marker and is loaded into the output stage with output pixel (0, 0), so a register write or an
-AXI reset after the start of frame leaves the frame in progress unchanged.
+The gain of a frame is the value that the GAIN register holds at the edge that transfers the frame's start of
+frame (Smiltene-EPS Interface, section Registers), and every output pixel of the frame uses it. A register write
+or an AXI reset after the start of frame leaves the frame in progress unchanged. Section Pipeline gives the
+copies that carry it.
 
 
 Slots and borders
@@ -272,10 +284,14 @@ chosen at E1 and applied at E2:
      - shifts one column west, the new column enters at p = 8
    * - LOAD
      - slot with c = 0
-     - all nine columns take the new column, pixels and squares
+     - columns p = 4 to 8 take the new column, pixels and squares, and columns 0 to 3 shift as usual
    * - REPEAT
      - border slot
      - shifts one column west, and the east column enters again
+
+The first output of a row comes from its slot c = 4, four shifts or repeats after the LOAD, and by then columns
+0 to 3 hold the new column as well. The outputs are therefore those of loading all nine columns, and the four
+west columns need no load input.
 
 Rows are handled by the vertical multiplexer. Window row j takes line min(j, s), where s = min(k, 8) counts the
 rows of the frame so far (line 0 is the new pixel, and virtual rows count on). Rows before row 0 therefore
@@ -284,21 +300,24 @@ repeat row 0. In a virtual row the new pixel is line 1, so rows after R − 1 re
 Virtual rows
 ------------
 
-The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual row R starts in
-the cycle after the fourth border slot of row R − 1. Rows R to R + 3 follow back to back, each with L virtual
-pixel slots and four border slots, so a virtual row takes L + 4 cycles and the four take 4·(L + 4). These are
-the slots of the bottom four output rows, and they fit in the four idle lines that the input leaves after a
-frame. After the last border slot of row R + 3 the framer is idle. The gaps between real rows may vary, as
-long as each has its four border slots, but the virtual rows keep to this fixed timing.
+The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual row R starts in the
+cycle after the fourth border slot of row R − 1. Rows R to R + 3 follow back to back, each with L virtual pixel
+slots and four border slots, so a virtual row takes L + 4 cycles and the four take 4·(L + 4). These are the slots
+of the bottom four output rows. An idle line of the input counts L + 4 cycles, so they fit in the four idle lines
+that the input leaves after a frame, and at full rate the next start of frame may come 5 + 4·(L + 4) cycles after
+the last pixel of a frame at the earliest. After the last border slot of row R + 3 the framer is idle. The gaps
+between real rows may vary, as long as each has its four border slots, but the virtual rows keep to this fixed
+timing.
 
 Framer
 ------
 
 The framer acts in each core cycle according to its state before the cycle. Its states are IDLE (no frame
 open), LINE (row k in progress, 1 to L − 1 pixels received), BORDER (one of the four border slots after a
-row), GAP (row k < R − 1 has ended with its border slots, and row k + 1 has not begun) and FLUSH (virtual rows,
-their pixel and border slots). A cycle without an accepted pixel is a bubble in LINE, waits in GAP and IDLE,
-and is a slot in BORDER and FLUSH.
+real row), GAP (row k < R − 1 has ended with its border slots, and row k + 1 has not begun) and FLUSH (virtual
+rows, their pixel and border slots). The border slots of the virtual rows belong to FLUSH, so a tuser there sets
+FLUSH_CUT and a pixel without tuser sets UNFRAMED. A cycle without an accepted pixel is a bubble in LINE, waits in
+GAP and IDLE, and is a slot in BORDER and FLUSH.
 
 .. list-table::
    :header-rows: 1
@@ -371,37 +390,45 @@ Edges are counted from the edge n at which the input register takes the slot.
      - S1² and 9·S2 − S1² in one carry-save tree
      - 5 to 6 ns
    * - E5, n + 5
-     - compare, 8 to 2
+     - least variance of directions 0 to 3 and of 4 to 7, with their directions
      - two levels of compare and select
      - 5 ns
    * - E6, n + 6
-     - selected taps, carry-save form allowed
-     - last compare, its buffer tree to the select, 8-to-1 select of 11 taps, first levels of Σ w·x
+     - four pair sums of the selected taps, the center and 2·x_c − x_a − x_b
+     - last compare, 4-to-1 selects of both candidates' taps and a 2-to-1 select between them, pair sums
      - 5.3 ns
    * - E7, n + 7
      - output register
-     - rest of Σ w·x, gain term, final add, rounding and clamp
+     - weighted sum, gain term, final add, rounding and clamp
      - 6.2 ns
 
 The estimates are totals of a stage at the slow corner, clock-to-output, setup, uncertainty and derate
-included, from the kit's gate delays with short wires. The first synthesis reports each stage's delay and
-settles the split.
+included, from the kit's gate delays with short wires. The first synthesis (run record First synthesis, section
+Stage delays) used 7.13 ns at E1 and 5.60 to 6.07 ns at E2 to E7 without wires, which keeps the split.
 
 The output register is transferred at E8, n + 8, so the latency is 8 cycles against the bound of 14, with six
-cycles to spare. Every output flag (tvalid, tuser, tlast) and the frame's GAIN travel as markers beside their
-pixel, set at E1 and carried to E7.
+cycles to spare. Every output flag (tvalid, tuser, tlast) travels as a marker beside its pixel, set at E1 and
+carried to E7. The framer copies GAIN at each accepted start of frame and presents its copy at E1. The output
+stage loads its own copy from it when the (0, 0) marker enters E2 and uses that copy for the whole frame. The
+next frame's marker comes at least four rows of L + 4 slots after that frame's start, when every output of the
+frame before has left, so one copy suffices.
 
 The tail from a registered direction to the clamp is about 7.3 ns of logic, too long for one stage and too
 short for two. With the last compare in a stage of its own, E6 would use about 2.95 ns and leave 65% of the
-period unused, so the last compare shares E6 with the select.
+period unused, so the last compare shares E6 with the select. To keep E6 short, the taps of both candidates are
+selected while the last compare settles, and the compare only picks one of the two. The center tap is the same
+in every direction and needs no select.
 
-The delay line carries the 57 window positions, 8 bits each, through E3, E4 and E5 (3 × 456 = 1,368 flops) to
-the select at E6. Each stage moved ahead of the select would save 456 flops.
+The window register holds only the 77 positions that a tap uses or that shift into one, from the westmost
+used column of each row to p = 8, and each keeps its pixel and its square. The delay line carries the 57 used
+positions, 8 bits each, through E3, E4 and E5 (3 × 456 = 1,368 flops) to the select at E6. Each stage moved
+ahead of the select would save 456 flops.
 
 A center pixel bit feeds eight units, its shift multiplexer, the delay line and a scan input. After placement
 no flop in the window, the delay line or the direction select may drive more than 16 sinks, and the kit's
-Liberty allows a fanout of 8 on any net. The center taps and the direction therefore have copies in the RTL,
-sized for 8 sinks, placed from timing and kept by synthesis.
+Liberty allows a fanout of 8 on any net. The center pixel and its square therefore have three copies in the
+RTL, and each candidate direction of E5 has five, placed from timing and kept by synthesis. After the first
+placement no such flop drove more than 9 sinks (run record First layout, section Checks).
 
 
 Timing budgets
@@ -550,45 +577,39 @@ and the testbench share.
 Cells
 -----
 
-.. list-table:: Planned size, TAPS = 9 (estimate)
+The plan estimated 24,000 to 31,000 cells with about 4,600 flops, roughly two thirds of the cells in the
+directional units. The first synthesis (run record First synthesis, section Cell count) counted 23,579 cells
+with 4,101 flops, before scan replacement and layout repair. That is 24% below the plan's 31,000 and near its
+lower end, so this count replaces the planned size. No logic was added or removed to reach it.
+
+.. list-table:: Size, TAPS = 9
    :header-rows: 1
 
    * - Part
-     - Estimate
-   * - Window (81 × 8 pixel bits, 77 × 16 square bits)
-     - 1,880 flops, 1,880 multiplexers
+     - Plan (estimate)
+     - First synthesis
+   * - Window
+     - 81 × 8 pixel bits and 77 × 16 square bits, 1,880 flops
+     - 77 positions with pixel and square, and two center copies, 1,896 flops
    * - Delay line (57 × 8 bits, 3 stages)
      - 1,370 flops
+     - 1,368 flops
    * - Directional units, 8
      - 12,000 to 20,000 cells, 600 flops
+     - 424 flops
    * - Squarers, compare tree, select, output stage
      - 3,000 cells
+     - not counted by part
    * - Line buffer control, AXI4-Lite slave, resets
      - 1,500 cells
+     - not counted by part
+   * - Total
+     - 24,000 to 31,000 cells, about 4,600 flops
+     - 23,579 cells, 4,101 flops
 
-That is 24,000 to 31,000 cells with about 4,600 flops, roughly two thirds of them in the directional units.
-Squares are kept at 77 window positions, those from which the square can still shift to a used tap. The first
-synthesis counts the cells. If the count is far from 31,000 this section corrects the planned size, and no
-logic is added or removed to reach it. The sign-off size check uses a planned size of 62,000 cells, so it only
-catches a gross error, and the first synthesis count is compared with 31,000 instead.
-
-Area and outline
-----------------
-
-The outline is derived from the synthesized area at RTL freeze, by this method:
-
-1. Take the standard-cell area of the synthesized netlist, with each flop at the area of its scan twin.
-2. Add the four SRAMs, 4 × 88,481.6 µm² = 353,926 µm² (each 402.61 × 219.77 µm).
-3. Divide by the starting utilization of 53%. The utilization counts the SRAMs, as the flow's floorplan does.
-4. Make the die twice as wide as tall, with a margin between die and core on each side, and round the core
-   to whole rows (3.78 µm) and sites (0.48 µm).
-
-The planned estimate, at the upper end of the cell count, takes 4,600 scan flops at 63.5 µm²
-(sg13g2_sdfrbpq_1) for 292,000 µm² and about 230,000 µm² of logic. With the SRAMs that is 876,000 µm², and at
-53% a core of 1.65 mm². With a 10 µm margin this gives a core of about 1,830 × 903 µm and a die of about
-1,850 × 923 µm (estimate). The standard cells then fill about 42% of the core area left beside the SRAMs and
-their halos.
-
+The sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, and the sign-off size check allows
+1.5 times that, 93,000 cells. That bar is far looser than the requirements' estimate, so the count is held to
+31,000 here instead.
 
 Clocks and resets
 =================
@@ -632,11 +653,19 @@ Resets
 Each domain has one active-low reset port (core_rst_n, axi_rst_n), asynchronous at the pin. A two-flop
 synchronizer in the domain (wrapper eps_reset_sync) samples the port, and its flops have no asynchronous clear,
 so the internal reset both asserts and releases on a clock edge. The internal reset drives the asynchronous clear
-or set pin of all other flops of its domain. A reset of one domain alone therefore leaves the other domain's
-flops alone, and the flops that the other domain samples change only on clock edges. While the core alone is in
-reset, a STATUS access is answered SLVERR, because the slave reads the core's internal reset directly. The timing
-of assertion and release, the minimum lengths and what each reset does at the ports are given in Smiltene-EPS
-Interface, section Resets.
+of every control flop of its domain and of every flop that the other domain reads. A reset of one domain alone
+therefore leaves the other domain's flops alone, and the flops that the other domain samples change only on clock
+edges. The flops that reset to 1 (LINE_LENGTH bit 9, FRAME_LINES bit 9 and GAIN bit 4) are held inverted in flops
+with a clear, because the kit's Liberty bars its only flop with a set pin.
+
+The data flops of the datapath (the window, the delay line, the sums, the variances, the compare and select
+registers and the output stage's gain copy, about 3,800 flops) have no reset. No output depends on them before
+valid data has passed, because the markers, the SRAM capture flops and the output register are reset, and
+m_axis_tdata is 0 while m_axis_tvalid is 0.
+
+While the core alone is in reset, a STATUS access is answered SLVERR, because the slave reads the core's internal
+reset directly. The timing of assertion and release, the minimum lengths and what each reset does at the ports
+are given in Smiltene-EPS Interface, section Resets.
 
 In scan mode (scan_mode = 1) the synchronizers are bypassed inside the wrapper, so the internal resets come
 straight from the ports.
@@ -653,11 +682,18 @@ The clock gates are sg13g2_slgcp_1 behind the wrapper eps_clock_gate, with scan_
      - Clocks
      - Enabled
    * - core
-     - line buffers and datapath, E1 onward
-     - while a frame is open or the pipeline holds an output pixel
+     - the SRAMs, the capture flops and the datapath after them
+     - while BUSY is 1 or the core reset is asserted
    * - LINE_LENGTH, FRAME_LINES, GAIN
      - one register each on axi_clk
-     - by an accepted write to that register
+     - by an accepted write with a legal field to that register, or while the AXI reset is asserted
+
+BUSY is 1 while a frame is open, a slot is at E0 or E1, or an output pixel is in E2 to E7. The framer, with the
+E1 markers, the column operation and the SRAM write address and enable, runs on the ungated clock. Only the
+capture flops and everything after them are on the gated clock.
+
+Each gate is also open while its domain's internal reset is asserted. A gated register then takes its reset
+value even in a simulation that starts in reset, where an asynchronous clear acts only at a clock edge.
 
 Modes and scan
 --------------
@@ -692,8 +728,68 @@ tree, the tap select and the output stage lie east of them, next to the output p
 line runs beside the units from the window to the select. The AXI4-Lite slave sits at the south edge east of
 the SRAMs, where its pins, the clocks and the scan ports arrive.
 
-The SRAMs block Metal1 to Metal4. Each keeps a halo (planned 10 µm) wide enough for its pins to be reached,
-and the channel mouths get soft blockages if the placer fills them. Signals route on Metal1 to Metal5.
+Outline
+-------
+
+The core holds the standard-cell area of the synthesized netlist, with each flop at the area of its scan twin
+and a tie cell for each tied pin, plus the four SRAMs (4 × 88,481.6 µm² = 353,926 µm², each 402.61 × 219.77 µm),
+at a starting utilization of 53% that counts the SRAMs. The die is twice as wide as tall, with a margin of 21
+sites in x and 3 rows in y, and the core is whole rows (3.78 µm) and sites (0.48 µm). The plan's estimate of
+4,600 scan flops and about 230,000 µm² of logic gave a core of about 1.65 mm².
+
+From the first synthesis netlist this gives 829,031 µm², which needs a core of 1,564,216 µm² (run record First
+layout, section Outline). The current outline is the following. It is frozen at RTL freeze (section RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 1803.84 × 899.64 µm, width 2.005 × height
+   * - Core
+     - (10.08, 11.34) to (1793.76, 888.30) µm, 232 rows of 3716 sites
+   * - Margin
+     - 10.08 µm in x, 11.34 µm in y
+
+SRAMs
+-----
+
+Each SRAM writes into the next, so the four go round the group in the order of the line shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Lines
+     - Orientation
+     - Lower left (µm)
+     - Place
+   * - gen_ram[0]
+     - 1, 2
+     - R0
+     - (10.08, 668.53)
+     - north-west
+   * - gen_ram[1]
+     - 3, 4
+     - R0
+     - (422.88, 668.53)
+     - north-east
+   * - gen_ram[2]
+     - 5, 6
+     - MX
+     - (422.88, 11.34)
+     - south-east
+   * - gen_ram[3]
+     - 7, 8
+     - MX
+     - (10.08, 11.34)
+     - south-west
+
+All signal pins of the SRAMs are on the channel between the pairs, which is 437.4 µm tall (y 231.11 to 668.53).
+The SRAMs block Metal1 to Metal4. Rows stop 20 µm short of their pin edges, so that the pins can be reached,
+and 5 µm beside them, and hard blockages cover the same halos. The channel mouths get soft blockages if the
+placer fills them, which the first layout did not need. Signals route on Metal1 to Metal5.
 
 core_clk enters on the south edge and is taken up a trunk to the middle of the die. The SRAM clock pins hang
 on the register tree at or before the arrival of their capture flops. The small axi_clk tree is balanced to
@@ -708,22 +804,28 @@ Pins
    * - Edge
      - Ports
      - Pins
+     - Place (µm)
    * - West
      - s_axis_tvalid, s_axis_tdata[7:0], s_axis_tuser, s_axis_tlast
      - 11
+     - y 430.5 to 438.9, at the height of the channel
    * - East
      - m_axis_tvalid, m_axis_tdata[7:0], m_axis_tuser, m_axis_tlast
      - 11
+     - y 430.5 to 438.9
    * - South
      - AXI4-Lite (98), core_clk, axi_clk, core_rst_n, axi_rst_n (4), scan_mode, scan_en, scan_in[7:0],
        scan_out[7:0] (18)
      - 120
+     - core_clk at the middle (x 901.92), then axi_clk, the resets, scan_mode and scan_en, the AXI4-Lite pins
+       at x 975 to 1068 and the scan pins at x 1297 to 1758
    * - North
      - none
      - 0
+     -
 
-That is 142 signal pins. The south pins lie east of the SRAM group, which leaves about 1,000 µm of edge for
-120 pins. VDD and VSS are the TopMetal1 straps of the grid.
+That is 142 signal pins. The south pins lie east of the SRAM group, which ends at x 825.5 and leaves about
+970 µm of edge for 120 pins. VDD and VSS are the TopMetal1 straps of the grid.
 
 Power grid
 ----------
@@ -750,7 +852,7 @@ the pins, not by the drop. The sign-off power and IR checks measure both at the 
 RTL freeze
 ==========
 
-The outline is not frozen yet. At RTL freeze the first synthesis area gives the core by the method in section
-Area and outline, the outline joins the sign-off limits, and this section records the frozen figures. Until
-then the stage delays, the cell count, the area, the power and the IR drop in this document are estimates, and
-the first synthesis and layout runs replace them.
+RTL freeze is not declared yet, so the outline is not frozen. At RTL freeze the synthesized netlist gives the
+core by the method in section Outline, the outline joins the sign-off limits, and this section records the
+frozen figures. The cell count, the outline and the stage delays without wires in this document come from the
+first synthesis and layout. The stage estimates with wires, the power and the IR drop are still estimates.
