@@ -226,6 +226,13 @@ For each direction, S1 is the sum of its nine taps (12 bits), S2 the sum of thei
 is the exact variance times 81, from 0 to 1,300,500, which fits 21 bits. The chosen direction is the one with
 the smallest V_d, and a tie goes to the lower d. A flat window ties all eight directions and picks d = 0.
 
+The compare tree works on 21 bits, which is exact for the following reason. By Lagrange's identity
+9·S2 − S1² equals the sum of (x_i − x_j)² over the 36 pairs of taps, so V_d is never negative. As a
+function of any one tap it is a convex quadratic, so its largest value over taps in 0 … 255 is taken with
+every tap at 0 or 255. With m taps at 255 and 9 − m at 0 it is m·(9 − m)·255², largest at m = 4 or 5:
+20 · 65,025 = 1,300,500, below 2²¹ = 2,097,152. An assertion in eps_direction_unit checks the full-width
+result against this bound in every simulation.
+
 Output pixel
 ------------
 
