@@ -65,8 +65,20 @@ views: flow-final
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 
 # Sign-off
+# The sign-off command, then the project's own netlist checks and stage delays on the final layout;
+# every one runs, and any failure fails the target.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+
 signoff: flow-final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	mkdir -p build/signoff
+	rm -f build/signoff/failed
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch build/signoff/failed
+	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
+	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
+	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
+	NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/stage_report.tcl || touch build/signoff/failed
+	test ! -e build/signoff/failed
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
