@@ -25,7 +25,8 @@ set_load 0.01 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # core_clk: scan ports
-# Chains run on both clocks, which are one clock in this mode, so the ports are timed on core_clk.
+# Chains run on both clocks, which share period and phase in this mode, so the ports are timed on
+# core_clk alone.
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 8.3 [get_ports -filter "direction == input" scan_*]
 set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" scan_*]
