@@ -111,5 +111,7 @@ with one scan data pin cut (chain 3 broken, 513 flops in no chain). It also fail
 layout, where it followed a functional buffer on a flop's output and lost chain 3; the trace now
 searches each link breadth first.
 
-Not run: the IR check of the sign-off command, which needs the testbench's workload, and DRC and LVS.
-The flow's own IR estimate reads 0.99% on VDD and 1.17% on VSS at 135 mW.
+``signoff run --only drc`` passed on the GDS with the main and the extra rules in 58 minutes
+(the SRAMs checked as black boxes, density not checked). Not run: the IR check of the sign-off
+command, which needs the testbench's workload, and LVS. The flow's own IR estimate reads 0.99% on
+VDD and 1.17% on VSS at 135 mW.
