@@ -514,6 +514,37 @@
     expect_write(ADDRESS_STATUS, 32'(TLAST_ERR), 4'h1, OKAY);
     expect_status(0, ALL_FLAGS);
 
+    // BUSY reads 1 from the edge after an accepted start of frame to the edge of the last output pixel
+    configure(3, 1, 16);
+    for (int offset = -2; offset <= 3; offset++) begin
+      longint start;
+      longint last_output;
+      start = script_end_edge() + 6;
+      if ((start + offset) % 2 == 0) start++;
+      last_output = start + 2 + 4 + 4 * (3 + 4) + LATENCY;
+      script_pad(start);
+      script_frame(CONTENT_RANDOM, $urandom, 3, 1);
+      read_at_edge(start + offset, ADDRESS_STATUS, data, read_response);
+      if (data[0] !== (offset >= 1)) fail($sformatf("BUSY %b %0d edges after a start of frame", data[0], offset));
+      read_at_edge(last_output + offset, ADDRESS_STATUS, data, read_response);
+      if (data[0] !== (offset <= 0)) begin
+        fail($sformatf("BUSY %b %0d edges after the last output pixel", data[0], offset));
+      end
+      wait_idle();
+    end
+
+    // a frame with fewer lines keeps BUSY at 1 until the next start of frame
+    configure(3, 3, 16);
+    script_line(CONTENT_RANDOM, seed, 0, 3, 1'b1);
+    script_idle(200);
+    play_script();
+    expect_status(STATUS_BUSY);
+    send_frame(CONTENT_RANDOM, seed, 3, 3);
+    wait_idle();
+    expect_status(FRAME_SHORT);
+    clear_status();
+    configure(1, 1, 16);
+
     // an AXI reset after an odd or even number of STATUS writes clears no flag
     for (int writes = 1; writes <= 4; writes++) begin
       pixel_at_edge(edge_count + 2, 8'h22, 1'b1, 1'b0);
