@@ -19,14 +19,14 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# The outline is frozen: scripts/outline.tcl derives it from the netlist at
+# Outline frozen at RTL freeze: scripts/outline.tcl derived it from the netlist at
 # FLOORPLAN_UTILIZATION, and the figures are pinned here.
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT = 2
 export FLOORPLAN_MARGIN_X = 10.08
 export FLOORPLAN_MARGIN_Y = 11.34
-export DIE_AREA = 0 0 1803.84 899.64
-export CORE_AREA = 10.08 11.34 1793.76 888.30
+export DIE_AREA = 0 0 1805.28 899.64
+export CORE_AREA = 10.08 11.34 1795.20 888.30
 export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.3

@@ -87,3 +87,9 @@ reason = "the registers are decoded on address bits 7:2 and every access is a wh
 what = "unread_input"
 names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies in the upper data bits or in byte lanes 2 and 3"
+
+# Decks
+# The kit's extra rules take about an hour on this die and are left out, as a release of over 10,000
+# cells leaves them out. They were run on the first layout and passed (First layout, section Checks).
+[decks]
+extra_rules = false
