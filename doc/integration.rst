@@ -118,8 +118,8 @@ Pins and supplies
      - none
      - 0
 
-The current die is 1803.84 × 899.64 µm (Smiltene-EPS Specification, section Outline). It is frozen at RTL
-freeze, which is not declared yet, and the LEF gives the final size and every pin.
+The die is 1805.28 × 899.64 µm (Smiltene-EPS Specification, section Outline). It was frozen at RTL
+freeze, and the LEF gives the final size and every pin.
 
 Signals route on Metal1 to Metal5 inside the block. VDD and VSS are vertical TopMetal1 straps across the whole
 block, 2.2 µm wide in pairs at a pitch of 75.6 µm, and they are the supply pins. The chip connects them from

@@ -745,7 +745,7 @@ sites in x and 3 rows in y, and the core is whole rows (3.78 µm) and sites (0.4
 4,600 scan flops and about 230,000 µm² of logic gave a core of about 1.65 mm².
 
 From the first synthesis netlist this gives 829,031 µm², which needs a core of 1,564,216 µm² (run record First
-layout, section Outline). The current outline is the following. It is frozen at RTL freeze (section RTL freeze).
+layout, section Outline). The outline below was derived from the RTL freeze netlist and is frozen (section RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -753,9 +753,9 @@ layout, section Outline). The current outline is the following. It is frozen at 
    * - Item
      - Value
    * - Die
-     - 1803.84 × 899.64 µm, width 2.005 × height
+     - 1805.28 × 899.64 µm, width 2.007 × height
    * - Core
-     - (10.08, 11.34) to (1793.76, 888.30) µm, 232 rows of 3716 sites
+     - (10.08, 11.34) to (1795.20, 888.30) µm, 232 rows of 3719 sites
    * - Margin
      - 10.08 µm in x, 11.34 µm in y
 
@@ -859,7 +859,9 @@ the pins, not by the drop. The sign-off power and IR checks measure both at the 
 RTL freeze
 ==========
 
-RTL freeze is not declared yet, so the outline is not frozen. At RTL freeze the synthesized netlist gives the
-core by the method in section Outline, the outline joins the sign-off limits, and this section records the
-frozen figures. The cell count, the outline and the stage delays without wires in this document come from the
-first synthesis and layout. The stage estimates with wires, the power and the IR drop are still estimates.
+RTL freeze is declared at the RTL of commit af619c3. The synthesized netlist of that RTL (23,666 cells,
+4,101 flops) gives, by the method in section Outline, a core of 1785.12 × 876.96 µm and a die of
+1805.28 × 899.64 µm at a starting utilization of 53.01%. These figures are pinned in flow/config.mk and
+held by goals on the die and core size in the sign-off configuration. Later RTL changes need a reason from
+a report, a review or a failing test. The stage estimates with wires, the power and the IR drop in this
+document are estimates until the sign-off run gives them.

@@ -93,3 +93,24 @@ reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies 
 # cells leaves them out. They were run on the first layout and passed (First layout, section Checks).
 [decks]
 extra_rules = false
+
+# Outline, frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 1805.28
+max = 1805.28
+
+[[goal]]
+figure = "die_height_um"
+min = 899.64
+max = 899.64
+
+[[goal]]
+figure = "core_width_um"
+min = 1785.12
+max = 1785.12
+
+[[goal]]
+figure = "core_height_um"
+min = 876.96
+max = 876.96
