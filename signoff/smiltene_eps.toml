@@ -94,23 +94,23 @@ reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies 
 [decks]
 extra_rules = false
 
-# Outline, frozen at RTL freeze
+# Outline, frozen at RTL freeze, within 0.01 um for rounding
 [[goal]]
 figure = "die_width_um"
-min = 1805.28
-max = 1805.28
+min = 1805.27
+max = 1805.29
 
 [[goal]]
 figure = "die_height_um"
-min = 899.64
-max = 899.64
+min = 899.63
+max = 899.65
 
 [[goal]]
 figure = "core_width_um"
-min = 1785.12
-max = 1785.12
+min = 1785.11
+max = 1785.13
 
 [[goal]]
 figure = "core_height_um"
-min = 876.96
-max = 876.96
+min = 876.95
+max = 876.97
