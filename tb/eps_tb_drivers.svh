@@ -46,7 +46,6 @@
 
   // Beats still to play; pushed on a falling edge, the first is sampled at edge_count + 1
   beat_t  script [$];
-  longint last_tuser_edge = 0;
 
   // The player drives one beat a cycle, 1 ps after the falling edge, so that the test code on that
   // edge has already pushed its beats. Idle beats carry noise on tdata, tuser and tlast.
@@ -62,7 +61,6 @@
       s_axis_tdata = beat.data;
       s_axis_tuser = beat.user;
       s_axis_tlast = beat.last;
-      if (beat.valid && beat.user) last_tuser_edge = edge_count + 1;
     end
   end
 

@@ -86,14 +86,12 @@
   int     latency_measured;
   longint output_pixels;
   longint output_frames;
-  longint first_sof_edge;
   longint last_sof_edge;
   longint sof_period;
   longint write_count;
   longint read_count;
   longint slverr_count;
   longint frames_started;
-  bit [6:0] flags_raised;
 
   // Comparison with the reference model's cases
   bit [7:0] case_output [8192];
@@ -140,14 +138,12 @@
     latency_measured = -1;
     output_pixels = 0;
     output_frames = 0;
-    first_sof_edge = -1;
     last_sof_edge = -1;
     sof_period = -1;
     write_count = 0;
     read_count = 0;
     slverr_count = 0;
     frames_started = 0;
-    flags_raised = '0;
   endfunction
 
   function automatic void core_model_reset();
@@ -278,7 +274,6 @@
       event_entry.apply_edge = edge_count + FLAG_DELAY;
       event_entry.flags = slot_events;
       flag_events.push_back(event_entry);
-      flags_raised |= slot_events;
       if (flag_log_active) begin
         for (int i = 1; i < 7; i++) begin
           if (slot_events[i]) flag_log.push_back((edge_count - case_origin) * 8 + i);
@@ -509,7 +504,6 @@
       output_pixels++;
       if (entry.sof) begin
         output_frames++;
-        if (first_sof_edge < 0) first_sof_edge = sample_edge;
         if (last_sof_edge >= 0) sof_period = sample_edge - last_sof_edge;
         last_sof_edge = sample_edge;
       end

@@ -1096,7 +1096,6 @@
     longint       cycle;
     int           bit_index;
     string        flag_name;
-    longint       last_cycle;
     bit [6:0]     flags;
     int           columns;
     int           rows;
@@ -1157,7 +1156,6 @@
     flag_log.delete();
     flag_log_active = 1'b1;
     case_stream_active = 1'b1;
-    last_cycle = inputs[inputs.size() - 1].cycle;
     fork
       begin
         foreach (inputs[i]) begin
