@@ -28,18 +28,25 @@ set stages {
   E7 output    {u_datapath.u_output_stage.out_*}
 }
 
+# Stages from the window register to the output register must each use 60% of the period
+set balanced {E3 E4 E5 E6 E7}
+set least_used 0.6
+set failures 0
+
 set period [get_property [get_clocks core_clk] period]
 puts [format "%-4s %-10s %9s %10s %9s %8s %7s  %s" edge stage registers arrival_ns slack_ns used_ns used startpoint]
 foreach {edge name patterns} $stages {
   set registers [get_cells -quiet $patterns]
   if {[llength $registers] == 0} {
     puts [format "%-4s %-10s no register matches %s" $edge $name $patterns]
+    incr failures
     continue
   }
   set ends [get_pins -of_objects $registers -filter "lib_pin_name == D"]
   set paths [find_timing_paths -to $ends -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
     puts [format "%-4s %-10s no timed path" $edge $name]
+    incr failures
     continue
   }
   set path [lindex $paths 0]
@@ -49,4 +56,15 @@ foreach {edge name patterns} $stages {
   set start [get_full_name [get_property $path startpoint]]
   puts [format "%-4s %-10s %9d %10.3f %9.3f %8.3f %6.0f%%  %s" $edge $name [llength $registers] \
     $arrival $slack $used [expr {100.0 * $used / $period}] $start]
+  if {[lsearch -exact $balanced $edge] >= 0 && $used < $least_used * $period} {
+    puts [format "%-4s %-10s leaves %.0f%% of the period unused, more than %.0f%%" $edge $name \
+      [expr {100.0 * $slack / $period}] [expr {100.0 * (1.0 - $least_used)}]]
+    incr failures
+  }
 }
+
+if {$failures > 0} {
+  puts "STAGE CHECK FAIL: $failures stages"
+  exit 1
+}
+puts "STAGE CHECK PASS"
