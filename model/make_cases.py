@@ -332,7 +332,7 @@ three files have one comment line and then decimal fields separated by single sp
 
 ``NAME.flags.txt``
    ``cycle bit name``, one line per STATUS flag event, where cycle is that of the offending input
-   transfer and bit is the flag's position in STATUS. A flag may be set up to 3 cycles later.
+   transfer and bit is the flag's position in STATUS. The flag is set at the first core edge after it.
 
 {streams}
 """
