@@ -12,11 +12,11 @@ OPENROAD := openroad
 
 .DEFAULT_GOAL := synth
 
--include tools/tools.mk
--include flow/flow.mk
--include tb/bench.mk
--include model/model.mk
--include scripts/netlist.mk
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+include scripts/netlist.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -81,14 +81,13 @@ signoff: flow-final
 	test ! -e build/signoff/failed
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
 
 # Continuous integration
-# A step that belongs to a make include that is not written yet is reported as skipped.
-CI_STEPS := rtl-check model-test signoff-function place equiv-place early
+CI_STEPS := rtl-check model-test signoff-function place equiv-place scan reset early
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
@@ -97,17 +96,15 @@ ci-place: place
 ci-equiv-place: equiv-place
 ci-early: signoff-early
 
+ci-scan: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory netlist-scan NETLIST=$(PLACED_NETLIST)
+
+ci-reset: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST)
+
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; skipped=0; \
+	@mkdir -p build/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  case $$step in \
-	    model-test) needs=model/model.mk ;; \
-	    place|equiv-place|early) needs=flow/flow.mk ;; \
-	    *) needs= ;; \
-	  esac; \
-	  if [ -n "$$needs" ] && [ ! -e "$$needs" ]; then \
-	    skipped=$$((skipped + 1)); echo "SKIP $$step: $$needs is not written yet"; continue; \
-	  fi; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
@@ -115,7 +112,7 @@ ci:
 	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -n 25 build/ci/$$step.log; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed, $$skipped skipped"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 .PHONY: rtl-check synth equiv equiv-place stage-report place views signoff signoff-function signoff-early \

@@ -1,0 +1,73 @@
+RTL freeze sign-off
+===================
+
+The RTL of commit af619c3 was declared frozen, synthesized again (23,666 cells) and given its outline
+by ``make flow-outline``: die 1805.28 x 899.64 um, 53.01% starting utilization. ``make signoff`` then
+built the layout from the netlist to GDS in 72 s on 8 threads and ran the sign-off command on 8 jobs
+(8 minutes) and the project's own checks.
+
+The first run failed one check, ``record``, because runs/signoff.csv did not exist yet. A second run
+of the sign-off command with ``--record`` on the same layout, at commit 756af42, wrote the file and
+ended::
+
+    SIGNOFF PASS smiltene_eps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures
+-------
+
+================================  ==================  ==================
+Figure                            Sign-off            First layout
+================================  ==================  ==================
+Setup slack, func, slow           +1.052 ns           +1.013 ns
+Setup slack, shift, slow          +17.384 ns          not run
+Hold slack, func and shift, fast  +0.020 ns           +0.083 ns
+Hold slack, func, slow            +0.200 ns           +0.214 ns
+Clock latency, core_clk, slow     1.207 ns            1.47 to 1.51 ns
+Clock arrival, axi_clk, slow      1.200 ns            1.540 ns
+Clock skew                        81 ps               40 ps
+Port skew                         28 ps               not run
+Power (workload run)              71.2 mW             135 mW (flow's own)
+Of which SRAMs                    20.5 mW
+Static IR drop, worse rail        0.08% (0.99 mV)     1.17% (flow's own)
+Utilization                       53.04%              52.99%
+Cell area (no fill)               476,458 um2
+Wire length                       1,247,318 um
+Router markers, DRC markers       0, 0                0, 0
+Line and branch coverage          99.4%, 98.5%        not run
+Mutants caught, all and control   93.3%, 95.0%        not run
+Latency, frames per second        8 cycles, 450.7     not run
+================================  ==================  ==================
+
+The project's checks on the final netlist passed in the same ``make signoff``: the scan shift through
+all eight chains (4,101 flops), the four-state reset check, the netlist latency of 8 cycles on both
+stream cases, and the stage report::
+
+    E3   sums             295      7.848     1.052    7.281     87%
+    E4   variance         198      7.407     1.455    6.878     83%
+    E5   compare           68      7.147     1.690    6.643     80%
+    E6   select            62      7.333     1.551    6.782     81%
+    E7   output            11      7.441     1.442    6.891     83%
+
+Every stage from the window register to the output register uses 80 to 87% of the period. The stage
+report, which did not yet judge the 40% rule in this run, now fails such a stage; it was seen to fail
+with all five stages on the same layout timed at a 16.666 ns core clock.
+
+What the sign-off leaves out
+----------------------------
+
+- The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of over
+  10,000 cells). They took 58 minutes on the first layout and found nothing. Density was not checked.
+- The SRAMs are the kit's black boxes in DRC and LVS.
+- The IR check feeds each rail over its 24 TopMetal1 pin shapes as ideal sources, so its 0.08% holds
+  the block's own share only. The chip's TopMetal2 grid adds its drop on top; the specification shares
+  the 3% out between the levels.
+- The rtl check rests 351 of 13,092 compare points (the square sums of the direction units) on
+  20,000 random cycles, not on a proof. The equiv check between the synthesized and the final netlist
+  is a full proof.
+- Hold at the fast corner has 20 ps left. It passed, with no margin for a later change of the layout.
+- Three mutants survived, within the bars. We read each of them and found no output that can show it,
+  so no test was added:
+  ``!core_reset_n`` stuck at 1 in the core clock gate's enable only keeps the clock running, which
+  the HOLD op already makes harmless; ``!last_pixel`` stuck at 1 in the flush read enable adds SRAM
+  reads in border slots of the flush, whose data no window op uses; ``column_op`` without a reset can give
+  one window op after reset, and every output follows a LOAD and four more ops.

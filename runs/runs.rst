@@ -1,0 +1,59 @@
+Runs
+====
+
+Every run that decided something, newest first. Timing is at the slow corner (1.08 V, 125 C) for setup
+and at the fast corner (1.32 V, -40 C) for hold, with 5% derates and the specification's uncertainty.
+Overflow is the global router's last figure, DRC the count of the kit's deck (router markers in
+brackets). Area is the standard-cell area without fill, and utilization counts the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2 (utilization)
+   * - Sign-off at RTL freeze (RTL freeze sign-off)
+     - 756af42
+     - sign-off, SIGNOFF PASS
+     - +1.052
+     - 0
+     - +0.020
+     - 1 track
+     - 0 (0)
+     - 476,458 (53.0%)
+   * - Same layout, sign-off without a figure record (RTL freeze sign-off)
+     - 2205d42
+     - sign-off, failed record only
+     - +1.052
+     - 0
+     - +0.020
+     - 1 track
+     - 0 (0)
+     - 476,458 (53.0%)
+   * - First layout (First layout)
+     - bb75bff
+     - GDS, partial sign-off
+     - +1.013
+     - 0
+     - +0.083
+     - 10 tracks
+     - 0, extra rules too (0)
+     - 52.99% routed
+   * - First synthesis (First synthesis)
+     - 83ef7ae
+     - synthesis
+     - +0.14 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 384,134 logic and flops
+
+The sign-off run's figures are kept in signoff.csv beside this file, which the sign-off command
+compares with every later run.
