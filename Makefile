@@ -65,15 +65,18 @@ views: flow-final
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 
 # Sign-off
-# The sign-off command, then the project's own netlist checks and stage delays on the final layout;
-# every one runs, and any failure fails the target.
+# The sign-off command, then the project's own checks on the final layout (floorplan and layers,
+# netlist simulations, stage delays); every one runs, and any failure fails the target.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-signoff: flow-final
+signoff: flow-place flow-final
 	mkdir -p build/signoff
 	rm -f build/signoff/failed
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch build/signoff/failed
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def \
+	  CHECK_PLACED=$(FLOW_RESULTS)/6_final.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
