@@ -127,10 +127,11 @@ its own grid by TopVia2 anywhere along their length. The block draws nothing on 
 TopMetal2 over it freely. Those lines keep the kit's TM2.bR spacing of 5 µm wherever one is wider than 5 µm and
 they run side by side for over 50 µm, power straps included.
 
-The block is built to keep its static IR drop within 3% of the supply on each rail, counted from its TopMetal1
-pins. The drop of the chip's grid down to those pins adds to it and must come out of the chip's own budget. The
-power is estimated at about 50 mW at full rate, and the sign-off power check of the final layout measures it on
-the workload.
+The requirement is a static IR drop within 3% of the supply on each rail, counted from the chip's supply
+down to the cells, and the drops of the two levels add. The block takes 1% of it from its TopMetal1 pins and
+leaves 2% to the chip's grid down to those pins. At sign-off the block drew 71.2 mW on the full-rate workload
+and dropped 0.08% on the worse rail, with its TopMetal1 pins taken as ideal sources (RTL freeze sign-off,
+section Figures).
 
 
 Hand-off views

@@ -848,12 +848,13 @@ The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the chip, so the bl
   One VDD strap lies inside the VDD! band, which reaches 47 µm from the pin edge, and further VDD and VSS
   straps lie over VDDARRAY! and VSS!, which cover the array. VDD! and VDDARRAY! both join VDD.
 
-The IR limit is a static drop of 3% of the supply on each rail (36 mV at the nominal 1.2 V),
-fed from the TopMetal1 pins. We estimate the power at about 50 mW, of which the SRAMs take about 20 mW (one
-read and one write per cycle at the typical Liberty's 19.6 pJ and 23.5 pJ). At that power a followpin between
-two straps 75.6 µm apart drops well under 1 mV, and the estimate for the whole grid is a few millivolts
-(estimate). The strap pitch is therefore set by the routing taken by the via stacks and by the chip's access to
-the pins, not by the drop. The sign-off power and IR checks measure both at the workload's activity.
+The IR limit is a static drop of 3% of the supply on each rail (36 mV at the nominal 1.2 V). The drop of the
+chip's grid down to the block's pins and the block's own drop add, so we share the 3% out: the block keeps
+within 1% (12 mV) from its TopMetal1 pins, and the chip's grid above it gets the other 2%. The sign-off run
+at RTL freeze (RTL freeze sign-off, section Figures) measured 71.2 mW on the workload, 20.5 mW of it in the
+SRAMs, and a drop of 0.99 mV (0.08%) on the worse rail, with every TopMetal1 pin shape taken as an ideal
+source. A followpin between two straps 75.6 µm apart drops well under 1 mV, so the strap pitch is set by the
+routing taken by the via stacks and by the chip's access to the pins, not by the drop.
 
 
 RTL freeze
