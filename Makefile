@@ -66,7 +66,7 @@ views: flow-final
 
 # Sign-off
 # The sign-off command, then the project's own checks on the final layout (floorplan and layers,
-# netlist simulations, stage delays); every one runs, and any failure fails the target.
+# netlist simulations, stage delays, clock insertion); every one runs, and any failure fails the target.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 
@@ -81,6 +81,10 @@ signoff: flow-place flow-final
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/stage_report.tcl || touch build/signoff/failed
+	for corner in slow fast; do \
+	  CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/clock_report.tcl \
+	    || touch build/signoff/failed; \
+	done
 	test ! -e build/signoff/failed
 
 signoff-function:
