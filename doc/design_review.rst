@@ -5,8 +5,8 @@ Smiltene-EPS Design Review
 The plan was reviewed before design work by working concrete cases through it, and each fault found has a
 failing case. The first nine came from that review and the last four from reading the plan again while the
 specification was written. The plan and Smiltene-EPS Specification include all the fixes. The last column names
-the testbench run (+test=NAME) or the run record, First synthesis or First layout, that shows each case handled,
-and says what is not run yet.
+the testbench run (+test=NAME) or the run record (First synthesis, First layout, RTL freeze sign-off) that
+shows each case handled.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ and says what is not run yet.
      - critical
      - The last compare shares E6 with its buffer tree and the tap select. Five stages from the window to the
        output register, latency 8. The first synthesis reports each stage.
-     - First synthesis, section Stage delays (69 to 73% used at E2 to E7). The stage report on placed and final
-       timing is not recorded yet.
+     - First synthesis, section Stage delays (69 to 73% used at E2 to E7), and RTL freeze sign-off, section
+       Figures (80 to 87% used on the routed layout)
    * - 3
      - GAIN was copied at the input start of frame. At minimum blanking the next tuser comes one cycle after
        the last border slot, so the last 7 output pixels of a frame left with the next frame's gain. An AXI
@@ -72,7 +72,8 @@ and says what is not run yet.
      - major
      - The followpins join the vertical TopMetal1 straps through via stacks. Metal5 straps cross the SRAMs'
        Metal4 supply pins and join TopMetal1.
-     - First layout, section Timing (the sign-off grid check passed). The sign-off IR check is not run yet.
+     - First layout, section Timing, and RTL freeze sign-off, section Figures (grid and ir passed, 0.08%
+       drop)
    * - 8
      - The kit's Liberty allows a fanout of 8 on any net, which sign-off holds, so copies sized for the 16
        sinks of the requirements would leave buffers in the E3 paths.
