@@ -12,6 +12,12 @@ ended::
 
     SIGNOFF PASS smiltene_eps: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Then ``make signoff`` ran on a clean checkout of commit fd858b5 (4 jobs, 12 minutes in all). It rebuilt
+the same layout from the RTL, the sign-off command compared its figures with the record and ended with
+``SIGNOFF PASS smiltene_eps: 30 passed``, and every check of the project's own passed: the floorplan
+and layer check on the placed and on the final layout, the fanout check, the three netlist simulations,
+the stage report and the clock report at both corners.
+
 Figures
 -------
 
@@ -49,8 +55,10 @@ stream cases, and the stage report::
     E7   output            11      7.441     1.442    6.891     83%
 
 Every stage from the window register to the output register uses 80 to 87% of the period. The stage
-report, which did not yet judge the 40% rule in this run, now fails such a stage; it was seen to fail
-with all five stages on the same layout timed at a 16.666 ns core clock.
+report fails a stage that leaves over 40% unused; it was seen to fail with all five stages on the same
+layout timed at a 16.666 ns core clock. The clock report gave a mean insertion delay of 1.226 ns for
+core_clk and 1.255 ns for axi_clk at the slow corner (0.527 and 0.545 ns at the fast one), against its
+bound of 50 ps between the two; it was seen to fail with 0.2 ns of source latency added to axi_clk.
 
 What the sign-off leaves out
 ----------------------------

@@ -18,7 +18,16 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
-   * - Sign-off at RTL freeze (RTL freeze sign-off)
+   * - make signoff on a clean checkout (RTL freeze sign-off)
+     - fd858b5
+     - sign-off and own checks, SIGNOFF PASS
+     - +1.052
+     - 0
+     - +0.020
+     - 1 track
+     - 0 (0)
+     - 476,458 (53.0%)
+   * - Sign-off at RTL freeze, figures recorded (RTL freeze sign-off)
      - 756af42
      - sign-off, SIGNOFF PASS
      - +1.052

@@ -15,28 +15,30 @@ towards the east pins.
 
 ## Status
 
-The layout of the frozen RTL (commit af619c3) is signed off: the sign-off command gave SIGNOFF PASS
-at commit 756af42, and the project's own checks passed on the same layout (runs/rtl_freeze_signoff.rst).
-The figures below come from that run unless a row says otherwise.
+The layout of the frozen RTL (commit af619c3) is signed off. `make signoff` on a clean checkout of
+commit fd858b5 rebuilt it from the RTL to GDS, the sign-off command gave SIGNOFF PASS with every figure
+equal to the record in runs/signoff.csv (written at commit 756af42), and the project's own checks
+passed on the same layout (runs/rtl_freeze_signoff.rst). The figures below come from that run unless a
+row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | 8.333 ns (120 MHz) | +1.052 ns slack | sign-off, 756af42 |
-| AXI clock, divided from the core clock | 16.666 ns (60 MHz) | met within the same slack | sign-off, 756af42 |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.020 ns | sign-off, 756af42 |
-| Scan shift mode at 25 MHz | slack >= 0 | +17.384 ns setup, +0.020 ns hold | sign-off, 756af42 |
-| Pixel input delay (west), output delay (east) | 3.3 ns, 3.75 ns | met | sign-off, 756af42 |
-| AXI4-Lite and scan ports (south) | 8.3 ns in and out | met | sign-off, 756af42 |
+| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | 8.333 ns (120 MHz) | +1.052 ns slack | sign-off, fd858b5 |
+| AXI clock, divided from the core clock | 16.666 ns (60 MHz) | met within the same slack | sign-off, fd858b5 |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.020 ns | sign-off, fd858b5 |
+| Scan shift mode at 25 MHz | slack >= 0 | +17.384 ns setup, +0.020 ns hold | sign-off, fd858b5 |
+| Pixel input delay (west), output delay (east) | 3.3 ns, 3.75 ns | met | sign-off, fd858b5 |
+| AXI4-Lite and scan ports (south) | 8.3 ns in and out | met | sign-off, fd858b5 |
 | Throughput | 450 frames/s at 512x512 | 450.7 frames/s | testbench workload run |
 | Latency, every pixel the same | at most 14 core cycles | 8 cycles, constant | netlist simulation of the routed netlist |
 | Outline about twice as wide as tall, 53% start | 2:1, 53% | 1805.28 x 899.64 um, 53.01% | flow-outline at RTL freeze |
-| Static IR drop per rail | 3% | 0.08% (block share, ideal TopMetal1 pins) | sign-off, 756af42 |
+| Static IR drop per rail | 3% | 0.08% (block share, ideal TopMetal1 pins) | sign-off, fd858b5 |
 | Signal layers Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | as stated | met, no shape on TopMetal2 | sign-off routing, scripts/check_floorplan.tcl |
 | Fanout of window, delay-line and direction flops after placement | at most 16 | 9 | scripts/check_fanout.tcl |
 | Stage use from the window to the output register | no stage over 40% unused | 80 to 87% used | scripts/stage_report.tcl, routed |
-| DRC, LVS | clean | 0 markers, LVS clean | sign-off, 756af42 |
-| Coverage | 90% lines and branches | 99.4%, 98.5% | sign-off, 756af42 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | sign-off, 756af42 |
+| DRC, LVS | clean | 0 markers, LVS clean | sign-off, fd858b5 |
+| Coverage | 90% lines and branches | 99.4%, 98.5% | sign-off, fd858b5 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | sign-off, fd858b5 |
 | Cells | about 31,000 | 23,666 synthesized | RTL freeze synthesis |
 
 ## What is still open
