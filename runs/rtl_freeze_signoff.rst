@@ -16,7 +16,20 @@ Then ``make signoff`` ran on a clean checkout of commit fd858b5 (4 jobs, 12 minu
 the same layout from the RTL, the sign-off command compared its figures with the record and ended with
 ``SIGNOFF PASS smiltene_eps: 30 passed``, and every check of the project's own passed: the floorplan
 and layer check on the placed and on the final layout, the fanout check, the three netlist simulations,
-the stage report and the clock report at both corners.
+the stage report and the clock report at both corners. Lines of that run's sign-off report::
+
+    PASS  electrical   19 of 19 items passed, 250 s
+    PASS  slack        39 of 39 items passed, 250 s
+    PASS  lvs          10 of 10 items passed, 332 s
+    PASS  routing      6 of 6 items passed, 343 s
+    PASS  clocks       16 of 16 items passed, 423 s
+    PASS  coverage     3 of 3 items passed, 457 s
+    PASS  ir           2 of 2 items passed, 563 s
+    PASS  drc          3 of 3 items passed, 571 s
+    PASS  gatesim      24 of 24 items passed, 578 s
+    PASS  mutants      2 of 2 items passed, 639 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS smiltene_eps: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------
