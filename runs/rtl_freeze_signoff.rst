@@ -76,8 +76,10 @@ bound of 50 ps between the two; it was seen to fail with 0.2 ns of source latenc
 What the sign-off leaves out
 ----------------------------
 
-- The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as at a release of over
-  10,000 cells). They took 58 minutes on the first layout and found nothing. Density was not checked.
+- The signed-off run leaves the kit's extra DRC rules out (``[decks] extra_rules = false``, as at a
+  release of over 10,000 cells). They were run on the same final layout afterwards, by the sign-off
+  command's drc check alone from a copy of the configuration with ``extra_rules = true``, and passed
+  (``PASS  drc  3 of 3 items passed, 2934 s``). Density was not checked.
 - The SRAMs are the kit's black boxes in DRC and LVS.
 - The IR check feeds each rail over its 24 TopMetal1 pin shapes as ideal sources, so its 0.08% holds
   the block's own share only. The chip's TopMetal2 grid adds its drop on top; the specification shares

@@ -90,7 +90,8 @@ reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies 
 
 # Decks
 # The kit's extra rules take about an hour on this die and are left out, as a release of over 10,000
-# cells leaves them out. They were run on the first layout and passed (First layout, section Checks).
+# cells leaves them out. A drc run with them passed on the RTL freeze layout (RTL freeze sign-off,
+# section What the sign-off leaves out).
 [decks]
 extra_rules = false
 

@@ -43,8 +43,9 @@ row says otherwise.
 
 ## What is still open
 
-- The kit's extra DRC rules were left out of the signed-off run, as a release of over 10,000 cells
-  leaves them out. They passed on the first layout (runs/first_layout.rst), not on this one.
+- The kit's extra DRC rules are left out of the signed-off run, as a release of over 10,000 cells
+  leaves them out. A separate drc run with them passed on the same layout (runs/rtl_freeze_signoff.rst).
+  Metal density was not checked.
 - Hold at the fast corner has 20 ps to spare, so a later change of the layout may need hold repair.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its
   own share (doc/integration.rst).
