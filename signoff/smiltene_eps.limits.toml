@@ -57,3 +57,9 @@ min = 450
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline frozen at RTL freeze: 1805.28 x 899.64 um, about twice as wide as tall, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1624101
+max = 1624103
