@@ -85,7 +85,20 @@ signoff: flow-place flow-final
 	  CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/clock_report.tcl \
 	    || touch build/signoff/failed; \
 	done
+	$(MAKE) --no-print-directory hold-report || touch build/signoff/failed
 	test ! -e build/signoff/failed
+
+# Worst hold endpoints of the final layout at the fast corner, in both modes, on sign-off's parasitics
+SIGNOFF_FAST_SPEF = build/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
+
+hold-report:
+	for mode in func shift; do \
+	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(SIGNOFF_FAST_SPEF) CORNER=fast \
+	    SDC=constraints/$$mode.sdc $(OPENROAD) -no_init -no_splash -exit scripts/hold_report.tcl \
+	    > build/signoff/hold_$$mode.log 2>&1 || { tail -n 5 build/signoff/hold_$$mode.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^Warning' build/signoff/hold_$$mode.log > build/signoff/hold_$$mode.txt; \
+	  head -n 11 build/signoff/hold_$$mode.txt; \
+	done
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
@@ -122,5 +135,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff signoff-function signoff-early \
+.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff hold-report signoff-function signoff-early \
         ci $(addprefix ci-,$(CI_STEPS))

@@ -100,3 +100,7 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_RATIO_MARGIN = 30
 # No decap cells: they break the kit's rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO on the routed layout
+# Sign-off's wire capacitance at the slow and fast corners, against the nominal extraction
+export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88

@@ -30,7 +30,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
-.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-checks \
+.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks \
   flow-figures flow-picture \
   flow-clean-floorplan flow-clean-place
 
@@ -69,8 +69,18 @@ flow-cts: $(FLOW_INPUTS)
 flow-route: $(FLOW_INPUTS)
 	$(FLOW_MAKE) route
 
+# ECO on the routed layout, from the routed and filled database. Its result takes the place of the
+# routed database that the final stage reads, and is made again whenever routing is.
+flow-eco: $(FLOW_INPUTS)
+	$(FLOW_MAKE) route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
 # Fill, final report and GDS
-flow-final: $(FLOW_INPUTS)
+flow-final: flow-eco
 	$(FLOW_MAKE) finish
 
 flow-checks:
