@@ -8,7 +8,8 @@ if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner].lib
+# cells as the flow and sign-off read them
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $corners $corner].lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
 read_verilog $::env(NETLIST)
 link_design smiltene_eps
