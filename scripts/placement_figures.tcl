@@ -31,8 +31,20 @@ set kinds [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output_net [$iterm getNet]
+    }
+  }
   if { [$master isBlock] } {
     set kind sram
+  } elseif { [string match *antenna* [$master getName]] } {
+    set kind antenna_diode
+  } elseif { [string match *fill* [$master getName]] || [string match *decap* [$master getName]] } {
+    set kind fill
+  } elseif { $output_net != "NULL" && [$output_net getSigType] eq "CLOCK" && $cell != "" && [get_property $cell is_buffer] } {
+    set kind clock_buffer
   } elseif { [$master findMTerm SCD] != "NULL" } {
     set kind scan_flop
   } elseif { [$master findMTerm GATE_N] != "NULL" } {
@@ -64,11 +76,16 @@ foreach kind [lsort [dict keys $kinds]] {
   lassign [dict get $kinds $kind] count sum
   puts [format "%-14s %8d %12.0f" $kind $count $sum]
   set total [expr { $total + $sum }]
-  if { $kind ni {sram fill} } {
+  if { $kind ni {sram fill antenna_diode} } {
     incr cells $count
   }
 }
-set fill [expr { [dict exists $kinds fill] ? [lindex [dict get $kinds fill] 1] : 0.0 }]
+set fill 0.0
+foreach kind {fill antenna_diode} {
+  if { [dict exists $kinds $kind] } {
+    set fill [expr { $fill + [lindex [dict get $kinds $kind] 1] }]
+  }
+}
 puts [format "%-14s %8d %12.0f" "placed cells" $cells [expr { $total - $fill - [lindex [dict get $kinds sram] 1] }]]
 puts [format "core %.0f um2, utilization %.2f%% without fill" $core_area [expr { 100.0 * ($total - $fill) / $core_area }]]
 
