@@ -101,6 +101,12 @@ export ANTENNA_RATIO_MARGIN = 30
 # No decap cells: they break the kit's rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Metal fill
+# The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside
+# it and the block carries its own, from Metal1 to TopMetal1, with shapes along each layer's routing
+# direction (flow/fill.json, which flow/flow.mk passes to the flow).
+export USE_FILL = 1
+
 # ECO on the routed layout
 # Sign-off's wire capacitance at the slow and fast corners, against the nominal extraction
 export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88

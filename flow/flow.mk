@@ -21,12 +21,14 @@ FLOW_OPEN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk \
 # LAYOUT_EXE, SYNTH_NETLIST and FLOW_SDC come from the top Makefile. The
 # netlist and constraints are copied in as the synthesis step's results, and
 # make is told (-o) that they are old, so that a call never reruns the
-# synthesis script and only redoes the stages that are out of date.
+# synthesis script and only redoes the stages that are out of date. The
+# platform sets its own fill rules after the design's settings, so the
+# project's go on the command line.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) SDC_FILE=$(abspath $(FLOW_SDC)) \
-  FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
+  FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) FILL_CONFIG=$(abspath flow/fill.json) \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
