@@ -618,6 +618,49 @@ The sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, and
 1.5 times that, 93,000 cells. That bar is far looser than the requirements' estimate, so the count is held to
 31,000 here instead.
 
+The final layout (run record Closure) holds 27,551 placed standard cells. That is 11% below the 31,000 of the
+plan, and it replaces the planned size. The kernel length sets the size, and 9 taps is the only length that the
+latency rule allows (Smiltene-EPS Design Review, row 1), so nothing was added or removed to move the count.
+
+.. list-table:: Placed cells of the final layout
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (µm²)
+   * - Scan flops
+     - 4,101
+     - 260,506
+   * - Logic
+     - 16,784
+     - 165,221
+   * - Buffers and inverters from repair and the ECO
+     - 4,905
+     - 32,891
+   * - Clock tree buffers, clock gates and the lockup latch
+     - 629
+     - 10,930
+   * - Tie cells
+     - 1,132
+     - 8,216
+   * - Placed standard cells
+     - 27,551
+     - 477,764
+   * - SRAMs, counted apart
+     - 4
+     - 353,926
+   * - Fill cells and antenna diodes, counted apart
+     - 193,572 and 4
+     - 690,579
+
+The kit has no tap cells, so none are placed. The 3,813 registers without a reset, most of them in the window and
+the delay line, have their clear pins tied high. The floorplan gives every tied pin a tie cell of its own (4,397
+cells, 31,900 µm²), which is what the outline was sized with. Placement then lets neighbouring pins share one
+tie cell up to the library's fanout limit of 8, which leaves 1,132 tie cells (692 tie-high and the 440 tie-low
+cells of the SRAMs' unused pins, 8,216 µm²). Sharing is the better design here, because a tie cell holds a
+constant and its wire to eight clear pins nearby costs no timing, and the 3,265 cells saved leave room for the
+repair buffers.
+
 Clocks and resets
 =================
 
