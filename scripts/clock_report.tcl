@@ -65,6 +65,30 @@ if {[dict size $means] == 2} {
   }
 }
 
+# Register transfers between the clocks, in both directions. Skew that the chip leaves between the two clock pins
+# takes from one check and gives to the other, so the smaller slack of each pair bounds it.
+set cross {}
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] -path_delay $delay \
+      -group_path_count 1 -slack_max 1e9]
+    if {[llength $paths] == 0} {
+      puts "no $delay path from $from to $to"
+      incr failures
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    dict set cross $from,$to,$delay $slack
+    puts [format "%-6s %-8s to %-8s %s slack %.3f ns" $corner $from $to [dict get {max setup min hold} $delay] $slack]
+  }
+}
+if {[dict size $cross] == 8} {
+  set later [expr {min([dict get $cross core_clk,axi_clk,min], [dict get $cross axi_clk,core_clk,max])}]
+  set earlier [expr {min([dict get $cross core_clk,axi_clk,max], [dict get $cross axi_clk,core_clk,min])}]
+  puts [format "%-6s axi_clk may reach its pin up to %.3f ns after core_clk and %.3f ns before it" \
+    $corner $later $earlier]
+}
+
 if {$failures > 0} {
   puts "CLOCK CHECK FAIL"
   exit 1
