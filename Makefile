@@ -17,6 +17,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/netlist.mk
+include scripts/views.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -49,47 +50,42 @@ place: flow-place
 $(PLACED_NETLIST): $(PLACED_DEF)
 	DEF=$< NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit scripts/def_netlist.tcl
 
-# Hand-off views of the routed block, each corner's timing model in a session of its own
-VIEWS_DIR := build/views
-
-# The models are timed without the ports' driving cell, which would count into every arc.
-views: flow-final
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
-	for corner in slow fast; do \
-	  $(FLOW_RUN) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_DIR)/model.sdc) \
-	    RUN_SCRIPT=$(abspath scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
-
 # Sign-off
-# The sign-off command, then the project's own checks on the final layout (floorplan and layers,
-# netlist simulations, stage delays, clock insertion); every one runs, and any failure fails the target.
+# The sign-off command, which also holds the committed views equal to the ones built here, then the
+# project's own checks on the final layout (floorplan and layers, netlist simulations, stage delays, clock
+# insertion, views), timed on sign-off's parasitics of each corner; every one runs, and any failure fails
+# the target.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
 
-signoff: flow-place flow-final
+SIGNOFF_BARS ?=
+
+signoff: flow-place flow-final views
 	mkdir -p build/signoff
 	rm -f build/signoff/failed
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch build/signoff/failed
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch build/signoff/failed
 	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def \
 	  CHECK_PLACED=$(FLOW_RESULTS)/6_final.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
-	NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/stage_report.tcl || touch build/signoff/failed
-	for corner in slow fast; do \
-	  CORNER=$$corner NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) sta -no_splash -exit scripts/clock_report.tcl \
-	    || touch build/signoff/failed; \
+	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef sta -no_splash -exit scripts/stage_report.tcl \
+	  || touch build/signoff/failed
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	    sta -no_splash -exit scripts/clock_report.tcl || touch build/signoff/failed; \
 	done
+	$(MAKE) --no-print-directory views-check || touch build/signoff/failed
 	$(MAKE) --no-print-directory hold-report || touch build/signoff/failed
 	test ! -e build/signoff/failed
 
+# The same with the release bars, under which nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
+
 # Worst hold endpoints of the final layout at the fast corner, in both modes, on sign-off's parasitics
-SIGNOFF_FAST_SPEF = build/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_FAST_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 hold-report:
 	for mode in func shift; do \
@@ -135,5 +131,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff hold-report signoff-function signoff-early \
+.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff release hold-report signoff-function signoff-early \
         ci $(addprefix ci-,$(CI_STEPS))

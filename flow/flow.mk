@@ -3,7 +3,7 @@
 FLOW_WORK ?= build/flow
 FLOW_CORES ?= 6
 FLOW_PICTURE ?= runs/layout.png
-FLOW_PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+FLOW_PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 FLOW_FIGURES_DATABASE ?= 3_place
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/smiltene_eps/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/smiltene_eps/base

@@ -115,3 +115,16 @@ max = 1785.13
 figure = "core_height_um"
 min = 876.95
 max = 876.97
+
+# Hand-off views, committed, against the ones that make views builds from the final layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"

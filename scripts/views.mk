@@ -1,0 +1,51 @@
+# Hand-off views of the routed block, each corner's timing model in a session of its own
+VIEWS_DIR ?= build/views
+VIEWS_WORK ?= $(VIEWS_DIR)_work
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/views.tcl flow/config.mk
+VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_DIR=$(abspath $(VIEWS_WORK)) \
+  RUN_SCRIPT=$(abspath scripts/views.tcl)
+
+views: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
+
+# Views of earlier builds that are no longer made go too.
+views-files: $(VIEWS_FILES)
+	rm -f $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/model.sdc
+
+# The models are timed without the ports' driving cell, which would count into every arc.
+$(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP).lef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) CORNERS=slow VIEWS_SDC=$(abspath $(VIEWS_WORK)/model.sdc) RUN_LOG_NAME_STEM=model_slow
+
+$(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_fast.spef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_RUN) CORNERS=fast VIEWS_SDC=$(abspath $(VIEWS_WORK)/model.sdc) RUN_LOG_NAME_STEM=model_fast
+
+# Each mode's constraints, resolved at the slow corner
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_INPUTS)
+	$(VIEWS_RUN) CORNERS=slow VIEWS_MODE=$* VIEWS_SDC=$(abspath $<) RUN_LOG_NAME_STEM=sdc_$*
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Checks of the views against the final layout, and of those checks on bad copies of the views
+VIEWS_CHECK = CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_WORK)/check CHECK_THREADS=$(THREADS) \
+  CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+views-check: views
+	$(VIEWS_CHECK) tclsh scripts/check_views.tcl
+
+views-check-bad: views
+	$(VIEWS_CHECK) tclsh scripts/check_views_bad.tcl
+
+.PHONY: views views-files views-check views-check-bad
