@@ -244,6 +244,20 @@ module eps_framer
 
   assign read_address = column[8:0];
 
+  // Read checks
+  // The read enable leaves reset at 0 in IDLE, so IDLE is not checked. The slot that follows IDLE is
+  // pixel (0, 0) of a frame, which takes no SRAM data.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      if (slot_kind_next == SLOT_BORDER) begin
+        assert (!read_enable);
+      end
+      if (state == LINE || state == GAP || slot_kind_next == SLOT_VIRTUAL) begin
+        assert (read_enable);
+      end
+    end
+  end
+
   // E1: column operation and markers
   logic slot_present;
   logic slot_outputs;
@@ -278,6 +292,15 @@ module eps_framer
       new_pixel <= slot_pixel;
       virtual_slot <= slot_kind == SLOT_VIRTUAL;
       rows_since_sof <= slot_rows;
+    end
+  end
+
+  // Reset checks
+  // Every control flop clears as soon as the internal reset asserts, and none may move while it is held.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      assert (state == IDLE && !read_enable && slot_kind == SLOT_NONE && error_events == '0);
+      assert (column_op == COLUMN_HOLD && !marker_valid && !write_enable && !virtual_slot);
     end
   end
 

@@ -181,6 +181,22 @@ module smiltene_eps (
     .gated_clk (filter_clk)
   );
 
+  // Gate checks
+  // Out of reset, a gated edge with BUSY at 0 can only come from the test enable in scan shift. BUSY is
+  // tested in the condition, so that its unknown value before the first reset is not judged. A start of
+  // frame opens the frame, which must hold the gate open from the next edge on.
+  always_ff @(posedge filter_clk) begin
+    if (core_reset_n && !status_busy) begin
+      assert (scan_en);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && frame_open) begin
+      assert (filter_clock_enable);
+    end
+  end
+
   // line buffer
   logic [71:0] column_pixels;
 
