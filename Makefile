@@ -54,7 +54,8 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 # The sign-off command, which also holds the committed views equal to the ones built here, then the
 # project's own checks on the final layout (floorplan and layers, netlist simulations, stage delays, clock
 # insertion, views), timed on sign-off's parasitics of each corner; every one runs, and any failure fails
-# the target.
+# the target. The views check takes the layout as it is, because the flow's final stage writes the GDS
+# again whenever it is called.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
 
@@ -76,7 +77,7 @@ signoff: flow-place flow-final views
 	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
 	    sta -no_splash -exit scripts/clock_report.tcl || touch build/signoff/failed; \
 	done
-	$(MAKE) --no-print-directory views-check || touch build/signoff/failed
+	$(MAKE) --no-print-directory views-check -o flow-final || touch build/signoff/failed
 	$(MAKE) --no-print-directory hold-report || touch build/signoff/failed
 	test ! -e build/signoff/failed
 
