@@ -32,7 +32,28 @@ appear in the Liberty views. Any skew that the chip leaves between the two pins 
 uncertainty that the block was timed with, 250 ps for setup and 50 ps for hold, jitter included.
 
 Inside the block, core_clk runs up a trunk from the south edge to the middle of the die, and the axi_clk tree
-is balanced to its insertion delay. The insertion delay of each clock is in the Liberty views.
+is balanced to its insertion delay. The table gives the insertion delay from each clock pin to the registers
+and SRAMs, as the release sign-off run's parasitics give it with the 5% derates (``make signoff``, clock
+report). The Liberty views carry the same trees as min and max clock tree paths, without the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, registers (min, mean, max)
+     - axi_clk, registers (min, mean, max)
+   * - slow (1.08 V, 125 °C)
+     - 1.086, 1.267, 1.302 ns
+     - 1.246, 1.259, 1.287 ns
+   * - fast (1.32 V, −40 °C)
+     - 0.451, 0.532, 0.551 ns
+     - 0.539, 0.548, 0.559 ns
+
+The transfers between the two clocks leave room for skew between their pins. Their worst slacks, at the fast
+corner where they are smallest, are 0.195 ns for hold from core_clk to axi_clk and 0.176 ns for hold from
+axi_clk to core_clk. So axi_clk may reach its pin up to 0.19 ns after core_clk, or up to 0.17 ns before it,
+and the block still meets its own hold with the 50 ps uncertainty kept. Setup across the clocks has more than
+4.8 ns to spare at both corners.
 
 
 Resets
@@ -129,38 +150,131 @@ they run side by side for over 50 µm, power straps included.
 
 The requirement is a static IR drop within 3% of the supply on each rail, counted from the chip's supply
 down to the cells, and the drops of the two levels add. The block takes 1% of it from its TopMetal1 pins and
-leaves 2% to the chip's grid down to those pins. At sign-off the block drew 71.2 mW on the full-rate workload
-and dropped 0.08% on the worse rail, with its TopMetal1 pins taken as ideal sources (RTL freeze sign-off,
-section Figures).
+leaves 2% to the chip's grid down to those pins. At the release sign-off the block drew 71.3 mW on the
+full-rate workload and dropped 0.08% on the worse rail, with its TopMetal1 pins taken as ideal sources (run
+record Release 1.0).
+
+
+Metal fill and density
+======================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside it. The
+block therefore carries its own fill on Metal1 to Metal5 and TopMetal1, in the fill datatype of each layer,
+inserted by the flow's fill stage from the rules in flow/fill.json. It carries no Activ, GatPoly or TopMetal2
+fill. The kit's density rules were run once on the final layout (run record Closure, section Density).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block density
+     - Kit's global range
+     - What the chip's fill must add
+   * - Activ
+     - 30.4%
+     - 35 to 55%
+     - Activ elsewhere on the die, about 0.075 mm² more than 35% of the rest of the die would hold, so that
+       the die as a whole reaches 35%
+   * - GatPoly
+     - 18.6%
+     - at least 15%
+     - nothing
+   * - Metal1 to Metal5
+     - 43.2 to 47.2%
+     - 35 to 60%
+     - nothing over the block
+   * - TopMetal1
+     - 44.5%
+     - 25 to 70%
+     - nothing over the block
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     - TopMetal2 fill over the block as over the rest of the die, keeping the TM2.bR spacing
+
+Every 800 × 800 µm window inside the block meets the kit's window rules for Metal1 to Metal5. The block's fill
+stays inside its core, 10 µm or more from its edge.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views from a clean checkout, running synthesis and the layout flow to the
-final routed database on the way.
+``make views`` builds the hand-off views in build/views from a clean checkout, running synthesis and the
+layout flow to the final routed database on the way, and ``make views-check`` checks them (below). The LEF,
+Liberty and SDC files are also committed in views/, and the sign-off run holds them equal to the built ones.
+The GDS, the netlist and the SPEF are built only.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - final layout of the block, with the kit's SRAM and cell layouts merged
+     - smiltene_eps.gds
+     - final layout, with the kit's SRAM and cell layouts merged and the block's metal fill
    * - LEF
-     - abstract with the outline, the pins, the TopMetal1 supply straps and the obstructions
+     - smiltene_eps.lef
+     - outline, pins, the TopMetal1 supply straps as pins, and obstructions on Metal1 to TopMetal1
    * - Liberty
-     - timing models of the block at the slow (1.08 V, 125 °C) and fast corners, with the clock insertion
-       delays
+     - smiltene_eps_slow.lib, smiltene_eps_fast.lib
+     - timing models at the slow (1.08 V, 125 °C) and fast (1.32 V, −40 °C) corners, each written in a
+       session with only its corner loaded and timed on its own parasitics, with the clock insertion delays
    * - Netlist
+     - smiltene_eps.v
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - parasitics extracted from the final layout
+     - smiltene_eps_slow.spef, smiltene_eps_fast.spef
+     - parasitics of the final layout, with the wire capacitance at 1.12 and 0.88 times the nominal
+       extraction, as sign-off times the two corners
    * - SDC
-     - constraints of the functional and scan shift modes
+     - smiltene_eps_func.sdc, smiltene_eps_shift.sdc
+     - constraints of the functional and scan shift modes, with the port budgets resolved against the
+       block's clock arrival, so that neither file sources anything
+
+The models count from the block's clock pins with the insertion delay inside them. Time the chip with
+propagated clocks: with ideal clocks the timer takes the models' insertion delay off every arc, and the port
+timing moves by about 1.1 ns.
+
+The view check compares the LEF with the final layout (outline, every port's edge, layer and position, the
+supply pins, the obstructions and an empty TopMetal2), times one instance of each Liberty model against the
+block's own timing of its netlist and parasitics with the interface's budgets, and reads both SDC files on the
+netlist. At release the model and the layout agreed within 6 ps for setup and 38 ps for hold at every port,
+against the 2% of the period that the check allows (run record Release 1.0). ``make views-check-bad`` runs
+the same checks on 15 bad copies of the views, one fault each, and passes when every copy fails.
 
 The latency is also measured on the final netlist in simulation, and the sign-off report records it.
 
+
+Scan
+====
+
+All 4,101 flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. Chains 0 to 4 hold
+513 flops and chains 5 to 7 hold 512. Chain 3 starts with the 76 axi_clk flops and holds one lockup latch
+(sg13g2_dllrq_1, open while axi_clk is low) after the last of them. The others hold core_clk flops only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture and functional use
+   * - scan_mode
+     - 1
+     - 1 in capture, 0 in functional use
+   * - scan_en
+     - 1
+     - 0
+   * - core_clk, axi_clk
+     - 25 MHz (40 ns), in phase
+     - as in functional use
+   * - core_rst_n, axi_rst_n
+     - held high
+     - held high in capture
+
+With scan_mode at 1 the clock gates are open and the resets bypass their synchronizers, so the tester controls
+every clear pin from the reset ports. Shift is timed with 8.3 ns budgets on the scan ports against core_clk. The
+scan shift check of ``make signoff`` shifts a pattern through all eight chains of the final netlist.
 
 Latency for the overlay
 =======================
