@@ -82,7 +82,7 @@ foreach {from to} {core_clk axi_clk axi_clk core_clk} {
     puts [format "%-6s %-8s to %-8s %s slack %.3f ns" $corner $from $to [dict get {max setup min hold} $delay] $slack]
   }
 }
-if {[dict size $cross] == 8} {
+if {[dict size $cross] == 4} {
   set later [expr {min([dict get $cross core_clk,axi_clk,min], [dict get $cross axi_clk,core_clk,max])}]
   set earlier [expr {min([dict get $cross core_clk,axi_clk,max], [dict get $cross axi_clk,core_clk,min])}]
   puts [format "%-6s axi_clk may reach its pin up to %.3f ns after core_clk and %.3f ns before it" \
