@@ -28,8 +28,9 @@ Clocks
 There are no asynchronous clocks. axi_clk must be divided from core_clk outside the block, so that each of its
 rising edges meets every other rising edge of core_clk at the block's pins. The block times the paths between
 the two clocks as ordinary single-cycle paths with both clocks in phase at the pins, and these paths do not
-appear in the Liberty views. Any skew that the chip leaves between the two pins therefore has to fit in the
-uncertainty that the block was timed with, 250 ps for setup and 50 ps for hold, jitter included.
+appear in the Liberty views. The block was timed with 250 ps of uncertainty for setup and 50 ps for hold,
+which the chip's jitter may use. Skew that the chip leaves between the two pins comes on top, and the end of
+this section gives how much the block allows.
 
 Inside the block, core_clk runs up a trunk from the south edge to the middle of the die, and the axi_clk tree
 is balanced to its insertion delay. The table gives the insertion delay from each clock pin to the registers
@@ -52,7 +53,8 @@ report). The Liberty views carry the same trees as min and max clock tree paths,
 The transfers between the two clocks leave room for skew between their pins. Their worst slacks, at the fast
 corner where they are smallest, are 0.195 ns for hold from core_clk to axi_clk and 0.176 ns for hold from
 axi_clk to core_clk. So axi_clk may reach its pin up to 0.19 ns after core_clk, or up to 0.17 ns before it,
-and the block still meets its own hold with the 50 ps uncertainty kept. Setup across the clocks has more than
+and the block still meets hold with the 50 ps uncertainty kept. The clock report of ``make signoff`` prints
+these bounds for each corner. Setup across the clocks has more than
 4.8 ns to spare at both corners.
 
 

@@ -20,8 +20,9 @@ a goal on the die area), raised nothing::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS smiltene_eps: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its two notes are the only gaps that the release leaves, and both are taken up below: the density rules
-were run on their own, and the extra rules had passed on a separate run (RTL freeze sign-off).
+Its two notes are the only gaps that the release leaves. The density rules were run on their own (section
+Density), and the extra rules passed on a separate run, first on the RTL freeze layout (RTL freeze
+sign-off) and again on the filled release layout (run record Release 1.0).
 
 Hold at the fast corner
 -----------------------
@@ -201,11 +202,12 @@ Setup slack, shift, slow                    +17.384 ns             +17.369 ns
 Hold slack, func and shift, fast            +0.020 ns              +0.120 ns
 Hold slack, func, slow                      +0.200 ns              +0.358 ns
 Placed standard cells (sign-off's count)    27,373                 27,555
-Cell area without fill                      476,458 um2            477,790 um2
+Cell area without fill                      476,458 um2            477,786 um2
 Power, workload run                         71.2 mW                71.3 mW
 Metal1 to Metal5 density                    7.8 to 25.3%           43.2 to 47.2%
 DRC and router markers                      0, 0                   0, 0
 Mutants caught, all and control             93.3%, 95.0%           93.3%, 95.0%
+Line and branch coverage                    99.4%, 98.5%           98.8%, 97.9%
 ==========================================  =====================  =====================
 
 Sign-off's placed count includes the four antenna diodes, which the table of the placed size counts apart.
@@ -215,7 +217,7 @@ What failed or was not checked
 
 - The density rules fail AFil.g and TM2.c on the block alone. They are left to the chip's fill.
 - The fill is not in the parasitics of the flow's or sign-off's timing.
-- The extra DRC rules were not run on the filled layout. The release leaves them out at this size, and
-  their last run was on the RTL freeze layout, without fill.
+- The release leaves the extra DRC rules out at this size. A run of its own with them passed on the
+  filled layout (run record Release 1.0).
 - The sign-off's mutant figure does not count the new assertions, so its three survivors stay listed.
 - The ECO stage repairs hold only. Setup had 1.05 ns to spare and was left alone.

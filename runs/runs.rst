@@ -18,6 +18,60 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make release on a clean checkout, release 1.0 (Release 1.0)
+     - bcc313b
+     - sign-off under the release bars, views and own checks, SIGNOFF PASS
+     - +1.052
+     - 0
+     - +0.120
+     - 1 track
+     - 0 (0)
+     - 477,786 (53.1%)
+   * - Sign-off with the figures recorded, clean build (Release 1.0)
+     - aba19bb
+     - sign-off, SIGNOFF PASS, record written
+     - +1.052
+     - 0
+     - +0.120
+     - 1 track
+     - 0 (0)
+     - 477,786 (53.1%)
+   * - Density rules with the fill stage (Closure, section Density)
+     - a06ad0a
+     - drc with density, 2 global rules failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - AFil.g, TM2.c
+     - n/a
+   * - Layout checks with the ECO and fill stages (Closure)
+     - a06ad0a
+     - sign-off without the bench checks, layout checks passed
+     - +1.052
+     - 0
+     - +0.120
+     - 1 track
+     - 0 (0)
+     - 477,786 (53.1%)
+   * - Density rules without fill (Closure, section Density)
+     - b0313ce
+     - drc with density, 13 rules failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 density rules
+     - n/a
+   * - Release bars on the RTL freeze layout (Closure, section Release bars)
+     - fa0b4e8
+     - sign-off under the release bars, SIGNOFF PASS
+     - +1.052
+     - 0
+     - +0.020
+     - 1 track
+     - 0 (0)
+     - 476,458 (53.0%)
    * - make signoff on a clean checkout (RTL freeze sign-off)
      - fd858b5
      - sign-off and own checks, SIGNOFF PASS
