@@ -159,7 +159,11 @@ With fill only AFil.g and TM2.c fail. Both are global minimums over the die. Top
 and Activ can only be raised where no cell stands, which inside the block leaves the die margin and the
 SRAM halos, too little to reach 35%. The integration notes say what the chip's fill must add. The sign-off
 run with fill passes DRC, LVS and the routing checks as before, and its parasitics are unchanged to the last
-digit, so the fill's coupling is not counted in the timing (the slow-corner setup margin is 1.05 ns).
+digit, so sign-off does not count the fill. The flow's own extraction does: with fill the final SPEF holds
+192.3 pF of wire capacitance against 174.6 pF without it. We timed the final DEF in OpenROAD with the
+functional SDC on the views' SPEF files, which are that extraction with sign-off's corner factors. Setup at
+the slow corner came out at +1.054 ns and hold at the fast corner at +0.134 ns, against sign-off's +1.052
+and +0.120 ns, so the fill costs no margin that this estimate can see.
 
 Tests for the mutant survivors
 ------------------------------
@@ -216,7 +220,8 @@ What failed or was not checked
 ------------------------------
 
 - The density rules fail AFil.g and TM2.c on the block alone. They are left to the chip's fill.
-- The fill is not in the parasitics of the flow's or sign-off's timing.
+- The fill is not in sign-off's parasitics. Its effect rests on the estimate above, with the flow's own
+  extraction, which counts fill as grounded metal.
 - The release leaves the extra DRC rules out at this size. A run of its own with them passed on the
   filled layout (run record Release 1.0).
 - The sign-off's mutant figure does not count the new assertions, so its three survivors stay listed.

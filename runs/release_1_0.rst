@@ -111,4 +111,5 @@ What was not checked
   the final layout of the working build, whose DEF is byte for byte the release run's, in 57 minutes
   (``PASS  drc  3 of 3 items passed, 3431 s``).
 - The GDS and netlist views are checked only as the sign-off's layout and netlist, not as copies.
-- The fill's coupling, which is in neither timing's parasitics.
+- The fill's coupling, which sign-off's parasitics leave out. An estimate with the flow's extraction is in
+  run record Closure, section Density.

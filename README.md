@@ -50,7 +50,8 @@ run unless a row says otherwise.
   alone: Activ at 30.4% (35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
   fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The density
   rules are not part of the signed-off run.
-- The metal fill is not in the parasitics of the flow's or sign-off's timing. Setup has 1.05 ns to spare.
+- The metal fill is not in sign-off's parasitics. Timed on the flow's own extraction, which counts it,
+  the layout keeps +1.054 ns of setup and +0.134 ns of hold (runs/closure.rst, section Density).
 - The kit's extra DRC rules are left out of the signed-off run, as a release of over 10,000 cells
   leaves them out. A drc run with them passed on the same final layout, fill included, in 57 minutes
   (runs/release_1_0.rst).
