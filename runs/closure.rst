@@ -221,7 +221,7 @@ What failed or was not checked
 
 - The density rules fail AFil.g and TM2.c on the block alone. They are left to the chip's fill.
 - The fill is not in sign-off's parasitics. Its effect rests on the estimate above, with the flow's own
-  extraction, which counts fill as grounded metal.
+  extraction, which counts the fill.
 - The release leaves the extra DRC rules out at this size. A run of its own with them passed on the
   filled layout (run record Release 1.0).
 - The sign-off's mutant figure does not count the new assertions, so its three survivors stay listed.
