@@ -57,7 +57,7 @@ run unless a row says otherwise.
   (runs/release_1_0.rst).
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its
   own share (doc/integration.rst).
-- The sign-off rtl check proves all but 351 of 13,092 compare points; those rest on random cycles.
+- The sign-off rtl check proves all but 348 of 13,092 compare points; those rest on random cycles.
 - The sign-off mutant check lists three survivors within its bars. Assertions in the RTL catch all three
   in the testbench, but that check reads the RTL without assertions (runs/closure.rst).
 - The testbench never raises scan_mode, so the reset bypass is covered only by the scan shift check,
