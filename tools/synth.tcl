@@ -46,7 +46,11 @@ set_design_rules -same_polarity
 
 # Design and constraints
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+set sdc constraints/func.sdc
+if { [info exists ::env(SYNTH_SDC)] } {
+  set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # Instantiated clock gates stay as they are; the Liberty bars them from mapping, which warns (OUT-012)
 set clock_gates [get_cells -of_objects [get_pins -hierarchical */GCLK]]

@@ -11,13 +11,13 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 SIMULATE = $(SIMULATION_TOOL) sim --threads $(THREADS)
 
 # Synthesis at the slow corner
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS_TOOL) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIS_TOOL) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note|Warning): \[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log || true
 
