@@ -3,10 +3,40 @@
 TOP := smiltene_eps
 THREADS := 4
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/func.sdc
+
+# Speed grades
+# Both grades are the same RTL, outline and pins. The 140 MHz grade has its own constraints, flow
+# settings and build folder, and every target below acts on the grade named by GRADE.
+GRADES := 120 140
+GRADE ?= 120
+ifeq ($(GRADE),120)
+  NAME := $(TOP)
+  GRADE_SUFFIX :=
+  GRADE_BUILD := build
+  FLOW_VARIANT := base
+  DESIGN_FILE := design.json
+  SRAM_LEAD_NS := 0
+else ifeq ($(GRADE),140)
+  NAME := $(TOP)_140
+  GRADE_SUFFIX := _140
+  GRADE_BUILD := build/140
+  FLOW_VARIANT := 140
+  DESIGN_FILE := designs/$(NAME).json
+  SRAM_LEAD_NS := 0.4
+else
+  $(error GRADE must be one of $(GRADES))
+endif
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SDC := constraints/flow.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
+FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
+SIGNOFF_CONFIG := signoff/$(NAME).toml
+SYNTH_DIR := $(GRADE_BUILD)/synth
+FLOW_WORK := $(GRADE_BUILD)/flow
+VIEWS_DIR := $(GRADE_BUILD)/views
+VIEWS_NAME := $(NAME)
+REPORTS := build/reports/$(NAME)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD := openroad
 
@@ -32,17 +62,29 @@ rtl-check:
 synth: $(SYNTH_NETLIST)
 
 stage-report: $(SYNTH_NETLIST)
-	NETLIST=$(SYNTH_NETLIST) sta -no_splash -exit scripts/stage_report.tcl | tee $(SYNTH_DIR)/stages.txt
+	NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) sta -no_splash -exit scripts/stage_report.tcl | tee $(SYNTH_DIR)/stages.txt
 
 # Equivalence with the RTL, of the synthesized and of the placed netlist
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
 equiv: $(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(SYNTH_NETLIST) EQUIV_NAME=synth
+	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(SYNTH_NETLIST) EQUIV_NAME=synth$(GRADE_SUFFIX)
 
 equiv-place: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(PLACED_NETLIST) EQUIV_NAME=place
+	$(MAKE) --no-print-directory equiv-netlist NETLIST=$(PLACED_NETLIST) EQUIV_NAME=place$(GRADE_SUFFIX)
+
+# The 140 MHz grade's constraints and design description are written from the 120 MHz grade's.
+grade-files:
+	python3 scripts/grade_files.py
+
+grade-files-check:
+	rm -rf build/grade_files
+	python3 scripts/grade_files.py --out build/grade_files
+	for file in constraints/func_140.sdc constraints/flow_140.sdc designs/$(TOP)_140.json; do \
+	  cmp $$file build/grade_files/$$file || { echo "$$file is not the one that make grade-files writes"; exit 1; }; \
+	done
+	echo "grade files are up to date"
 
 # Layout through placement with the chains stitched, with the flow's own checks
 place: flow-place
@@ -55,69 +97,96 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 # project's own checks on the final layout (floorplan and layers, netlist simulations, stage delays, clock
 # insertion, views), timed on sign-off's parasitics of each corner; every one runs, and any failure fails
 # the target. The views check takes the layout as it is, because the flow's final stage writes the GDS
-# again whenever it is called.
+# again whenever it is called. make signoff and make release do this for both grades, one after the
+# other, or side by side under make -j2.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-SIGNOFF_PARASITICS = build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS = build/signoff/$(NAME)/parasitics
+SIGNOFF_FAILED = $(REPORTS)/failed
 
 SIGNOFF_BARS ?=
 
-signoff: flow-place flow-final views
-	mkdir -p build/signoff
-	rm -f build/signoff/failed
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch build/signoff/failed
-	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def \
+signoff: $(GRADES:%=signoff-%)
+
+release: $(GRADES:%=release-%)
+
+signoff-% release-%:
+	$(MAKE) --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
+
+signoff-grade: flow-place flow-final views
+	mkdir -p $(REPORTS)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch $(SIGNOFF_FAILED)
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def \
 	  CHECK_PLACED=$(FLOW_RESULTS)/6_final.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  || touch build/signoff/failed
-	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
-	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
-	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) || touch build/signoff/failed
-	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef sta -no_splash -exit scripts/stage_report.tcl \
-	  || touch build/signoff/failed
+	  || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
+	  || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
+	  || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
+	  NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED)
+	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
+	  sta -no_splash -exit scripts/stage_report.tcl || touch $(SIGNOFF_FAILED)
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
-	    sta -no_splash -exit scripts/clock_report.tcl || touch build/signoff/failed; \
+	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SDC=$(FUNC_SDC) \
+	    SRAM_LEAD_NS=$(SRAM_LEAD_NS) sta -no_splash -exit scripts/clock_report.tcl || touch $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) --no-print-directory views-check -o flow-final || touch build/signoff/failed
-	$(MAKE) --no-print-directory hold-report || touch build/signoff/failed
-	test ! -e build/signoff/failed
+	$(MAKE) --no-print-directory views-check -o flow-final || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory hold-report || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open
-release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release
+release-grade:
+	$(MAKE) --no-print-directory signoff-grade SIGNOFF_BARS=--release
+
+PERIOD_PS = $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 
 # Worst hold endpoints of the final layout at the fast corner, in both modes, on sign-off's parasitics
 SIGNOFF_FAST_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 hold-report:
+	mkdir -p $(REPORTS)
 	for mode in func shift; do \
+	  sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
 	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(SIGNOFF_FAST_SPEF) CORNER=fast \
-	    SDC=constraints/$$mode.sdc $(OPENROAD) -no_init -no_splash -exit scripts/hold_report.tcl \
-	    > build/signoff/hold_$$mode.log 2>&1 || { tail -n 5 build/signoff/hold_$$mode.log; exit 1; }; \
-	  grep -v -e '^\[' -e '^Warning' build/signoff/hold_$$mode.log > build/signoff/hold_$$mode.txt; \
-	  head -n 11 build/signoff/hold_$$mode.txt; \
+	    SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/hold_report.tcl \
+	    > $(REPORTS)/hold_$$mode.log 2>&1 || { tail -n 5 $(REPORTS)/hold_$$mode.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/hold_$$mode.log > $(REPORTS)/hold_$$mode.txt; \
+	  head -n 11 $(REPORTS)/hold_$$mode.txt; \
 	done
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/function$(GRADE_SUFFIX)
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/early$(GRADE_SUFFIX)
+
+# The testbench at the grade's clock
+bench-grade:
+	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(PERIOD_NS) BENCH_DIR=$(GRADE_BUILD)/tb
 
 # Continuous integration
-CI_STEPS := rtl-check model-test signoff-function place equiv-place scan reset early
+# Steps that end in -140 run on the 140 MHz grade.
+CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early \
+            signoff-function-140 place-140 equiv-place-140 scan-140 early-140
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
+ci-grade-files: grade-files-check
 ci-signoff-function: signoff-function
 ci-place: place
 ci-equiv-place: equiv-place
 ci-early: signoff-early
 
 ci-scan: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory netlist-scan NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory netlist-scan NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
 
 ci-reset: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
+
+ci-%-140:
+	$(MAKE) --no-print-directory ci-$* GRADE=140
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -132,5 +201,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: rtl-check synth equiv equiv-place stage-report place views signoff release hold-report signoff-function signoff-early \
-        ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
+        signoff-grade release-grade hold-report signoff-function signoff-early bench-grade \
+        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS)))

@@ -2,19 +2,21 @@
 
 FLOW_WORK ?= build/flow
 FLOW_CORES ?= 6
-FLOW_PICTURE ?= runs/layout.png
+FLOW_PICTURE ?= runs/layout$(GRADE_SUFFIX).png
 FLOW_PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 FLOW_FIGURES_DATABASE ?= 3_place
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/smiltene_eps/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/smiltene_eps/base
-FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/smiltene_eps/base
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/smiltene_eps/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/smiltene_eps/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/smiltene_eps/$(FLOW_VARIANT)
 
 # The open tools read the layout as DEF, with these LEFs.
 OPENROAD ?= openroad
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
-FLOW_OPEN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk \
+FLOW_OPEN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) \
   CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED=$(FLOW_RESULTS)/3_place.def \
   $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_CORES)
 
@@ -25,7 +27,7 @@ FLOW_OPEN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk \
 # platform sets its own fill rules after the design's settings, so the
 # project's go on the command line.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) SDC_FILE=$(abspath $(FLOW_SDC)) \
   FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) FILL_CONFIG=$(abspath flow/fill.json) \
@@ -77,7 +79,7 @@ flow-eco: $(FLOW_INPUTS)
 	$(FLOW_MAKE) route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(FLOW_CONFIG)
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 

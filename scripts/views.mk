@@ -1,9 +1,11 @@
 # Hand-off views of the routed block, each corner's timing model in a session of its own
 VIEWS_DIR ?= build/views
 VIEWS_WORK ?= $(VIEWS_DIR)_work
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
-VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/views.tcl flow/config.mk
-VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) LOG_DIR=$(abspath $(VIEWS_WORK)) \
+VIEWS_NAME ?= $(TOP)
+VIEW = $(VIEWS_DIR)/$(VIEWS_NAME)
+VIEWS_FILES = $(addprefix $(VIEW),.gds .v .lef _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/views.tcl $(FLOW_CONFIG)
+VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_NAME=$(VIEWS_NAME) LOG_DIR=$(abspath $(VIEWS_WORK)) \
   RUN_SCRIPT=$(abspath scripts/views.tcl)
 
 views: flow-final
@@ -11,30 +13,33 @@ views: flow-final
 
 # Views of earlier builds that are no longer made go too.
 views-files: $(VIEWS_FILES)
-	rm -f $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).sdc $(VIEWS_DIR)/model.sdc
+	rm -f $(VIEW).spef $(VIEW).sdc $(VIEWS_DIR)/model.sdc
 
 # The models are timed without the ports' driving cell, which would count into every arc.
 $(VIEWS_WORK)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP).lef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
+$(VIEW)_slow.lib $(VIEW)_slow.spef $(VIEW).lef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) CORNERS=slow VIEWS_SDC=$(abspath $(VIEWS_WORK)/model.sdc) RUN_LOG_NAME_STEM=model_slow
 
-$(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_fast.spef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
+$(VIEW)_fast.lib $(VIEW)_fast.spef &: $(VIEWS_INPUTS) $(VIEWS_WORK)/model.sdc
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) CORNERS=fast VIEWS_SDC=$(abspath $(VIEWS_WORK)/model.sdc) RUN_LOG_NAME_STEM=model_fast
 
 # Each mode's constraints, resolved at the slow corner
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_INPUTS)
-	$(VIEWS_RUN) CORNERS=slow VIEWS_MODE=$* VIEWS_SDC=$(abspath $<) RUN_LOG_NAME_STEM=sdc_$*
+$(VIEW)_func.sdc: $(FUNC_SDC) $(VIEW)_slow.spef $(VIEWS_INPUTS)
+	$(VIEWS_RUN) CORNERS=slow VIEWS_MODE=func VIEWS_SDC=$(abspath $<) RUN_LOG_NAME_STEM=sdc_func
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEW)_shift.sdc: $(SHIFT_SDC) $(VIEW)_slow.spef $(VIEWS_INPUTS)
+	$(VIEWS_RUN) CORNERS=slow VIEWS_MODE=shift VIEWS_SDC=$(abspath $<) RUN_LOG_NAME_STEM=sdc_shift
+
+$(VIEW).gds: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_RESULTS)/6_final.v
+$(VIEW).v: $(FLOW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
