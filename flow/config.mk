@@ -88,6 +88,7 @@ export CTS_BALANCED_CLOCK_PORT = axi_clk
 # The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_SRAM_CLOCK_LEAD = 0.08 0.3
+export CTS_SRAM_CLOCK_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 # Hold into the SRAMs' inputs needs margin at the fast corner.

@@ -77,12 +77,14 @@ proc arrival { iterm } {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# SRAM clocks: each pin joins the nearest net of the tree that has room
-# under the fanout limit and whose driver switches within a window ahead of
-# the SRAM's earliest capture flop. The window's near end leaves room for the
-# new wire and load. The SRAM is then clocked no later than
-# the flops that take its data, which leaves the read path its period, and
-# the hold checks at its inputs gain the difference.
+# SRAM clocks
+# Both clock pins of each SRAM join the nearest net of the tree that has room under the fanout limit
+# and whose driver switches within a window ahead of the SRAM's earliest capture flop. The SRAM is
+# then clocked ahead of the flops that take its data, which gives the read path the lead, and the
+# hold checks at its inputs gain it too. The clock gate's own net, at the root of its tree, is the
+# earliest candidate. The new wire and load delay the pins past their driver, so
+# the lead is measured again with the pins on the tree, and an SRAM that falls short of the window's
+# near end moves to an earlier net by its shortfall.
 estimate_parasitics -placement
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
 lassign $::env(CTS_SRAM_CLOCK_LEAD) least_lead most_lead
@@ -90,8 +92,8 @@ set candidates {}
 foreach entry $::sram_clock_pins {
   set gated_net [lindex $entry 1]
   foreach net [tree_nets $gated_net] {
-    set driver [$net getFirstOutput]
-    if { [lsearch -exact $candidates $net] < 0 && [is_buffer [$driver getInst]] } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [lsearch -exact $candidates $net] < 0 && ([is_buffer $driver] || [$driver findITerm GCLK] != "NULL") } {
       lappend candidates $net
     }
   }
@@ -102,19 +104,28 @@ foreach net $candidates {
   dict set room $net [expr { $fanout_limit - [loads $net] }]
   dict set times $net [arrival [$net getFirstOutput]]
 }
+
+set sram_pins [dict create]
 foreach entry $::sram_clock_pins {
-  set iterm [lindex $entry 0]
-  set sram [$iterm getInst]
-  set pin [location $iterm]
+  dict lappend sram_pins [[lindex $entry 0] getInst] [lindex $entry 0]
+}
+
+proc earliest_capture { sram } {
   set flops [capture_flops $sram]
   if { $flops == {} } {
     utl::error FLW 43 "[$sram getName] has no capture flops."
   }
-  set earliest [tcl::mathfunc::min {*}[lmap flop $flops {arrival [$flop findITerm CLK]}]]
+  return [tcl::mathfunc::min {*}[lmap flop $flops {arrival [$flop findITerm CLK]}]]
+}
+
+# Nearest net with room whose driver switches between two times
+proc nearest_net { pins earliest latest } {
+  upvar candidates candidates room room times times
+  set pin [location [lindex $pins 0]]
   set best ""
   foreach net $candidates {
     set time [dict get $times $net]
-    if { [dict get $room $net] < 1 || $time > $earliest - $least_lead || $time < $earliest - $most_lead } {
+    if { [dict get $room $net] < 1 || $time > $latest || $time < $earliest } {
       continue
     }
     set reach [distance [location [$net getFirstOutput]] $pin]
@@ -123,13 +134,85 @@ foreach entry $::sram_clock_pins {
       set best_reach $reach
     }
   }
-  if { $best == "" } {
-    utl::error FLW 47 "No clock net with room for [$sram getName]/[[$iterm getMTerm] getName]."
+  return $best
+}
+
+# Each SRAM gets a clock buffer of its own beside the driver of its net, so that the early net carries
+# one small load and the buffer drives the long wire to the SRAM's pins.
+proc hang_sram { sram pins net } {
+  upvar room room buffers buffers
+  set block [ord::get_db_block]
+  if { ![dict exists $buffers $sram] } {
+    set index [dict size $buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_CLOCK_BUFFER)] sram_clock_$index]
+    set output [odb::dbNet_create $block sram_clock_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $pins {
+      $iterm connect $output
+    }
+    dict set buffers $sram $buffer
   }
-  $iterm connect $best
-  dict incr room $best -1
-  utl::info FLW 44 [format "%s/%s on %s, %.0f um from its driver." [$sram getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr { $best_reach / 1000.0 }]]
+  set buffer [dict get $buffers $sram]
+  set input [$buffer findITerm A]
+  if { [$input getNet] ne "NULL" } {
+    dict incr room [$input getNet] 1
+    $input disconnect
+  }
+  $input connect $net
+  dict incr room $net -1
+  set driver [location [$net getFirstOutput]]
+  $buffer setLocation [expr { round([lindex $driver 0]) }] [expr { round([lindex $driver 1]) }]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 44 [format "%s clock buffer on %s, %.0f um from the SRAM's clock pins." [$sram getName] \
+    [$net getName] [expr { [distance $driver [location [lindex $pins 0]]] / 1000.0 }]]
+}
+
+set hung [dict create]
+set buffers [dict create]
+dict for { sram pins } $sram_pins {
+  set earliest [earliest_capture $sram]
+  set net [nearest_net $pins [expr { $earliest - $most_lead }] [expr { $earliest - $least_lead }]]
+  if { $net == "" } {
+    utl::error FLW 47 "No clock net with room for [$sram getName]."
+  }
+  hang_sram $sram $pins $net
+  dict set hung $sram $net
+}
+
+for { set round 1 } { $round <= 4 } { incr round } {
+  estimate_parasitics -placement
+  set short 0
+  dict for { sram pins } $sram_pins {
+    set earliest [earliest_capture $sram]
+    set latest_pin [tcl::mathfunc::max {*}[lmap iterm $pins {arrival $iterm}]]
+    set shortfall [expr { $least_lead - ($earliest - $latest_pin) }]
+    if { $shortfall <= 0 } {
+      continue
+    }
+    incr short
+    set old [dict get $hung $sram]
+    set net [nearest_net $pins [expr { $earliest - $most_lead - $shortfall }] \
+      [expr { [dict get $times $old] - $shortfall }]]
+    if { $net == "" } {
+      set timed [lmap candidate $candidates {list [dict get $times $candidate] $candidate}]
+      foreach pair [lrange [lsort -real -index 0 $timed] 0 7] {
+        lassign $pair time candidate
+        utl::report [format "  %-32s driver at %.3f ns, room %d" [$candidate getName] $time [dict get $room $candidate]]
+      }
+      utl::error FLW 48 [format "No clock net with room for %s, %.3f ns short of its lead." [$sram getName] $shortfall]
+    }
+    utl::info FLW 49 [format "%s is %.3f ns short of its lead on %s: clocked at %.3f ns, capture from %.3f ns." \
+      [$sram getName] $shortfall [$old getName] $latest_pin $earliest]
+    hang_sram $sram $pins $net
+    dict set hung $sram $net
+  }
+  if { $short == 0 } {
+    break
+  }
+}
+if { $short > 0 } {
+  utl::error FLW 50 "$short SRAMs are still short of their clock lead after four rounds."
 }
 
 # Mean late clock arrival at a clock's registers

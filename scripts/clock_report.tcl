@@ -89,6 +89,74 @@ if {[dict size $cross] == 4} {
     $corner $later $earlier]
 }
 
+# Clock pins of the flops that a set of outputs reaches, through buffers
+proc capture_clock_pins { outputs } {
+  set found {}
+  set drivers $outputs
+  while {[llength $drivers] > 0} {
+    set driver [lindex $drivers 0]
+    set drivers [lrange $drivers 1 end]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+      if {$clock_pin ne ""} {
+        lappend found $clock_pin
+      } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM clock lead: each SRAM clock pin against the clock arrival at the flops that take its read data.
+# The lead that the read path needs is bound at the slow corner only.
+set least_lead 0.0
+if {[info exists ::env(SRAM_LEAD_NS)]} {
+  set least_lead $::env(SRAM_LEAD_NS)
+}
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] == 0} {
+  puts "no SRAM instance"
+  incr failures
+}
+puts [format "%-6s %-48s %8s %8s %8s %8s" corner "SRAM clock pin" clock_ns flops min_ns lead_ns]
+foreach sram $srams {
+  set name [get_full_name $sram]
+  set flop_pins [capture_clock_pins [get_pins -quiet $name/*_DOUT*]]
+  if {[llength $flop_pins] == 0} {
+    puts "$name: no flop takes the read data"
+    incr failures
+    continue
+  }
+  set earliest 1e9
+  foreach pin $flop_pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  foreach pin [get_pins -quiet $name/*_CLK] {
+    if {[string match *_BIST_CLK [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "no arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    set lead [expr {$earliest - $arrival}]
+    puts [format "%-6s %-48s %8.3f %8d %8.3f %8.3f" $corner [get_full_name $pin] $arrival [llength $flop_pins] \
+      $earliest $lead]
+    if {$corner eq "slow" && $lead < $least_lead} {
+      puts [format "%s leads its capture flops by %.3f ns, less than %.3f ns" [get_full_name $pin] $lead $least_lead]
+      incr failures
+    }
+  }
+}
+
 if {$failures > 0} {
   puts "CLOCK CHECK FAIL"
   exit 1
