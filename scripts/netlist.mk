@@ -1,7 +1,9 @@
 # Netlist checks, each on NETLIST=file
 #   make netlist-scan NETLIST=netlist.v [CHAIN_REPORT=flow log with the chain lengths]
 #   make netlist-reset NETLIST=netlist.v
-#   make netlist-latency NETLIST=netlist.v [NETLIST_CASES=stream cases]
+#   make netlist-latency NETLIST=netlist.v [NETLIST_CASES=stream cases] [NETLIST_PERIOD_PS=8333]
+#   make netlist-capture NETLIST=netlist.v [NETLIST_CAPTURE_PATTERNS=32] [NETLIST_CAPTURE_SEED=1]
+#   make netlist-capture-bad NETLIST=netlist.v
 
 NETLIST_THREADS ?= 3
 NETLIST_TIMEOUT ?= 1800
@@ -66,7 +68,10 @@ netlist-reset:
 	$(call netlist_report,reset check,$(NETLIST_RESET_LOG)); \
 	$(call netlist_closed,$(NETLIST_RESET_LOG),RESET CHECK PASS) || { echo "CHECK FAIL"; exit 1; }
 
-# Every case must agree with the model, and the figure is the largest latency that a case shows.
+# Every case must agree with the model, and the figure is the largest latency that a case shows. Each
+# log must name the core_clk period that was asked for.
+NETLIST_PERIOD_PS ?= 8333
+
 netlist-latency:
 	$(call netlist_prepare,netlist_latency_tb)
 	@failed=0; latencies=; \
@@ -75,12 +80,16 @@ netlist-latency:
 	  name=$$(basename $$case .in.txt); \
 	  log=$(NETLIST_DIR)/latency_$$name.log; \
 	  start=$$(date +%s); \
-	  $(call netlist_simulate,netlist_latency_tb,$(NETLIST_DIR)/netlist_latency_tb.f,+case=$$case,$$log); \
+	  $(call netlist_simulate,netlist_latency_tb,$(NETLIST_DIR)/netlist_latency_tb.f,+case=$$case \
+	    +period_ps=$(NETLIST_PERIOD_PS),$$log); \
 	  status=$$?; \
 	  $(call netlist_report,$$name,$$log); \
-	  grep -E '^(ERROR|case|[0-9]+ output)' $$log | sed 's/^/  /'; \
+	  grep -E '^(ERROR|case|core_clk period|[0-9]+ output)' $$log | sed 's/^/  /'; \
 	  if ! { $(call netlist_closed,$$log,STREAM DONE); }; then \
 	    echo "  the run did not end cleanly"; failed=1; continue; \
+	  fi; \
+	  if ! grep -qx 'core_clk period $(NETLIST_PERIOD_PS) ps' $$log; then \
+	    echo "  the run did not take a period of $(NETLIST_PERIOD_PS) ps"; failed=1; continue; \
 	  fi; \
 	  $(NETLIST_PYTHON) scripts/check_output_stream.py --input-tag IN --output-tag OUT $$log $$log \
 	    > $$log.check 2>&1 || failed=1; \
@@ -89,6 +98,38 @@ netlist-latency:
 	done; \
 	largest=$$(printf '%s\n' $$latencies | sort -n | tail -n 1); \
 	test -z "$$largest" || echo "FIGURE latency_cycles $$largest"; \
-	test $$failed -eq 0 && test -n "$$largest" && echo "CHECK PASS" || { echo "CHECK FAIL"; exit 1; }
+	test $$failed -eq 0 && test -n "$$largest" && echo "CHECK PASS at a core_clk period of $(NETLIST_PERIOD_PS) ps" \
+	  || { echo "CHECK FAIL at a core_clk period of $(NETLIST_PERIOD_PS) ps"; exit 1; }
 
-.PHONY: netlist-scan netlist-reset netlist-latency
+# Scan capture. The chain order is traced from the netlist into an include of the bench, and the bad run
+# takes every chain's order shifted by one place and passes only if the bench then fails.
+NETLIST_CAPTURE_PATTERNS ?= 32
+NETLIST_CAPTURE_SEED ?= 1
+SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' --plain-flops '$(PLAIN_FLOPS)' \
+  $(addprefix --models ,$(NETLIST_MODELS))
+
+# $(call netlist_capture,FOLDER,ORDER_OPTIONS,CHECK_OPTIONS,CLOSING_LINE)
+netlist_capture = folder=$(1); mkdir -p $$folder; \
+  $(NETLIST_PYTHON) scripts/scan_chain_order.py $(SCAN_TRACE_OPTIONS) $(2) --listing $$folder/scan_chains.txt \
+    $(NETLIST) $$folder/scan_chain_order.svh || { echo "CHECK FAIL: the scan chains do not trace"; exit 1; }; \
+  { printf -- '-v %s\n' $(NETLIST_MODELS); printf '%s\n' $(abspath $(NETLIST)) tests/netlist/netlist_capture_tb.sv \
+    +incdir+$$folder; } > $$folder/netlist_capture_tb.f; \
+  start=$$(date +%s); \
+  $(call netlist_simulate,netlist_capture_tb,$$folder/netlist_capture_tb.f,+seed=$(NETLIST_CAPTURE_SEED) \
+    +patterns=$(NETLIST_CAPTURE_PATTERNS),$$folder/capture.log); \
+  status=$$?; \
+  $(call netlist_report,scan capture,$$folder/capture.log); \
+  $(NETLIST_PYTHON) scripts/scan_capture_check.py $(SCAN_TRACE_OPTIONS) $(3) --masks $$folder/masks.txt \
+    $(NETLIST) $$folder/capture.log || exit 1; \
+  $(call netlist_closed,$$folder/capture.log,$(4)) \
+    || { echo "CHECK FAIL: the capture run did not end cleanly"; exit 1; }
+
+netlist-capture:
+	$(call netlist_prepare,netlist_capture_tb)
+	@$(call netlist_capture,$(NETLIST_DIR)/capture,,,SCAN CAPTURE DONE)
+
+netlist-capture-bad:
+	$(call netlist_prepare,netlist_capture_tb)
+	@$(call netlist_capture,$(NETLIST_DIR)/capture_bad,--offset 1,--expect-fail,SCAN CAPTURE FAIL)
+
+.PHONY: netlist-scan netlist-reset netlist-latency netlist-capture netlist-capture-bad

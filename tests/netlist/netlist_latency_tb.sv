@@ -9,16 +9,25 @@ module netlist_latency_tb;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_FRAMES = 64;
 
-  // Clocks: axi_clk rises on every other rising edge of core_clk
+  // Clocks: core_clk at +period_ps (8333 ps by default), and axi_clk rising on every other rising edge
+  // of core_clk. The high phase of core_clk takes the odd picosecond.
+  function automatic int period_plusarg();
+    int value = 8333;
+    void'($value$plusargs("period_ps=%d", value));
+    return value;
+  endfunction
+
+  int period_ps = period_plusarg();
   int edge_count = 0;
 
   initial begin : clocks
+    wait (period_ps >= 2);
     forever begin
-      #4166ps;
+      #((period_ps / 2) * 1ps);
       core_clk = 1'b1;
       axi_clk = ~axi_clk;
       edge_count++;
-      #4167ps;
+      #((period_ps - period_ps / 2) * 1ps);
       core_clk = 1'b0;
     end
   end
@@ -184,6 +193,12 @@ module netlist_latency_tb;
   string case_path;
 
   initial begin : main
+    if (period_ps < 2) begin
+      $display("ERROR: +period_ps=%0d is no clock period", period_ps);
+      $display("STREAM FAIL");
+      $finish;
+    end
+    $display("core_clk period %0d ps", period_ps);
     if (!$value$plusargs("case=%s", case_path)) begin
       $display("ERROR: no +case=FILE given");
       $display("STREAM FAIL");
@@ -226,8 +241,9 @@ module netlist_latency_tb;
     $finish;
   end
 
+  // The watchdog counts cycles, so that it scales with the period.
   initial begin : watchdog
-    #5ms;
+    wait (edge_count >= 600000);
     $display("ERROR: watchdog expired");
     $display("STREAM FAIL");
     $finish;
