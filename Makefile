@@ -23,6 +23,7 @@ else ifeq ($(GRADE),140)
   FLOW_VARIANT := 140
   DESIGN_FILE := designs/$(NAME).json
   SRAM_LEAD_NS := 0.4
+  VIEWS_COMPARE := views/$(TOP).lef
 else
   $(error GRADE must be one of $(GRADES))
 endif
@@ -125,6 +126,8 @@ signoff-grade: flow-place flow-final views
 	  || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
 	  NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory netlist-capture NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
+	  || touch $(SIGNOFF_FAILED)
 	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
 	  sta -no_splash -exit scripts/stage_report.tcl || touch $(SIGNOFF_FAILED)
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
@@ -132,6 +135,7 @@ signoff-grade: flow-place flow-final views
 	    SRAM_LEAD_NS=$(SRAM_LEAD_NS) sta -no_splash -exit scripts/clock_report.tcl || touch $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) --no-print-directory views-check -o flow-final || touch $(SIGNOFF_FAILED)
+	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o flow-final || touch $(SIGNOFF_FAILED))
 	$(MAKE) --no-print-directory hold-report || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 

@@ -1,5 +1,8 @@
 # Each check of the views, run on a copy with one fault, must fail where the fault lies
 set design smiltene_eps
+if { [info exists ::env(CHECK_NAME)] } {
+  set design $::env(CHECK_NAME)
+}
 set views [file normalize $::env(CHECK_VIEWS)]
 set work [file normalize $::env(CHECK_WORK)]
 set bad $work/bad
@@ -69,7 +72,8 @@ proc drop_timing { text pin type } {
   return [string replace $text $line_at [expr { [group_end $text $group_at] + 1 }]]
 }
 
-# name, view, sections to run, check expected to fail, edit of the view's text
+# name, view, sections to run, check expected to fail, edit of the view's text. The compare cases set
+# the copy against the view itself, and the unchanged copy must pass there.
 set cases {
   {pin_moved lef lef {lef ports} {
     move_rect $text [find $text "PIN s_axis_tvalid\n"] 0 2
@@ -94,6 +98,32 @@ set cases {
     set at [expr { [find $text "\n  OBS\n"] + 7 }]
     string cat [string range $text 0 $at-1] "    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n" \
       [string range $text $at end]
+  }}
+  {pin_obstructed lef lef {lef pin access} {
+    set start [find $text "\n  OBS\n"]
+    set end [find $text "\n  END\n" $start]
+    regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height
+    set layers {}
+    foreach {match layer} [regexp -all -inline {LAYER (\S+) ;} [string range $text $start $end]] {
+      if { $layer ni $layers } {
+        lappend layers $layer
+      }
+    }
+    set section "\n  OBS\n"
+    foreach layer $layers {
+      append section "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+    }
+    string replace $text $start $end $section
+  }}
+  {obstruction_gap lef lef {lef cover} {
+    set at [find $text "RECT" [find $text "LAYER TopMetal1 ;" [find $text "\n  OBS\n"]]]
+    string replace $text [expr { [string last "\n" $text $at] + 1 }] [find $text "\n" $at]
+  }}
+  {unchanged_copy lef compare none {
+    set text
+  }}
+  {compared_pin_moved lef compare {compare pins} {
+    move_rect $text [find $text "PIN s_axis_tvalid\n"] 0 2
   }}
   {tool_header lef headers headers {
     string replace $text 0 [find $text "\n"] "# generated-by: another tool\n"
@@ -147,15 +177,23 @@ foreach entry $cases {
   set ::env(CHECK_VIEWS) $folder/views
   set ::env(CHECK_WORK) $folder/work
   set ::env(CHECK_SECTIONS) $sections
-  set failed [catch { exec tclsh $scripts/check_views.tcl 2>@1 } output]
+  if { $sections eq "compare" } {
+    set failed [catch { exec tclsh $scripts/check_views_compare.tcl $views/$design$suffix $target 2>@1 } output]
+  } else {
+    set failed [catch { exec tclsh $scripts/check_views.tcl 2>@1 } output]
+  }
   write_text $folder/check.log $output
   set failures {}
   regexp -line {^FAILED: (.*)$} $output -> failures
   set failures [split [string map {", " ","} $failures] ","]
-  if { $failed && $expected in $failures } {
+  if { $expected eq "none" } {
+    set result [expr { $failed || $failures ne {} ? "FAILED" : "passed" }]
+  } elseif { $failed && $expected in $failures } {
     set result caught
   } else {
     set result MISSED
+  }
+  if { $result ni {caught passed} } {
     incr missed
   }
   lappend results [list $name "$design$suffix" $expected $result [join $failures ", "]]
@@ -165,8 +203,9 @@ puts [format "%-22s %-22s %-16s %-7s %s" "bad copy" view "expected check" result
 foreach entry $results {
   puts [format "%-22s %-22s %-16s %-7s %s" {*}$entry]
 }
+set controls [llength [lsearch -all -index 3 $cases none]]
 if { $missed } {
-  puts "views check on bad copies: $missed of [llength $cases] missed"
+  puts "views check on bad copies: $missed of [llength $cases] cases went wrong"
   exit 1
 }
-puts "views check on bad copies: all [llength $cases] caught"
+puts "views check on bad copies: all [expr { [llength $cases] - $controls }] caught, and the unchanged copy passed"

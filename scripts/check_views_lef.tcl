@@ -210,6 +210,117 @@ if { $missing eq {} } {
   row "lef obstructions" FAIL "none on [join $missing {, }]"
 }
 
+# Pin access: no obstruction on a pin shape of its own layer, nor within that layer's minimum spacing of
+# one, inside the outline
+proc overlap { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr { $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2 }]
+}
+
+proc grow { box margin width height } {
+  lassign $box x1 y1 x2 y2
+  return [list [expr { max(0, $x1 - $margin) }] [expr { max(0, $y1 - $margin) }] \
+    [expr { min($width, $x2 + $margin) }] [expr { min($height, $y2 + $margin) }]]
+}
+
+set obstruction_boxes {}
+foreach box [$master getObstructions] {
+  if { ![$box isVia] } {
+    dict lappend obstruction_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set covered {}
+set crowded {}
+set pin_layers {}
+set keep_clear {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box isVia] } {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set layer_name [$layer getName]
+      dict incr pin_layers $layer_name
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set dx [expr { [$box xMax] - [$box xMin] }]
+      set dy [expr { [$box yMax] - [$box yMin] }]
+      set access [grow $shape [$layer getSpacing] $width $height]
+      set spacing [$layer getSpacing [expr { min($dx, $dy) }] [expr { max($dx, $dy) }]]
+      dict lappend keep_clear $layer_name [grow $shape $spacing $width $height]
+      if { ![dict exists $obstruction_boxes $layer_name] } {
+        continue
+      }
+      set found clear
+      foreach obstruction [dict get $obstruction_boxes $layer_name] {
+        if { [overlap $obstruction $shape] } {
+          set found covered
+          break
+        } elseif { [overlap $obstruction $access] } {
+          set found crowded
+        }
+      }
+      if { $found ne "clear" } {
+        lappend $found "[$mterm getName] [box_text $box]"
+      }
+    }
+  }
+}
+set counts [lmap {layer_name count} $pin_layers { string cat "$layer_name $count" }]
+if { $pin_layers eq {} } {
+  row "lef pin access" FAIL "no pin shapes"
+} elseif { $covered eq {} && $crowded eq {} } {
+  row "lef pin access" pass "no obstruction on or within spacing of a pin shape of its layer ([join $counts {, }])"
+} else {
+  row "lef pin access" FAIL "[llength $covered] pin shapes under an obstruction of their layer, [llength $crowded] more\
+    within its spacing: [join [lrange [concat $covered $crowded] 0 2] {; }]"
+}
+
+# The rest of every layer that the block occupies stays obstructed: each point of the outline lies under
+# an obstruction or within the spacing that the layer's rules give a pin of that width and length.
+set gaps {}
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set boxes {}
+  foreach source [list $obstruction_boxes $keep_clear] {
+    if { [dict exists $source $layer_name] } {
+      lappend boxes {*}[dict get $source $layer_name]
+    }
+  }
+  set edges [list 0 $width]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend edges [expr { max(0, min($width, $x1)) }] [expr { max(0, min($width, $x2)) }]
+  }
+  set edges [lsort -integer -unique $edges]
+  foreach x [lrange $edges 0 end-1] next [lrange $edges 1 end] {
+    set spans {}
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if { $x1 <= $x && $x2 >= $next } {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set y 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if { $y1 > $y } {
+        break
+      }
+      set y [expr { max($y, $y2) }]
+    }
+    if { $y < $height } {
+      lappend gaps "$layer_name at x [um $x] to [um $next], y from [um $y]"
+      break
+    }
+  }
+}
+if { $gaps eq {} } {
+  row "lef cover" pass "Metal1 to TopMetal1 obstructed over the outline but for the pins' spacing"
+} else {
+  row "lef cover" FAIL "open away from the pins on [join [lrange $gaps 0 2] {; }]"
+}
+
 set chip_layers {TopMetal2 TopVia2}
 set intruders {}
 foreach box [$master getObstructions] {

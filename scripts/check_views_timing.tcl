@@ -50,8 +50,8 @@ proc port_bits { ports } {
 
 # Plain budgets of the interface, against the ideal clocks at the ports
 proc interface_constraints { } {
-  create_clock -name core_clk -period 8.333 [get_ports core_clk]
-  create_clock -name axi_clk -period 16.666 [get_ports axi_clk]
+  create_clock -name core_clk -period [dict get $::env(CHECK_PERIODS) core_clk] [get_ports core_clk]
+  create_clock -name axi_clk -period [dict get $::env(CHECK_PERIODS) axi_clk] [get_ports axi_clk]
   set_clock_uncertainty -setup 0.25 [all_clocks]
   set_clock_uncertainty -hold 0.05 [all_clocks]
   set_timing_derate -early 0.95

@@ -45,6 +45,7 @@ $(VIEW).v: $(FLOW_RESULTS)/6_final.v
 
 # Checks of the views against the final layout, and of those checks on bad copies of the views
 VIEWS_CHECK = CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_WORK)/check CHECK_THREADS=$(THREADS) \
+  CHECK_NAME=$(VIEWS_NAME) CHECK_PERIOD_NS=$(PERIOD_NS) \
   CHECK_LEFS="$(FLOW_LEFS)" CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 views-check: views
@@ -53,4 +54,12 @@ views-check: views
 views-check-bad: views
 	$(VIEWS_CHECK) tclsh scripts/check_views_bad.tcl
 
-.PHONY: views views-files views-check views-check-bad
+# A faster grade's abstract against the committed one of the grade it replaces, which sign-off holds
+# equal to the one built from its layout
+VIEWS_COMPARE ?=
+
+views-compare: views
+	test -n "$(VIEWS_COMPARE)" || { echo "views-compare: no abstract to compare with"; exit 1; }
+	tclsh scripts/check_views_compare.tcl $(VIEWS_COMPARE) $(VIEW).lef
+
+.PHONY: views views-files views-check views-check-bad views-compare

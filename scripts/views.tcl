@@ -3,7 +3,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set views $::env(VIEWS_DIR)
-set design $::env(DESIGN_NAME)
+set name $::env(DESIGN_NAME)
+if { [env_var_exists_and_non_empty VIEWS_NAME] } {
+  set name $::env(VIEWS_NAME)
+}
 set mode ""
 if { [env_var_exists_and_non_empty VIEWS_MODE] } {
   set mode $::env(VIEWS_MODE)
@@ -25,12 +28,73 @@ proc set_header { file comment_open comment_close } {
   close $channel
 }
 
+# Rectangles that cover an area less a set of cuts, found in slabs across x and merged where a slab
+# repeats the one before. Coordinates are in database units.
+proc area_less_cuts { area cuts } {
+  lassign $area left bottom right top
+  set edges [list $left $right]
+  set inside {}
+  foreach cut $cuts {
+    lassign $cut x1 y1 x2 y2
+    if { $x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom } {
+      lappend inside $cut
+      lappend edges [expr { max($x1, $left) }] [expr { min($x2, $right) }]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set open {}
+  set rectangles {}
+  foreach x [lrange $edges 0 end-1] next [lrange $edges 1 end] {
+    set spans {}
+    foreach cut $inside {
+      lassign $cut x1 y1 x2 y2
+      if { $x1 <= $x && $x2 >= $next } {
+        lappend spans [list [expr { max($y1, $bottom) }] [expr { min($y2, $top) }]]
+      }
+    }
+    set free {}
+    set y $bottom
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if { $y1 > $y } {
+        lappend free [list $y $y1]
+      }
+      set y [expr { max($y, $y2) }]
+    }
+    if { $y < $top } {
+      lappend free [list $y $top]
+    }
+    set kept {}
+    dict for {span start} $open {
+      if { $span in $free } {
+        dict set kept $span $start
+      } else {
+        lappend rectangles [list $start [lindex $span 0] $x [lindex $span 1]]
+      }
+    }
+    foreach span $free {
+      if { ![dict exists $kept $span] } {
+        dict set kept $span $x
+      }
+    }
+    set open $kept
+  }
+  dict for {span start} $open {
+    lappend rectangles [list $start [lindex $span 0] $right [lindex $span 1]]
+  }
+  return $rectangles
+}
+
+proc swap_axes { boxes } {
+  return [lmap box $boxes { lassign $box x1 y1 x2 y2; list $y1 $x1 $y2 $x2 }]
+}
+
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Corner parasitics
 # The extraction is nominal, and sign-off scales its wire capacitance at each corner by the factor that
 # the ECO uses too. The corner's SPEF is the nominal one with its capacitance unit scaled.
-set corner_spef $views/${design}_$corner.spef
+set corner_spef $views/${name}_$corner.spef
 if { $mode eq "" } {
   set factors $::env(ECO_CAPACITANCE_FACTORS)
   if { ![dict exists $factors $corner] } {
@@ -58,17 +122,92 @@ set_propagated_clock [all_clocks]
 
 # Constraints of one mode, with the port budgets resolved against this layout's clock arrival
 if { $mode ne "" } {
-  write_sdc $views/${design}_$mode.sdc
-  set_header $views/${design}_$mode.sdc "#" ""
+  write_sdc $views/${name}_$mode.sdc
+  set_header $views/${name}_$mode.sdc "#" ""
 } else {
   if { $corner eq "slow" } {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    set_header $views/$design.lef "#" ""
+    set lef $views/$name.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Pin access
+    # The abstract obstructs each occupied layer over the whole outline, over its own pins too. Every pin
+    # shape, with the layer's spacing for its width and length around it, is cut out of its layer's
+    # obstruction, so that the chip's router can land on the edge pins and the chip's grid can drop vias
+    # onto the TopMetal1 straps. Other nets' metal and the fill keep that spacing from the pins in the
+    # routed layout, so the cuts expose none of it.
+    set tech [ord::get_db_tech]
+    set units [$tech getDbUnitsPerMicron]
+    set cuts {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if { [$box isVia] } {
+            continue
+          }
+          set layer [$box getTechLayer]
+          set dx [expr { [$box xMax] - [$box xMin] }]
+          set dy [expr { [$box yMax] - [$box yMin] }]
+          set clearance [$layer getSpacing [expr { min($dx, $dy) }] [expr { max($dx, $dy) }]]
+          dict lappend cuts [$layer getName] [list [expr { [$box xMin] - $clearance }] \
+            [expr { [$box yMin] - $clearance }] [expr { [$box xMax] + $clearance }] [expr { [$box yMax] + $clearance }]]
+        }
+      }
+    }
+
+    set channel [open $lef r]
+    set text [read $channel]
+    close $channel
+    if { ![regexp {\n\s*DATABASE MICRONS (\d+) ;} $text -> lef_units] || $lef_units != $units } {
+      error "The abstract's database units differ from the layout's $units per micron."
+    }
+    set start [string first "\n  OBS\n" $text]
+    set end [string first "\n  END\n" $text $start]
+    if { $start < 0 || $end < 0 } {
+      error "The abstract has no obstruction section."
+    }
+    set obstructions {}
+    foreach line [split [string range $text $start+7 $end] "\n"] {
+      if { [regexp {^\s*LAYER (\S+) ;$} $line -> layer_name] } {
+        if { ![dict exists $obstructions $layer_name] } {
+          dict set obstructions $layer_name {}
+        }
+      } elseif { [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;$} $line -> x1 y1 x2 y2] } {
+        dict lappend obstructions $layer_name [lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $units) } }]
+      } elseif { [string trim $line] ne "" } {
+        error "Unexpected line in the abstract's obstructions: $line"
+      }
+    }
+
+    # Each obstruction less the cuts on its layer, in whichever direction gives fewer rectangles
+    set section "\n  OBS\n"
+    set cut_count 0
+    dict for {layer_name rectangles} $obstructions {
+      append section "    LAYER $layer_name ;\n"
+      set layer_cuts {}
+      if { [dict exists $cuts $layer_name] } {
+        set layer_cuts [dict get $cuts $layer_name]
+        incr cut_count [llength $layer_cuts]
+      }
+      foreach rectangle $rectangles {
+        set across [area_less_cuts $rectangle $layer_cuts]
+        set along [swap_axes [area_less_cuts [lindex [swap_axes [list $rectangle]] 0] [swap_axes $layer_cuts]]]
+        foreach piece [expr { [llength $along] < [llength $across] ? $along : $across }] {
+          set coordinates [lmap value $piece { regsub {\.?0+$} [format %.3f [expr { double($value) / $units }]] "" }]
+          append section "     RECT  [join $coordinates { }] ;\n"
+        }
+      }
+    }
+    set text [string replace $text $start $end $section]
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "Pin access: $cut_count pin shapes cut out of the obstructions"
+    set_header $lef "#" ""
   }
 
   # Timing model, from the functional constraints without the driving cells, which the model would
   # otherwise count into every arc from an input. The source latency stays with the chip.
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $corner $views/${design}_$corner.lib
-  set_header $views/${design}_$corner.lib "/*" " */"
+  write_timing_model -scene $corner $views/${name}_$corner.lib
+  set_header $views/${name}_$corner.lib "/*" " */"
 }
