@@ -215,12 +215,12 @@ if { $short > 0 } {
   utl::error FLW 50 "$short SRAMs are still short of their clock lead after four rounds."
 }
 
-# Mean late clock arrival at a clock's registers
-proc mean_arrival { clock } {
+# Mean clock arrival at a clock's registers, late (max, the slow corner) or early (min, the fast one)
+proc mean_arrival { clock { delay max } } {
   set sum 0.0
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   foreach pin $pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    set sum [expr { $sum + [get_property $pin arrival_${delay}_rise] }]
   }
   return [expr { $sum / max(1, [llength $pins]) }]
 }
@@ -228,6 +228,9 @@ proc mean_arrival { clock } {
 # axi_clk meets core_clk in phase at the pins, and registers pass data
 # between them, so its small tree gets the big one's insertion delay: buffers
 # of the tree's own kind go in at its root, by the port, one at a time.
+# The chain at the root is buffers alone, and speeds up more from the slow
+# corner to the fast one than the core_clk tree, which is more wire, so the
+# chain is sized for the smaller of the two corners' offsets.
 set port [$block findBTerm $::env(CTS_BALANCED_CLOCK_PORT)]
 set kinds [dict create]
 foreach pin [all_registers -clock [get_clocks $::env(CTS_BALANCED_CLOCK_PORT)] -clock_pins] {
@@ -238,24 +241,62 @@ foreach pin [all_registers -clock [get_clocks $::env(CTS_BALANCED_CLOCK_PORT)] -
 }
 set tree_buffer [lindex [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0]
 set pin_box [$port getBBox]
-set target [mean_arrival $::env(CTS_CORE_CLOCK_PORT)]
-set arrival [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT)]
-set added 0
-while { 1 } {
-  set before $arrival
-  set name "$::env(CTS_BALANCED_CLOCK_PORT)_balance_$added"
+set core_late [mean_arrival $::env(CTS_CORE_CLOCK_PORT) max]
+set core_early [mean_arrival $::env(CTS_CORE_CLOCK_PORT) min]
+
+proc balance_offsets { } {
+  upvar core_late core_late core_early core_early
+  estimate_parasitics -placement
+  set late [expr { [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT) max] - $core_late }]
+  set early [expr { [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT) min] - $core_early }]
+  return [list [expr { max(abs($late), abs($early)) }] $late $early]
+}
+
+set offsets [balance_offsets]
+set chain {}
+while { [llength $chain] < 20 } {
+  set name "$::env(CTS_BALANCED_CLOCK_PORT)_balance_[llength $chain]"
   insert_buffer -net [[$port getNet] getName] -buffer_cell $tree_buffer \
     -location [list [expr { [$pin_box xMin] / 1000.0 }] [expr { [[$block getCoreArea] yMin] / 1000.0 + 5 }]] \
     -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
-  set arrival [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT)]
-  incr added
-  if { $arrival >= $target || $target - $arrival < ($arrival - $before) / 2 || $added >= 20 } {
-    break
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  set after [balance_offsets]
+  if { [lindex $after 0] < [lindex $offsets 0] } {
+    lappend chain $buffer
+    set offsets $after
+    continue
   }
+
+  # The buffer overshot, and comes out again.
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $buffer } {
+      $iterm disconnect
+      $iterm connect [$port getNet]
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  break
 }
-utl::info FLW 45 [format "%s: %d buffers at the root, mean arrival %.3f ns against %.3f ns of %s." \
-  $::env(CTS_BALANCED_CLOCK_PORT) $added $arrival $target $::env(CTS_CORE_CLOCK_PORT)]
+
+# Trim: a buffer of the chain adds about 0.09 ns at the slow corner, so each one in turn takes the size
+# that leaves the smallest offset, where that gains more than 2 ps.
+foreach buffer [lreverse $chain] {
+  set best [[$buffer getMaster] getName]
+  foreach size $::env(CTS_BALANCE_SIZES) {
+    replace_cell [$buffer getName] $size
+    set after [balance_offsets]
+    if { [lindex $after 0] < [lindex $offsets 0] - 0.002 } {
+      set best $size
+      set offsets $after
+    }
+  }
+  replace_cell [$buffer getName] $best
+}
+set offsets [balance_offsets]
+utl::info FLW 45 [format "%s: %d buffers at the root, %.3f ns late at the slow corner and %.3f ns at the fast one." \
+  $::env(CTS_BALANCED_CLOCK_PORT) [llength $chain] [lindex $offsets 1] [lindex $offsets 2]]
 detailed_placement
 
 # Constraints again, now that the tree is built, so that the port budgets
