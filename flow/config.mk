@@ -86,11 +86,6 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
 export CTS_CORE_CLOCK_PORT = core_clk
 export CTS_BALANCED_CLOCK_PORT = axi_clk
 export CTS_BALANCE_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8
-# The platform estimates clock wires at 2.49 ohm and 0.145 fF per um, close to Metal2. The routed
-# tree lies 30% on Metal2, 26% on Metal3 and 44% on Metal4 and Metal5, which gives 1.45 ohm and
-# 0.154 fF per um. With the platform's figure the 140 MHz grade's core_clk tree came out 0.11 ns
-# faster routed than estimated, and the axi_clk tree, balanced to the estimate, 0.15 ns late.
-export CTS_CLOCK_WIRE_RC = 1.45E-03 1.54E-04
 # The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_SRAM_CLOCK_LEAD = 0.08 0.3

@@ -2,12 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Clock wire estimate, where the settings give one in place of the platform's
-if { [env_var_exists_and_non_empty CTS_CLOCK_WIRE_RC] } {
-  lassign $::env(CTS_CLOCK_WIRE_RC) resistance capacitance
-  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
-}
-
 proc clock_gates_on { net } {
   set gates {}
   foreach iterm [$net getITerms] {

@@ -48,13 +48,68 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# axi_clk balance
+# The tree script balances the axi_clk root chain against core_clk on estimated wires, and the routed
+# trees come out up to 0.05 ns apart. Each buffer of the chain in turn takes the size that leaves the
+# smallest of the two corners' mean offsets, on the extracted parasitics, where that gains over 2 ps.
+proc mean_arrival { clock delay } {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_${delay}_rise] }]
+  }
+  return [expr { $sum / max(1, [llength $pins]) }]
+}
+
+proc balance_offsets { } {
+  set late [expr { [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT) max] - [mean_arrival $::env(CTS_CORE_CLOCK_PORT) max] }]
+  set early [expr { [mean_arrival $::env(CTS_BALANCED_CLOCK_PORT) min] - [mean_arrival $::env(CTS_CORE_CLOCK_PORT) min] }]
+  return [list [expr { max(abs($late), abs($early)) }] $late $early]
+}
+
+set chain {}
+set net [[$block findBTerm $::env(CTS_BALANCED_CLOCK_PORT)] getNet]
+while { 1 } {
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] != 1 } {
+    break
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set cell [lindex [get_lib_cells -quiet */[[$buffer getMaster] getName]] 0]
+  if { $cell eq "" || ![get_property $cell is_buffer] } {
+    break
+  }
+  lappend chain $buffer
+  set net [[$buffer findITerm X] getNet]
+}
+set offsets [balance_offsets]
+utl::info FLW 62 [format "%s before the ECO: %d buffers at the root, %.3f ns late at the slow corner and %.3f ns at the fast one." \
+  $::env(CTS_BALANCED_CLOCK_PORT) [llength $chain] [lindex $offsets 1] [lindex $offsets 2]]
+foreach buffer [lreverse $chain] {
+  set best [[$buffer getMaster] getName]
+  foreach size [concat $best $::env(CTS_BALANCE_SIZES)] {
+    replace_cell [$buffer getName] $size
+    set after [balance_offsets]
+    if { [lindex $after 0] < [lindex $offsets 0] - 0.002 } {
+      set best $size
+      set offsets $after
+    }
+  }
+  replace_cell [$buffer getName] $best
+}
+set offsets [balance_offsets]
+utl::info FLW 62 [format "%s after sizing: %.3f ns late at the slow corner and %.3f ns at the fast one." \
+  $::env(CTS_BALANCED_CLOCK_PORT) [lindex $offsets 1] [lindex $offsets 2]]
+
 # Repair
 # Fill cells make way for new buffers, and the cells already placed stay where they are.
 remove_fillers
 global_route -start_incremental
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+       && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -79,7 +134,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $changed $net] < 0 } {
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $changed $net] < 0 } {
       lappend changed $net
     }
   }
