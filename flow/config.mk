@@ -39,6 +39,8 @@ export FLOORPLAN_STREAM_PIN_SPAN = 40
 export FLOORPLAN_AXI_PIN_SPAN = 300
 export FLOORPLAN_HORIZONTAL_PIN_LAYER = Metal3
 export FLOORPLAN_VERTICAL_PIN_LAYER = Metal2
+# Pins from the table of release 1.0's layout, the same for both grades
+export FLOORPLAN_PIN_TABLE = $(FLOW_DIR)pins.txt
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -110,5 +112,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
 # ECO on the routed layout
+# Cells that the axi_clk root chain may take, to balance it on the routed layout
+export ECO_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
 # Sign-off's wire capacitance at the slow and fast corners, against the nominal extraction
 export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88

@@ -105,49 +105,86 @@ proc ports { pattern } {
   return [lsort -dictionary $names]
 }
 
-set channel_middle [expr { ($channel_lly + $channel_ury) / 2 }]
-set die_middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
-set die_middle_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
-set span [um $::env(FLOORPLAN_STREAM_PIN_SPAN)]
+# Pins
+# Both speed grades take the pins of the table in FLOORPLAN_PIN_TABLE, written by make flow-pins from
+# the 120 MHz grade's layout, so that their abstracts are drop-ins for each other. The pins are firm,
+# because the flow's pin placement after global placement moves every other pin. With the setting
+# empty, the pins are placed afresh under the constraints below, which is how the table was made.
+if { [env_var_exists_and_non_empty FLOORPLAN_PIN_TABLE] } {
+  set table [open $::env(FLOORPLAN_PIN_TABLE) r]
+  set placed 0
+  foreach line [split [read $table] "\n"] {
+    if { [string match "#*" $line] || [string trim $line] eq "" } {
+      continue
+    }
+    if { [llength $line] != 6 } {
+      utl::error FLW 3 "Pin table line not understood: $line"
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if { $bterm eq "NULL" || $layer eq "NULL" } {
+      utl::error FLW 4 "Pin table names no port or no layer: $line"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [um $x1] [um $y1] [um $x2] [um $y2]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $table
+  set signal_ports [llength [lmap bterm [$block getBTerms] {expr { [$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm }}]]
+  if { $placed != $signal_ports } {
+    utl::error FLW 5 "The pin table places $placed pins, and the block has $signal_ports signal ports."
+  }
+  utl::info FLW 6 "$placed pins placed from [file tail $::env(FLOORPLAN_PIN_TABLE)]."
+} else {
+  set channel_middle [expr { ($channel_lly + $channel_ury) / 2 }]
+  set die_middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  set die_middle_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+  set span [um $::env(FLOORPLAN_STREAM_PIN_SPAN)]
 
-set_io_pin_constraint -pin_names [ports s_axis_*] -group -order \
-  -region [edge_span left [expr { $channel_middle - $span / 2 }] [expr { $channel_middle + $span / 2 }]]
-set_io_pin_constraint -pin_names [ports m_axis_*] -group -order \
-  -region [edge_span right [expr { $die_middle_y - $span / 2 }] [expr { $die_middle_y + $span / 2 }]]
+  set_io_pin_constraint -pin_names [ports s_axis_*] -group -order \
+    -region [edge_span left [expr { $channel_middle - $span / 2 }] [expr { $channel_middle + $span / 2 }]]
+  set_io_pin_constraint -pin_names [ports m_axis_*] -group -order \
+    -region [edge_span right [expr { $die_middle_y - $span / 2 }] [expr { $die_middle_y + $span / 2 }]]
 
-set clock_pitch [um 10]
-place_pin -pin_name core_clk -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
-  -location [list [expr { double($die_middle_x) / $micron }] [expr { double([$die yMin]) / $micron }]] \
-  -pin_size {0.3 1.0} -force_to_die_boundary
-place_pin -pin_name axi_clk -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
-  -location [list [expr { double($die_middle_x + $clock_pitch) / $micron }] [expr { double([$die yMin]) / $micron }]] \
-  -pin_size {0.3 1.0} -force_to_die_boundary
-
-set control_start [expr { $die_middle_x + 2 * $clock_pitch }]
-set control_end [expr { $control_start + 4 * $clock_pitch }]
-set_io_pin_constraint -pin_names [concat [ports *_rst_n] [ports scan_mode] [ports scan_en]] \
-  -region [edge_span bottom $control_start $control_end]
-set axi_start [expr { $control_end + $clock_pitch }]
-set axi_end [expr { $axi_start + [um $::env(FLOORPLAN_AXI_PIN_SPAN)] }]
-set_io_pin_constraint -pin_names [ports s_axi_*] -group -order -region [edge_span bottom $axi_start $axi_end]
-
-# Scan pins pair up and spread evenly over the rest of the south edge, so
-# that the chains, which take their stripes in the pins' west-to-east order,
-# start and end near them.
-set scan_pins {}
-foreach in [ports scan_in*] out [ports scan_out*] {
-  lappend scan_pins $in $out
-}
-set scan_start [expr { $axi_end + $clock_pitch }]
-set scan_step [expr { ($core_urx - $pin_halo - $scan_start) / [llength $scan_pins] }]
-set position 0
-foreach name $scan_pins {
-  set x [expr { $scan_start + ($position + 0.5) * $scan_step }]
-  place_pin -pin_name $name -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
-    -location [list [expr { double($x) / $micron }] [expr { double([$die yMin]) / $micron }]] \
+  set clock_pitch [um 10]
+  place_pin -pin_name core_clk -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
+    -location [list [expr { double($die_middle_x) / $micron }] [expr { double([$die yMin]) / $micron }]] \
     -pin_size {0.3 1.0} -force_to_die_boundary
-  incr position
-}
+  place_pin -pin_name axi_clk -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
+    -location [list [expr { double($die_middle_x + $clock_pitch) / $micron }] [expr { double([$die yMin]) / $micron }]] \
+    -pin_size {0.3 1.0} -force_to_die_boundary
 
-place_pins -hor_layers $::env(FLOORPLAN_HORIZONTAL_PIN_LAYER) -ver_layers $::env(FLOORPLAN_VERTICAL_PIN_LAYER) -min_distance 2 \
-  -corner_avoidance $::env(FLOORPLAN_PIN_HALO)
+  set control_start [expr { $die_middle_x + 2 * $clock_pitch }]
+  set control_end [expr { $control_start + 4 * $clock_pitch }]
+  set_io_pin_constraint -pin_names [concat [ports *_rst_n] [ports scan_mode] [ports scan_en]] \
+    -region [edge_span bottom $control_start $control_end]
+  set axi_start [expr { $control_end + $clock_pitch }]
+  set axi_end [expr { $axi_start + [um $::env(FLOORPLAN_AXI_PIN_SPAN)] }]
+  set_io_pin_constraint -pin_names [ports s_axi_*] -group -order -region [edge_span bottom $axi_start $axi_end]
+
+  # Scan pins pair up and spread evenly over the rest of the south edge, so
+  # that the chains, which take their stripes in the pins' west-to-east order,
+  # start and end near them.
+  set scan_pins {}
+  foreach in [ports scan_in*] out [ports scan_out*] {
+    lappend scan_pins $in $out
+  }
+  set scan_start [expr { $axi_end + $clock_pitch }]
+  set scan_step [expr { ($core_urx - $pin_halo - $scan_start) / [llength $scan_pins] }]
+  set position 0
+  foreach name $scan_pins {
+    set x [expr { $scan_start + ($position + 0.5) * $scan_step }]
+    place_pin -pin_name $name -layer $::env(FLOORPLAN_VERTICAL_PIN_LAYER) \
+      -location [list [expr { double($x) / $micron }] [expr { double([$die yMin]) / $micron }]] \
+      -pin_size {0.3 1.0} -force_to_die_boundary
+    incr position
+  }
+
+  place_pins -hor_layers $::env(FLOORPLAN_HORIZONTAL_PIN_LAYER) -ver_layers $::env(FLOORPLAN_VERTICAL_PIN_LAYER) -min_distance 2 \
+    -corner_avoidance $::env(FLOORPLAN_PIN_HALO)
+}

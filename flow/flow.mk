@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
-.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks \
+.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks flow-pins \
   flow-figures flow-picture \
   flow-clean-floorplan flow-clean-place
 
@@ -86,6 +86,12 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(FLO
 # Fill, final report and GDS
 flow-final: flow-eco
 	$(FLOW_MAKE) finish
+
+# Pin table of the final layout, which both grades' floorplans take (run on the 120 MHz grade, with
+# FLOORPLAN_PIN_TABLE= on the command line to place the pins afresh first)
+flow-pins:
+	$(FLOW_RUN) PIN_TABLE_DATABASE=6_final PIN_TABLE=$(abspath flow/pins.txt) \
+	  RUN_SCRIPT=$(abspath scripts/pin_table.tcl) RUN_LOG_NAME_STEM=pin_table
 
 flow-checks:
 	$(FLOW_RUN) CHECK_DATABASE=2_floorplan RUN_SCRIPT=$(abspath flow/checks.tcl) RUN_LOG_NAME_STEM=2_checks
