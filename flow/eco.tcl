@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
 
 # axi_clk balance
 # The tree script balances the axi_clk root chain against core_clk on estimated wires, and the routed
-# trees come out up to 0.05 ns apart. Each buffer of the chain in turn takes the size that leaves the
-# smallest of the two corners' mean offsets, on the extracted parasitics, where that gains over 2 ps.
+# trees came out up to 0.2 ns apart. Each cell of the chain in turn, twice over, takes the buffer or
+# delay cell that leaves the smallest of the two corners' mean offsets on the extracted parasitics,
+# where that gains over 2 ps.
 proc mean_arrival { clock delay } {
   set pins [all_registers -clock [get_clocks $clock] -clock_pins]
   set sum 0.0
@@ -85,17 +86,19 @@ while { 1 } {
 set offsets [balance_offsets]
 utl::info FLW 62 [format "%s before the ECO: %d buffers at the root, %.3f ns late at the slow corner and %.3f ns at the fast one." \
   $::env(CTS_BALANCED_CLOCK_PORT) [llength $chain] [lindex $offsets 1] [lindex $offsets 2]]
-foreach buffer [lreverse $chain] {
-  set best [[$buffer getMaster] getName]
-  foreach size [concat $best $::env(CTS_BALANCE_SIZES)] {
-    replace_cell [$buffer getName] $size
-    set after [balance_offsets]
-    if { [lindex $after 0] < [lindex $offsets 0] - 0.002 } {
-      set best $size
-      set offsets $after
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  foreach buffer [lreverse $chain] {
+    set best [[$buffer getMaster] getName]
+    foreach size $::env(ECO_BALANCE_CELLS) {
+      replace_cell [$buffer getName] $size
+      set after [balance_offsets]
+      if { [lindex $after 0] < [lindex $offsets 0] - 0.002 } {
+        set best $size
+        set offsets $after
+      }
     }
+    replace_cell [$buffer getName] $best
   }
-  replace_cell [$buffer getName] $best
 }
 set offsets [balance_offsets]
 utl::info FLW 62 [format "%s after sizing: %.3f ns late at the slow corner and %.3f ns at the fast one." \
