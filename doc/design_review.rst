@@ -113,3 +113,39 @@ shows each case handled.
      - minor
      - Settled. The extra lines are dropped, the flush completes, and UNFRAMED records it.
      - input_errors
+
+Speed grade 140 MHz
+-------------------
+
+The plan of the 140 MHz grade was reviewed against its budgets. It had no serious fault. The two minor ones
+below are fixed in the plan and in section Speed grade 140 MHz of the specification. The cases for the SRAM
+read with its clock lead, the SRAM inputs, hold at the fast corner, the logic stages, the transfers between
+the clocks, scan shift, latency, the frame rate and the limits were worked through without a fault. The last
+column names the run record (Speed grade 140 MHz) and the checks of the release run that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 14
+     - The plan gave the port budgets before the uncertainty and the flop's setup, and against the wrong
+       reference: 3.84 ns for a pixel input path. Counted from the mean register clock arrival with 0.25 ns of
+       uncertainty and 0.35 ns of setup taken off, it is 3.24 ns, so a 3.5 ns input path that fits the plan
+       fails sign-off by 0.26 ns. Pixel paths lose 1.19 ns and AXI paths 2.38 ns against their slack at
+       120 MHz.
+     - minor
+     - The plan states 3.24, 3.14, 5.38 and 5.73 ns, and the grade's first timing run reads the port and
+       axi_clk paths as well as the stages.
+     - the grade's sign-off slack, and the port and cross-clock paths in Speed grade 140 MHz, section Timing
+   * - 15
+     - An RTL change made for the faster grade could add a register stage, which would move the 120 MHz grade
+       from 8 to 9 cycles too, break the drop-in and move the compositor's fixed offset.
+     - minor
+     - An RTL change for the grade moves logic between the existing stages and adds none, so both grades keep
+       8 cycles. None was needed.
+     - netlist latency check of both grades' routed netlists (make signoff), 8 cycles each

@@ -160,8 +160,8 @@ record Release 1.0).
 Metal fill and density
 ======================
 
-The LEF obstructs Metal1 to TopMetal1 over the whole block, so the chip's fill cannot reach inside it. The
-block therefore carries its own fill on Metal1 to Metal5 and TopMetal1, in the fill datatype of each layer,
+The LEF obstructs Metal1 to TopMetal1 over the whole block, except over each pin shape and its spacing on
+the pin's own layer, so the chip's fill cannot reach inside it. The block therefore carries its own fill on Metal1 to Metal5 and TopMetal1, in the fill datatype of each layer,
 inserted by the flow's fill stage from the rules in flow/fill.json. It carries no Activ, GatPoly or TopMetal2
 fill. The kit's density rules were run once on the final layout (run record Closure, section Density).
 
@@ -274,9 +274,36 @@ All 4,101 flops are scan flops, in eight chains between scan_in[7:0] and scan_ou
      - held high
      - held high in capture
 
-With scan_mode at 1 the clock gates are open and the resets bypass their synchronizers, so the tester controls
-every clear pin from the reset ports. Shift is timed with 8.3 ns budgets on the scan ports against core_clk. The
-scan shift check of ``make signoff`` shifts a pattern through all eight chains of the final netlist.
+With scan_mode at 1 the resets bypass their synchronizers, so the tester controls every clear pin from the reset
+ports. The clock gates take scan_en as their test enable, so they are open in shift, and in capture each gate
+follows its own functional enable: the three register gates of the AXI slave stay closed unless the captured
+state writes their register, and the core gate follows the datapath's busy state. Shift is timed with 8.3 ns
+budgets on the scan ports against core_clk. The scan shift check of ``make signoff`` shifts a pattern through
+all eight chains of the final netlist.
+
+The scan capture check of ``make signoff`` loads 32 random states through the chains of each grade's final
+netlist, gives each one capture cycle (scan_mode 1, scan_en 0, both clocks pulsing once in phase), unloads, and
+compares every flop with the next state that the netlist gives from the loaded state. It is a zero-delay
+simulation at 40 ns, so it shows the chains, the scan multiplexers, the gates and the resets in capture, not the
+logic function (which the equivalence check covers) or capture at speed. Every unmasked flop matched.
+
+The only unknown next states belong to the 64 SRAM capture flops, which take B_DOUT[15:0] of the four line
+RAMs while the read port has not yet read a written word. The test patterns must mask them until the SRAMs
+hold data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM read port
+     - Capture flops to mask
+   * - u_line_buffer.gen_ram[0].u_ram.u_macro B_DOUT[15:0]
+     - u_line_buffer.captured[15:0]
+   * - u_line_buffer.gen_ram[1].u_ram.u_macro B_DOUT[15:0]
+     - u_line_buffer.captured[31:16]
+   * - u_line_buffer.gen_ram[2].u_ram.u_macro B_DOUT[15:0]
+     - u_line_buffer.captured[47:32]
+   * - u_line_buffer.gen_ram[3].u_ram.u_macro B_DOUT[15:0]
+     - u_line_buffer.captured[63:48]
 
 Latency for the overlay
 =======================

@@ -900,6 +900,126 @@ source. A followpin between two straps 75.6 µm apart drops well under 1 mV, so 
 routing taken by the via stacks and by the chip's access to the pins, not by the drop.
 
 
+Speed grade 140 MHz
+===================
+
+The block also comes in a 140 MHz grade, signed off as smiltene_eps_140, for products that need 525 frames
+per second at 512x512. It is the same RTL, function and latency (8 cycles), with the same outline, pins and
+supply pins, so the chip can take either grade's abstract. Only the clocks change. The corners, derates and
+uncertainties are those of section Timing budgets, and the shift mode keeps its 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz grade
+     - 140 MHz grade
+   * - core_clk, func
+     - 8.333 ns
+     - 7.142 ns
+   * - axi_clk, func (core_clk divided by 2, in phase)
+     - 16.666 ns
+     - 14.284 ns
+   * - Frames per second at 512x512 (266,256 cycles)
+     - 450.7
+     - 525.9
+   * - Latency
+     - 8 cycles
+     - 8 cycles, 57.1 ns
+
+Port budgets
+------------
+
+The chip's neighbours keep their delays in ns, so the outside budgets stay as they are and the block's
+share of each cycle shrinks. Counted as in section Ports, from the mean clock arrival at the registers with
+the 0.25 ns uncertainty and the flop's 0.35 ns setup taken off, the block keeps the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 120 MHz
+     - Inside at 140 MHz
+   * - s_axis_*
+     - 3.3 ns input delay
+     - 4.43 ns
+     - 3.24 ns
+   * - m_axis_*
+     - 3.75 ns output delay
+     - 4.33 ns
+     - 3.14 ns
+   * - s_axi_* inputs
+     - 8.3 ns input delay
+     - 7.77 ns
+     - 5.38 ns
+   * - s_axi_* outputs
+     - 8.3 ns output delay
+     - 8.12 ns
+     - 5.73 ns
+
+A pixel path loses 1.19 ns and an AXI path 2.38 ns against the 120 MHz grade. Every such path had more than
+1.05 ns of slack at 120 MHz, and the input and output registers sit at their pins, so the port paths keep
+slack, but the first timing run of the grade must read them as well as the logic stages.
+
+SRAM read and clock lead
+------------------------
+
+At 7.142 ns the read does not fit behind an SRAM clock that arrives with its capture flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 7.142
+   * - Clock to DOUT, rising
+     - 6.43
+   * - Derate, 5% of the access
+     - 0.32
+   * - Setup uncertainty
+     - 0.25
+   * - Setup of the capture flop
+     - 0.33
+   * - Left for the DOUT wire and clock skew, without a lead
+     - −0.19
+
+The SRAM clock pins are therefore clocked ahead of their capture flops by at least 0.4 ns at the slow corner,
+which leaves about 0.2 ns for the DOUT wire and the skew among the capture flops. The clock tree script gives
+each SRAM a clock buffer of its own, beside the driver of a net high in the tree, and picks that net by the
+lead it measures with the buffer and its wire in place. It asks for 0.5 ns, so that the routed tree may come
+out 0.1 ns off its estimate, and accepts at most 1.2 ns. The 120 MHz grade uses the same script with a lead of
+0.08 to 0.3 ns.
+
+The lead moves three other budgets:
+
+- The SRAM inputs (address, data, enables) are captured by the early clock, so their setup loses the lead.
+  They had about 5 ns of slack at 120 MHz and keep about 2 ns at 140 MHz with the largest lead allowed.
+- Hold at the SRAM inputs gains the lead, scaled to the fast corner (about 0.25 ns for 0.6 ns at the slow
+  corner), so the hold repair that the 120 MHz grade needed at those pins shrinks.
+- The capture flops see DOUT earlier by the same amount, but the fast corner's clock to DOUT is over 2 ns, so
+  their hold keeps ample slack.
+
+Register stages and transfers
+-----------------------------
+
+Counted as in section Register stages, a stage has 6.01 ns of derated logic and wire at 7.142 ns. The worst
+stages used up to 7.25 ns of 8.333 ns at 120 MHz after placement, so synthesis for the 7.142 ns clock, the
+tree and placement must take 0.15 to 0.2 ns off them. A stage between the window register and the output
+register may still leave at most 40% of the period unused, that is 2.857 ns. The copies of the center taps
+and of the direction keep their fanout of 8, and no window, delay-line or direction-select flop may drive more
+than 16 sinks.
+
+Transfers between core_clk and axi_clk are timed over one core_clk period, so their setup loses 1.19 ns. At
+120 MHz they had 4.9 ns (core_clk to axi_clk) and 5.8 ns (axi_clk to core_clk) of setup slack, so they keep
+over 3.5 ns. Their hold does not depend on the period, and the axi_clk tree is balanced to core_clk's mean
+insertion as in the 120 MHz grade, within the 50 ps hold uncertainty at both corners.
+
+Power rises with the clock, by about 17% at the same activity. The requirements set no budget for it, and the
+sign-off run records it.
+
+
 RTL freeze
 ==========
 
