@@ -136,7 +136,7 @@ signoff-grade: flow-place flow-final views
 	done
 	$(MAKE) --no-print-directory views-check -o flow-final || touch $(SIGNOFF_FAILED)
 	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o flow-final || touch $(SIGNOFF_FAILED))
-	$(MAKE) --no-print-directory hold-report || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory path-report || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open
@@ -145,18 +145,24 @@ release-grade:
 
 PERIOD_PS = $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 
-# Worst hold endpoints of the final layout at the fast corner, in both modes, on sign-off's parasitics
+# Worst hold endpoints of the final layout at the fast corner in both modes, and worst setup endpoints at
+# the slow corner in the functional mode, on sign-off's parasitics
 SIGNOFF_FAST_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+SIGNOFF_SLOW_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 
-hold-report:
+path-report:
 	mkdir -p $(REPORTS)
-	for mode in func shift; do \
-	  sdc=$(FUNC_SDC); test $$mode = func || sdc=$(SHIFT_SDC); \
-	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(SIGNOFF_FAST_SPEF) CORNER=fast \
-	    SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/hold_report.tcl \
-	    > $(REPORTS)/hold_$$mode.log 2>&1 || { tail -n 5 $(REPORTS)/hold_$$mode.log; exit 1; }; \
-	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/hold_$$mode.log > $(REPORTS)/hold_$$mode.txt; \
-	  head -n 11 $(REPORTS)/hold_$$mode.txt; \
+	for run in hold_func hold_shift setup_func; do \
+	  case $$run in \
+	    hold_func) delay=min; corner=fast; sdc=$(FUNC_SDC); spef=$(SIGNOFF_FAST_SPEF) ;; \
+	    hold_shift) delay=min; corner=fast; sdc=$(SHIFT_SDC); spef=$(SIGNOFF_FAST_SPEF) ;; \
+	    setup_func) delay=max; corner=slow; sdc=$(FUNC_SDC); spef=$(SIGNOFF_SLOW_SPEF) ;; \
+	  esac; \
+	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$$spef CORNER=$$corner DELAY=$$delay \
+	    SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/path_report.tcl \
+	    > $(REPORTS)/$$run.log 2>&1 || { tail -n 5 $(REPORTS)/$$run.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/$$run.log > $(REPORTS)/$$run.txt; \
+	  echo "$$run:"; head -n 6 $(REPORTS)/$$run.txt; \
 	done
 
 signoff-function:
@@ -206,5 +212,5 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
-        signoff-grade release-grade hold-report signoff-function signoff-early bench-grade \
+        signoff-grade release-grade path-report signoff-function signoff-early bench-grade \
         ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS)))

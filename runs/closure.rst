@@ -27,7 +27,7 @@ sign-off) and again on the filled release layout (run record Release 1.0).
 Hold at the fast corner
 -----------------------
 
-``scripts/hold_report.tcl`` lists the worst hold endpoints of each path group on the final DEF, timed
+``scripts/path_report.tcl`` (then hold_report.tcl) lists the worst hold endpoints of each path group on the final DEF, timed
 with sign-off's parasitics of the fast corner, with the clock arrival at both ends and the cells on the
 data path. On the RTL freeze layout the ten worst, the same in func and in shift, were all SRAM inputs
 (lines shortened, cell names without the library prefix)::

@@ -1,4 +1,5 @@
-# Worst hold endpoints of the final layout: CHECK_LEFS, DEF, SPEF, CORNER (slow or fast), SDC, [COUNT]
+# Worst hold (DELAY=min) or setup (DELAY=max) endpoints of the final layout: CHECK_LEFS, DEF, SPEF, CORNER (slow
+# or fast), SDC, [COUNT]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner $::env(CORNER)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -6,6 +7,10 @@ set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set count 10
 if {[info exists ::env(COUNT)]} {
   set count $::env(COUNT)
+}
+set delay min
+if {[info exists ::env(DELAY)]} {
+  set delay $::env(DELAY)
 }
 
 read_liberty $platform/sg13g2_stdcell_[dict get $corners $corner].lib
@@ -35,8 +40,8 @@ proc clock_pin {name} {
 
 # Paths first, then clock arrivals, since an arrival query can invalidate the path list
 set rows {}
-foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 \
-                -sort_by_slack -slack_max 1.0] {
+foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
+                -sort_by_slack -slack_max 2.0] {
   set cells {}
   set arrival 0.0
   foreach point [get_property $path points] {
@@ -51,7 +56,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoi
     [get_full_name [get_property $path endpoint]] $arrival [lrange $cells 1 end]]
 }
 if {[llength $rows] == 0} {
-  puts "no hold path found"
+  puts "no $delay path found"
   exit 1
 }
 
@@ -61,12 +66,12 @@ foreach row [lsort -real -index 0 $rows] {
   set launch port
   set start_clock [clock_pin $start]
   if {$start_clock ne ""} {
-    set launch [format %.3f [get_property $start_clock arrival_min_rise]]
+    set launch [format %.3f [get_property $start_clock arrival_${delay}_rise]]
   }
   set capture port
   set end_clock [clock_pin $end]
   if {$end_clock ne ""} {
-    set capture [format %.3f [get_property $end_clock arrival_max_rise]]
+    set capture [format %.3f [get_property $end_clock arrival_[dict get {min max max min} $delay]_rise]]
   }
   puts [format "%-7.3f %-40s %-50s %7s %7s %7.3f  %s" $slack $start $end $launch $capture $arrival [join $cells " "]]
 }
