@@ -12,17 +12,24 @@ and floorplan in Smiltene-EPS Specification.
 Clocks
 ======
 
+The block comes in two speed grades from the same RTL, with the same outline, pins and supply pins. The chip
+can take either grade's views. The 140 MHz grade is signed off as smiltene_eps_140 and its views carry that
+name (section Hand-off views).
+
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Functional mode
-     - Scan shift
+     - 120 MHz grade
+     - 140 MHz grade
+     - Scan shift, both grades
    * - core_clk
      - 120 MHz (8.333 ns)
+     - 140 MHz (7.142 ns)
      - 25 MHz (40 ns)
    * - axi_clk
      - 60 MHz (16.666 ns), divided from core_clk
+     - 70 MHz (14.284 ns), divided from core_clk
      - 25 MHz (40 ns), in phase with core_clk
 
 There are no asynchronous clocks. axi_clk must be divided from core_clk outside the block, so that each of its
@@ -33,29 +40,61 @@ which the chip's jitter may use. Skew that the chip leaves between the two pins 
 this section gives how much the block allows.
 
 Inside the block, core_clk runs up a trunk from the south edge to the middle of the die, and the axi_clk tree
-is balanced to its insertion delay. The table gives the insertion delay from each clock pin to the registers
-and SRAMs, as the release sign-off run's parasitics give it with the 5% derates (``make signoff``, clock
-report). The Liberty views carry the same trees as min and max clock tree paths, without the derates.
+is balanced to its insertion delay. The SRAM clock pins take an earlier branch than the registers, ahead of
+the flops that capture their read data: by about 0.17 ns at the slow corner in the 120 MHz grade, and by
+0.69 to 0.74 ns in the 140 MHz grade, whose SRAM read needs at least 0.4 ns. The table gives the insertion
+delay from each clock pin to the registers and SRAMs, as the release sign-off run's parasitics give it with
+the 5% derates (``make signoff``, clock report). The Liberty views carry the same trees as min and max clock
+tree paths, without the derates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - core_clk, registers (min, mean, max)
+   * - Grade
+     - Corner
+     - core_clk, registers and SRAMs (min, mean, max)
      - axi_clk, registers (min, mean, max)
-   * - slow (1.08 V, 125 °C)
-     - 1.086, 1.267, 1.302 ns
-     - 1.246, 1.259, 1.287 ns
-   * - fast (1.32 V, −40 °C)
-     - 0.451, 0.532, 0.551 ns
-     - 0.539, 0.548, 0.559 ns
+   * - 120 MHz
+     - slow (1.08 V, 125 °C)
+     - 1.059, 1.265, 1.303 ns
+     - 1.246, 1.258, 1.286 ns
+   * - 120 MHz
+     - fast (1.32 V, −40 °C)
+     - 0.438, 0.532, 0.551 ns
+     - 0.538, 0.546, 0.558 ns
+   * - 140 MHz
+     - slow (1.08 V, 125 °C)
+     - 0.999, 1.717, 1.780 ns
+     - 1.664, 1.683, 1.725 ns
+   * - 140 MHz
+     - fast (1.32 V, −40 °C)
+     - 0.422, 0.727, 0.746 ns
+     - 0.693, 0.710, 0.730 ns
 
-The transfers between the two clocks leave room for skew between their pins. Their worst slacks, at the fast
-corner where they are smallest, are 0.195 ns for hold from core_clk to axi_clk and 0.176 ns for hold from
-axi_clk to core_clk. So axi_clk may reach its pin up to 0.19 ns after core_clk, or up to 0.17 ns before it,
-and the block still meets hold with the 50 ps uncertainty kept. The clock report of ``make signoff`` prints
-these bounds for each corner. Setup across the clocks has more than
-4.8 ns to spare at both corners.
+The minimum of core_clk is an SRAM clock pin in both grades. The registers alone spread over about 0.25 ns at
+the slow corner.
+
+The transfers between the two clocks leave room for skew between their pins. Their worst hold slacks, at the
+fast corner where they are smallest, bound how far axi_clk may reach its pin after or before core_clk, with
+the 50 ps uncertainty kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - axi_clk after core_clk, at most
+     - axi_clk before core_clk, at most
+     - Setup across the clocks, worst
+   * - 120 MHz
+     - 0.19 ns
+     - 0.17 ns
+     - 4.8 ns
+   * - 140 MHz
+     - 0.18 ns
+     - 0.24 ns
+     - 3.4 ns
+
+The clock report of ``make signoff`` prints these bounds for each grade and corner.
 
 
 Resets
@@ -152,9 +191,9 @@ they run side by side for over 50 µm, power straps included.
 
 The requirement is a static IR drop within 3% of the supply on each rail, counted from the chip's supply
 down to the cells, and the drops of the two levels add. The block takes 1% of it from its TopMetal1 pins and
-leaves 2% to the chip's grid down to those pins. At the release sign-off the block drew 71.3 mW on the
-full-rate workload and dropped 0.08% on the worse rail, with its TopMetal1 pins taken as ideal sources (run
-record Release 1.0).
+leaves 2% to the chip's grid down to those pins. At the release 1.1 sign-off, on the full-rate workload with
+the TopMetal1 pins taken as ideal sources, the 120 MHz grade drew 71.3 mW and dropped 0.09% on the worse rail,
+and the 140 MHz grade drew 83.2 mW and dropped 0.10% (run record Release 1.1).
 
 
 Metal fill and density
@@ -201,10 +240,12 @@ stays inside its core, 10 µm or more from its edge.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views in build/views from a clean checkout, running synthesis and the
-layout flow to the final routed database on the way, and ``make views-check`` checks them (below). The LEF,
-Liberty and SDC files are also committed in views/, and the sign-off run holds them equal to the built ones.
-The GDS, the netlist and the SPEF are built only.
+``make views`` builds the hand-off views of the 120 MHz grade in build/views from a clean checkout, running
+synthesis and the layout flow to the final routed database on the way, and ``make views-check`` checks them
+(below). ``make GRADE=140 views`` does the same for the 140 MHz grade in build/140/views, where every file
+name starts with smiltene_eps_140 in place of smiltene_eps. The cell in every view is smiltene_eps in both
+grades. The LEF, Liberty and SDC files of both grades are also committed in views/, and each grade's sign-off
+run holds them equal to the built ones. The GDS, the netlist and the SPEF are built only.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +258,8 @@ The GDS, the netlist and the SPEF are built only.
      - final layout, with the kit's SRAM and cell layouts merged and the block's metal fill
    * - LEF
      - smiltene_eps.lef
-     - outline, pins, the TopMetal1 supply straps as pins, and obstructions on Metal1 to TopMetal1
+     - outline, pins, the TopMetal1 supply straps as pins, and obstructions on Metal1 to TopMetal1 that
+       leave each pin shape and its spacing open on the pin's layer
    * - Liberty
      - smiltene_eps_slow.lib, smiltene_eps_fast.lib
      - timing models at the slow (1.08 V, 125 °C) and fast (1.32 V, −40 °C) corners, each written in a
@@ -239,13 +281,17 @@ propagated clocks: with ideal clocks the timer takes the models' insertion delay
 timing moves by about 1.1 ns.
 
 The view check compares the LEF with the final layout (outline, every port's edge, layer and position, the
-supply pins, the obstructions and an empty TopMetal2), times one instance of each Liberty model against the
-block's own timing of its netlist and parasitics with the interface's budgets, and reads both SDC files on the
-netlist. At release the model and the layout agreed within 6 ps for setup and 38 ps for hold at every port,
-against the 2% of the period that the check allows (run record Release 1.0). ``make views-check-bad`` runs
-the same checks on 15 bad copies of the views, one fault each, and passes when every copy fails.
+supply pins, the obstructions, that no obstruction lies on or within spacing of a pin of its layer, and an
+empty TopMetal2), times one instance of each Liberty model against the grade's own timing of its netlist and
+parasitics with the interface's budgets, and reads both SDC files on the netlist. At release 1.1 the model and
+the layout agreed within 9 ps for setup and 39 ps for hold at every port in both grades, against the 2% of
+each grade's period that the check allows (run record Release 1.1). The 140 MHz grade's LEF is also compared
+with the committed 120 MHz one (``make views-compare``, in ``make signoff``): the footprint, every pin shape
+and every obstruction are equal. ``make views-check-bad`` runs the checks on 18 bad copies of the views, one
+fault each, and on one unchanged copy, and passes when every bad copy fails and the unchanged one passes.
 
 The latency is also measured on the final netlist in simulation, and the sign-off report records it.
+It is 8 core cycles in both grades, so 66.7 ns at 120 MHz and 57.1 ns at 140 MHz.
 
 
 Scan

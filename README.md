@@ -4,65 +4,76 @@ Smiltene-EPS is the directional edge-preserving speckle smoother of a handheld c
 It sits between the scan converter and the display compositor, takes one 8-bit B-mode pixel per clock
 over AXI4-Stream, and gives each pixel back smoothed along the direction of least variance, eight
 directions over a 9x9 window, with a programmable edge gain. Latency is fixed at 8 cycles. The block
-is a flat hard macro on IHP SG13G2 at 120 MHz, with 27,551 placed standard cells (23,666 synthesized)
-and four RM_IHPSG13_2P_512x16_c2_bm_bist SRAMs holding eight lines.
+is a flat hard macro on IHP SG13G2 with four RM_IHPSG13_2P_512x16_c2_bm_bist SRAMs holding eight lines,
+in two speed grades from the same RTL: smiltene_eps at 120 MHz (27,332 placed standard cells, 23,662
+synthesized) and smiltene_eps_140 at 140 MHz (27,423 placed, 23,811 synthesized). Both grades have the
+same outline, pins and supply pins, so the chip can take either abstract.
 
-![Final routed layout, registers coloured by block](runs/layout.png)
+![Final routed layout of the 120 MHz grade, registers coloured by block](runs/layout.png)
 
-The picture shows the final routed layout at the frozen outline: the four SRAMs at the west end with the
-window in the channel between them, the direction units in the middle and the select and output stage
-towards the east pins. The grey between the wires is the block's metal fill.
+The picture shows the 120 MHz grade's final routed layout at the frozen outline: the four SRAMs at the
+west end with the window in the channel between them, the direction units in the middle and the select
+and output stage towards the east pins. The grey between the wires is the block's metal fill. The 140 MHz
+grade's layout is in runs/layout_140.png.
 
 ## Status
 
-This is release 1.0, and it is signed off. `make release` on a clean checkout of commit bcc313b
-rebuilt the block from the RTL to GDS, through the ECO and fill stages, and the sign-off command gave
-`SIGNOFF PASS` under the release bars, with every figure within the record in runs/signoff.csv. The
-project's own checks passed on the same layout: floorplan and layers, fanout, scan shift through all
-eight chains, the four-state reset check, netlist latency, stage balance, the clock report at both
-corners and the check of the hand-off views (run record Release 1.0). The figures below come from that
-run unless a row says otherwise.
+Release 1.1 is in preparation, and release 1.0 (commit bcc313b, 120 MHz only) is the last release.
+A `make -j2 signoff` with the figures recorded, at commit 133ec8d, built both grades from the RTL to
+GDS and gave `SIGNOFF PASS` for smiltene_eps and for smiltene_eps_140 (30 checks each, the record
+written), and every project check passed on both layouts: floorplan and layers, fanout, scan shift and
+capture, the four-state reset check, netlist latency at each grade's period, stage balance, the clock
+report at both corners with the SRAM clock lead, the views check and the comparison of the two grades'
+abstracts (run record Speed grade 140 MHz). The figures below come from that run.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | 8.333 ns (120 MHz) | +1.052 ns slack | sign-off |
-| AXI clock, divided from the core clock | 16.666 ns (60 MHz) | met within the same slack | sign-off |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.120 ns, func and shift | sign-off |
-| Scan shift mode at 25 MHz | slack >= 0 | +17.369 ns setup, +0.120 ns hold | sign-off |
-| Pixel input delay (west), output delay (east) | 3.3 ns, 3.75 ns | met | sign-off |
-| AXI4-Lite and scan ports (south) | 8.3 ns in and out | met | sign-off |
-| Throughput | 450 frames/s at 512x512 | 450.7 frames/s | testbench workload run |
-| Latency, every pixel the same | at most 14 core cycles | 8 cycles, constant | netlist simulation of the routed netlist |
-| Outline about twice as wide as tall, 53% start | 2:1, 53% | 1805.28 x 899.64 um, 53.01% | frozen at RTL freeze, held by sign-off goals |
-| Static IR drop per rail | 3% | 0.08% (block share, ideal TopMetal1 pins) | sign-off |
-| Signal layers Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | as stated | met, no shape on TopMetal2 | sign-off routing, scripts/check_floorplan.tcl |
-| Fanout of window, delay-line and direction flops after placement | at most 16 | 9 | scripts/check_fanout.tcl |
-| Stage use from the window to the output register | no stage over 40% unused | 77 to 87% used | scripts/stage_report.tcl |
-| DRC, LVS | clean | 0 markers, LVS clean | sign-off |
-| Coverage | 90% lines and branches | 98.8%, 97.9% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | sign-off |
-| Cells | about 31,000 | 27,551 placed, 23,666 synthesized | placement figures, synthesis |
-| Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC | built, checked against the layout | scripts/check_views.tcl |
+| Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | 8.333 ns | +1.149 ns slack | 7.142 ns | +0.429 ns slack | sign-off |
+| AXI clock, divided from the core clock | 16.666 ns | met within the same slack | 14.284 ns | met within the same slack | sign-off |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.098 ns, func and shift | at least +0.05 ns | +0.131 ns, func and shift | sign-off |
+| Scan shift mode at 25 MHz | slack >= 0 | +17.351 ns setup | slack >= 0 | +17.048 ns setup | sign-off |
+| Pixel input delay (west), output delay (east) | 3.3 ns, 3.75 ns | met, +2.039 / +3.253 ns | the same, in ns | met, +0.493 / +1.883 ns | sign-off; slacks from our own timing run (runs/grade_140.rst) |
+| AXI4-Lite and scan ports (south) | 8.3 ns in and out | met | the same, in ns | met | sign-off |
+| SRAM clock lead over the capture flops, slow corner | at or before | 0.16 to 0.19 ns | at least 0.4 ns | 0.69 to 0.74 ns | scripts/clock_report.tcl |
+| axi_clk against core_clk mean insertion | within 0.05 ns | -0.007 / +0.015 ns (slow / fast) | within 0.05 ns | -0.034 / -0.017 ns | scripts/clock_report.tcl |
+| Throughput | 450 frames/s at 512x512 | 450.7 frames/s | 525 frames/s | 525.9 frames/s | testbench workload run |
+| Latency, every pixel the same | at most 14 cycles | 8 cycles, constant | 8 cycles, as release 1.0 | 8 cycles, constant | netlist simulation of each routed netlist at its period |
+| Outline about twice as wide as tall, 53% start | 2:1, 53% | 1805.28 x 899.64 um, 53.01% | the same outline | the same | frozen at RTL freeze, held by sign-off goals |
+| Pins, edges, layers and positions | as frozen | release 1.0's | the same as the 120 MHz grade | LEF equal: footprint, pins, obstructions | scripts/check_views_compare.tcl |
+| Static IR drop per rail | 3% | 0.09% (block share) | 3% | 0.10% (block share) | sign-off |
+| Power, workload run | no budget | 71.3 mW | no budget | 83.2 mW | sign-off |
+| Signal layers Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | as stated | met | as stated | met | sign-off routing, scripts/check_floorplan.tcl |
+| Fanout of window, delay-line and direction flops | at most 16 | 9 | at most 16 | 9 | scripts/check_fanout.tcl |
+| Stage use from the window to the output register | no stage over 40% unused | 79 to 84% used | no stage over 40% unused | 85 to 93% used | scripts/stage_report.tcl |
+| Scan shift and capture, reset | all chains | 8 chains, 32 capture patterns, reset check passed | all chains | the same | netlist simulations (tests/netlist) |
+| DRC, LVS | clean | 0 markers, LVS clean | clean | 0 markers, LVS clean | sign-off |
+| Coverage | 90% lines and branches | 98.8%, 97.9% | the same | 98.8%, 97.9% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | the same | 93.3%, 95.0% | sign-off |
+| Cells | about 31,000 | 27,332 placed, 23,662 synthesized | | 27,423 placed, 23,811 synthesized | sign-off, synthesis |
+| Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC | built, checked against the layout | the same | built, checked against the layout | scripts/check_views.tcl |
 
 ## What is still open
 
-- The kit's density rules, run once on the final layout, still fail two global minimums on the block
+- The kit's density rules, run once on release 1.0's layout, still fail two global minimums on the block
   alone: Activ at 30.4% (35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
   fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The density
-  rules are not part of the signed-off run.
-- The metal fill is not in sign-off's parasitics. Timed on the flow's own extraction, which counts it,
-  the layout keeps +1.054 ns of setup and +0.134 ns of hold (runs/closure.rst, section Density).
-- The kit's extra DRC rules are left out of the signed-off run, as a release of over 10,000 cells
-  leaves them out. A drc run with them passed on the same final layout, fill included, in 57 minutes
-  (runs/release_1_0.rst).
+  rules are not part of the signed-off run, and were not run on release 1.1's layouts.
+- The metal fill is not in sign-off's parasitics. On release 1.0's layout, timed on the flow's own
+  extraction, which counts it, the layout kept +1.054 ns of setup and +0.134 ns of hold (runs/closure.rst,
+  section Density). This estimate was not repeated for release 1.1 or the 140 MHz grade.
+- The kit's extra DRC rules are left out of the signed-off runs, as a release of over 10,000 cells leaves
+  them out. They passed on release 1.0's layout in a run of their own, and were not run on release 1.1's.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its
   own share (doc/integration.rst).
-- The sign-off rtl check proves all but 348 of 13,092 compare points; those rest on random cycles.
+- The sign-off rtl check proves all but about 350 of 13,092 compare points in each grade; those rest on
+  random cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each
+  routed netlist, against the netlist's own next state, not against the RTL.
 - The sign-off mutant check lists three survivors within its bars. Assertions in the RTL catch all three
   in the testbench, but that check reads the RTL without assertions (runs/closure.rst).
-- The testbench never raises scan_mode, so the reset bypass is covered only by the scan shift check,
-  and scan capture mode is not simulated.
-- The LEF's TopMetal1 obstruction covers the whole outline, the supply pins included.
+- The testbench never raises scan_mode, so the reset bypass and capture are covered only by the netlist
+  scan checks.
+- In the 140 MHz grade the pixel input register sits on core_clk ahead of the clock gate and is clocked
+  0.60 ns before the registers' mean arrival, so the pixel input keeps only +0.49 ns (runs/grade_140.rst).
 - The locked sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, so the sign-off
   size bar is looser than the requirements' estimate. The count is compared with 31,000 in the
   specification.
@@ -70,13 +81,18 @@ run unless a row says otherwise.
 ## Use
 
     bash .ci/run        # CI: installs what it needs, then runs the test command
-    make ci             # the test command: RTL lint, model test, bench, mutants and coverage,
-                        # placement with its checks, equivalence, scan and reset checks, early sign-off
-    make signoff        # clean build to GDS, the views, the sign-off command and the project's own checks
+    make ci             # the test command: RTL lint, model test, the grade files, and for both grades
+                        # bench, mutants and coverage, placement with its checks, equivalence, scan
+                        # checks and early sign-off
+    make signoff        # both grades: clean build to GDS, the views, the sign-off command and the
+                        # project's own checks (make -j2 signoff runs the grades side by side)
     make release        # the same under the sign-off command's release bars
     make views          # hand-off views in build/views: GDS, LEF, Liberty and SPEF at both corners,
                         # netlist, and the SDC of both modes
     make views-check    # the views against the final layout; views-check-bad shows each check failing
+
+Every target acts on the 120 MHz grade unless `GRADE=140` is given (`make GRADE=140 views`, into
+build/140). `make signoff-120` and `make signoff-140` sign off one grade.
 
 The project needs the installed `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
 SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD and KLayout, and the team's synthesis, layout,
@@ -89,11 +105,12 @@ simulation and equivalence tools, whose versions and steps are in tools/README.r
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking top-level testbench, twelve runs |
 | model/, tests/ | reference model, its generated cases in tests/cases, netlist benches in tests/netlist |
-| constraints/ | functional, scan shift and flow constraints |
-| flow/ | floorplan, grid, scan, clock tree, repair, routing, ECO and fill settings and hooks |
+| constraints/ | functional, scan shift and flow constraints; the 140 MHz grade's are written by scripts/grade_files.py |
+| designs/ | the 140 MHz grade's design description, written by scripts/grade_files.py |
+| flow/ | floorplan, pin table, grid, scan, clock tree, repair, routing, ECO and fill settings and hooks, per grade |
 | scripts/ | the project's own checks and reports, and the views |
-| views/ | committed hand-off views: LEF, Liberty at both corners, SDC of both modes |
-| signoff/ | sign-off configuration and the locked limits |
+| views/ | committed hand-off views of both grades: LEF, Liberty at both corners, SDC of both modes |
+| signoff/ | sign-off configurations of both grades, their shared settings and the locked limits |
 | tools/ | everything that names the team's tools |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, run records, the layout picture and the recorded sign-off figures |
