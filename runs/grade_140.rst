@@ -67,7 +67,7 @@ over its capture flops at the slow corner, which must be 0.4 ns at least.
      - 0.548 to 0.707
      - +0.013 / +0.044
      - sign-off 30 passed but the record, own checks passed, views-compare failed on 224 pin shapes
-   * - 4 (0b349d4, pins not yet firm)
+   * - 4 (working tree before 0b349d4)
      - pins from the table of release 1.0's layout; ECO sizes the axi_clk chain on extracted parasitics
      - +0.397
      - +0.117

@@ -18,6 +18,60 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 signoff with --record, both grades, 120 MHz grade (Speed grade 140 MHz)
+     - 133ec8d
+     - sign-off, SIGNOFF PASS, record written, own checks passed
+     - +1.149
+     - 0
+     - +0.098
+     - 4 tracks
+     - 0 (0)
+     - 476,501 (53.0%)
+   * - The same run, 140 MHz grade (Speed grade 140 MHz, run 5)
+     - 133ec8d
+     - sign-off, SIGNOFF PASS, record written, own checks passed
+     - +0.429
+     - 0
+     - +0.131
+     - 13 tracks
+     - 0 (0)
+     - 477,857 (53.1%)
+   * - 140 MHz grade, pins from the table but not firm (Speed grade 140 MHz, run 4)
+     - before 0b349d4
+     - timing only, axi_clk offset failed the clock report
+     - +0.397
+     - 0
+     - +0.117
+     - n/a
+     - not run
+     - n/a
+   * - 140 MHz grade, both corners balanced in the tree script (Speed grade 140 MHz, run 3)
+     - 944a7af
+     - sign-off, 30 passed but the record; views-compare failed on the pins
+     - +0.328
+     - 0
+     - +0.117
+     - n/a
+     - 0 (0)
+     - n/a
+   * - 140 MHz grade, a clock buffer for each SRAM (Speed grade 140 MHz, run 2)
+     - c93b4db
+     - timing only, fast-corner axi_clk offset failed the clock report
+     - +0.336
+     - 0
+     - +0.132
+     - n/a
+     - not run
+     - n/a
+   * - 140 MHz grade, first layout (Speed grade 140 MHz, run 1)
+     - 639f732
+     - timing only, SRAM lead and axi_clk offset failed the clock report
+     - +0.109
+     - 0
+     - +0.120
+     - n/a
+     - not run
+     - n/a
    * - make release on a clean checkout, release 1.0 (Release 1.0)
      - bcc313b
      - sign-off under the release bars, views and own checks, SIGNOFF PASS
