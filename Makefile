@@ -110,8 +110,9 @@ signoff: $(GRADES:%=signoff-%)
 
 release: $(GRADES:%=release-%)
 
+# Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
 signoff-% release-%:
-	$(MAKE) --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
+	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
 signoff-grade: flow-place flow-final views
 	mkdir -p $(REPORTS)

@@ -24,12 +24,13 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz (8.333 ns)
+     - core clock, 120 MHz (8.333 ns), or 140 MHz (7.142 ns) in the 140 MHz grade
    * - axi_clk
      - in
      - 1
      -
-     - register clock, 60 MHz (16.666 ns), divided from core_clk, rising on every other rising edge of core_clk
+     - register clock, 60 MHz (16.666 ns), or 70 MHz (14.284 ns) in the 140 MHz grade, divided from core_clk,
+       rising on every other rising edge of core_clk
    * - core_rst_n
      - in
      - 1

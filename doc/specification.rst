@@ -7,6 +7,8 @@ cardiac ultrasound SoC it sits between the scan converter, which sends it 8-bit 
 per clock, and the display compositor, which takes the smoothed image at a fixed delay and draws overlay
 graphics on it. The chip has one smoother, so the block is built at its full size. It is a flat hard macro
 on IHP SG13G2, clocked at 120 MHz, with about 23,600 cells at its first synthesis and four two-port SRAMs.
+A 140 MHz grade of the same design, with the same outline and pins, is described in section Speed grade
+140 MHz.
 
 For each pixel the block measures how much the image varies along eight lines through it, picks the line
 with the least variance and averages along that line. Speckle along an edge is smoothed while the edge itself
@@ -660,6 +662,10 @@ tie cell up to the library's fanout limit of 8, which leaves 1,132 tie cells (69
 cells of the SRAMs' unused pins, 8,216 µm²). Sharing is the better design here, because a tie cell holds a
 constant and its wire to eight clear pins nearby costs no timing, and the 3,265 cells saved leave room for the
 repair buffers.
+
+The table is release 1.0's layout. At release 1.1 the 120 MHz grade holds 27,332 placed cells and the 140 MHz
+grade 27,423, by sign-off's count with the antenna diodes (run record Speed grade 140 MHz, section Figures).
+The clock tree's SRAM buffers and the balance of the axi_clk chain moved the count, and the logic is the same.
 
 Clocks and resets
 =================
