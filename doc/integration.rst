@@ -284,7 +284,7 @@ The view check compares the LEF with the final layout (outline, every port's edg
 supply pins, the obstructions, that no obstruction lies on or within spacing of a pin of its layer, and an
 empty TopMetal2), times one instance of each Liberty model against the grade's own timing of its netlist and
 parasitics with the interface's budgets, and reads both SDC files on the netlist. At release 1.1 the model and
-the layout agreed within 9 ps for setup and 39 ps for hold at every port in both grades, against the 2% of
+the layout agreed within 8 ps for setup and 39 ps for hold at every port in both grades, against the 2% of
 each grade's period that the check allows (run record Release 1.1). The 140 MHz grade's LEF is also compared
 with the committed 120 MHz one (``make views-compare``, in ``make signoff``): the footprint, every pin shape
 and every obstruction are equal. ``make views-check-bad`` runs the checks on 18 bad copies of the views, one

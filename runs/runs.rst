@@ -18,6 +18,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout, release 1.1, 120 MHz grade (Release 1.1)
+     - 12ce85c
+     - sign-off under the release bars, views and own checks, SIGNOFF PASS
+     - +1.149
+     - 0
+     - +0.098
+     - 4 tracks
+     - 0 (0)
+     - 476,501 (53.0%)
+   * - The same run, 140 MHz grade (Release 1.1)
+     - 12ce85c
+     - sign-off under the release bars, views, LEF comparison and own checks, SIGNOFF PASS
+     - +0.429
+     - 0
+     - +0.131
+     - 13 tracks
+     - 0 (0)
+     - 477,857 (53.1%)
    * - make -j2 signoff with --record, both grades, 120 MHz grade (Speed grade 140 MHz)
      - 133ec8d
      - sign-off, SIGNOFF PASS, record written, own checks passed

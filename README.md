@@ -18,13 +18,15 @@ grade's layout is in runs/layout_140.png.
 
 ## Status
 
-Release 1.1 is in preparation, and release 1.0 (commit bcc313b, 120 MHz only) is the last release.
-A `make -j2 signoff` with the figures recorded, at commit 133ec8d, built both grades from the RTL to
-GDS and gave `SIGNOFF PASS` for smiltene_eps and for smiltene_eps_140 (30 checks each, the record
-written), and every project check passed on both layouts: floorplan and layers, fanout, scan shift and
-capture, the four-state reset check, netlist latency at each grade's period, stage balance, the clock
-report at both corners with the SRAM clock lead, the views check and the comparison of the two grades'
-abstracts (run record Speed grade 140 MHz). The figures below come from that run.
+This is release 1.1, and both grades are signed off. `make -j2 release` on a clean checkout of
+commit 12ce85c rebuilt both grades from the RTL to GDS, through the ECO and fill stages, in 19 minutes
+45 s, and the sign-off command gave `SIGNOFF PASS smiltene_eps: 31 passed` and `SIGNOFF PASS
+smiltene_eps_140: 31 passed` under the release bars, with every figure within the record in
+runs/signoff.csv. The project's own checks passed on both layouts in the same run: floorplan and
+layers, fanout, scan shift and capture, the four-state reset check, netlist latency at each grade's
+period, stage balance, the clock report at both corners with the SRAM clock lead, the views check and
+the comparison of the two grades' abstracts (run record Release 1.1). The figures below come from that
+run. Release 1.0 (commit bcc313b) had the 120 MHz grade alone.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
