@@ -103,7 +103,13 @@ What was not checked
 - The density rules and the kit's extra DRC rules, which the release does not run, were not run on either
   layout of this release. They passed (extra rules) and failed on two global minimums (density) on release
   1.0's layout (run records Release 1.0 and Closure).
-- The fill's coupling, which sign-off's parasitics leave out, was estimated for release 1.0 only.
+- The fill's coupling, which sign-off's parasitics leave out. We timed each grade's final DEF in OpenROAD
+  with the functional SDC on its views' SPEF files, which are the flow's extraction with the fill and with
+  sign-off's corner factors (``scripts/path_report.tcl``). The 120 MHz grade keeps +1.111 ns of setup at the
+  slow corner and +0.113 ns of hold at the fast one, and the 140 MHz grade +0.264 ns and +0.133 ns. In both
+  the worst setup path moves to the sums stage (u_datapath.u_window.square to square_sum[18] of
+  gen_direction[7]), whose long wires the fill loads most. This is an estimate of our own, not a sign-off
+  figure.
 - The GDS and netlist views are checked only as the sign-off's layout and netlist, not as copies.
 - The scan capture check compares with the netlist's own next state, at zero delay, so it does not check
   the logic function in capture or capture at speed.

@@ -60,9 +60,10 @@ run. Release 1.0 (commit bcc313b) had the 120 MHz grade alone.
   alone: Activ at 30.4% (35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
   fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The density
   rules are not part of the signed-off run, and were not run on release 1.1's layouts.
-- The metal fill is not in sign-off's parasitics. On release 1.0's layout, timed on the flow's own
-  extraction, which counts it, the layout kept +1.054 ns of setup and +0.134 ns of hold (runs/closure.rst,
-  section Density). This estimate was not repeated for release 1.1 or the 140 MHz grade.
+- The metal fill is not in sign-off's parasitics. Timed on the flow's own extraction, which counts it,
+  release 1.1's layouts keep +1.111 ns of setup and +0.113 ns of hold (120 MHz) and +0.264 ns and
+  +0.133 ns (140 MHz), an estimate of our own (runs/release_1_1.rst). In the 140 MHz grade the fill takes
+  the worst path from the SRAM read (+0.429 ns without fill) to the sums stage E3 (+0.264 ns).
 - The kit's extra DRC rules are left out of the signed-off runs, as a release of over 10,000 cells leaves
   them out. They passed on release 1.0's layout in a run of their own, and were not run on release 1.1's.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its
