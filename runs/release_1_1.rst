@@ -100,9 +100,17 @@ compared LEF), and the unchanged copy passed.
 What was not checked
 --------------------
 
-- The density rules and the kit's extra DRC rules, which the release does not run, were not run on either
-  layout of this release. They passed (extra rules) and failed on two global minimums (density) on release
-  1.0's layout (run records Release 1.0 and Closure).
+- The density rules and the kit's extra DRC rules, which the release does not run. After the release, a drc
+  run of their own on each grade's final layout of the working build (the same layouts), from a scratch copy
+  of the grade's configuration with both turned on and its own out folder, took 68 and 69 minutes on 4 jobs.
+  Every extra rule passed. Only the two global minimums that the block leaves to the chip failed, as on
+  release 1.0's layout (run record Closure, section Density)::
+
+    FAIL  drc          3 of 5 items passed, 4145 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (902.64, 449.82) in smiltene_eps
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (902.64, 449.82) in smiltene_eps
+
+  (the 140 MHz grade; the 120 MHz grade's run gave the same two rules in 4050 s)
 - The fill's coupling, which sign-off's parasitics leave out. We timed each grade's final DEF in OpenROAD
   with the functional SDC on its views' SPEF files, which are the flow's extraction with the fill and with
   sign-off's corner factors (``scripts/path_report.tcl``). The 120 MHz grade keeps +1.111 ns of setup at the

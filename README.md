@@ -56,16 +56,17 @@ run. Release 1.0 (commit bcc313b) had the 120 MHz grade alone.
 
 ## What is still open
 
-- The kit's density rules, run once on release 1.0's layout, still fail two global minimums on the block
-  alone: Activ at 30.4% (35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
+- The kit's density rules still fail two global minimums on the block alone: Activ (30.4% on release
+  1.0's layout, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
   fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The density
-  rules are not part of the signed-off run, and were not run on release 1.1's layouts.
+  rules are not part of the signed-off runs. A drc run of their own with them and the extra rules, on
+  both of release 1.1's layouts, failed these two rules and nothing else (runs/release_1_1.rst).
 - The metal fill is not in sign-off's parasitics. Timed on the flow's own extraction, which counts it,
   release 1.1's layouts keep +1.111 ns of setup and +0.113 ns of hold (120 MHz) and +0.264 ns and
   +0.133 ns (140 MHz), an estimate of our own (runs/release_1_1.rst). In the 140 MHz grade the fill takes
   the worst path from the SRAM read (+0.429 ns without fill) to the sums stage E3 (+0.264 ns).
 - The kit's extra DRC rules are left out of the signed-off runs, as a release of over 10,000 cells leaves
-  them out. They passed on release 1.0's layout in a run of their own, and were not run on release 1.1's.
+  them out. They passed on both of release 1.1's layouts in the run of their own above.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its
   own share (doc/integration.rst).
 - The sign-off rtl check proves all but about 350 of 13,092 compare points in each grade; those rest on
