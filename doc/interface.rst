@@ -294,6 +294,12 @@ Registers
      - 6:0
      - 0
      - BUSY and sticky flags, below
+   * - 0x10
+     - CONTROL
+     - R/W
+     - 0
+     - 0
+     - bit 0 BYPASS: 1 passes each frame through unchanged; bits 31:1 read 0 and ignore writes
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -341,16 +347,51 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
   answered SLVERR and changes nothing. Every GAIN value is legal.
 - A STATUS write clears the flags whose wdata bit is 1, if wstrb[0] is 1. Bit 0 and the other bytes are
   ignored, so a write with wstrb[0] = 0 is answered OKAY and clears nothing.
-- Offsets 0x10 to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered SLVERR and has no
+- A CONTROL write takes wdata[0] into BYPASS if wstrb[0] is 1, and is answered OKAY whatever the strobes. With
+  wstrb[0] = 0 it changes nothing. A CONTROL read returns BYPASS in bit 0 and 0 above, with OKAY.
+- Offsets 0x14 to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered SLVERR and has no
   effect.
+- Change from release 1.1: offset 0x10 was not mapped there, and a read or write of it was answered SLVERR. From
+  release 1.2 it is CONTROL and is answered OKAY. Software that probed 0x10 for an error must take 0x14.
 - rdata and rresp are defined while rvalid is 1, and bresp while bvalid is 1.
 
 A write changes its register at the handshake edge, so a read with a later handshake returns the new value.
-The core copies LINE_LENGTH, FRAME_LINES and GAIN when it accepts a start of frame, and the frame keeps those
-copies to its last output pixel. A start of frame transferred at a core edge after a write's handshake edge
+The core copies LINE_LENGTH, FRAME_LINES, GAIN and CONTROL's BYPASS when it accepts a start of frame, and the
+frame keeps those copies to its last output pixel. A start of frame transferred at a core edge after a write's handshake edge
 copies the new value, and one transferred at the handshake edge itself copies the old one, because the register
 changes only after that edge. The gain of a frame, which every one of its output pixels uses, is therefore the
-value that GAIN holds at the edge that transfers the frame's start of frame.
+value that GAIN holds at the edge that transfers the frame's start of frame, and a frame is smoothed or passed
+through as a whole by the value that BYPASS holds at that edge.
+
+Every write handshake edge T is also a core edge, and the core edge after it, T + 1, falls between two axi_clk
+edges. A write to GAIN or CONTROL with its handshake at T therefore reaches the core at T + 1, whichever phase of
+the 2:1 relation the pixel stream keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of frame transferred at core edge
+     - Phase
+     - The frame takes
+   * - T − 4 to T − 1
+     - either
+     - the old value
+   * - T (the handshake edge itself)
+     - on an axi_clk edge
+     - the old value
+   * - T + 1 (the edge at which the write reaches the core)
+     - between axi_clk edges
+     - the new value
+   * - T + 2 to T + 4
+     - either
+     - the new value
+
+GAIN and CONTROL written one after the other, with their handshakes at T1 < T2, apply from the same frame,
+the first whose start of frame is transferred after T2, unless a start of frame is transferred between them.
+Two writes are at least three axi_clk cycles apart, so that window is the core edges T1 + 1 to T2, and
+a frame that starts in it takes the new value of the first register written and the old value of the second,
+as the table gives for each register. A master that must switch both at one frame writes them while no start of
+frame can come, such as in the blanking after a frame's last line, or writes them during the frame before.
 
 BUSY reads 1 in a read whose handshake edge follows the transfer of an accepted start of frame. It reads 0 from
 the edge after the one that transfers the frame's last output pixel, if no new frame has started by then. A
@@ -403,19 +444,22 @@ Requests that meet
        copies the new value.
    * - A register write and a start of frame at one edge
      - The start of frame copies the old value.
-   * - A GAIN write or an AXI reset between frames at minimum blanking
-     - The earlier frame keeps its gain for all its output pixels, the 7 that leave after the next start of
-       frame included.
+   * - A GAIN or CONTROL write or an AXI reset between frames at minimum blanking
+     - The earlier frame keeps its gain and its BYPASS setting for all its output pixels, the 7 that leave after
+       the next start of frame included.
+   * - A CONTROL write whose effect reaches the core at the edge that transfers a start of frame (T + 1)
+     - That frame takes the new BYPASS, in either phase of the pixel stream. One transferred at T takes the old
+       value.
    * - A start of frame while the AXI domain is in reset
-     - The frame copies the reset values (512, 512, 0x10).
+     - The frame copies the reset values (512, 512, 0x10, BYPASS 0), and is smoothed.
    * - A STATUS access while the core alone is in reset
      - Answered SLVERR with rdata 0, and changes nothing. A write then clears nothing, now or after the reset.
-   * - A LINE_LENGTH, FRAME_LINES or GAIN access while the core alone is in reset
+   * - A LINE_LENGTH, FRAME_LINES, GAIN or CONTROL access while the core alone is in reset
      - Answered as usual.
    * - An AXI reset during a transfer (port first sampled low at edge n, section Resets)
      - A transfer whose handshake comes at edge n + 1 or later is lost without a response. A write with its
        handshake at edge n or earlier took effect, a STATUS clear included, and its response reaches the
-       master only if bready is 1 at edge n + 1. The reset then restores LINE_LENGTH, FRAME_LINES and GAIN.
+       master only if bready is 1 at edge n + 1. The reset then restores LINE_LENGTH, FRAME_LINES, GAIN and CONTROL.
 
 
 Resets
@@ -457,7 +501,8 @@ Core reset alone
 - The pixel input is ignored, and m_axis_tvalid, tdata, tuser and tlast are 0.
 - The frame in progress is abandoned, and its outputs still in the pipeline are lost.
 - The STATUS flags and BUSY are 0, and a STATUS access is answered SLVERR.
-- LINE_LENGTH, FRAME_LINES and GAIN keep their values and answer as usual.
+- LINE_LENGTH, FRAME_LINES, GAIN and CONTROL keep their values and answer as usual.
+- A bypassed frame in progress is abandoned like any other. The next frame copies BYPASS afresh.
 - After the reset no frame is open. The block waits for the next start of frame and drops other pixels
   (UNFRAMED).
 
@@ -465,8 +510,10 @@ AXI reset alone
 ---------------
 
 - awready, wready, bvalid, arready and rvalid are 0, and no transfer is accepted.
-- LINE_LENGTH, FRAME_LINES and GAIN return to 512, 512 and 0x10, and the clear toggle and mask to 0.
-- The frame in progress goes on with its copies and its gain, and the STATUS flags are kept.
+- LINE_LENGTH, FRAME_LINES, GAIN and CONTROL return to 512, 512, 0x10 and 0, and the clear toggle and mask to 0.
+- The frame in progress goes on with its copies, its gain and its BYPASS setting, so a bypassed frame stays
+  bypassed to its last pixel, and the STATUS flags are kept. The next frame is smoothed unless CONTROL is
+  written again before its start of frame.
 
 Both resets together do both of these.
 
@@ -497,3 +544,10 @@ First access after a reset
    * - AXI reset
      - read with arvalid at 1
      - Handshake at edge m + 3, returning the reset values, or STATUS as the core holds it.
+   * - AXI reset
+     - CONTROL write or read
+     - As any write or read: a write takes effect at edge m + 3, and a read returns BYPASS 0, with OKAY.
+   * - core reset
+     - CONTROL write or read at the first axi_clk edge after the core's edge m + 2
+     - Answered OKAY as usual, since the AXI domain was not reset. BYPASS is kept, and the first frame after the
+       reset takes it.

@@ -256,7 +256,7 @@ weighted sum and the gain term are not rounded on their own. Some examples:
 The gain of a frame is the value that the GAIN register holds at the edge that transfers the frame's start of
 frame (Smiltene-EPS Interface, section Registers), and every output pixel of the frame uses it. A register write
 or an AXI reset after the start of frame leaves the frame in progress unchanged. Section Pipeline gives the
-copies that carry it.
+copies that carry it. With BYPASS set, out = x_c instead (section Smoothing bypass).
 
 
 Slots and borders
@@ -357,7 +357,7 @@ GAP and IDLE, and is a slot in BORDER and FLUSH.
      - dropped, UNFRAMED
      - IDLE after the last border slot of row R + 3
 
-A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES and GAIN in that cycle, and goes to LINE
+A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES, GAIN and BYPASS in that cycle, and goes to LINE
 (BORDER if L = 1). Whatever the old frame still had (the rest of its line, its border slots, its rows or its
 flush) is abandoned. Its outputs already in the pipeline still leave, and outputs whose slots do not happen are
 not produced. Framing follows LINE_LENGTH only. On each pixel that is taken into a frame, TLAST_ERR is set when
@@ -684,15 +684,15 @@ Clocks and resets
    * - axi_clk
      - axi_clk
      - 16.666 ns
-     - AXI4-Lite slave, LINE_LENGTH, FRAME_LINES, GAIN, clear toggle and mask
+     - AXI4-Lite slave, LINE_LENGTH, FRAME_LINES, GAIN, CONTROL, clear toggle and mask
 
 axi_clk is divided from core_clk outside the block, and its rising edges meet every other rising edge of
 core_clk at the pins. The constraints create both clocks on their ports in phase and time them together, so a
 transfer between them is an ordinary synchronous path of one core period in either direction, with no
 synchronizer. These paths are few and short:
 
-- from axi_clk to core_clk, LINE_LENGTH, FRAME_LINES and GAIN, which the framer copies at an accepted start
-  of frame, and the clear toggle and clear mask, which the core samples in each cycle,
+- from axi_clk to core_clk, LINE_LENGTH, FRAME_LINES, GAIN and BYPASS, which the framer copies at an accepted
+  start of frame, and the clear toggle and clear mask, which the core samples in each cycle,
 - from core_clk to axi_clk, the STATUS flags, BUSY and the core's internal reset, which the slave samples at a
   STATUS access.
 
@@ -715,7 +715,7 @@ edges. The flops that reset to 1 (LINE_LENGTH bit 9, FRAME_LINES bit 9 and GAIN 
 with a clear, because the kit's Liberty bars its only flop with a set pin.
 
 The data flops of the datapath (the window, the delay line, the sums, the variances, the compare and select
-registers and the output stage's gain copy, about 3,800 flops) have no reset. No output depends on them before
+registers and the output stage's gain and BYPASS copies, about 3,800 flops) have no reset. No output depends on them before
 valid data has passed, because the markers, the SRAM capture flops and the output register are reset, and
 m_axis_tdata is 0 while m_axis_tvalid is 0.
 
@@ -1025,6 +1025,79 @@ insertion as in the 120 MHz grade, within the 50 ps hold uncertainty at both cor
 Power rises with the clock, by about 17% at the same activity. The requirements set no budget for it, and the
 sign-off run records it.
 
+
+Smoothing bypass
+================
+
+CONTROL (offset 0x10, Smiltene-EPS Interface, section Registers) holds one bit, BYPASS, reset 0. With BYPASS
+set, a frame passes through unchanged: the output image is the input image, every pixel equal, with the same
+latency of 8 cycles and the same m_axis_tvalid, tuser and tlast as a smoothed frame. The display path uses it
+to switch the smoother off without moving its overlay, which the compositor places at a fixed offset from the
+input. GAIN 0 does not do this, since it still smooths along the chosen direction. Line and frame handling,
+the borders, BUSY, the STATUS flags and the outcome of every broken input rule are the same in both settings.
+
+Copies
+------
+
+BYPASS is copied exactly where and when GAIN is, so that a frame is smoothed or passed through as a whole and
+GAIN and BYPASS written in one burst apply from the same frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Loaded
+     - Reset
+   * - CONTROL (u_axi_regs.bypass)
+     - axi_clk, free-running
+     - by an accepted write to 0x10 with wstrb[0] = 1, from wdata[0]
+     - 0, by the AXI reset
+   * - framer shadow (u_framer.bypass_shadow)
+     - core_clk, free-running
+     - at the core edge that accepts a start of frame, beside the GAIN shadow
+     - 0, by the core reset
+   * - E1 marker (u_framer.marker_bypass)
+     - core_clk, free-running
+     - at every core edge, from the shadow, beside marker_gain
+     - 0, by the core reset
+   * - output stage copy (u_datapath.u_output_stage.bypass)
+     - gated core clock
+     - as the frame's start-of-frame marker enters the datapath (marker_sof at E1), beside the gain copy
+     - none, as the gain copy
+
+The output stage loads its copy when the frame's start-of-frame marker enters at E1. The next frame's marker
+enters at least four rows after that frame's first pixel, by which time every output of the frame before has
+left (section Pipeline), so one copy serves, as for the gain. A write in mid-frame applies from the next frame,
+and a frame whose start of frame is transferred at the write's handshake edge still takes the old value, since
+CONTROL changes only after that edge. An AXI reset alone returns CONTROL to 0 and leaves the frame in progress
+as it was. A core reset clears the shadow and the marker, so the next frame copies CONTROL afresh.
+
+Output in bypass
+----------------
+
+With the frame's copy set, the output register takes x_c, the center pixel that the output stage already
+receives for the weighted sum (E6, section Pipeline), in place of the clamped result:
+
+::
+
+    out = x_c                                 BYPASS copy = 1
+    out = clamp(floor((N + 128) / 256), 0, 255)   BYPASS copy = 0
+
+x_c is the pixel at the slot's own position, which lies inside the frame at every border, so the output is the
+input pixel for pixel. m_axis_tdata stays 0 while m_axis_tvalid is 0. In the netlist the selection is eight
+2:1 multiplexers between the clamp and the output register, selected by the copy AND the E6 valid marker, so
+that a pixel slot takes x_c and every other cycle keeps the released stage's 0. The AND gate, not the copy,
+drives the eight selects, and the copy drives only that gate and its own hold multiplexer.
+
+Hold multiplexer, not a clock gate
+----------------------------------
+
+LINE_LENGTH, FRAME_LINES and GAIN each have a clock gate of their own (section Clock gates). CONTROL does not: it is a single flop on the free-running axi_clk with a hold multiplexer. A clock gate would
+add a cell and a branch to the clock tree of a layout that the change otherwise keeps as released (section
+Layout change of release 1.2), and for one flop it saves no power, since the multiplexer costs less than the
+gate. The framer shadow and the output stage copy also take hold multiplexers, as the GAIN shadow and gain copy
+do. The clock tree thus gains four sinks and no cells.
 
 RTL freeze
 ==========

@@ -3,7 +3,10 @@
 // One write and one read are handled at a time, and every ready and response output comes from a
 // flop. LINE_LENGTH, FRAME_LINES and GAIN each sit behind their own clock gate, which opens only for
 // an accepted write with a legal field. A STATUS write stores the clear mask and inverts the clear
-// toggle that the core watches, and STATUS answers SLVERR while the core alone is in reset.
+// toggle that the core watches, and STATUS answers SLVERR while the core alone is in reset. CONTROL
+// holds one bit, BYPASS, in a flop with a hold multiplexer on the free-running clock: a clock gate of
+// its own would add a cell to the clock tree, which the layout change that brought CONTROL keeps as it
+// was.
 module eps_axi_regs (
   input  logic        clk,
   input  logic        reset_n,
@@ -37,6 +40,7 @@ module eps_axi_regs (
   output logic [9:0]  line_length,
   output logic [10:0] frame_lines,
   output logic [5:0]  gain,
+  output logic        bypass,
   output logic        clear_toggle,
   output logic [5:0]  clear_mask,
   input  logic [5:0]  status_flags,
@@ -50,6 +54,7 @@ module eps_axi_regs (
   localparam logic [5:0] FRAME_LINES_INDEX = 6'd1;
   localparam logic [5:0] GAIN_INDEX = 6'd2;
   localparam logic [5:0] STATUS_INDEX = 6'd3;
+  localparam logic [5:0] CONTROL_INDEX = 6'd4;
 
   // write handshake
   logic write_ready;
@@ -83,6 +88,7 @@ module eps_axi_regs (
   logic       frame_lines_write;
   logic       gain_write;
   logic       status_write;
+  logic       control_write;
   logic       write_error;
 
   assign write_index = s_axi_awaddr[7:2];
@@ -90,6 +96,7 @@ module eps_axi_regs (
   assign frame_lines_write = write_accept && write_index == FRAME_LINES_INDEX && frame_lines_legal;
   assign gain_write = write_accept && write_index == GAIN_INDEX;
   assign status_write = write_accept && write_index == STATUS_INDEX && core_reset_n;
+  assign control_write = write_accept && write_index == CONTROL_INDEX && s_axi_wstrb[0];
 
   always_comb begin
     unique case (write_index)
@@ -97,6 +104,7 @@ module eps_axi_regs (
       FRAME_LINES_INDEX: write_error = !frame_lines_legal;
       GAIN_INDEX: write_error = 1'b0;
       STATUS_INDEX: write_error = !core_reset_n;
+      CONTROL_INDEX: write_error = 1'b0;
       default: write_error = 1'b1;
     endcase
   end
@@ -178,6 +186,15 @@ module eps_axi_regs (
     end
   end
 
+  // CONTROL, held by its multiplexer between writes
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bypass <= 1'b0;
+    end else if (control_write) begin
+      bypass <= s_axi_wdata[0];
+    end
+  end
+
   // STATUS clear request
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -214,6 +231,7 @@ module eps_axi_regs (
           read_error = 1'b1;
         end
       end
+      CONTROL_INDEX: read_value = 32'(bypass);
       default: read_error = 1'b1;
     endcase
   end

@@ -21,6 +21,7 @@ module eps_framer
   input  logic [9:0]  line_length,
   input  logic [10:0] frame_lines,
   input  logic [5:0]  gain,
+  input  logic        bypass,
 
   // line-buffer read for the next edge
   output logic        read_enable,
@@ -37,6 +38,7 @@ module eps_framer
   output logic        marker_sof,
   output logic        marker_eol,
   output logic [5:0]  marker_gain,
+  output logic        marker_bypass,
 
   // status
   output logic [5:0]  error_events,
@@ -73,6 +75,7 @@ module eps_framer
   logic [9:0]  line_length_shadow;
   logic [10:0] frame_lines_shadow;
   logic [5:0]  gain_shadow;
+  logic        bypass_shadow;
 
   // slot at E0
   slot_t       slot_kind;
@@ -217,6 +220,7 @@ module eps_framer
       line_length_shadow <= '0;
       frame_lines_shadow <= '0;
       gain_shadow <= '0;
+      bypass_shadow <= 1'b0;
       slot_kind <= SLOT_NONE;
       slot_column <= '0;
       slot_rows <= '0;
@@ -232,6 +236,7 @@ module eps_framer
         line_length_shadow <= line_length;
         frame_lines_shadow <= frame_lines;
         gain_shadow <= gain;
+        bypass_shadow <= bypass;
       end
       slot_kind <= slot_kind_next;
       slot_column <= start ? 10'd0 : column;
@@ -272,6 +277,7 @@ module eps_framer
       marker_sof <= 1'b0;
       marker_eol <= 1'b0;
       marker_gain <= '0;
+      marker_bypass <= 1'b0;
       write_enable <= 1'b0;
       write_address <= '0;
       new_pixel <= '0;
@@ -287,6 +293,7 @@ module eps_framer
       marker_sof <= slot_outputs && slot_rows == 4'd4 && slot_column == 10'd4;
       marker_eol <= slot_outputs && slot_eol;
       marker_gain <= gain_shadow;
+      marker_bypass <= bypass_shadow;
       write_enable <= slot_kind == SLOT_PIXEL || slot_kind == SLOT_VIRTUAL;
       write_address <= slot_column[8:0];
       new_pixel <= slot_pixel;

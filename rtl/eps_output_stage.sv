@@ -2,8 +2,10 @@
 //
 // The binomial sum of the pair sums and the centre is added to 16*g*(2*x_c - x_a - x_b) and to the
 // rounding constant in one step, and the result is shifted down by 8 and clamped to 0..255. The
-// stage keeps its own copy of the gain, taken from marker_gain as the start-of-frame marker enters
-// the datapath.
+// stage keeps its own copy of the gain and of BYPASS, taken from marker_gain and marker_bypass as the
+// start-of-frame marker enters the datapath. With the frame's BYPASS copy set, the output register
+// takes the centre pixel in place of the clamped result, so the frame leaves unchanged with the same
+// latency and markers.
 module eps_output_stage
   import eps_pkg::*;
 (
@@ -11,6 +13,7 @@ module eps_output_stage
   input  logic                             reset_n,
   input  logic                             marker_sof,
   input  logic [GAIN_BITS-1:0]             marker_gain,
+  input  logic                             marker_bypass,
   input  logic                             valid,
   input  logic                             sof,
   input  logic                             eol,
@@ -28,13 +31,15 @@ module eps_output_stage
   localparam int ROUND_SHIFT = 8;
 
   logic [GAIN_BITS-1:0] gain;
+  logic                 bypass;
 
-  // gain copy
+  // gain and BYPASS copies
   // The next frame's start marker enters at least four rows after that frame's first pixel, by
   // which time every output of the frame before has left, so one copy is enough.
   always_ff @(posedge clk) begin
     if (marker_sof) begin
       gain <= marker_gain;
+      bypass <= marker_bypass;
     end
   end
 
@@ -75,7 +80,7 @@ module eps_output_stage
       out_valid <= valid;
       out_sof <= valid & sof;
       out_eol <= valid & eol;
-      out_data <= valid ? clamped : '0;
+      out_data <= valid ? (bypass ? centre : clamped) : '0;
     end
   end
 

@@ -71,6 +71,7 @@ module smiltene_eps (
   logic [9:0]  line_length;
   logic [10:0] frame_lines;
   logic [5:0]  gain;
+  logic        bypass;
   logic        clear_toggle;
   logic [5:0]  clear_mask;
   logic [5:0]  status_flags;
@@ -101,6 +102,7 @@ module smiltene_eps (
     .line_length   (line_length),
     .frame_lines   (frame_lines),
     .gain          (gain),
+    .bypass        (bypass),
     .clear_toggle  (clear_toggle),
     .clear_mask    (clear_mask),
     .status_flags  (status_flags),
@@ -120,6 +122,7 @@ module smiltene_eps (
   logic        marker_sof;
   logic        marker_eol;
   logic [5:0]  marker_gain;
+  logic        marker_bypass;
   logic [5:0]  error_events;
   logic        frame_open;
   logic        slots_pending;
@@ -134,6 +137,7 @@ module smiltene_eps (
     .line_length    (line_length),
     .frame_lines    (frame_lines),
     .gain           (gain),
+    .bypass         (bypass),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .write_enable   (write_enable),
@@ -146,6 +150,7 @@ module smiltene_eps (
     .marker_sof     (marker_sof),
     .marker_eol     (marker_eol),
     .marker_gain    (marker_gain),
+    .marker_bypass  (marker_bypass),
     .error_events   (error_events),
     .frame_open     (frame_open),
     .slots_pending  (slots_pending)
@@ -223,6 +228,7 @@ module smiltene_eps (
     .marker_sof    (marker_sof),
     .marker_eol    (marker_eol),
     .marker_gain   (marker_gain),
+    .marker_bypass (marker_bypass),
     .out_valid     (m_axis_tvalid),
     .out_sof       (m_axis_tuser),
     .out_eol       (m_axis_tlast),
