@@ -69,6 +69,19 @@ module eps_output_stage
     end
   end
 
+  // centre pixel for the bypass
+  // It reaches the selection through kit buffers, which synthesis keeps. Read straight from the centre
+  // register beside the weighted sum, it made synthesis build that sum anew, and the netlist could no
+  // longer be proved equal to the released layout's output stage.
+  logic [PIXEL_BITS-1:0] bypass_pixel;
+
+  for (genvar i = 0; i < PIXEL_BITS; i++) begin : gen_bypass_pixel
+    sg13g2_buf_1 u_buffer (
+      .A (centre[i]),
+      .X (bypass_pixel[i])
+    );
+  end
+
   // output register
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -80,7 +93,7 @@ module eps_output_stage
       out_valid <= valid;
       out_sof <= valid & sof;
       out_eol <= valid & eol;
-      out_data <= valid ? (bypass ? centre : clamped) : '0;
+      out_data <= valid ? (bypass ? bypass_pixel : clamped) : '0;
     end
   end
 
