@@ -58,8 +58,15 @@ set_dont_touch $clock_gates
 puts "clock gates kept: [llength $clock_gates]"
 
 # Build
+# With SYNTH_LIKE, the operators are built as in the run that wrote that choices file, so that a small
+# change of the RTL leaves the rest of the netlist as it was and can be proved against a layout of it.
 file mkdir $out
-synthesize -stages $out/stages
+set like {}
+if { [info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne "" } {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
+report_choices > $out/choices.txt
 report_results
 report_cell_usage > $out/cells.txt
 report_checks -path_count 10 > $out/paths.txt
