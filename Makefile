@@ -27,6 +27,16 @@ else ifeq ($(GRADE),140)
 else
   $(error GRADE must be one of $(GRADES))
 endif
+# Release 1.1, the start of release 1.2's layouts: its commit, rebuilt by its own make in a folder of its
+# own (flow/eco.mk), and the digests of what it made. Synthesis builds its operators as that release's
+# synthesis did (tools/tools.mk), so that the new netlist can be proved against the released layout.
+ECO_START_COMMIT := 12ce85c15a7d1efeff7b663a9b027d9b94132591
+ECO_START_SOURCE := build/start/src
+ECO_START_DIGESTS := flow/release_1_1.sha256
+SYNTH_LIKE_DIR := build/start/choices$(GRADE_SUFFIX)
+SYNTH_LIKE := $(SYNTH_LIKE_DIR)/choices.txt
+SYNTH_LIKE_NETLIST := $(ECO_START_SOURCE)/$(GRADE_BUILD)/synth/$(TOP).v
+
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -34,7 +44,19 @@ FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
 FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SYNTH_DIR := $(GRADE_BUILD)/synth
-FLOW_WORK := $(GRADE_BUILD)/flow
+# Layouts
+# Release 1.2's layouts are functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes
+# the flow from the RTL instead, into a folder of its own.
+LAYOUT ?= eco
+ifeq ($(LAYOUT),eco)
+  FLOW_WORK := $(GRADE_BUILD)/eco
+  LAYOUT_FINAL := eco-final
+else ifeq ($(LAYOUT),rtl)
+  FLOW_WORK := $(GRADE_BUILD)/flow
+  LAYOUT_FINAL := flow-final
+else
+  $(error LAYOUT must be eco or rtl)
+endif
 VIEWS_DIR := $(GRADE_BUILD)/views
 VIEWS_NAME := $(NAME)
 REPORTS := build/reports/$(NAME)
@@ -45,6 +67,7 @@ OPENROAD := openroad
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/netlist.mk
@@ -114,11 +137,11 @@ release: $(GRADES:%=release-%)
 signoff-% release-%:
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
-signoff-grade: flow-place flow-final views
+signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	mkdir -p $(REPORTS)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch $(SIGNOFF_FAILED)
-	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.def \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_DEF) \
 	  CHECK_PLACED=$(FLOW_RESULTS)/6_final.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
@@ -135,8 +158,8 @@ signoff-grade: flow-place flow-final views
 	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SDC=$(FUNC_SDC) \
 	    SRAM_LEAD_NS=$(SRAM_LEAD_NS) sta -no_splash -exit scripts/clock_report.tcl || touch $(SIGNOFF_FAILED); \
 	done
-	$(MAKE) --no-print-directory views-check -o flow-final || touch $(SIGNOFF_FAILED)
-	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o flow-final || touch $(SIGNOFF_FAILED))
+	$(MAKE) --no-print-directory views-check -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED)
+	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED))
 	$(MAKE) --no-print-directory path-report || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 

@@ -116,3 +116,9 @@ export USE_FILL = 1
 export ECO_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
 # Sign-off's wire capacitance at the slow and fast corners, against the nominal extraction
 export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88
+
+# Functional ECO (flow/functional_eco.tcl)
+# Buffer that takes over one load of a net at the fanout limit, where a new pin must join it
+export ECO_SPLIT_BUFFER = sg13g2_buf_1
+# Buffer between a new flop's scan input and the start cell that feeds it
+export ECO_SCAN_BUFFER = sg13g2_buf_1

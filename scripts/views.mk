@@ -8,7 +8,7 @@ VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/
 VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_NAME=$(VIEWS_NAME) LOG_DIR=$(abspath $(VIEWS_WORK)) \
   RUN_SCRIPT=$(abspath scripts/views.tcl)
 
-views: flow-final
+views: $(LAYOUT_FINAL)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
 
 # Views of earlier builds that are no longer made go too.
