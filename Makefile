@@ -201,23 +201,32 @@ bench-grade:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(PERIOD_NS) BENCH_DIR=$(GRADE_BUILD)/tb
 
 # Continuous integration
-# Steps that end in -140 run on the 140 MHz grade.
-CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early \
-            signoff-function-140 place-140 equiv-place-140 scan-140 early-140
+# Steps that end in -140 run on the 140 MHz grade. The placement steps take the flow from the RTL
+# (LAYOUT=rtl), and the ECO steps rebuild release 1.1's layout, apply the functional ECO and hold it to
+# sign-off's frozen and equivalence checks.
+CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early eco \
+            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 eco-140
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
 ci-grade-files: grade-files-check
 ci-signoff-function: signoff-function
-ci-place: place
-ci-equiv-place: equiv-place
-ci-early: signoff-early
 
-ci-scan: $(PLACED_NETLIST)
+ci-place ci-equiv-place ci-early ci-scan ci-reset:
+	$(MAKE) --no-print-directory ci-rtl-$(patsubst ci-%,%,$@) LAYOUT=rtl
+
+ci-rtl-place: place
+ci-rtl-equiv-place: equiv-place
+ci-rtl-early: signoff-early
+
+ci-rtl-scan: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory netlist-scan NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
 
-ci-reset: $(PLACED_NETLIST)
+ci-rtl-reset: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
+
+ci-eco: eco-final
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/eco$(GRADE_SUFFIX)
 
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140
@@ -237,4 +246,4 @@ ci:
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report signoff-function signoff-early bench-grade \
-        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS)))
+        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset
