@@ -141,9 +141,11 @@ signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	mkdir -p $(REPORTS)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch $(SIGNOFF_FAILED)
-	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_DEF) \
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_DEF) CHECK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD) \
 	  CHECK_PLACED=$(FLOW_RESULTS)/6_final.def $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  || touch $(SIGNOFF_FAILED)
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_PLACED=$(FLOW_RESULTS)/6_final.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_fanout.tcl || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-scan NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
 	  || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \

@@ -149,3 +149,57 @@ column names the run record (Speed grade 140 MHz) and the checks of the release 
      - An RTL change for the grade moves logic between the existing stages and adds none, so both grades keep
        8 cycles. None was needed.
      - netlist latency check of both grades' routed netlists (make signoff), 8 cycles each
+
+Smoothing bypass (release 1.2)
+------------------------------
+
+The plan of the smoothing bypass and of its functional ECO on release 1.1's layouts was reviewed across
+operation, limits and budgets. It had one major fault and two minor ones, all fixed in the plan. The bypassed
+image at every border, frame boundaries at minimum blanking and in 1 by 1 frames, a CONTROL write at a start of
+frame, each reset alone, the broken input rules, the 2:1 clock relation, the multiplexer's timing in the
+released stage at 7.142 ns, the port budgets at 140 MHz, scan chains without a new lockup latch, a clock tree
+that gains only sinks, an unchanged LEF, the frozen keys and the frame rate were worked through without a
+fault. Row 19 is the finding of the review of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - Copying the whole fan-in cone of the output register from the new synthesis would replace the released,
+       repaired output stage (the weighted sum, the gain product, the rounding and the clamp: a few hundred
+       cells in the 140 MHz grade's critical region) by unrepaired cells, and the ECO has no sizing step, so
+       the 1.0 ns of E7 slack would no longer hold.
+     - major
+     - A patch at fixed cut points. Every released E7 cell stays, eight 2:1 multiplexers go between the
+       existing D nets of the output register and its D pins, and only cones that the layout lacks come from
+       the new synthesis; dead gates are swept. The new nets are repaired for hold, slew and fanout.
+     - the frozen check of both grades' sign-off (cells removed and new sinks, all excepted by name), the
+       ECO run record's patch by kind and worst paths through the new logic
+   * - 17
+     - A reading of the plan took BYPASS at the input start of frame and GAIN when output pixel (0, 0)
+       arrives, so GAIN and BYPASS written in one burst 1,000 cycles into frame n gave frame n smoothed with
+       the new gain and only frame n + 1 bypassed.
+     - minor
+     - BYPASS is copied exactly where and when GAIN is: the framer's shadow at the input start of frame, the
+       E1 marker, and the output stage's copy loaded with the gain copy.
+     - bench run control_burst (GAIN and CONTROL written one after the other at each offset around a start of
+       frame)
+   * - 18
+     - A committed routed database as the ECO's start would be a large generated file, and would not show that
+       the released layout can be rebuilt.
+     - minor
+     - The start is rebuilt by make from release 1.1's commit, by its own RTL and scripts, and its DEF is held
+       to committed digests.
+     - eco-start-check in every ECO build, and eco-start-check-bad (a moved component fails it)
+   * - 19
+     - The scan capture check opened the AXI register clock gates in only 1 to 4 of its 32 patterns.
+     - minor
+     - The patterns are loaded so that every clock gate, and CONTROL's hold multiplexer, is seen open and closed
+       in at least 8 of 48 patterns; the check prints the count for each and fails where one is short.
+     - netlist-capture of both grades' routed netlists (make signoff)

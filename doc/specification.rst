@@ -1085,10 +1085,12 @@ receives for the weighted sum (E6, section Pipeline), in place of the clamped re
     out = clamp(floor((N + 128) / 256), 0, 255)   BYPASS copy = 0
 
 x_c is the pixel at the slot's own position, which lies inside the frame at every border, so the output is the
-input pixel for pixel. m_axis_tdata stays 0 while m_axis_tvalid is 0. In the netlist the selection is eight
+input pixel for pixel. m_axis_tdata stays 0 while m_axis_tvalid is 0. In the layout the selection is eight
 2:1 multiplexers between the clamp and the output register, selected by the copy AND the E6 valid marker, so
 that a pixel slot takes x_c and every other cycle keeps the released stage's 0. The AND gate, not the copy,
-drives the eight selects, and the copy drives only that gate and its own hold multiplexer.
+drives the eight selects, and the copy drives only that gate and its own hold multiplexer, so no net of the
+change has more than the kit's 8 loads. In the RTL x_c reaches the selection through kept kit buffers (section
+Layout change of release 1.2).
 
 Hold multiplexer, not a clock gate
 ----------------------------------
@@ -1098,6 +1100,49 @@ add a cell and a branch to the clock tree of a layout that the change otherwise 
 Layout change of release 1.2), and for one flop it saves no power, since the multiplexer costs less than the
 gate. The framer shadow and the output stage copy also take hold multiplexers, as the GAIN shadow and gain copy
 do. The clock tree thus gains four sinks and no cells.
+
+Layout change of release 1.2
+----------------------------
+
+Release 1.2's layouts are functional ECOs on release 1.1's, one for each grade, so that everything but the
+change stays as signed off. The flow from the RTL (LAYOUT=rtl) stays runnable for a later full release.
+
+Start. make eco-start takes release 1.1's commit (12ce85c) out of the repository into build/start/src and runs
+its own make there, which rebuilds that grade's layout from release 1.1's RTL and scripts. eco-start-check holds
+the final DEF to the digest committed in flow/release_1_1.sha256, and fails on any other (eco-start-check-bad
+moves one component and sees it fail). The rebuild is byte for byte: the DEF of each grade came out equal to
+the one that release 1.1's sign-off record run had built.
+
+Reference. The new RTL is synthesized for each grade at its own clock, and that netlist is what sign-off's
+equivalence check compares the final netlist with. Synthesis builds its operators as release 1.1's synthesis
+did, from the choices of a run of release 1.1's own synthesis script on its own sources, whose netlist is held
+to the released one's digest. The bypass pixel reaches the output stage's selection through eight kit buffers
+that synthesis keeps: read straight from the centre register, which also feeds the weighted sum, it made
+synthesis build that sum anew, and the equivalence of the released output stage with the new one could not be
+decided.
+
+Patch. scripts/eco_patch.py simulates the routed netlist of the start and the new synthesis on the same random
+values of ports, register outputs and SRAM outputs, with scan_en low, and gives every net a signature. A
+register whose next state differs is changed, and one that only the new netlist has is new. For each, the new
+cone is taken back only to the first nets whose function the layout already has, and only the cells in between
+are copied; a net whose every copy in the layout is at the kit's fanout limit of 8 is reached by an inverter
+from a complemented copy, or else a buffer takes over the nearest load of one copy and drives both. The output
+register keeps its released cone: eight 2:1 multiplexers go between its present D nets and its D pins, with the
+centre pixel on the other input, selected by an AND of the output stage's BYPASS copy and the E6 valid marker.
+The released cells that then drive nothing are swept. The patch comes out as 4 new registers (CONTROL, the
+framer shadow, the E1 marker and the output stage copy) and 3 changed ones (s_axi_rdata[0], s_axi_rresp[1] and
+s_axi_bresp[1]).
+
+Layout. flow/functional_eco.tcl applies the patch by query on the start database. Every start cell keeps its
+master and place and is locked while the new cells are legalized next to the cells that they connect to. Each
+new flop is a scan flop on a leaf of the tree that clocks its neighbours in the new netlist, one with room for
+a sink, and sits beside that leaf's sinks; no tree cell is added, moved or resized. It joins the chain behind
+the nearest flop of the same clock, through a buffer of its own, with no new lockup latch. Repair of slew,
+fanout and hold at 0.1 ns margin acts only on nets that new cells drive; start cells and their nets are held.
+Only nets whose pins changed lose their wires and are routed again, followed by antenna repair, fill cells, and
+the flow's own metal fill, final report and GDS. Sign-off's frozen check compares each grade's final layout
+with its start, keeping placement, clock tree, pins, pin order and outline; its except list names each removed
+cell, with the register whose old cone held it, and each new clock sink.
 
 RTL freeze
 ==========

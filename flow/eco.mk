@@ -20,7 +20,10 @@ ECO_CUT_REGISTERS := u_datapath.u_output_stage.out_data*
 ECO_CUT_DATA := u_datapath.u_tap_select.centre*
 ECO_CUT_SELECT := u_datapath.u_output_stage.bypass,u_datapath.valid_stage[4]
 
+# The new flops join chains beside flops of their own clock, and only some chains hold flops of the AXI
+# domain and of the framer, so the chains may differ by two flops instead of the flow's one.
 ifeq ($(LAYOUT),eco)
+  CHECK_CHAIN_SPREAD := 2
   FLOORPLAN_DEF = $(ECO_START_RESULTS)/2_floorplan.def
   VIEWS_COMPARE := $(ECO_START_SOURCE)/views/$(NAME).lef
 else
@@ -37,10 +40,12 @@ $(ECO_START_SOURCE)/.commit:
 	  || { echo "eco-start: commit $(ECO_START_COMMIT) is not in this clone"; exit 1; }
 	echo $(ECO_START_COMMIT) > $@
 
-# Its make redoes only what is out of date in its own folder.
+# Its make redoes only what is out of date in its own folder. flow-place writes the floorplan and placement
+# DEFs that the floorplan check reads.
 eco-start: $(ECO_START_SOURCE)/.commit
 	test "$$(cat $<)" = "$(ECO_START_COMMIT)" || { rm -f $<; $(MAKE) --no-print-directory $<; }
-	$(MAKE) -C $(ECO_START_SOURCE) --no-print-directory -j1 flow-final GRADE=$(GRADE) > $(ECO_START_SOURCE)/../flow$(GRADE_SUFFIX).log 2>&1 \
+	$(MAKE) -C $(ECO_START_SOURCE) --no-print-directory -j1 flow-place flow-final GRADE=$(GRADE) \
+	  > $(ECO_START_SOURCE)/../flow$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -n 30 $(ECO_START_SOURCE)/../flow$(GRADE_SUFFIX).log; exit 1; }
 	$(MAKE) --no-print-directory eco-start-check
 

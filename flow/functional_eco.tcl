@@ -324,6 +324,60 @@ foreach words $pending {
 relax_places
 apply_places
 
+# Chains of the start: the chain of each scan flop, and each chain's length, traced from its scan input
+# through one-input cells and the lockup latch
+proc chain_next { net } {
+  set nets [list $net]
+  for { set depth 0 } { $depth < 16 && $nets != {} } { incr depth } {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set inputs [lmap i [$inst getITerms] { expr { [$i isInputSignal] ? $i : [continue] } }]
+        set outputs [lmap i [$inst getITerms] { expr { [$i isOutputSignal] ? $i : [continue] } }]
+        if { $pin eq "SCD" && [$inst findITerm SCE] ne "NULL" } {
+          return [list flop $inst]
+        } elseif { $pin eq "D" && [$inst findITerm GATE_N] ne "NULL" } {
+          return [list latch $inst]
+        } elseif { [llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL" } {
+          lappend further [[lindex $outputs 0] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list none ""]
+}
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_in* [$bterm getName]] } {
+    continue
+  }
+  set chain [$bterm getName]
+  set net [$bterm getNet]
+  set count 0
+  while { $net ne "NULL" && $count < 100000 } {
+    lassign [chain_next $net] kind inst
+    if { $kind eq "none" } {
+      break
+    }
+    if { $kind eq "flop" } {
+      dict set chain_of [$inst getName] $chain
+      incr count
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  dict set chain_length $chain $count
+}
+dict for { chain length } $chain_length {
+  utl::info FLW 76 "Start chain $chain: $length flops."
+}
+
 set ties 0
 set scan_buffers 0
 set splits 0
@@ -401,19 +455,25 @@ foreach words $pending {
       # flop of that clock: the new flop takes that link, and passes it on.
       set inst [find_inst $name]
       set here [center $inst]
+      # Of such links, those in the shortest chains come first, so that the chains stay balanced.
       set members [lrange $words 2 end]
+      set member_set [dict create]
+      foreach flop $members {
+        dict set member_set [[find_inst $flop] getName] 1
+      }
       set best ""
-      set best_distance 0
+      set best_key {}
       foreach flop $members {
         set previous [find_inst $flop]
         set link [[find_iterm $previous Q] getNet]
         foreach iterm [$link getITerms] {
           if { [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"
-               && [lsearch -exact $members [[$iterm getInst] getName]] >= 0 } {
-            set d [distance $here [center $previous]]
-            if { $best eq "" || $d < $best_distance } {
+               && [dict exists $member_set [[$iterm getInst] getName]] && [dict exists $chain_of [$previous getName]] } {
+            set key [list [dict get $chain_length [dict get $chain_of [$previous getName]]] [distance $here [center $previous]]]
+            if { $best eq "" || [lindex $key 0] < [lindex $best_key 0]
+                 || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]) } {
               set best [list $previous $iterm]
-              set best_distance $d
+              set best_key $key
             }
           }
         }
@@ -440,7 +500,10 @@ foreach words $pending {
       $next_scd disconnect
       $next_scd connect [[find_iterm $inst Q] getNet]
       lappend changed_nets $link $enable $scan_net [[find_iterm $inst Q] getNet]
-      lappend stitched "$name after [$previous getName], before [[$next_scd getInst] getName]"
+      set chain [dict get $chain_of [$previous getName]]
+      dict incr chain_length $chain
+      dict set chain_of [$inst getName] $chain
+      lappend stitched "$name in $chain ([dict get $chain_length $chain] flops), after [$previous getName], before [[$next_scd getInst] getName]"
     }
   }
 }

@@ -418,10 +418,16 @@ if { [llength $lengths] == [setting SCAN_CHAINS] } {
 } else {
   fail "[llength $lengths] chains stitched, not [setting SCAN_CHAINS]"
 }
-if { $lengths != {} && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1 } {
-  pass "chains balanced ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
+# The flow stitches chains within one flop of each other. CHECK_CHAIN_SPREAD widens that for a layout
+# whose ECO put new flops into the chains beside flops of their own clock.
+set spread 1
+if { [info exists ::env(CHECK_CHAIN_SPREAD)] && $::env(CHECK_CHAIN_SPREAD) ne "" } {
+  set spread $::env(CHECK_CHAIN_SPREAD)
+}
+if { $lengths != {} && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= $spread } {
+  pass "chains balanced within $spread ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops: $lengths)"
 } else {
-  fail "chains unbalanced: $lengths"
+  fail "chains unbalanced beyond $spread: $lengths"
 }
 set unchained [expr { [llength $scan_cells] - [dict size $chained] }]
 if { $unchained == 0 } {
