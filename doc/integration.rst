@@ -8,6 +8,18 @@ without backpressure, and has an AXI4-Lite slave for its registers. These notes 
 place, connect and time it. The ports and registers are specified in Smiltene-EPS Interface, and the function
 and floorplan in Smiltene-EPS Specification.
 
+Release 1.2 adds the CONTROL register at AXI offset 0x10, whose bit BYPASS passes frames through unchanged with
+the same latency (Smiltene-EPS Interface, section Registers). The chip's software must know two things:
+
+- 0x10 now answers OKAY. In release 1.1 a read or write of 0x10 was answered SLVERR; software that probes an
+  unmapped offset for the error response must use 0x14 to 0xFC, which still answer SLVERR.
+- CONTROL resets to 0 (smoothing) with the AXI reset, and is copied at each start of frame like GAIN, so a write
+  takes effect from the next frame whose start of frame comes after it, and a frame is never half bypassed.
+
+Release 1.2's layouts of both grades are functional ECOs on release 1.1's (Smiltene-EPS Specification, section
+Layout change of release 1.2). Outline, pins, supply pins and obstructions are unchanged, and each grade's LEF
+is equal to its release 1.1 LEF, so the block drops into a floorplan made for release 1.1.
+
 
 Clocks
 ======
@@ -290,16 +302,21 @@ with the committed 120 MHz one (``make views-compare``, in ``make signoff``): th
 and every obstruction are equal. ``make views-check-bad`` runs the checks on 18 bad copies of the views, one
 fault each, and on one unchanged copy, and passes when every bad copy fails and the unchanged one passes.
 
-The latency is also measured on the final netlist in simulation, and the sign-off report records it.
-It is 8 core cycles in both grades, so 66.7 ns at 120 MHz and 57.1 ns at 140 MHz.
+The latency is also measured on the final netlist in simulation, in smoothed and in bypassed frames, and the
+sign-off report records it. It is 8 core cycles in both grades and both settings of BYPASS, so 66.7 ns at
+120 MHz and 57.1 ns at 140 MHz.
 
 
 Scan
 ====
 
-All 4,101 flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. Chains 0 to 4 hold
-513 flops and chains 5 to 7 hold 512. Chain 3 starts with the 76 axi_clk flops and holds one lockup latch
-(sg13g2_dllrq_1, open while axi_clk is low) after the last of them. The others hold core_clk flops only.
+All 4,105 flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. In release 1.2 the
+chains hold 513, 514, 514, 514, 513, 513, 512 and 512 flops (chains 0 to 7), in both grades: the ECO put each
+of its four new flops into a chain beside flops of its own clock, CONTROL into chain 3, the framer's BYPASS
+shadow and E1 marker into chains 2 and 1 and the output stage's copy into chain 5. In release 1.1 chains 0 to 4
+held 513 and chains 5 to 7 held 512. Chain 3 starts with the 77 axi_clk flops and holds one lockup latch
+(sg13g2_dllrq_1, open while axi_clk is low) after the last of them. The others hold core_clk flops only. The
+longest chain, and so the shift of one pattern, is 514 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +344,12 @@ state writes their register, and the core gate follows the datapath's busy state
 budgets on the scan ports against core_clk. The scan shift check of ``make signoff`` shifts a pattern through
 all eight chains of the final netlist.
 
-The scan capture check of ``make signoff`` loads 32 random states through the chains of each grade's final
-netlist, gives each one capture cycle (scan_mode 1, scan_en 0, both clocks pulsing once in phase), unloads, and
-compares every flop with the next state that the netlist gives from the loaded state. It is a zero-delay
+The scan capture check of ``make signoff`` loads 48 states through the chains of each grade's final netlist,
+gives each one capture cycle (scan_mode 1, scan_en 0, both clocks pulsing once in phase), unloads, and compares
+every flop with the next state that the netlist gives from the loaded state. The states and the AXI inputs are
+chosen in turn so that each register gate's write is accepted in some patterns and the datapath is idle in
+others, and the check counts, at each clock gate's enable pin and at CONTROL's hold multiplexer, the patterns in
+which it is open (loading) and closed (holding). It fails where any count is under 8. It is a zero-delay
 simulation at 40 ns, so it shows the chains, the scan multiplexers, the gates and the resets in capture, not the
 logic function (which the equivalence check covers) or capture at speed. Every unmasked flop matched.
 
