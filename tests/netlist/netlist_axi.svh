@@ -4,6 +4,7 @@
   localparam bit [7:0] ADDRESS_FRAME_LINES = 8'h04;
   localparam bit [7:0] ADDRESS_GAIN = 8'h08;
   localparam bit [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam bit [7:0] ADDRESS_CONTROL = 8'h10;
   localparam int AXI_TIMEOUT = 64;
 
   int axi_errors = 0;

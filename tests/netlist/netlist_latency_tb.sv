@@ -41,7 +41,9 @@ module netlist_latency_tb;
   int beat_line_length [MAX_BEATS];
   int beat_frame_lines [MAX_BEATS];
   int beat_gain [MAX_BEATS];
+  int beat_bypass [MAX_BEATS];
   int frame_count = 0;
+  int bypassed_frames = 0;
   int frame_beat [MAX_FRAMES];
   int longest_line = 1;
 
@@ -49,7 +51,7 @@ module netlist_latency_tb;
     int handle;
     string text;
     int fields;
-    int values [7];
+    int values [8];
     handle = $fopen(path, "r");
     if (handle == 0) begin
       $display("ERROR: cannot open stream case %s", path);
@@ -58,9 +60,11 @@ module netlist_latency_tb;
     end
     while ($fgets(text, handle) > 0) begin
       if (text.len() < 2 || text.substr(0, 1) == "//") continue;
-      fields = $sscanf(text, "%d %d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4],
-                       values[5], values[6]);
-      if (fields != 7 || beat_count == MAX_BEATS) begin
+      // Cases without the BYPASS field keep CONTROL at 0
+      values[7] = 0;
+      fields = $sscanf(text, "%d %d %d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4],
+                       values[5], values[6], values[7]);
+      if (fields < 7 || beat_count == MAX_BEATS) begin
         $display("ERROR: %s: cannot read line \"%s\"", path, text);
         $display("STREAM FAIL");
         $finish;
@@ -72,10 +76,12 @@ module netlist_latency_tb;
       beat_line_length[beat_count] = values[4];
       beat_frame_lines[beat_count] = values[5];
       beat_gain[beat_count] = values[6];
+      beat_bypass[beat_count] = values[7];
       if (values[4] > longest_line) longest_line = values[4];
       if (values[2] == 1 && frame_count < MAX_FRAMES) begin
         frame_beat[frame_count] = beat_count;
         frame_count++;
+        if (values[7] != 0) bypassed_frames++;
       end
       beat_count++;
     end
@@ -86,6 +92,7 @@ module netlist_latency_tb;
   int line_length = 512;
   int frame_lines = 512;
   int gain = 16;
+  int bypass = 0;
   int frames_written = 0;
   int frames_started = 0;
 
@@ -102,6 +109,21 @@ module netlist_latency_tb;
     if (beat_gain[beat] != gain) begin
       write_register(ADDRESS_GAIN, beat_gain[beat]);
       gain = beat_gain[beat];
+    end
+    if (beat_bypass[beat] != bypass) begin
+      write_control(beat_bypass[beat]);
+      bypass = beat_bypass[beat];
+    end
+  endtask
+
+  // A netlist of release 1.1 answers SLVERR at 0x10. The run goes on, so that the stream check can show
+  // the bypassed frames smoothed.
+  task automatic write_control(int value);
+    bit [1:0] response;
+    axi_write(ADDRESS_CONTROL, value, response);
+    if (response !== 2'b00) begin
+      $display("ERROR: CONTROL write of %0d answered %b, so the netlist has no CONTROL register", value, response);
+      axi_errors++;
     end
   endtask
 
@@ -139,8 +161,8 @@ module netlist_latency_tb;
       s_axis_tdata = 8'(beat_data[beat]);
       s_axis_tuser = beat_user[beat] == 1;
       s_axis_tlast = beat_last[beat] == 1;
-      $display("IN %0d %0d %0d %0d %0d %0d %0d", edge_count + 1, beat_data[beat], beat_user[beat],
-               beat_last[beat], line_length, frame_lines, gain);
+      $display("IN %0d %0d %0d %0d %0d %0d %0d %0d", edge_count + 1, beat_data[beat], beat_user[beat],
+               beat_last[beat], line_length, frame_lines, gain, bypass);
       @(negedge core_clk);
       if (beat_user[beat] == 1) begin
         frame++;
@@ -156,6 +178,7 @@ module netlist_latency_tb;
   // Output transfers; row and column follow tuser and tlast as a sink would count them
   int output_count = 0;
   int unknown_count = 0;
+  int idle_count = 0;
   int row = 0;
   int column = -1;
   bit after_last = 1'b0;
@@ -168,6 +191,12 @@ module netlist_latency_tb;
                  m_axis_tvalid, m_axis_tuser, m_axis_tlast);
       end
       unknown_count++;
+    end else if (watching && !m_axis_tvalid && {m_axis_tdata, m_axis_tuser, m_axis_tlast} !== 10'b0) begin
+      if (idle_count < 10) begin
+        $display("ERROR: tvalid 0 at cycle %0d with tdata %0d tuser %b tlast %b", edge_count + 1, m_axis_tdata,
+                 m_axis_tuser, m_axis_tlast);
+      end
+      idle_count++;
     end else if (watching && m_axis_tvalid) begin
       if (m_axis_tuser) begin
         row = 0;
@@ -210,7 +239,8 @@ module netlist_latency_tb;
       $display("STREAM FAIL");
       $finish;
     end
-    $display("case %s: %0d input transfers in %0d frames", case_path, beat_count, frame_count);
+    $display("case %s: %0d input transfers in %0d frames, %0d of them bypassed", case_path, beat_count,
+             frame_count, bypassed_frames);
 
     // both resets, longer than their minimum
     repeat (2) @(negedge core_clk);
@@ -233,7 +263,7 @@ module netlist_latency_tb;
     repeat (5 * (longest_line + 4) + 64) @(negedge core_clk);
     $display("%0d output transfers, %0d cycles added ahead of frames for register writes", output_count,
              delayed_cycles);
-    if (unknown_count > 0 || axi_errors > 0) begin
+    if (unknown_count > 0 || idle_count > 0 || axi_errors > 0) begin
       $display("STREAM FAIL");
     end else begin
       $display("STREAM DONE");
