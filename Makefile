@@ -163,6 +163,7 @@ signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	$(MAKE) --no-print-directory views-check -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED)
 	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED))
 	$(MAKE) --no-print-directory path-report || touch $(SIGNOFF_FAILED)
+	$(if $(filter eco,$(LAYOUT)),$(MAKE) --no-print-directory eco-report || touch $(SIGNOFF_FAILED))
 	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open

@@ -100,3 +100,34 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) do-gds
 
 endif
+
+# Worst paths through the ECO's new cells, on sign-off's parasitics, and a picture of the routed layout
+# with the new cells and their nets marked
+ECO_NEW_CELLS = $(REPORTS)/eco_new_cells.txt
+ECO_PICTURE ?= runs/layout_eco$(GRADE_SUFFIX).png
+
+.PHONY: eco-report eco-picture
+
+eco-report:
+	mkdir -p $(REPORTS)
+	awk '$$1 == "added" { print $$2 }' $(FLOW_REPORTS)/5_eco_patch.txt > $(ECO_NEW_CELLS)
+	test -s $(ECO_NEW_CELLS) || { echo "eco-report: no new cells in $(FLOW_REPORTS)/5_eco_patch.txt"; exit 1; }
+	for run in setup_func hold_func hold_shift; do \
+	  case $$run in \
+	    hold_func) delay=min; corner=fast; sdc=$(FUNC_SDC); spef=$(SIGNOFF_FAST_SPEF) ;; \
+	    hold_shift) delay=min; corner=fast; sdc=$(SHIFT_SDC); spef=$(SIGNOFF_FAST_SPEF) ;; \
+	    setup_func) delay=max; corner=slow; sdc=$(FUNC_SDC); spef=$(SIGNOFF_SLOW_SPEF) ;; \
+	  esac; \
+	  THROUGH=$(ECO_NEW_CELLS) COUNT=5 CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$$spef \
+	    CORNER=$$corner DELAY=$$delay SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/path_report.tcl \
+	    > $(REPORTS)/eco_$$run.log 2>&1 || { tail -n 5 $(REPORTS)/eco_$$run.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/eco_$$run.log > $(REPORTS)/eco_$$run.txt; \
+	  echo "through the new cells, $$run:"; head -n 6 $(REPORTS)/eco_$$run.txt; \
+	done
+
+eco-picture:
+	mkdir -p $(REPORTS)
+	awk '$$1 == "added" { print $$2 }' $(FLOW_REPORTS)/5_eco_patch.txt > $(ECO_NEW_CELLS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(ECO_PICTURE) \
+	  PICTURE_MARK=$(ECO_NEW_CELLS) CHECK_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/layout_picture.tcl > $(REPORTS)/eco_picture.log 2>&1; status=$$?; tail -3 $(REPORTS)/eco_picture.log; exit $$status

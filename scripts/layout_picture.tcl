@@ -24,7 +24,29 @@ set blocks {
   *u_status.* 6
 }
 set commands {}
+# PICTURE_MARK, if given, is a file of instance names, one a line: those cells and their nets are drawn
+# in a colour of their own over the rest.
+set marked [dict create]
+if { [info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne "" } {
+  set file [open $::env(PICTURE_MARK) r]
+  while { [gets $file line] >= 0 } {
+    if { [string trim $line] ne "" } {
+      dict set marked [string trim $line] 1
+    }
+  }
+  close $file
+}
 foreach inst [[ord::get_db_block] getInsts] {
+  if { [dict exists $marked [$inst getName]] } {
+    lappend commands [list gui::highlight_inst [$inst getName] 7]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend commands [list gui::highlight_net [$net getName] 7]
+      }
+    }
+    continue
+  }
   if { [[$inst getMaster] isBlock] } {
     continue
   }

@@ -1,5 +1,5 @@
 # Worst hold (DELAY=min) or setup (DELAY=max) endpoints of the final layout: CHECK_LEFS, DEF, SPEF, CORNER (slow
-# or fast), SDC, [COUNT]
+# or fast), SDC, [COUNT], [THROUGH: a file of instance names, one a line, whose outputs the paths pass]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner $::env(CORNER)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -40,8 +40,25 @@ proc clock_pin {name} {
 
 # Paths first, then clock arrivals, since an arrival query can invalidate the path list
 set rows {}
+set through {}
+if {[info exists ::env(THROUGH)] && $::env(THROUGH) ne ""} {
+  set names {}
+  set file [open $::env(THROUGH) r]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
+  close $file
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    puts "THROUGH names [llength $names] instances, of which [llength $cells] are in the layout"
+    exit 1
+  }
+  set through [list -through [get_pins -of_objects $cells -filter "direction==output"]]
+}
 foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-                -sort_by_slack -slack_max 2.0] {
+                -sort_by_slack -slack_max 10.0 {*}$through] {
   set cells {}
   set arrival 0.0
   foreach point [get_property $path points] {
