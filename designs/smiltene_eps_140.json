@@ -59,14 +59,14 @@
     "plusargs": [
       "+test=workload",
       "+test=filter",
-      "+test=geometry",
-      "+test=registers",
-      "+test=input_errors",
+      "+test=geometry,bypass_frames",
+      "+test=registers,control_strobes",
+      "+test=input_errors,bypass_errors",
       "+test=status_clear",
-      "+test=gain_timing",
+      "+test=gain_timing,control_timing,control_burst",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets",
+      "+test=both_resets,bypass_resets",
       "+test=random",
       "+test=cases"
     ]

@@ -15,7 +15,7 @@ WEIGHTS = (1, 8, 28, 56, 70, 56, 28, 8, 1)
 MAX_LINE_LENGTH = 512
 MAX_FRAME_LINES = 1024
 MAX_GAIN = 63
-RESET_REGISTERS = (512, 512, 0x10)
+RESET_REGISTERS = (512, 512, 0x10, 0)
 
 STATUS_BITS = {
     "SOF_IN_LINE": 1,
@@ -128,10 +128,19 @@ def filter_frame(pixels, gain, detail=False):
     return output
 
 
+def output_frame(pixels, gain, bypass=False):
+    """Output frame of a frame that copied GAIN value gain and BYPASS value bypass."""
+    if bypass:
+        # The output register takes the centre tap, which is the input pixel at every border
+        return check_frame(pixels, gain).astype(np.uint8)
+    return filter_frame(pixels, gain)
+
+
 # Stream level
 
 Beat = namedtuple("Beat", "cycle data tuser tlast registers", defaults=(None,))
-Beat.__doc__ = "An accepted input transfer. registers, when given, is (LINE_LENGTH, FRAME_LINES, GAIN) from then on."
+Beat.__doc__ = ("An accepted input transfer. registers, when given, is (LINE_LENGTH, FRAME_LINES, GAIN) or "
+                "(LINE_LENGTH, FRAME_LINES, GAIN, BYPASS) from then on.")
 
 Output = namedtuple("Output", "cycle row column data tuser tlast slot")
 Output.__doc__ = "A transferred output pixel. cycle is the edge where m_axis_tvalid is sampled high."
@@ -140,11 +149,12 @@ CUT_FLAGS = {"LINE": "SOF_IN_LINE", "BORDER": "LINE_GAP", "GAP": "FRAME_SHORT", 
 
 
 class Frame:
-    def __init__(self, line_length, frame_lines, gain):
+    def __init__(self, line_length, frame_lines, gain, bypass=0):
         check_frame(np.zeros((frame_lines, line_length)), gain)
         self.line_length = line_length
         self.frame_lines = frame_lines
         self.gain = gain
+        self.bypass = int(bool(bypass))
         self.pixels = np.zeros((frame_lines, line_length), np.uint8)
         self.slots = []
 
@@ -157,7 +167,7 @@ class Frame:
         # Rows that never arrived stay 0, and no output that was produced depends on them
         if not self.slots:
             return []
-        image = filter_frame(self.pixels, self.gain)
+        image = output_frame(self.pixels, self.gain, self.bypass)
         last = self.line_length - 1
         return [Output(cycle + LATENCY, r, c, int(image[r, c]), int(r == 0 and c == 0), int(c == last), cycle)
                 for cycle, r, c in self.slots]
@@ -185,7 +195,7 @@ def expected_stream(beats, registers=RESET_REGISTERS):
         if beat is not None:
             index += 1
             if beat.registers is not None:
-                registers = beat.registers
+                registers = tuple(beat.registers) + tuple(registers[len(beat.registers):])
         pixel = False
 
         # Border slots of virtual rows belong to FLUSH

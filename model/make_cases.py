@@ -164,10 +164,10 @@ def frame_cases():
 
 # Streams
 
-def send_frame(beats, rng, pixels, start, gain, gaps=(4, 4), bubble=0.0):
+def send_frame(beats, rng, pixels, start, gain, gaps=(4, 4), bubble=0.0, bypass=None):
     """Append one frame from cycle start with random line gaps and bubbles, return the last pixel's cycle."""
     rows, columns = pixels.shape
-    registers = (columns, rows, gain)
+    registers = (columns, rows, gain) if bypass is None else (columns, rows, gain, bypass)
     cycle = start
     for r in range(rows):
         for c in range(columns):
@@ -241,10 +241,47 @@ def stream_rule_breaks(rng):
     return beats
 
 
+def stream_bypass(rng):
+    """Frames passed through and smoothed in turn at the least blanking, then broken rules in bypassed frames."""
+    beats = []
+    start = 10
+    plan = (((5, 3), 16, 1, (4, 4), 0.0), ((4, 2), 30, 0, (4, 4), 0.0), ((6, 4), 30, 1, (4, 4), 0.0),
+            ((1, 1), 30, 0, (4, 4), 0.0), ((2, 5), 30, 1, (4, 4), 0.0), ((9, 4), 45, 1, (4, 9), 0.3),
+            ((7, 3), 45, 0, (4, 4), 0.0))
+    for (columns, rows), gain, bypass, gaps, bubble in plan:
+        pixels = uniform_pixels(rng, (rows, columns))
+        last = send_frame(beats, rng, pixels, start, gain, gaps, bubble, bypass)
+        start = model.next_frame_start(last, columns)
+
+    def line(at, columns, first=False, registers=None, tlast_at=None):
+        last = columns - 1 if tlast_at is None else tlast_at
+        for c in range(columns):
+            beats.append(model.Beat(at + c, int(rng.random() * 256), int(first and c == 0), int(c == last),
+                                    registers if first and c == 0 else None))
+        return at + columns
+
+    # a bypassed frame cut by a tuser in mid-line, whose outputs in flight keep their setting
+    at = start + 20
+    line(at, 5, True, (5, 6, 12, 1))
+    for row in range(1, 5):
+        line(at + 9 * row, 5)
+    line(at + 45, 2)
+    line(at + 47, 5, True, (5, 2, 12, 0))
+    last = line(at + 56, 5) - 1
+
+    # a smoothed frame cut in its flush by a bypassed one, and a stray pixel after it
+    cut = model.next_frame_start(last, 5) - 6
+    line(cut, 4, True, (4, 2, 12, 1))
+    last = line(cut + 8, 4, tlast_at=2) - 1
+    beats.append(model.Beat(model.next_frame_start(last, 4) + 3, 77, 0, 1))
+    return beats
+
+
 def stream_cases():
     rng = np.random.default_rng(1225)
     return [("stream_frames", stream_frames(rng), "frames of 1 to 5 lines, random gaps and bubbles"),
-            ("stream_rule_breaks", stream_rule_breaks(rng), "every STATUS flag")]
+            ("stream_rule_breaks", stream_rule_breaks(rng), "every STATUS flag"),
+            ("stream_bypass", stream_bypass(rng), "frames passed through and smoothed, and broken rules in bypassed frames")]
 
 
 # Files
@@ -265,8 +302,8 @@ def write_stream(directory, name, beats):
     registers = model.RESET_REGISTERS
     lines = []
     for beat in beats:
-        registers = beat.registers or registers
-        lines.append(f"{beat.cycle} {beat.data} {beat.tuser} {beat.tlast} {registers[0]} {registers[1]} {registers[2]}")
+        registers = tuple(beat.registers or ()) + tuple(registers[len(beat.registers or ()):])
+        lines.append(f"{beat.cycle} {beat.data} {beat.tuser} {beat.tlast} " + " ".join(str(r) for r in registers))
     write_lines(os.path.join(directory, name + ".in.txt"), lines)
     write_lines(os.path.join(directory, name + ".out.txt"),
                 [f"{o.cycle} {o.row} {o.column} {o.data} {o.tuser} {o.tlast}" for o in outputs])
@@ -321,10 +358,10 @@ cycle for cycle. Cycles count core clock rising edges from an origin of the test
 three files have one comment line and then decimal fields separated by single spaces.
 
 ``NAME.in.txt``
-   ``cycle data tuser tlast line_length frame_lines gain``, one line per accepted input pixel.
-   The last three fields are the register values in force at that transfer. The core loads them
-   at a tuser transfer, so they must be written before it. Cycles that are not listed have
-   s_axis_tvalid low.
+   ``cycle data tuser tlast line_length frame_lines gain bypass``, one line per accepted input pixel.
+   The last four fields are the values of LINE_LENGTH, FRAME_LINES, GAIN and CONTROL's BYPASS in
+   force at that transfer. The core copies them at a tuser transfer, so they must be written before
+   it. Cycles that are not listed have s_axis_tvalid low.
 
 ``NAME.out.txt``
    ``cycle row column data tuser tlast``, one line per output transfer, where cycle is the edge at

@@ -403,11 +403,16 @@
     end
   endtask
 
+  // STATUS reads of expect_status, kept while status_recording is set
+  bit       status_recording = 1'b0;
+  bit [6:0] status_seen [$];
+
   // STATUS holds at least `present` and none of `absent`
   task automatic expect_status(bit [6:0] present, bit [6:0] absent = 7'h00);
     bit [31:0] data;
     bit [1:0]  response;
     axi_read(ADDRESS_STATUS, data, response);
+    if (status_recording) status_seen.push_back(data[6:0]);
     if (response !== OKAY || (data[6:0] & present) != present || (data[6:0] & absent) != 0) begin
       fail($sformatf("STATUS 0x%02h %b, expected set 0x%02h and clear 0x%02h", data, response, present,
                      absent));

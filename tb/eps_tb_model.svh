@@ -26,6 +26,11 @@
   localparam bit [7:0] ADDRESS_FRAME_LINES = 8'h04;
   localparam bit [7:0] ADDRESS_GAIN = 8'h08;
   localparam bit [7:0] ADDRESS_STATUS = 8'h0C;
+  localparam bit [7:0] ADDRESS_CONTROL = 8'h10;
+
+  // Gains at which the smoothed value of each output pixel is also worked out, for runs that tell a
+  // frame's gain and BYPASS setting from its output alone
+  localparam int PROBES = 4;
 
   typedef struct {
     longint   slot_edge;
@@ -35,7 +40,33 @@
     bit [7:0] data;
     bit       sof;
     bit       eol;
+    bit [7:0] source;
+    bit       probed;
+    bit [7:0] probe [PROBES];
   } expected_t;
+
+  // What each frame copied at its start of frame, and what its outputs matched
+  typedef struct {
+    longint sof_edge;
+    int     columns;
+    int     rows;
+    int     gain;
+    bit     bypass;
+    int     outputs;
+    int     source_matches;
+    int     probed;
+    int     probe_matches [PROBES];
+  } frame_record_t;
+
+  // Accepted register transfers, as the slave's handshakes give them
+  typedef struct {
+    longint    handshake;
+    bit        write;
+    bit [7:0]  address;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    bit [1:0]  response;
+  } transfer_t;
 
   typedef struct {
     longint   apply_edge;
@@ -60,6 +91,7 @@
   int shadow_columns;
   int shadow_rows;
   int shadow_gain;
+  bit shadow_bypass;
 
   // Pipeline and flags
   expected_t   expected_queue [$];
@@ -72,6 +104,7 @@
   bit [9:0]  reg_line_length;
   bit [10:0] reg_frame_lines;
   bit [5:0]  reg_gain;
+  bit        reg_bypass;
   bit        clear_toggle;
   bit [6:0]  clear_mask;
   bit        model_awready;
@@ -92,6 +125,16 @@
   longint read_count;
   longint slverr_count;
   longint frames_started;
+
+  // Frames, transfers and reset edges, for the runs of the smoothing bypass
+  frame_record_t frame_records [$];
+  transfer_t     transfers [$];
+  int            probe_count = 0;
+  int            probe_gains [PROBES];
+  int            probe_stride = 1;
+  longint        core_release_edge = -1;
+  longint        axi_low_edge = -1;
+  longint        axi_release_edge = -1;
 
   // Comparison with the reference model's cases
   bit [7:0] case_output [8192];
@@ -154,6 +197,7 @@
     shadow_columns = 512;
     shadow_rows = 512;
     shadow_gain = 16;
+    shadow_bypass = 1'b0;
     expected_queue.delete();
     flag_events.delete();
     status_flags = '0;
@@ -165,6 +209,7 @@
     reg_line_length = 10'd512;
     reg_frame_lines = 11'd512;
     reg_gain = 6'h10;
+    reg_bypass = 1'b0;
     clear_toggle = 1'b0;
     clear_mask = '0;
     model_awready = 1'b0;
@@ -198,7 +243,9 @@
     end
   endfunction
 
-  function automatic void framer_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain);
+  function automatic void framer_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain,
+                                      bit bypass);
+    frame_record_t record;
     slot_happens = 1'b0;
     slot_events = '0;
     if (s_axis_tvalid && s_axis_tuser) begin
@@ -212,9 +259,17 @@
       shadow_columns = int'(line_length);
       shadow_rows = int'(frame_lines);
       shadow_gain = int'(gain);
+      shadow_bypass = bypass;
       image_columns = shadow_columns;
       image_rows = shadow_rows;
       frames_started++;
+      record = '{default: 0};
+      record.sof_edge = edge_count;
+      record.columns = shadow_columns;
+      record.rows = shadow_rows;
+      record.gain = shadow_gain;
+      record.bypass = shadow_bypass;
+      frame_records.push_back(record);
       take_pixel(0, 0);
     end else begin
       case (framer_state)
@@ -264,9 +319,16 @@
       entry.frame = frames_started;
       entry.row = slot_row - 4;
       entry.column = slot_column - 4;
-      entry.data = reference_pixel(entry.row, entry.column, shadow_gain);
+      entry.source = image[entry.row][entry.column];
+      entry.data = shadow_bypass ? entry.source : reference_pixel(entry.row, entry.column, shadow_gain);
       entry.sof = (entry.row == 0 && entry.column == 0);
       entry.eol = (entry.column == shadow_columns - 1);
+      entry.probed = probe_count > 0 && (shadow_columns * shadow_rows <= 4096 ||
+                                         (entry.row * shadow_columns + entry.column) % probe_stride == 0);
+      for (int k = 0; k < PROBES; k++) begin
+        entry.probe[k] = (entry.probed && k < probe_count) ?
+                         reference_pixel(entry.row, entry.column, probe_gains[k]) : 8'h00;
+      end
       expected_queue.push_back(entry);
     end
     if (slot_events != 0) begin
@@ -324,6 +386,7 @@
         if (core_in_reset) response = SLVERR;
         else data = {25'd0, flags[6:1], busy};
       end
+      6'd4: data = {31'd0, reg_bypass};
       default: response = SLVERR;
     endcase
   endfunction
@@ -361,6 +424,10 @@
         clear_mask = strobe[0] ? (wdata[6:0] & ALL_FLAGS) : 7'h00;
         return OKAY;
       end
+      6'd4: begin
+        if (strobe[0]) reg_bypass = wdata[0];
+        return OKAY;
+      end
       default: return SLVERR;
     endcase
   endfunction
@@ -371,6 +438,7 @@
     bit read_fire;
     bit next_awready;
     bit next_arready;
+    transfer_t transfer;
     run = axi_known && axi_sync1 && axi_sync2;
     if (!run) begin
       axi_model_reset();
@@ -383,6 +451,8 @@
         register_read(s_axi_araddr, core_in_reset, flags, busy, model_rdata, model_rresp);
         model_rvalid = 1'b1;
         read_count++;
+        transfer = '{edge_count, 1'b0, s_axi_araddr, model_rdata, 4'h0, model_rresp};
+        transfers.push_back(transfer);
         if (model_rresp == SLVERR) slverr_count++;
       end else if (model_rvalid && s_axi_rready) begin
         model_rvalid = 1'b0;
@@ -391,6 +461,8 @@
         model_bresp = register_write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb, core_in_reset);
         model_bvalid = 1'b1;
         write_count++;
+        transfer = '{edge_count, 1'b1, s_axi_awaddr, s_axi_wdata, s_axi_wstrb, model_bresp};
+        transfers.push_back(transfer);
         if (model_bresp == SLVERR) slverr_count++;
       end else if (model_bvalid && s_axi_bready) begin
         model_bvalid = 1'b0;
@@ -398,6 +470,8 @@
       model_awready = next_awready;
       model_arready = next_arready;
     end
+    if (!axi_rst_n && axi_sync1) axi_low_edge = edge_count;
+    if (axi_rst_n && !axi_sync1) axi_release_edge = edge_count;
     axi_sync2 = axi_sync1;
     axi_sync1 = axi_rst_n;
     axi_low_samples = axi_rst_n ? 0 : axi_low_samples + 1;
@@ -405,16 +479,17 @@
   endfunction
 
   function automatic void core_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain,
-                                    bit toggle, bit [6:0] mask);
+                                    bit bypass, bit toggle, bit [6:0] mask);
     bit run;
     run = core_known && core_sync1 && core_sync2;
     if (!run) begin
       core_model_reset();
     end else begin
-      framer_edge(line_length, frame_lines, gain);
+      framer_edge(line_length, frame_lines, gain, bypass);
       status_edge(toggle, mask);
       model_busy = busy_after_edge();
     end
+    if (core_rst_n && !core_sync1) core_release_edge = edge_count;
     core_sync2 = core_sync1;
     core_sync1 = core_rst_n;
     core_low_samples = core_rst_n ? 0 : core_low_samples + 1;
@@ -426,6 +501,7 @@
     bit [9:0]  line_length;
     bit [10:0] frame_lines;
     bit [5:0]  gain;
+    bit        bypass;
     bit        toggle;
     bit [6:0]  mask;
     bit        core_in_reset;
@@ -435,13 +511,14 @@
     line_length = reg_line_length;
     frame_lines = reg_frame_lines;
     gain = reg_gain;
+    bypass = reg_bypass;
     toggle = clear_toggle;
     mask = clear_mask;
     core_in_reset = !(core_known && core_sync2);
     flags = status_flags;
     busy = model_busy;
     if (edge_count % 2 == 1) axi_edge(core_in_reset, flags, busy);
-    core_edge(line_length, frame_lines, gain, toggle, mask);
+    core_edge(line_length, frame_lines, gain, bypass, toggle, mask);
   end
 
   function automatic void check_case_output(expected_t entry, longint sample_edge);
@@ -479,6 +556,20 @@
     if (axi_known) check_registers();
   end
 
+  function automatic void record_output(expected_t entry);
+    int index;
+    index = int'(entry.frame) - 1;
+    if (index < 0 || index >= frame_records.size()) return;
+    frame_records[index].outputs++;
+    if (m_axis_tdata === entry.source) frame_records[index].source_matches++;
+    if (entry.probed) begin
+      frame_records[index].probed++;
+      for (int k = 0; k < PROBES; k++) begin
+        if (k < probe_count && m_axis_tdata === entry.probe[k]) frame_records[index].probe_matches[k]++;
+      end
+    end
+  endfunction
+
   function automatic void check_stream(longint sample_edge);
     expected_t entry;
     int latency;
@@ -501,6 +592,7 @@
                        entry.sof, entry.eol));
       end
       check_case_output(entry, sample_edge);
+      record_output(entry);
       output_pixels++;
       if (entry.sof) begin
         output_frames++;

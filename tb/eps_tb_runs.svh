@@ -161,13 +161,16 @@
     step_read(8'h06, 512);
     step_read(8'h0B, 16);
     step_read(8'h0F, 0);
-    for (int address = 8'h10; address <= 8'hFC; address += 4) begin
+    step_read(ADDRESS_CONTROL, 0);
+    step_read(8'h13, 0);
+    for (int address = 8'h14; address <= 8'hFC; address += 4) begin
       step_read(8'(address + $urandom % 4), 0, SLVERR);
       step_write(8'(address + $urandom % 4), $urandom, 4'($urandom), SLVERR);
     end
     step_read(ADDRESS_LINE_LENGTH, 512);
     step_read(ADDRESS_FRAME_LINES, 512);
     step_read(ADDRESS_GAIN, 16);
+    step_read(ADDRESS_CONTROL, 0);
 
     // LINE_LENGTH range and strobes
     step_write(ADDRESS_LINE_LENGTH, 1, 4'hF, OKAY);
@@ -223,17 +226,27 @@
     step_read(ADDRESS_GAIN, 37);
     step_write(ADDRESS_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
     step_read(ADDRESS_STATUS, 0);
+
+    // CONTROL keeps bit 0 and takes it with wstrb[0]
+    step_write(ADDRESS_CONTROL, 32'hFFFF_FFFF, 4'hF, OKAY);
+    step_read(ADDRESS_CONTROL, 1);
+    step_read(8'h12, 1);
+    step_write(ADDRESS_CONTROL, 32'h0000_0000, 4'hE, OKAY);
+    step_read(ADDRESS_CONTROL, 1);
+    step_write(8'h11, 32'hFFFF_FFFE, 4'h1, OKAY);
+    step_read(ADDRESS_CONTROL, 0);
+    step_read(ADDRESS_GAIN, 37);
     run_register_steps();
 
     // A read and a write of one register at the same edge return the old value
     configure(40, 30, 16);
     stray_pixel();
     stream_idle(6);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       bit [7:0]  address;
       bit [31:0] value;
       bit [31:0] old;
-      address = (i == 4) ? 8'h20 : 8'(4 * i);
+      address = (i == 4) ? 8'h20 : (i == 5) ? ADDRESS_CONTROL : 8'(4 * i);
       value = (i == 0) ? 33 : (i == 1) ? 44 : (i == 2) ? 55 : (i == 3) ? 32'h7E : 32'h1;
       old = (i == 0) ? 40 : (i == 1) ? 30 : (i == 2) ? 16 : (i == 3) ? 32'(UNFRAMED) : 0;
       fork
@@ -246,6 +259,8 @@
     end
     expect_registers(33, 44, 55);
     expect_read(ADDRESS_STATUS, 0);
+    expect_read(ADDRESS_CONTROL, 1);
+    write_register(ADDRESS_CONTROL, 0);
 
     // A second request waits while a response is pending
     axi_write_issue(ADDRESS_GAIN, 7, 4'hF);
@@ -1084,6 +1099,7 @@
     int       columns;
     int       rows;
     int       gain;
+    bit       bypass;
   } case_input_t;
 
   task automatic run_stream_case(string name);
@@ -1100,14 +1116,15 @@
     int           columns;
     int           rows;
     int           gain;
+    bit           bypass;
 
     fd = open_case_file({name, ".in.txt"});
     if (fd == 0) return;
     while (!$feof(fd)) begin
-      int fields [7];
-      count = $fscanf(fd, "%d %d %d %d %d %d %d\n", fields[0], fields[1], fields[2], fields[3], fields[4],
-                      fields[5], fields[6]);
-      if (count != 7) break;
+      int fields [8];
+      count = $fscanf(fd, "%d %d %d %d %d %d %d %d\n", fields[0], fields[1], fields[2], fields[3], fields[4],
+                      fields[5], fields[6], fields[7]);
+      if (count != 8) break;
       beat.cycle = fields[0];
       beat.data = fields[1];
       beat.user = fields[2];
@@ -1115,6 +1132,7 @@
       beat.columns = fields[4];
       beat.rows = fields[5];
       beat.gain = fields[6];
+      beat.bypass = fields[7];
       inputs.push_back(beat);
     end
     $fclose(fd);
@@ -1152,6 +1170,7 @@
 
     count = case_stream.size();
     configure(inputs[0].columns, inputs[0].rows, inputs[0].gain);
+    write_register(ADDRESS_CONTROL, inputs[0].bypass);
     case_origin = script_end_edge() + 4;
     flag_log.delete();
     flag_log_active = 1'b1;
@@ -1169,9 +1188,10 @@
         columns = inputs[0].columns;
         rows = inputs[0].rows;
         gain = inputs[0].gain;
+        bypass = inputs[0].bypass;
         foreach (inputs[i]) begin
-          if (inputs[i].user && i > 0 &&
-              (inputs[i].columns != columns || inputs[i].rows != rows || inputs[i].gain != gain)) begin
+          if (inputs[i].user && i > 0 && (inputs[i].columns != columns || inputs[i].rows != rows ||
+                                          inputs[i].gain != gain || inputs[i].bypass != bypass)) begin
             longint previous;
             previous = -1;
             for (int j = 0; j < i; j++) if (inputs[j].user) previous = inputs[j].cycle;
@@ -1179,6 +1199,7 @@
             if (inputs[i].columns != columns) write_register(ADDRESS_LINE_LENGTH, inputs[i].columns);
             if (inputs[i].rows != rows) write_register(ADDRESS_FRAME_LINES, inputs[i].rows);
             if (inputs[i].gain != gain) write_register(ADDRESS_GAIN, inputs[i].gain);
+            if (inputs[i].bypass != bypass) write_register(ADDRESS_CONTROL, inputs[i].bypass);
             if (edge_count >= case_origin + inputs[i].cycle) begin
               fail($sformatf("registers of stream case %s not written pixels_before cycle %0d", name,
                              inputs[i].cycle));
@@ -1186,6 +1207,7 @@
             columns = inputs[i].columns;
             rows = inputs[i].rows;
             gain = inputs[i].gain;
+            bypass = inputs[i].bypass;
           end
         end
       end
@@ -1205,6 +1227,7 @@
     end
     expect_status(flags, ALL_FLAGS & ~flags);
     clear_status();
+    write_register(ADDRESS_CONTROL, 0);
     $display("stream case %s: %0d output pixels and %0d flag events as the reference model gives", name, count,
              listed_flags.size());
   endtask
@@ -1233,4 +1256,5 @@
     case_frame = -1;
     run_stream_case("stream_frames");
     run_stream_case("stream_rule_breaks");
+    run_stream_case("stream_bypass");
   endtask

@@ -114,9 +114,10 @@ module smiltene_eps_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    split_test_names();
     model_initialize();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    run_test(test_name);
+    run_tests();
     finish_run();
   end
 

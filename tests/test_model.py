@@ -201,6 +201,69 @@ def test_stream_rule_breaks():
         assert outputs == []
 
 
+# Smoothing bypass
+
+def test_bypass_frame_is_its_input():
+    rng = np.random.default_rng(3)
+    for shape in ((1, 1), (1, 5), (5, 1), (2, 2), (7, 12), (20, 30)):
+        frame = rng.integers(0, 256, shape)
+        for gain in (0, 16, 63):
+            assert (model.output_frame(frame, gain, bypass=True) == frame).all()
+            assert (model.output_frame(frame, gain) == model.filter_frame(frame, gain)).all()
+
+    # GAIN 0 still smooths along the chosen direction, so it is no bypass
+    frame = rng.integers(0, 256, (20, 30))
+    assert (model.filter_frame(frame, 0) != frame).mean() > 0.9
+
+
+def test_stream_bypass():
+    # The same beats with BYPASS set give the same transfers, each carrying its own input pixel
+    rng = np.random.default_rng(4)
+    pixels = [rng.integers(0, 256, shape) for shape in ((3, 4), (2, 3), (5, 2))]
+
+    def beats(bypass):
+        result, start = [], 0
+        for index, frame in enumerate(pixels):
+            rows, columns = frame.shape
+            result += model.frame_beats(frame, start, registers=(columns, rows, 20, bypass[index]))
+            start = model.next_frame_start(result[-1].cycle, columns)
+        return result
+
+    smoothed, flags = model.expected_stream(beats((0, 0, 0)))
+    assert flags == []
+    passed, flags = model.expected_stream(beats((1, 1, 1)))
+    assert flags == []
+    assert [(o.cycle, o.row, o.column, o.tuser, o.tlast) for o in passed] == \
+        [(o.cycle, o.row, o.column, o.tuser, o.tlast) for o in smoothed]
+    assert [o.data for o in passed] == np.concatenate([frame.ravel() for frame in pixels]).tolist()
+
+    # Each frame keeps its own setting, the outputs that leave after the next start of frame included
+    mixed, _ = model.expected_stream(beats((1, 0, 1)))
+    assert mixed[11].cycle > beats((1, 0, 1))[12].cycle
+    assert [o.data for o in mixed[:12]] == pixels[0].ravel().tolist()
+    assert [o.data for o in mixed[12:18]] == model.filter_frame(pixels[1], 20).ravel().tolist()
+    assert model.filter_frame(pixels[1], 20).ravel().tolist() != pixels[1].ravel().tolist()
+    assert [o.data for o in mixed[18:]] == pixels[2].ravel().tolist()
+
+    # Registers given without BYPASS keep the value in force
+    frame = rng.integers(0, 256, (2, 3))
+    kept = model.frame_beats(frame, 0, registers=(3, 2, 16, 1))
+    kept += model.frame_beats(frame, model.next_frame_start(kept[-1].cycle, 3), registers=(3, 2, 16))
+    outputs, _ = model.expected_stream(kept)
+    assert [o.data for o in outputs] == frame.ravel().tolist() * 2
+
+
+def test_bypass_rule_breaks():
+    # A bypassed frame cut by a tuser in mid-line sets SOF_IN_LINE as a smoothed one does
+    line = [model.Beat(c, 10 + c, int(c == 0), int(c == 3), (4, 2, 16, 1) if c == 0 else None) for c in range(4)]
+    beats = line[:2] + [model.Beat(2, 10, 1, 0), model.Beat(3, 10, 0, 1)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags[0] == (2, "SOF_IN_LINE")
+    assert (3, "TLAST_ERR") in flags
+    smoothed = [b._replace(registers=(4, 2, 16, 0)) if b.registers else b for b in beats]
+    assert model.expected_stream(smoothed)[1] == flags
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
