@@ -188,8 +188,8 @@ fault. Row 19 is the finding of the review of release 1.1.
      - minor
      - BYPASS is copied exactly where and when GAIN is: the framer's shadow at the input start of frame, the
        E1 marker, and the output stage's copy loaded with the gain copy.
-     - bench run control_burst (GAIN and CONTROL written one after the other at each offset around a start of
-       frame)
+     - bench run control_burst, in the sign-off bench's gain_timing group (GAIN and CONTROL written one after
+       the other at each offset around a start of frame, each frame checked against the rule)
    * - 18
      - A committed routed database as the ECO's start would be a large generated file, and would not show that
        the released layout can be rebuilt.

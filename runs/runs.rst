@@ -18,6 +18,42 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 signoff with --record on the ECO layouts, 120 MHz grade (Smoothing bypass by functional ECO)
+     - 26023ab
+     - release 1.1's layout rebuilt, functional ECO, sign-off with frozen, views and own checks, SIGNOFF PASS
+     - +1.149
+     - 0
+     - +0.098
+     - not read (incremental route)
+     - 0 (0)
+     - 477,176 (53.1%)
+   * - The same run, 140 MHz grade (Smoothing bypass by functional ECO)
+     - 26023ab
+     - the same, SIGNOFF PASS
+     - +0.429
+     - 0
+     - +0.131
+     - not read (incremental route)
+     - 0 (0)
+     - 478,532 (53.2%)
+   * - make -j2 signoff on the first complete ECO layouts, both grades (Smoothing bypass by functional ECO)
+     - d23c76d
+     - functional ECO, sign-off and own checks; SIGNOFF FAIL on rebuilt (views not yet committed) and record
+     - +1.149 / +0.429
+     - 0
+     - +0.098 / +0.131
+     - not read (incremental route)
+     - 0 (0)
+     - 477,176 / 478,532
+   * - Functional ECO attempts, both grades, sign-off frozen, equiv, slack, electrical and clocks only (Smoothing bypass by functional ECO)
+     - before d3cfc71
+     - ECO layouts; failed in turn on a cell and net of one name, equiv (scan_mode held in the patch), clock slew 201 ps at typ, equiv undecided on the 8 output bits
+     - +1.152 / +0.429
+     - 0
+     - +0.098 / +0.131
+     - not read (incremental route)
+     - not run
+     - not recorded
    * - make -j2 release on a clean checkout, release 1.1, 120 MHz grade (Release 1.1)
      - 12ce85c
      - sign-off under the release bars, views and own checks, SIGNOFF PASS
