@@ -134,7 +134,8 @@ signoff: $(GRADES:%=signoff-%)
 release: $(GRADES:%=release-%)
 
 # Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
-signoff-% release-%:
+# Release 1.1's sources come out once, before the grades start side by side.
+signoff-% release-%: $(ECO_START_SOURCE)/.commit
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
 signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
