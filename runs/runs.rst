@@ -18,6 +18,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout, release 1.2, 120 MHz grade (Release 1.2)
+     - eb3b817
+     - release 1.1's layout rebuilt and checked, ECO, sign-off under the release bars, views and own checks, SIGNOFF PASS
+     - +1.149
+     - 0
+     - +0.098
+     - not read (incremental route)
+     - 0 (0)
+     - 477,176 (53.1%)
+   * - The same run, 140 MHz grade (Release 1.2)
+     - eb3b817
+     - the same, with the LEF against release 1.1's, SIGNOFF PASS
+     - +0.429
+     - 0
+     - +0.131
+     - not read (incremental route)
+     - 0 (0)
+     - 478,532 (53.2%)
    * - make -j2 signoff with --record on the ECO layouts, 120 MHz grade (Smoothing bypass by functional ECO)
      - 26023ab
      - release 1.1's layout rebuilt, functional ECO, sign-off with frozen, views and own checks, SIGNOFF PASS

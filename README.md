@@ -21,13 +21,16 @@ runs/layout_140.png.
 
 ## Status
 
-Release 1.2 adds CONTROL and its BYPASS bit to both grades as a functional ECO on each grade's release 1.1
-layout (run record Smoothing bypass by functional ECO). `make -j2 signoff SIGNOFF_BARS=--record` on the
-working build at commit 26023ab, which rebuilt release 1.1's layouts from their commit, held them to their
-digests, applied the ECO and built the views, gave `SIGNOFF PASS smiltene_eps: 31 passed` and `SIGNOFF
-PASS smiltene_eps_140: 31 passed` (frozen included) and wrote runs/signoff.csv; every own check passed on
-both ECO layouts. The figures below come from that run. Release 1.1 is commit 12ce85c, release 1.0
-commit bcc313b.
+This is release 1.2, commit eb3b817, and both grades are signed off. It adds CONTROL and its BYPASS
+bit to both grades as a functional ECO on each grade's release 1.1 layout (run record Smoothing bypass by
+functional ECO). `make -j2 release` on a clean checkout of eb3b817 took release 1.1's commit out of the
+repository, rebuilt its layouts by its own make and held them to their digests, synthesized the new RTL
+like release 1.1's synthesis, applied the ECO and built the views, in 18 minutes 20 s. The sign-off
+command gave `SIGNOFF PASS smiltene_eps: 32 passed` and `SIGNOFF PASS smiltene_eps_140: 32 passed`
+under the release bars, with the frozen check against release 1.1's layout and every figure within the
+record in runs/signoff.csv. The project's own checks passed on both layouts in the same run (run record
+Release 1.2). The figures below come from that run. The released layouts are the ECO layouts
+(`LAYOUT=eco`); release 1.1 is commit 12ce85c, release 1.0 commit bcc313b.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
