@@ -192,8 +192,16 @@ What failed or went unchecked
   endpoints timed through the new logic). The record run at 26023ab passed both.
 - The density rules and the kit's extra DRC rules were not run on the ECO layouts. Release 1.1's layouts
   failed only AFil.g and TM2.c there; the ECO changed the fill only where it routed again.
-- The metal fill is still not in sign-off's parasitics, and our own estimate of its effect was not made
-  again for the ECO layouts.
+- The metal fill is still not in sign-off's parasitics. Timed on the views' SPEF files (the flow's
+  extraction, which counts the fill, with sign-off's corner factors; scripts/path_report.tcl, as for
+  release 1.1), the ECO layouts keep, at 120 MHz, +0.915 ns of setup and +0.113 ns of hold, and at 140 MHz
+  +0.264 ns and +0.133 ns, an estimate of our own. The 140 MHz figures are release 1.1's. At 120 MHz setup
+  is 0.196 ns under release 1.1's +1.111 ns: the worst path with fill runs from u_framer.rows_since_sof[3]
+  to u_datapath.u_window.square[366]. Its start's output net gained the scan buffer of the new E1 marker,
+  which joined the chain behind that flop, and was routed again. Sign-off's own parasitics, without fill,
+  give that path more than the worst +1.149 ns. Without fill, in the flow's nominal extraction, the worst
+  path of the ECO layout is the output stage's through a new multiplexer, +1.084 ns against the start's
+  +1.155 ns.
 - The patch's random simulation is not a proof; sign-off's equivalence check is, and it passed in both
   grades. The [frozen] except lists are copied from the patch logs by hand: a different patch fails the
   frozen check, which lists any change that they do not name.

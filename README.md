@@ -69,9 +69,12 @@ Release 1.2). The figures below come from that run. The released layouts are the
   rules and the kit's extra DRC rules are not part of the signed-off runs. A drc run of their own with
   them on both of release 1.1's layouts failed these two rules and nothing else (runs/release_1_1.rst);
   it was not run again on release 1.2's ECO layouts.
-- The metal fill is not in sign-off's parasitics. Timed on the flow's own extraction, which counts it,
-  release 1.1's layouts kept +1.111 ns of setup and +0.113 ns of hold (120 MHz) and +0.264 ns and
-  +0.133 ns (140 MHz), an estimate of our own (runs/release_1_1.rst), not made again for release 1.2.
+- The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files, the flow's own
+  extraction with the fill and sign-off's corner factors, release 1.2's layouts keep +0.915 ns of setup
+  and +0.113 ns of hold (120 MHz) and +0.264 ns and +0.133 ns (140 MHz), an estimate of our own
+  (runs/eco_1_2.rst). At 120 MHz that is 0.196 ns less than release 1.1's +1.111 ns: the worst path with
+  fill now starts at u_framer.rows_since_sof[3], whose output net the ECO routed again when the framer's
+  new E1 marker joined the chain behind that flop.
 - The ECO's chains hold 512 to 514 flops, where the flow stitches them within one flop of each other:
   CONTROL and the framer's new flops can only join chains that hold flops of their own clock.
 - In each grade one start cell of the output stage changed: a load of the centre register's bit 0 now
