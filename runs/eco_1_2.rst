@@ -90,8 +90,8 @@ Each was found by a check and fixed at its cause before the next run.
    The new flops now go beside the sinks of the leaf they take, and the rest of the patch is placed around
    them. The clocks check then passed.
 4. With the output stage's selection written as ``valid ? (bypass ? centre : clamped) : 0``, sign-off's
-   equivalence check left all 8 output register bits undecided after 468 s (140 MHz) and more than 9
-   minutes (120 MHz). Synthesis had built the output stage's sum anew: of the new netlist's 703 nets in that
+   equivalence check left all 8 output register bits undecided after 468 s (140 MHz); the 120 MHz run,
+   still open on the same 8 bits after 9 minutes, was stopped. Synthesis had built the output stage's sum anew: of the new netlist's 703 nets in that
    cone, 330 had no equal in the layout. Synthesizing like release 1.1's run (tools/README.rst)
    built 50 of 51 operators as before, but not that one, and still left 330. Reading the centre pixel
    through kept kit buffers gave 51 of 51 and left 138; the check then passed in 33 s (120 MHz) and 46 s
