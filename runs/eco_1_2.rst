@@ -39,7 +39,7 @@ Patch
 scripts/eco_patch.py found, in both grades, 4 new registers (u_axi_regs.bypass, u_framer.bypass_shadow,
 u_framer.marker_bypass, u_datapath.u_output_stage.bypass), 3 changed ones (u_axi_regs.s_axi_rdata[0],
 s_axi_rresp[1] and s_axi_bresp[1]) and the 8 output register bits, which kept their cone at the cut point.
-The 4,098 other registers' next states were equal on 16,384 random patterns.
+The 4,090 other registers' next states were equal on 16,384 random patterns.
 
 =======================================  =====================  =====================
 Cells added, by kind                     120 MHz                140 MHz
