@@ -214,7 +214,7 @@ Metal fill and density
 The LEF obstructs Metal1 to TopMetal1 over the whole block, except over each pin shape and its spacing on
 the pin's own layer, so the chip's fill cannot reach inside it. The block therefore carries its own fill on Metal1 to Metal5 and TopMetal1, in the fill datatype of each layer,
 inserted by the flow's fill stage from the rules in flow/fill.json. It carries no Activ, GatPoly or TopMetal2
-fill. The kit's density rules were run on release 1.0's final layout (run record Closure, section Density), and again on both grades' layouts of release 1.1, which failed the same two global rules and no other (run record Release 1.1). The densities below are release 1.0's.
+fill. The kit's density rules were run on release 1.0's final layout (run record Closure, section Density), and again on both grades' layouts of release 1.1 and of release 1.2, which failed the same two global rules and no other (run records Release 1.1 and Release 1.2). Release 1.2's Activ density is 30.41% (120 MHz) and 30.42% (140 MHz). The other densities below are release 1.0's.
 
 .. list-table::
    :header-rows: 1

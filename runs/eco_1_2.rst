@@ -190,8 +190,9 @@ What failed or went unchecked
 - The run at d23c76d failed rebuilt (the committed Liberty and SDC views were still release 1.1's; the new
   ones were committed at 2af22e2) and record (634 excepted endpoints against 628 recorded, six more
   endpoints timed through the new logic). The record run at 26023ab passed both.
-- The density rules and the kit's extra DRC rules were not run on the ECO layouts. Release 1.1's layouts
-  failed only AFil.g and TM2.c there; the ECO changed the fill only where it routed again.
+- The density rules and the kit's extra DRC rules are not part of these runs. A drc run of their own with
+  both on the ECO layouts, rebuilt by the release run at 64867d7 (run record Release 1.2, section Run again
+  on a replaced machine), failed only AFil.g and TM2.c, as release 1.1's layouts did.
 - The metal fill is still not in sign-off's parasitics. Timed on the views' SPEF files (the flow's
   extraction, which counts the fill, with sign-off's corner factors; scripts/path_report.tcl, as for
   release 1.1), the ECO layouts keep, at 120 MHz, +0.915 ns of setup and +0.113 ns of hold, and at 140 MHz

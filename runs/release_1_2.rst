@@ -92,6 +92,40 @@ Mutants, all and control                    93.3%, 95.0%                93.3%, 9
 What the release leaves out
 ---------------------------
 
-As in release 1.1: the density rules and the kit's extra DRC rules (not run on the ECO layouts), the metal
-fill in sign-off's parasitics (our own estimate not made again), and 350 compare points of the rtl check
-on random cycles. Run record Smoothing bypass by functional ECO lists what the ECO itself left unchecked.
+As in release 1.1: the density rules and the kit's extra DRC rules (run apart, below), the metal fill in
+sign-off's parasitics (our own estimate is in run record Smoothing bypass by functional ECO), and 350
+compare points of the rtl check on random cycles. Run record Smoothing bypass by functional ECO lists what
+the ECO itself left unchecked.
+
+Run again on a replaced machine
+-------------------------------
+
+The build machine was replaced after the release, with the same versions of the team's tools
+(tools/README.rst) and sign-off command 1.6d. ``make -j2 release`` on a clean clone of commit 64867d7,
+which differs from eb3b817 only in records and documents, took 19 minutes 30 s and ended::
+
+    SIGNOFF PASS smiltene_eps: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS smiltene_eps_140: 31 passed; not applicable: lock, levels, faults
+
+The clone stood away from the locked files, so lock was not applicable there; ``signoff run --only lock``
+on a clean clone of the same commit beside them passed for both grades (2 of 2 items). The record check
+passed in both grades, every own check passed, and the figures were those of the release run: frozen
+54, 11, 0, 0, 168 (120 MHz) and 60, 14, 0, 0, 181 (140 MHz); setup +1.149 ns and +0.429 ns in func at the
+slow corner, hold +0.098 ns and +0.131 ns in func and shift at the fast corner.
+
+Density and extra rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layouts of that run, a drc run of their own for each grade, from a scratch copy of the grade's
+configuration with ``density`` and ``extra_rules`` on and its own out folder, 4 jobs each, side by side::
+
+    120 MHz  FAIL  drc          3 of 5 items passed, 3035 s
+               fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (902.64, 449.82) in smiltene_eps
+               fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (902.64, 449.82) in smiltene_eps
+    140 MHz  FAIL  drc          3 of 5 items passed, 3218 s
+               (the same two rules)
+
+Every extra rule passed. Activ is at 30.406% (120 MHz) and 30.418% (140 MHz) of the outline, 0.0746 and
+0.0744 mm² short of 35%; TopMetal2 is empty, as the block leaves it to the chip. These are the two global
+minimums that release 1.0's and 1.1's layouts failed too, and the integration notes (section Metal fill
+and density) say what the chip's fill must add.

@@ -18,6 +18,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - drc with the density rules and the kit's extra rules on the ECO layouts of the run below, both grades (Release 1.2)
+     - 64867d7
+     - drc only: every extra rule passed; AFil.g (Activ 30.41% / 30.42%) and TM2.c (TopMetal2 empty) failed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 global density rules
+     - 477,176 / 478,532
+   * - make -j2 release on a clean checkout, run again on the replaced machine, both grades (Release 1.2)
+     - 64867d7
+     - the same as the release run; SIGNOFF PASS for both, lock compared by a run of its own
+     - +1.149 / +0.429
+     - 0
+     - +0.098 / +0.131
+     - not read (incremental route)
+     - 0 (0)
+     - 477,176 (53.1%) / 478,532 (53.2%)
    * - make -j2 release on a clean checkout, release 1.2, 120 MHz grade (Release 1.2)
      - eb3b817
      - release 1.1's layout rebuilt and checked, ECO, sign-off under the release bars, views and own checks, SIGNOFF PASS

@@ -29,7 +29,9 @@ like release 1.1's synthesis, applied the ECO and built the views, in 18 minutes
 command gave `SIGNOFF PASS smiltene_eps: 32 passed` and `SIGNOFF PASS smiltene_eps_140: 32 passed`
 under the release bars, with the frozen check against release 1.1's layout and every figure within the
 record in runs/signoff.csv. The project's own checks passed on both layouts in the same run (run record
-Release 1.2). The figures below come from that run. The released layouts are the ECO layouts
+Release 1.2). The figures below come from that run. On a replaced build machine, the same make on a clean
+checkout of 64867d7 (records and documents changed since eb3b817) gave the same verdicts and figures (run
+record Release 1.2, section Run again on a replaced machine). The released layouts are the ECO layouts
 (`LAYOUT=eco`); release 1.1 is commit 12ce85c, release 1.0 commit bcc313b.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
@@ -63,12 +65,12 @@ Release 1.2). The figures below come from that run. The released layouts are the
 
 ## What is still open
 
-- The kit's density rules still fail two global minimums on the block alone: Activ (30.4% on release
-  1.0's layout, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its own
-  fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The density
-  rules and the kit's extra DRC rules are not part of the signed-off runs. A drc run of their own with
-  them on both of release 1.1's layouts failed these two rules and nothing else (runs/release_1_1.rst);
-  it was not run again on release 1.2's ECO layouts.
+- The kit's density rules still fail two global minimums on the block alone: Activ (30.41% and 30.42%
+  on release 1.2's layouts, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block
+  carries its own fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must
+  add. The density rules and the kit's extra DRC rules are not part of the signed-off runs. A drc run of
+  their own with them on both grades' ECO layouts, rebuilt at 64867d7, failed these two rules and nothing
+  else, as on release 1.1's layouts (runs/release_1_2.rst).
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files, the flow's own
   extraction with the fill and sign-off's corner factors, release 1.2's layouts keep +0.915 ns of setup
   and +0.113 ns of hold (120 MHz) and +0.264 ns and +0.133 ns (140 MHz), an estimate of our own
