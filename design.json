@@ -3,6 +3,7 @@
   "files": [
     "rtl/eps_pkg.sv",
     "rtl/eps_clock_gate.sv",
+    "rtl/eps_keep_buffer.sv",
     "rtl/eps_reset_sync.sv",
     "rtl/eps_line_ram.sv",
     "rtl/eps_line_buffer.sv",

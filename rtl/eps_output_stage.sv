@@ -70,15 +70,15 @@ module eps_output_stage
   end
 
   // centre pixel for the bypass
-  // It reaches the selection through kit buffers, which synthesis keeps. Read straight from the centre
-  // register beside the weighted sum, it made synthesis build that sum anew, and the netlist could no
-  // longer be proved equal to the released layout's output stage.
+  // It reaches the selection through kept buffers. Read straight from the centre register beside the
+  // weighted sum, it made synthesis build that sum anew, and the netlist could no longer be proved
+  // equal to the released layout's output stage.
   logic [PIXEL_BITS-1:0] bypass_pixel;
 
   for (genvar i = 0; i < PIXEL_BITS; i++) begin : gen_bypass_pixel
-    sg13g2_buf_1 u_buffer (
-      .A (centre[i]),
-      .X (bypass_pixel[i])
+    eps_keep_buffer u_buffer (
+      .a (centre[i]),
+      .y (bypass_pixel[i])
     );
   end
 
