@@ -3,7 +3,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(CHECK_DATABASE)
-read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Outside the flow, openroad cannot read the flow's databases, so a layout given as CHECK_DEF is read
+# with CHECK_LEFS instead, and CHECK_DATABASE only names its stage.
+set from_def [expr { [info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne "" }]
+if { $from_def } {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(RESULTS_DIR)/$stage.odb
+}
 set failures {}
 
 # Until global placement the scan pins are open and the cells unplaced, so
@@ -25,7 +36,10 @@ foreach line [split $messages "\n"] {
 # Inputs without an input delay are not listed, because the asynchronous
 # resets are bounded by a maximum delay alone. The timer counts the first
 # synchroniser stages behind them as unconstrained all the same, so an
-# endpoint that a path exception bounds is let through.
+# endpoint that a path exception bounds is let through. Spare cells
+# (spare_*) are outside the function, so their endpoints are let through by
+# name and counted. With their inputs on tie-low cells the timer takes them
+# as constants and lists none, but a spare input left open is listed.
 utl::redirectStringBegin
 if { $placed } {
   check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
@@ -35,6 +49,8 @@ if { $placed } {
 set messages [utl::redirectStringEnd]
 puts $messages
 set section ""
+set spare_endpoints 0
+set spare_cells [dict create]
 foreach line [split $messages "\n"] {
   if { [regexp {^(Warning|Error)} $line] } {
     set section $line
@@ -43,7 +59,14 @@ foreach line [split $messages "\n"] {
     }
   } elseif { [string match "*unconstrained endpoints*" $section] && [regexp {^\s+(\S+)} $line -> endpoint] } {
     set pin [get_pins -quiet $endpoint]
-    if { $pin == "" } {
+    if { $pin != "" } {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if { [string match spare_* $cell] } {
+        incr spare_endpoints
+        dict incr spare_cells $cell
+        continue
+      }
+    } else {
       set pin [get_ports -quiet $endpoint]
     }
     set paths [find_timing_paths -to $pin]
@@ -53,6 +76,11 @@ foreach line [split $messages "\n"] {
       puts "bounded by a path exception: $endpoint"
     }
   }
+}
+
+if { $placed } {
+  set spares [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_*]]
+  puts "$spare_endpoints unconstrained endpoints of [dict size $spare_cells] spare cells (spare_*) passed by name, of $spares spare cells in the layout"
 }
 
 # Legal placement, macros included
@@ -82,7 +110,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_def $::env(RESULTS_DIR)/$stage.def
+if { !$from_def } {
+  write_def $::env(RESULTS_DIR)/$stage.def
+}
 
 if { $failures != {} } {
   foreach failure [lrange $failures 0 49] {

@@ -429,18 +429,38 @@ if { $lengths != {} && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*
 } else {
   fail "chains unbalanced beyond $spread: $lengths"
 }
-set unchained [expr { [llength $scan_cells] - [dict size $chained] }]
-if { $unchained == 0 } {
-  pass "every one of [llength $scan_cells] scan flops is in a chain"
-} else {
-  fail "$unchained of [llength $scan_cells] scan flops are in no chain"
+
+# Spare flops
+# Spare cells (spare_*) are outside the function and outside full scan, with their scan pins tied low
+# and their outputs open, so their flops are left out of the counts below by name. A spare flop that is
+# found on a chain is counted as any other.
+set spares 0
+set functional {}
+foreach inst $scan_cells {
+  if { [string match spare_* [$inst getName]] && ![dict exists $chained $inst] } {
+    incr spares
+  } else {
+    lappend functional $inst
+  }
 }
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master findMTerm CLK] != "NULL" && [$master findMTerm Q] != "NULL" && ![is_scan_cell $inst] } {
-    incr plain
+    if { [string match spare_* [$inst getName]] } {
+      incr spares
+    } else {
+      incr plain
+    }
   }
+}
+pass "$spares spare flops left out of the chain trace, by name"
+
+set unchained [llength [lmap inst $functional {expr { [dict exists $chained $inst] ? [continue] : $inst }}]]
+if { $unchained == 0 } {
+  pass "every one of [llength $functional] scan flops is in a chain"
+} else {
+  fail "$unchained of [llength $functional] scan flops are in no chain"
 }
 if { $plain == 0 } {
   pass "no flop without scan"
@@ -448,7 +468,7 @@ if { $plain == 0 } {
   fail "$plain flops have no scan input"
 }
 set off_enable 0
-foreach cell $scan_cells {
+foreach cell $functional {
   if { [source_port [[$cell findITerm SCE] getNet]] != [setting SCAN_ENABLE_PORT] } {
     incr off_enable
   }

@@ -22,6 +22,8 @@ NETLIST_CASES ?= tests/cases/stream_frames.in.txt tests/cases/stream_rule_breaks
 SCAN_CHAIN_COUNT ?= 8
 SCAN_CELLS ?= sg13g2_sdf*
 PLAIN_FLOPS ?= sg13g2_df*
+# Spare cells are on no chain, and their flops are left out of the scan checks by instance name.
+SPARE_NAMES ?= spare_*
 CHAIN_REPORT ?=
 
 include tools/netlist_sim.mk
@@ -47,7 +49,8 @@ NETLIST_SCAN_LOG = $(NETLIST_DIR)/scan.log
 
 netlist-scan:
 	$(call netlist_prepare,netlist_scan_tb)
-	@length=$$($(NETLIST_PYTHON) scripts/scan_chain_check.py --count --scan-cells '$(SCAN_CELLS)' $(NETLIST)) \
+	@length=$$($(NETLIST_PYTHON) scripts/scan_chain_check.py --count --scan-cells '$(SCAN_CELLS)' \
+	  --spares '$(SPARE_NAMES)' $(NETLIST)) \
 	  || { echo "CHECK FAIL: no scan flops in $(NETLIST)"; exit 1; }; \
 	start=$$(date +%s); \
 	$(call netlist_simulate,netlist_scan_tb,$(NETLIST_DIR)/netlist_scan_tb.f,+max_length=$$length,$(NETLIST_SCAN_LOG)); \
@@ -55,7 +58,7 @@ netlist-scan:
 	$(call netlist_report,scan shift,$(NETLIST_SCAN_LOG)); \
 	grep -E '^(ERROR|CHAIN [0-9]+ [BI])' $(NETLIST_SCAN_LOG) | head -n 20; \
 	$(NETLIST_PYTHON) scripts/scan_chain_check.py --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' \
-	  --plain-flops '$(PLAIN_FLOPS)' $(addprefix --chain-report ,$(CHAIN_REPORT)) \
+	  --plain-flops '$(PLAIN_FLOPS)' --spares '$(SPARE_NAMES)' $(addprefix --chain-report ,$(CHAIN_REPORT)) \
 	  $(NETLIST) $(NETLIST_SCAN_LOG) || exit 1; \
 	$(call netlist_closed,$(NETLIST_SCAN_LOG),SCAN SHIFT DONE) \
 	  || { echo "CHECK FAIL: the scan shift run did not end cleanly"; exit 1; }
@@ -134,7 +137,7 @@ NETLIST_CAPTURE_SEED ?= 1
 NETLIST_CAPTURE_MINIMUM ?= 8
 NETLIST_CAPTURE_HOLDS ?= u_axi_regs.bypass
 SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' --plain-flops '$(PLAIN_FLOPS)' \
-  $(addprefix --models ,$(NETLIST_MODELS))
+  --spares '$(SPARE_NAMES)' $(addprefix --models ,$(NETLIST_MODELS))
 SCAN_ENABLE_OPTIONS = --minimum $(NETLIST_CAPTURE_MINIMUM) \
   $(foreach hold,$(NETLIST_CAPTURE_HOLDS),--hold '$(hold)')
 

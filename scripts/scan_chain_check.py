@@ -13,19 +13,23 @@ REPORTED = re.compile(r"Chain (\d+): (\d+) flops")
 SHOWN = 5
 
 
-def netlist_cells(path, scan_pattern, plain_pattern):
-    scan, plain = 0, []
+def netlist_cells(path, scan_pattern, plain_pattern, spare_pattern):
+    """Scan flops and flops without scan, apart from spare flops, which are on no chain and only counted."""
+    scan, plain, spares = 0, [], 0
     with open(path) as handle:
         for text in handle:
             match = INSTANCE.match(text)
             if not match:
                 continue
             cell, name = match.groups()
-            if fnmatch.fnmatchcase(cell, scan_pattern):
+            flop = fnmatch.fnmatchcase(cell, scan_pattern) or fnmatch.fnmatchcase(cell, plain_pattern)
+            if flop and fnmatch.fnmatchcase(name.lstrip("\\"), spare_pattern):
+                spares += 1
+            elif fnmatch.fnmatchcase(cell, scan_pattern):
                 scan += 1
             elif fnmatch.fnmatchcase(cell, plain_pattern):
                 plain.append(name)
-    return scan, plain
+    return scan, plain, spares
 
 
 def read_log(path):
@@ -63,12 +67,13 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--scan-cells", default="sg13g2_sdf*", help="cell names of scan flops")
     parser.add_argument("--plain-flops", default="sg13g2_df*", help="cell names of flops without scan")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare cells, which are on no chain")
     parser.add_argument("--chain-report", action="append", default=[],
                         help="a flow log with 'Chain N: M flops' lines, once for each log")
     args = parser.parse_args()
 
     try:
-        scan, plain = netlist_cells(args.netlist, args.scan_cells, args.plain_flops)
+        scan, plain, spares = netlist_cells(args.netlist, args.scan_cells, args.plain_flops, args.spares)
         if args.count:
             print(scan)
             return 0 if scan > 0 else 1
@@ -100,6 +105,7 @@ def main():
             problems.append(f"chain {chain} shifts through {length} flops, the flow reports {report}")
 
     total = sum(measured.values())
+    print(f"{spares} spare flops ({args.spares}) left out by name")
     print(f"scan flops: {scan} in the netlist, {total} on the measured chains")
     if len(measured) == args.chains and total != scan:
         problems.append(f"the chains hold {total} flops, the netlist {scan}")

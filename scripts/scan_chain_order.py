@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a flat netlist and writes their order as an include for the capture bench."""
+"""Traces the scan chains of a flat netlist and writes their order as an include for the capture bench, or
+writes copies of the netlist and its DEF with one flop taken off its chain, on which the scan checks must fail."""
 
 import argparse
 import fnmatch
+import pathlib
 import re
 import sys
 
@@ -14,6 +16,9 @@ DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:wire\s+|reg\s+)?"
 MODULE = re.compile(r"\bmodule\s+([A-Za-z_][\w$]*)(.*?)\bendmodule\b", re.S)
 SHOWN = 5
 TIED_HIGH = "1'b1"
+DEF_NET = re.compile(r"^\s*-\s+(\S+)")
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+DEF_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)\s*")
 
 
 class TraceError(Exception):
@@ -27,6 +32,10 @@ def plain_name(name):
 def matches(cell, patterns):
     """Whether a cell name matches one of the comma-separated patterns."""
     return any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns.split(","))
+
+
+def is_spare(instance, args):
+    return matches(plain_name(instance), args.spares)
 
 
 def read_models(paths):
@@ -260,6 +269,7 @@ class Chains:
         self.args = args
         self.chains = []
         self.clock_of = {}
+        self.spares = []
 
     def is_flop(self, cell):
         return matches(cell, self.args.scan_cells) or matches(cell, self.args.plain_flops)
@@ -372,6 +382,10 @@ class Chains:
         for kind, role in (("flops", self.is_flop), ("latches", self.is_latch)):
             missing = sorted(name for name, (cell, _) in self.netlist.instances.items()
                              if role(cell) and name not in on_chain)
+            # Spare flops are outside full scan, with their scan pins tied low, so they are left out by name.
+            if kind == "flops":
+                self.spares = [name for name in missing if is_spare(name, self.args)]
+                missing = [name for name in missing if not is_spare(name, self.args)]
             if missing:
                 problems.append(f"{len(missing)} {kind} are on no chain, such as {', '.join(missing[:SHOWN])}")
         return problems
@@ -508,6 +522,184 @@ def write_include(path, chains, sources, args):
         out("\n  };\n")
 
 
+# Copies with a flop taken off its chain
+def verilog_name(netlist, net):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", net)
+    if match and match.group(1) in netlist.buses:
+        base = match.group(1)
+        base = base if re.fullmatch(r"[A-Za-z_][\w$]*", base) else f"\\{base} "
+        return f"{base}[{match.group(2)}]"
+    return net if re.fullmatch(r"[A-Za-z_][\w$]*", net) else f"\\{net} "
+
+
+def def_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def choose_flop(netlist, chains, args):
+    """A functional flop near the middle of a chain whose Q feeds the next flop's SCD directly, and whose D is
+    driven by a cell."""
+    for chain, elements in enumerate(chains.chains):
+        middle = len(elements) // 2
+        for index in sorted(range(1, len(elements) - 1), key=lambda index: abs(index - middle)):
+            element, following = elements[index], elements[index + 1]
+            flop = element["instance"]
+            if element["kind"] != "flop" or following["kind"] != "flop" or is_spare(flop, args):
+                continue
+            link = netlist.net_of(flop, "Q")
+            if netlist.net_of(following["instance"], "SCD") != link or netlist.driver.get(link) != ("pin", flop, "Q"):
+                continue
+            data = netlist.driver.get(netlist.net_of(flop, "D"))
+            if data is None or data[0] != "pin":
+                continue
+            return chain, index, flop, following["instance"]
+    raise TraceError("no flop of a chain feeds the next flop's SCD directly")
+
+
+def read_def_positions(path):
+    positions = {}
+    with open(path) as handle:
+        inside = False
+        for text in handle:
+            if text.startswith("COMPONENTS"):
+                inside = True
+            elif text.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = DEF_COMPONENT.match(text)
+                if match:
+                    positions[def_name(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    return positions
+
+
+def choose_tie(netlist, flop, positions, args):
+    """Net of the tie-low cell nearest to the flop that can take one more sink within the fanout limit."""
+    flop_x, flop_y = positions.get(plain_name(flop), (0, 0))
+    found = []
+    for name, (cell, pins) in netlist.instances.items():
+        if not matches(cell, args.tie_low) or is_spare(name, args):
+            continue
+        outputs = [bits[0] for pin, bits in pins.items() if bits and netlist.pin_bits(cell, pin, bits)[0] == "output"]
+        if len(outputs) != 1 or len(netlist.sinks.get(outputs[0], [])) >= args.fanout_limit:
+            continue
+        x, y = positions.get(plain_name(name), (0, 0))
+        found.append((abs(x - flop_x) + abs(y - flop_y), plain_name(name), outputs[0]))
+    if not found:
+        raise TraceError(f"no tie-low cell ({args.tie_low}) with fewer than {args.fanout_limit} sinks")
+    return min(found)[1:]
+
+
+def edit_verilog(path, netlist, changes):
+    """Text of a netlist with each (instance, pin, new net) moved, or left open where the net is None."""
+    with open(path) as handle:
+        text = handle.read()
+    for instance, pin, net in changes:
+        cell = netlist.instances[instance][0]
+        spelled = re.escape(verilog_name(netlist, plain_name(instance)).rstrip()) + r"\s*\("
+        match = re.search(r"(?m)^\s*" + re.escape(cell) + r"\s+" + spelled, text)
+        if match is None:
+            raise TraceError(f"netlist: no instance {plain_name(instance)} to change")
+        end = text.index(";", match.end())
+        connection = f".{pin}({verilog_name(netlist, net) if net else ''})"
+        statement, count = re.subn(r"\." + pin + r"\s*\(\s*(?:\\\S+\s|[^()\s]+)?\s*\)", lambda _: connection,
+                                   text[match.start():end])
+        if count != 1:
+            raise TraceError(f"netlist: {plain_name(instance)} has {count} connections of pin {pin}")
+        text = text[:match.start()] + statement + text[end:]
+    return text
+
+
+def edit_def(path, changes):
+    """Lines of a DEF with each (instance, pin, old net, new net) moved in its NETS section, or left open where
+    the new net is None. Wires are left as they are, so the copy is for logical checks only."""
+    removals = {(plain_name(old), plain_name(instance), pin) for instance, pin, old, _ in changes}
+    additions = {}
+    for instance, pin, _, new in changes:
+        if new:
+            additions.setdefault(plain_name(new), []).append((plain_name(instance), pin))
+    removed = set()
+
+    def drop(net, connection):
+        key = (net, def_name(connection.group(1)), connection.group(2))
+        if key not in removals:
+            return connection.group(0)
+        removed.add(key)
+        return ""
+
+    spelling = {}
+    lines = []
+    inside = False
+    net = None
+    header = False
+    added = set()
+    with open(path) as handle:
+        for text in handle:
+            if text.startswith("COMPONENTS"):
+                inside = "components"
+            elif text.startswith("NETS"):
+                inside = "nets"
+            elif text.startswith("END "):
+                inside = False
+            elif inside == "components":
+                match = DEF_NET.match(text)
+                if match:
+                    spelling[def_name(match.group(1))] = match.group(1)
+            elif inside == "nets":
+                match = DEF_NET.match(text)
+                if match:
+                    net = def_name(match.group(1))
+                    header = True
+                    for instance, pin in additions.get(net, []):
+                        if instance not in spelling:
+                            raise TraceError(f"DEF: no component {instance}")
+                        text = text[:match.end()] + f" ( {spelling[instance]} {pin} )" + text[match.end():]
+                        added.add((net, instance, pin))
+                if header:
+                    connections, plus, rest = text.partition("+")
+                    connections = DEF_CONNECTION.sub(lambda connection: drop(net, connection), connections)
+                    text = connections + plus + rest
+                    header = not plus and ";" not in text
+            lines.append(text)
+    wanted = {(target, *item) for target, items in additions.items() for item in items}
+    missing = (removals - removed) | (wanted - added)
+    if missing:
+        raise TraceError(f"DEF: connections not found: {sorted(missing)}")
+    return lines
+
+
+def write_copies(netlist, chains, args):
+    chain, index, flop, following = choose_flop(netlist, chains, args)
+    positions = read_def_positions(args.def_file)
+    tie, low = choose_tie(netlist, flop, positions, args)
+    link = netlist.net_of(flop, "SCD")
+    data = netlist.net_of(flop, "D")
+    own = netlist.net_of(flop, "Q")
+    # The timer takes a pin on a tie-low net as a constant, not as an unconstrained endpoint, so the copy for
+    # the setup check leaves the flop's D open instead.
+    copies = {
+        "off_chain": [(following, "SCD", own, link), (flop, "SCD", link, low)],
+        "open_data": [(flop, "D", data, None)],
+    }
+    pathlib.Path(args.unchain).mkdir(parents=True, exist_ok=True)
+    for name, changes in copies.items():
+        moves = [(instance, pin, new) for instance, pin, _, new in changes]
+        with open(f"{args.unchain}/{name}.v", "w") as handle:
+            handle.write(edit_verilog(args.netlist, netlist, moves))
+        with open(f"{args.unchain}/{name}.def", "w") as handle:
+            handle.writelines(edit_def(args.def_file, changes))
+    print(f"flop {plain_name(flop)}, chain {chain}, element {index}, on tie-low net {low} of {tie}")
+    print(f"off_chain: {plain_name(following)} SCD takes {link} from the flop's SCD, which takes {low}")
+    print(f"open_data: the flop's D is taken off {data} and left open")
+
+    # The copy must trace with this flop alone off its chain.
+    copy = Chains(Netlist(f"{args.unchain}/off_chain.v", netlist.cells, args.top), args)
+    problems = copy.trace_all()
+    wanted = [f"1 flops are on no chain, such as {flop}"]
+    if problems != wanted:
+        raise TraceError(f"off_chain.v traces with {problems or 'no problem'}, not with {wanted[0]}")
+    print(f"copies written to {args.unchain}: off_chain.v, off_chain.def, open_data.v, open_data.def")
+
+
 def add_cell_options(parser):
     parser.add_argument("--models", action="append", default=[], help="Verilog cell models, for pin directions")
     parser.add_argument("--top", default=None)
@@ -521,6 +713,7 @@ def add_cell_options(parser):
     parser.add_argument("--lockup-latches", default="sg13g2_dll*,sg13g2_dlh*")
     parser.add_argument("--clock-gates", default="sg13g2_*lgcp*")
     parser.add_argument("--macro-prefix", default="RM_")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare cells, which are on no chain")
 
 
 def load(args):
@@ -533,23 +726,37 @@ def load(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("include", help="SystemVerilog include to write")
+    parser.add_argument("include", nargs="?", help="SystemVerilog include to write")
     parser.add_argument("--listing", help="text file with every chain's flops in order")
     parser.add_argument("--offset", type=int, default=0,
                         help="shift every chain's order by this many places, for the bad run")
+    parser.add_argument("--unchain", metavar="FOLDER",
+                        help="write into FOLDER copies of the netlist and of --def with one flop off its chain "
+                             "(off_chain), and with its D open (open_data), and stop")
+    parser.add_argument("--def", dest="def_file", help="the netlist's layout, for --unchain")
+    parser.add_argument("--tie-low", default="sg13g2_tielo", help="cells whose output ties a pin low")
+    parser.add_argument("--fanout-limit", type=int, default=8)
     add_cell_options(parser)
     args = parser.parse_args()
+    if args.unchain and not args.def_file:
+        parser.error("--unchain needs --def")
+    if not args.unchain and not args.include:
+        parser.error("give an include to write, or --unchain")
 
     try:
         netlist = load(args)
         chains = Chains(netlist, args)
         problems = chains.trace_all()
+        if args.unchain and not problems:
+            write_copies(netlist, chains, args)
+            return 0
     except (OSError, TraceError) as error:
         print(f"CHECK FAIL: {error}")
         return 2
 
     for text in summary(chains):
         print(text)
+    print(f"{len(chains.spares)} spare flops ({args.spares}) left out by name")
     if problems:
         for text in problems:
             print(f"  {text}")
