@@ -66,8 +66,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
-# Scan stitching
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+# Scan stitching, then the spare clusters (flow/spares.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export SCAN_CHAINS = 8
 export SCAN_FIRST_CLOCK = axi_clk
 export SCAN_ENABLE_PORT = scan_en
@@ -122,3 +122,17 @@ export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88
 export ECO_SPLIT_BUFFER = sg13g2_buf_1
 # Buffer between a new flop's scan input and the start cell that feeds it
 export ECO_SCAN_BUFFER = sg13g2_buf_1
+
+# Spare cells (flow/spares.tcl)
+# Clusters on a grid over the SRAM channel and the region east of the SRAMs, each of the kinds and
+# counts below, every input on a tie-low cell of its cluster, within the Liberty's fanout of 8.
+export SPARE_CHANNEL_GRID = 7 3
+export SPARE_EAST_GRID = 8 8
+export SPARE_CELLS = flop sg13g2_sdfrbpq_1 1 mux sg13g2_mux2_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 2 \
+  xor sg13g2_xor2_1 1 aoi sg13g2_a21oi_1 1 oai sg13g2_o21ai_1 1 inv sg13g2_inv_1 2 buf sg13g2_buf_2 1
+export SPARE_TIE_CELL = sg13g2_tielo L_LO
+export SPARE_TIE_FANOUT = 8
+export SPARE_MAX_FANOUT = 8
+# A cluster's flop takes a leaf of the tree within this reach of its grid point (um), half the pitch,
+# or else the nearest net with room one level above the leaves.
+export SPARE_LEAF_REACH = 60
