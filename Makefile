@@ -45,17 +45,21 @@ FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SYNTH_DIR := $(GRADE_BUILD)/synth
 # Layouts
-# Release 1.2's layouts are functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes
-# the flow from the RTL instead, into a folder of its own.
-LAYOUT ?= eco
-ifeq ($(LAYOUT),eco)
+# Release 1.3's layouts are release 1.2's with spare cells put in (LAYOUT=spare, flow/spare.mk), and
+# release 1.2's were functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes the
+# flow from the RTL instead. Each has a folder of its own.
+LAYOUT ?= spare
+ifeq ($(LAYOUT),spare)
+  FLOW_WORK := $(GRADE_BUILD)/spare
+  LAYOUT_FINAL := spare-final
+else ifeq ($(LAYOUT),eco)
   FLOW_WORK := $(GRADE_BUILD)/eco
   LAYOUT_FINAL := eco-final
 else ifeq ($(LAYOUT),rtl)
   FLOW_WORK := $(GRADE_BUILD)/flow
   LAYOUT_FINAL := flow-final
 else
-  $(error LAYOUT must be eco or rtl)
+  $(error LAYOUT must be spare, eco or rtl)
 endif
 VIEWS_DIR := $(GRADE_BUILD)/views
 VIEWS_NAME := $(NAME)
@@ -68,10 +72,13 @@ OPENROAD := openroad
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/spare.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk
+include scripts/spare_checks.mk
+include scripts/spares.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -134,11 +141,11 @@ signoff: $(GRADES:%=signoff-%)
 release: $(GRADES:%=release-%)
 
 # Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
-# Release 1.1's sources come out once, before the grades start side by side.
-signoff-% release-%: $(ECO_START_SOURCE)/.commit
+# Release 1.1's and 1.2's sources come out once, before the grades start side by side.
+signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SPARE_START_SOURCE)/.commit
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
-signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
+signoff-grade: $(if $(filter eco spare,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	mkdir -p $(REPORTS)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch $(SIGNOFF_FAILED)
@@ -165,6 +172,9 @@ signoff-grade: $(if $(filter eco,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED))
 	$(MAKE) --no-print-directory path-report || touch $(SIGNOFF_FAILED)
 	$(if $(filter eco,$(LAYOUT)),$(MAKE) --no-print-directory eco-report || touch $(SIGNOFF_FAILED))
+	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF) \
+	  || touch $(SIGNOFF_FAILED))
+	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
 	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open
@@ -206,10 +216,11 @@ bench-grade:
 
 # Continuous integration
 # Steps that end in -140 run on the 140 MHz grade. The placement steps take the flow from the RTL
-# (LAYOUT=rtl), and the ECO steps rebuild release 1.1's layout, apply the functional ECO and hold it to
-# sign-off's frozen and equivalence checks.
-CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early eco \
-            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 eco-140
+# (LAYOUT=rtl) and check the spare grid that it places. The spare steps rebuild release 1.2's layout,
+# put the spare cells in and hold the result to sign-off's frozen and equivalence checks and to the
+# spare check.
+CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early spare \
+            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 spare-140
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
@@ -220,6 +231,7 @@ ci-place ci-equiv-place ci-early ci-scan ci-reset:
 	$(MAKE) --no-print-directory ci-rtl-$(patsubst ci-%,%,$@) LAYOUT=rtl
 
 ci-rtl-place: place
+	$(MAKE) --no-print-directory spare-check SPARE_STAGE=place SPARE_DEF=$(PLACED_DEF)
 ci-rtl-equiv-place: equiv-place
 ci-rtl-early: signoff-early
 
@@ -229,8 +241,9 @@ ci-rtl-scan: $(PLACED_NETLIST)
 ci-rtl-reset: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
 
-ci-eco: eco-final
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/eco$(GRADE_SUFFIX)
+ci-spare: spare-final
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/spare$(GRADE_SUFFIX)
+	$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF)
 
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140

@@ -2,11 +2,11 @@ include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
 design = "designs/smiltene_eps_140.json"
 
 [files]
-# Release 1.2's layout: the functional ECO on release 1.1's (flow/eco.mk); synth is the new RTL's
+# Release 1.3's layout: release 1.2's with spare cells put in (flow/spare.mk); synth is the RTL's
 # synthesis, with which the equivalence check compares the final netlist.
-synth = "build/140/eco/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
-def = "build/140/eco/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
-gds = "build/140/eco/results/ihp-sg13g2/smiltene_eps/140/6_final.gds"
+synth = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
+def = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
+gds = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,32 +29,13 @@ built = "build/140/views/smiltene_eps_140_[fs]*.lib"
 committed = "views/smiltene_eps_140_[fs]*.sdc"
 built = "build/140/views/smiltene_eps_140_[fs]*.sdc"
 
-# The ECO keeps release 1.1's layout, rebuilt from its own commit and held to its digest
+# The spare cells go into release 1.2's layout, rebuilt from its own commit and held to its digest.
+# Spares drive nothing, so the logic stays as it was.
 [frozen]
-start = "build/start/src/build/140/flow/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/start12/src/build/140/eco/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "logic"]
 except = [
-  # cells of the released next-state cones of the three AXI response and read data bits that the
-  # CONTROL change alters, removed by the ECO once the new cones (from the new synthesis) drove them no more
-  "_25727_",  # sg13g2_o21ai_1, u_axi_regs.s_axi_rresp[1]
-  "_25726_",  # sg13g2_a22oi_1, u_axi_regs.s_axi_rresp[1]
-  "_25724_",  # sg13g2_or4_1, u_axi_regs.s_axi_rresp[1]
-  "hold10580",  # sg13g2_buf_1, u_axi_regs.s_axi_rdata[0]
-  "hold10548",  # sg13g2_buf_1, u_axi_regs.s_axi_rdata[0]
-  "_25750_",  # sg13g2_nand3_1, u_axi_regs.s_axi_rdata[0]
-  "_25740_",  # sg13g2_nand2b_1, u_axi_regs.s_axi_rdata[0]
-  "_25749_",  # sg13g2_a22oi_1, u_axi_regs.s_axi_rdata[0]
-  "_25747_",  # sg13g2_a22oi_1, u_axi_regs.s_axi_rdata[0]
-  "_25736_",  # sg13g2_a21oi_1, u_axi_regs.s_axi_bresp[1]
-  "_25735_",  # sg13g2_o21ai_1, u_axi_regs.s_axi_bresp[1]
-  "_25729_",  # sg13g2_inv_1, u_axi_regs.s_axi_bresp[1]
-  "_25733_",  # sg13g2_a21oi_1, u_axi_regs.s_axi_bresp[1]
-  "_25732_",  # sg13g2_nand2b_1, u_axi_regs.s_axi_bresp[1]
-  # the four new flops (CONTROL, the framer shadow, the E1 marker, the output stage copy), new sinks of
-  # existing leaf nets of the clock tree, which gains no cell
-  "u_axi_regs.bypass$_DFFE_PP0P_",
-  "u_datapath.u_output_stage.bypass$_DFFE_PP_",
-  "u_framer.bypass_shadow$_DFF_PP0_",
-  "u_framer.marker_bypass$_DFF_PP0_",
+  # the 85 spare flops, new sinks of existing nets of the clock tree, which gains no cell
+  "spare_*_flop0",
 ]
-reason = "release 1.2 adds CONTROL by a functional ECO on release 1.1's layout"
+reason = "release 1.3 puts spare cells into release 1.2's layout, and each spare flop's clock pin joins the tree"
