@@ -29,6 +29,10 @@ built = "build/views/smiltene_eps_[fs]*.lib"
 committed = "views/smiltene_eps_[fs]*.sdc"
 built = "build/views/smiltene_eps_[fs]*.sdc"
 
+[[rebuilt]]
+committed = "views/smiltene_eps_spares.txt"
+built = "build/views/smiltene_eps_spares.txt"
+
 # The spare cells go into release 1.2's layout, rebuilt from its own commit and held to its digest.
 # Spares drive nothing, so the logic stays as it was.
 [frozen]
