@@ -168,11 +168,41 @@ proc hang_sram { sram pins net } {
     [$net getName] [expr { [distance $driver [location [lindex $pins 0]]] / 1000.0 }]]
 }
 
+# Where no net with room switches within the window, the latest one with room ahead of it is taken. The
+# SRAM then gets more lead than the window allows, which its input paths pay for out of their setup slack
+# (about 5 ns at 120 MHz, 2 ns at 140 MHz: specification, section SRAM read and clock lead), and sign-off
+# times them. The tree built from the RTL of release 1.2 left no room within the window for one SRAM.
+proc earlier_net { sram pins latest } {
+  upvar candidates candidates room room times times
+  set pin [location [lindex $pins 0]]
+  set best ""
+  foreach net $candidates {
+    set time [dict get $times $net]
+    if { [dict get $room $net] < 1 || $time > $latest } {
+      continue
+    }
+    if { $best == "" || $time > $best_time
+         || ($time == $best_time && [distance [location [$net getFirstOutput]] $pin] < $best_reach) } {
+      set best $net
+      set best_time $time
+      set best_reach [distance [location [$net getFirstOutput]] $pin]
+    }
+  }
+  if { $best != "" } {
+    utl::warn FLW 51 [format "No clock net with room within the lead window for %s: it takes %s, whose driver switches at %.3f ns." \
+      [$sram getName] [$best getName] $best_time]
+  }
+  return $best
+}
+
 set hung [dict create]
 set buffers [dict create]
 dict for { sram pins } $sram_pins {
   set earliest [earliest_capture $sram]
   set net [nearest_net $pins [expr { $earliest - $most_lead }] [expr { $earliest - $least_lead }]]
+  if { $net == "" } {
+    set net [earlier_net $sram $pins [expr { $earliest - $most_lead }]]
+  }
   if { $net == "" } {
     utl::error FLW 47 "No clock net with room for [$sram getName]."
   }
@@ -194,6 +224,9 @@ for { set round 1 } { $round <= 4 } { incr round } {
     set old [dict get $hung $sram]
     set net [nearest_net $pins [expr { $earliest - $most_lead - $shortfall }] \
       [expr { [dict get $times $old] - $shortfall }]]
+    if { $net == "" } {
+      set net [earlier_net $sram $pins [expr { $earliest - $most_lead - $shortfall }]]
+    }
     if { $net == "" } {
       set timed [lmap candidate $candidates {list [dict get $times $candidate] $candidate}]
       foreach pair [lrange [lsort -real -index 0 $timed] 0 7] {
