@@ -136,3 +136,5 @@ export SPARE_MAX_FANOUT = 8
 # A cluster's flop takes a leaf of the tree within this reach of its grid point (um), half the pitch,
 # or else the nearest net with room one level above the leaves.
 export SPARE_LEAF_REACH = 60
+# Tie nets that sign-off's extraction read as open after the first route (run record Spare cells)
+export SPARE_REROUTE_NETS = spare_c07r04_low3

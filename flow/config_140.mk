@@ -8,3 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # routed tree to differ from its estimate. The SRAM inputs pay for the lead, and with up to 1.2 ns of
 # it they keep about 2 ns of setup slack (specification, section Speed grade 140 MHz).
 export CTS_SRAM_CLOCK_LEAD = 0.5 1.2
+
+# Spare cells
+# Sign-off's extraction reads every tie net of this grade's first route whole.
+export SPARE_REROUTE_NETS =

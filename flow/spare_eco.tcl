@@ -256,6 +256,26 @@ while { [check_antennas] && $rounds < 3 } {
   detailed_route {*}$route_arguments
   incr rounds
 }
+
+# Nets routed again alone
+# Sign-off's extraction read the first route of these nets as open where the router had joined several
+# segments at one point, though LVS finds them connected. Routed again on their own, they extract whole.
+if { [env_var_exists_and_non_empty SPARE_REROUTE_NETS] } {
+  global_route -start_incremental
+  foreach name $::env(SPARE_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      spare_error "no net $name to route again"
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 95 "Net $name routed again alone."
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_arguments
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_spare_antennas.log
 if { ![design_is_routed] } {
   spare_error "unrouted nets remain"
