@@ -203,6 +203,22 @@ path-report:
 	  echo "$$run:"; head -n 6 $(REPORTS)/$$run.txt; \
 	done
 
+# The same worst paths on the views' parasitics, the flow's extraction with the metal fill and sign-off's
+# corner factors, which sign-off's own extraction leaves out: an estimate of the fill's effect
+fill-report: views
+	mkdir -p $(REPORTS)
+	for run in hold_func setup_func; do \
+	  case $$run in \
+	    hold_func) delay=min; corner=fast ;; \
+	    setup_func) delay=max; corner=slow ;; \
+	  esac; \
+	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$(VIEW)_$$corner.spef CORNER=$$corner DELAY=$$delay \
+	    SDC=$(FUNC_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/path_report.tcl \
+	    > $(REPORTS)/fill_$$run.log 2>&1 || { tail -n 5 $(REPORTS)/fill_$$run.log; exit 1; }; \
+	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/fill_$$run.log > $(REPORTS)/fill_$$run.txt; \
+	  echo "with fill, $$run:"; head -n 6 $(REPORTS)/fill_$$run.txt; \
+	done
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out build/signoff/function$(GRADE_SUFFIX)
@@ -219,7 +235,7 @@ bench-grade:
 # (LAYOUT=rtl) and check the spare grid that it places. The spare steps rebuild release 1.2's layout,
 # put the spare cells in and hold the result to sign-off's frozen and equivalence checks and to the
 # spare check.
-CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early spare \
+CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early spare spare-bad \
             signoff-function-140 place-140 equiv-place-140 scan-140 early-140 spare-140
 
 ci-rtl-check: rtl-check
@@ -245,6 +261,12 @@ ci-spare: spare-final
 	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/spare$(GRADE_SUFFIX)
 	$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF)
 
+# The checks of the spare layout, each seen to fail on a bad copy
+ci-spare-bad: spare-final
+	$(MAKE) --no-print-directory spare-start-check-bad
+	$(MAKE) --no-print-directory spare-check-bad
+	$(MAKE) --no-print-directory scan-checks-bad
+
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140
 
@@ -262,5 +284,5 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
-        signoff-grade release-grade path-report signoff-function signoff-early bench-grade \
+        signoff-grade release-grade path-report fill-report signoff-function signoff-early bench-grade \
         ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset
