@@ -1,31 +1,31 @@
 name,figure,value
 smiltene_eps,bench_frames_per_second,450.7
 smiltene_eps,bench_latency_cycles,8
-smiltene_eps,cell_area_um2,477176
+smiltene_eps,cell_area_um2,495683
 smiltene_eps,core_area_um2,1.56548e+06
 smiltene_eps,die_area_um2,1.6241e+06
 smiltene_eps,excepted_endpoints,634
 smiltene_eps,exceptions,6
-smiltene_eps,hold_slack_ns,0.098023
+smiltene_eps,hold_slack_ns,0.100688
 smiltene_eps,max_delays_ns,24
 smiltene_eps,period_ns,8.333
-smiltene_eps,power_mw,71.35
-smiltene_eps,setup_slack_ns,1.14922
+smiltene_eps,power_mw,71.832
+smiltene_eps,setup_slack_ns,1.15484
 smiltene_eps,synth_cells,23638
 smiltene_eps,timed_endpoints,17438
-smiltene_eps,wire_length_um,1.24874e+06
+smiltene_eps,wire_length_um,1.25955e+06
 smiltene_eps_140,bench_frames_per_second,525.9
 smiltene_eps_140,bench_latency_cycles,8
-smiltene_eps_140,cell_area_um2,478532
+smiltene_eps_140,cell_area_um2,497039
 smiltene_eps_140,core_area_um2,1.56548e+06
 smiltene_eps_140,die_area_um2,1.6241e+06
 smiltene_eps_140,excepted_endpoints,634
 smiltene_eps_140,exceptions,6
-smiltene_eps_140,hold_slack_ns,0.130911
+smiltene_eps_140,hold_slack_ns,0.130919
 smiltene_eps_140,max_delays_ns,24
 smiltene_eps_140,period_ns,7.142
-smiltene_eps_140,power_mw,83.2059
-smiltene_eps_140,setup_slack_ns,0.429225
+smiltene_eps_140,power_mw,83.7709
+smiltene_eps_140,setup_slack_ns,0.436907
 smiltene_eps_140,synth_cells,23753
 smiltene_eps_140,timed_endpoints,17438
-smiltene_eps_140,wire_length_um,1.28233e+06
+smiltene_eps_140,wire_length_um,1.2937e+06
