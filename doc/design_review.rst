@@ -203,3 +203,63 @@ fault. Row 19 is the finding of the review of release 1.1.
      - The patterns are loaded so that every clock gate, and CONTROL's hold multiplexer, is seen open and closed
        in at least 8 of 48 patterns; the check prints the count for each and fails where one is short.
      - netlist-capture of both grades' routed netlists (make signoff)
+
+The plan of the spare cells of release 1.3 was reviewed across operation, limits and budgets. It had two major
+faults and two minor ones, all fixed in the plan. The cluster area, ties within the fanout of eight, the 85
+clusters from the floorplan's channel and east region, the distance to a spare, the utilization, the placed
+count, the unchanged synthesized count, the mix of kinds against release 1.2's needs and the held spare flop
+were worked through without a fault. Row 24 is the finding of the review of release 1.2. Two faults of the
+plan were found while it was built, and are listed in the run record Spare cells rather than here: its cluster
+of 14 spares is 13 by its own table, and the tree of release 1.2 has room for too few flops on its leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - Spare scan flops fail the project's own scan checks. With 85 spare sg13g2_sdfrbpq_1 the floorplan check
+       finds 85 scan flops in no chain and 85 scan enables not from scan_en, the netlist chain check counts 85
+       flops more than it shifts, and the capture check's chain order fails to trace, so make signoff fails
+       on both grades while the sign-off command passes.
+     - major
+     - Spare flops are outside the function and outside full scan. The scan and setup checks leave out
+       instances named spare_* by name, print how many, and still fail on any other unchained flop or
+       unconstrained endpoint.
+     - each check passing on both spare layouts with its count (make signoff), and make scan-checks-bad (one
+       functional flop off its chain, or its data input open, fails each check)
+   * - 21
+     - The flow from RTL breaks with spares. With their clock pins tied low the setup check reports 85
+       unclocked register pins and stops CI's placement step; placed before stitching, the spares join the
+       chains and shift a constant 0 into each.
+     - major
+     - The spare flops' clocks are on the tree, and the grid is placed as the last step after global
+       placement, after stitching and before the clock tree. The setup check passes spare_* endpoints by name
+       with a count.
+     - CI's placement step from RTL (both grades) with the spare check on the placed layout
+   * - 22
+     - A spare flop clocked only in a later metal-only change can break the clock slew limit with no
+       metal-only repair, as a new flop away from its leaf's sinks did in release 1.2 (201 ps at the typical
+       corner against 150 ps).
+     - minor
+     - Each spare flop sits beside the loads of a clock net with room and is on that net from release 1.3,
+       so its slew is measured at sign-off and a change leaves the tree alone.
+     - sign-off's clocks check and make spare-clock-slew (every corner) on both spare layouts, with each flop's
+       net in the spare list
+   * - 23
+     - No digest of release 1.2's layout was kept, so a rebuilt start could not be shown equal to the released
+       one by its DEF.
+     - minor
+     - The rebuild from release 1.2's commit passed a whole sign-off run in its own checkout, with its rebuilt
+       and record checks, and its DEF digests are committed and hold every later rebuild.
+     - spare-start-check in every spare build, and spare-start-check-bad (a moved component fails it)
+   * - 24
+     - Release 1.2 instantiated eight kit buffers directly in the output stage's RTL.
+     - minor
+     - They sit behind a wrapper module of their own (eps_keep_buffer), like the clock gate. Synthesis differs
+       only in their eight instance paths.
+     - sign-off's equivalence and rtl checks on both spare layouts, and the bench, coverage and mutant checks

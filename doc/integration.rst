@@ -16,9 +16,11 @@ the same latency (Smiltene-EPS Interface, section Registers). The chip's softwar
 - CONTROL resets to 0 (smoothing) with the AXI reset, and is copied at each start of frame like GAIN, so a write
   takes effect from the next frame whose start of frame comes after it, and a frame is never half bypassed.
 
-Release 1.2's layouts of both grades are functional ECOs on release 1.1's (Smiltene-EPS Specification, section
-Layout change of release 1.2). Outline, pins, supply pins and obstructions are unchanged, and each grade's LEF
-is equal to its release 1.1 LEF, so the block drops into a floorplan made for release 1.1.
+Release 1.3 adds 85 clusters of spare cells for later metal-only changes and changes no function, pin or
+timing path (section Spare cells). Release 1.3's layouts are release 1.2's with the spares put in, and release
+1.2's were functional ECOs on release 1.1's (Smiltene-EPS Specification, sections Layout change of release 1.2
+and Layout change of release 1.3). Outline, pins, supply pins and obstructions are unchanged, and each grade's
+LEF is equal to its release 1.2 and release 1.1 LEF, so the block drops into a floorplan made for release 1.1.
 
 
 Clocks
@@ -256,7 +258,7 @@ Hand-off views
 synthesis and the layout flow to the final routed database on the way, and ``make views-check`` checks them
 (below). ``make GRADE=140 views`` does the same for the 140 MHz grade in build/140/views, where every file
 name starts with smiltene_eps_140 in place of smiltene_eps. The cell in every view is smiltene_eps in both
-grades. The LEF, Liberty and SDC files of both grades are also committed in views/, and each grade's sign-off
+grades. The LEF, Liberty, SDC and spare list files of both grades are also committed in views/, and each grade's sign-off
 run holds them equal to the built ones. The GDS, the netlist and the SPEF are built only.
 
 .. list-table::
@@ -287,6 +289,9 @@ run holds them equal to the built ones. The GDS, the netlist and the SPEF are bu
      - smiltene_eps_func.sdc, smiltene_eps_shift.sdc
      - constraints of the functional and scan shift modes, with the port budgets resolved against the
        block's clock arrival, so that neither file sources anything
+   * - Spare list
+     - smiltene_eps_spares.txt
+     - each spare cluster's place, and its flop's place, clock and clock net (section Spare cells)
 
 The models count from the block's clock pins with the insertion delay inside them. Time the chip with
 propagated clocks: with ideal clocks the timer takes the models' insertion delay off every arc, and the port
@@ -307,10 +312,94 @@ sign-off report records it. It is 8 core cycles in both grades and both settings
 120 MHz and 57.1 ns at 140 MHz.
 
 
+Spare cells
+===========
+
+Release 1.3 carries 85 clusters of spare cells in both grades, for later metal-only changes (Smiltene-EPS
+Specification, section Spare cells). Each cluster holds 13 spares and five tie-low cells, 1,530 cells in all.
+
+.. list-table:: Spares in each grade
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In all
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 85
+   * - mux
+     - sg13g2_mux2_1
+     - 2
+     - 170
+   * - nand
+     - sg13g2_nand2_1
+     - 2
+     - 170
+   * - nor
+     - sg13g2_nor2_1
+     - 2
+     - 170
+   * - xor
+     - sg13g2_xor2_1
+     - 1
+     - 85
+   * - aoi
+     - sg13g2_a21oi_1
+     - 1
+     - 85
+   * - oai
+     - sg13g2_o21ai_1
+     - 1
+     - 85
+   * - inv
+     - sg13g2_inv_1
+     - 2
+     - 170
+   * - buf
+     - sg13g2_buf_2
+     - 1
+     - 85
+   * - tie
+     - sg13g2_tielo
+     - 5
+     - 425
+
+Spares are named spare_<cluster>_<kind><n> (spare_c09r04_nand1), with the cluster's grid column and row, and
+the ties spare_<cluster>_tie<n> on nets spare_<cluster>_low<n>. tie0 holds the flop's four inputs and sits
+beside the flop. tie1 to tie4 hold the 25 gate inputs and sit with the gates at the cluster's grid point. Every
+input is on a tie, and every output is open. The flop is held in reset, on no scan chain, and its clock pin is
+on the clock tree.
+
+Each grade's spare list is a hand-off view (smiltene_eps_spares.txt, smiltene_eps_140_spares.txt), written by
+the spare check from the final layout and held equal to the committed one by sign-off. It gives, for each
+cluster, the centre of its cells, the flop's place, the flop's clock (core_clk, core_clk_gated behind u_core_gate,
+or axi_clk) and its clock net, and whether that net is a leaf of the tree or one level above the leaves.
+Places are in µm from the block's origin.
+
+.. include:: ../views/smiltene_eps_spares.txt
+   :literal:
+
+.. include:: ../views/smiltene_eps_140_spares.txt
+   :literal:
+
+A metal-only change on these spares must keep every base layer as released: no cell is added, removed, moved or
+resized, and the tree keeps its cells and its sinks apart from the spare flops already on it. It may cut a
+spare input's tie wire and route the pin, route a spare's output, and route a used flop's data, reset and scan
+pins. A used flop joins a scan chain of its own clock between two flops of that clock, and its SCE goes onto a
+scan enable net with room. Every net stays within the kit's fanout of eight, clock nets too. A flop on a net one
+level above the leaves gets its clock about one buffer earlier than its neighbours (a median of 0.19 ns at
+120 MHz and 0.17 ns at 140 MHz, at the slow corner), and the change must time that skew. A flop of another domain needs its clock pin moved to a leaf of that domain, whose slew must then be
+measured again. A change that needs a new clock gate or clock buffer is not metal-only.
+
+
 Scan
 ====
 
-All 4,105 flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. In release 1.2 the
+All 4,105 functional flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. The 85
+spare flops (section Spare cells) are on no chain, with scan enable and scan data tied low, until a metal-only
+change uses one. In release 1.2 the
 chains hold 513, 514, 514, 514, 513, 513, 512 and 512 flops (chains 0 to 7), in both grades: the ECO put each
 of its four new flops into a chain beside flops of its own clock, CONTROL into chain 3, the framer's BYPASS
 shadow and E1 marker into chains 2 and 1 and the output stage's copy into chain 5. In release 1.1 chains 0 to 4

@@ -767,7 +767,8 @@ Modes and scan
      - both 40 ns (25 MHz), in phase
      - scan_mode = 1, scan_en = 1
 
-All flops are scan flops, in eight chains from scan_in[7:0] to scan_out[7:0]. A chain that passes from
+All functional flops are scan flops, in eight chains from scan_in[7:0] to scan_out[7:0], and the spare flops
+are on no chain (section Spare cells). A chain that passes from
 axi_clk flops to core_clk flops gets a lockup latch, and no chain ends on the first stage of a synchronizer.
 The scan ports stand in the RTL with scan_out tied low, and the chains are stitched in the layout.
 
@@ -1143,6 +1144,174 @@ Only nets whose pins changed lose their wires and are routed again, followed by 
 the flow's own metal fill, final report and GDS. Sign-off's frozen check compares each grade's final layout
 with its start, keeping placement, clock tree, pins, pin order and outline; its except list names each removed
 cell, with the register whose old cone held it, and each new clock sink.
+
+Spare cells
+===========
+
+Releases 1.0 to 1.2 carry no spare cells, so any change of function after tape-out would need new base
+layers. The chip keeps the block's base layers for later metal-only changes, so release 1.3 puts a grid of spare
+cells into both grades' release 1.2 layouts. It changes no function, pin or timing path. The next change of
+function is then planned as a metal-only ECO that connects these spares.
+
+Clusters
+--------
+
+Each cluster holds the 13 spares below (181 µm²) and five tie-low cells, 210 µm² with four of the ties. The
+mix follows what release 1.2's change needed: four flops, nine multiplexers and a few gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Use
+   * - flop
+     - sg13g2_sdfrbpq_1
+     - 1
+     - a new register bit, with reset and scan pins
+   * - mux
+     - sg13g2_mux2_1
+     - 2
+     - select and hold multiplexers
+   * - nand, nor
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - decode and gating, and with the inverters any function of two inputs
+   * - xor, aoi, oai
+     - sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - compares, and the and-or forms that synthesis favours
+   * - inv
+     - sg13g2_inv_1
+     - 2
+     - polarity
+   * - buf
+     - sg13g2_buf_2
+     - 1
+     - a load split or a long new net
+
+The plan counted 14 spares and four ties per cluster. Its table of kinds, which is what is built, sums to 13
+cells and 181 µm² with 29 inputs. The flop's four inputs get a tie of their own beside it (section Spare flops
+and the clock tree), and the 25 gate inputs take four more, so a cluster has five ties.
+
+Every spare input is held low by a sg13g2_tielo of its own cluster, at most eight inputs per tie, which is the
+kit's fanout limit. No input is tied to a rail directly, because a metal-only change must be able to cut the
+tie's wire and reconnect the pin. Outputs are left open. Reset, scan enable, scan data and data of the spare
+flop are tied low, so it is held in reset and its output is 0.
+
+Spares are named spare_<cluster>_<kind><n>, such as spare_c09r04_nand1, and their ties spare_<cluster>_tie<n>
+on nets spare_<cluster>_low<n>. A metal-only ECO finds them by query, and sign-off's frozen check names them.
+
+Grid
+----
+
+The clusters sit on a regular grid over the two regions of the core that hold logic. Both regions are taken
+from the SRAMs' hard keep-outs and the core, so the ECO on a released layout and the flow from RTL find the
+same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (µm)
+     - Grid
+     - Pitch (µm)
+     - Names
+   * - channel between the SRAM rows
+     - x 10.08 to 830.49, y 251.11 to 648.53
+     - 7 × 3
+     - 117.2 × 132.5
+     - c00 to c06, r00 to r02
+   * - east of the SRAMs
+     - x 830.49 to 1795.20, y 11.34 to 888.30
+     - 8 × 8
+     - 120.6 × 109.6
+     - c07 to c14, r00 to r07
+
+Each cluster sits at the centre of its grid cell, so a point of the region is at most half a pitch in x plus
+half a pitch in y from a grid point: 125 µm in the channel and 115 µm east of the SRAMs. That is 85 clusters,
+1,105 spares and 425 ties, 1,530 cells and about 18,500 µm², 1.2% of the core. Utilization rises from 53.1% to
+54.3% (120 MHz) and 54.4% (140 MHz), inside the frozen outline.
+
+Spare flops and the clock tree
+------------------------------
+
+A spare flop's clock pin is on the clock tree from the start. A later metal-only change then connects data,
+reset and scan pins only and leaves the tree as signed off, and the flop's clock slew is measured in this
+release's sign-off rather than found out in the ECO. In release 1.2 a new flop placed away from its leaf's
+sinks raised the clock slew at the typical corner to 201 ps against 150 ps, and only moving the flop, which a
+metal-only change can't do, mended it.
+
+The tree of release 1.2 is built with up to eight sinks per leaf, the kit's fanout limit, and few nets have
+room left. In the 120 MHz layout, leaves have room for 18 flops, and the nets one level above the leaves,
+which drive the leaf buffers, for 91. So each cluster's flop takes either a leaf or a net one level above the
+leaves, counting the latter as 60 µm (half a pitch) farther. In the 120 MHz grade 14 flops are on leaves and 71
+one level above, in the 140 MHz grade 11 and 74. The assignment keeps the largest distance from a
+grid point to its flop's net as small as it can be and then shortens the others. The flop and its tie sit
+beside the loads of that net. A flop on a net one level above the leaves gets its clock one buffer earlier than
+the flops around it, by about 0.1 ns at the typical corner and 0.2 ns at the slow one. A change that uses it
+times that difference like any other skew.
+
+The flop's clock is the free core_clk, core_clk behind the core gate, or the free axi_clk. Nets behind a
+register's clock gate, the SRAMs' clock nets and the axi_clk balancing chain are left alone. Each flop's clock
+and net are listed in the spare list of each grade (Smiltene-EPS Integration Notes, section Spare cells). A change that
+needs a flop of another domain moves the clock pin to a leaf of that domain and must measure that leaf again.
+
+The rest of the cluster stays at its grid point. Built around their flops, clusters moved up to 335 µm off the
+grid, because the nets with room lie where the tree had a remainder, and logic cells were left up to 380 µm from
+every kind of spare. At the grid points the gates cover the block as planned, and only the flops follow the
+tree. The flops' own coverage is limited by where the tree has room (run record Spare cells).
+
+Spare flops are outside the function and outside full scan. They are on no chain, and the project's scan and
+setup checks leave out instances named spare_* by name, print how many they left out (85 flops) and still fail
+on any other unchained flop or unconstrained endpoint. A spare flop that a change uses joins a chain of its own
+clock in that change, as release 1.2's new flops did. No spare drives a clock: a change that needs a new clock
+gate or clock buffer is not a metal-only change.
+
+Metal-only changes
+------------------
+
+A metal-only change connects spare pins and leaves every base layer, every cell and every other net as
+released. It cuts a spare input's tie wire and routes the pin to its new driver, routes a spare's output to its
+loads, and for a used flop, connects D, RESET_B (to the reset of its domain, or high through a spare inverter
+of the tie) and the scan pins: SCE onto the nearest scan enable net with room and SCD into a chain of its
+clock, between two flops of that clock. Every net it touches must stay within the fanout of eight. It can't add
+a clock gate or clock buffer, change a cell's size or place, or give a flop a clock of another domain without
+measuring that leaf.
+
+Layout change of release 1.3
+----------------------------
+
+Release 1.3's layouts are release 1.2's with the spares put in, one for each grade, so that everything else
+stays as signed off.
+
+Start. make spare-start takes release 1.2's commit (eb3b817) out of the repository into build/start12/src and
+runs its own make there, which rebuilds release 1.1's layout from its commit in turn and applies release 1.2's
+functional ECO. Release 1.2 kept no digest of its DEF, so the rebuild was held to what release 1.2 did commit: a
+whole sign-off run in the rebuilt checkout passed in both grades, with its rebuilt check (LEF, Liberty and SDC
+views equal to the committed ones) and its record check (the figures of its committed sign-off record). The
+DEF digests of that rebuild are committed in flow/release_1_2.sha256, and spare-start-check holds every later
+rebuild to them (spare-start-check-bad moves one component and sees it fail).
+
+Spares. flow/spare_eco.tcl works by query on the start database. It removes the metal fill and the fill cells,
+finds the SRAM keep-outs and the core for the grid, and finds the clock nets that can take a flop by tracing the
+tree from the clock ports. Every start cell is locked while the new cells are legalized into free sites, and is
+compared with the start afterwards. Spares other than the flops are set dont_touch against any later repair;
+the flops stay free, because the tree builder stops at a held flop. Only the clock nets that gained a flop and
+the new tie nets lose their wires and are routed, followed by antenna repair, fill cells, and the flow's own
+metal fill, final report and GDS. There is no timing repair, because no timing path changes.
+
+Frozen. Sign-off's frozen check compares each grade's final layout with its start and keeps placement, clock
+tree, pins, pin order, outline and logic. Its except list names the 85 spare flops as new clock sinks (and new
+registers, for the logic item). The spare gates and ties drive nothing and need no entry.
+
+Flow from RTL. flow/spare_place.tcl places the same grid as the last step after the first global placement,
+after the scan chains are stitched and before the clock tree, so that a new base built from RTL carries the
+spares and the tree builder takes their clock pins. There each spare flop takes the clock net of the functional
+flop nearest to its grid point, and the whole cluster sits at the grid point. CI's placement step runs the
+spare check on the placed layout.
+
 
 RTL freeze
 ==========

@@ -18,6 +18,33 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 signoff SIGNOFF_BARS=--record on the spare layouts, both grades (Spare cells)
+     - 543cd32
+     - sign-off PASS, 31 checks each, every own check passed
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - not read
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
+   * - make -j2 signoff, first run on the spare layouts, both grades (Spare cells)
+     - ba9c41e
+     - sign-off, failed parasitics (120 MHz, one tie net read as open) and record (cell area)
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - not read
+     - 0 (0)
+     - 495,683 / 497,039
+   * - Sign-off of release 1.2's layouts rebuilt from commit eb3b817 in their own checkout, both grades (Spare cells)
+     - eb3b817
+     - sign-off PASS, 31 checks each, rebuilt and record passed, lock not applicable
+     - +1.149 / +0.429
+     - 0
+     - +0.098 / +0.131
+     - not read
+     - 0 (0)
+     - 477,176 / 478,532
    * - drc with the density rules and the kit's extra rules on the ECO layouts of the run below, both grades (Release 1.2)
      - 64867d7
      - drc only: every extra rule passed; AFil.g (Activ 30.41% / 30.42%) and TM2.c (TopMetal2 empty) failed
