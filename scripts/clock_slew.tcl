@@ -94,6 +94,28 @@ proc ps { ns } {
   return [format %.1f [expr { $ns * 1000.0 }]]
 }
 
+# Mean clock arrival at the functional registers of each clock, against which each spare flop's own
+# arrival is given: a flop one level above the leaves is clocked early.
+set clock_of [dict create]
+set mean_arrival [dict create]
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set pin_name [get_full_name $pin]
+    dict set clock_of $pin_name $name
+    if { [string match spare_* $pin_name] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count > 0 } {
+    dict set mean_arrival $name [expr { $sum / $count }]
+  }
+}
+
 # Spare flops
 set flops [lsort [lmap cell [get_cells -quiet spare_c*_flop*] { get_full_name $cell }]]
 if { [llength $flops] == 0 } {
@@ -101,7 +123,8 @@ if { [llength $flops] == 0 } {
   puts "SPARE CLOCK SLEW FAIL"
   exit 1
 }
-puts [format "%-5s %-20s %8s %8s %8s  %-44s %s" corner flop clk_ps net_ps limit_ps "worst load pin" net]
+puts [format "%-5s %-20s %8s %8s %8s %10s %8s  %-44s %s" corner flop clk_ps net_ps limit_ps arrival_ps early_ps \
+  "worst load pin" net]
 foreach flop $flops {
   set clock_pin [get_pins $flop/CLK]
   set net [get_nets -quiet -of_objects $clock_pin]
@@ -127,8 +150,15 @@ foreach flop $flops {
       set worst_pin [get_full_name $load]
     }
   }
-  puts [format "%-5s %-20s %8s %8s %8s  %-44s %s" $corner $flop [ps $slew] [ps $worst] [ps $limit] $worst_pin \
-    [get_full_name $net]]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set clock_name [expr { [dict exists $clock_of $flop/CLK] ? [dict get $clock_of $flop/CLK] : "" }]
+  if { $clock_name eq "" || ![dict exists $mean_arrival $clock_name] } {
+    fail "$flop/CLK has no clock"
+    continue
+  }
+  set early [expr { [dict get $mean_arrival $clock_name] - $arrival }]
+  puts [format "%-5s %-20s %8s %8s %8s %10s %8s  %-44s %s" $corner $flop [ps $slew] [ps $worst] [ps $limit] \
+    [ps $arrival] [ps $early] $worst_pin [get_full_name $net]]
 }
 
 # Every register's clock pin, for comparison
