@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.3)
+     - 9b51d34
+     - sign-off PASS under the release bars, 32 checks each, every own check passed
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - not read
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
    * - make -j2 signoff SIGNOFF_BARS=--record on the spare layouts, both grades (Spare cells)
      - 543cd32
      - sign-off PASS, 31 checks each, every own check passed

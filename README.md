@@ -23,13 +23,18 @@ runs/layout_eco_140.png.
 
 ## Status
 
-Release 1.3 puts the spare cells into both grades' release 1.2 layouts by a scripted ECO stage and
-changes no function, pin or timing path (run record Spare cells). It is not yet released: the figures
-below come from `make -j2 signoff SIGNOFF_BARS=--record` at commit 543cd32, which ended `SIGNOFF PASS
-smiltene_eps: 31 passed` and `SIGNOFF PASS smiltene_eps_140: 31 passed`, with the lock, the frozen check
-against release 1.2's layouts rebuilt from their commit, and the rebuilt check of the views, and in which
-every project check passed on both layouts. The released layouts are the spare layouts (`LAYOUT=spare`).
-Release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0 commit bcc313b.
+This is release 1.3, commit 9b51d34, and both grades are signed off. It puts the spare cells into both
+grades' release 1.2 layouts by a scripted ECO stage and changes no function, pin or timing path (run
+record Spare cells). `make -j2 release` on a clean checkout of 9b51d34 took release 1.2's commit out of
+the repository, rebuilt its layouts by its own make and held them to their digests, put the spares in
+and built the views, in 22 minutes 7 s. The sign-off command gave `SIGNOFF PASS smiltene_eps: 32 passed`
+and `SIGNOFF PASS smiltene_eps_140: 32 passed` under the release bars, with the frozen check against
+release 1.2's layouts and every figure within the record in runs/signoff.csv, and the project's own
+checks passed on both layouts in the same run (run record Release 1.3). The figures below come from the
+record run at 543cd32, which built the same layouts. Two of the release's own targets are missed and
+listed below: power at 140 MHz, and the distance aim for the spare flops. The released layouts are the
+spare layouts (`LAYOUT=spare`); release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0
+commit bcc313b.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
@@ -92,7 +97,7 @@ Release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0 commit bc
   1.2's new flops could only join chains that hold flops of their own clock.
 - In each grade one start cell of release 1.2's output stage changed: a load of the centre register's
   bit 0 hangs behind a buffer (runs/eco_1_2.rst).
-- The sign-off rtl check proves all but about 350 of 13,092 compare points in each grade; those rest on
+- The sign-off rtl check proves all but about 350 of 13,104 compare points in each grade; those rest on
   random cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each
   routed netlist, against the netlist's own next state, not against the RTL.
 - The sign-off mutant check lists three survivors within its bars, release 1.1's. Assertions in the RTL
