@@ -136,5 +136,8 @@ export SPARE_MAX_FANOUT = 8
 # A cluster's flop takes a leaf of the tree within this reach of its grid point (um), half the pitch,
 # or else the nearest net with room one level above the leaves.
 export SPARE_LEAF_REACH = 60
+# Spare flops put on axi_clk first, which clocks them at half the rate: none at 120 MHz, where the
+# spares' power is within its bar without them
+export SPARE_AXI_FLOPS = 0
 # Tie nets that sign-off's extraction read as open after the first route (run record Spare cells)
 export SPARE_REROUTE_NETS = spare_c07r04_low3

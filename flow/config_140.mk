@@ -10,5 +10,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_SRAM_CLOCK_LEAD = 0.5 1.2
 
 # Spare cells
+# With every spare flop on core_clk the spares drew 0.57 mW, over their 0.5 mW bar; each flop moved to
+# axi_clk saves about 3 uW, so 28 of them go there (run record Spare cells).
+export SPARE_AXI_FLOPS = 28
 # Sign-off's extraction reads every tie net of this grade's first route whole.
 export SPARE_REROUTE_NETS =

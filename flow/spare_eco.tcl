@@ -65,6 +65,39 @@ foreach cluster $clusters {
   dict set options_of $cluster_name [lsort -integer -index 0 $options]
 }
 
+# Flops on the AXI clock
+# A spare flop draws about 6 uW at each core clock edge at 140 MHz, and half that on axi_clk, so
+# SPARE_AXI_FLOPS of them take nets of axi_clk to keep the spares' power within its bar, the clusters
+# nearest to those nets first. The rest are assigned below.
+set fixed [dict create]
+set pairs {}
+foreach candidate $candidates {
+  lassign $candidate name kind clock place
+  if { $clock ne "axi_clk" } {
+    continue
+  }
+  foreach cluster $clusters {
+    set cluster_name [lindex $cluster 0]
+    lappend pairs [list [dict get $costs $cluster_name $name] $cluster_name $name]
+  }
+}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair cost cluster_name name
+  if { [dict size $fixed] >= $::env(SPARE_AXI_FLOPS) } {
+    break
+  }
+  if { [dict exists $fixed $cluster_name] || [dict get $room $name] == 0 } {
+    continue
+  }
+  dict set fixed $cluster_name $name
+  dict incr room $name -1
+}
+if { [dict size $fixed] < $::env(SPARE_AXI_FLOPS) } {
+  spare_error "room for [dict size $fixed] flops on axi_clk, not $::env(SPARE_AXI_FLOPS)"
+}
+set all_clusters $clusters
+set clusters [lmap cluster $clusters { expr { [dict exists $fixed [lindex $cluster 0]] ? [continue] : $cluster } }]
+
 proc spare_try { cluster_name limit } {
   foreach option [dict get $::options_of $cluster_name] {
     lassign $option cost name
@@ -108,7 +141,11 @@ proc spare_match { limit } {
   return 1
 }
 
-set limits [lsort -integer -unique [lmap entry [concat {*}[dict values $options_of]] { lindex $entry 0 }]]
+set limits {}
+foreach cluster $clusters {
+  lappend limits {*}[lmap entry [dict get $options_of [lindex $cluster 0]] { lindex $entry 0 }]
+}
+set limits [lsort -integer -unique $limits]
 set low 0
 set high [expr { [llength $limits] - 1 }]
 if { ![spare_match [lindex $limits $high]] } {
@@ -165,7 +202,9 @@ while { $improved } {
     }
   }
 }
-utl::info FLW 93 "Largest distance from a grid point to its flop's clock net: [format %.1f [expr { double($limit) / [$block getDefUnits] }]] um, a net one level above the leaves counted $::env(SPARE_LEAF_REACH) um farther."
+utl::info FLW 93 "Largest distance from a grid point to its flop's clock net: [format %.1f [expr { double($limit) / [$block getDefUnits] }]] um, a net one level above the leaves counted $::env(SPARE_LEAF_REACH) um farther, [dict size $fixed] flops on axi_clk first."
+set assigned [dict merge $assigned $fixed]
+set clusters $all_clusters
 
 # Clusters at their grid points
 # Clusters built around their flops moved up to 335 um off the grid, because the nets with room lie
