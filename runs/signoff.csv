@@ -21,11 +21,11 @@ smiltene_eps_140,core_area_um2,1.56548e+06
 smiltene_eps_140,die_area_um2,1.6241e+06
 smiltene_eps_140,excepted_endpoints,634
 smiltene_eps_140,exceptions,6
-smiltene_eps_140,hold_slack_ns,0.130919
+smiltene_eps_140,hold_slack_ns,0.131964
 smiltene_eps_140,max_delays_ns,24
 smiltene_eps_140,period_ns,7.142
-smiltene_eps_140,power_mw,83.7709
-smiltene_eps_140,setup_slack_ns,0.436907
+smiltene_eps_140,power_mw,83.6932
+smiltene_eps_140,setup_slack_ns,0.436757
 smiltene_eps_140,synth_cells,23753
 smiltene_eps_140,timed_endpoints,17438
-smiltene_eps_140,wire_length_um,1.2937e+06
+smiltene_eps_140,wire_length_um,1.29504e+06
