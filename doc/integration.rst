@@ -20,7 +20,10 @@ Release 1.3 adds 85 clusters of spare cells for later metal-only changes and cha
 timing path (section Spare cells). Release 1.3's layouts are release 1.2's with the spares put in, and release
 1.2's were functional ECOs on release 1.1's (Smiltene-EPS Specification, sections Layout change of release 1.2
 and Layout change of release 1.3). Outline, pins, supply pins and obstructions are unchanged, and each grade's
-LEF is equal to its release 1.2 and release 1.1 LEF, so the block drops into a floorplan made for release 1.1.
+LEF has the outline, pins and obstructions of its release 1.2 and release 1.1 LEF, so the block drops into a
+floorplan made for release 1.1. In the 140 MHz grade's LEF the antenna figures of s_axi_wdata[0] changed (the
+partial Metal2 area from 15.26 to 15.64 µm²), because the wire behind that pin was routed again beside new
+spares, and the chip's antenna check must take the new LEF.
 
 
 Clocks
@@ -371,6 +374,10 @@ the ties spare_<cluster>_tie<n> on nets spare_<cluster>_low<n>. tie0 holds the f
 beside the flop. tie1 to tie4 hold the 25 gate inputs and sit with the gates at the cluster's grid point. Every
 input is on a tie, and every output is open. The flop is held in reset, on no scan chain, and its clock pin is
 on the clock tree.
+
+In the 140 MHz grade 28 of the spare flops are on axi_clk, all by the AXI logic at the south edge, because
+a flop draws power at every edge of its clock and the spares' power had to stay within 0.5 mW of release
+1.2's (Smiltene-EPS Specification, section Spare flops and the clock tree).
 
 Each grade's spare list is a hand-off view (smiltene_eps_spares.txt, smiltene_eps_140_spares.txt), written by
 the spare check from the final layout and held equal to the committed one by sign-off. It gives, for each

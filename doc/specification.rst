@@ -1247,11 +1247,18 @@ The tree of release 1.2 is built with up to eight sinks per leaf, the kit's fano
 room left. In the 120 MHz layout, leaves have room for 18 flops, and the nets one level above the leaves,
 which drive the leaf buffers, for 91. So each cluster's flop takes either a leaf or a net one level above the
 leaves, counting the latter as 60 µm (half a pitch) farther. In the 120 MHz grade 14 flops are on leaves and 71
-one level above, in the 140 MHz grade 11 and 74. The assignment keeps the largest distance from a
+one level above, in the 140 MHz grade 15 and 70. The assignment keeps the largest distance from a
 grid point to its flop's net as small as it can be and then shortens the others. The flop and its tie sit
 beside the loads of that net. A flop on a net one level above the leaves gets its clock one buffer earlier than
 the flops around it, by about 0.1 ns at the typical corner and 0.2 ns at the slow one. A change that uses it
 times that difference like any other skew.
+
+A spare flop draws power at every clock edge even with its inputs tied, about 5.9 µW on core_clk at
+140 MHz by sign-off's power per instance, and half that on axi_clk. With all 85 on core_clk the spares
+took 0.57 mW in the 140 MHz grade, over the 0.5 mW allowed, so there 28 flops take nets of axi_clk first
+(SPARE_AXI_FLOPS), the clusters nearest to them, and the spares take 0.49 mW. The axi_clk tree has room only
+by the AXI logic at the south edge, so those flops sit there. The 120 MHz grade's spares take 0.48 mW with
+every flop on core_clk.
 
 The flop's clock is the free core_clk, core_clk behind the core gate, or the free axi_clk. Nets behind a
 register's clock gate, the SRAMs' clock nets and the axi_clk balancing chain are left alone. Each flop's clock

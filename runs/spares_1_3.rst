@@ -5,9 +5,10 @@ Release 1.3 puts 85 clusters of spare cells into both grades' release 1.2 layout
 (Smiltene-EPS Specification, sections Spare cells and Layout change of release 1.3). This record gives the
 runs on the working build: the start and how it was held to release 1.2, the spares as built, the faults
 of the plan and of the first runs and their fixes, the frozen check, the figures before and after, and the
-spare check. The figures come from ``make -j2 signoff SIGNOFF_BARS=--record`` at commit 543cd32, which
-ended ``SIGNOFF PASS`` for both grades, 31 checks each with lock, frozen and rebuilt among them, passed
-every project check, and wrote runs/signoff.csv.
+spare check. The figures come from ``make -j2 signoff SIGNOFF_BARS=--record`` at commit 543cd32 for the
+120 MHz grade and ``make signoff-140 SIGNOFF_BARS=--record`` at commit 661187e for the 140 MHz grade, after
+its flops were moved for power (fault 7 below). Each ended ``SIGNOFF PASS``, 31 checks with lock, frozen and
+rebuilt among them, passed every project check, and wrote its grade's lines of runs/signoff.csv.
 
 .. figure:: layout_spare.png
 
@@ -57,19 +58,19 @@ Spare cells).
 Spare flops                                120 MHz             140 MHz
 =========================================  ==================  ==================
 Clock nets with room (leaf / one above)    18 / 91 flops       26 / 115 flops
-On a leaf                                  14                  11
-On a net one level above the leaves        71                  74
-Clock: gated core_clk / core_clk / axi     74 / 8 / 3          75 / 6 / 4
-Largest distance, grid point to its net    335 µm              371 µm
-Clock pin slew, typical (limit 150 ps)     at most 54.5 ps     at most 56.9 ps
-Clock pin slew, slow / fast                83.7 / 37.1 ps      87.8 / 38.1 ps
-Clock arrival ahead of the mean, slow      median 187 ps       median 173 ps
+On a leaf                                  14                  15
+On a net one level above the leaves        71                  70
+Clock: gated core_clk / core_clk / axi     74 / 8 / 3          56 / 1 / 28
+Largest distance, grid point to its net    335 µm              606 µm
+Clock pin slew, typical (limit 150 ps)     at most 54.5 ps     at most 54.0 ps
+Clock pin slew, slow / fast                83.7 / 37.1 ps      82.8 / 36.5 ps
+Clock arrival ahead of the mean, slow      median 187 ps       median 166 ps
 =========================================  ==================  ==================
 
 The slews and arrivals come from ``make spare-clock-slew`` on sign-off's parasitics of each corner, one
 corner a session; sign-off's clocks check passed in both grades as well. A flop one level above the leaves
-is clocked about one buffer ahead of the flops around it; in the 140 MHz grade the few flops on free
-core_clk leaves share the framer's early clock, up to 0.64 ns ahead of the mean.
+is clocked about one buffer ahead of the flops around it. In the 140 MHz grade the free core_clk tree, which
+clocks the framer, runs up to 0.46 ns ahead of the mean, and so does a spare flop on it.
 
 Faults of the plan, and of the first runs
 -----------------------------------------
@@ -102,6 +103,14 @@ Each was found by a check or a count and fixed before the next run.
    four SRAMs on the core gate's own net, and every spare flop on a leaf (spare check below). Putting the
    spare flops on the free core_clk there instead was tried first and did not help, so they keep the
    clock of the nearest functional flop.
+7. The 140 MHz grade's power rose by 0.57 mW over release 1.2's, against 0.5 mW allowed (0.48 mW at
+   120 MHz). Sign-off's power per instance gave the 85 spare flops 0.488 mW, 5.9 µW each on core_clk and
+   2.9 µW on axi_clk, and the other spares under 0.2 µW together; the plan's estimate of well under 0.1 mW
+   had counted only the clock pin's load, not the flop's own power at each edge. Only a slower clock
+   lowers it. In that grade 28 flops now take axi_clk nets first (SPARE_AXI_FLOPS), the clusters nearest
+   to them, and ``signoff --only power`` then read 83.69 mW, +0.49 mW. The axi_clk tree has room only by
+   the AXI logic at the south edge, so those 28 flops sit there, and the grade's remaining 57 spare flops
+   cover the rest of the block less well (below). The 120 MHz grade is unchanged.
 
 Frozen check
 ------------
@@ -112,13 +121,13 @@ Both grades' sign-off, and CI's spare steps on a clean clone::
           note: clock_tree: frozen.except allows 85 changes
           note: logic: frozen.except allows 85 changes
     120 MHz  cells_added=1530 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=719
-    140 MHz  cells_added=1530 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=738
+    140 MHz  cells_added=1530 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=720
 
 The except list is the pattern spare_*_flop0, the 85 spare flops, which the clock tree item counts as new
 sinks and the logic item as new registers. Placement, pins, pin order and outline found no change, and no
-spare gate or tie needed an entry. The stage itself routed 502 nets again in each grade (77 clock nets, which
-took the 85 flops, and 425 tie nets); sign-off counts 719 and 738 nets whose wires changed, the rest being
-neighbours that the router touched.
+spare gate or tie needed an entry. The stage itself routed 502 nets again at 120 MHz (77 clock nets, which
+took the 85 flops, and 425 tie nets) and 487 at 140 MHz (62 clock nets); sign-off counts 719 and 720 nets
+whose wires changed, the rest being neighbours that the router touched.
 
 Figures before and after
 ------------------------
@@ -127,16 +136,16 @@ Figures before and after
 Figure                            120, 1.2      120, 1.3      140, 1.2      140, 1.3
 ================================  ============  ============  ============  ============
 Setup slack, func, slow           +1.149 ns     +1.155 ns     +0.429 ns     +0.437 ns
-Hold slack, func and shift, fast  +0.098 ns     +0.101 ns     +0.131 ns     +0.131 ns
-Scan shift setup, slow            +17.292 ns    +17.286 ns    +17.038 ns    +17.038 ns
-Power, workload                   71.35 mW      71.83 mW      83.21 mW      83.77 mW
+Hold slack, func and shift, fast  +0.098 ns     +0.101 ns     +0.131 ns     +0.132 ns
+Scan shift setup, slow            +17.292 ns    +17.286 ns    +17.038 ns    +17.037 ns
+Power, workload                   71.35 mW      71.83 mW      83.21 mW      83.69 mW
 Clock slew, sign-off figure       59.2 ps       59.3 ps       58.7 ps       58.7 ps
 Placed standard cells             27,375        28,905        27,469        28,999
 Utilization                       53.09%        54.27%        53.18%        54.36%
 Cell area                         477,176 µm²   495,683 µm²   478,532 µm²   497,039 µm²
 IR drop, block share              0.085%        0.085%        0.103%        0.103%
-Setup with fill (own estimate)    +0.915 ns     +0.910 ns     +0.264 ns     +0.255 ns
-Hold with fill (own estimate)     +0.113 ns     +0.117 ns     +0.133 ns     +0.133 ns
+Setup with fill (own estimate)    +0.915 ns     +0.910 ns     +0.264 ns     +0.254 ns
+Hold with fill (own estimate)     +0.113 ns     +0.117 ns     +0.133 ns     +0.134 ns
 ================================  ============  ============  ============  ============
 
 Setup and hold moved by at most 8 ps, inside the 20 ps allowed: the worst paths are release 1.2's, and
@@ -144,14 +153,8 @@ the leaf loads and wires near them changed little. The estimate with fill is ``m
 worst paths timed on the views' SPEF files, which are the flow's extraction with the metal fill and
 sign-off's corner factors, as for release 1.2.
 
-Power rose by 0.48 mW at 120 MHz, inside the 0.5 mW allowed, and by 0.57 mW at 140 MHz, over it. Sign-off's
-power report per instance gives the 85 spare flops 0.488 mW at 140 MHz (5.9 µW each on core_clk, 2.9 µW on
-axi_clk), and the rest of the spares under 0.2 µW together; the remaining 0.08 mW is the clock nets'
-extra load. The plan's estimate of well under 0.1 mW took only the clock pin's load and left out the flop's
-own internal power at each clock edge. Only a slower clock for the flops would lower it, and the axi_clk
-tree has room for 10 (120 MHz) and 42 (140 MHz) flops, all by the AXI logic at the south edge; 23 flops
-there would meet the bar at 140 MHz but leave the rest of the block with fewer spare flops. This is left
-open.
+Power rose by 0.48 mW at 120 MHz and 0.49 mW at 140 MHz, inside the 0.5 mW allowed, with 28 of the 140 MHz
+grade's flops on axi_clk (fault 7). With every flop on core_clk the 140 MHz grade had risen by 0.57 mW.
 
 Spare check
 -----------
@@ -171,13 +174,15 @@ Spare check
     WARN 331 logic cells are farther than 130 um from a spare of some kind
     SPARE CHECK PASS
 
-140 MHz: the same counts, 27,470 start cells kept, flop 360.5 µm, the gates 121.9 to 131.3 µm, and 420
+140 MHz: the same counts, 27,470 start cells kept, flop 360.5 µm, the gates 122.7 to 131.3 µm, and 5,182
 cells beyond 130 µm. Of the gates, one kind in each grade misses the aim by about 1 µm (oai at 120 MHz, xor
 at 140 MHz), at an SRAM tie or a buffer on the channel's edge; the grid's own bound is 125 µm, and the
 legalizer put the nearest spare of that kind a few sites from its grid point. Every other cell beyond the
-aim is so only for the flop: 331 and 420 cells, by the SRAMs' south-west edge (cluster c01r00), along the
-north edge (c08r07, c09r07) and the east edge (c14), where the tree has no net with room. In the flow from
-RTL, where the tree is built with the spares, every kind lies within 136 µm.
+aim is so only for the flop. At 120 MHz that is 331 cells, by the SRAMs' south-west edge (cluster c01r00),
+along the north edge (c08r07, c09r07) and the east edge (c14), where the tree has no net with room. At
+140 MHz it is 5,182 cells spread over the block, because 28 of the grade's flops sit by the AXI logic for
+power; with every flop on core_clk it had been 420. In the flow from RTL, where the tree is built with the
+spares, every kind lies within 136 µm.
 
 ``make spare-check-bad`` fails both bad copies::
 
@@ -217,11 +222,14 @@ and +0.015 ns at 120 MHz, -0.032 and -0.016 ns at 140 MHz), the views check, the
 What failed or went unchecked
 -----------------------------
 
-- Power at 140 MHz is 0.57 mW over release 1.2's, against 0.5 mW allowed (above).
+- Power at 140 MHz is within its bar only because 28 spare flops are on axi_clk by the AXI logic; the bar
+  has 13 µW to spare.
 - The spare flops do not reach the 130 µm aim: logic cells lie up to 382 µm (120 MHz) and 361 µm (140 MHz)
-  from the nearest spare flop, because release 1.2's tree has no room near them.
-- 71 and 74 of the 85 spare flops hang one level above the leaves, not on a leaf as the plan has it, and are
-  clocked ahead of their neighbours (median 0.19 ns at the slow corner). A change that uses one times that.
+  from the nearest spare flop, 331 and 5,182 cells beyond 130 µm, because release 1.2's tree has no room
+  near them and, at 140 MHz, because of the flops moved for power.
+- 71 and 70 of the 85 spare flops hang one level above the leaves, not on a leaf as the plan has it, and are
+  clocked ahead of their neighbours (median 0.19 and 0.17 ns at the slow corner). A change that uses one
+  times that.
 - The flow from RTL reaches a routed layout in both grades, with every SRAM on the core gate's own net and
   more lead than its window; that layout was checked by the spare check only, not signed off.
 - The density rules and the kit's extra DRC rules are not part of these runs; release 1.2's layouts failed

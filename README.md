@@ -10,7 +10,7 @@ two speed grades from the same RTL: smiltene_eps at 120 MHz (28,905 placed stand
 smiltene_eps_140 at 140 MHz (28,999 placed). Both grades carry 85 clusters of spare cells in their base
 layers (1,105 spares and 425 tie cells), so that a later change of function can be a metal-only ECO.
 Both grades have the same outline, pins and supply pins, so the chip can take either abstract, and both
-abstracts are equal to release 1.2's and 1.1's.
+abstracts have release 1.2's and 1.1's outline, pins and obstructions.
 
 ![Release 1.3's layout of the 120 MHz grade, with the spare cells and their nets marked](runs/layout_spare.png)
 
@@ -23,31 +23,27 @@ runs/layout_eco_140.png.
 
 ## Status
 
-This is release 1.3, commit 9b51d34, and both grades are signed off. It puts the spare cells into both
-grades' release 1.2 layouts by a scripted ECO stage and changes no function, pin or timing path (run
-record Spare cells). `make -j2 release` on a clean checkout of 9b51d34 took release 1.2's commit out of
-the repository, rebuilt its layouts by its own make and held them to their digests, put the spares in
-and built the views, in 22 minutes 7 s. The sign-off command gave `SIGNOFF PASS smiltene_eps: 32 passed`
-and `SIGNOFF PASS smiltene_eps_140: 32 passed` under the release bars, with the frozen check against
-release 1.2's layouts and every figure within the record in runs/signoff.csv, and the project's own
-checks passed on both layouts in the same run (run record Release 1.3). The figures below come from the
-record run at 543cd32, which built the same layouts. Two of the release's own targets are missed and
-listed below: power at 140 MHz, and the distance aim for the spare flops. The released layouts are the
-spare layouts (`LAYOUT=spare`); release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0
-commit bcc313b.
+Release 1.3 puts the spare cells into both grades' release 1.2 layouts by a scripted ECO stage and
+changes no function, pin or timing path (run record Spare cells). The figures below come from `make -j2
+signoff SIGNOFF_BARS=--record` at commit 543cd32 (120 MHz) and `make signoff-140 SIGNOFF_BARS=--record` at
+commit 661187e (140 MHz, after 28 of its spare flops were moved to axi_clk for power). Both ended `SIGNOFF
+PASS`, 31 checks, with the lock, the frozen check against release 1.2's layouts rebuilt from their commit
+and the rebuilt check of the views, and every project check passed on both layouts. The distance aim for
+the spare flops is missed and listed below. The released layouts are the spare layouts (`LAYOUT=spare`);
+release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0 commit bcc313b.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
 | Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | 8.333 ns | +1.155 ns slack | 7.142 ns | +0.437 ns slack | sign-off |
 | AXI clock, divided from the core clock | 16.666 ns | met within the same slack | 14.284 ns | met within the same slack | sign-off |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.101 ns, func and shift | at least +0.05 ns | +0.131 ns, func and shift | sign-off |
-| Scan shift mode at 25 MHz | slack >= 0 | +17.286 ns setup | slack >= 0 | +17.038 ns setup | sign-off |
-| Spare ECO on release 1.2's layout: cells added, removed, resized, moved | spares and ties, 0, 0, 0 | 1,530, 0, 0, 0 (719 nets routed again) | the same | 1,530, 0, 0, 0 (738 nets) | sign-off frozen check |
-| Setup and hold within 20 ps of release 1.2's | +1.149 / +0.098 ns | +1.155 / +0.101 ns | +0.429 / +0.131 ns | +0.437 / +0.131 ns | sign-off |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.101 ns, func and shift | at least +0.05 ns | +0.132 ns, func and shift | sign-off |
+| Scan shift mode at 25 MHz | slack >= 0 | +17.286 ns setup | slack >= 0 | +17.037 ns setup | sign-off |
+| Spare ECO on release 1.2's layout: cells added, removed, resized, moved | spares and ties, 0, 0, 0 | 1,530, 0, 0, 0 (719 nets routed again) | the same | 1,530, 0, 0, 0 (720 nets) | sign-off frozen check |
+| Setup and hold within 20 ps of release 1.2's | +1.149 / +0.098 ns | +1.155 / +0.101 ns | +0.429 / +0.131 ns | +0.437 / +0.132 ns | sign-off |
 | Spare clusters: kinds per cluster, ties, open outputs, flops on the tree and on no chain, start cells unmoved | 85 clusters | passed | 85 clusters | passed | make spare-check |
-| Distance from any logic cell to the nearest spare of each kind | aim 130 um | gates 121 to 131 um, flops 382 um | aim 130 um | gates 122 to 131 um, flops 361 um | make spare-check |
-| Clock slew at the spare flops' clock pins, typical (slow, fast) | 150 ps | at most 54.5 ps (83.7, 37.1) | 150 ps | at most 56.9 ps (87.8, 38.1) | sign-off clocks, make spare-clock-slew |
-| Power, workload run, within 0.5 mW of release 1.2's | 71.35 mW | 71.83 mW (+0.48) | 83.21 mW | 83.77 mW (+0.57, missed) | sign-off |
+| Distance from any logic cell to the nearest spare of each kind | aim 130 um | gates 121 to 131 um, flops 382 um (331 cells beyond 130 um) | aim 130 um | gates 123 to 131 um, flops 361 um (5,182 cells beyond 130 um) | make spare-check |
+| Clock slew at the spare flops' clock pins, typical (slow, fast) | 150 ps | at most 54.5 ps (83.7, 37.1) | 150 ps | at most 54.0 ps (82.8, 36.5) | sign-off clocks, make spare-clock-slew |
+| Power, workload run, within 0.5 mW of release 1.2's | 71.35 mW | 71.83 mW (+0.48) | 83.21 mW | 83.69 mW (+0.49, 28 spare flops on axi_clk) | sign-off |
 | Pixel input delay (west), output delay (east) | 3.3 ns, 3.75 ns | met | the same, in ns | met | sign-off |
 | AXI4-Lite and scan ports (south) | 8.3 ns in and out | met | the same, in ns | met | sign-off |
 | SRAM clock lead over the capture flops, slow corner | at or before | 0.17 to 0.20 ns | at least 0.4 ns | 0.71 to 0.74 ns | scripts/clock_report.tcl |
@@ -55,7 +51,7 @@ commit bcc313b.
 | Throughput | 450 frames/s at 512x512 | 450.7 frames/s | 525 frames/s | 525.9 frames/s | testbench workload run |
 | Latency, every pixel the same, smoothed or bypassed | at most 14 cycles | 8 cycles, constant | 8 cycles, as release 1.0 | 8 cycles, constant | netlist simulation of each routed netlist at its period |
 | Outline about twice as wide as tall, 53% start | 2:1, 53% | 1805.28 x 899.64 um, 54.27% with the spares | the same outline | the same, 54.36% | frozen at RTL freeze, held by sign-off goals and the frozen check |
-| Pins and abstract | as release 1.2 | LEF equal to release 1.2's | as release 1.2 | LEF equal to release 1.2's | scripts/check_views_compare.tcl |
+| Pins and abstract | as release 1.2 | LEF equal to release 1.2's | as release 1.2 | outline, pins and obstructions equal to release 1.2's, one pin's antenna figures changed | scripts/check_views_compare.tcl |
 | Static IR drop per rail | 3% | 0.09% (block share) | 3% | 0.10% (block share) | sign-off |
 | Signal layers Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | as stated | met | as stated | met | sign-off routing, scripts/check_floorplan.tcl |
 | Fanout of window, delay-line and direction flops | at most 16 | 9 | at most 16 | 9 | scripts/check_fanout.tcl |
@@ -69,15 +65,16 @@ commit bcc313b.
 
 ## What is still open
 
-- Power of the 140 MHz grade rose by 0.57 mW, against the 0.5 mW allowed (0.48 mW at 120 MHz). The 85
-  spare flops draw 0.49 mW themselves at each clock edge, by sign-off's power per instance; the plan
-  counted only their clock pins' load. Only a slower clock would lower it, and the axi_clk tree has room
-  only by the AXI logic at the south edge (run record Spare cells).
 - The spare flops do not reach the 130 um aim. Release 1.2's tree had room for only 49 flops on its
-  leaves, so 71 and 74 of the 85 hang one level above the leaves, about 0.19 ns ahead of their
+  leaves, so 71 and 70 of the 85 hang one level above the leaves, about 0.17 to 0.19 ns ahead of their
   neighbours at the slow corner, and logic cells lie up to 382 um (120 MHz) and 361 um (140 MHz) from
   the nearest spare flop. The gates stay on their grid, within 131 um of every logic cell; one kind in
   each grade misses 130 um by about 1 um.
+- The spare flops draw power at every clock edge, 0.49 mW for 85 of them on core_clk at 140 MHz, where
+  the plan expected well under 0.1 mW. To keep the 140 MHz grade within 0.5 mW of release 1.2's, 28 of
+  its spare flops are on axi_clk, which has room only by the AXI logic at the south edge; the power bar
+  has 13 uW to spare, and 5,182 logic cells of that grade are farther than 130 um from a spare flop (420
+  with every flop on core_clk). Run record Spare cells gives the figures.
 - The kit's density rules still fail two global minimums on the block alone: Activ (30.41% and 30.42%
   on release 1.2's layouts, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block
   carries its own fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must
@@ -85,7 +82,7 @@ commit bcc313b.
   run on the spare layouts; release 1.2's layouts failed only these two with them (runs/release_1_2.rst).
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files, the flow's own
   extraction with the fill and sign-off's corner factors (make fill-report), the spare layouts keep
-  +0.910 ns of setup and +0.117 ns of hold (120 MHz) and +0.255 ns and +0.133 ns (140 MHz), an estimate
+  +0.910 ns of setup and +0.117 ns of hold (120 MHz) and +0.254 ns and +0.134 ns (140 MHz), an estimate
   of our own, against release 1.2's +0.915 / +0.113 ns and +0.264 / +0.133 ns.
 - One tie net of the 120 MHz grade is routed a second time on its own, because sign-off's extraction
   read its first route as open where LVS found it connected (run record Spare cells).
