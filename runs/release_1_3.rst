@@ -3,13 +3,13 @@ Release 1.3
 
 Release 1.3 puts 85 clusters of spare cells into both grades' release 1.2 layouts, smiltene_eps at 120 MHz
 and smiltene_eps_140 at 140 MHz, and changes no function, pin or timing path (run record Spare cells). Both
-grades keep release 1.2's outline, pins, supply pins and abstract.
+grades keep release 1.2's outline, pins, supply pins and obstructions.
 
-``make -j2 release`` on a clean clone of commit 9b51d34, beside the locked files, so that the lock was
+``make -j2 release`` on a clean clone of commit 8af4d23, beside the locked files, so that the lock was
 compared: release 1.2's sources taken out of the repository and its layouts of both grades rebuilt by its
 own make (which rebuilt release 1.1's in turn) and held to their digests, the RTL synthesized, the spare
 stage, fill, final report and GDS, the views, the sign-off command under the release bars and the project's
-own checks, for both grades side by side. 22 minutes 7 s in all. The sign-off reports ended::
+own checks, for both grades side by side. 25 minutes 51 s in all. The sign-off reports ended::
 
     smiltene_eps
     PASS  lock         3 of 3 items passed, 0 s
@@ -27,7 +27,9 @@ own checks, for both grades side by side. 22 minutes 7 s in all. The sign-off re
     smiltene_eps_140
     PASS  lock         3 of 3 items passed, 0 s
     PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  equiv        6 of 6 items passed
     PASS  frozen       7 of 7 items passed
+    PASS  drc          3 of 3 items passed
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS smiltene_eps_140: 32 passed; not applicable: levels, faults
 
@@ -37,9 +39,9 @@ The lines for the other checks are left out here; all passed. The rebuilt start 
     spare-start-check: build/start12/src/build/140/eco/results/ihp-sg13g2/smiltene_eps/140/6_final.def is release 1.2's layout (a6e2e4b4f9c95dcfcdf8afbcb9469a2c2496f9875a52b52c32f774e4a82050e6)
 
 The frozen figures were cells_added 1530, cells_removed 0, cells_resized 0, cells_moved 0 in both grades,
-with nets_rerouted 719 (120 MHz) and 738 (140 MHz). The rebuilt check held the committed LEF, Liberty, SDC
-and spare list of each grade equal to the ones built, and the final DEF of the 120 MHz grade was equal,
-byte for byte, to that of the working build in run record Spare cells.
+with nets_rerouted 719 (120 MHz) and 720 (140 MHz). The rebuilt check held the committed LEF, Liberty, SDC
+and spare list of each grade equal to the ones built, and the final DEF of each grade was equal, byte for
+byte, to that of the working build in run record Spare cells.
 
 Every own check of the same run passed for both grades::
 
@@ -61,20 +63,22 @@ Every own check of the same run passed for both grades::
 Figures
 -------
 
-The figures are those of the record run at 543cd32 (runs/signoff.csv), which the record check held them to.
+The figures are those of the record runs at 543cd32 (120 MHz) and 661187e (140 MHz), in runs/signoff.csv,
+which the record check held them to.
 
 ==========================================  ==========================  ==========================
 Figure                                      smiltene_eps (120 MHz)      smiltene_eps_140 (140 MHz)
 ==========================================  ==========================  ==========================
 Setup slack, func, slow                     +1.155 ns                   +0.437 ns
-Setup slack, shift, slow                    +17.286 ns                  +17.038 ns
-Hold slack, func and shift, fast            +0.101 ns                   +0.131 ns
+Setup slack, shift, slow                    +17.286 ns                  +17.037 ns
+Hold slack, func and shift, fast            +0.101 ns                   +0.132 ns
 Spare cells added, removed, resized, moved  1,530, 0, 0, 0              1,530, 0, 0, 0
-Nets routed again (nets_rerouted)           719                         738
+Nets routed again (nets_rerouted)           719                         720
+Spare flops on core_clk / axi_clk           82 / 3                      57 / 28
 Placed standard cells                       28,905                      28,999
 Synthesized cells                           23,638                      23,753
 Utilization (cells and SRAMs over core)     54.3%                       54.4%
-Power, workload                             71.8 mW (+0.48)             83.8 mW (+0.57)
+Power, workload                             71.8 mW (+0.48)             83.7 mW (+0.49)
 IR drop, block share                        0.085%                      0.103%
 Frames per second, workload                 450.7                       525.9
 Latency                                     8 cycles                    8 cycles
@@ -82,11 +86,15 @@ Coverage, lines and branches                98.9%, 98.0%                98.9%, 9
 Mutants, all and control                    93.3%, 95.0%                93.3%, 95.0%
 ==========================================  ==========================  ==========================
 
+A first release run at commit 9b51d34, with every spare flop of the 140 MHz grade on core_clk, passed both
+grades in the same way (32 checks each, 22 minutes 7 s), but that grade's power was 0.57 mW over release
+1.2's, against the 0.5 mW allowed. Its flops were moved for power (run record Spare cells, fault 7), and
+this run replaced it.
+
 What the release leaves out
 ---------------------------
 
-As in release 1.2: the density rules and the kit's extra DRC rules, which were not run on the spare
-layouts, the metal fill in sign-off's parasitics (our own estimate is in run record Spare cells), and 350
-compare points of the rtl check on random cycles. The release misses two of its own targets, power at
-140 MHz (0.57 mW over release 1.2's, against 0.5 mW) and the 130 µm aim for the spare flops; run record
-Spare cells gives both and what limits them, and lists what the spare stage left unchecked.
+As in release 1.2: the density rules and the kit's extra DRC rules (run apart, below), the metal fill in
+sign-off's parasitics (our own estimate is in run record Spare cells), and 350 compare points of the rtl
+check on random cycles. The spare flops miss the 130 µm aim; run record Spare cells gives the figures and
+what limits them, and lists what the spare stage left unchecked.

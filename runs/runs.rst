@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.3)
+     - 8af4d23
+     - sign-off PASS under the release bars, 32 checks each, every own check passed
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.132
+     - not read
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
    * - make signoff-140 SIGNOFF_BARS=--record, 28 spare flops on axi_clk, 140 MHz (Spare cells)
      - 661187e
      - sign-off PASS, 31 checks, every own check passed; power 83.69 mW (+0.49)

@@ -23,13 +23,16 @@ runs/layout_eco_140.png.
 
 ## Status
 
-Release 1.3 puts the spare cells into both grades' release 1.2 layouts by a scripted ECO stage and
-changes no function, pin or timing path (run record Spare cells). The figures below come from `make -j2
-signoff SIGNOFF_BARS=--record` at commit 543cd32 (120 MHz) and `make signoff-140 SIGNOFF_BARS=--record` at
-commit 661187e (140 MHz, after 28 of its spare flops were moved to axi_clk for power). Both ended `SIGNOFF
-PASS`, 31 checks, with the lock, the frozen check against release 1.2's layouts rebuilt from their commit
-and the rebuilt check of the views, and every project check passed on both layouts. The distance aim for
-the spare flops is missed and listed below. The released layouts are the spare layouts (`LAYOUT=spare`);
+This is release 1.3, commit 8af4d23, and both grades are signed off. It puts the spare cells into both
+grades' release 1.2 layouts by a scripted ECO stage and changes no function, pin or timing path (run
+record Spare cells). `make -j2 release` on a clean checkout of 8af4d23 took release 1.2's commit out of
+the repository, rebuilt its layouts by its own make and held them to their digests, put the spares in and
+built the views, in 25 minutes 51 s. The sign-off command gave `SIGNOFF PASS smiltene_eps: 32 passed` and
+`SIGNOFF PASS smiltene_eps_140: 32 passed` under the release bars, with the lock, the frozen check against
+release 1.2's layouts and every figure within the record in runs/signoff.csv, and the project's own checks
+passed on both layouts in the same run (run record Release 1.3). The figures below come from the record
+runs at 543cd32 (120 MHz) and 661187e (140 MHz), which built the same layouts. The distance aim for the
+spare flops is missed and listed below. The released layouts are the spare layouts (`LAYOUT=spare`);
 release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0 commit bcc313b.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
