@@ -219,7 +219,7 @@ Metal fill and density
 The LEF obstructs Metal1 to TopMetal1 over the whole block, except over each pin shape and its spacing on
 the pin's own layer, so the chip's fill cannot reach inside it. The block therefore carries its own fill on Metal1 to Metal5 and TopMetal1, in the fill datatype of each layer,
 inserted by the flow's fill stage from the rules in flow/fill.json. It carries no Activ, GatPoly or TopMetal2
-fill. The kit's density rules were run on release 1.0's final layout (run record Closure, section Density), and again on both grades' layouts of release 1.1 and of release 1.2, which failed the same two global rules and no other (run records Release 1.1 and Release 1.2). Release 1.2's Activ density is 30.41% (120 MHz) and 30.42% (140 MHz). The other densities below are release 1.0's.
+fill. The kit's density rules were run on release 1.0's final layout (run record Closure, section Density), and again on both grades' layouts of releases 1.1, 1.2 and 1.3, which failed the same two global rules and no other (run records Release 1.1, Release 1.2 and Release 1.3). Release 1.3's Activ density is 30.65% (120 MHz) and 30.67% (140 MHz), and its GatPoly density 18.5%. The other densities below are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +229,12 @@ fill. The kit's density rules were run on release 1.0's final layout (run record
      - Kit's global range
      - What the chip's fill must add
    * - Activ
-     - 30.4%
+     - 30.7%
      - 35 to 55%
-     - Activ elsewhere on the die, about 0.075 mm² more than 35% of the rest of the die would hold, so that
+     - Activ elsewhere on the die, about 0.071 mm² more than 35% of the rest of the die would hold, so that
        the die as a whole reaches 35%
    * - GatPoly
-     - 18.6%
+     - 18.5%
      - at least 15%
      - nothing
    * - Metal1 to Metal5

@@ -1255,10 +1255,10 @@ times that difference like any other skew.
 
 A spare flop draws power at every clock edge even with its inputs tied, about 5.9 µW on core_clk at
 140 MHz by sign-off's power per instance, and half that on axi_clk. With all 85 on core_clk the spares
-took 0.57 mW in the 140 MHz grade, over the 0.5 mW allowed, so there 28 flops take nets of axi_clk first
-(SPARE_AXI_FLOPS), the clusters nearest to them, and the spares take 0.49 mW. The axi_clk tree has room only
-by the AXI logic at the south edge, so those flops sit there. The 120 MHz grade's spares take 0.48 mW with
-every flop on core_clk.
+raised the 140 MHz grade's power by 0.57 mW, over the 0.5 mW allowed, so there 28 flops take nets of axi_clk first
+(SPARE_AXI_FLOPS), the clusters nearest to them, and the block's power then rises by 0.49 mW over release
+1.2's. The axi_clk tree has room only by the AXI logic at the south edge, so those flops sit there. The
+120 MHz grade's power rises by 0.48 mW with every flop on core_clk.
 
 The flop's clock is the free core_clk, core_clk behind the core gate, or the free axi_clk. Nets behind a
 register's clock gate, the SRAMs' clock nets and the axi_clk balancing chain are left alone. Each flop's clock

@@ -98,3 +98,20 @@ As in release 1.2: the density rules and the kit's extra DRC rules (run apart, b
 sign-off's parasitics (our own estimate is in run record Spare cells), and 350 compare points of the rtl
 check on random cycles. The spare flops miss the 130 µm aim; run record Spare cells gives the figures and
 what limits them, and lists what the spare stage left unchecked.
+
+Density and extra rules
+-----------------------
+
+The sign-off command's drc check was run again on both grades' layouts of the release run above, from a
+scratch configuration that differs from the project's only in ``[decks] extra_rules = true`` and
+``density = true`` (``signoff run ... --only drc``, each with its own output folder): 60 and 54 minutes.
+Every extra rule passed, and in both grades only the two global minimums failed, as on release 1.2's and
+1.1's layouts::
+
+    FAIL  drc          3 of 5 items passed
+          fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+Activ density is 30.65% (120 MHz) and 30.67% (140 MHz), up from 30.41% and 30.42% with the spares, against
+35%. TopMetal2 is empty and belongs to the chip. The integration notes (section Metal fill and density) say
+what the chip's fill must add.

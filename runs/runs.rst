@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - drc with the density rules and the kit's extra rules on the layouts of the run below, both grades (Release 1.3)
+     - 8af4d23
+     - drc only: every extra rule passed; AFil.g (Activ 30.65% / 30.67%) and TM2.c (TopMetal2 empty) failed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 global density rules
+     - 495,683 / 497,039
    * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.3)
      - 8af4d23
      - sign-off PASS under the release bars, 32 checks each, every own check passed

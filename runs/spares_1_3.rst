@@ -232,7 +232,8 @@ What failed or went unchecked
   times that.
 - The flow from RTL reaches a routed layout in both grades, with every SRAM on the core gate's own net and
   more lead than its window; that layout was checked by the spare check only, not signed off.
-- The density rules and the kit's extra DRC rules are not part of these runs; release 1.2's layouts failed
-  only AFil.g and TM2.c with them (run record Release 1.2).
+- The density rules and the kit's extra DRC rules are not part of these runs. A drc run of their own with
+  them on the release layouts failed only AFil.g (Activ 30.65% and 30.67%) and TM2.c (run record Release
+  1.3).
 - The netlist chain check leaves out every spare_* flop, chained or not, so after a metal-only change
   that chains a spare without renaming it, that check will count one flop too many and fail.

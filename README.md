@@ -78,11 +78,12 @@ release 1.2 is commit eb3b817, release 1.1 commit 12ce85c, release 1.0 commit bc
   its spare flops are on axi_clk, which has room only by the AXI logic at the south edge; the power bar
   has 13 uW to spare, and 5,182 logic cells of that grade are farther than 130 um from a spare flop (420
   with every flop on core_clk). Run record Spare cells gives the figures.
-- The kit's density rules still fail two global minimums on the block alone: Activ (30.41% and 30.42%
-  on release 1.2's layouts, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block
-  carries its own fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must
-  add. The density rules and the kit's extra DRC rules are not part of the signed-off runs and were not
-  run on the spare layouts; release 1.2's layouts failed only these two with them (runs/release_1_2.rst).
+- The kit's density rules still fail two global minimums on the block alone: Activ (30.65% and 30.67%
+  on the spare layouts, against 35%) and TopMetal2 at 0%, which belongs to the chip. The block carries its
+  own fill on Metal1 to TopMetal1, and the integration notes say what the chip's fill must add. The
+  density rules and the kit's extra DRC rules are not part of the signed-off runs. A drc run of their own
+  with them on both grades' layouts of the release run at 8af4d23 failed these two rules and nothing else
+  (runs/release_1_3.rst).
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files, the flow's own
   extraction with the fill and sign-off's corner factors (make fill-report), the spare layouts keep
   +0.910 ns of setup and +0.117 ns of hold (120 MHz) and +0.254 ns and +0.134 ns (140 MHz), an estimate
