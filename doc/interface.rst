@@ -4,8 +4,8 @@ Smiltene-EPS Interface
 
 Smiltene-EPS takes a stream of 8-bit pixels from the scan converter and gives the smoothed image to the display
 compositor as a second stream, one pixel per core clock in each direction. An AXI4-Lite slave holds the line
-length, the number of lines per frame, the gain and a status register. This document gives what is seen at
-the ports and registers, fully enough to verify the block from. How each output value is computed is given in
+length, the number of lines per frame, the gain, the bypass and hold bits and a status register. This document
+gives what is seen at the ports and registers, fully enough to verify the block from. How each output value is computed is given in
 Smiltene-EPS Specification, section Filter.
 
 
@@ -300,6 +300,13 @@ Registers
      - 0
      - 0
      - bit 0 BYPASS: 1 passes each frame through unchanged; bits 31:1 read 0 and ignore writes
+   * - 0x18
+     - HOLD
+     - R/W
+     - 0
+     - 0
+     - bit 0 HOLD: 1 makes a start of frame keep the settings of the frame before; bits 31:1 read 0 and
+       are written 0
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -349,10 +356,16 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
   ignored, so a write with wstrb[0] = 0 is answered OKAY and clears nothing.
 - A CONTROL write takes wdata[0] into BYPASS if wstrb[0] is 1, and is answered OKAY whatever the strobes. With
   wstrb[0] = 0 it changes nothing. A CONTROL read returns BYPASS in bit 0 and 0 above, with OKAY.
-- Offsets 0x14 to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered SLVERR and has no
-  effect.
+- A HOLD write takes wdata[0] into HOLD if wstrb[0] is 1, and is answered OKAY whatever the strobes. With
+  wstrb[0] = 0 it changes nothing. A HOLD read returns HOLD in bit 0 and 0 above, with OKAY. Bits 31:1 may gain
+  a meaning in a later release, so software writes them 0.
+- Offset 0x14 and offsets 0x1C to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered
+  SLVERR and has no effect.
 - Change from release 1.1: offset 0x10 was not mapped there, and a read or write of it was answered SLVERR. From
   release 1.2 it is CONTROL and is answered OKAY. Software that probed 0x10 for an error must take 0x14.
+- Change from release 1.3: offset 0x18 was not mapped there, and a read or write of it was answered SLVERR. From
+  release 1.4 it is HOLD and is answered OKAY. Offset 0x14 stays unmapped, and CONTROL's bits are unchanged, so
+  software of release 1.3 that writes CONTROL = 0xFFFFFFFF still sets only BYPASS.
 - rdata and rresp are defined while rvalid is 1, and bresp while bvalid is 1.
 
 A write changes its register at the handshake edge, so a read with a later handshake returns the new value.
@@ -391,7 +404,44 @@ the first whose start of frame is transferred after T2, unless a start of frame 
 Two writes are at least three axi_clk cycles apart, so that window is the core edges T1 + 1 to T2, and
 a frame that starts in it takes the new value of the first register written and the old value of the second,
 as the table gives for each register. A master that must switch both at one frame writes them while no start of
-frame can come, such as in the blanking after a frame's last line, or writes them during the frame before.
+frame can come, such as in the blanking after a frame's last line, or puts them between two writes of HOLD.
+
+Frame settings hold
+-------------------
+
+HOLD lets a master change several settings at one frame without timing its writes to the stream. While HOLD
+is 1, an accepted start of frame keeps the copies of LINE_LENGTH, FRAME_LINES, GAIN and BYPASS that the frame
+before used, and the new frame runs with them exactly as that frame did. The registers themselves change at their
+writes as usual and read back the new values. HOLD is read at the edge that transfers the start of frame, by
+the same rule as GAIN and BYPASS: a HOLD write with its handshake at T reaches the core at T + 1.
+
+A preset change is three or more writes:
+
+1. HOLD = 1, handshake at T1.
+2. The registers to change, CONTROL among them, in any order.
+3. HOLD = 0, handshake at T3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start of frame transferred at core edge
+     - The frame takes
+   * - T1 or earlier
+     - the registers as they stand at that edge, as without HOLD
+   * - T1 + 1 to T3
+     - the copies of the frame before, whatever was written in between
+   * - T3 + 1 or later
+     - the registers, so every value written in step 2 applies from this frame on
+
+A start of frame at T1 itself sees HOLD at 0 and copies the registers, which step 2 has not changed yet. One at
+T3 itself still sees HOLD at 1 and keeps the copies. The last register write of step 2 and the HOLD = 0 write
+are at least three axi_clk cycles apart, like any two writes, so no start of frame can take some of the new
+values and not others. A frame in progress is never changed by HOLD, since HOLD acts only at a start of frame.
+
+The first start of frame after a core reset copies the registers whatever HOLD is, because the core reset clears
+the copies. An AXI reset alone clears HOLD and the registers at one time, so a start of frame at that time sees either
+HOLD still at 1 and keeps the copies whole, or HOLD at 0 and copies the reset values (512, 512, 0x10,
+BYPASS 0), never a mix. A core reset alone leaves HOLD as it is.
 
 BUSY reads 1 in a read whose handshake edge follows the transfer of an accepted start of frame. It reads 0 from
 the edge after the one that transfers the frame's last output pixel, if no new frame has started by then. A
@@ -451,15 +501,24 @@ Requests that meet
      - That frame takes the new BYPASS, in either phase of the pixel stream. One transferred at T takes the old
        value.
    * - A start of frame while the AXI domain is in reset
-     - The frame copies the reset values (512, 512, 0x10, BYPASS 0), and is smoothed.
+     - The frame copies the reset values (512, 512, 0x10, BYPASS 0), and is smoothed. HOLD is 0 in reset.
+   * - A HOLD write and a start of frame at one edge T
+     - The start of frame sees the old HOLD. At T + 1 it sees the new one.
+   * - A register write and a start of frame at one edge while HOLD is 1
+     - The start of frame keeps the copies of the frame before, as at any edge while HOLD is 1.
+   * - A register write and the HOLD = 0 write at neighbouring handshakes (three axi_clk cycles apart)
+     - A start of frame between them keeps the copies. The first after the HOLD = 0 handshake takes both.
+   * - A start of frame while HOLD is 1 and LINE_LENGTH has been written with a new value
+     - The frame keeps the old line length for every line, its first pixel and tlast check included.
    * - A STATUS access while the core alone is in reset
      - Answered SLVERR with rdata 0, and changes nothing. A write then clears nothing, now or after the reset.
-   * - A LINE_LENGTH, FRAME_LINES, GAIN or CONTROL access while the core alone is in reset
+   * - A LINE_LENGTH, FRAME_LINES, GAIN, CONTROL or HOLD access while the core alone is in reset
      - Answered as usual.
    * - An AXI reset during a transfer (port first sampled low at edge n, section Resets)
      - A transfer whose handshake comes at edge n + 1 or later is lost without a response. A write with its
        handshake at edge n or earlier took effect, a STATUS clear included, and its response reaches the
-       master only if bready is 1 at edge n + 1. The reset then restores LINE_LENGTH, FRAME_LINES, GAIN and CONTROL.
+       master only if bready is 1 at edge n + 1. The reset then restores LINE_LENGTH, FRAME_LINES, GAIN, CONTROL
+       and HOLD.
 
 
 Resets
@@ -501,8 +560,9 @@ Core reset alone
 - The pixel input is ignored, and m_axis_tvalid, tdata, tuser and tlast are 0.
 - The frame in progress is abandoned, and its outputs still in the pipeline are lost.
 - The STATUS flags and BUSY are 0, and a STATUS access is answered SLVERR.
-- LINE_LENGTH, FRAME_LINES, GAIN and CONTROL keep their values and answer as usual.
+- LINE_LENGTH, FRAME_LINES, GAIN, CONTROL and HOLD keep their values and answer as usual.
 - A bypassed frame in progress is abandoned like any other. The next frame copies BYPASS afresh.
+- The first start of frame after the reset copies the registers, even with HOLD at 1.
 - After the reset no frame is open. The block waits for the next start of frame and drops other pixels
   (UNFRAMED).
 
@@ -510,10 +570,12 @@ AXI reset alone
 ---------------
 
 - awready, wready, bvalid, arready and rvalid are 0, and no transfer is accepted.
-- LINE_LENGTH, FRAME_LINES, GAIN and CONTROL return to 512, 512, 0x10 and 0, and the clear toggle and mask to 0.
+- LINE_LENGTH, FRAME_LINES, GAIN, CONTROL and HOLD return to 512, 512, 0x10, 0 and 0, and the clear toggle and
+  mask to 0.
 - The frame in progress goes on with its copies, its gain and its BYPASS setting, so a bypassed frame stays
   bypassed to its last pixel, and the STATUS flags are kept. The next frame is smoothed unless CONTROL is
-  written again before its start of frame.
+  written again before its start of frame. With HOLD cleared, that frame copies the registers even if HOLD was 1
+  before the reset.
 
 Both resets together do both of these.
 
@@ -551,3 +613,9 @@ First access after a reset
      - CONTROL write or read at the first axi_clk edge after the core's edge m + 2
      - Answered OKAY as usual, since the AXI domain was not reset. BYPASS is kept, and the first frame after the
        reset takes it.
+   * - AXI reset
+     - HOLD write or read
+     - As any write or read: a write takes effect at edge m + 3, and a read returns HOLD 0, with OKAY.
+   * - core reset
+     - HOLD write or read at the first axi_clk edge after the core's edge m + 2
+     - Answered OKAY, and HOLD is kept. The first frame after the reset copies the registers whatever HOLD is.

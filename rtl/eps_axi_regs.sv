@@ -4,9 +4,10 @@
 // flop. LINE_LENGTH, FRAME_LINES and GAIN each sit behind their own clock gate, which opens only for
 // an accepted write with a legal field. A STATUS write stores the clear mask and inverts the clear
 // toggle that the core watches, and STATUS answers SLVERR while the core alone is in reset. CONTROL
-// holds one bit, BYPASS, in a flop with a hold multiplexer on the free-running clock: a clock gate of
-// its own would add a cell to the clock tree, which the layout change that brought CONTROL keeps as it
-// was.
+// holds one bit, BYPASS, and HOLD one bit, HOLD, each in a flop with a hold multiplexer on the
+// free-running clock: a clock gate of their own would add a cell to the clock tree, which the layout
+// changes that brought them keep as it was. HOLD also must take every write, which a flop behind another
+// register's gate would miss.
 module eps_axi_regs (
   input  logic        clk,
   input  logic        reset_n,
@@ -41,6 +42,7 @@ module eps_axi_regs (
   output logic [10:0] frame_lines,
   output logic [5:0]  gain,
   output logic        bypass,
+  output logic        hold,
   output logic        clear_toggle,
   output logic [5:0]  clear_mask,
   input  logic [5:0]  status_flags,
@@ -55,6 +57,7 @@ module eps_axi_regs (
   localparam logic [5:0] GAIN_INDEX = 6'd2;
   localparam logic [5:0] STATUS_INDEX = 6'd3;
   localparam logic [5:0] CONTROL_INDEX = 6'd4;
+  localparam logic [5:0] HOLD_INDEX = 6'd6;
 
   // write handshake
   logic write_ready;
@@ -89,6 +92,7 @@ module eps_axi_regs (
   logic       gain_write;
   logic       status_write;
   logic       control_write;
+  logic       hold_write;
   logic       write_error;
 
   assign write_index = s_axi_awaddr[7:2];
@@ -97,6 +101,7 @@ module eps_axi_regs (
   assign gain_write = write_accept && write_index == GAIN_INDEX;
   assign status_write = write_accept && write_index == STATUS_INDEX && core_reset_n;
   assign control_write = write_accept && write_index == CONTROL_INDEX && s_axi_wstrb[0];
+  assign hold_write = write_accept && write_index == HOLD_INDEX && s_axi_wstrb[0];
 
   always_comb begin
     unique case (write_index)
@@ -105,6 +110,7 @@ module eps_axi_regs (
       GAIN_INDEX: write_error = 1'b0;
       STATUS_INDEX: write_error = !core_reset_n;
       CONTROL_INDEX: write_error = 1'b0;
+      HOLD_INDEX: write_error = 1'b0;
       default: write_error = 1'b1;
     endcase
   end
@@ -195,6 +201,15 @@ module eps_axi_regs (
     end
   end
 
+  // HOLD, on the same reset as the registers that the core copies
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      hold <= 1'b0;
+    end else if (hold_write) begin
+      hold <= s_axi_wdata[0];
+    end
+  end
+
   // STATUS clear request
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -232,6 +247,7 @@ module eps_axi_regs (
         end
       end
       CONTROL_INDEX: read_value = 32'(bypass);
+      HOLD_INDEX: read_value = 32'(hold);
       default: read_error = 1'b1;
     endcase
   end

@@ -22,6 +22,7 @@ module eps_framer
   input  logic [10:0] frame_lines,
   input  logic [5:0]  gain,
   input  logic        bypass,
+  input  logic        hold,
 
   // line-buffer read for the next edge
   output logic        read_enable,
@@ -76,6 +77,7 @@ module eps_framer
   logic [10:0] frame_lines_shadow;
   logic [5:0]  gain_shadow;
   logic        bypass_shadow;
+  logic        settings_copied;
 
   // slot at E0
   slot_t       slot_kind;
@@ -103,7 +105,6 @@ module eps_framer
   assign in_border = column >= line_length_shadow;
   assign flush_reads_next = last_border | (!in_border && !last_pixel);
   assign rows_clamped = (row > 11'd8) ? 4'd8 : row[3:0];
-  assign single_column_frame = line_length == 10'd1;
 
   // input classification
   logic accepted;
@@ -113,6 +114,14 @@ module eps_framer
   assign accepted = s_axis_tvalid;
   assign start = s_axis_tvalid & s_axis_tuser;
   assign pixel = s_axis_tvalid & !s_axis_tuser;
+
+  // Settings of a new frame. A start of frame keeps the copies of the frame before while HOLD is 1, except
+  // the first one after a reset, which has no copies to keep. A kept line length also decides a
+  // single-pixel line.
+  logic settings_load;
+
+  assign settings_load = start & !(hold & settings_copied);
+  assign single_column_frame = settings_load ? line_length == 10'd1 : line_length_shadow == 10'd1;
 
   // next state
   state_t      state_next;
@@ -221,6 +230,7 @@ module eps_framer
       frame_lines_shadow <= '0;
       gain_shadow <= '0;
       bypass_shadow <= 1'b0;
+      settings_copied <= 1'b0;
       slot_kind <= SLOT_NONE;
       slot_column <= '0;
       slot_rows <= '0;
@@ -232,11 +242,14 @@ module eps_framer
       column <= column_next;
       row <= row_next;
       read_enable <= read_enable_next;
-      if (start) begin
+      if (settings_load) begin
         line_length_shadow <= line_length;
         frame_lines_shadow <= frame_lines;
         gain_shadow <= gain;
         bypass_shadow <= bypass;
+      end
+      if (start) begin
+        settings_copied <= 1'b1;
       end
       slot_kind <= slot_kind_next;
       slot_column <= start ? 10'd0 : column;

@@ -72,6 +72,7 @@ module smiltene_eps (
   logic [10:0] frame_lines;
   logic [5:0]  gain;
   logic        bypass;
+  logic        hold;
   logic        clear_toggle;
   logic [5:0]  clear_mask;
   logic [5:0]  status_flags;
@@ -103,6 +104,7 @@ module smiltene_eps (
     .frame_lines   (frame_lines),
     .gain          (gain),
     .bypass        (bypass),
+    .hold          (hold),
     .clear_toggle  (clear_toggle),
     .clear_mask    (clear_mask),
     .status_flags  (status_flags),
@@ -138,6 +140,7 @@ module smiltene_eps (
     .frame_lines    (frame_lines),
     .gain           (gain),
     .bypass         (bypass),
+    .hold           (hold),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .write_enable   (write_enable),
