@@ -36,10 +36,27 @@ foreach line [split $messages "\n"] {
 # Inputs without an input delay are not listed, because the asynchronous
 # resets are bounded by a maximum delay alone. The timer counts the first
 # synchroniser stages behind them as unconstrained all the same, so an
-# endpoint that a path exception bounds is let through. Spare cells
-# (spare_*) are outside the function, so their endpoints are let through by
-# name and counted. With their inputs on tie-low cells the timer takes them
-# as constants and lists none, but a spare input left open is listed.
+# endpoint that a path exception bounds is let through. Unused spare cells
+# (spare_*, a flop among them only with its D on a tie net or open) are
+# outside the function, so their endpoints are let through by name and
+# counted. With their inputs on tie-low cells the timer takes them as
+# constants and lists none, but a spare input left open is listed. A spare
+# flop in use is checked as any other flop.
+proc unused_spare { inst } {
+  if { $inst == "NULL" } {
+    return 0
+  }
+  set data [$inst findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    return 1
+  }
+  foreach iterm [[$data getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} } {
+      return 1
+    }
+  }
+  return 0
+}
 utl::redirectStringBegin
 if { $placed } {
   check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
@@ -61,7 +78,7 @@ foreach line [split $messages "\n"] {
     set pin [get_pins -quiet $endpoint]
     if { $pin != "" } {
       set cell [get_full_name [get_cells -of_objects $pin]]
-      if { [string match spare_* $cell] } {
+      if { [string match spare_* $cell] && [unused_spare [[ord::get_db_block] findInst $cell]] } {
         incr spare_endpoints
         dict incr spare_cells $cell
         continue
@@ -79,8 +96,19 @@ foreach line [split $messages "\n"] {
 }
 
 if { $placed } {
-  set spares [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_*]]
-  puts "$spare_endpoints unconstrained endpoints of [dict size $spare_cells] spare cells (spare_*) passed by name, of $spares spare cells in the layout"
+  set spares 0
+  set used_spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] } {
+      incr spares
+      if { [[$inst getMaster] findMTerm D] != "NULL" && ![unused_spare $inst] } {
+        incr used_spares
+      }
+    }
+  }
+  puts "$spare_endpoints unconstrained endpoints of [dict size $spare_cells] unused spare cells (spare_*) passed by\
+    name, of $spares spare cells in the layout"
+  puts "$used_spares spare flops in use (D on a logic net) checked as any other flop, not passed by name"
 }
 
 # Legal placement, macros included

@@ -431,36 +431,59 @@ if { $lengths != {} && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*
 }
 
 # Spare flops
-# Spare cells (spare_*) are outside the function and outside full scan, with their scan pins tied low
-# and their outputs open, so their flops are left out of the counts below by name. A spare flop that is
-# found on a chain is counted as any other.
+# An unused spare flop (spare_*, with its D on a tie net or open) is outside full scan, so it is left out
+# of the counts below by name. A spare flop in use, or one found on a chain, is counted as any other.
+proc tie_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi} } {
+      return 1
+    }
+  }
+  return 0
+}
+proc unused_spare { inst } {
+  if { ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  set data [$inst findITerm D]
+  return [expr { $data == "NULL" || [$data getNet] == "NULL" || [tie_net [$data getNet]] }]
+}
 set spares 0
+set used_spares 0
 set functional {}
 foreach inst $scan_cells {
-  if { [string match spare_* [$inst getName]] && ![dict exists $chained $inst] } {
+  if { [unused_spare $inst] && ![dict exists $chained $inst] } {
     incr spares
   } else {
     lappend functional $inst
+    if { [string match spare_* [$inst getName]] } {
+      incr used_spares
+    }
   }
 }
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master findMTerm CLK] != "NULL" && [$master findMTerm Q] != "NULL" && ![is_scan_cell $inst] } {
-    if { [string match spare_* [$inst getName]] } {
+    if { [unused_spare $inst] } {
       incr spares
     } else {
       incr plain
+      if { [string match spare_* [$inst getName]] } {
+        incr used_spares
+      }
     }
   }
 }
-pass "$spares spare flops left out of the chain trace, by name"
+pass "$spares unused spare flops (D on a tie net or open) left out of the chain trace, by name, and\
+  $used_spares spare flops in use counted as scan flops"
 
-set unchained [llength [lmap inst $functional {expr { [dict exists $chained $inst] ? [continue] : $inst }}]]
-if { $unchained == 0 } {
+set unchained [lmap inst $functional {expr { [dict exists $chained $inst] ? [continue] : [$inst getName] }}]
+if { [llength $unchained] == 0 } {
   pass "every one of [llength $functional] scan flops is in a chain"
 } else {
-  fail "$unchained of [llength $functional] scan flops are in no chain"
+  fail "[llength $unchained] of [llength $functional] scan flops are in no chain, such as\
+    [join [lrange $unchained 0 4] {, }]"
 }
 if { $plain == 0 } {
   pass "no flop without scan"

@@ -6,7 +6,8 @@ import argparse
 import re
 import sys
 
-from scan_chain_order import TraceError, add_cell_options, is_spare, load, matches, plain_name, reference
+from scan_chain_order import (Chains, TraceError, add_cell_options, load, matches, plain_name, reference,
+                              spare_counts)
 
 LOAD = re.compile(r"^load: (\d+) flops in (\d+) patterns, (\d+) differ")
 CAPTURE = re.compile(r"^capture: (\d+) next states changed, (\d+) unknown and masked, (\d+) flops differ")
@@ -319,9 +320,13 @@ def main():
     except (OSError, TraceError) as error:
         print(f"CHECK FAIL: {error}")
         return 2
+
+    # Unused spare flops are left out of the count as the chain trace sorts them. The trace's own problems
+    # stopped the run already, when the chain order was written.
+    chains = Chains(netlist, args)
+    chains.trace_all()
     scan_flops = sum(1 for name, (cell, _) in netlist.instances.items()
-                     if matches(cell, args.scan_cells) and not is_spare(name, args))
-    spares = sum(1 for name, (cell, _) in netlist.instances.items() if is_flop(cell, args) and is_spare(name, args))
+                     if matches(cell, args.scan_cells) and name not in chains.spares)
 
     problems = []
     if found["closing"] is None or found["last"] not in CLOSING:
@@ -345,7 +350,7 @@ def main():
     print(f"{'capture':<8} {flops * patterns - masked:>9} {capture_errors:>7}")
     print(f"{'unload':<8} {compared:>9} {unload_errors:>7}")
     print(f"{patterns} patterns, {changed} next states changed, {masked} masked as unknown")
-    print(f"{spares} spare flops ({args.spares}) left out by name")
+    print(spare_counts(chains))
     enable_lines, enable_problems = judge_enables(netlist, found, patterns, args)
     for text in enable_lines:
         print(text)

@@ -2,34 +2,31 @@
 """Checks the chain lengths of a scan shift run against the netlist's scan flops and the flow's report."""
 
 import argparse
-import fnmatch
 import re
 import sys
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+from scan_chain_order import Chains, TraceError, add_cell_options, load, matches, spare_counts
+
 MEASURED = re.compile(r"^CHAIN (\d+) LENGTH (\d+)$")
 BROKEN = re.compile(r"^CHAIN (\d+) (BROKEN|INVERTED)")
 REPORTED = re.compile(r"Chain (\d+): (\d+) flops")
 SHOWN = 5
 
 
-def netlist_cells(path, scan_pattern, plain_pattern, spare_pattern):
-    """Scan flops and flops without scan, apart from spare flops, which are on no chain and only counted."""
-    scan, plain, spares = 0, [], 0
-    with open(path) as handle:
-        for text in handle:
-            match = INSTANCE.match(text)
-            if not match:
-                continue
-            cell, name = match.groups()
-            flop = fnmatch.fnmatchcase(cell, scan_pattern) or fnmatch.fnmatchcase(cell, plain_pattern)
-            if flop and fnmatch.fnmatchcase(name.lstrip("\\"), spare_pattern):
-                spares += 1
-            elif fnmatch.fnmatchcase(cell, scan_pattern):
-                scan += 1
-            elif fnmatch.fnmatchcase(cell, plain_pattern):
-                plain.append(name)
-    return scan, plain, spares
+def netlist_cells(args):
+    """Scan flops and flops without scan, apart from the unused spare flops, which the chain trace sorts out
+    and which are only counted. A spare flop in use, or one on a chain, counts as any other flop."""
+    chains = Chains(load(args), args)
+    unchained = [text for text in chains.trace_all() if "are on no chain" in text]
+    scan, plain = 0, []
+    for name, (cell, _) in chains.netlist.instances.items():
+        if name in chains.spares:
+            continue
+        if matches(cell, args.scan_cells):
+            scan += 1
+        elif matches(cell, args.plain_flops):
+            plain.append(name)
+    return scan, plain, chains, unchained
 
 
 def read_log(path):
@@ -64,16 +61,13 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("log", nargs="?", help="log of the scan shift run")
     parser.add_argument("--count", action="store_true", help="print the number of scan flops and stop")
-    parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--scan-cells", default="sg13g2_sdf*", help="cell names of scan flops")
-    parser.add_argument("--plain-flops", default="sg13g2_df*", help="cell names of flops without scan")
-    parser.add_argument("--spares", default="spare_*", help="instance names of spare cells, which are on no chain")
     parser.add_argument("--chain-report", action="append", default=[],
                         help="a flow log with 'Chain N: M flops' lines, once for each log")
+    add_cell_options(parser)
     args = parser.parse_args()
 
     try:
-        scan, plain, spares = netlist_cells(args.netlist, args.scan_cells, args.plain_flops, args.spares)
+        scan, plain, chains, unchained = netlist_cells(args)
         if args.count:
             print(scan)
             return 0 if scan > 0 else 1
@@ -81,11 +75,15 @@ def main():
             parser.error("a log is needed unless --count is given")
         measured, broken, done = read_log(args.log)
         reported = read_reports(args.chain_report)
-    except OSError as error:
-        print(f"CHECK FAIL: {error}")
+    except (OSError, TraceError) as error:
+        print(f"CHECK FAIL: {error}", file=sys.stderr if args.count else sys.stdout)
         return 2
 
     problems = []
+    # A chain that does not trace leaves a spare flop on it unsorted.
+    if chains.spares or chains.used_spares:
+        for chain in chains.untraced:
+            problems.append(f"chain {chain} does not trace in the netlist, so the spare flops can't be sorted")
     if done is None:
         problems.append("the run did not finish: no closing line in its log")
     if plain:
@@ -105,10 +103,11 @@ def main():
             problems.append(f"chain {chain} shifts through {length} flops, the flow reports {report}")
 
     total = sum(measured.values())
-    print(f"{spares} spare flops ({args.spares}) left out by name")
+    print(spare_counts(chains))
     print(f"scan flops: {scan} in the netlist, {total} on the measured chains")
     if len(measured) == args.chains and total != scan:
-        problems.append(f"the chains hold {total} flops, the netlist {scan}")
+        found = "".join(f"; by the netlist's trace, {text}" for text in unchained)
+        problems.append(f"the chains hold {total} flops, the netlist {scan}{found}")
     if not args.chain_report:
         print("no chain report given, so the lengths were not compared with the flow's")
 

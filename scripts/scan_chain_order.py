@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Traces the scan chains of a flat netlist and writes their order as an include for the capture bench, or
-writes copies of the netlist and its DEF with one flop taken off its chain, on which the scan checks must fail."""
+writes copies of the netlist and its DEF with one functional flop, and one spare flop in use, taken off its
+chain, on which the scan checks must fail."""
 
 import argparse
 import fnmatch
@@ -36,6 +37,34 @@ def matches(cell, patterns):
 
 def is_spare(instance, args):
     return matches(plain_name(instance), args.spares)
+
+
+def on_tie(netlist, net, args):
+    """Whether a net is driven by a tie cell, through any assigns."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        if driver[0] == "pin":
+            return matches(netlist.instances[driver[1]][0], args.tie_cells)
+        net = driver[1]
+    return False
+
+
+def is_unused_spare(netlist, instance, args):
+    """A spare flop is unused while its D is on a tie net or open. A D on a constant counts as in use, so that
+    such a flop must be on a chain."""
+    if not is_spare(instance, args):
+        return False
+    bits = netlist.instances[instance][1].get("D")
+    return not bits or on_tie(netlist, bits[0], args)
+
+
+def spare_counts(chains):
+    return (f"{len(chains.spares)} unused spare flops ({chains.args.spares}, D on a tie net or open) left out "
+            f"by name, {len(chains.used_spares)} spare flops in use counted as scan flops")
 
 
 def read_models(paths):
@@ -269,7 +298,9 @@ class Chains:
         self.args = args
         self.chains = []
         self.clock_of = {}
+        self.untraced = []
         self.spares = []
+        self.used_spares = []
 
     def is_flop(self, cell):
         return matches(cell, self.args.scan_cells) or matches(cell, self.args.plain_flops)
@@ -370,6 +401,7 @@ class Chains:
             except TraceError as error:
                 problems.append(str(error))
                 self.chains.append([])
+                self.untraced.append(chain)
         on_chain = {}
         for chain, elements in enumerate(self.chains):
             for element in elements:
@@ -379,13 +411,19 @@ class Chains:
                 on_chain[element["instance"]] = chain
                 if element["kind"] == "flop":
                     element["clock"], element["gates"] = self.clock_root(element["instance"], "CLK")
+
+        # Unused spare flops are outside full scan, so they are left out by name. A spare flop in use, or one
+        # found on a chain, is a scan flop like any other.
+        spares = sorted(name for name, (cell, _) in self.netlist.instances.items()
+                        if self.is_flop(cell) and is_spare(name, self.args))
+        self.spares = [name for name in spares if name not in on_chain
+                       and is_unused_spare(self.netlist, name, self.args)]
+        self.used_spares = [name for name in spares if name not in self.spares]
         for kind, role in (("flops", self.is_flop), ("latches", self.is_latch)):
             missing = sorted(name for name, (cell, _) in self.netlist.instances.items()
                              if role(cell) and name not in on_chain)
-            # Spare flops are outside full scan, with their scan pins tied low, so they are left out by name.
             if kind == "flops":
-                self.spares = [name for name in missing if is_spare(name, self.args)]
-                missing = [name for name in missing if not is_spare(name, self.args)]
+                missing = [name for name in missing if name not in self.spares]
             if missing:
                 problems.append(f"{len(missing)} {kind} are on no chain, such as {', '.join(missing[:SHOWN])}")
         return problems
@@ -667,6 +705,18 @@ def edit_def(path, changes):
     return lines
 
 
+def choose_spare(netlist, chains, args):
+    """A spare flop in use on a chain with a flop or latch after it, and that element's scan input pin."""
+    for chain, elements in enumerate(chains.chains):
+        for index, element in enumerate(elements[:-1]):
+            flop = element["instance"]
+            if element["kind"] != "flop" or not is_spare(flop, args) or is_unused_spare(netlist, flop, args):
+                continue
+            following = elements[index + 1]
+            return chain, index, flop, following["instance"], "SCD" if following["kind"] == "flop" else "D"
+    return None
+
+
 def write_copies(netlist, chains, args):
     chain, index, flop, following = choose_flop(netlist, chains, args)
     positions = read_def_positions(args.def_file)
@@ -680,6 +730,28 @@ def write_copies(netlist, chains, args):
         "off_chain": [(following, "SCD", own, link), (flop, "SCD", link, low)],
         "open_data": [(flop, "D", data, None)],
     }
+    unchained = {"off_chain": flop}
+    print(f"flop {plain_name(flop)}, chain {chain}, element {index}, on tie-low net {low} of {tie}")
+    print(f"off_chain: {plain_name(following)} SCD takes {link} from the flop's SCD, which takes {low}")
+    print(f"open_data: the flop's D is taken off {data} and left open")
+
+    # Spare flop in use
+    # A spare with its D open counts as unused, and its endpoints pass the setup check by name, so the setup
+    # copy leaves the spare's SCD open instead and keeps its D.
+    spare = choose_spare(netlist, chains, args)
+    if spare is not None:
+        chain, index, flop, following, pin = spare
+        tie, low = choose_tie(netlist, flop, positions, args)
+        link = netlist.net_of(flop, "SCD")
+        after = netlist.net_of(following, pin)
+        copies["spare_off_chain"] = [(following, pin, after, link), (flop, "SCD", link, low)]
+        copies["spare_open_scan"] = [(flop, "SCD", link, None)]
+        unchained["spare_off_chain"] = flop
+        print(f"spare flop {plain_name(flop)}, in use with D on {netlist.net_of(flop, 'D')}, chain {chain}, "
+              f"element {index}, on tie-low net {low} of {tie}")
+        print(f"spare_off_chain: {plain_name(following)} {pin} takes {link} from the spare's SCD, which takes {low}")
+        print(f"spare_open_scan: the spare's SCD is taken off {link} and left open")
+
     pathlib.Path(args.unchain).mkdir(parents=True, exist_ok=True)
     for name, changes in copies.items():
         moves = [(instance, pin, new) for instance, pin, _, new in changes]
@@ -687,17 +759,20 @@ def write_copies(netlist, chains, args):
             handle.write(edit_verilog(args.netlist, netlist, moves))
         with open(f"{args.unchain}/{name}.def", "w") as handle:
             handle.writelines(edit_def(args.def_file, changes))
-    print(f"flop {plain_name(flop)}, chain {chain}, element {index}, on tie-low net {low} of {tie}")
-    print(f"off_chain: {plain_name(following)} SCD takes {link} from the flop's SCD, which takes {low}")
-    print(f"open_data: the flop's D is taken off {data} and left open")
 
-    # The copy must trace with this flop alone off its chain.
-    copy = Chains(Netlist(f"{args.unchain}/off_chain.v", netlist.cells, args.top), args)
-    problems = copy.trace_all()
-    wanted = [f"1 flops are on no chain, such as {flop}"]
-    if problems != wanted:
-        raise TraceError(f"off_chain.v traces with {problems or 'no problem'}, not with {wanted[0]}")
-    print(f"copies written to {args.unchain}: off_chain.v, off_chain.def, open_data.v, open_data.def")
+    # Each copy off its chain must trace with its flop alone off its chain.
+    for name, instance in unchained.items():
+        copy = Chains(Netlist(f"{args.unchain}/{name}.v", netlist.cells, args.top), args)
+        problems = copy.trace_all()
+        wanted = [f"1 flops are on no chain, such as {instance}"]
+        if problems != wanted:
+            raise TraceError(f"{name}.v traces with {problems or 'no problem'}, not with {wanted[0]}")
+    print(f"copies written to {args.unchain}: " + ", ".join(f"{name}.v, {name}.def" for name in copies))
+    if spare is None:
+        print(f"CHECK FAIL: no spare flop in use has a flop or latch after it on a chain of {args.netlist}, so the "
+              f"copies with a used spare off its chain (spare_off_chain, spare_open_scan) can't be made")
+        return 3
+    return 0
 
 
 def add_cell_options(parser):
@@ -713,7 +788,9 @@ def add_cell_options(parser):
     parser.add_argument("--lockup-latches", default="sg13g2_dll*,sg13g2_dlh*")
     parser.add_argument("--clock-gates", default="sg13g2_*lgcp*")
     parser.add_argument("--macro-prefix", default="RM_")
-    parser.add_argument("--spares", default="spare_*", help="instance names of spare cells, which are on no chain")
+    parser.add_argument("--spares", default="spare_*", help="instance names of spare cells")
+    parser.add_argument("--tie-cells", default="sg13g2_tielo,sg13g2_tiehi",
+                        help="cells that drive tie nets; a spare flop with its D on one, or open, is unused")
 
 
 def load(args):
@@ -732,7 +809,9 @@ def main():
                         help="shift every chain's order by this many places, for the bad run")
     parser.add_argument("--unchain", metavar="FOLDER",
                         help="write into FOLDER copies of the netlist and of --def with one flop off its chain "
-                             "(off_chain), and with its D open (open_data), and stop")
+                             "(off_chain), and with its D open (open_data), and the same for a spare flop in use "
+                             "(spare_off_chain, and spare_open_scan with its SCD open), and stop; exit 3 if no "
+                             "spare flop is in use")
     parser.add_argument("--def", dest="def_file", help="the netlist's layout, for --unchain")
     parser.add_argument("--tie-low", default="sg13g2_tielo", help="cells whose output ties a pin low")
     parser.add_argument("--fanout-limit", type=int, default=8)
@@ -748,15 +827,14 @@ def main():
         chains = Chains(netlist, args)
         problems = chains.trace_all()
         if args.unchain and not problems:
-            write_copies(netlist, chains, args)
-            return 0
+            return write_copies(netlist, chains, args)
     except (OSError, TraceError) as error:
         print(f"CHECK FAIL: {error}")
         return 2
 
     for text in summary(chains):
         print(text)
-    print(f"{len(chains.spares)} spare flops ({args.spares}) left out by name")
+    print(spare_counts(chains))
     if problems:
         for text in problems:
             print(f"  {text}")
