@@ -1,8 +1,8 @@
 # Spare cells of a placed or routed layout, against the start layout and the cluster grid
 
 # SPARE_DEF names the layout and SPARE_LEFS its LEFs. SPARE_STAGE is final or place, SPARE_CLUSTERS the
-# number of clusters, SPARE_START_DEF the start layout (optional), SPARE_AIM_UM the distance aimed at and
-# SPARE_LIST the list to write.
+# number of clusters, SPARE_START_DEF the start layout (optional), SPARE_AIM_UM the distance aimed at,
+# SPARE_USED the list of spares that a metal-only change used (optional) and SPARE_LIST the list to write.
 set failures 0
 proc fail { message } {
   global failures
@@ -48,7 +48,11 @@ set start_def ""
 if { [info exists ::env(SPARE_START_DEF)] } {
   set start_def $::env(SPARE_START_DEF)
 }
-foreach path [concat $::env(SPARE_LEFS) $::env(SPARE_DEF) $start_def] {
+set used_path ""
+if { [info exists ::env(SPARE_USED)] } {
+  set used_path $::env(SPARE_USED)
+}
+foreach path [concat $::env(SPARE_LEFS) $::env(SPARE_DEF) $start_def $used_path] {
   if { ![file isfile $path] } {
     stop "$path is missing"
   }
@@ -181,6 +185,50 @@ if { [dict size $clusters] != $cluster_count } {
   pass "[dict size $clusters] clusters: $kind_text"
 }
 
+# Used spares
+# Lines of the used list are "<spare> <role> <output net>" after comment lines.
+set used [dict create]
+if { $used_path ne "" } {
+  set spare_names [dict create]
+  dict for { cluster members } $clusters {
+    foreach { kind inst } $members {
+      if { $kind ne "tie" } {
+        dict set spare_names [$inst getName] $kind
+      }
+    }
+  }
+  if { [catch { open $used_path } used_channel] } {
+    stop "$used_path could not be read: $used_channel"
+  }
+  set number 0
+  while { [gets $used_channel line] >= 0 } {
+    incr number
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields name role listed_net
+    if { [llength $fields] != 3 } {
+      # A line that cannot be read fails, but its spare still counts as used, so that its connections
+      # are not reported once more as those of an unlisted spare.
+      fail "$used_path:$number: cannot read '$line', not three fields"
+      set role -
+      set listed_net -
+    }
+    if { [dict exists $used $name] } {
+      fail "$name is listed twice in $used_path"
+    } elseif { [$block findInst $name] eq "NULL" } {
+      fail "$name in $used_path is not in the layout"
+    } elseif { ![dict exists $spare_names $name] } {
+      fail "$name in $used_path is not a spare"
+    } else {
+      dict set used $name [list [dict get $spare_names $name] $role $listed_net]
+    }
+  }
+  close $used_channel
+}
+set used_note [expr { [dict size $used] > 0 ? " ([dict size $used] used spares left out)" : "" }]
+
 proc cluster_of { inst } {
   regexp {^spare_(c\d\dr\d\d)_} [$inst getName] -> cluster
   return $cluster
@@ -209,14 +257,28 @@ proc drivers_of { net } {
 proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+proc is_logic_net { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach driver [drivers_of $net] {
+    if { ![is_tie [$driver getInst]] } {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Tied inputs
 # Every input but the flop's clock goes to a tie-low cell of its own cluster, and each tie drives no
-# more than the Liberty fanout limit of spare inputs of that cluster.
+# more than the Liberty fanout limit of spare inputs of that cluster. A used spare may take its inputs
+# from logic or leave some on its tie net, but none may be open.
 set tie_limit 8
 set tied 0
 set input_faults 0
 set tie_most 0
+set unlisted [dict create]
+set used_inputs [dict create]
 dict for { cluster members } $clusters {
   foreach { kind inst } $members {
     if { $kind eq "tie" } {
@@ -244,6 +306,7 @@ dict for { cluster members } $clusters {
       }
       continue
     }
+    set is_used [dict exists $used [$inst getName]]
     foreach iterm [$inst getITerms] {
       if { ![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK") } {
         continue
@@ -259,6 +322,13 @@ dict for { cluster members } $clusters {
         incr input_faults
         continue
       }
+      if { $is_used } {
+        dict lappend used_inputs [$inst getName] [expr { [is_logic_net $net] ? "logic" : "tied" }]
+        continue
+      }
+      if { [is_logic_net $net] } {
+        dict lappend unlisted [$inst getName] "[[$iterm getMTerm] getName] on [$net getName]"
+      }
       set drivers [drivers_of $net]
       set driver_inst [expr { [llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL" }]
       if { $driver_inst eq "NULL" || [llength [$net getBTerms]] > 0 || ![is_tie $driver_inst]
@@ -272,41 +342,134 @@ dict for { cluster members } $clusters {
   }
 }
 if { $input_faults == 0 && $tied > 0 } {
-  pass "$tied spare inputs on tie-low nets of their own cluster, at most $tie_most per tie"
+  pass "$tied spare inputs on tie-low nets of their own cluster, at most $tie_most per tie$used_note"
 } else {
   fail "$input_faults faults of spare inputs or ties ($tied inputs tied correctly)"
 }
 
+# Clock pins that a net reaches, directly or through buffers and inverters
+proc is_clock_pin { iterm } {
+  set pin [[$iterm getMTerm] getName]
+  set master [[$iterm getInst] getMaster]
+  return [expr { [[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK" || [string match *_CLK $pin]
+                 || ([regexp {^sg13g2_dl[hl]} [$master getName]] && $pin in { GATE GATE_N }) }]
+}
+proc clock_pins_reached { net } {
+  set reached {}
+  set visited [dict create]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if { [is_clock_pin $iterm] } {
+        lappend reached [pin_name $iterm]
+      } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+        set below [output_net $inst]
+        if { $below ne "NULL" } {
+          lappend nets $below
+        }
+      }
+    }
+  }
+  return $reached
+}
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 # Open outputs
+# A used spare must drive a load, and no clock pin.
 set output_faults 0
 set outputs 0
+set used_outputs [dict create]
 dict for { cluster members } $clusters {
   foreach { kind inst } $members {
     if { $kind eq "tie" } {
       continue
     }
+    set name [$inst getName]
     foreach iterm [$inst getITerms] {
       if { ![$iterm isOutputSignal] } {
         continue
       }
-      incr outputs
       set net [$iterm getNet]
-      if { $net eq "NULL" } {
+      set loads [expr { $net eq "NULL" ? 0 : [llength [loads_of $net]] }]
+      set ports [expr { $net eq "NULL" ? 0 : [llength [$net getBTerms]] }]
+      if { [dict exists $used $name] } {
+        lassign [dict get $used $name] used_kind role listed_net
+        if { $loads == 0 && $ports == 0 } {
+          fail "$name is used ($role) but its output [pin_name $iterm] drives nothing"
+          incr output_faults
+          dict set used_outputs $name [list - 0]
+          continue
+        }
+        dict set used_outputs $name [list [$net getName] [expr { $loads + $ports }]]
+        if { $listed_net ne "-" && $listed_net ne [$net getName] } {
+          fail "$name is listed with output net $listed_net, but [pin_name $iterm] is on [$net getName]"
+          incr output_faults
+        }
+        set clock_pins [clock_pins_reached $net]
+        if { [llength $clock_pins] > 0 } {
+          fail "$name ($role) drives [llength $clock_pins] clock pins ([join [lrange $clock_pins 0 3] {, }])"
+          incr output_faults
+        }
         continue
       }
-      set loads [llength [loads_of $net]]
-      set ports [llength [$net getBTerms]]
+      incr outputs
       if { $loads > 0 || $ports > 0 } {
         fail "[pin_name $iterm] drives $loads pins and $ports ports on [$net getName]"
         incr output_faults
+        dict lappend unlisted $name "[[$iterm getMTerm] getName] drives $loads pins and $ports ports"
       }
     }
   }
 }
 if { $output_faults == 0 } {
-  pass "$outputs spare outputs drive nothing"
+  pass "$outputs spare outputs drive nothing$used_note"
 } else {
-  fail "$output_faults spare outputs drive a load"
+  fail "$output_faults spare outputs drive a load, or used ones nothing or a clock"
+}
+
+# Spares used by a change
+# A spare that takes a logic input or drives a load must be in the used list.
+dict for { name reasons } $unlisted {
+  fail "$name is used but not listed ([join $reasons {, }])"
+}
+if { $used_path ne "" } {
+  set used_kinds [dict create]
+  foreach { kind count master } $kinds {
+    if { $kind ne "tie" } {
+      dict set used_kinds $kind 0
+    }
+  }
+  dict for { name entry } $used {
+    dict incr used_kinds [lindex $entry 0]
+  }
+  set used_kind_text [join [lmap { kind count } $used_kinds { string cat "$count $kind" }] ", "]
+  puts "used spares: [dict size $used] in $used_path ($used_kind_text)"
+  foreach name [lsort [dict keys $used]] {
+    lassign [dict get $used $name] kind role
+    set inputs [expr { [dict exists $used_inputs $name] ? [dict get $used_inputs $name] : {} }]
+    set output [expr { [dict exists $used_outputs $name] ? [dict get $used_outputs $name] : {- 0} }]
+    puts [format "  %-20s %-5s %-32s %d logic and %d tied inputs, %d loads on %s" $name $kind $role \
+      [llength [lsearch -all $inputs logic]] [llength [lsearch -all $inputs tied]] {*}[lreverse $output]]
+  }
+  set left_kinds [dict map { kind count } $used_kinds { expr { [dict get $kind_counts $kind] - $count } }]
+  puts "spares left: [tcl::mathop::+ {*}[dict values $left_kinds]]\
+    ([join [lmap { kind count } $left_kinds { string cat "$count $kind" }] ", "])"
+}
+if { [dict size $unlisted] == 0 } {
+  pass [expr { [dict size $used] == 0 ? "no spare used" : "[dict size $used] spares used, all of them listed" }]
 }
 
 # Clock pins of the spare flops
@@ -324,14 +487,6 @@ proc is_flop_clock { iterm } {
 proc input_net { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-proc output_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
       return [$iterm getNet]
     }
   }
@@ -520,11 +675,13 @@ if { $clock_faults == 0 && $flop_count > 0 } {
 # The flop is off every chain when its scan data and enable are tied low and its output is open; both
 # were checked above, so this only counts them.
 set chained 0
+set unused_flops 0
 dict for { cluster members } $clusters {
   foreach { kind inst } $members {
-    if { $kind ne "flop" } {
+    if { $kind ne "flop" || [dict exists $used [$inst getName]] } {
       continue
     }
+    incr unused_flops
     foreach pin { SCD SCE } {
       set net [[$inst findITerm $pin] getNet]
       set drivers [expr { $net eq "NULL" ? {} : [drivers_of $net] }]
@@ -538,8 +695,10 @@ dict for { cluster members } $clusters {
     }
   }
 }
+set used_flops [expr { $flop_count - $unused_flops }]
+set used_flop_note [expr { $used_flops > 0 ? ", $used_flops used flops left to the chain checks" : "" }]
 if { $chained == 0 } {
-  pass "$flop_count spare flops on no scan chain (SCD and SCE tied low, Q open)"
+  pass "$unused_flops spare flops on no scan chain (SCD and SCE tied low, Q open)$used_flop_note"
 } else {
   fail "$chained scan pins of spare flops are not tied low or open"
 }
@@ -627,7 +786,8 @@ if { $start_def ne "" } {
 }
 
 # Distance to the nearest spare of each kind
-# Logic cells are every placed standard cell but spares, fill, decap, antenna diodes and taps. The
+# Logic cells are every placed standard cell but unused spares, ties, fill, decap, antenna diodes and
+# taps, so a used spare counts as logic and the reach is that of the spares left for a later change. The
 # nearest spares are found in a numpy helper, because a Tcl loop over every pair takes minutes.
 set table_channel [file tempfile table_path spare_cells.txt]
 foreach inst [$block getInsts] {
@@ -639,7 +799,7 @@ foreach inst [$block getInsts] {
   set x [format %.3f [um [expr { ([$box xMin] + [$box xMax]) / 2.0 }]]]
   set y [format %.3f [um [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]]
   set name [$inst getName]
-  if { [regexp {^spare_(c\d\dr\d\d)_([a-z]+)\d+$} $name -> cluster kind] } {
+  if { [regexp {^spare_(c\d\dr\d\d)_([a-z]+)\d+$} $name -> cluster kind] && ![dict exists $used $name] } {
     if { $kind ne "tie" } {
       puts $table_channel "spare $kind $cluster $x $y $name"
     }
@@ -700,6 +860,17 @@ foreach cluster [lsort [dict keys $clusters]] {
   }
   puts $list_channel [format "%-8s %9.2f %9.2f %9s %9s  %-15s %-10s %s" $cluster [um [expr { $xs / $cells }]] \
     [um [expr { $ys / $cells }]] {*}$flop_place [lindex $clock 0] [lindex $clock 2] [lindex $clock 1]]
+}
+if { $used_path ne "" } {
+  puts $list_channel "# used spares [dict size $used]: $used_kind_text"
+  puts $list_channel "# spare                kind  role                             net"
+  foreach name [lsort [dict keys $used]] {
+    lassign [dict get $used $name] kind role
+    set net [expr { [dict exists $used_outputs $name] ? [lindex [dict get $used_outputs $name] 0] : "-" }]
+    puts $list_channel [format "%-22s %-5s %-32s %s" $name $kind $role $net]
+  }
+  puts $list_channel "# spares left [tcl::mathop::+ {*}[dict values $left_kinds]]:\
+    [join [lmap { kind count } $left_kinds { string cat "$count $kind" }] ", "]"
 }
 close $list_channel
 puts "spare list written to $::env(SPARE_LIST)"

@@ -54,11 +54,13 @@ def main():
             nearest[row, start:start + 4096] = span.argmin(axis=1)
             distances[row, start:start + 4096] = span.min(axis=1)
 
-    print(f"reach: {len(logic_names)} logic cells, aim {aim:g} um")
+    print(f"reach: {len(logic_names)} logic cells, {sum(len(spares[kind][0]) for kind in KINDS)} spares, "
+          f"aim {aim:g} um")
     for row, kind in enumerate(KINDS):
         worst = int(distances[row].argmax())
         cluster = spares[kind][0][nearest[row, worst]]
-        print(f"  {kind:5s} {distances[row, worst]:7.1f} um  from {logic_names[worst]} to cluster {cluster}")
+        print(f"  {kind:5s} {distances[row, worst]:7.1f} um  from {logic_names[worst]} to cluster {cluster}"
+              f"  ({len(spares[kind][0])} spares)")
 
     # One warning for each cell beyond the aim, at its farthest kind
     farthest_kind = distances.argmax(axis=0)

@@ -1,7 +1,7 @@
 # Spare cells of a layout
 #   make spare-check [SPARE_DEF=layout.def] [SPARE_START_DEF=start.def] [SPARE_STAGE=final|place]
-#     [SPARE_CLUSTERS=85] [SPARE_AIM_UM=130] [SPARE_LIST=list.txt]
-#   make spare-check-bad [SPARE_DEF=layout.def] [SPARE_CLUSTERS=85]
+#     [SPARE_CLUSTERS=85] [SPARE_AIM_UM=130] [SPARE_LIST=list.txt] [SPARE_USED=used.txt]
+#   make spare-check-bad [SPARE_DEF=layout.def] [SPARE_CLUSTERS=85] [SPARE_USED=used.txt]
 #   make spare-clock-slew [SPARE_DEF=layout.def] [SIGNOFF_PARASITICS=folder] [FUNC_SDC=constraints.sdc]
 
 SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
@@ -9,39 +9,43 @@ SPARE_STAGE ?= final
 SPARE_CLUSTERS ?= 85
 SPARE_AIM_UM ?= 130
 SPARE_LIST ?= $(REPORTS)/spare_list.txt
+SPARE_USED ?=
 SPARE_LOG ?= $(REPORTS)/spare_check.log
 SPARE_WORK ?= $(GRADE_BUILD)/spare_check_bad
 SPARE_NETLIST ?= $(dir $(SPARE_DEF))6_final.v
 SPARE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# $(call spare_check_run,LAYOUT,START,LIST,LOG)
+# $(call spare_check_run,LAYOUT,START,LIST,LOG,USED)
 spare_check_run = mkdir -p $(dir $(3)) $(dir $(4)) && SPARE_DEF=$(1) SPARE_START_DEF=$(2) \
   SPARE_STAGE=$(SPARE_STAGE) SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_AIM_UM=$(SPARE_AIM_UM) SPARE_LIST=$(3) \
-  SPARE_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(4) 2>&1
+  SPARE_USED=$(5) SPARE_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(4) 2>&1
 
 # The start layout is compared only when it is named on the command line, because the layout flow's
 # own SPARE_START_DEF (release 1.2's final layout) would not fit a layout placed from the RTL.
 SPARE_COMPARED_START = $(if $(filter command line,$(origin SPARE_START_DEF)),$(SPARE_START_DEF))
 
 spare-check:
-	@$(call spare_check_run,$(SPARE_DEF),$(SPARE_COMPARED_START),$(SPARE_LIST),$(SPARE_LOG)); \
+	@$(call spare_check_run,$(SPARE_DEF),$(SPARE_COMPARED_START),$(SPARE_LIST),$(SPARE_LOG),$(SPARE_USED)); \
 	  status=$$?; grep -v '^\[INFO' $(SPARE_LOG); exit $$status
 
-# The check must fail on a copy of the layout without one cluster, and on one with a spare input open.
+# The check must fail on a copy of the layout without one cluster, on one with an unused spare's input
+# open, and on one with a spare used but not listed. The copy writer names the FAIL line to expect and,
+# where a used list is given, writes the used list that goes with the copy (for the last fault, the list
+# without one of its spares).
 SPARE_BAD = $(SPARE_WORK)/bad_$$fault
+SPARE_BAD_USED = $(if $(SPARE_USED),$(SPARE_BAD).used.txt)
 
 spare-check-bad:
 	@mkdir -p $(SPARE_WORK)
-	@for fault in cluster open; do \
-	  case $$fault in \
-	    cluster) expected='^FAIL (cluster c[0-9]*r[0-9]* is missing|[0-9]* clusters, not )' ;; \
-	    open) expected='^FAIL .* is open$$' ;; \
-	  esac; \
+	@for fault in cluster open unlisted; do \
 	  $(OPENROAD) -python -no_splash scripts/spare_bad_copy.py $(addprefix --lef ,$(FLOW_LEFS)) \
-	    --def $(SPARE_DEF) --fault $$fault --out $(SPARE_BAD).def > $(SPARE_BAD).copy.log 2>&1 \
+	    --def $(SPARE_DEF) $(if $(SPARE_USED),--used $(SPARE_USED) --used-out $(SPARE_BAD_USED)) \
+	    --fault $$fault --out $(SPARE_BAD).def --expect $(SPARE_BAD).expect > $(SPARE_BAD).copy.log 2>&1 \
 	    || { tail -n 5 $(SPARE_BAD).copy.log; echo "FAIL no copy with the $$fault fault"; exit 1; }; \
 	  grep -v -e '^\[' $(SPARE_BAD).copy.log; \
-	  if $(call spare_check_run,$(SPARE_BAD).def,,$(SPARE_BAD).list.txt,$(SPARE_BAD).log); then \
+	  expected=$$(cat $(SPARE_BAD).expect); \
+	  test -n "$$expected" || { echo "FAIL no expected line for the $$fault copy"; exit 1; }; \
+	  if $(call spare_check_run,$(SPARE_BAD).def,,$(SPARE_BAD).list.txt,$(SPARE_BAD).log,$(SPARE_BAD_USED)); then \
 	    echo "FAIL the spare check passed the copy with the $$fault fault"; exit 1; \
 	  fi; \
 	  grep -E "$$expected" $(SPARE_BAD).log || { tail -n 5 $(SPARE_BAD).log; \

@@ -8,15 +8,17 @@ VIEWS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef scripts/
 VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_NAME=$(VIEWS_NAME) LOG_DIR=$(abspath $(VIEWS_WORK)) \
   RUN_SCRIPT=$(abspath scripts/views.tcl)
 
-# The spare list of a layout with spare cells: cluster, place, and each spare flop's clock and net
-ifeq ($(LAYOUT),spare)
+# The spare list of a layout with spare cells: cluster, place, each spare flop's clock and net, and on a
+# metal-only change the spares it used, with what each now does
+ifneq ($(filter spare hold,$(LAYOUT)),)
   VIEWS_FILES += $(VIEW)_spares.txt
 endif
+VIEWS_SPARE_USED = $(if $(filter hold,$(LAYOUT)),$(FLOW_WORK)/hold/used.txt)
 
-$(VIEW)_spares.txt: $(FLOW_RESULTS)/6_final.def scripts/check_spares.tcl scripts/spare_reach.py
+$(VIEW)_spares.txt: $(FLOW_RESULTS)/6_final.def scripts/check_spares.tcl scripts/spare_reach.py $(VIEWS_SPARE_USED)
 	mkdir -p $(VIEWS_WORK)
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$< SPARE_LIST=$@ SPARE_LOG=$(VIEWS_WORK)/spare_check.log \
-	  > /dev/null || { tail -n 20 $(VIEWS_WORK)/spare_check.log; exit 1; }
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$< SPARE_USED=$(VIEWS_SPARE_USED) SPARE_LIST=$@ \
+	  SPARE_LOG=$(VIEWS_WORK)/spare_check.log > /dev/null || { rm -f $@; tail -n 20 $(VIEWS_WORK)/spare_check.log; exit 1; }
 
 views: $(LAYOUT_FINAL)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
