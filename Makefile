@@ -45,11 +45,15 @@ FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SYNTH_DIR := $(GRADE_BUILD)/synth
 # Layouts
-# Release 1.3's layouts are release 1.2's with spare cells put in (LAYOUT=spare, flow/spare.mk), and
-# release 1.2's were functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes the
-# flow from the RTL instead. Each has a folder of its own.
-LAYOUT ?= spare
-ifeq ($(LAYOUT),spare)
+# Release 1.4's layouts are release 1.3's with the HOLD register put in by metal alone (LAYOUT=hold,
+# flow/hold.mk). Release 1.3's were release 1.2's with spare cells put in (LAYOUT=spare, flow/spare.mk),
+# and release 1.2's were functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes
+# the flow from the RTL instead. Each has a folder of its own.
+LAYOUT ?= hold
+ifeq ($(LAYOUT),hold)
+  FLOW_WORK := $(GRADE_BUILD)/hold
+  LAYOUT_FINAL := hold-final
+else ifeq ($(LAYOUT),spare)
   FLOW_WORK := $(GRADE_BUILD)/spare
   LAYOUT_FINAL := spare-final
 else ifeq ($(LAYOUT),eco)
@@ -59,7 +63,7 @@ else ifeq ($(LAYOUT),rtl)
   FLOW_WORK := $(GRADE_BUILD)/flow
   LAYOUT_FINAL := flow-final
 else
-  $(error LAYOUT must be spare, eco or rtl)
+  $(error LAYOUT must be hold, spare, eco or rtl)
 endif
 VIEWS_DIR := $(GRADE_BUILD)/views
 VIEWS_NAME := $(NAME)
@@ -73,12 +77,15 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/spare.mk
+include flow/hold.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk
 include scripts/spare_checks.mk
 include scripts/spares.mk
+GDS_COMPARE_REF = $(if $(filter hold,$(LAYOUT)),$(HOLD_START_GDS))
+include scripts/gds_compare.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -142,10 +149,10 @@ release: $(GRADES:%=release-%)
 
 # Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
 # Release 1.1's and 1.2's sources come out once, before the grades start side by side.
-signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SPARE_START_SOURCE)/.commit
+signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SPARE_START_SOURCE)/.commit $(HOLD_START_SOURCE)/.commit
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
-signoff-grade: $(if $(filter eco spare,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
+signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
 	mkdir -p $(REPORTS)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS) || touch $(SIGNOFF_FAILED)
@@ -174,7 +181,10 @@ signoff-grade: $(if $(filter eco spare,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) v
 	$(if $(filter eco,$(LAYOUT)),$(MAKE) --no-print-directory eco-report || touch $(SIGNOFF_FAILED))
 	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF) \
 	  || touch $(SIGNOFF_FAILED))
-	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
+	$(if $(filter spare hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
+	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) \
+	  SPARE_USED=$(HOLD_DIR)/used.txt || touch $(SIGNOFF_FAILED))
+	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory gds-compare || touch $(SIGNOFF_FAILED))
 	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open
@@ -232,11 +242,11 @@ bench-grade:
 
 # Continuous integration
 # Steps that end in -140 run on the 140 MHz grade. The placement steps take the flow from the RTL
-# (LAYOUT=rtl) and check the spare grid that it places. The spare steps rebuild release 1.2's layout,
-# put the spare cells in and hold the result to sign-off's frozen and equivalence checks and to the
-# spare check.
-CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early spare spare-bad \
-            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 spare-140
+# (LAYOUT=rtl) and check the spare grid that it places. The hold steps rebuild release 1.3's layout, make
+# the metal-only change and hold the result to sign-off's frozen and equivalence checks, the spare check
+# and the GDS layer compare.
+CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early hold hold-bad \
+            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 hold-140
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
@@ -257,15 +267,17 @@ ci-rtl-scan: $(PLACED_NETLIST)
 ci-rtl-reset: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
 
-ci-spare: spare-final
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/spare$(GRADE_SUFFIX)
-	$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF)
+ci-hold: hold-final
+	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/hold$(GRADE_SUFFIX)
+	$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) SPARE_USED=$(HOLD_DIR)/used.txt
+	$(MAKE) --no-print-directory gds-compare
 
-# The checks of the spare layout, each seen to fail on a bad copy
-ci-spare-bad: spare-final
-	$(MAKE) --no-print-directory spare-start-check-bad
-	$(MAKE) --no-print-directory spare-check-bad
+# The checks of the metal-only change, each seen to fail on a bad copy
+ci-hold-bad: hold-final
+	$(MAKE) --no-print-directory hold-start-check-bad
+	$(MAKE) --no-print-directory spare-check-bad SPARE_USED=$(HOLD_DIR)/used.txt
 	$(MAKE) --no-print-directory scan-checks-bad
+	$(MAKE) --no-print-directory gds-compare-bad
 
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140

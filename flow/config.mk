@@ -141,3 +141,11 @@ export SPARE_LEAF_REACH = 60
 export SPARE_AXI_FLOPS = 0
 # Tie nets that sign-off's extraction read as open after the first route (run record Spare cells)
 export SPARE_REROUTE_NETS = spare_c07r04_low3
+
+# Metal-only change of the HOLD register (flow/hold_route.tcl)
+# Nets within this reach (um) of a changed net's cells that lie wholly on Metal1 to Metal4 stay movable in
+# the scratch route; every one that moves is routed again as a changed net.
+export HOLD_NEIGHBOUR_UM = 20
+# Clusters whose gates the change leaves alone: c07r00 lies in the fan-out of the SRAMs' bottom-edge pins,
+# where the first routes found no room on Metal1 to Metal4 (run record of release 1.4)
+export HOLD_AVOID_CLUSTERS = c07r00

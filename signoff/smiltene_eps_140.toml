@@ -2,11 +2,12 @@ include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
 design = "designs/smiltene_eps_140.json"
 
 [files]
-# Release 1.3's layout: release 1.2's with spare cells put in (flow/spare.mk); synth is the RTL's
-# synthesis, with which the equivalence check compares the final netlist.
-synth = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
-def = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
-gds = "build/140/spare/results/ihp-sg13g2/smiltene_eps/140/6_final.gds"
+# Release 1.4's layout: release 1.3's with the HOLD register put in by a metal-only change on the spares
+# (flow/hold.mk); synth is the new RTL's synthesis, with which the equivalence check compares the final
+# netlist.
+synth = "build/140/hold/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
+def = "build/140/hold/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
+gds = "build/140/hold/results/ihp-sg13g2/smiltene_eps/140/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,13 +34,10 @@ built = "build/140/views/smiltene_eps_140_[fs]*.sdc"
 committed = "views/smiltene_eps_140_spares.txt"
 built = "build/140/views/smiltene_eps_140_spares.txt"
 
-# The spare cells go into release 1.2's layout, rebuilt from its own commit and held to its digest.
-# Spares drive nothing, so the logic stays as it was.
+# The HOLD register goes into release 1.3's layout, rebuilt from its own commit and held to its digest, by
+# metal alone: no cell is added, removed, resized or moved, and the held layers keep every shape.
 [frozen]
-start = "build/start12/src/build/140/eco/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "logic"]
-except = [
-  # the 85 spare flops, new sinks of existing nets of the clock tree, which gains no cell
-  "spare_*_flop0",
-]
-reason = "release 1.3 puts spare cells into release 1.2's layout, and each spare flop's clock pin joins the tree"
+start = "build/start13/src/build/140/spare/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.4 joins spare cells to the logic in Metal1 to Metal4 and Via1 to Via3 only"

@@ -1,0 +1,104 @@
+# HOLD register of release 1.4, put into release 1.3's layouts by a metal-only change on the spares
+#
+#   make hold-start        release 1.3's layout of the grade, rebuilt by its own make from its own commit
+#   make hold-start-check  that layout against the digests of the rebuilt DEF files
+#   make hold-final        the plan, the connections, the scratch route, the splice, the final report and GDS
+#                          (LAYOUT=hold)
+#
+# Release 1.3 kept no digest of its DEF. Its rebuild was held to the views and the sign-off record that it
+# committed (run record of release 1.4), and the digests of that rebuild hold every later one.
+
+HOLD_START_COMMIT := 8af4d234d1cc02000c45421b217eec924e155bc7
+HOLD_START_SOURCE := build/start13/src
+HOLD_START_DIGESTS := flow/release_1_3.sha256
+HOLD_START_RESULTS = $(HOLD_START_SOURCE)/$(GRADE_BUILD)/spare/results/ihp-sg13g2/smiltene_eps/$(FLOW_VARIANT)
+HOLD_START_DEF = $(HOLD_START_RESULTS)/6_final.def
+HOLD_START_GDS = $(HOLD_START_RESULTS)/6_final.gds
+HOLD_DIR = $(FLOW_WORK)/hold
+HOLD_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+ifeq ($(LAYOUT),hold)
+  CHECK_CHAIN_SPREAD := 3
+  FLOORPLAN_DEF = $(HOLD_START_SOURCE)/build/start12/src/build/start/src/$(GRADE_BUILD)/flow/results/ihp-sg13g2/smiltene_eps/$(FLOW_VARIANT)/2_floorplan.def
+  VIEWS_COMPARE := $(HOLD_START_SOURCE)/views/$(NAME).lef
+endif
+
+.PHONY: hold-start hold-start-check hold-start-check-bad hold-final hold-plan
+
+# Release 1.3's make takes release 1.2's commit out of the .git beside its own sources, so that folder
+# links to this clone's.
+$(HOLD_START_SOURCE)/.commit:
+	rm -rf $(HOLD_START_SOURCE)
+	mkdir -p $(HOLD_START_SOURCE)
+	git archive $(HOLD_START_COMMIT) | tar -x -C $(HOLD_START_SOURCE) \
+	  || { echo "hold-start: commit $(HOLD_START_COMMIT) is not in this clone"; exit 1; }
+	ln -s $(abspath .git) $(HOLD_START_SOURCE)/.git
+	echo $(HOLD_START_COMMIT) > $@
+
+hold-start: $(HOLD_START_SOURCE)/.commit
+	test "$$(cat $<)" = "$(HOLD_START_COMMIT)" || { rm -f $<; $(MAKE) --no-print-directory $<; }
+	cd $(HOLD_START_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u LAYOUT GIT_DIR=$(abspath .git) \
+	  $(MAKE) --no-print-directory -j1 spare-final GRADE=$(GRADE) > ../start$(GRADE_SUFFIX).log 2>&1 \
+	  || { tail -n 30 $(abspath $(HOLD_START_SOURCE)/../start$(GRADE_SUFFIX).log); exit 1; }
+	$(MAKE) --no-print-directory hold-start-check
+
+# $(call hold_start_check,DEF): the DEF against the grade's committed digest
+hold_start_check = want=$$(awk -v path=$(HOLD_START_DEF) '$$2 == path { print $$1 }' $(HOLD_START_DIGESTS)); \
+  test -n "$$want" || { echo "hold-start-check: no digest for $(HOLD_START_DEF)"; exit 1; }; \
+  test -f $(1) || { echo "hold-start-check: $(1) is missing"; exit 1; }; \
+  have=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ "$$have" = "$$want" ]; then echo "hold-start-check: $(1) is release 1.3's layout ($$have)"; \
+  else echo "hold-start-check: $(1) differs from release 1.3's layout ($$have, rebuilt $$want)"; exit 1; fi
+
+hold-start-check:
+	@$(call hold_start_check,$(HOLD_START_DEF))
+
+# The same check on a copy with one wire moved by one database unit, which must fail
+hold-start-check-bad:
+	@mkdir -p build/hold_bad; \
+	awk '!done && /^ *\+ ROUTED Metal2 \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+/, "&1"); done = 1 } { print }' \
+	  $(HOLD_START_DEF) > build/hold_bad/6_final$(GRADE_SUFFIX).def; \
+	if ( $(call hold_start_check,build/hold_bad/6_final$(GRADE_SUFFIX).def) ); then \
+	  echo "hold-start-check-bad: the changed layout passed"; exit 1; \
+	else echo "hold-start-check-bad: the changed layout failed, as it should"; fi
+
+ifeq ($(LAYOUT),hold)
+
+hold-final: hold-start $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/6_final.gds
+
+# Plan, connections, scratch route and splice, then the flow's final report and GDS. The synthesis of the
+# RTL stands beside it as the netlist that the equivalence check compares with.
+HOLD_STAGE = HOLD_PLAN=$(abspath $(HOLD_DIR)/plan.txt) HOLD_CHANGED=$(abspath $(HOLD_DIR)/changed.txt) \
+  HOLD_PATCHED_DEF=$(abspath $(HOLD_DIR)/patched.def) HOLD_ROUTED_DEF=$(abspath $(HOLD_DIR)/routed.def) \
+  HOLD_ROUTE_DRC=$(abspath $(HOLD_DIR)/route_drc.rpt) HOLD_ROUTE_ANTENNAS=$(abspath $(HOLD_DIR)/route_antennas.log) \
+  HOLD_SPLICED_DEF=$(abspath $(HOLD_DIR)/spliced.def) HOLD_ROUTE_CONGESTION=$(abspath $(HOLD_DIR)/congestion.rpt) \
+  HOLD_ROUTED=$(abspath $(HOLD_DIR)/rerouted.txt)
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(HOLD_START_RESULTS)/6_final.odb $(SYNTH_NETLIST) scripts/hold_eco_plan.py \
+  scripts/hold_splice.py flow/hold_eco.tcl flow/hold_route.tcl flow/hold_final.tcl $(FLOW_CONFIG)
+	rm -rf $(HOLD_DIR) $(FLOW_RESULTS)
+	mkdir -p $(HOLD_DIR) $(FLOW_RESULTS)
+	cp $(HOLD_START_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_0_start.odb
+	cp $(HOLD_START_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_0_start.sdc
+	cp $(HOLD_START_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	avoid=$$($(FLOW_MAKE) print-HOLD_AVOID_CLUSTERS | sed -n 's/^HOLD_AVOID_CLUSTERS: //p'); \
+	python3 scripts/hold_eco_plan.py --liberty $(HOLD_LIBERTY) --def $(HOLD_START_DEF) --plan $(HOLD_DIR)/plan.txt \
+	  --used $(HOLD_DIR)/used.txt --avoid "$$avoid" > $(HOLD_DIR)/plan.log 2>&1 \
+	  || { tail -n 20 $(HOLD_DIR)/plan.log; exit 1; }
+	tail -n 1 $(HOLD_DIR)/plan.log
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_hold_connect $(HOLD_STAGE)
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_route.tcl) RUN_LOG_NAME_STEM=5_hold_route $(HOLD_STAGE)
+	python3 scripts/hold_splice.py --start $(HOLD_START_DEF) --patched $(HOLD_DIR)/patched.def \
+	  --routed $(HOLD_DIR)/routed.def --changed $(HOLD_DIR)/changed.txt --out $(HOLD_DIR)/spliced.def \
+	  --changed-out $(HOLD_DIR)/rerouted.txt
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_final.tcl) RUN_LOG_NAME_STEM=5_hold_final $(HOLD_STAGE)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) do-6_final.sdc do-6_report
+	$(FLOW_MAKE) do-gds
+
+endif
