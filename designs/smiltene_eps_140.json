@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=filter",
-      "+test=geometry,bypass_frames",
-      "+test=registers,control_strobes",
+      "+test=geometry,bypass_frames,hold_settings",
+      "+test=registers,control_strobes,hold_registers",
       "+test=input_errors,bypass_errors",
       "+test=status_clear",
-      "+test=gain_timing,control_timing,control_burst",
+      "+test=gain_timing,control_timing,control_burst,hold_timing",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets,bypass_resets",
+      "+test=both_resets,bypass_resets,hold_resets",
       "+test=random",
       "+test=cases"
     ]

@@ -306,7 +306,7 @@ Registers
      - 0
      - 0
      - bit 0 HOLD: 1 makes a start of frame keep the settings of the frame before; bits 31:1 read 0 and
-       are written 0
+       ignore writes
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -357,8 +357,8 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
 - A CONTROL write takes wdata[0] into BYPASS if wstrb[0] is 1, and is answered OKAY whatever the strobes. With
   wstrb[0] = 0 it changes nothing. A CONTROL read returns BYPASS in bit 0 and 0 above, with OKAY.
 - A HOLD write takes wdata[0] into HOLD if wstrb[0] is 1, and is answered OKAY whatever the strobes. With
-  wstrb[0] = 0 it changes nothing. A HOLD read returns HOLD in bit 0 and 0 above, with OKAY. Bits 31:1 may gain
-  a meaning in a later release, so software writes them 0.
+  wstrb[0] = 0 it changes nothing. A HOLD read returns HOLD in bit 0 and 0 above, with OKAY. Bits 31:1 are
+  ignored today but may gain a meaning in a later release, so software writes them 0.
 - Offset 0x14 and offsets 0x1C to 0xFC are not mapped. A read returns 0 with SLVERR, and a write is answered
   SLVERR and has no effect.
 - Change from release 1.1: offset 0x10 was not mapped there, and a read or write of it was answered SLVERR. From
@@ -441,7 +441,9 @@ values and not others. A frame in progress is never changed by HOLD, since HOLD 
 The first start of frame after a core reset copies the registers whatever HOLD is, because the core reset clears
 the copies. An AXI reset alone clears HOLD and the registers at one time, so a start of frame at that time sees either
 HOLD still at 1 and keeps the copies whole, or HOLD at 0 and copies the reset values (512, 512, 0x10,
-BYPASS 0), never a mix. A core reset alone leaves HOLD as it is.
+BYPASS 0), never a mix. The core keeps its copies through an AXI reset, so a master that writes HOLD = 1 again before the
+next start of frame keeps the settings from before the reset, while the registers read their reset values. A
+core reset alone leaves HOLD as it is.
 
 BUSY reads 1 in a read whose handshake edge follows the transfer of an accepted start of frame. It reads 0 from
 the edge after the one that transfers the frame's last output pixel, if no new frame has started by then. A

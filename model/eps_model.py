@@ -15,7 +15,7 @@ WEIGHTS = (1, 8, 28, 56, 70, 56, 28, 8, 1)
 MAX_LINE_LENGTH = 512
 MAX_FRAME_LINES = 1024
 MAX_GAIN = 63
-RESET_REGISTERS = (512, 512, 0x10, 0)
+RESET_REGISTERS = (512, 512, 0x10, 0, 0)
 
 STATUS_BITS = {
     "SOF_IN_LINE": 1,
@@ -139,13 +139,85 @@ def output_frame(pixels, gain, bypass=False):
 # Stream level
 
 Beat = namedtuple("Beat", "cycle data tuser tlast registers", defaults=(None,))
-Beat.__doc__ = ("An accepted input transfer. registers, when given, is (LINE_LENGTH, FRAME_LINES, GAIN) or "
-                "(LINE_LENGTH, FRAME_LINES, GAIN, BYPASS) from then on.")
+Beat.__doc__ = ("An accepted input transfer. registers, when given, is (LINE_LENGTH, FRAME_LINES, GAIN), "
+                "(LINE_LENGTH, FRAME_LINES, GAIN, BYPASS) or (LINE_LENGTH, FRAME_LINES, GAIN, BYPASS, HOLD) "
+                "from then on.")
+
+Write = namedtuple("Write", "cycle address data strobe", defaults=(0xF,))
+Write.__doc__ = ("A register write with its handshake at core edge cycle. An AXI reset is given as a Write "
+                 "with address None at the edge after which its internal reset clears the registers.")
 
 Output = namedtuple("Output", "cycle row column data tuser tlast slot")
 Output.__doc__ = "A transferred output pixel. cycle is the edge where m_axis_tvalid is sampled high."
 
 CUT_FLAGS = {"LINE": "SOF_IN_LINE", "BORDER": "LINE_GAP", "GAP": "FRAME_SHORT", "FLUSH": "FLUSH_CUT"}
+
+OKAY = 0
+SLVERR = 2
+
+
+class Registers:
+    """The register slave's writable fields and its answers, without the STATUS flags."""
+
+    def __init__(self, settings=RESET_REGISTERS):
+        self.reset()
+        self.set(settings)
+
+    def reset(self):
+        self.line_length, self.frame_lines, self.gain, self.bypass, self.hold = RESET_REGISTERS
+
+    def set(self, settings):
+        values = tuple(settings) + self.settings()[len(settings):]
+        self.line_length, self.frame_lines, self.gain, self.bypass, self.hold = values
+
+    def settings(self):
+        return (self.line_length, self.frame_lines, self.gain, self.bypass, self.hold)
+
+    def read(self, address, status=0, core_in_reset=False):
+        """(rdata, rresp) of a read; status is STATUS as the core holds it."""
+        index = (address >> 2) & 0x3F
+        if index == 0:
+            return self.line_length, OKAY
+        if index == 1:
+            return self.frame_lines, OKAY
+        if index == 2:
+            return self.gain, OKAY
+        if index == 3:
+            return (0, SLVERR) if core_in_reset else (status & 0x7F, OKAY)
+        if index == 4:
+            return self.bypass, OKAY
+        if index == 6:
+            return self.hold, OKAY
+        return 0, SLVERR
+
+    def write(self, address, data, strobe=0xF, core_in_reset=False):
+        """bresp of a write, which changes the register at once; a STATUS clear is not kept here."""
+        index = (address >> 2) & 0x3F
+        mask = sum(0xFF << (8 * lane) for lane in range(4) if strobe >> lane & 1)
+        if index in (0, 1):
+            old = self.line_length if index == 0 else self.frame_lines
+            field = ((old & ~mask) | (data & mask)) & (0x3FF if index == 0 else 0x7FF)
+            if not 1 <= field <= (MAX_LINE_LENGTH if index == 0 else MAX_FRAME_LINES):
+                return SLVERR
+            if index == 0:
+                self.line_length = field
+            else:
+                self.frame_lines = field
+            return OKAY
+        if index == 2:
+            self.gain = ((self.gain & ~mask) | (data & mask)) & MAX_GAIN
+            return OKAY
+        if index == 3:
+            return SLVERR if core_in_reset else OKAY
+        if index == 4:
+            if strobe & 1:
+                self.bypass = data & 1
+            return OKAY
+        if index == 6:
+            if strobe & 1:
+                self.hold = data & 1
+            return OKAY
+        return SLVERR
 
 
 class Frame:
@@ -173,8 +245,14 @@ class Frame:
                 for cycle, r, c in self.slots]
 
 
-def expected_stream(beats, registers=RESET_REGISTERS):
-    """Output transfers and STATUS flag events (cycle, name) for a list of input beats."""
+def expected_stream(beats, registers=RESET_REGISTERS, writes=()):
+    """Output transfers and STATUS flag events (cycle, name) for a list of input beats.
+
+    The stream starts after a core reset. writes are Write transfers that a start of frame at a later
+    edge sees, as the registers of a beat do from its own cycle on."""
+    registers = Registers(registers)
+    writes = sorted(writes, key=lambda write: write.cycle)
+    written = 0
     pending = {}
     for beat in beats:
         if beat.cycle in pending:
@@ -194,8 +272,15 @@ def expected_stream(beats, registers=RESET_REGISTERS):
         beat = pending.get(cycle)
         if beat is not None:
             index += 1
+            while written < len(writes) and writes[written].cycle < cycle:
+                write = writes[written]
+                if write.address is None:
+                    registers.reset()
+                else:
+                    registers.write(write.address, write.data, write.strobe)
+                written += 1
             if beat.registers is not None:
-                registers = tuple(beat.registers) + tuple(registers[len(beat.registers):])
+                registers.set(beat.registers)
         pixel = False
 
         # Border slots of virtual rows belong to FLUSH
@@ -206,7 +291,11 @@ def expected_stream(beats, registers=RESET_REGISTERS):
                 flags.append((cycle, CUT_FLAGS[named]))
             if frame is not None:
                 outputs += frame.outputs()
-            frame = Frame(*registers)
+            # While HOLD is 1 a start of frame keeps the copies of the frame before, if there is one
+            if registers.hold and frame is not None:
+                frame = Frame(frame.line_length, frame.frame_lines, frame.gain, frame.bypass)
+            else:
+                frame = Frame(*registers.settings()[:4])
             row, column, pixel = 0, 0, True
         elif state == "LINE" and beat is not None:
             pixel = True

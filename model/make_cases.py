@@ -299,7 +299,7 @@ def write_hex(path, pixels):
 
 def write_stream(directory, name, beats):
     outputs, flags = model.expected_stream(beats)
-    registers = model.RESET_REGISTERS
+    registers = model.RESET_REGISTERS[:4]
     lines = []
     for beat in beats:
         registers = tuple(beat.registers or ()) + tuple(registers[len(beat.registers or ()):])

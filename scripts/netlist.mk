@@ -6,6 +6,7 @@
 #   make netlist-capture NETLIST=netlist.v [NETLIST_CAPTURE_PATTERNS=48] [NETLIST_CAPTURE_SEED=1]
 #     [NETLIST_CAPTURE_MINIMUM=8] [NETLIST_CAPTURE_HOLDS=u_axi_regs.bypass]
 #   make netlist-capture-bad NETLIST=netlist.v [NETLIST_CAPTURE_HOLDS=u_axi_regs.bypass]
+#   make netlist-hold NETLIST=netlist.v [NETLIST_PERIOD_PS=8333] [NETLIST_LATENCY=8]
 
 NETLIST_THREADS ?= 3
 NETLIST_TIMEOUT ?= 1800
@@ -22,8 +23,10 @@ NETLIST_CASES ?= tests/cases/stream_frames.in.txt tests/cases/stream_rule_breaks
 SCAN_CHAIN_COUNT ?= 8
 SCAN_CELLS ?= sg13g2_sdf*
 PLAIN_FLOPS ?= sg13g2_df*
-# Spare cells are on no chain, and their flops are left out of the scan checks by instance name.
+# Unused spare flops, with their D on a tie net or open, are on no chain and left out of the scan checks by
+# instance name. A spare flop in use is a scan flop like any other.
 SPARE_NAMES ?= spare_*
+TIE_CELLS ?= sg13g2_tielo,sg13g2_tiehi
 CHAIN_REPORT ?=
 
 include tools/netlist_sim.mk
@@ -49,16 +52,14 @@ NETLIST_SCAN_LOG = $(NETLIST_DIR)/scan.log
 
 netlist-scan:
 	$(call netlist_prepare,netlist_scan_tb)
-	@length=$$($(NETLIST_PYTHON) scripts/scan_chain_check.py --count --scan-cells '$(SCAN_CELLS)' \
-	  --spares '$(SPARE_NAMES)' $(NETLIST)) \
+	@length=$$($(NETLIST_PYTHON) scripts/scan_chain_check.py --count $(SCAN_TRACE_OPTIONS) $(NETLIST)) \
 	  || { echo "CHECK FAIL: no scan flops in $(NETLIST)"; exit 1; }; \
 	start=$$(date +%s); \
 	$(call netlist_simulate,netlist_scan_tb,$(NETLIST_DIR)/netlist_scan_tb.f,+max_length=$$length,$(NETLIST_SCAN_LOG)); \
 	status=$$?; \
 	$(call netlist_report,scan shift,$(NETLIST_SCAN_LOG)); \
 	grep -E '^(ERROR|CHAIN [0-9]+ [BI])' $(NETLIST_SCAN_LOG) | head -n 20; \
-	$(NETLIST_PYTHON) scripts/scan_chain_check.py --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' \
-	  --plain-flops '$(PLAIN_FLOPS)' --spares '$(SPARE_NAMES)' $(addprefix --chain-report ,$(CHAIN_REPORT)) \
+	$(NETLIST_PYTHON) scripts/scan_chain_check.py $(SCAN_TRACE_OPTIONS) $(addprefix --chain-report ,$(CHAIN_REPORT)) \
 	  $(NETLIST) $(NETLIST_SCAN_LOG) || exit 1; \
 	$(call netlist_closed,$(NETLIST_SCAN_LOG),SCAN SHIFT DONE) \
 	  || { echo "CHECK FAIL: the scan shift run did not end cleanly"; exit 1; }
@@ -137,7 +138,7 @@ NETLIST_CAPTURE_SEED ?= 1
 NETLIST_CAPTURE_MINIMUM ?= 8
 NETLIST_CAPTURE_HOLDS ?= u_axi_regs.bypass
 SCAN_TRACE_OPTIONS = --chains $(SCAN_CHAIN_COUNT) --scan-cells '$(SCAN_CELLS)' --plain-flops '$(PLAIN_FLOPS)' \
-  --spares '$(SPARE_NAMES)' $(addprefix --models ,$(NETLIST_MODELS))
+  --spares '$(SPARE_NAMES)' --tie-cells '$(TIE_CELLS)' $(addprefix --models ,$(NETLIST_MODELS))
 SCAN_ENABLE_OPTIONS = --minimum $(NETLIST_CAPTURE_MINIMUM) \
   $(foreach hold,$(NETLIST_CAPTURE_HOLDS),--hold '$(hold)')
 
@@ -168,3 +169,28 @@ netlist-capture-bad:
 	@$(call netlist_capture,$(NETLIST_DIR)/capture_bad,--offset 1,--expect-fail,SCAN CAPTURE FAIL)
 
 .PHONY: netlist-scan netlist-reset netlist-latency netlist-capture netlist-capture-bad
+
+# HOLD sequence. The bench gives each frame the settings that the interface's rule takes from the write
+# handshakes it saw, checks the frame's size and bypass by rule, and prints every transfer with those
+# settings, so that the model then checks every output pixel and its latency.
+NETLIST_HOLD_LOG = $(NETLIST_DIR)/hold.log
+
+netlist-hold:
+	$(call netlist_prepare,netlist_hold_tb)
+	@start=$$(date +%s); \
+	$(call netlist_simulate,netlist_hold_tb,$(NETLIST_DIR)/netlist_hold_tb.f,+period_ps=$(NETLIST_PERIOD_PS),$(NETLIST_HOLD_LOG)); \
+	status=$$?; \
+	$(call netlist_report,HOLD sequence,$(NETLIST_HOLD_LOG)); \
+	grep -E '^(ERROR|FRAME|core_clk period|[0-9]+ frames)' $(NETLIST_HOLD_LOG) | sed 's/^/  /'; \
+	grep -qx 'core_clk period $(NETLIST_PERIOD_PS) ps' $(NETLIST_HOLD_LOG) \
+	  || { echo "CHECK FAIL: the run did not take a period of $(NETLIST_PERIOD_PS) ps"; exit 1; }; \
+	$(NETLIST_PYTHON) scripts/check_output_stream.py --input-tag IN --output-tag OUT --latency $(NETLIST_LATENCY) \
+	  $(NETLIST_HOLD_LOG) $(NETLIST_HOLD_LOG) > $(NETLIST_HOLD_LOG).check 2>&1; \
+	checked=$$?; \
+	sed 's/^/  /' $(NETLIST_HOLD_LOG).check; \
+	test $$checked -eq 0 || { echo "CHECK FAIL: the outputs differ from the model's"; exit 1; }; \
+	$(call netlist_closed,$(NETLIST_HOLD_LOG),HOLD DONE) \
+	  || { echo "CHECK FAIL: the HOLD run did not end on its closing line"; exit 1; }; \
+	echo "CHECK PASS at a core_clk period of $(NETLIST_PERIOD_PS) ps"
+
+.PHONY: netlist-hold

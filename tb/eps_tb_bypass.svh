@@ -729,11 +729,16 @@
       end
     end
 
-    // no unmapped offset reaches CONTROL
+    // no unmapped offset reaches CONTROL, and HOLD at 0x18 answers OKAY
     write_register(ADDRESS_CONTROL, 0);
     for (int address = 8'h14; address <= 8'hFC; address += 4) begin
-      expect_write(8'(address + $urandom % 4), 32'hFFFF_FFFF, 4'hF, SLVERR);
-      expect_read(8'(address + $urandom % 4), 0, SLVERR);
+      if (address == ADDRESS_HOLD) begin
+        expect_write(8'(address + $urandom % 4), 32'hFFFF_FFFE, 4'hF, OKAY);
+        expect_read(8'(address + $urandom % 4), 0, OKAY);
+      end else begin
+        expect_write(8'(address + $urandom % 4), 32'hFFFF_FFFF, 4'hF, SLVERR);
+        expect_read(8'(address + $urandom % 4), 0, SLVERR);
+      end
     end
     expect_read(ADDRESS_CONTROL, 0);
 

@@ -27,6 +27,7 @@
   localparam bit [7:0] ADDRESS_GAIN = 8'h08;
   localparam bit [7:0] ADDRESS_STATUS = 8'h0C;
   localparam bit [7:0] ADDRESS_CONTROL = 8'h10;
+  localparam bit [7:0] ADDRESS_HOLD = 8'h18;
 
   // Gains at which the smoothed value of each output pixel is also worked out, for runs that tell a
   // frame's gain and BYPASS setting from its output alone
@@ -52,6 +53,7 @@
     int     rows;
     int     gain;
     bit     bypass;
+    bit     kept;
     int     outputs;
     int     source_matches;
     int     probed;
@@ -92,6 +94,7 @@
   int shadow_rows;
   int shadow_gain;
   bit shadow_bypass;
+  bit settings_copied;
 
   // Pipeline and flags
   expected_t   expected_queue [$];
@@ -105,6 +108,7 @@
   bit [10:0] reg_frame_lines;
   bit [5:0]  reg_gain;
   bit        reg_bypass;
+  bit        reg_hold;
   bit        clear_toggle;
   bit [6:0]  clear_mask;
   bit        model_awready;
@@ -125,6 +129,7 @@
   longint read_count;
   longint slverr_count;
   longint frames_started;
+  longint frames_kept;
 
   // Frames, transfers and reset edges, for the runs of the smoothing bypass
   frame_record_t frame_records [$];
@@ -187,6 +192,7 @@
     read_count = 0;
     slverr_count = 0;
     frames_started = 0;
+    frames_kept = 0;
   endfunction
 
   function automatic void core_model_reset();
@@ -198,6 +204,7 @@
     shadow_rows = 512;
     shadow_gain = 16;
     shadow_bypass = 1'b0;
+    settings_copied = 1'b0;
     expected_queue.delete();
     flag_events.delete();
     status_flags = '0;
@@ -210,6 +217,7 @@
     reg_frame_lines = 11'd512;
     reg_gain = 6'h10;
     reg_bypass = 1'b0;
+    reg_hold = 1'b0;
     clear_toggle = 1'b0;
     clear_mask = '0;
     model_awready = 1'b0;
@@ -244,8 +252,9 @@
   endfunction
 
   function automatic void framer_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain,
-                                      bit bypass);
+                                      bit bypass, bit hold);
     frame_record_t record;
+    bit            keep;
     slot_happens = 1'b0;
     slot_events = '0;
     if (s_axis_tvalid && s_axis_tuser) begin
@@ -256,10 +265,16 @@
         STATE_FLUSH: slot_events |= FLUSH_CUT;
         default: ;
       endcase
-      shadow_columns = int'(line_length);
-      shadow_rows = int'(frame_lines);
-      shadow_gain = int'(gain);
-      shadow_bypass = bypass;
+      // HOLD keeps the copies of the frame before, unless none was copied since the core reset
+      keep = hold && settings_copied;
+      if (!keep) begin
+        shadow_columns = int'(line_length);
+        shadow_rows = int'(frame_lines);
+        shadow_gain = int'(gain);
+        shadow_bypass = bypass;
+      end
+      settings_copied = 1'b1;
+      if (keep) frames_kept++;
       image_columns = shadow_columns;
       image_rows = shadow_rows;
       frames_started++;
@@ -269,6 +284,7 @@
       record.rows = shadow_rows;
       record.gain = shadow_gain;
       record.bypass = shadow_bypass;
+      record.kept = keep;
       frame_records.push_back(record);
       take_pixel(0, 0);
     end else begin
@@ -387,6 +403,7 @@
         else data = {25'd0, flags[6:1], busy};
       end
       6'd4: data = {31'd0, reg_bypass};
+      6'd6: data = {31'd0, reg_hold};
       default: response = SLVERR;
     endcase
   endfunction
@@ -426,6 +443,10 @@
       end
       6'd4: begin
         if (strobe[0]) reg_bypass = wdata[0];
+        return OKAY;
+      end
+      6'd6: begin
+        if (strobe[0]) reg_hold = wdata[0];
         return OKAY;
       end
       default: return SLVERR;
@@ -479,13 +500,13 @@
   endfunction
 
   function automatic void core_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain,
-                                    bit bypass, bit toggle, bit [6:0] mask);
+                                    bit bypass, bit hold, bit toggle, bit [6:0] mask);
     bit run;
     run = core_known && core_sync1 && core_sync2;
     if (!run) begin
       core_model_reset();
     end else begin
-      framer_edge(line_length, frame_lines, gain, bypass);
+      framer_edge(line_length, frame_lines, gain, bypass, hold);
       status_edge(toggle, mask);
       model_busy = busy_after_edge();
     end
@@ -502,6 +523,7 @@
     bit [10:0] frame_lines;
     bit [5:0]  gain;
     bit        bypass;
+    bit        hold;
     bit        toggle;
     bit [6:0]  mask;
     bit        core_in_reset;
@@ -512,13 +534,14 @@
     frame_lines = reg_frame_lines;
     gain = reg_gain;
     bypass = reg_bypass;
+    hold = reg_hold;
     toggle = clear_toggle;
     mask = clear_mask;
     core_in_reset = !(core_known && core_sync2);
     flags = status_flags;
     busy = model_busy;
     if (edge_count % 2 == 1) axi_edge(core_in_reset, flags, busy);
-    core_edge(line_length, frame_lines, gain, bypass, toggle, mask);
+    core_edge(line_length, frame_lines, gain, bypass, hold, toggle, mask);
   end
 
   function automatic void check_case_output(expected_t entry, longint sample_edge);

@@ -163,14 +163,24 @@
     step_read(8'h0F, 0);
     step_read(ADDRESS_CONTROL, 0);
     step_read(8'h13, 0);
+    step_read(ADDRESS_HOLD, 0);
+    step_read(8'h1B, 0);
+
+    // HOLD answers OKAY since release 1.4; a zero in bit 0 leaves it clear
     for (int address = 8'h14; address <= 8'hFC; address += 4) begin
-      step_read(8'(address + $urandom % 4), 0, SLVERR);
-      step_write(8'(address + $urandom % 4), $urandom, 4'($urandom), SLVERR);
+      if (address == ADDRESS_HOLD) begin
+        step_read(8'(address + $urandom % 4), 0, OKAY);
+        step_write(8'(address + $urandom % 4), {$urandom, 1'b0}, 4'($urandom), OKAY);
+      end else begin
+        step_read(8'(address + $urandom % 4), 0, SLVERR);
+        step_write(8'(address + $urandom % 4), $urandom, 4'($urandom), SLVERR);
+      end
     end
     step_read(ADDRESS_LINE_LENGTH, 512);
     step_read(ADDRESS_FRAME_LINES, 512);
     step_read(ADDRESS_GAIN, 16);
     step_read(ADDRESS_CONTROL, 0);
+    step_read(ADDRESS_HOLD, 0);
 
     // LINE_LENGTH range and strobes
     step_write(ADDRESS_LINE_LENGTH, 1, 4'hF, OKAY);
@@ -318,6 +328,9 @@
         if (chance(50)) axi_read(chance(50) ? address : 8'($urandom % 20), data, response_b);
       join
     end
+
+    // a random write may have set HOLD, which would keep an older frame size
+    write_register(ADDRESS_HOLD, 0);
     configure(9, 6, 21);
     fork
       send_frame(CONTENT_RANDOM, seed + 2, 9, 6);
@@ -939,6 +952,10 @@
         2: axi_read(8'($urandom), data, response);
         3: axi_write(ADDRESS_GAIN, $urandom, 4'($urandom), response);
         4: axi_write(ADDRESS_STATUS, $urandom, 4'($urandom), response);
+        5: begin
+          if (chance(25)) axi_write(ADDRESS_HOLD, $urandom, 4'($urandom), response);
+          else repeat (random_range(1, 30)) @(negedge core_clk);
+        end
         default: repeat (random_range(1, 30)) @(negedge core_clk);
       endcase
     end
@@ -1039,6 +1056,7 @@
         if (chance(50)) clear_status();
       end
     end
+    write_register(ADDRESS_HOLD, 0);
     configure(16, 8, 33);
     send_frame(CONTENT_SPECKLE, seed, 16, 8);
     wait_idle();

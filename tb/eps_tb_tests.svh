@@ -83,6 +83,7 @@
     if (output_pixels == 0) fail("no output pixel seen");
     $display("output pixels %0d, frames %0d, register reads %0d, writes %0d, error responses %0d",
              output_pixels, output_frames, read_count, write_count, slverr_count);
+    $display("frames started %0d, %0d of them kept their settings under HOLD", frames_started, frames_kept);
     $display("FIGURE latency_cycles %0d", latency_measured);
     if (test_name == "workload") begin
       if (sof_period <= 0) begin
@@ -115,6 +116,7 @@
 
   `include "eps_tb_runs.svh"
   `include "eps_tb_bypass.svh"
+  `include "eps_tb_hold.svh"
 
   task automatic run_tests();
     foreach (test_names[i]) begin
@@ -145,6 +147,10 @@
       "bypass_resets": test_bypass_resets();
       "control_strobes": test_control_strobes();
       "bypass_errors": test_bypass_errors();
+      "hold_timing": test_hold_timing();
+      "hold_settings": test_hold_settings();
+      "hold_resets": test_hold_resets();
+      "hold_registers": test_hold_registers();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

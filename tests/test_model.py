@@ -264,6 +264,134 @@ def test_bypass_rule_breaks():
     assert model.expected_stream(smoothed)[1] == flags
 
 
+# Frame settings hold
+
+HOLD = 0x18
+
+
+def test_hold_register():
+    registers = model.Registers()
+    assert registers.read(HOLD) == (0, model.OKAY)
+    assert registers.write(HOLD, 1, 0xE) == model.OKAY
+    assert registers.read(HOLD) == (0, model.OKAY)
+    assert registers.write(HOLD + 3, 0xFFFFFFFF, 0x1) == model.OKAY
+    assert registers.read(HOLD + 1) == (1, model.OKAY)
+    assert registers.write(HOLD, 0xFFFFFFFE, 0xF) == model.OKAY
+    assert registers.hold == 0
+
+    # 0x14 stays unmapped, and CONTROL written with every bit set sets BYPASS alone
+    for address in range(0x14, 0x18):
+        assert registers.read(address) == (0, model.SLVERR)
+        assert registers.write(address, 0xFFFFFFFF) == model.SLVERR
+    assert registers.write(0x10, 0xFFFFFFFF) == model.OKAY
+    assert registers.settings() == (512, 512, 16, 1, 0)
+    for address in range(0x1C, 0x100, 4):
+        assert registers.read(address) == (0, model.SLVERR)
+        assert registers.write(address, 0xFFFFFFFF) == model.SLVERR
+    assert registers.settings() == (512, 512, 16, 1, 0)
+
+    # an AXI reset clears HOLD with the other registers
+    registers.write(HOLD, 1)
+    registers.write(0x00, 7)
+    registers.reset()
+    assert registers.settings() == model.RESET_REGISTERS
+
+
+def hold_sequence_frame(offset, first_write):
+    """Gain and BYPASS of a frame whose start of frame comes offset edges after a write of the sequence.
+
+    The frame before copies GAIN 20 and BYPASS 0. GAIN 30 is written after it, then HOLD = 1 at T1,
+    CONTROL = 1 at T2 = T1 + 6 and HOLD = 0 at T3 = T2 + 6."""
+    rng = np.random.default_rng(10 + offset)
+    before = rng.integers(0, 256, (3, 6))
+    pixels = rng.integers(0, 256, (3, 6))
+    beats = model.frame_beats(before, 0, registers=(6, 3, 20, 0, 0))
+    start = model.next_frame_start(beats[-1].cycle, 6) + 20
+    t1 = start - offset - 6 * first_write
+    writes = [model.Write(t1 - 6, 0x08, 30), model.Write(t1, HOLD, 1), model.Write(t1 + 6, 0x10, 1),
+              model.Write(t1 + 12, HOLD, 0)]
+    beats += model.frame_beats(pixels, start)
+    outputs, flags = model.expected_stream(beats, writes=writes)
+    assert flags == []
+    data = [out.data for out in outputs[18:]]
+    for gain, bypass in ((30, 0), (20, 0), (30, 1)):
+        if data == model.output_frame(pixels, gain, bypass).ravel().tolist():
+            return start - t1, gain, bypass
+    raise AssertionError(f"frame at offset {offset} of write {first_write} took no whole setting")
+
+
+def test_hold_sequence_edges():
+    # T1 or earlier: the registers; T1 + 1 to T3: the frame before's copies; T3 + 1 or later: the registers
+    for write in range(3):
+        for offset in range(-2, 3):
+            since_t1, gain, bypass = hold_sequence_frame(offset, write)
+            if since_t1 <= 0:
+                assert (gain, bypass) == (30, 0)
+            elif since_t1 <= 12:
+                assert (gain, bypass) == (20, 0)
+            else:
+                assert (gain, bypass) == (30, 1)
+
+
+def test_hold_keeps_line_length():
+    # Lines of one pixel kept while LINE_LENGTH is 5, and lines of five kept while it is 1
+    rng = np.random.default_rng(11)
+    for old, new in ((1, 5), (5, 1)):
+        before = rng.integers(0, 256, (3, old))
+        pixels = rng.integers(0, 256, (3, old))
+        beats = model.frame_beats(before, 0, registers=(old, 3, 20, 0, 1))
+        start = model.next_frame_start(beats[-1].cycle, old)
+        writes = [model.Write(start - 30, 0x00, new), model.Write(start - 24, 0x04, 2),
+                  model.Write(start - 18, 0x08, 40), model.Write(start - 12, 0x10, 1)]
+        kept = model.frame_beats(pixels, start)
+        outputs, flags = model.expected_stream(beats + kept, writes=writes)
+        assert flags == []
+        assert [o.data for o in outputs[3 * old:]] == model.filter_frame(pixels, 20).ravel().tolist()
+        assert [o.tlast for o in outputs[3 * old:]] == [int(c == old - 1) for _ in range(3) for c in range(old)]
+
+        # the first pixel's tlast is checked against the kept length
+        wrong = [kept[0]._replace(tlast=1 - kept[0].tlast)] + kept[1:]
+        _, flags = model.expected_stream(beats + wrong, writes=writes)
+        assert flags == [(start, "TLAST_ERR")]
+
+        # with HOLD cleared the next frame takes all four new values
+        after = rng.integers(0, 256, (2, new))
+        later = model.next_frame_start(kept[-1].cycle, old)
+        outputs, flags = model.expected_stream(beats + kept + model.frame_beats(after, later),
+                                               writes=writes + [model.Write(later - 6, HOLD, 0)])
+        assert flags == []
+        assert [o.data for o in outputs[6 * old:]] == after.ravel().tolist()
+
+
+def test_hold_first_frame_after_core_reset():
+    # The stream starts after a core reset, so its first start of frame copies the registers with HOLD at 1
+    rng = np.random.default_rng(12)
+    first, second = rng.integers(0, 256, (2, 3)), rng.integers(0, 256, (2, 3))
+    beats = model.frame_beats(first, 0, registers=(3, 2, 25, 1, 1))
+    start = model.next_frame_start(beats[-1].cycle, 3)
+    beats += model.frame_beats(second, start, registers=(4, 5, 50, 0))
+    outputs, flags = model.expected_stream(beats)
+    assert flags == []
+    assert [o.data for o in outputs] == first.ravel().tolist() + second.ravel().tolist()
+
+
+def test_hold_axi_reset():
+    # A start of frame at the edge that the AXI reset clears after keeps the copies whole, one edge later
+    # it takes the reset values, 512-pixel lines that a 4-pixel line breaks
+    rng = np.random.default_rng(13)
+    before, pixels = rng.integers(0, 256, (1, 4)), rng.integers(0, 256, (1, 4))
+    beats = model.frame_beats(before, 0, registers=(4, 1, 30, 1, 1))
+    start = model.next_frame_start(beats[-1].cycle, 4)
+    beats += model.frame_beats(pixels, start)
+    written = [model.Write(start - 20, 0x00, 3), model.Write(start - 14, 0x10, 0)]
+    outputs, flags = model.expected_stream(beats, writes=written + [model.Write(start, None, 0)])
+    assert flags == []
+    assert [o.data for o in outputs] == before.ravel().tolist() + pixels.ravel().tolist()
+    outputs, flags = model.expected_stream(beats, writes=written + [model.Write(start - 1, None, 0)])
+    assert flags == [(start + 3, "TLAST_ERR")]
+    assert [o.data for o in outputs] == before.ravel().tolist()
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
