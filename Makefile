@@ -169,6 +169,8 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	  NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-capture NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
 	  || touch $(SIGNOFF_FAILED)
+	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory netlist-hold NETLIST=$(FINAL_NETLIST) \
+	  NETLIST_NAME=final$(GRADE_SUFFIX) NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED))
 	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
 	  sta -no_splash -exit scripts/stage_report.tcl || touch $(SIGNOFF_FAILED)
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
@@ -185,6 +187,7 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) \
 	  SPARE_USED=$(HOLD_DIR)/used.txt || touch $(SIGNOFF_FAILED))
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory gds-compare || touch $(SIGNOFF_FAILED))
+	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory layout-digests-check || touch $(SIGNOFF_FAILED))
 	test ! -e $(SIGNOFF_FAILED)
 
 # The same with the release bars, under which nothing may be open
@@ -278,6 +281,7 @@ ci-hold-bad: hold-final
 	$(MAKE) --no-print-directory spare-check-bad SPARE_USED=$(HOLD_DIR)/used.txt
 	$(MAKE) --no-print-directory scan-checks-bad
 	$(MAKE) --no-print-directory gds-compare-bad
+	$(MAKE) --no-print-directory layout-digests-bad
 
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140

@@ -23,7 +23,8 @@ ifeq ($(LAYOUT),hold)
   VIEWS_COMPARE := $(HOLD_START_SOURCE)/views/$(NAME).lef
 endif
 
-.PHONY: hold-start hold-start-check hold-start-check-bad hold-final hold-plan
+.PHONY: hold-start hold-start-check hold-start-check-bad hold-final layout-digests layout-digests-check \
+  layout-digests-bad
 
 # Release 1.3's make takes release 1.2's commit out of the .git beside its own sources, so that folder
 # links to this clone's.
@@ -102,3 +103,32 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) do-gds
 
 endif
+
+# Digests of release 1.4's final layouts, which hold the start of a later change. make layout-digests writes
+# them for both grades once both are built; a GDS is digested with its dates set to zero.
+RELEASE_DIGESTS := flow/release_1_4.sha256
+RELEASE_LAYOUTS = $(foreach grade,build/hold/results/ihp-sg13g2/smiltene_eps/base build/140/hold/results/ihp-sg13g2/smiltene_eps/140,\
+  $(grade)/6_final.def $(grade)/6_final.gds)
+
+layout-digests:
+	{ echo "# Release 1.4's final DEF and GDS of each grade, written by make layout-digests (scripts/layout_digest.py)"; \
+	  python3 scripts/layout_digest.py $(RELEASE_LAYOUTS); } > $(RELEASE_DIGESTS).part
+	mv $(RELEASE_DIGESTS).part $(RELEASE_DIGESTS)
+	cat $(RELEASE_DIGESTS)
+
+# The grade's own lines of the committed digests
+layout-digests-check:
+	@mkdir -p $(HOLD_DIR)
+	@grep -e '^#' -e ' $(FLOW_RESULTS)/' $(RELEASE_DIGESTS) > $(HOLD_DIR)/digests.txt
+	@python3 scripts/layout_digest.py --check $(HOLD_DIR)/digests.txt
+
+# The same check on a GDS with one byte changed outside its dates, which must fail
+layout-digests-bad:
+	@mkdir -p build/hold_bad
+	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	  open(sys.argv[2], "wb").write(data)' $(FLOW_RESULTS)/6_final.gds build/hold_bad/6_final$(GRADE_SUFFIX).gds
+	@grep ' $(FLOW_RESULTS)/6_final.gds' $(RELEASE_DIGESTS) | sed 's| $(FLOW_RESULTS)/| build/hold_bad/|; s|6_final.gds|6_final$(GRADE_SUFFIX).gds|' \
+	  > build/hold_bad/digests$(GRADE_SUFFIX).txt
+	@if python3 scripts/layout_digest.py --check build/hold_bad/digests$(GRADE_SUFFIX).txt; then \
+	  echo "layout-digests-bad: the changed GDS passed"; exit 1; \
+	else echo "layout-digests-bad: the changed GDS failed, as it should"; fi
