@@ -74,10 +74,11 @@ HOLD_STAGE = HOLD_PLAN=$(abspath $(HOLD_DIR)/plan.txt) HOLD_CHANGED=$(abspath $(
   HOLD_PATCHED_DEF=$(abspath $(HOLD_DIR)/patched.def) HOLD_ROUTED_DEF=$(abspath $(HOLD_DIR)/routed.def) \
   HOLD_ROUTE_DRC=$(abspath $(HOLD_DIR)/route_drc.rpt) HOLD_ROUTE_ANTENNAS=$(abspath $(HOLD_DIR)/route_antennas.log) \
   HOLD_SPLICED_DEF=$(abspath $(HOLD_DIR)/spliced.def) HOLD_ROUTE_CONGESTION=$(abspath $(HOLD_DIR)/congestion.rpt) \
-  HOLD_ROUTED=$(abspath $(HOLD_DIR)/rerouted.txt)
+  HOLD_ROUTED=$(abspath $(HOLD_DIR)/rerouted.txt) HOLD_WIRES=$(abspath $(HOLD_DIR)/wires.txt)
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(HOLD_START_RESULTS)/6_final.odb $(SYNTH_NETLIST) scripts/hold_eco_plan.py \
-  scripts/hold_splice.py flow/hold_eco.tcl flow/hold_route.tcl flow/hold_final.tcl $(FLOW_CONFIG)
+  scripts/hold_splice.py flow/hold_connect.tcl flow/hold_eco.tcl flow/hold_route.tcl flow/hold_wires.tcl \
+  flow/hold_final.tcl $(FLOW_CONFIG)
 	rm -rf $(HOLD_DIR) $(FLOW_RESULTS)
 	mkdir -p $(HOLD_DIR) $(FLOW_RESULTS)
 	cp $(HOLD_START_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_0_start.odb
@@ -95,6 +96,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: $(HOLD_START_RESULTS)/6_final.odb $(SYNTH_NETLIST)
 	python3 scripts/hold_splice.py --start $(HOLD_START_DEF) --patched $(HOLD_DIR)/patched.def \
 	  --routed $(HOLD_DIR)/routed.def --changed $(HOLD_DIR)/changed.txt --out $(HOLD_DIR)/spliced.def \
 	  --changed-out $(HOLD_DIR)/rerouted.txt
+	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_wires.tcl) RUN_LOG_NAME_STEM=5_hold_wires $(HOLD_STAGE)
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/hold_final.tcl) RUN_LOG_NAME_STEM=5_hold_final $(HOLD_STAGE)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 

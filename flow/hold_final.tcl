@@ -1,18 +1,67 @@
 # HOLD change: the spliced layout as the flow's filled database
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(HOLD_SPLICED_DEF)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_start.odb 5_0_start.sdc
+source [file join [file dirname [info script]] hold_connect.tcl]
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
+# The plan's connections again, on the start database, so that every object keeps its place in it
+hold_connect $block $::env(HOLD_PLAN)
 set changed {}
 set list [open $::env(HOLD_ROUTED)]
 while { [gets $list name] >= 0 } {
   lappend changed $name
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
 }
 close $list
+
+# The spliced wiring of the changed nets
+set wires [open $::env(HOLD_WIRES)]
+set encoder ""
+while { [gets $wires line] >= 0 } {
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    net {
+      if { $encoder ne "" } {
+        $encoder end
+      }
+      set encoder ""
+      set net [$block findNet [lindex $fields 1]]
+      if { $net eq "NULL" } {
+        hold_error "no net [lindex $fields 1]"
+      }
+    }
+    path {
+      if { $encoder eq "" } {
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+      }
+      $encoder newPath [$tech findLayer [lindex $fields 1]] [lindex $fields 2]
+    }
+    point {
+      $encoder addPoint {*}[lrange $fields 1 end]
+    }
+    via {
+      $encoder addVia [$block findVia [lindex $fields 1]]
+    }
+    techvia {
+      $encoder addTechVia [$tech findVia [lindex $fields 1]]
+    }
+    rect {
+      $encoder addRect {*}[lrange $fields 1 end]
+    }
+    default {
+      hold_error "wire line not understood: $line"
+    }
+  }
+}
+if { $encoder ne "" } {
+  $encoder end
+}
+close $wires
 
 # Keep-out of the new wiring, by layer
 # Metal fill of the start stays, except fill shapes on Metal1 to Metal4 that the new wiring crosses or comes
@@ -76,4 +125,4 @@ foreach layer [lsort [dict keys $removed]] {
   }
   utl::info FLW 115 "HOLD final: [dict get $removed $layer] fill shapes on $layer make way for the new wiring."
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
