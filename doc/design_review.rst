@@ -263,3 +263,68 @@ of 14 spares is 13 by its own table, and the tree of release 1.2 has room for to
      - They sit behind a wrapper module of their own (eps_keep_buffer), like the clock gate. Synthesis differs
        only in their eight instance paths.
      - sign-off's equivalence and rtl checks on both spare layouts, and the bench, coverage and mutant checks
+   * - 25
+     - Splicing only the changed nets back can short them to neighbours that the scratch route moved, and
+       nothing kept the changed nets off Via4 and Metal5.
+     - major
+     - In the scratch route every other net's wiring is special wiring, and the changed nets route on Metal1 to
+       Metal4 alone. Nets within 20 µm of a changed net's cells that lie wholly on Metal1 to Metal4 stay
+       movable instead, and each one that moves is spliced back as a changed net (13 at 120 MHz, 16 at 140 MHz);
+       the splice checks every other net against the start's DEF. A net wired above Metal4 is never changed.
+     - sign-off's routing, drc, lvs and frozen checks (layers Via4 to TopMetal1) on both grades, and make
+       gds-compare against release 1.3's GDS
+   * - 26
+     - A HOLD flop on a register's own gated axi_clk leaf takes no edge when HOLD alone is written.
+     - major
+     - HOLD is a spare on ungated axi_clk and settings_copied one on free core_clk, each traced from its clock
+       pin to the port in the start database, with the path printed.
+     - the plan's trace in make hold-final, and make netlist-hold on both grades' routed netlists
+   * - 27
+     - HOLD on the raw AXI reset could drop within the copies' setup window and split a frame's settings.
+     - minor
+     - HOLD takes the AXI reset that is synchronized on both edges, on the nearest net of that reset.
+     - +test=hold_resets, and the reset check on both routed netlists
+   * - 28
+     - HOLD as CONTROL's bit 1 would be set by software of release 1.3 that writes CONTROL = 0xFFFFFFFF.
+     - minor
+     - HOLD is a register of its own at 0x18; 0x14 stays unmapped and CONTROL's bits are unchanged.
+     - +test=hold_registers, +test=control_strobes and +test=registers
+   * - 29
+     - The used spares keep spare_* names, which might leave the equivalence check without a register match.
+     - minor
+     - The names stay. Both checks matched the used flops to the RTL's registers by function, and an unmatched
+       point fails the check.
+     - sign-off's equiv and rtl checks on both grades
+   * - 30
+     - The frozen section dropped placement.
+     - minor
+     - placement stays, with base_layers and an empty except list.
+     - sign-off's frozen check on both grades (cells added, removed, resized and moved all 0)
+   * - 31
+     - The spare section counted 14 cells and 30 inputs a cluster where the built grid has 13 and 29.
+     - minor
+     - The specification gives the built grid.
+     - the spare check's counts on the start and final layouts
+   * - 32
+     - Found while writing the RTL: the framer's test for a single-pixel line read LINE_LENGTH itself at a
+       start of frame. Under HOLD a kept frame of one length would then start as a frame of the register's
+       length when either is 1.
+     - major
+     - The test reads the kept copy when the copies do not load. In the layout it is a multiplexer between the
+       released decode and a new decode of the kept copy.
+     - +test=hold_settings and +test=hold_timing, which fail on RTL with release 1.3's test
+   * - 33
+     - Found in the 140 MHz layout: 12 copies have a select on three nets of the start of frame's tree that are
+       wired on Metal5, so their selects can't be gated without changing Metal5.
+     - major
+     - Those copies keep their selects, and a spare multiplexer feeds each its own value in place of the
+       register's bit while the settings are held. The late start of frame keeps its path.
+     - sign-off's frozen and equiv checks on the 140 MHz grade, make netlist-hold, and +test=hold_settings
+   * - 34
+     - Found in the 140 MHz layout: a new wire ran beside the core_clk port net, which the scratch route saw as
+       special wiring at the minimum spacing, and added 18 fF to it. Every core_clk sink came 34 ps later at
+       the slow corner, and axi_clk's mean insertion fell to 0.072 ns under core_clk's, against 0.05 ns.
+     - major
+     - The clock tree's nets keep their non-default spacing from new wiring by obstructions in the scratch
+       session. The offset is -0.046 ns again (release 1.3: -0.042 ns).
+     - the clock report of make signoff on both grades

@@ -25,6 +25,10 @@ floorplan made for release 1.1. In the 140 MHz grade's LEF the antenna figures o
 partial Metal2 area from 15.26 to 15.64 µm²), because the wire behind that pin was routed again beside new
 spares, and the chip's antenna check must take the new LEF.
 
+Release 1.4 adds the HOLD register at AXI offset 0x18 (section HOLD for software) and changes only the masks
+Metal1 to Metal4 and Via1 to Via3 of both grades (section Changed masks of release 1.4). Each grade's LEF is equal
+to its release 1.3 LEF byte for byte, so nothing changes for the chip's floorplan, pins or antenna check.
+
 
 Clocks
 ======
@@ -391,6 +395,51 @@ Places are in µm from the block's origin.
 .. include:: ../views/smiltene_eps_140_spares.txt
    :literal:
 
+Release 1.4 uses 48 spares in the 120 MHz grade and 58 in the 140 MHz grade. Each list above ends with them, one
+a line with its kind, what it now does and the net it drives, and with the spares left of each kind:
+
+.. list-table:: Spares left after release 1.4
+   :header-rows: 1
+
+   * - Grade
+     - flop
+     - mux
+     - nand
+     - nor
+     - xor
+     - aoi
+     - oai
+     - inv
+     - buf
+   * - 120 MHz
+     - 83
+     - 167
+     - 159
+     - 158
+     - 85
+     - 79
+     - 81
+     - 162
+     - 83
+   * - 140 MHz
+     - 83
+     - 156
+     - 162
+     - 159
+     - 85
+     - 79
+     - 80
+     - 162
+     - 81
+
+The roles name the HOLD logic: hold and settings_copied are the two flops, write_hit and read_hit the decode of
+0x18, bresp, rresp and rdata the response and read data bits, held and held_n the held condition, load and load_n
+the gates of the copies' selects, copy_held the multiplexers of the 140 MHz grade's copies with selects on Metal5,
+kept the decode of the kept line length and single_column its multiplexer, and branch and split buffers of a net
+at its fanout limit. The clusters by the AXI logic and the framer (columns 7 to 9 of rows 0 to 2) gave up most of
+their gates, so the nearest spare of a kind is now further from the logic there (reach of the unused spares in
+the spare check of make signoff).
+
 A metal-only change on these spares must keep every base layer as released: no cell is added, removed, moved or
 resized, and the tree keeps its cells and its sinks apart from the spare flops already on it. It may cut a
 spare input's tie wire and route the pin, route a spare's output, and route a used flop's data, reset and scan
@@ -400,6 +449,62 @@ level above the leaves gets its clock about one buffer earlier than its neighbou
 120 MHz and 0.17 ns at 140 MHz, at the slow corner), and the change must time that skew. A flop of another domain needs its clock pin moved to a leaf of that domain, whose slew must then be
 measured again. A change that needs a new clock gate or clock buffer is not metal-only.
 
+
+HOLD for software
+=================
+
+HOLD (0x18, bit 0, reset 0 with the AXI domain) makes a preset change apply at one frame. Write HOLD = 1, write
+the registers of the preset (LINE_LENGTH, FRAME_LINES, GAIN, CONTROL in any order), then write HOLD = 0. Frames
+that start before the last write's handshake keep the settings of the frame before the sequence, and the first
+frame that starts after it takes every new value. The registers read back their new values at once. HOLD's
+other bits read 0; write them 0. The timing of each edge, the resets and the first frame after a core reset are
+given in Smiltene-EPS Interface, section Frame settings hold.
+
+Two things change for software of release 1.3:
+
+- 0x18 now answers OKAY, where it answered SLVERR. Offsets 0x14 and 0x1C to 0xFC still answer SLVERR, so a probe
+  of an unmapped offset should use 0x14.
+- Leaving HOLD at 1 freezes the settings of every later frame. An AXI reset clears HOLD.
+
+Changed masks of release 1.4
+============================
+
+Release 1.4's layouts are release 1.3's with spares joined to the logic by metal alone (Smiltene-EPS
+Specification, section Layout change of release 1.4). The GDS layer compare of each grade's final GDS against its
+release 1.3 GDS found these layers changed, and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS layer/datatype)
+     - 120 MHz, shapes in the XOR
+     - 140 MHz, shapes in the XOR
+   * - Metal1 (8/0), and its fill (8/22)
+     - 145, 111
+     - 180, 135
+   * - Via1 (19/0)
+     - 287
+     - 403
+   * - Metal2 (10/0), and its fill (10/22)
+     - 613, 609
+     - 787, 999
+   * - Via2 (29/0)
+     - 672
+     - 883
+   * - Metal3 (30/0), and its fill (30/22)
+     - 361, 1027
+     - 523, 1658
+   * - Via3 (49/0)
+     - 194
+     - 285
+   * - Metal4 (50/0), and its fill (50/22)
+     - 92, 897
+     - 136, 1853
+
+So the change needs seven masks in both grades: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Activ,
+GatPoly, the implants, Cont, Via4, Metal5, TopVia1 and TopMetal1 are unchanged, and TopVia2 and TopMetal2 stay
+empty. The fill shapes in the table are metal fill taken out within 1.5 µm of the new wiring; the chip's fill
+need not change around the block.
 
 Scan
 ====

@@ -357,8 +357,9 @@ GAP and IDLE, and is a slot in BORDER and FLUSH.
      - dropped, UNFRAMED
      - IDLE after the last border slot of row R + 3
 
-A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES, GAIN and BYPASS in that cycle, and goes to LINE
-(BORDER if L = 1). Whatever the old frame still had (the rest of its line, its border slots, its rows or its
+A new frame takes the pixel as (0, 0), copies LINE_LENGTH, FRAME_LINES, GAIN and BYPASS in that cycle unless HOLD
+keeps the copies of the frame before (section Frame settings hold), and goes to LINE (BORDER if L = 1, with L the
+line length that the frame runs with). Whatever the old frame still had (the rest of its line, its border slots, its rows or its
 flush) is abandoned. Its outputs already in the pipeline still leave, and outputs whose slots do not happen are
 not produced. Framing follows LINE_LENGTH only. On each pixel that is taken into a frame, TLAST_ERR is set when
 tlast is 1 on a column other than L − 1, or 0 on column L − 1. Dropped pixels are not checked. The flags are
@@ -692,7 +693,8 @@ transfer between them is an ordinary synchronous path of one core period in eith
 synchronizer. These paths are few and short:
 
 - from axi_clk to core_clk, LINE_LENGTH, FRAME_LINES, GAIN and BYPASS, which the framer copies at an accepted
-  start of frame, and the clear toggle and clear mask, which the core samples in each cycle,
+  start of frame, HOLD, which decides whether it copies them, and the clear toggle and clear mask, which the core
+  samples in each cycle,
 - from core_clk to axi_clk, the STATUS flags, BUSY and the core's internal reset, which the slave samples at a
   STATUS access.
 
@@ -1144,6 +1146,120 @@ Only nets whose pins changed lose their wires and are routed again, followed by 
 the flow's own metal fill, final report and GDS. Sign-off's frozen check compares each grade's final layout
 with its start, keeping placement, clock tree, pins, pin order and outline; its except list names each removed
 cell, with the register whose old cone held it, and each new clock sink.
+
+Frame settings hold
+===================
+
+HOLD (offset 0x18, Smiltene-EPS Interface, sections Registers and Frame settings hold) lets the chip's software
+change several settings at one frame. While HOLD is 1, an accepted start of frame keeps the four copies of the
+frame before (LINE_LENGTH, FRAME_LINES, GAIN, BYPASS) instead of copying the registers, so a preset written
+between HOLD = 1 and HOLD = 0 applies whole from the first start of frame after the HOLD = 0 handshake.
+
+Logic
+-----
+
+HOLD is one flop on the free-running axi_clk with a hold multiplexer, like CONTROL, for the reason given in
+section Hold multiplexer, not a clock gate, and for one more: a HOLD flop behind another register's gate would
+take no edge when HOLD alone is written. It takes the AXI reset that is synchronized on both edges, as the
+registers that the core copies do, so an AXI reset clears HOLD and those registers at one time and a start of
+frame never sees some of them cleared and others not. The decode of index 6 adds a write enable for HOLD and
+turns SLVERR into OKAY for that offset alone, in the write response, the read response and the read data.
+
+The framer gains one flop on its own free-running core_clk, settings_copied, which the core reset clears and the
+first start of frame after it sets. The copies load on start AND NOT (HOLD AND settings_copied), so the first
+frame after a core reset always copies the registers, because the reset cleared the copies. The framer's test
+for a single-pixel line at a start of frame read LINE_LENGTH itself in release 1.3, which was the copied value
+whenever the copies loaded. It now reads the kept copy when the copies do not load, so a kept frame keeps its
+line length in every respect (Smiltene-EPS Design Review, row 32).
+
+HOLD reaches the copies' load enable as GAIN reaches its copy, by a synchronous path of one core period.
+
+Layout change of release 1.4
+----------------------------
+
+Release 1.4 puts HOLD into both grades' release 1.3 layouts by metal alone, as a chip in production would take
+it: the spares of release 1.3 (section Spare cells) are joined to the logic in Metal1 to Metal4 and Via1 to Via3,
+and every base layer, cell, place, clock net and clock cell stays as released. The masks that change are those
+seven. The flow from the RTL (LAYOUT=rtl) synthesizes the same change as ordinary logic and leaves its spares
+unused.
+
+Start. make hold-start takes release 1.3's commit (8af4d23) into build/start13/src and runs its own make, which
+rebuilds release 1.2's and release 1.1's layouts in turn. Release 1.3 kept no digest of its final DEF, so the
+rebuild was held to what it committed: a whole sign-off run in the rebuilt checkout passed in both grades with
+its rebuilt check (LEF, Liberty, SDC and spare list views equal to the committed ones) and its record check.
+The DEF digests of that rebuild are committed in flow/release_1_3.sha256, and hold-start-check holds every
+later rebuild to them (hold-start-check-bad moves one wire by one unit and sees it fail). From this release on,
+each release commits the digests of its final DEF and GDS (flow/release_1_4.sha256, with the GDS's dates set
+to zero), and make signoff holds the final layouts to them.
+
+Plan. scripts/hold_eco_plan.py reads the start's DEF and the cells' Liberty and finds every net by query. It
+simulates the start netlist on biased random values of its ports, register outputs and SRAM outputs and gives
+each net a signature, so that the nets that carry the start of frame, the write and read accepts, the reset of
+each domain and a register bit are found by function, and the net that decodes LINE_LENGTH = 1 by every value of
+the register. It traces each spare flop's clock pin to its port and takes HOLD from a spare on ungated axi_clk
+and settings_copied from one on free core_clk, the nearest to their logic; a grade without such a spare would
+stop the plan. Gates come from the clusters nearest their inputs, at most nine used cells a cluster, and a NAND or
+NOR may be an and-or-invert spare with one input left on its tie. A net with wiring above Metal4 is never given
+or relieved of a pin, since its wiring could not change.
+
+- The copies' load enable. The copy selects sit on a tree of buffers and inverters of the start of frame, which
+  also feeds the framer's state logic. Each group of up to four copy selects takes a gate of its own beside
+  it, a NOR of an inverted start of frame and HOLD AND settings_copied for the selects that want the start of
+  frame, a NAND of the start of frame and its inverse for the others, so that the late start of frame passes
+  one gate only. A copy whose select sits on a net wired above Metal4 keeps its select, and a multiplexer
+  feeds it its own value in place of the register's while the settings are held.
+- The single-pixel test takes a multiplexer between the released LINE_LENGTH = 1 decode and a new decode of the
+  kept line length, selected by HOLD AND settings_copied.
+- Offset 0x18 is decoded from the fewest nets that together are true for index 6 alone, decodes that the slave
+  already has taken first, and the response and read data flops take the change at their D pins.
+- Each used flop joins a scan chain of its own clock behind the nearest flop of that clock, with SCE on that
+  flop's scan enable net, and its RESET_B on the nearest net of its domain's synchronized reset.
+
+Route. flow/hold_eco.tcl makes the connections on the start database and takes the wires off every net whose
+pins changed. flow/hold_route.tcl reads that layout in a scratch session from DEF and turns every other net's
+wiring into special wiring, shape by shape, which the router can neither move nor rip; nets within 20 µm of a
+changed net's cells that lie wholly on Metal1 to Metal4 stay as they are, so that the router may move them, and
+each one that moves becomes a changed net. The clock tree's nets keep their non-default spacing from the new
+wiring by obstructions in the scratch session. The changed nets are routed on Metal1 to Metal4 alone, until the
+router leaves no violation on them. scripts/hold_splice.py takes the wiring of the changed and moved nets from
+the scratch route and checks that every other net is exactly as in the start's DEF. flow/hold_final.tcl makes
+the connections again on the start database, writes the spliced wiring into it, and takes out the metal fill on
+Metal1 to Metal4 that lies within 1.5 µm of the new wiring; fill on the other layers stays. The flow's final
+report and GDS follow. There is no timing repair, since no cell changes.
+
+.. list-table:: The change in each grade
+   :header-rows: 1
+
+   * - Figure
+     - 120 MHz
+     - 140 MHz
+   * - spares used
+     - 48 (2 flop, 3 mux, 11 nand, 12 nor, 6 aoi, 4 oai, 8 inv, 2 buf)
+     - 58 (2 flop, 14 mux, 8 nand, 11 nor, 6 aoi, 5 oai, 8 inv, 4 buf)
+   * - HOLD
+     - spare_c09r00_flop0, leaf clknet_leaf_4_axi_clk
+     - spare_c08r01_flop0, leaf clknet_leaf_2_axi_clk
+   * - settings_copied
+     - spare_c07r00_flop0, leaf clknet_leaf_9_core_clk
+     - spare_c04r01_flop0, leaf clknet_leaf_1_core_clk, 693 µm from the framer, behind spare buffers both ways
+   * - copies held at their register data
+     - none
+     - 12, whose selects sit on three nets wired on Metal5
+   * - nets routed again
+     - 124, 13 of them moved neighbours
+     - 162, 16 of them moved neighbours
+   * - fill shapes taken out (Metal1 to Metal4)
+     - 111, 609, 1027, 897
+     - 135, 999, 1658, 1853
+
+Each grade's spare list (Smiltene-EPS Integration Notes, section Spare cells) names every used spare and what it
+now does.
+
+Frozen. Sign-off's frozen check compares each grade's final layout with release 1.3's and keeps
+placement, base_layers, clock_tree, pins, pin_order and outline, and the layers Via4, Metal5, TopVia1 and
+TopMetal1, with an empty except list. The GDS layer compare (make gds-compare) XORs every layer of the final GDS
+against release 1.3's and fails if a layer outside Metal1 to Metal4 and Via1 to Via3 differs.
+
 
 Spare cells
 ===========

@@ -134,3 +134,18 @@ layout-digests-bad:
 	@if python3 scripts/layout_digest.py --check build/hold_bad/digests$(GRADE_SUFFIX).txt; then \
 	  echo "layout-digests-bad: the changed GDS passed"; exit 1; \
 	else echo "layout-digests-bad: the changed GDS failed, as it should"; fi
+
+# A picture of the final layout around the change, with the used spares and their nets marked
+HOLD_PICTURE ?= runs/layout_hold$(GRADE_SUFFIX).png
+HOLD_PICTURE_AREA ?= 450 0 1350 450
+
+.PHONY: hold-picture
+
+hold-picture:
+	mkdir -p $(REPORTS)
+	grep -v '^#' $(HOLD_DIR)/used.txt | cut -d' ' -f1 > $(REPORTS)/hold_cells.txt
+	test -s $(REPORTS)/hold_cells.txt || { echo "hold-picture: no used spares in $(HOLD_DIR)/used.txt"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_FILE=$(HOLD_PICTURE) \
+	  PICTURE_MARK=$(REPORTS)/hold_cells.txt PICTURE_AREA="$(HOLD_PICTURE_AREA)" CHECK_LEFS="$(FLOW_LEFS)" \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(REPORTS)/hold_picture.log 2>&1; \
+	  status=$$?; tail -3 $(REPORTS)/hold_picture.log; exit $$status

@@ -51,6 +51,7 @@ foreach fill [$block getFills] {
 set held 0
 set movable 0
 set shapes 0
+set kept_apart 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
   if { [dict exists $changed [$net getName]] || [$net isSpecial] } {
@@ -87,6 +88,25 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" } {
     continue
   }
+
+  # The clock tree's nets keep their non-default spacing from new wiring, which the router gives special
+  # wiring only at the minimum; a new wire beside the core_clk port net once added 18 fF to it. The
+  # router keeps its minimum from the obstruction, so it reaches only that far beyond it.
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    set walk [odb::dbWireShapeItr]
+    $walk begin $wire
+    while { [$walk next $shape] } {
+      if { [$shape isVia] || [[$shape getTechLayer] getName] ni $low_layers } {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set space [expr { [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing] }]
+      odb::dbObstruction_create $block $layer [expr { [$shape xMin] - $space }] [expr { [$shape yMin] - $space }] \
+        [expr { [$shape xMax] + $space }] [expr { [$shape yMax] + $space }]
+      incr kept_apart
+    }
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set walk [odb::dbWireShapeItr]
   $walk begin $wire
@@ -115,7 +135,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $wire
 }
 utl::info FLW 113 "HOLD route: $held nets held as special wiring, $shapes shapes; $movable nets near the change on\
-  Metal1 to Metal4 may move."
+  Metal1 to Metal4 may move; $kept_apart clock wire pieces kept apart by their non-default spacing."
 
 # Changed nets on Metal1 to Metal4
 foreach name [dict keys $changed] {

@@ -674,7 +674,7 @@ def plan(layout, log, avoid):
         log(f"  copy selects on start ({polarity}): {len(select_pins[polarity])} pins, "
             f"{len(moved_trees[polarity])} buffers that serve only the copies")
     for flop in held_copies:
-        log(f"  {flop} keeps its select, which sits on a net with wiring above Metal4, and is held at its D pin")
+        log(f"  {flop} keeps its select, which sits on a net with wiring above Metal4, and is held at its register data input")
     covered = set()
     for polarity in "+-":
         for instance, _ in select_pins[polarity] + moved_trees[polarity]:

@@ -61,8 +61,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # About 700 pixels across, which keeps the file small. Supply nets and the
 # TopMetal1 straps are hidden, or they cover the cells.
+# PICTURE_AREA, if given, is the window to show, x0 y0 x1 y1 in um.
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr { double([$die dx]) / [[ord::get_db_block] getDefUnits] / 700.0 }]
+set width [expr { double([$die dx]) / [[ord::get_db_block] getDefUnits] }]
+set area {}
+if { [info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne "" } {
+  lassign $::env(PICTURE_AREA) x0 y0 x1 y1
+  set width [expr { $x1 - $x0 }]
+  set area [list -area [list $x0 $y0 $x1 $y1]]
+}
+set resolution [expr { $width / 700.0 }]
 gui::show [join [concat [list \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible true} \
@@ -75,7 +83,7 @@ gui::show [join [concat [list \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
   {gui::set_display_controls "Instances/StdCells/*" visible false}] \
   $commands \
-  [list {gui::fit} "save_image -resolution $resolution $picture"]] "; "] false
+  [list {gui::fit} "save_image $area -resolution $resolution $picture"]] "; "] false
 
 if { ![file exists $picture] } {
   utl::error CHK 20 "No picture was written to $picture."
