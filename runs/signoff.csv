@@ -4,28 +4,28 @@ smiltene_eps,bench_latency_cycles,8
 smiltene_eps,cell_area_um2,495683
 smiltene_eps,core_area_um2,1.56548e+06
 smiltene_eps,die_area_um2,1.6241e+06
-smiltene_eps,excepted_endpoints,634
+smiltene_eps,excepted_endpoints,638
 smiltene_eps,exceptions,6
-smiltene_eps,hold_slack_ns,0.100688
+smiltene_eps,hold_slack_ns,0.10068
 smiltene_eps,max_delays_ns,24
 smiltene_eps,period_ns,8.333
-smiltene_eps,power_mw,71.832
-smiltene_eps,setup_slack_ns,1.15484
-smiltene_eps,synth_cells,23638
-smiltene_eps,timed_endpoints,17438
-smiltene_eps,wire_length_um,1.25955e+06
+smiltene_eps,power_mw,71.8379
+smiltene_eps,setup_slack_ns,1.15482
+smiltene_eps,synth_cells,23654
+smiltene_eps,timed_endpoints,17450
+smiltene_eps,wire_length_um,1.26868e+06
 smiltene_eps_140,bench_frames_per_second,525.9
 smiltene_eps_140,bench_latency_cycles,8
 smiltene_eps_140,cell_area_um2,497039
 smiltene_eps_140,core_area_um2,1.56548e+06
 smiltene_eps_140,die_area_um2,1.6241e+06
-smiltene_eps_140,excepted_endpoints,634
+smiltene_eps_140,excepted_endpoints,638
 smiltene_eps_140,exceptions,6
-smiltene_eps_140,hold_slack_ns,0.131964
+smiltene_eps_140,hold_slack_ns,0.130909
 smiltene_eps_140,max_delays_ns,24
 smiltene_eps_140,period_ns,7.142
-smiltene_eps_140,power_mw,83.6932
-smiltene_eps_140,setup_slack_ns,0.436757
-smiltene_eps_140,synth_cells,23753
-smiltene_eps_140,timed_endpoints,17438
-smiltene_eps_140,wire_length_um,1.29504e+06
+smiltene_eps_140,power_mw,83.7135
+smiltene_eps_140,setup_slack_ns,0.436631
+smiltene_eps_140,synth_cells,23807
+smiltene_eps_140,timed_endpoints,17450
+smiltene_eps_140,wire_length_um,1.31362e+06
