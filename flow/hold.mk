@@ -139,7 +139,7 @@ layout-digests-bad:
 HOLD_PICTURE ?= runs/layout_hold$(GRADE_SUFFIX).png
 HOLD_PICTURE_AREA ?= 450 0 1350 450
 
-.PHONY: hold-picture
+.PHONY: hold-picture hold-report
 
 hold-picture:
 	mkdir -p $(REPORTS)
@@ -149,3 +149,22 @@ hold-picture:
 	  PICTURE_MARK=$(REPORTS)/hold_cells.txt PICTURE_AREA="$(HOLD_PICTURE_AREA)" CHECK_LEFS="$(FLOW_LEFS)" \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(REPORTS)/hold_picture.log 2>&1; \
 	  status=$$?; tail -3 $(REPORTS)/hold_picture.log; exit $$status
+
+# Worst setup and hold paths through the used spares, at both corners and in both modes, on sign-off's
+# parasitics of the grade
+hold-report:
+	mkdir -p $(REPORTS)
+	grep -v '^#' $(HOLD_DIR)/used.txt | cut -d' ' -f1 > $(REPORTS)/hold_cells.txt
+	test -s $(REPORTS)/hold_cells.txt || { echo "hold-report: no used spares in $(HOLD_DIR)/used.txt"; exit 1; }
+	for run in setup_func setup_shift hold_func hold_shift; do \
+	  for corner in slow fast; do \
+	    case $$run in setup_*) delay=max ;; *) delay=min ;; esac; \
+	    case $$run in *_func) sdc=$(FUNC_SDC) ;; *) sdc=$(SHIFT_SDC) ;; esac; \
+	    case $$corner in slow) spef=$(SIGNOFF_SLOW_SPEF) ;; *) spef=$(SIGNOFF_FAST_SPEF) ;; esac; \
+	    log=$(REPORTS)/hold_$${run}_$$corner.log; \
+	    THROUGH=$(REPORTS)/hold_cells.txt COUNT=3 SLACK_MAX=100 CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$$spef \
+	      CORNER=$$corner DELAY=$$delay SDC=$$sdc $(OPENROAD) -no_init -no_splash -exit scripts/path_report.tcl \
+	      > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	    echo "through the used spares, $$run, $$corner corner:"; grep -v -e '^\[' -e '^Warning' $$log | head -n 3; \
+	  done; \
+	done

@@ -1,5 +1,6 @@
 # Worst hold (DELAY=min) or setup (DELAY=max) endpoints of the final layout: CHECK_LEFS, DEF, SPEF, CORNER (slow
-# or fast), SDC, [COUNT], [THROUGH: a file of instance names, one a line, whose outputs the paths pass]
+# or fast), SDC, [COUNT], [THROUGH: a file of instance names, one a line, whose outputs the paths pass],
+# [SLACK_MAX: paths with more slack are left out, 10 ns by default]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner $::env(CORNER)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -7,6 +8,10 @@ set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set count 10
 if {[info exists ::env(COUNT)]} {
   set count $::env(COUNT)
+}
+set slack_max 10.0
+if {[info exists ::env(SLACK_MAX)]} {
+  set slack_max $::env(SLACK_MAX)
 }
 set delay min
 if {[info exists ::env(DELAY)]} {
@@ -58,7 +63,7 @@ if {[info exists ::env(THROUGH)] && $::env(THROUGH) ne ""} {
   set through [list -through [get_pins -of_objects $cells -filter "direction==output"]]
 }
 foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-                -sort_by_slack -slack_max 10.0 {*}$through] {
+                -sort_by_slack -slack_max $slack_max {*}$through] {
   set cells {}
   set arrival 0.0
   foreach point [get_property $path points] {
