@@ -509,15 +509,18 @@ need not change around the block.
 Scan
 ====
 
-All 4,105 functional flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0]. The 85
-spare flops (section Spare cells) are on no chain, with scan enable and scan data tied low, until a metal-only
-change uses one. In release 1.2 the
+All 4,105 functional flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0], and so are
+the two spare flops that release 1.4 uses, HOLD and the framer's settings_copied. Each joined a chain of its own
+clock behind the nearest flop of that clock. The chains now hold 513, 514, 515, 515, 513, 513, 512 and 512 flops
+in the 120 MHz grade and 513, 515, 514, 515, 513, 513, 512 and 512 in the 140 MHz grade (chains 0 to 7), so the
+longest, and the shift of one pattern, is 515 cycles. The other 83 spare flops (section Spare cells) are on no
+chain, with scan enable and scan data tied low. In release 1.2 the
 chains hold 513, 514, 514, 514, 513, 513, 512 and 512 flops (chains 0 to 7), in both grades: the ECO put each
 of its four new flops into a chain beside flops of its own clock, CONTROL into chain 3, the framer's BYPASS
 shadow and E1 marker into chains 2 and 1 and the output stage's copy into chain 5. In release 1.1 chains 0 to 4
 held 513 and chains 5 to 7 held 512. Chain 3 starts with the 77 axi_clk flops and holds one lockup latch
-(sg13g2_dllrq_1, open while axi_clk is low) after the last of them. The others hold core_clk flops only. The
-longest chain, and so the shift of one pattern, is 514 cycles.
+(sg13g2_dllrq_1, open while axi_clk is low) after the last of them. The others hold core_clk flops only. In
+release 1.2 and 1.3 the longest chain, and so the shift of one pattern, was 514 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -1188,7 +1188,7 @@ rebuilds release 1.2's and release 1.1's layouts in turn. Release 1.3 kept no di
 rebuild was held to what it committed: a whole sign-off run in the rebuilt checkout passed in both grades with
 its rebuilt check (LEF, Liberty, SDC and spare list views equal to the committed ones) and its record check.
 The DEF digests of that rebuild are committed in flow/release_1_3.sha256, and hold-start-check holds every
-later rebuild to them (hold-start-check-bad moves one wire by one unit and sees it fail). From this release on,
+later rebuild to them (hold-start-check-bad changes one wire's coordinate in a copy and sees it fail). From this release on,
 each release commits the digests of its final DEF and GDS (flow/release_1_4.sha256, with the GDS's dates set
 to zero), and make signoff holds the final layouts to them.
 

@@ -54,7 +54,7 @@ hold_start_check = want=$$(awk -v path=$(HOLD_START_DEF) '$$2 == path { print $$
 hold-start-check:
 	@$(call hold_start_check,$(HOLD_START_DEF))
 
-# The same check on a copy with one wire moved by one database unit, which must fail
+# The same check on a copy with one wire's coordinate changed, which must fail
 hold-start-check-bad:
 	@mkdir -p build/hold_bad; \
 	awk '!done && /^ *\+ ROUTED Metal2 \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+/, "&1"); done = 1 } { print }' \

@@ -18,6 +18,64 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.4)
+     - 4617742
+     - sign-off PASS under the release bars, 32 checks each, every own check passed, DEF and GDS equal to the
+       committed digests
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - none on the routed nets (scratch route)
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
+   * - make -j2 signoff SIGNOFF_BARS=--record on the layouts with HOLD, both grades (HOLD register by metal alone)
+     - 4a7f1cb
+     - sign-off PASS, 31 checks each, every own check passed; frozen 10 of 10, cells added, removed, resized and
+       moved 0, 125 / 163 nets routed again
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - none on the routed nets (scratch route)
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
+   * - make -j2 signoff on the layouts with HOLD before the clock spacing fix, both grades (HOLD register by metal alone, fault 7)
+     - fd3ec32
+     - sign-off PASS but record (excepted endpoints 638 against 634), own clock report failed at 140 MHz: axi_clk
+       0.072 ns under core_clk
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.125
+     - none on the routed nets
+     - 0 (0)
+     - 495,683 / 497,039
+   * - frozen, equiv, slack and electrical on the first 140 MHz layout with HOLD (HOLD register by metal alone, faults 3 to 5)
+     - working tree after facabc2
+     - frozen failed (Via4 and Metal5 on net4900 and net4908), setup -0.963 ns on s_axis_tvalid to the copies, and
+       later the held term's fanout of 16
+     - -0.963
+     - -15.9
+     - +0.134
+     - none on the routed nets
+     - not run
+     - 497,039
+   * - scratch routes of the first plans, 120 MHz (HOLD register by metal alone, faults 1 and 2)
+     - working tree after facabc2
+     - the router left 400 to 1,200 violations at cluster c07r00, global route 40 to 80 gcell edges short
+     - not timed
+     - not timed
+     - not timed
+     - 40 to 80 edges
+     - 400 to 1,200 (router)
+     - 495,683
+   * - whole sign-off of release 1.3 rebuilt from 8af4d23 in its own checkout, both grades (HOLD register by metal alone, section Start)
+     - 8af4d23 (rebuilt)
+     - sign-off PASS, 31 checks each, rebuilt 6 of 6 and record 17 of 17
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.132
+     - not read
+     - 0 (0)
+     - 495,683 / 497,039
    * - drc with the density rules and the kit's extra rules on the layouts of the run below, both grades (Release 1.3)
      - 8af4d23
      - drc only: every extra rule passed; AFil.g (Activ 30.65% / 30.67%) and TM2.c (TopMetal2 empty) failed
