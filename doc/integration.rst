@@ -298,7 +298,12 @@ run holds them equal to the built ones. The GDS, the netlist and the SPEF are bu
        block's clock arrival, so that neither file sources anything
    * - Spare list
      - smiltene_eps_spares.txt
-     - each spare cluster's place, and its flop's place, clock and clock net (section Spare cells)
+     - each spare cluster's place, and its flop's place, clock and clock net, and the spares that release 1.4
+       uses, with what each does (section Spare cells)
+
+In release 1.4 the Liberty models are rebuilt from the new layouts, and the SDC files name another register
+as the reference pin of the port budgets. That pin is picked at the mean clock arrival of the block's registers,
+and the two flops that the change put to use now count in the mean; the budgets themselves are unchanged.
 
 The models count from the block's clock pins with the insertion delay inside them. Time the chip with
 propagated clocks: with ideal clocks the timer takes the models' insertion delay off every arc, and the port
