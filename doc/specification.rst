@@ -1188,9 +1188,9 @@ rebuilds release 1.2's and release 1.1's layouts in turn. Release 1.3 kept no di
 rebuild was held to what it committed: a whole sign-off run in the rebuilt checkout passed in both grades with
 its rebuilt check (LEF, Liberty, SDC and spare list views equal to the committed ones) and its record check.
 The DEF digests of that rebuild are committed in flow/release_1_3.sha256, and hold-start-check holds every
-later rebuild to them (hold-start-check-bad changes one wire's coordinate in a copy and sees it fail). From this release on,
-each release commits the digests of its final DEF and GDS (flow/release_1_4.sha256, with the GDS's dates set
-to zero), and make signoff holds the final layouts to them.
+later rebuild to them (hold-start-check-bad changes one wire's coordinate in a copy and sees it fail). From
+this release on, each release commits the digests of its final DEF and GDS (flow/release_1_4.sha256, with the
+GDS's dates set to zero), and make signoff holds the final layouts to them.
 
 Plan. scripts/hold_eco_plan.py reads the start's DEF and the cells' Liberty and finds every net by query. It
 simulates the start netlist on biased random values of its ports, register outputs and SRAM outputs and gives
@@ -1204,9 +1204,9 @@ or relieved of a pin, since its wiring could not change.
 
 - The copies' load enable. The copy selects sit on a tree of buffers and inverters of the start of frame, which
   also feeds the framer's state logic. Each group of up to four copy selects takes a gate of its own beside
-  it, a NOR of an inverted start of frame and HOLD AND settings_copied for the selects that want the start of
-  frame, a NAND of the start of frame and its inverse for the others, so that the late start of frame passes
-  one gate only. A copy whose select sits on a net wired above Metal4 keeps its select, and a multiplexer
+  it: a NOR of the inverted start of frame and HOLD AND settings_copied for the selects that want the start of
+  frame, and a NAND of the start of frame and NOT (HOLD AND settings_copied) for those that want its inverse,
+  so that the late start of frame passes one gate only. A copy whose select sits on a net wired above Metal4 keeps its select, and a multiplexer
   feeds it its own value in place of the register's while the settings are held.
 - The single-pixel test takes a multiplexer between the released LINE_LENGTH = 1 decode and a new decode of the
   kept line length, selected by HOLD AND settings_copied.
