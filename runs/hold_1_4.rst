@@ -176,8 +176,9 @@ What failed or went unchecked
   against the start's DEF, and the frozen check and the GDS compare hold the rest.
 - Cluster c07r00's gates are left out by a setting (HOLD_AVOID_CLUSTERS), found by reading the violations of
   the first routes, not by a measure of congestion that the plan computes.
-- The density rules and the kit's extra DRC rules were not run on the release 1.4 layouts; the change took out
-  2,644 (120 MHz) and 4,645 (140 MHz) fill shapes on Metal1 to Metal4, within 1.5 um of its wiring.
+- The change took out 2,644 (120 MHz) and 4,645 (140 MHz) fill shapes on Metal1 to Metal4, within 1.5 µm of its
+  wiring. The density deck passed every window rule and failed only the two global minimums of release 1.3; the
+  deck of the kit's extra rules did not finish in the session (run record Release 1.4).
 - The unused spares' reach got worse by the AXI logic and the framer (README, section What is still open).
 - Equivalence: sign-off's equiv check proved every compare point with the used flops under their spare_*
   names (its list of unproved points is empty), and its rtl check left the same 350 datapath points to random

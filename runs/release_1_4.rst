@@ -61,4 +61,15 @@ apart (below).
 Density and extra rules
 -----------------------
 
-DENSITY_RESULT
+The sign-off command's drc check was run again on both grades' release 1.4 layouts (the same DEF and GDS
+by their digests), from a scratch configuration that differs from the project's only in ``[decks]
+extra_rules = true`` and ``density = true`` (``signoff run ... --only drc``, each with its own output folder).
+The density deck finished in 7 minutes and failed, in both grades, only the two global minimums of release 1.3,
+whose figures the change did not move::
+
+    AFil.g  Global Density Violation  ratio_percent 30.654 (120 MHz), 30.667 (140 MHz), limit 35.000 (min)
+    TM2.c   Global Density Violation  (TopMetal2 is empty and belongs to the chip)
+
+Every window rule on Metal1 to Metal5 passed, with the 2,644 and 4,645 fill shapes taken out near the new
+wiring. The deck of the kit's extra rules had not finished after 85 minutes on one core each, beside the release
+and CI runs, when this record was written, so the extra rules are not known for release 1.4.

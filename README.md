@@ -93,10 +93,12 @@ release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b.
   leaves, and logic cells lie up to 382 um (120 MHz) and 361 um (140 MHz) from the nearest spare flop.
 - In the 140 MHz grade 28 of the spare flops are on axi_clk, for power (release 1.3); one of them now holds
   HOLD.
-- The kit's density rules fail two global minimums on the block alone: Activ (30.65% and 30.67% on release
-  1.3's layouts, against 35%) and TopMetal2 at 0%, which belongs to the chip. The change took out 2,644 and 4,645
-  metal fill shapes on Metal1 to Metal4 near its wiring, and the density rules were not run again on the
-  release 1.4 layouts.
+- The kit's density rules fail two global minimums on the block alone: Activ (30.65% and 30.67%, against 35%)
+  and TopMetal2 at 0%, which belongs to the chip. A drc run of our own with the density rules on both release
+  1.4 layouts failed these two and nothing else, with 2,644 and 4,645 fill shapes taken out on Metal1 to Metal4
+  near the new wiring. Its deck of the kit's extra rules had not finished after 85 minutes when release 1.4 was
+  recorded, so those rules are not known for it (run record Release 1.4). Neither deck is part of the
+  signed-off runs.
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files (make fill-report, an estimate
   of our own), the layouts keep +0.911 ns of setup and +0.117 ns of hold (120 MHz) and +0.254 ns and +0.132 ns
   (140 MHz), against release 1.3's +0.910 / +0.117 ns and +0.254 / +0.134 ns.
