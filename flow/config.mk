@@ -90,8 +90,26 @@ export CTS_BALANCED_CLOCK_PORT = axi_clk
 export CTS_BALANCE_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8
 # The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_SRAM_CLOCK_LEAD = 0.08 0.3
+# Buffers only: left to its own choice, the tree builder took inverters for most of the tree of release 1.2's
+# netlist and of the 140 MHz grade's current one (run record Flow from RTL), and the clock traces of the
+# checks (spare flops on leaves, the axi_clk chain's buffer kind) follow buffers.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The SRAMs' clock pins get a branch of their own (flow/sram_clock.tcl): a tap on the latest tree level that
+# puts them within the lead window ahead of their capture flops (near and far end, ns, slow corner), and a
+# buffer by each SRAM's pins, CTS_SRAM_CLOCK_PIN_OFFSET um beyond its edge; delay cells where a lead is too
+# long; and up to CTS_SRAM_CLOCK_ROOT_STAGES buffers between the core gate and its tree where no level is early
+# enough. At 120 MHz the SRAM read binds setup (specification, section SRAM read), so the window's near end of
+# 0.15 ns gives it lead; the first layout from the RTL, at 0.08 ns, led by 0.12 ns and missed +1.0 ns of setup
+# on the read (run record Flow from RTL).
+export CTS_SRAM_CLOCK_TCL = $(FLOW_DIR)sram_clock.tcl
+export CTS_SRAM_CLOCK_LEAD = 0.15 0.3
 export CTS_SRAM_CLOCK_BUFFER = sg13g2_buf_16
+export CTS_SRAM_CLOCK_PIN_OFFSET = 25
+export CTS_SRAM_CLOCK_ROOT_STAGES = 2
+# Sizes that a root stage's buffers on the free clock may take, to keep the free clock's registers in place
+# against the gated ones
+export CTS_SRAM_CLOCK_FREE_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SRAM_CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 # Hold into the SRAMs' inputs needs margin at the fast corner.
@@ -114,6 +132,9 @@ export USE_FILL = 1
 # ECO on the routed layout
 # Cells that the axi_clk root chain may take, to balance it on the routed layout
 export ECO_BALANCE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+# Setup repair on the routed layout works on every endpoint under this slack (ns): the grade's target of
+# +1.0 ns at the slow corner and a guard of 0.05 ns
+export ECO_SETUP_MARGIN = 1.05
 # Sign-off's wire capacitance at the slow and fast corners, against the nominal extraction
 export ECO_CAPACITANCE_FACTORS = slow 1.12 fast 0.88
 

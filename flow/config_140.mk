@@ -15,3 +15,7 @@ export CTS_SRAM_CLOCK_LEAD = 0.5 1.2
 export SPARE_AXI_FLOPS = 28
 # Sign-off's extraction reads every tie net of this grade's first route whole.
 export SPARE_REROUTE_NETS =
+
+# ECO on the routed layout
+# Setup repair toward the grade's target of +0.3 ns at the slow corner, with a guard of 0.05 ns
+export ECO_SETUP_MARGIN = 0.35

@@ -108,6 +108,13 @@ utl::info FLW 62 [format "%s after sizing: %.3f ns late at the slow corner and %
 # Fill cells make way for new buffers, and the cells already placed stay where they are.
 remove_fillers
 global_route -start_incremental
+# Setup first, toward the grade's slack target plus a guard (ECO_SETUP_MARGIN), since the tree's branches come
+# out of routing up to 0.16 ns apart and the layout from the RTL missed the 120 MHz grade's +1.0 ns without it
+# (run record Flow from RTL); then hold.
+if { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  report_corners "After setup repair"
+}
 repair_timing_helper -hold
 foreach inst [$block getInsts] {
   set name [$inst getName]
