@@ -27,6 +27,10 @@ else ifeq ($(GRADE),140)
 else
   $(error GRADE must be one of $(GRADES))
 endif
+# The SRAM clock lead that the clock report holds a routed layout to, at the slow corner: at or before the
+# capture flops at 120 MHz and 0.4 ns ahead at 140 MHz (SRAM_LEAD_NS, above), and at most 1.2 ns in both, where
+# the SRAM inputs keep about 2 ns of setup at 140 MHz (specification, section SRAM read and clock lead)
+SRAM_LEAD_MAX_NS := 1.2
 # Release 1.1, the start of release 1.2's layouts: its commit, rebuilt by its own make in a folder of its
 # own (flow/eco.mk), and the digests of what it made. Synthesis builds its operators as that release's
 # synthesis did (tools/tools.mk), so that the new netlist can be proved against the released layout.
@@ -42,7 +46,6 @@ FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
 FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
-SIGNOFF_CONFIG := signoff/$(NAME).toml
 SYNTH_DIR := $(GRADE_BUILD)/synth
 # Layouts
 # Release 1.4's layouts are release 1.3's with the HOLD register put in by metal alone (LAYOUT=hold,
@@ -62,12 +65,16 @@ else ifeq ($(LAYOUT),eco)
 else ifeq ($(LAYOUT),rtl)
   FLOW_WORK := $(GRADE_BUILD)/flow
   LAYOUT_FINAL := flow-final
+  SIGNOFF_SUFFIX := _rtl
 else
   $(error LAYOUT must be hold, spare, eco or rtl)
 endif
-VIEWS_DIR := $(GRADE_BUILD)/views
+# The layout from the RTL has a sign-off configuration, views and reports of its own, named NAME-rtl.
+SIGNOFF_CONFIG := signoff/$(NAME)$(SIGNOFF_SUFFIX).toml
+SIGNOFF_NAME := $(NAME)$(subst _,-,$(SIGNOFF_SUFFIX))
+VIEWS_DIR := $(GRADE_BUILD)/views$(SIGNOFF_SUFFIX)
 VIEWS_NAME := $(NAME)
-REPORTS := build/reports/$(NAME)
+REPORTS := build/reports/$(SIGNOFF_NAME)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD := openroad
 
@@ -138,7 +145,7 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 # again whenever it is called. make signoff and make release do this for both grades, one after the
 # other, or side by side under make -j2.
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
-SIGNOFF_PARASITICS = build/signoff/$(NAME)/parasitics
+SIGNOFF_PARASITICS = build/signoff/$(SIGNOFF_NAME)/parasitics
 SIGNOFF_FAILED = $(REPORTS)/failed
 
 SIGNOFF_BARS ?=
@@ -169,13 +176,14 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	  NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory netlist-capture NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
 	  || touch $(SIGNOFF_FAILED)
-	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory netlist-hold NETLIST=$(FINAL_NETLIST) \
+	$(if $(filter hold rtl,$(LAYOUT)),$(MAKE) --no-print-directory netlist-hold NETLIST=$(FINAL_NETLIST) \
 	  NETLIST_NAME=final$(GRADE_SUFFIX) NETLIST_PERIOD_PS=$(PERIOD_PS) || touch $(SIGNOFF_FAILED))
 	NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef SDC=$(FUNC_SDC) \
 	  sta -no_splash -exit scripts/stage_report.tcl || touch $(SIGNOFF_FAILED)
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  CORNER=$${corner%%_*} NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef SDC=$(FUNC_SDC) \
-	    SRAM_LEAD_NS=$(SRAM_LEAD_NS) sta -no_splash -exit scripts/clock_report.tcl || touch $(SIGNOFF_FAILED); \
+	    SRAM_LEAD_NS=$(SRAM_LEAD_NS) SRAM_LEAD_MAX_NS=$(SRAM_LEAD_MAX_NS) sta -no_splash -exit scripts/clock_report.tcl \
+	    || touch $(SIGNOFF_FAILED); \
 	done
 	$(MAKE) --no-print-directory views-check -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED)
 	$(if $(VIEWS_COMPARE),$(MAKE) --no-print-directory views-compare -o $(LAYOUT_FINAL) || touch $(SIGNOFF_FAILED))
@@ -183,7 +191,8 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	$(if $(filter eco,$(LAYOUT)),$(MAKE) --no-print-directory eco-report || touch $(SIGNOFF_FAILED))
 	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF) \
 	  || touch $(SIGNOFF_FAILED))
-	$(if $(filter spare hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
+	$(if $(filter rtl,$(LAYOUT)),$(MAKE) --no-print-directory spare-check || touch $(SIGNOFF_FAILED))
+	$(if $(filter spare hold rtl,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) \
 	  SPARE_USED=$(HOLD_DIR)/used.txt || touch $(SIGNOFF_FAILED))
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory gds-compare || touch $(SIGNOFF_FAILED))
@@ -245,10 +254,12 @@ bench-grade:
 
 # Continuous integration
 # Steps that end in -140 run on the 140 MHz grade. The placement steps take the flow from the RTL
-# (LAYOUT=rtl) and check the spare grid that it places. The hold steps rebuild release 1.3's layout, make
-# the metal-only change and hold the result to sign-off's frozen and equivalence checks, the spare check
-# and the GDS layer compare.
-CI_STEPS := rtl-check model-test grade-files signoff-function place equiv-place scan reset early hold hold-bad \
+# (LAYOUT=rtl) and check the spare grid that it places; the cts step takes the 120 MHz grade's flow on through
+# the clock tree, holds its SRAM clock lead to the window that the layout settings aim at, and sees the SRAM
+# clock branch stop on a window that it cannot meet. The hold steps rebuild release 1.3's layout, make the
+# metal-only change and hold the result to sign-off's frozen and equivalence checks, the spare check and the
+# GDS layer compare.
+CI_STEPS := rtl-check model-test grade-files signoff-function place cts equiv-place scan reset early hold hold-bad \
             signoff-function-140 place-140 equiv-place-140 scan-140 early-140 hold-140
 
 ci-rtl-check: rtl-check
@@ -256,11 +267,16 @@ ci-model-test: model-test
 ci-grade-files: grade-files-check
 ci-signoff-function: signoff-function
 
-ci-place ci-equiv-place ci-early ci-scan ci-reset:
+ci-place ci-cts ci-equiv-place ci-early ci-scan ci-reset:
 	$(MAKE) --no-print-directory ci-rtl-$(patsubst ci-%,%,$@) LAYOUT=rtl
 
 ci-rtl-place: place
 	$(MAKE) --no-print-directory spare-check SPARE_STAGE=place SPARE_DEF=$(PLACED_DEF)
+# The clock tree from the RTL, with the clock report's SRAM lead check on it, and the SRAM clock branch
+# stopping on a lead window that no level of the tree can meet
+ci-rtl-cts: flow-cts-check
+	$(MAKE) --no-print-directory flow-sram-clock-bad
+
 ci-rtl-equiv-place: equiv-place
 ci-rtl-early: signoff-early
 
@@ -301,4 +317,4 @@ ci:
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report fill-report signoff-function signoff-early bench-grade \
-        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset
+        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset

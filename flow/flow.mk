@@ -34,8 +34,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
-.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-checks flow-pins \
-  flow-figures flow-picture \
+.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-cts-check flow-sram-clock-bad flow-tree-report flow-route flow-eco flow-final flow-checks flow-pins \
+  flow-figures flow-picture flow-picture-branch \
   flow-clean-floorplan flow-clean-place
 
 # A new netlist or SDC invalidates every stage from the first database on.
@@ -69,6 +69,61 @@ flow-place: $(FLOW_INPUTS)
 
 flow-cts: $(FLOW_INPUTS)
 	$(FLOW_MAKE) cts
+
+# The clock tree stage, with the clock report on its DEF: the SRAM clock lead within the window that the layout
+# settings aim at (CTS_SRAM_CLOCK_LEAD), and axi_clk with core_clk, on the flow's wire estimate
+FLOW_SRAM_LEAD = $(shell cat flow/config.mk $(FLOW_CONFIG) | sed -n 's/^export CTS_SRAM_CLOCK_LEAD = //p' | tail -n 1)
+
+flow-cts-check: flow-cts
+	test -n "$(word 2,$(FLOW_SRAM_LEAD))" || { echo "FAIL no CTS_SRAM_CLOCK_LEAD in the layout settings"; exit 1; }
+	for corner in slow fast; do \
+	  $(FLOW_RUN) CORNER=$$corner CLOCK_DATABASE=4_cts SDC=$(abspath $(FUNC_SDC)) \
+	    SRAM_LEAD_NS=$(word 1,$(FLOW_SRAM_LEAD)) SRAM_LEAD_MAX_NS=$(word 2,$(FLOW_SRAM_LEAD)) \
+	    RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=4_clock_$$corner > /dev/null 2>&1; \
+	  grep -v -e '^\[' -e '^read' -e '^Warning' $(FLOW_LOGS)/4_clock_$$corner.log; \
+	  grep -q '^CLOCK CHECK PASS' $(FLOW_LOGS)/4_clock_$$corner.log || exit 1; \
+	done
+
+# The SRAM clock branch on a window that no level of the tree can meet: the clock tree stage must stop with
+# FLW-0066, in a scratch variant that starts from this grade's placed database
+SRAM_CLOCK_BAD_VARIANT = sram_clock_bad$(GRADE_SUFFIX)
+SRAM_CLOCK_BAD_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/smiltene_eps/$(SRAM_CLOCK_BAD_VARIANT)
+SRAM_CLOCK_BAD_LOG = $(FLOW_WORK)/sram_clock_bad$(GRADE_SUFFIX).log
+SRAM_CLOCK_BAD_LEAD = 3.0 3.5
+
+flow-sram-clock-bad: flow-place
+	rm -rf $(SRAM_CLOCK_BAD_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/smiltene_eps/$(SRAM_CLOCK_BAD_VARIANT)
+	mkdir -p $(SRAM_CLOCK_BAD_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(SRAM_CLOCK_BAD_RESULTS)/
+	if $(FLOW_MAKE) FLOW_VARIANT=$(SRAM_CLOCK_BAD_VARIANT) CTS_SRAM_CLOCK_LEAD="$(SRAM_CLOCK_BAD_LEAD)" do-4_1_cts \
+	  > $(SRAM_CLOCK_BAD_LOG) 2>&1; then \
+	  echo "FAIL the clock tree stage passed with an SRAM lead window of $(SRAM_CLOCK_BAD_LEAD) ns"; exit 1; \
+	fi
+	grep -E 'FLW-0066' $(SRAM_CLOCK_BAD_LOG) || { tail -n 20 $(SRAM_CLOCK_BAD_LOG); \
+	  echo "FAIL the clock tree stage stopped for another reason"; exit 1; }
+	echo "SRAM clock branch with a lead window of $(SRAM_CLOCK_BAD_LEAD) ns: stopped, as it should"
+
+# The register tree that the clock tree stage builds, read level by level and against each SRAM's lead window
+# (scripts/clock_tree_report.tcl), in a scratch variant from this grade's placed database, before the stage's
+# own hook; TREE_SETTINGS may change the stage's settings, such as CTS_BUF_LIST= for the tree builder's own
+# choice of cells
+TREE_VARIANT ?= tree$(GRADE_SUFFIX)
+TREE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/smiltene_eps/$(TREE_VARIANT)
+TREE_SETTINGS ?=
+
+flow-tree-report: flow-place
+	rm -rf $(TREE_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/smiltene_eps/$(TREE_VARIANT)
+	mkdir -p $(TREE_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(TREE_RESULTS)/
+	if $(FLOW_MAKE) FLOW_VARIANT=$(TREE_VARIANT) CTS_SNAPSHOTS=1 $(TREE_SETTINGS) do-4_1_cts \
+	  > $(FLOW_WORK)/$(TREE_VARIANT).log 2>&1; then echo "clock tree stage passed"; else \
+	  echo "clock tree stage stopped:"; grep -E '^\[(ERROR|WARNING) FLW' $(FLOW_WORK)/$(TREE_VARIANT).log; fi
+	test -e $(TREE_RESULTS)/4_1_pre_repair_hold_setup.odb
+	$(FLOW_MAKE) FLOW_VARIANT=$(TREE_VARIANT) $(TREE_SETTINGS) run TREE_DATABASE=4_1_pre_repair_hold_setup \
+	  RUN_SCRIPT=$(abspath scripts/clock_tree_report.tcl) RUN_LOG_NAME_STEM=tree_report \
+	  > $(FLOW_WORK)/$(TREE_VARIANT)_report.log 2>&1; \
+	  status=$$?; sed -n '/^tree of/,/^TREE REPORT/p' $(FLOW_WORK)/$(TREE_VARIANT)_report.log; \
+	  grep -q '^TREE REPORT DONE' $(FLOW_WORK)/$(TREE_VARIANT)_report.log && test $$status -eq 0
 
 flow-route: $(FLOW_INPUTS)
 	$(FLOW_MAKE) route
@@ -109,6 +164,15 @@ flow-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_PICTURE_DEF) PICTURE_FILE=$(FLOW_PICTURE) \
 	  CHECK_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl \
 	  > $(FLOW_LOGS)/picture.log 2>&1; status=$$?; tail -3 $(FLOW_LOGS)/picture.log; exit $$status
+
+# The layout from the RTL with the SRAM clock branch's cells and nets marked (runs/layout_rtl*.png)
+FLOW_BRANCH_PICTURE ?= runs/layout_rtl$(GRADE_SUFFIX).png
+
+flow-picture-branch:
+	grep -o -E '^ *- sram_clock_[A-Za-z0-9_]+ ' $(FLOW_PICTURE_DEF) | sed 's/^ *- //; s/ $$//' > $(FLOW_LOGS)/sram_clock_cells.txt
+	test -s $(FLOW_LOGS)/sram_clock_cells.txt
+	PICTURE_MARK=$(FLOW_LOGS)/sram_clock_cells.txt PICTURE_MARK_CLOCK=1 \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_BRANCH_PICTURE)
 
 # One step again from the database before it (flow-redo-3_3_place_gp), after
 # which the stage's target redoes the steps that follow.

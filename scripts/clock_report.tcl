@@ -1,4 +1,7 @@
-# Insertion delay and skew of both clocks on the final layout: NETLIST, SPEF, CORNER (slow or fast) [SDC]
+# Insertion delay and skew of both clocks, and the SRAM clock lead: CORNER (slow or fast) [SDC] [SRAM_LEAD_NS]
+# [SRAM_LEAD_MAX_NS], and either NETLIST and SPEF (a routed layout, with sta) or CLOCK_DATABASE (a stage's
+# database in the flow's results, such as the clock tree stage's, through the flow's run target and on the
+# flow's own wire estimate)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(CORNER)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -11,11 +14,20 @@ if {[info exists ::env(SDC)]} {
 # cells as the flow and sign-off read them
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $corners $corner].lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
-read_verilog $::env(NETLIST)
-link_design smiltene_eps
-read_sdc $sdc
-read_spef $::env(SPEF)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_DATABASE)]} {
+  read_db $::env(RESULTS_DIR)/$::env(CLOCK_DATABASE).odb
+  read_sdc $sdc
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts "parasitics: the flow's estimate from placement, on $::env(CLOCK_DATABASE)"
+} else {
+  read_verilog $::env(NETLIST)
+  link_design smiltene_eps
+  read_sdc $sdc
+  read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
+}
 
 # Mean insertion delays may differ by no more than the hold uncertainty, because every transfer between
 # the two clocks is timed with only that much margin for an offset between the trees.
@@ -89,7 +101,8 @@ if {[dict size $cross] == 4} {
     $corner $later $earlier]
 }
 
-# Clock pins of the flops that a set of outputs reaches, through buffers
+# Clock pins of the flops that a set of outputs reaches, through buffers and inverters (timing repair puts
+# inverter pairs on some read data nets)
 proc capture_clock_pins { outputs } {
   set found {}
   set drivers $outputs
@@ -105,7 +118,8 @@ proc capture_clock_pins { outputs } {
       set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
       if {$clock_pin ne ""} {
         lappend found $clock_pin
-      } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]
+                || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
         lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
       }
     }
@@ -119,6 +133,13 @@ set least_lead 0.0
 if {[info exists ::env(SRAM_LEAD_NS)]} {
   set least_lead $::env(SRAM_LEAD_NS)
 }
+set most_lead 1e9
+if {[info exists ::env(SRAM_LEAD_MAX_NS)]} {
+  set most_lead $::env(SRAM_LEAD_MAX_NS)
+}
+puts [format "SRAM clock lead window at the slow corner: %.3f to %s ns" $least_lead \
+  [expr {$most_lead < 1e9 ? [format %.3f $most_lead] : "no bound"}]]
+set leads 0
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
 if {[llength $srams] == 0} {
   puts "no SRAM instance"
@@ -150,11 +171,22 @@ foreach sram $srams {
     set lead [expr {$earliest - $arrival}]
     puts [format "%-6s %-48s %8.3f %8d %8.3f %8.3f" $corner [get_full_name $pin] $arrival [llength $flop_pins] \
       $earliest $lead]
+    incr leads
     if {$corner eq "slow" && $lead < $least_lead} {
       puts [format "%s leads its capture flops by %.3f ns, less than %.3f ns" [get_full_name $pin] $lead $least_lead]
       incr failures
     }
+    if {$corner eq "slow" && $lead > $most_lead} {
+      puts [format "%s leads its capture flops by %.3f ns, more than %.3f ns" [get_full_name $pin] $lead $most_lead]
+      incr failures
+    }
   }
+}
+
+# Every SRAM has its two clock pins
+if {$leads != 2 * [llength $srams]} {
+  puts "$leads SRAM clock pins with a lead, not [expr {2 * [llength $srams]}]"
+  incr failures
 }
 
 if {$failures > 0} {

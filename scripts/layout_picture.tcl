@@ -24,8 +24,8 @@ set blocks {
   *u_status.* 6
 }
 set commands {}
-# PICTURE_MARK, if given, is a file of instance names, one a line: those cells and their nets are drawn
-# in a colour of their own over the rest.
+# PICTURE_MARK, if given, is a file of instance names, one a line: those cells and their signal nets are
+# drawn in a colour of their own over the rest, and their clock nets too where PICTURE_MARK_CLOCK is 1.
 set marked [dict create]
 if { [info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne "" } {
   set file [open $::env(PICTURE_MARK) r]
@@ -41,7 +41,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend commands [list gui::highlight_inst [$inst getName] 7]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      set kinds [expr { [info exists ::env(PICTURE_MARK_CLOCK)] && $::env(PICTURE_MARK_CLOCK) eq "1" ? {SIGNAL CLOCK} : {SIGNAL} }]
+      if { $net ne "NULL" && [$net getSigType] in $kinds } {
         lappend commands [list gui::highlight_net [$net getName] 7]
       }
     }

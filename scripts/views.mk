@@ -10,7 +10,7 @@ VIEWS_RUN = $(FLOW_RUN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_NAME=$(VIEWS_NAM
 
 # The spare list of a layout with spare cells: cluster, place, each spare flop's clock and net, and on a
 # metal-only change the spares it used, with what each now does
-ifneq ($(filter spare hold,$(LAYOUT)),)
+ifneq ($(filter spare hold rtl,$(LAYOUT)),)
   VIEWS_FILES += $(VIEW)_spares.txt
 endif
 VIEWS_SPARE_USED = $(if $(filter hold,$(LAYOUT)),$(FLOW_WORK)/hold/used.txt)
