@@ -1,0 +1,38 @@
+include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
+name = "smiltene_eps_140-rtl"
+design = "designs/smiltene_eps_140.json"
+
+# The layout from the RTL (make LAYOUT=rtl GRADE=140): the whole flow, from the current RTL's synthesis through
+# placement, the clock tree with its SRAM clock branch, routing and fill. It is not the released layout, which
+# is an ECO chain on release 1.1's base, and it has no [frozen] section: the frozen check compares a layout
+# with the one that it changes, and this layout is a new base, not a change. Every other check applies, with
+# its own record rows and committed views (views/rtl, written by make LAYOUT=rtl views and copied there).
+[files]
+synth = "build/140/flow/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
+def = "build/140/flow/results/ihp-sg13g2/smiltene_eps/140/6_final.def"
+gds = "build/140/flow/results/ihp-sg13g2/smiltene_eps/140/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_140.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Hand-off views of the layout from the RTL, committed, against the ones that make views builds from it
+[[rebuilt]]
+committed = "views/rtl/smiltene_eps_140.lef"
+built = "build/140/views_rtl/smiltene_eps_140.lef"
+
+[[rebuilt]]
+committed = "views/rtl/smiltene_eps_140_[fs]*.lib"
+built = "build/140/views_rtl/smiltene_eps_140_[fs]*.lib"
+
+[[rebuilt]]
+committed = "views/rtl/smiltene_eps_140_[fs]*.sdc"
+built = "build/140/views_rtl/smiltene_eps_140_[fs]*.sdc"
+
+[[rebuilt]]
+committed = "views/rtl/smiltene_eps_140_spares.txt"
+built = "build/140/views_rtl/smiltene_eps_140_spares.txt"
