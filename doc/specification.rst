@@ -753,6 +753,43 @@ capture flops and everything after them are on the gated clock.
 Each gate is also open while its domain's internal reset is asserted. A gated register then takes its reset
 value even in a simulation that starts in reset, where an asynchronous clear acts only at a clock edge.
 
+SRAM clock branch
+-----------------
+
+The SRAMs' clock pins (A_CLK and B_CLK; the BIST clocks are tied low) are on the core gate's clock, as their
+capture flops are, but they must be clocked ahead of those flops: at or before them at 120 MHz (section SRAM
+read) and at least 0.4 ns before them at 140 MHz (section SRAM read and clock lead). The tree builder balances
+every sink that it is given, so the SRAM pins are taken off the gate's net before the tree is built, and after
+it they get a branch of their own:
+
+- a tap buffer (sg13g2_buf_16) on one net of the register tree, beside that net's driver, which drives the
+  branch net;
+- on the branch net, one buffer (sg13g2_buf_16) by each SRAM's clock pins, 25 µm beyond the SRAM's pin edge in
+  the channel, which drives that SRAM's two pins on a net of their own, so that the pins see a sharp edge;
+- delay cells in front of an SRAM's buffer, by its pins, where the branch would lead by more than the window
+  allows.
+
+The tree's levels are counted from the gate's own net (level 0). The branch goes on the latest level whose
+branch puts every SRAM within the lead window, measured from the SRAM's earliest capture flop at the slow corner
+on the placement's wire estimate: 0.15 to 0.3 ns at 120 MHz, where the read binds setup and the lead adds to
+its slack, and 0.5 to 1.2 ns at 140 MHz, whose near end leaves 0.1 ns for the routed tree to differ from the
+estimate. Where the branch then leads by more than the far end, delay cells go in front of an SRAM's buffer, each
+the one that brings the lead nearest to the window's middle. Where even the gate's own net is too late, a root
+stage goes in: a buffer between the gate and its tree, at the gate, which clocks every gated register later by
+its delay while the gate's net keeps its time, and a buffer of the size that keeps the two groups' mean arrivals
+apart as before in front of the registers of the free core_clk. The axi_clk tree is balanced to the later
+insertion like any other, and the port budgets count from the registers' mean clock arrival, so no budget
+moves. The clock tree script finds the SRAMs, their capture flops and the tree's levels by query, prints each
+level that it tried with the leads that its branch gave, and stops with an error where no level within two root
+stages reaches the window.
+
+The tree builder is given buffers only. Left to its own choice it took inverters for most of the tree of some
+netlists, and a net below an odd number of inverters carries the clock inverted, which the branch cannot take.
+
+The branch was designed for the flow from the RTL of release 1.4 (run record Flow from RTL), where the search for
+a tree net with room in the window, which release 1.1's layouts used, found none. The released layouts are ECOs
+on release 1.1's base and keep that release's SRAM clock buffers.
+
 Modes and scan
 --------------
 
@@ -851,7 +888,7 @@ and 5 µm beside them, and hard blockages cover the same halos. The channel mout
 placer fills them, which the first layout did not need. Signals route on Metal1 to Metal5.
 
 core_clk enters on the south edge and is taken up a trunk to the middle of the die. The SRAM clock pins hang
-on the register tree at or before the arrival of their capture flops. The small axi_clk tree is balanced to
+on the register tree at or before the arrival of their capture flops (section SRAM clock branch). The small axi_clk tree is balanced to
 the insertion delay of core_clk.
 
 Pins
@@ -995,11 +1032,12 @@ At 7.142 ns the read does not fit behind an SRAM clock that arrives with its cap
      - −0.19
 
 The SRAM clock pins are therefore clocked ahead of their capture flops by at least 0.4 ns at the slow corner,
-which leaves about 0.2 ns for the DOUT wire and the skew among the capture flops. The clock tree script gives
-each SRAM a clock buffer of its own, beside the driver of a net high in the tree, and picks that net by the
-lead it measures with the buffer and its wire in place. It asks for 0.5 ns, so that the routed tree may come
-out 0.1 ns off its estimate, and accepts at most 1.2 ns. The 120 MHz grade uses the same script with a lead of
-0.08 to 0.3 ns.
+which leaves about 0.2 ns for the DOUT wire and the skew among the capture flops. The flow from the RTL gives
+the SRAM clock pins a branch of their own (section SRAM clock branch) and asks for a lead of 0.5 ns, so that the
+routed tree may come out 0.1 ns off its estimate, and accepts at most 1.2 ns; the 120 MHz grade asks for 0.15
+to 0.3 ns. In the released layouts, built on release 1.1's base, each SRAM has a clock buffer of its own beside
+the driver of a net high in the tree, picked by the lead measured with the buffer and its wire in place, within
+the same windows.
 
 The lead moves three other budgets:
 

@@ -18,6 +18,42 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 LAYOUT=rtl signoff on a clean checkout beside the locked files, layouts from the RTL, both grades (Flow from RTL)
+     - a3f4fb0
+     - sign-off PASS, 31 checks each with record, every own check passed; SRAM lead 0.270 to 0.353 / 0.645 to 0.711 ns
+     - +1.102 / +0.393
+     - 0
+     - +0.122 / +0.127
+     - not read
+     - 0 (0)
+     - 501,184 (54.6%) / 497,632 (54.4%)
+   * - make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record, both grades, working tree before 126b166 (Flow from RTL, faults 4 and 5)
+     - working tree after 1116c25
+     - sign-off PASS, 30 checks each, record rows written; own clock report failed at 120 MHz (leads up to 0.353 ns against a far end of 0.3 ns)
+     - +1.102 / +0.393
+     - 0
+     - +0.122 / +0.127
+     - not read
+     - 0 (0)
+     - 501,184 (54.6%) / 497,632 (54.4%)
+   * - first sign-off of the layouts from the RTL with the SRAM clock branch, both grades (Flow from RTL, faults 3 and 4)
+     - working tree after 1116c25
+     - sign-off FAIL on record only (no rows); setup +0.952 ns at 120 MHz under the +1.0 ns target; core_clk port skew 0.317 ns at 140 MHz
+     - +0.952 / +0.397
+     - 0
+     - +0.115 / +0.127
+     - not read
+     - 0 (0)
+     - 498,015 (54.4%) / 499,014 (54.5%)
+   * - clock tree stage from the RTL with the search for room, both grades (Flow from RTL)
+     - 1116c25
+     - 120 MHz found nets in the window on the second round; 140 MHz stopped with FLW-0048 (inverter tree)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.4)
      - 4617742
      - sign-off PASS under the release bars, 32 checks each, every own check passed, DEF and GDS equal to the

@@ -70,6 +70,35 @@ release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b.
 | Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC, spare list | built from the final layouts, checked against them | the same | the same | scripts/check_views.tcl, sign-off rebuilt |
 | Final DEF and GDS digests for the next change | committed | flow/release_1_4.sha256, held by make signoff | the same | the same | make layout-digests-check |
 
+## Layouts from the RTL
+
+The flow from the RTL (`make LAYOUT=rtl`) signs off again in both grades, as a new base and not a release: the
+released layouts stay the ECO chain above. Its SRAM clock pins get a branch of their own from the register tree
+(flow/sram_clock.tcl; specification, section SRAM clock branch), in place of the search for a tree net with room
+that stopped the flow since release 1.2's RTL (run record Flow from RTL). `make -j2 LAYOUT=rtl signoff` on a clean
+checkout of a3f4fb0 beside the locked files rebuilt synthesis, the layouts and their views in 27 min 35 s, gave
+`SIGNOFF PASS smiltene_eps-rtl: 31 passed` and `SIGNOFF PASS smiltene_eps_140-rtl: 31 passed` (frozen not
+applicable to a new base) with the record and the committed views/rtl, and every own check passed on both.
+
+![The 120 MHz grade's layout from the RTL, with the SRAM clock branch marked](runs/layout_rtl.png)
+
+| Figure | 120 MHz, from the RTL | 120 MHz, released | 140 MHz, from the RTL | 140 MHz, released |
+|---|---|---|---|---|
+| Setup, slow corner (target +1.0 / +0.3 ns) | +1.102 ns | +1.155 ns | +0.393 ns | +0.437 ns |
+| Hold, fast corner, func and shift (at least +0.05 ns) | +0.122 ns | +0.101 ns | +0.127 ns | +0.131 ns |
+| SRAM clock lead over the capture flops, slow corner | 0.270 to 0.353 ns | 0.17 to 0.20 ns | 0.645 to 0.711 ns | 0.70 to 0.74 ns |
+| SRAM clock branch | from the core gate's net, a delay cell by each SRAM | | from the core gate's net, two root stages | |
+| axi_clk against core_clk mean insertion, slow / fast | +0.008 / +0.034 ns | -0.006 / +0.015 ns | -0.024 / -0.013 ns | -0.046 / -0.021 ns |
+| Power, workload run | 72.17 mW | 71.84 mW | 84.77 mW | 83.71 mW |
+| Placed cells, utilization | 29,465, 54.6% | 28,905, 54.3% | 29,103, 54.4% | 28,999, 54.4% |
+| Clock insertion, sign-off figure | 1.500 ns | 1.208 ns | 1.689 ns | 1.643 ns |
+| Wire length | 1,269,560 um | 1,268,680 um | 1,277,290 um | 1,313,620 um |
+| Spare cells: flops on leaves, farthest spare of any kind | 85 of 85, 136.0 um | 14 of 85, 381.5 um | 85 of 85, 134.6 um | 15 of 85, 360.5 um |
+
+CI takes the 120 MHz grade's flow from the RTL through the clock tree and holds the SRAM lead there to the
+window that the layout settings aim at (make flow-cts-check), and sees the branch stop on a window that no
+level of the tree can meet (make flow-sram-clock-bad).
+
 ## What is still open
 
 - The change uses more spares than the plan's estimate of two flops, one multiplexer and 10 to 16 gates:
@@ -102,9 +131,12 @@ release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b.
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files (make fill-report, an estimate
   of our own), the layouts keep +0.911 ns of setup and +0.117 ns of hold (120 MHz) and +0.254 ns and +0.132 ns
   (140 MHz), against release 1.3's +0.910 / +0.117 ns and +0.254 / +0.134 ns.
-- The flow from the RTL (`LAYOUT=rtl`) synthesizes HOLD as ordinary logic. It reaches a routed layout, but with
-  the SRAMs on the core gate's own net and more clock lead than their window, as in release 1.3; that layout is
-  not signed off.
+- Layouts from the RTL (run record Flow from RTL): at 120 MHz the SRAM branch's tap loads the core gate's own
+  net, so the gated registers come about 0.1 ns after the free clock's and the core_clk port skew reads 0.171 ns
+  (bar 0.5 ns; released 0.027 ns); at 140 MHz two root stages clock every register 0.2 ns later than the tree
+  alone. The spare cells miss the 130 um aim by up to 6 um (18 and 13 cells by the SRAMs' pin edges). Which
+  change of release 1.2's netlist swung the tree builder to inverters was not traced. The density and extra DRC
+  rules were not run on these layouts.
 - The sign-off rtl check proves all but about 350 of 13,110 compare points in each grade; those rest on random
   cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each routed
   netlist, against the netlist's own next state.
@@ -121,7 +153,8 @@ release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b.
     bash .ci/run        # CI: installs what it needs, then runs the test command
     make ci             # the test command: RTL lint, model test, the grade files, and for both grades
                         # bench, mutants and coverage, placement from the RTL with its checks and the
-                        # spare check, equivalence, scan checks, early sign-off, and the metal-only change
+                        # spare check, the clock tree from the RTL with its SRAM lead check (120 MHz),
+                        # equivalence, scan checks, early sign-off, and the metal-only change
                         # with its frozen, equivalence and spare checks and the GDS layer compare; the bad
                         # copies of those checks once
     make signoff        # both grades: release 1.3's layouts rebuilt from their commit, the metal-only
@@ -135,6 +168,11 @@ release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b.
     make gds-compare    # the final GDS against release 1.3's, layer by layer; gds-compare-bad fails
     make spare-check    # the spare cells of the final layout; spare-check-bad, scan-checks-bad,
                         # hold-start-check-bad and layout-digests-bad show the checks failing on bad copies
+    make LAYOUT=rtl signoff     # the layouts from the RTL, both grades, with their own sign-off
+                                # configurations (signoff/*_rtl.toml) and every own check
+    make LAYOUT=rtl flow-cts-check       # the clock tree from the RTL and its SRAM clock lead;
+                                         # flow-sram-clock-bad shows the branch stopping on a bad window
+    make LAYOUT=rtl flow-tree-report     # the register tree level by level against each SRAM's window
 
 Every target acts on the 120 MHz grade unless `GRADE=140` is given (`make GRADE=140 views`, into
 build/140). `make signoff-120` and `make signoff-140` sign off one grade. The released layouts of
