@@ -192,6 +192,7 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	$(if $(filter spare,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(SPARE_START_DEF) \
 	  || touch $(SIGNOFF_FAILED))
 	$(if $(filter rtl,$(LAYOUT)),$(MAKE) --no-print-directory spare-check || touch $(SIGNOFF_FAILED))
+	$(if $(filter rtl,$(LAYOUT)),$(MAKE) --no-print-directory sram-path-report || touch $(SIGNOFF_FAILED))
 	$(if $(filter spare hold rtl,$(LAYOUT)),$(MAKE) --no-print-directory spare-clock-slew || touch $(SIGNOFF_FAILED))
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) \
 	  SPARE_USED=$(HOLD_DIR)/used.txt || touch $(SIGNOFF_FAILED))
@@ -223,6 +224,20 @@ path-report:
 	    > $(REPORTS)/$$run.log 2>&1 || { tail -n 5 $(REPORTS)/$$run.log; exit 1; }; \
 	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/$$run.log > $(REPORTS)/$$run.txt; \
 	  echo "$$run:"; head -n 6 $(REPORTS)/$$run.txt; \
+	done
+
+# Worst setup and hold of each SRAM's inputs and of its read into the capture flops, at both corners, on
+# sign-off's parasitics
+sram-path-report:
+	mkdir -p $(REPORTS)
+	for run in slow_max slow_min fast_max fast_min; do \
+	  corner=$${run%_*}; delay=$${run#*_}; \
+	  spef=$$( [ $$corner = slow ] && echo $(SIGNOFF_SLOW_SPEF) || echo $(SIGNOFF_FAST_SPEF) ); \
+	  CHECK_LEFS="$(FLOW_LEFS)" DEF=$(FLOW_RESULTS)/6_final.def SPEF=$$spef CORNER=$$corner DELAY=$$delay \
+	    SDC=$(FUNC_SDC) $(OPENROAD) -no_init -no_splash -exit scripts/sram_paths.tcl \
+	    > $(REPORTS)/sram_$$run.log 2>&1; status=$$?; \
+	  grep -v -e '^\[' -e '^Warning' $(REPORTS)/sram_$$run.log | grep -v '^corner' ; \
+	  grep -q '^SRAM PATHS DONE' $(REPORTS)/sram_$$run.log && test $$status -eq 0 || exit 1; \
 	done
 
 # The same worst paths on the views' parasitics, the flow's extraction with the metal fill and sign-off's
@@ -316,5 +331,5 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
-        signoff-grade release-grade path-report fill-report signoff-function signoff-early bench-grade \
+        signoff-grade release-grade path-report sram-path-report fill-report signoff-function signoff-early bench-grade \
         ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset
