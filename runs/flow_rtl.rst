@@ -242,6 +242,28 @@ gen_ram[3]'s B_DOUT[7] at 140 MHz. Spare check: every spare flop on a leaf (85 o
 136.0 µm (120 MHz, the flop) and 134.6 µm (140 MHz, the flop) of every logic cell; 18 and 13 cells lie beyond
 the aim of 130 µm, all by the SRAMs' pin edges (the last layout from the RTL gave 136 µm).
 
+SRAM inputs and read at both corners
+------------------------------------
+
+``make LAYOUT=rtl sram-path-report`` (scripts/sram_paths.tcl, on sign-off's parasitics of the same layouts)
+reads, for each SRAM, the worst slack into its functional inputs (address, data, enables) and the worst slack of
+its read into the capture flops, setup and hold at both corners. Worst of the four SRAMs, ns:
+
+============================  =================  =================  =================  =================
+Check                         120 MHz inputs     120 MHz read       140 MHz inputs     140 MHz read
+============================  =================  =================  =================  =================
+Setup, slow corner            +5.471 (ram[3])    +1.102 (ram[0])    +4.126 (ram[3])    +0.393 (ram[3])
+Setup, fast corner            +7.065 (ram[0])    +5.509 (ram[0])    +5.868 (ram[3])    +4.503 (ram[0])
+Hold, slow corner             +0.521 (ram[2])    +5.687 (ram[3])    +0.517 (ram[2])    +5.348 (ram[2])
+Hold, fast corner             +0.160 (ram[3])    +2.054 (ram[3])    +0.160 (ram[3])    +1.917 (ram[1])
+============================  =================  =================  =================  =================
+
+The lead costs the inputs' setup and pays into the read, as the specification's budget has it: the inputs keep
+over 4 ns at the slow corner in both grades, and their hold, which the lead helps, is +0.160 ns at the fast
+corner. The report stops with a failure where it finds no SRAM or no timed path; it judges no slack, which
+sign-off does. It is part of ``make LAYOUT=rtl signoff`` from commit 9fec09f on; the figures above come from a
+separate run of it on the layouts of the record run, whose sign-off figures equal the clean checkout's.
+
 Compared with the released layouts
 ----------------------------------
 

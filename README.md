@@ -97,7 +97,8 @@ applicable to a new base) with the record and the committed views/rtl, and every
 
 CI takes the 120 MHz grade's flow from the RTL through the clock tree and holds the SRAM lead there to the
 window that the layout settings aim at (make flow-cts-check), and sees the branch stop on a window that no
-level of the tree can meet (make flow-sram-clock-bad).
+level of the tree can meet (make flow-sram-clock-bad). On a clean clone of a3f4fb0 with an empty HOME, CI
+passed 18 steps in 36 min 56 s, the new cts step taking 28 s, beside the sign-off run above on the same machine.
 
 ## What is still open
 
