@@ -106,9 +106,12 @@ export CTS_SRAM_CLOCK_LEAD = 0.15 0.3
 export CTS_SRAM_CLOCK_BUFFER = sg13g2_buf_16
 export CTS_SRAM_CLOCK_PIN_OFFSET = 25
 export CTS_SRAM_CLOCK_ROOT_STAGES = 2
-# Sizes that a root stage's buffers on the free clock may take, to keep the free clock's registers in place
-# against the gated ones
+# Sizes that the buffers on the free clock may take (root stages, and the tap's drift below), to keep the free
+# clock's registers in place against the gated ones
 export CTS_SRAM_CLOCK_FREE_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Drift (ns) of the gated registers' mean arrival against the free clock's, from the tap's load, past which the
+# free clock's registers follow
+export CTS_SRAM_CLOCK_FREE_DRIFT = 0.03
 export CTS_SRAM_CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0

@@ -348,24 +348,14 @@ proc sram_clock::group_means { gate } {
     [expr { [lindex $sums 1] / max(1, [lindex $counts 1]) }] [lindex $counts 0] [lindex $counts 1]]
 }
 
-# A root stage: a buffer between the clock gate and its tree, at the gate, so that every register below the gate
-# is clocked later by its delay while the gate's own net keeps its time; and, so that the free clock's registers
-# keep their place against the gated ones, a buffer in front of the loads that do not lead to the gate, on each
-# net of the way from the clock port to the gate, sized so that the two groups' mean arrivals keep their offset
-proc sram_clock::add_root_stage { gate index } {
+# Buffers in front of the free clock's registers: on each net of the way from the clock port to the gate, the
+# loads that do not lead to the gate get a buffer, sized so that the mean arrival of the free clock's registers
+# stands as far from the gated ones' as WANTED (ns). A buffer that leaves them farther from it than they were
+# comes out again. Returns the buffers that stay.
+proc sram_clock::compensate_free { gate name wanted } {
   estimate_parasitics -placement
-  lassign [group_means $gate] gated_before free_before
-  set net [[$gate findITerm GCLK] getNet]
-  set name sram_clock_root_$index
-  set box [$gate getBBox]
-  insert_buffer -net [$net getName] -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) \
-    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name ${name}_net
-  # The new buffer drives the tree's old net, and the gate drives the new buffer
-  set root [[$net getFirstOutput] getInst]
-  if { ![is_buffer $root] || [[[$gate findITerm GCLK] getNet] getName] eq [$net getName] } {
-    utl::error FLW 71 "The root stage $name was not inserted below [$gate getName]."
-  }
-
+  lassign [group_means $gate] gated free_mean
+  set miss_before [expr { abs($free_mean - $gated - $wanted) }]
   set free {}
   set on_way [$gate findITerm CLK]
   set count 0
@@ -380,7 +370,7 @@ proc sram_clock::add_root_stage { gate index } {
     set driver [$way_net getFirstOutput]
     if { $others != {} } {
       incr count
-      set free_name sram_clock_free_${index}_$count
+      set free_name ${name}_$count
       set at [expr { $driver == "NULL" ? [[$gate findITerm CLK] getBBox] : [[$driver getInst] getBBox] }]
       insert_buffer -load_pins $others -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) \
         -location [list [um [$at xMin]] [um [$at yMin]]] -buffer_name $free_name -net_name ${free_name}_net
@@ -389,7 +379,7 @@ proc sram_clock::add_root_stage { gate index } {
       if { ![is_buffer $inst] } {
         utl::error FLW 72 "The free clock's buffer $free_name was not inserted."
       }
-      lappend free $inst
+      lappend free [list $inst $way_net]
     }
     if { $driver == "NULL" } {
       break
@@ -398,8 +388,9 @@ proc sram_clock::add_root_stage { gate index } {
   }
 
   # Sizes of the free clock's buffers, each in turn, for the offset of the two groups' means
-  set wanted [expr { $free_before - $gated_before }]
-  foreach inst $free {
+  set kept {}
+  foreach entry $free {
+    lassign $entry inst way_net
     set best ""
     foreach size $::env(CTS_SRAM_CLOCK_FREE_SIZES) {
       replace_cell [$inst getName] $size
@@ -411,8 +402,45 @@ proc sram_clock::add_root_stage { gate index } {
         set best_miss $miss
       }
     }
+    if { $best_miss >= $miss_before } {
+      # No size brings the groups nearer: the loads go back on their net
+      set output [[output $inst] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          $iterm disconnect
+          $iterm connect $way_net
+        }
+      }
+      [input $inst] disconnect
+      [output $inst] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      continue
+    }
     replace_cell [$inst getName] $best
+    set miss_before $best_miss
+    lappend kept $inst
   }
+  return $kept
+}
+
+# A root stage: a buffer between the clock gate and its tree, at the gate, so that every register below the gate
+# is clocked later by its delay while the gate's own net keeps its time, and buffers in front of the free
+# clock's registers, so that they keep their place against the gated ones
+proc sram_clock::add_root_stage { gate index } {
+  estimate_parasitics -placement
+  lassign [group_means $gate] gated_before free_before
+  set net [[$gate findITerm GCLK] getNet]
+  set name sram_clock_root_$index
+  set box [$gate getBBox]
+  insert_buffer -net [$net getName] -buffer_cell $::env(CTS_SRAM_CLOCK_BUFFER) \
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name ${name}_net
+  # The new buffer drives the tree's old net, and the gate drives the new buffer
+  set root [[$net getFirstOutput] getInst]
+  if { ![is_buffer $root] || [[[$gate findITerm GCLK] getNet] getName] eq [$net getName] } {
+    utl::error FLW 71 "The root stage $name was not inserted below [$gate getName]."
+  }
+  set free [compensate_free $gate sram_clock_free_$index [expr { $free_before - $gated_before }]]
   estimate_parasitics -placement
   lassign [group_means $gate] gated_after free_after gated_count free_count
   utl::report [format "  root stage %d: %s below %s, %s: %d gated registers %.3f to %.3f ns, %d on the free clock %.3f to %.3f ns" \
@@ -514,6 +542,7 @@ proc sram_clock::run { } {
     [llength $all_pins]]
 
   set gate [core_gate]
+  lassign [group_means $gate] gated_start free_start
   set chosen ""
   set tried {}
   for { set stages 0 } { $stages <= $::env(CTS_SRAM_CLOCK_ROOT_STAGES) } { incr stages } {
@@ -598,6 +627,18 @@ proc sram_clock::run { } {
       set lead [lindex [dict get [leads $srams] $sram] 0]
       utl::report [format "  %s: %s in front of its buffer, lead %.3f ns" [$sram getName] $best $lead]
     }
+  }
+
+  # The tap's load on its net moves the registers below that net, gated ones only: where the two groups' mean
+  # arrivals have drifted apart by more than CTS_SRAM_CLOCK_FREE_DRIFT (ns), the free clock's registers follow.
+  lassign [group_means $gate] gated_now free_now
+  set drift [expr { ($free_now - $gated_now) - ($free_start - $gated_start) }]
+  if { abs($drift) > $::env(CTS_SRAM_CLOCK_FREE_DRIFT) } {
+    set free [compensate_free $gate sram_clock_free_tap [expr { $free_start - $gated_start }]]
+    lassign [group_means $gate] gated_after free_after
+    utl::report [format "  the branch moved the gated registers %.3f ns against the free clock's: %s, now %.3f ns" \
+      [expr { -$drift }] [expr { $free == {} ? "no buffer brings them nearer" : [join [lmap inst $free {list [$inst getName] [[$inst getMaster] getName]}] ", "] }] \
+      [expr { ($gated_after - $free_after) - ($gated_start - $free_start) }]]
   }
 
   detailed_placement
