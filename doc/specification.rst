@@ -777,8 +777,10 @@ estimate. Where the branch then leads by more than the far end, delay cells go i
 the one that brings the lead nearest to the window's middle. Where even the gate's own net is too late, a root
 stage goes in: a buffer between the gate and its tree, at the gate, which clocks every gated register later by
 its delay while the gate's net keeps its time, and a buffer of the size that keeps the two groups' mean arrivals
-apart as before in front of the registers of the free core_clk. The axi_clk tree is balanced to the later
-insertion like any other, and the port budgets count from the registers' mean clock arrival, so no budget
+apart as before in front of the registers of the free core_clk. The tap's own load slows the net that it hangs
+on; where that moves the gated registers' mean arrival against the free core_clk registers' by more than
+0.03 ns, as on the gate's own net, the free registers get such a buffer too. The axi_clk tree is balanced to the
+later insertion like any other, and the port budgets count from the registers' mean clock arrival, so no budget
 moves. The clock tree script finds the SRAMs, their capture flops and the tree's levels by query, prints each
 level that it tried with the leads that its branch gave, and stops with an error where no level within two root
 stages reaches the window.
@@ -889,7 +891,10 @@ placer fills them, which the first layout did not need. Signals route on Metal1 
 
 core_clk enters on the south edge and is taken up a trunk to the middle of the die. The SRAM clock pins hang
 on the register tree at or before the arrival of their capture flops (section SRAM clock branch). The small axi_clk tree is balanced to
-the insertion delay of core_clk.
+the insertion delay of core_clk: a chain of buffers at its root, by the port, sized for both corners on the
+placement's estimate after the tree, and on the routed layout's extracted parasitics sized again, taking one
+buffer out or adding one where both corners' offsets lie on the same side, until the larger of the two is
+smallest.
 
 Pins
 ----

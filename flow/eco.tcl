@@ -86,6 +86,66 @@ while { 1 } {
 set offsets [balance_offsets]
 utl::info FLW 62 [format "%s before the ECO: %d buffers at the root, %.3f ns late at the slow corner and %.3f ns at the fast one." \
   $::env(CTS_BALANCED_CLOCK_PORT) [llength $chain] [lindex $offsets 1] [lindex $offsets 2]]
+
+# Sizing moves the chain by a few tens of ps at most, and a chain of whole buffers (about 0.09 ns each at the
+# slow corner) can leave both corners' offsets on one side by up to half a step: the layout from the RTL
+# routed with axi_clk 0.048 and 0.059 ns late (bar 0.05 ns). Where both offsets lie on one side, the chain's
+# first buffer, by the port, goes out, or one more of its kind comes in there, as long as the larger offset,
+# predicted from that buffer's own delay at each corner, shrinks by over 2 ps. The chain's buffers stand
+# together by the port, so the port's net, which is routed again with the rest, stays short.
+proc buffer_delays { buffer } {
+  set in [get_pins [$buffer getName]/A]
+  set out [get_pins [$buffer getName]/X]
+  return [list [expr { [get_property $out arrival_max_rise] - [get_property $in arrival_max_rise] }] \
+    [expr { [get_property $out arrival_min_rise] - [get_property $in arrival_min_rise] }]]
+}
+set port_net [[$block findBTerm $::env(CTS_BALANCED_CLOCK_PORT)] getNet]
+set balance_nets {}
+while { [llength $chain] > 1 && [llength $chain] < 20 } {
+  lassign $offsets worst late early
+  set first [lindex $chain 0]
+  lassign [buffer_delays $first] step_late step_early
+  if { $late > 0 && $early > 0 } {
+    set sign -1
+  } elseif { $late < 0 && $early < 0 } {
+    set sign 1
+  } else {
+    break
+  }
+  set predicted [expr { max(abs($late + $sign * $step_late), abs($early + $sign * $step_early)) }]
+  if { $predicted >= $worst - 0.002 } {
+    break
+  }
+  if { $sign < 0 } {
+    set output [[$first findITerm X] getNet]
+    utl::info FLW 63 [format "%s: %s (%s) leaves the chain, predicted offsets %.3f and %.3f ns." \
+      $::env(CTS_BALANCED_CLOCK_PORT) [$first getName] [[$first getMaster] getName] \
+      [expr { $late - $step_late }] [expr { $early - $step_early }]]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $first } {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+    set chain [lrange $chain 1 end]
+  } else {
+    set name "$::env(CTS_BALANCED_CLOCK_PORT)_eco_balance_[llength $chain]"
+    set location [$first getLocation]
+    insert_buffer -net [$port_net getName] -buffer_cell [[$first getMaster] getName] \
+      -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
+      -buffer_name $name -net_name ${name}_net
+    set added_buffer [[lindex [lmap iterm [$port_net getITerms] \
+      { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0] getInst]
+    utl::info FLW 63 [format "%s: %s (%s) joins the chain, predicted offsets %.3f and %.3f ns." \
+      $::env(CTS_BALANCED_CLOCK_PORT) [$added_buffer getName] [[$added_buffer getMaster] getName] \
+      [expr { $late + $step_late }] [expr { $early + $step_early }]]
+    set chain [linsert $chain 0 $added_buffer]
+  }
+  set balance_nets [list [$port_net getName]]
+  set offsets [balance_offsets]
+}
 for { set pass 0 } { $pass < 2 } { incr pass } {
   foreach buffer [lreverse $chain] {
     set best [[$buffer getMaster] getName]
@@ -147,6 +207,12 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $changed $net] < 0 } {
       lappend changed $net
     }
+  }
+}
+foreach name $balance_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [lsearch -exact $changed $net] < 0 } {
+    lappend changed $net
   }
 }
 foreach net $changed {
