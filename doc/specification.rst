@@ -891,10 +891,10 @@ placer fills them, which the first layout did not need. Signals route on Metal1 
 
 core_clk enters on the south edge and is taken up a trunk to the middle of the die. The SRAM clock pins hang
 on the register tree at or before the arrival of their capture flops (section SRAM clock branch). The small axi_clk tree is balanced to
-the insertion delay of core_clk: a chain of buffers at its root, by the port, sized for both corners on the
-placement's estimate after the tree, and on the routed layout's extracted parasitics sized again, taking one
-buffer out or adding one where both corners' offsets lie on the same side, until the larger of the two is
-smallest.
+the insertion delay of core_clk: a chain of buffers at its root, by the port, built on the placement's estimate
+after the tree, and balanced again after the stage's timing repair and on the routed layout's extracted
+parasitics, each time taking one buffer out or adding one where both corners' offsets lie on the same side,
+then sizing each cell, until the larger of the two offsets is smallest.
 
 Pins
 ----

@@ -88,6 +88,9 @@ export POST_CTS_TCL = $(FLOW_DIR)cts_repair.tcl
 export CTS_CORE_CLOCK_PORT = core_clk
 export CTS_BALANCED_CLOCK_PORT = axi_clk
 export CTS_BALANCE_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8
+# The chain is balanced again after the stage's timing repair, and on the routed layout in the ECO, with the cells
+# of ECO_BALANCE_CELLS (flow/axi_balance.tcl)
+export AXI_BALANCE_TCL = $(FLOW_DIR)axi_balance.tcl
 # The kit's Liberty allows a fanout of 8, on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 # Buffers only: left to its own choice, the tree builder took inverters for most of the tree of release 1.2's

@@ -137,6 +137,14 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
+# The repair resizes and moves registers of both clocks (about 2,000 cells resized at 120 MHz), which moved
+# the two clocks' mean arrivals by up to 0.015 ns and left the 120 MHz layout from the RTL 0.063 ns apart on
+# this estimate: the chain is balanced again here (flow/axi_balance.tcl), with the cells that the ECO takes.
+source $::env(AXI_BALANCE_TCL)
+axi_balance::trim "after timing repair" $::env(ECO_BALANCE_CELLS) 2 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 # Clock arrival at each SRAM against its capture flops
 foreach entry $::sram_clock_pins {
   set iterm [lindex $entry 0]

@@ -134,7 +134,7 @@ flow-eco: $(FLOW_INPUTS)
 	$(FLOW_MAKE) route
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl $(FLOW_CONFIG)
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/axi_balance.tcl $(FLOW_CONFIG)
 	$(FLOW_RUN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
