@@ -9,10 +9,10 @@ the tree on the current RTL (release 1.4's, commit 4617742 and later), gives the
 that replaces the search for room (Smiltene-EPS Specification, section SRAM clock branch), the faults of the
 first runs, and the signed-off layouts of both grades with their comparison to the released ones.
 
-The sign-off figures come from ``make -j2 LAYOUT=rtl signoff`` on a clean clone of commit a3f4fb0 beside the
-locked files (section Sign-off). The record rows of runs/signoff.csv (smiltene_eps-rtl, smiltene_eps_140-rtl)
-were written by ``make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record`` on the working tree of the same flow, which
-gave the same figures.
+The sign-off figures come from ``make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record`` in each grade with the flow
+of commit 9993892 and the views of 9451a4f, which wrote the record rows of runs/signoff.csv (smiltene_eps-rtl,
+smiltene_eps_140-rtl), committed in 34cbd03; ``make -j2 LAYOUT=rtl signoff`` on a clean clone of 34cbd03 gave the
+same figures (section Sign-off). The stage logs quoted below come from the same flow.
 
 .. figure:: layout_rtl.png
 
@@ -120,12 +120,14 @@ keeping to nets that carry the clock uninverted. Its output on the final run:
       u_line_buffer.gen_ram\[1\].u_ram.u_macro: sg13g2_dlygate4sd1_1 in front of its buffer, lead 0.187 ns
       u_line_buffer.gen_ram\[2\].u_ram.u_macro: sg13g2_dlygate4sd1_1 in front of its buffer, lead 0.231 ns
       u_line_buffer.gen_ram\[3\].u_ram.u_macro: sg13g2_buf_1 in front of its buffer, lead 0.272 ns
-    [INFO FLW-0068] u_line_buffer.gen_ram\[0\].u_ram.u_macro clock pins at 1.330 ns, 0.244 ns ahead of its earliest capture flop (window 0.150 to 0.300).
+      the branch moved the gated registers 0.128 ns against the free clock's: sram_clock_free_tap_18061 sg13g2_buf_4, now -0.002 ns
+    [INFO FLW-0068] u_line_buffer.gen_ram\[0\].u_ram.u_macro clock pins at 1.329 ns, 0.244 ns ahead of its earliest capture flop (window 0.150 to 0.300).
     [INFO FLW-0070] SRAM clock branch from level 0 of u_core_gate.u_cell's tree, with 0 root stages.
 
 Level 1 missed the near end by 2 ps at gen_ram[0], the farthest SRAM, so the branch hangs on the gate's own net
 and each SRAM takes one delay cell, chosen for the window's middle; after legalisation the leads were 0.207 to
-0.284 ns.
+0.284 ns. The tap's load on the gate's own net clocks the gated registers 0.128 ns later than before it, and the
+free core_clk registers follow them behind a buffer of their own (fault 6).
 
 140 MHz, window 0.5 to 1.2 ns::
 
@@ -136,6 +138,7 @@ and each SRAM takes one delay cell, chosen for the window's middle; after legali
       no level reaches the near end: a root stage goes in, and every register is clocked later
       root stage 2: sram_clock_root_27718 below u_core_gate.u_cell, sram_clock_free_2_17719 sg13g2_buf_8: 3981 gated registers 1.587 to 1.686 ns, 132 on the free clock 1.592 to 1.691 ns
       level 0: sram_clock_root_2_net7717, driver 629 um from the centre of the pins: leads 0.566 to 0.680 ns
+      the branch moved the gated registers 0.116 ns against the free clock's: sram_clock_free_tap_17720 sg13g2_buf_2, now -0.004 ns
     [INFO FLW-0070] SRAM clock branch from level 0 of u_core_gate.u_cell's tree, with 2 root stages.
 
 The gate's own net switches 0.94 ns before the capture flops, and the branch takes 0.45 to 0.57 ns to the pins
@@ -153,12 +156,19 @@ buffer command appends.
 ``make flow-cts-check`` runs the clock report on the clock tree stage through the flow's run target, on the
 flow's own estimate, against the window of the layout settings (120 MHz)::
 
+    axi_clk mean insertion minus core_clk's: 0.033 ns (at most 0.050)
     SRAM clock lead window at the slow corner: 0.150 to 0.3 ns
-    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.330       16    1.573    0.243
-    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.362       16    1.590    0.228
-    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.388       16    1.595    0.207
-    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.313       16    1.596    0.283
+    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.329       16    1.571    0.243
+    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.361       16    1.589    0.228
+    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.386       16    1.593    0.207
+    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.312       16    1.595    0.283
     CLOCK CHECK PASS
+    axi_clk mean insertion minus core_clk's: 0.003 ns (at most 0.050)
+    CLOCK CHECK PASS
+
+(the fast corner's SRAM rows left out). ``make LAYOUT=rtl GRADE=140 flow-cts-check``, which CI does not run,
+read 0.572 to 0.680 ns of lead against the 140 MHz grade's window of 0.5 to 1.2 ns, and axi_clk at 0.024 and
+-0.016 ns.
 
 The same report on the stage's DEF, with the open tool's own estimate, gave 0.045 to 0.190 ns and failed; the
 two tools estimate the clock wires differently, so the stage check runs on the estimate that the branch was
@@ -188,57 +198,81 @@ Faults on the way
    specification's bounds (at or ahead at 120 MHz, 0.4 ns at 140 MHz, at most 1.2 ns in both), and the clock tree
    stage to the flow's window (above). The report also counted 15 capture flops of gen_ram[0], where repair had
    put an inverter pair on one read data net; it follows inverters now.
+6. The tap hangs on the top net of the tree in both grades (the gate's own net at 120 MHz, the last root
+   stage's at 140 MHz) and raises its load: the gated registers came 0.128 ns after the free core_clk
+   registers at 120 MHz and 0.116 ns at 140 MHz (on the estimate), and the sign-off clocks
+   check read a core_clk port skew of 0.171 and 0.141 ns (bar 0.5 ns; released layouts 0.027 and 0.452 ns) on
+   the layouts of commit a3f4fb0. The root stages already put a buffer in front of the free clock's branches;
+   the tap now does the same where the two groups' mean arrivals drift apart by more than 0.03 ns
+   (CTS_SRAM_CLOCK_FREE_DRIFT), which left -0.002 and -0.004 ns on the estimate (branch output above).
+7. With the free clock moved, the 120 MHz layout routed with axi_clk's mean insertion 0.048 ns (slow) and
+   0.059 ns (fast) after core_clk's, and the clock report failed on the 0.05 ns bar. The chain at axi_clk's root
+   was balanced only before the clock tree stage's timing repair, which resized about 2,000 cells and moved the
+   offset from 0.048 to 0.063 ns on the estimate (the CI step of the clock tree failed on it, at commit 213be30),
+   and the ECO could only size the chain, which shortened it by 11 ps. The balance is now one procedure
+   (flow/axi_balance.tcl), run after the stage's repair and again on the routed layout's extracted parasitics:
+   where both corners' offsets lie on one side, the chain's first buffer leaves or one more joins, then each
+   cell takes the size or delay cell that leaves the smallest offset.
 
 Sign-off
 --------
 
-``make -j2 LAYOUT=rtl signoff`` on a clean clone of a3f4fb0 beside the locked files rebuilt synthesis, the whole
-flow and the views of both grades and ran sign-off with the committed record, then every own check:
+``make -j2 LAYOUT=rtl signoff`` on a clean clone of 34cbd03 beside the locked files rebuilt synthesis, the whole
+flow and the views of both grades and ran sign-off with the committed record, then every own check::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS smiltene_eps-rtl: 31 passed; not applicable: frozen, levels, faults
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS smiltene_eps_140-rtl: 31 passed; not applicable: frozen, levels, faults
 
-The run took 27 min 35 s. Lock and rebuilt (the committed views/rtl against the views built in the clone) passed
-in both grades, and frozen is not applicable (no [frozen] section: a new base, not a change). Every own check
-passed on both layouts: floorplan and layers, fanout, scan shift through 8 chains (513 to 514 flops), scan
+The run took 26 min 21 s. Lock and rebuilt (the committed views/rtl against the views built in the clone) passed
+in both grades, and frozen is not applicable (no [frozen] section: a new base, not a change). The record rows
+come from ``make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record`` in each grade on the same layouts. Every own
+check passed on both layouts: floorplan and layers, fanout, scan shift through 8 chains (513 to 514 flops), scan
 capture (48 patterns; at 140 MHz the 64 SRAM capture flops are masked as unknown in 132 next states, as in
 release 1.1; none at 120 MHz), the reset check, netlist latency (8 cycles, smoothed and bypassed), netlist-hold
 (42 frames, 9 kept their settings under HOLD), stage balance, the clock report at both corners, the views check,
-the path report, the spare check and the spare clock slew. Clock report, slow corner (lead window at or ahead at
-120 MHz, 0.4 ns at 140 MHz, at most 1.2 ns)::
+the path report, the SRAM path report, the spare check and the spare clock slew. Clock report (lead window at or
+ahead at 120 MHz, 0.4 ns at 140 MHz, at most 1.2 ns)::
 
     120 MHz
-    slow   core_clk      4120    1.199    1.566    1.610    0.412
-    slow   axi_clk         81    1.552    1.574    1.598    0.046
-    axi_clk mean insertion minus core_clk's: 0.008 ns (at most 0.050)
-    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.199       16    1.541    0.342
-    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.299       16    1.568    0.270
-    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.283       16    1.581    0.299
-    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.205       16    1.558    0.353
+    slow   core_clk      4120    1.217    1.582    1.615    0.398
+    slow   axi_clk         81    1.545    1.562    1.589    0.044
+    axi_clk mean insertion minus core_clk's: -0.019 ns (at most 0.050)
+    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.218       16    1.547    0.330
+    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.316       16    1.578    0.262
+    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.295       16    1.591    0.296
+    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.226       16    1.563    0.337
+    CLOCK CHECK PASS
+    fast   core_clk      4120    0.524    0.655    0.671    0.147
+    fast   axi_clk         81    0.662    0.670    0.680    0.018
+    axi_clk mean insertion minus core_clk's: 0.015 ns (at most 0.050)
     CLOCK CHECK PASS
     140 MHz
-    slow   core_clk      4121    1.052    1.772    1.812    0.760
-    slow   axi_clk         80    1.708    1.747    1.771    0.063
-    axi_clk mean insertion minus core_clk's: -0.024 ns (at most 0.050)
-    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.099       16    1.744    0.645
-    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.052       16    1.762    0.710
-    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.063       16    1.774    0.711
-    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.092       16    1.740    0.648
+    slow   core_clk      4121    1.030    1.756    1.791    0.760
+    slow   axi_clk         80    1.684    1.726    1.750    0.067
+    axi_clk mean insertion minus core_clk's: -0.030 ns (at most 0.050)
+    slow   u_line_buffer.gen_ram[0].u_ram.u_macro/A_CLK        1.076       16    1.724    0.648
+    slow   u_line_buffer.gen_ram[1].u_ram.u_macro/A_CLK        1.030       16    1.746    0.715
+    slow   u_line_buffer.gen_ram[2].u_ram.u_macro/A_CLK        1.041       16    1.759    0.718
+    slow   u_line_buffer.gen_ram[3].u_ram.u_macro/A_CLK        1.069       16    1.727    0.658
+    CLOCK CHECK PASS
+    fast   core_clk      4121    0.454    0.744    0.757    0.303
+    fast   axi_clk         80    0.716    0.734    0.746    0.030
+    axi_clk mean insertion minus core_clk's: -0.009 ns (at most 0.050)
     CLOCK CHECK PASS
 
 The core_clk rows count the SRAM clock pins, so their minimum and skew include the lead. The B_CLK pins read the
-same as A_CLK. At the fast corner the leads were 0.107 to 0.136 ns (120 MHz) and 0.240 to 0.278 ns (140 MHz),
-and axi_clk stood 0.034 and -0.013 ns from core_clk. Stage balance (slow corner, slack and use of the period)::
+same as A_CLK. At the fast corner the leads were 0.100 to 0.126 ns (120 MHz) and 0.244 to 0.283 ns (140 MHz).
+Stage balance (slow corner, slack and use of the period)::
 
-    120 MHz   E1 capture +1.102 87%   E2 window +1.465 82%   E3 sums +1.211 85%   E4 variance +1.544 81%
-              E5 compare +1.384 83%   E6 select +1.199 86%   E7 output +1.584 81%
-    140 MHz   E1 capture +0.393 94%   E2 window +0.686 90%   E3 sums +0.568 92%   E4 variance +0.765 89%
-              E5 compare +0.981 86%   E6 select +0.941 87%   E7 output +0.973 86%
+    120 MHz   E1 capture +1.078 87%   E2 window +1.377 83%   E3 sums +1.348 84%   E4 variance +1.572 81%
+              E5 compare +1.436 83%   E6 select +1.557 81%   E7 output +1.575 81%
+    140 MHz   E1 capture +0.395 94%   E2 window +0.903 87%   E3 sums +0.496 93%   E4 variance +0.797 89%
+              E5 compare +1.075 85%   E6 select +0.663 91%   E7 output +1.014 86%
 
 The worst path of both grades is the SRAM read into its capture flops (E1): gen_ram[0]'s B_DOUT[10] at 120 MHz,
-gen_ram[3]'s B_DOUT[7] at 140 MHz. Spare check: every spare flop on a leaf (85 of 85), every kind within
+gen_ram[0]'s B_DOUT[7] at 140 MHz. Spare check: every spare flop on a leaf (85 of 85), every kind within
 136.0 µm (120 MHz, the flop) and 134.6 µm (140 MHz, the flop) of every logic cell; 18 and 13 cells lie beyond
 the aim of 130 µm, all by the SRAMs' pin edges (the last layout from the RTL gave 136 µm).
 
@@ -252,17 +286,16 @@ its read into the capture flops, setup and hold at both corners. Worst of the fo
 ============================  =================  =================  =================  =================
 Check                         120 MHz inputs     120 MHz read       140 MHz inputs     140 MHz read
 ============================  =================  =================  =================  =================
-Setup, slow corner            +5.471 (ram[3])    +1.102 (ram[0])    +4.126 (ram[3])    +0.393 (ram[3])
-Setup, fast corner            +7.065 (ram[0])    +5.509 (ram[0])    +5.868 (ram[3])    +4.503 (ram[0])
-Hold, slow corner             +0.521 (ram[2])    +5.687 (ram[3])    +0.517 (ram[2])    +5.348 (ram[2])
-Hold, fast corner             +0.160 (ram[3])    +2.054 (ram[3])    +0.160 (ram[3])    +1.917 (ram[1])
+Setup, slow corner            +5.499 (ram[0])    +1.078 (ram[0])    +3.909 (ram[1])    +0.395 (ram[0])
+Setup, fast corner            +7.081 (ram[0])    +5.491 (ram[0])    +5.742 (ram[1])    +4.506 (ram[0])
+Hold, slow corner             +0.517 (ram[2])    +5.699 (ram[3])    +0.483 (ram[1])    +5.347 (ram[2])
+Hold, fast corner             +0.155 (ram[0])    +2.063 (ram[3])    +0.150 (ram[1])    +1.913 (ram[1])
 ============================  =================  =================  =================  =================
 
 The lead costs the inputs' setup and pays into the read, as the specification's budget has it: the inputs keep
-over 4 ns at the slow corner in both grades, and their hold, which the lead helps, is +0.160 ns at the fast
-corner. The report stops with a failure where it finds no SRAM or no timed path; it judges no slack, which
-sign-off does. It is part of ``make LAYOUT=rtl signoff`` from commit 9fec09f on; the figures above come from a
-separate run of it on the layouts of the record run, whose sign-off figures equal the clean checkout's.
+over 3.9 ns at the slow corner in both grades, and their hold, which the lead helps, is at least +0.150 ns at
+the fast corner. The report stops with a failure where it finds no SRAM or no timed path; it judges no slack,
+which sign-off does. It is part of ``make LAYOUT=rtl signoff``; the figures above come from the record run.
 
 Compared with the released layouts
 ----------------------------------
@@ -273,27 +306,29 @@ release 1.4 (record run at 4a7f1cb). Setup and hold hold in both modes; the shif
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 120 MHz, RTL    120 MHz, 1.4    140 MHz, RTL    140 MHz, 1.4
 =====================================  ==============  ==============  ==============  ==============
-Setup slack, func (target)             +1.102 (+1.0)   +1.155          +0.393 (+0.3)   +0.437
-Setup slack, shift                     +17.003         +17.260         +17.720         +16.917
-Hold slack, func and shift (+0.05)     +0.122          +0.101          +0.127          +0.131
-Power, mW                              72.17           71.84           84.77           83.71
-Placed cells                           29,465          28,905          29,103          28,999
+Setup slack, func (target)             +1.078 (+1.0)   +1.155          +0.395 (+0.3)   +0.437
+Setup slack, shift                     +17.086         +17.260         +17.011         +16.917
+Hold slack, func and shift (+0.05)     +0.117          +0.101          +0.125          +0.131
+Power, mW                              72.21           71.84           84.61           83.71
+Placed cells                           29,083          28,905          29,159          28,999
 Logic cells (synthesis)                22,832          22,832          22,987          22,987
-Cell area, µm²                         501,184         495,683         497,632         497,039
-Utilization                            54.62%          54.27%          54.40%          54.36%
-Clock skew (sign-off figure), ns       0.214           0.220           0.237           0.512
-Clock insertion (sign-off figure), ns  1.500           1.208           1.689           1.643
-Port skew on core_clk, ns (bar 0.5)    0.171           0.027           0.141           0.452
-Wire length, µm                        1,269,560       1,268,680       1,277,290       1,313,620
-SRAM lead, slow corner, ns             0.270 to 0.353  0.17 to 0.20    0.645 to 0.711  0.70 to 0.74
+Cell area, µm²                         498,095         495,683         499,307         497,039
+Utilization                            54.43%          54.27%          54.50%          54.36%
+Clock skew (sign-off figure), ns       0.083           0.220           0.206           0.512
+Clock insertion (sign-off figure), ns  1.507           1.208           1.674           1.643
+Port skew on core_clk, ns (bar 0.5)    0.046           0.027           0.036           0.452
+Wire length, µm                        1,264,449       1,268,680       1,277,167       1,313,620
+SRAM lead, slow corner, ns             0.262 to 0.337  0.17 to 0.20    0.648 to 0.718  0.70 to 0.74
+axi_clk offset, slow / fast, ns        -0.019 / 0.015  -0.006 / 0.015  -0.030 / -0.009 -0.046 / -0.021
 =====================================  ==============  ==============  ==============  ==============
 
-The 120 MHz grade's layout from the RTL has 560 more placed cells than the released one, most of them from its
-ECO stage: setup repair added 186 buffers and resized 16 cells, hold repair 223 buffers (tools/logs/flow_rtl.txt).
-Its insertion is 0.29 ns longer; about 0.1 ns of that comes from the tap's load on the core gate's net (capture
-flops at 1.44 to 1.49 ns on the estimate before the branch, 1.57 to 1.62 ns after it), the rest from the tree as
-built for this netlist. The 140 MHz grade's keeps 0.044 ns less setup than the released one, on the same kind of
-path (the SRAM read) with about 0.05 ns less lead, and 0.1 ns more insertion from its two root stages. Both
+The 120 MHz grade's layout from the RTL has 178 more placed cells than the released one; its ECO stage added
+295, setup repair 109 buffers (and resized 6 cells) and hold repair 186 (tools/logs/flow_rtl.txt). Its insertion
+is 0.30 ns longer; 0.13 ns of that comes from the tap's load on the core gate's net, which the free clock's
+registers follow (capture flops at 1.44 to 1.49 ns on the estimate before the branch, 1.57 to 1.62 ns after
+it), the rest from the tree as built for this netlist. The 140 MHz grade's keeps 0.042 ns less setup than the
+released one, on the same kind of path (the SRAM read) with 0.02 to 0.05 ns less lead, and 0.03 ns more
+insertion, with its two root stages. Both
 pictures (runs/layout_rtl.png, runs/layout_rtl_140.png) show the floorplan of the released layouts
 (runs/layout_spare.png, runs/layout_spare_140.png): the SRAMs in two pairs at the west with the capture logic in
 the channel, the datapath east of them, the AXI logic by the south pins.
@@ -301,12 +336,14 @@ the channel, the datapath east of them, the AXI logic by the south pins.
 What failed or went unchecked
 -----------------------------
 
-- At 120 MHz the tap hangs on the core gate's own net, whose load it raises: the gated registers come about
-  0.1 ns after the free clock's, and the sign-off clocks check reads a core_clk port skew of 0.172 ns (bar
-  0.5 ns; released layout 0.027 ns). Timing passes, with the free-to-gated transfers timed as any other; the
-  root stages' compensation of the free clock does not apply to a tap alone.
+- At 120 MHz the tap hangs on the core gate's own net, whose load it raises, and every register is clocked
+  0.13 ns later than the tree alone would clock it (the free clock's behind a buffer that follows the gated
+  ones, fault 6); the insertion is 1.51 ns against the released layout's 1.21 ns.
 - At 140 MHz every register is clocked 0.2 ns later than the tree alone would clock it, by two root stages of
-  the SRAM branch; the insertion is 1.69 ns against the released layout's 1.64 ns.
+  the SRAM branch; the insertion is 1.67 ns against the released layout's 1.64 ns.
+- The axi_clk chain is balanced on each stage's own estimate, and the routed trees came out up to 0.05 ns
+  from the clock tree stage's figure (fault 7, tools/logs/flow_rtl.txt); the balance on the routed layout
+  brings them back. The flow's clock tree check (CI) holds the stage's figure to the same 0.05 ns.
 - The branch's estimate and the routed layout differ by up to 0.1 ns (fault 5); the flow's window keeps 0.1 ns
   for it at 140 MHz, and the routed leads stayed within the specification's bounds in both grades.
 - Which change of release 1.2's netlist swung the tree builder to inverters was not traced.

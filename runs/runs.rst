@@ -19,6 +19,60 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - DRC
      - Area um2 (utilization)
    * - make -j2 LAYOUT=rtl signoff on a clean checkout beside the locked files, layouts from the RTL, both grades (Flow from RTL)
+     - 34cbd03
+     - sign-off PASS, 31 checks each with record, every own check passed, figures equal to the record run; SRAM lead 0.262 to 0.337 / 0.648 to 0.718 ns; 26 min 21 s
+     - +1.078 / +0.395
+     - 0
+     - +0.117 / +0.125
+     - not read
+     - 0 (0)
+     - 498,095 (54.4%) / 499,307 (54.5%)
+   * - CI (.ci/run) on a clean clone with an empty HOME (Flow from RTL)
+     - 9451a4f
+     - 18 of 18 steps passed in 32 min 30 s; cts 31 s: SRAM leads 0.207 to 0.283 ns, axi_clk 0.033 / 0.003 ns on the stage's estimate, FLW-0066 on the bad window
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record, both grades, flow of 9993892: first with the views of the earlier layouts, then with the new views of 9451a4f (Flow from RTL, fault 7)
+     - 9993892, 9451a4f
+     - first: sign-off FAIL on rebuilt only (views out of date), every own check passed; then sign-off PASS, 30 checks each, record rows written; axi_clk -0.019 / +0.015 and -0.030 / -0.009 ns
+     - +1.078 / +0.395
+     - 0
+     - +0.117 / +0.125
+     - not read
+     - 0 (0)
+     - 498,095 (54.4%) / 499,307 (54.5%)
+   * - CI (.ci/run) on a clean clone with an empty HOME (Flow from RTL, fault 7)
+     - 213be30
+     - 17 of 18 steps passed in 34 min 19 s; the cts step failed: axi_clk 0.063 ns after core_clk on the clock tree stage's estimate
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record, both grades, ECO with the axi_clk chain step (Flow from RTL, faults 6 and 7)
+     - 0e87b96
+     - sign-off PASS, 30 checks each (the 120 MHz grade after its new views), every own check passed; port skew 0.075 / 0.037 ns
+     - +1.110 / +0.391
+     - 0
+     - +0.123 / +0.123
+     - not read
+     - 0 (0)
+     - 498,107 (54.4%) / 499,323 (54.5%)
+   * - make LAYOUT=rtl signoff-grade SIGNOFF_BARS=--record, both grades, with the tap's drift compensated (Flow from RTL, faults 6 and 7)
+     - 366793d
+     - sign-off PASS, 30 checks each; own clock report failed at 120 MHz: axi_clk 0.048 / 0.059 ns after core_clk (bar 0.05)
+     - +1.108 / +0.391
+     - 0
+     - +0.123 / +0.123
+     - not read
+     - 0 (0)
+     - 498,214 (54.4%) / 499,323 (54.5%)
+   * - make -j2 LAYOUT=rtl signoff on a clean checkout beside the locked files, layouts from the RTL, both grades (Flow from RTL)
      - a3f4fb0
      - sign-off PASS, 31 checks each with record, every own check passed; SRAM lead 0.270 to 0.353 / 0.645 to 0.711 ns
      - +1.102 / +0.393

@@ -76,7 +76,7 @@ The flow from the RTL (`make LAYOUT=rtl`) signs off again in both grades, as a n
 released layouts stay the ECO chain above. Its SRAM clock pins get a branch of their own from the register tree
 (flow/sram_clock.tcl; specification, section SRAM clock branch), in place of the search for a tree net with room
 that stopped the flow since release 1.2's RTL (run record Flow from RTL). `make -j2 LAYOUT=rtl signoff` on a clean
-checkout of a3f4fb0 beside the locked files rebuilt synthesis, the layouts and their views in 27 min 35 s, gave
+checkout of 34cbd03 beside the locked files rebuilt synthesis, the layouts and their views in 26 min 21 s, gave
 `SIGNOFF PASS smiltene_eps-rtl: 31 passed` and `SIGNOFF PASS smiltene_eps_140-rtl: 31 passed` (frozen not
 applicable to a new base) with the record and the committed views/rtl, and every own check passed on both.
 
@@ -84,21 +84,24 @@ applicable to a new base) with the record and the committed views/rtl, and every
 
 | Figure | 120 MHz, from the RTL | 120 MHz, released | 140 MHz, from the RTL | 140 MHz, released |
 |---|---|---|---|---|
-| Setup, slow corner (target +1.0 / +0.3 ns) | +1.102 ns | +1.155 ns | +0.393 ns | +0.437 ns |
-| Hold, fast corner, func and shift (at least +0.05 ns) | +0.122 ns | +0.101 ns | +0.127 ns | +0.131 ns |
-| SRAM clock lead over the capture flops, slow corner | 0.270 to 0.353 ns | 0.17 to 0.20 ns | 0.645 to 0.711 ns | 0.70 to 0.74 ns |
-| SRAM clock branch | from the core gate's net, a delay cell by each SRAM | | from the core gate's net, two root stages | |
-| axi_clk against core_clk mean insertion, slow / fast | +0.008 / +0.034 ns | -0.006 / +0.015 ns | -0.024 / -0.013 ns | -0.046 / -0.021 ns |
-| Power, workload run | 72.17 mW | 71.84 mW | 84.77 mW | 83.71 mW |
-| Placed cells, utilization | 29,465, 54.6% | 28,905, 54.3% | 29,103, 54.4% | 28,999, 54.4% |
-| Clock insertion, sign-off figure | 1.500 ns | 1.208 ns | 1.689 ns | 1.643 ns |
-| Wire length | 1,269,560 um | 1,268,680 um | 1,277,290 um | 1,313,620 um |
+| Setup, slow corner (target +1.0 / +0.3 ns) | +1.078 ns | +1.155 ns | +0.395 ns | +0.437 ns |
+| Hold, fast corner, func and shift (at least +0.05 ns) | +0.117 ns | +0.101 ns | +0.125 ns | +0.131 ns |
+| SRAM clock lead over the capture flops, slow corner | 0.262 to 0.337 ns | 0.17 to 0.20 ns | 0.648 to 0.718 ns | 0.70 to 0.74 ns |
+| SRAM clock branch | from the core gate's net, a delay cell by each SRAM, the free clock's registers behind a buffer that follows the tap's load | | from the core gate's net, two root stages, the free clock's registers behind buffers that follow them | |
+| axi_clk against core_clk mean insertion, slow / fast | -0.019 / +0.015 ns | -0.006 / +0.015 ns | -0.030 / -0.009 ns | -0.046 / -0.021 ns |
+| Port skew on core_clk (bar 0.5 ns) | 0.046 ns | 0.027 ns | 0.036 ns | 0.452 ns |
+| Power, workload run | 72.21 mW | 71.84 mW | 84.61 mW | 83.71 mW |
+| Placed cells, utilization | 29,083, 54.4% | 28,905, 54.3% | 29,159, 54.5% | 28,999, 54.4% |
+| Clock insertion, sign-off figure | 1.507 ns | 1.208 ns | 1.674 ns | 1.643 ns |
+| Wire length | 1,264,449 um | 1,268,680 um | 1,277,167 um | 1,313,620 um |
 | Spare cells: flops on leaves, farthest spare of any kind | 85 of 85, 136.0 um | 14 of 85, 381.5 um | 85 of 85, 134.6 um | 15 of 85, 360.5 um |
 
-CI takes the 120 MHz grade's flow from the RTL through the clock tree and holds the SRAM lead there to the
-window that the layout settings aim at (make flow-cts-check), and sees the branch stop on a window that no
-level of the tree can meet (make flow-sram-clock-bad). On a clean clone of a3f4fb0 with an empty HOME, CI
-passed 18 steps in 36 min 56 s, the new cts step taking 28 s, beside the sign-off run above on the same machine.
+The figures of the layouts from the RTL come from the record run of 9993892 with the views of 9451a4f, which
+the clean checkout above repeated. CI takes the 120 MHz grade's flow from the RTL through the clock tree and
+holds the SRAM lead there to the window that the layout settings aim at, and axi_clk to core_clk within 0.05 ns
+(make flow-cts-check), and sees the branch stop on a window that no level of the tree can meet (make
+flow-sram-clock-bad). On a clean clone of 9451a4f with an empty HOME, CI passed 18 steps in 32 min 30 s,
+the cts step taking 31 s.
 
 ## What is still open
 
@@ -132,12 +135,13 @@ passed 18 steps in 36 min 56 s, the new cts step taking 28 s, beside the sign-of
 - The metal fill is not in sign-off's parasitics. Timed on the views' SPEF files (make fill-report, an estimate
   of our own), the layouts keep +0.911 ns of setup and +0.117 ns of hold (120 MHz) and +0.254 ns and +0.132 ns
   (140 MHz), against release 1.3's +0.910 / +0.117 ns and +0.254 / +0.134 ns.
-- Layouts from the RTL (run record Flow from RTL): at 120 MHz the SRAM branch's tap loads the core gate's own
-  net, so the gated registers come about 0.1 ns after the free clock's and the core_clk port skew reads 0.171 ns
-  (bar 0.5 ns; released 0.027 ns); at 140 MHz two root stages clock every register 0.2 ns later than the tree
-  alone. The spare cells miss the 130 um aim by up to 6 um (18 and 13 cells by the SRAMs' pin edges). Which
-  change of release 1.2's netlist swung the tree builder to inverters was not traced. The density and extra DRC
-  rules were not run on these layouts.
+- Layouts from the RTL (run record Flow from RTL): the SRAM branch clocks every register later than the tree
+  alone, 0.13 ns at 120 MHz (the tap's load on the core gate's net) and 0.2 ns at 140 MHz (two root stages), so
+  the insertion is 1.51 and 1.67 ns against the released 1.21 and 1.64 ns. The axi_clk chain's figure at the
+  clock tree stage and on the routed layout differ by up to 0.05 ns, and the routed layout is balanced again.
+  The spare cells miss the 130 um aim by up to 6 um (18 and 13 cells by the SRAMs' pin edges). Which change of
+  release 1.2's netlist swung the tree builder to inverters was not traced. The density and extra DRC rules were
+  not run on these layouts.
 - The sign-off rtl check proves all but about 350 of 13,110 compare points in each grade; those rest on random
   cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each routed
   netlist, against the netlist's own next state.
