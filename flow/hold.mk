@@ -23,7 +23,7 @@ ifeq ($(LAYOUT),hold)
   VIEWS_COMPARE := $(HOLD_START_SOURCE)/views/$(NAME).lef
 endif
 
-.PHONY: hold-start hold-start-check hold-start-check-bad hold-final layout-digests layout-digests-check \
+.PHONY: hold-start hold-start-sources hold-start-check hold-start-check-bad hold-final layout-digests layout-digests-check \
   layout-digests-bad
 
 # Release 1.3's make takes release 1.2's commit out of the .git beside its own sources, so that folder
@@ -35,6 +35,17 @@ $(HOLD_START_SOURCE)/.commit:
 	  || { echo "hold-start: commit $(HOLD_START_COMMIT) is not in this clone"; exit 1; }
 	ln -s $(abspath .git) $(HOLD_START_SOURCE)/.git
 	echo $(HOLD_START_COMMIT) > $@
+
+# make -j2 signoff and release rebuild release 1.3's layouts for both grades side by side, each by release 1.3's
+# own make in the same source tree, and those makes take release 1.2's sources out there, and release 1.2's make
+# release 1.1's below them. Two makes that find a source tree missing both extract it at once, and one's
+# rm -rf then fails on the other's files (seen on a clean clone of 34cbd03), so these trees come out here once,
+# before the grades start.
+hold-start-sources: $(HOLD_START_SOURCE)/.commit
+	cd $(HOLD_START_SOURCE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u LAYOUT GIT_DIR=$(abspath .git) \
+	  $(MAKE) --no-print-directory build/start/src/.commit build/start12/src/.commit
+	cd $(HOLD_START_SOURCE)/build/start12/src && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u LAYOUT \
+	  GIT_DIR=$(abspath .git) $(MAKE) --no-print-directory build/start/src/.commit
 
 hold-start: $(HOLD_START_SOURCE)/.commit
 	test "$$(cat $<)" = "$(HOLD_START_COMMIT)" || { rm -f $<; $(MAKE) --no-print-directory $<; }
