@@ -54,6 +54,15 @@ flow/release_1_4.sha256, which the next change starts from.
 
 CI on a clean clone of the same commit, with an empty HOME and an empty environment, ran .ci/run: 17 passed, 0 failed, in 35 min 7 s, the new hold, hold-bad and hold-140 steps among them.
 
+Later, ``make -j2 signoff`` on a clean clone of 34cbd03 stopped in the 140 MHz grade before its layout: both grades
+ran release 1.3's make in build/start13/src at once, both found release 1.2's sources there missing, and one's removal of
+the tree failed on the other's files ('Directory not empty'). The release run above had the same make structure and
+passed: whether the two makes collide depends on their timing. From a537bc9 on, those trees, and release 1.1's
+below release 1.2's, come out once before the grades start (make hold-start-sources, a prerequisite of signoff-*
+and release-*), and ``make -j2 signoff`` on a clean clone of a537bc9 signed off both grades again (32 passed each,
+with the frozen check and the record, the same figures, every own check passed, the digests matched) in 30 min 6 s.
+The released layouts did not change.
+
 Left open, and why, is listed in the README, section What is still open, and in run record HOLD register by
 metal alone, section What failed or went unchecked. The density rules and the kit's extra DRC rules are run
 apart (below).

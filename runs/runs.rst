@@ -18,6 +18,33 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME
+     - a537bc9
+     - 18 of 18 steps passed in 34 min 40 s, cts 37 s, beside the sign-off run of the released layouts
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make -j2 signoff on a clean checkout beside the locked files, the released layouts of release 1.4, both grades, with the source trees taken out before the grades (Release 1.4)
+     - a537bc9
+     - sign-off PASS, 32 checks each with frozen and record, every own check passed, release 1.3's DEFs and the final DEF and GDS equal to the committed digests; 30 min 6 s
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - not read
+     - 0 (0)
+     - 495,683 (54.3%) / 497,039 (54.4%)
+   * - make -j2 signoff on a clean checkout beside the locked files, the released layouts of release 1.4, both grades (Release 1.4)
+     - 34cbd03
+     - the 140 MHz grade stopped before its layout: both grades' runs of release 1.3's make extracted release 1.2's sources in the same tree at once ('Directory not empty'); the 120 MHz grade signed off (SIGNOFF PASS, 32 passed)
+     - +1.155 / not run
+     - 0
+     - +0.101 / not run
+     - not read
+     - 0 (0)
+     - 495,683 (54.3%) / not run
    * - make -j2 LAYOUT=rtl signoff on a clean checkout beside the locked files, layouts from the RTL, both grades (Flow from RTL)
      - 34cbd03
      - sign-off PASS, 31 checks each with record, every own check passed, figures equal to the record run; SRAM lead 0.262 to 0.337 / 0.648 to 0.718 ns; 26 min 21 s

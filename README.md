@@ -100,8 +100,8 @@ The figures of the layouts from the RTL come from the record run of 9993892 with
 the clean checkout above repeated. CI takes the 120 MHz grade's flow from the RTL through the clock tree and
 holds the SRAM lead there to the window that the layout settings aim at, and axi_clk to core_clk within 0.05 ns
 (make flow-cts-check), and sees the branch stop on a window that no level of the tree can meet (make
-flow-sram-clock-bad). On a clean clone of 9451a4f with an empty HOME, CI passed 18 steps in 32 min 30 s,
-the cts step taking 31 s.
+flow-sram-clock-bad). On a clean clone of a537bc9 with an empty HOME, CI passed 18 steps in 34 min 40 s,
+the cts step taking 37 s, beside a sign-off run of the released layouts on the same machine.
 
 ## What is still open
 
