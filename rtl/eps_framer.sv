@@ -5,6 +5,8 @@
 // counters always hold the position of the next possible slot, so the counter is the SRAM read
 // address for the next edge. After the last line of a frame it runs four virtual rows of
 // LINE_LENGTH + 4 cycles on its own, and it reports every broken input rule as a one-cycle event.
+// At E1 it names the line-buffer slot that each window row takes, and the one SRAM byte that a pixel
+// slot writes.
 module eps_framer
   import eps_pkg::*;
 (
@@ -29,11 +31,12 @@ module eps_framer
   output logic [8:0]  read_address,
 
   // slot at E1
-  output logic        write_enable,
+  output logic [3:0]  write_enable,
+  output logic [7:0]  write_mask,
   output logic [8:0]  write_address,
+  output logic [1:0][7:0] write_pixel,
   output logic [7:0]  new_pixel,
-  output logic        virtual_slot,
-  output logic [3:0]  rows_since_sof,
+  output logic [WINDOW_SIZE-1:0][ROW_SOURCE_BITS-1:0] row_source,
   output logic [1:0]  column_op,
   output logic        marker_valid,
   output logic        marker_sof,
@@ -83,6 +86,9 @@ module eps_framer
   slot_t       slot_kind;
   logic [9:0]  slot_column;
   logic [3:0]  slot_rows;
+  logic [2:0]  slot_line;
+  logic        slot_flush;
+  logic [1:0]  slot_past;
   logic        slot_eol;
   logic [7:0]  slot_pixel;
 
@@ -234,6 +240,9 @@ module eps_framer
       slot_kind <= SLOT_NONE;
       slot_column <= '0;
       slot_rows <= '0;
+      slot_line <= '0;
+      slot_flush <= 1'b0;
+      slot_past <= '0;
       slot_eol <= 1'b0;
       slot_pixel <= '0;
       error_events <= '0;
@@ -254,6 +263,9 @@ module eps_framer
       slot_kind <= slot_kind_next;
       slot_column <= start ? 10'd0 : column;
       slot_rows <= start ? 4'd0 : rows_clamped;
+      slot_line <= start ? 3'd0 : row[2:0];
+      slot_flush <= !start && state == FLUSH;
+      slot_past <= row[1:0] - frame_lines_shadow[1:0];
       slot_eol <= slot_kind_next == SLOT_BORDER && last_border;
       slot_pixel <= s_axis_tdata;
       error_events <= events_next;
@@ -283,6 +295,23 @@ module eps_framer
   assign slot_present = slot_kind != SLOT_NONE;
   assign slot_outputs = slot_present && slot_rows >= 4'd4 && slot_column >= 10'd4;
 
+  // Row sources
+  // Row j of a frame line n takes line max(n - j, 0), and from a virtual line, which writes nothing, at
+  // most the last line F - 1. Line m lies in slot m mod 8. Row 0 and every row of line 0 take the new
+  // pixel; border slots read nothing, so their sources only follow their line's.
+  logic [WINDOW_SIZE-1:0][ROW_SOURCE_BITS-1:0] row_source_next;
+
+  for (genvar j = 0; j < WINDOW_SIZE; j++) begin : gen_row_source
+    logic [3:0] rows_back;
+    logic [3:0] lines_back;
+    logic       take_new;
+
+    assign rows_back = (4'(j) < slot_rows) ? 4'(j) : slot_rows;
+    assign lines_back = (slot_flush && rows_back <= 4'(slot_past)) ? 4'(slot_past) + 4'd1 : rows_back;
+    assign take_new = !slot_flush && (j == 0 || slot_rows == 4'd0);
+    assign row_source_next[j] = take_new ? {1'b1, 3'd0} : {1'b0, slot_line - lines_back[2:0]};
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       column_op <= COLUMN_HOLD;
@@ -291,11 +320,12 @@ module eps_framer
       marker_eol <= 1'b0;
       marker_gain <= '0;
       marker_bypass <= 1'b0;
-      write_enable <= 1'b0;
+      write_enable <= '0;
+      write_mask <= '0;
       write_address <= '0;
+      write_pixel <= '0;
       new_pixel <= '0;
-      virtual_slot <= 1'b0;
-      rows_since_sof <= '0;
+      row_source <= '0;
     end else begin
       unique case (slot_kind)
         SLOT_NONE: column_op <= COLUMN_HOLD;
@@ -307,11 +337,16 @@ module eps_framer
       marker_eol <= slot_outputs && slot_eol;
       marker_gain <= gain_shadow;
       marker_bypass <= bypass_shadow;
-      write_enable <= slot_kind == SLOT_PIXEL || slot_kind == SLOT_VIRTUAL;
+      for (int m = 0; m < 4; m++) begin
+        write_enable[m] <= slot_kind == SLOT_PIXEL && slot_line[2:1] == 2'(m);
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        write_mask[slot] <= slot_line == 3'(slot);
+      end
       write_address <= slot_column[8:0];
+      write_pixel <= {slot_pixel, slot_pixel};
       new_pixel <= slot_pixel;
-      virtual_slot <= slot_kind == SLOT_VIRTUAL;
-      rows_since_sof <= slot_rows;
+      row_source <= row_source_next;
     end
   end
 
@@ -320,7 +355,7 @@ module eps_framer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       assert (state == IDLE && !read_enable && slot_kind == SLOT_NONE && error_events == '0);
-      assert (column_op == COLUMN_HOLD && !marker_valid && !write_enable && !virtual_slot);
+      assert (column_op == COLUMN_HOLD && !marker_valid && write_enable == '0);
     end
   end
 

@@ -1,37 +1,42 @@
-// Eight previous lines in four SRAMs, and the column that enters the window
+// Eight previous lines in eight byte slots of four SRAMs, and the column that enters the window
 //
-// Every slot reads its column from port B, and the data land in capture flops at E1. Port A writes
-// the column back two edges after the read, shifted down by one line, so line 8 drops out and the
-// new pixel becomes line 1. The vertical border multiplexer then gives window row j the line
-// min(j, rows_since_sof), which replicates the first row of a frame upward.
-module eps_line_buffer (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        read_enable,
-  input  logic [8:0]  read_address,
-  input  logic        write_enable,
-  input  logic [8:0]  write_address,
-  input  logic [7:0]  new_pixel,
-  input  logic        virtual_slot,
-  input  logic [3:0]  rows_since_sof,
-  output logic [71:0] column_pixels
+// Each line of a frame stays in the slot that it was written to, slot = line number mod 8, where slot s is
+// the upper byte of SRAM s/2 for even s and the lower byte for odd s. Every slot reads its column from all
+// four SRAMs on port B, and the data land in capture flops at E1. Port A writes the new pixel two edges
+// after the read into the one byte of the one SRAM that the line's slot names, through the bit mask, while
+// the other three SRAMs stay disabled. The row select then gives each window row the slot, or the new
+// pixel, that the framer's registered row source names.
+module eps_line_buffer
+  import eps_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset_n,
+  input  logic                                    read_enable,
+  input  logic [8:0]                              read_address,
+  input  logic [3:0]                              write_enable,
+  input  logic [SLOTS-1:0]                        write_mask,
+  input  logic [8:0]                              write_address,
+  input  logic [1:0][PIXEL_BITS-1:0]              write_pixel,
+  input  logic [PIXEL_BITS-1:0]                   new_pixel,
+  input  logic [WINDOW_SIZE-1:0][ROW_SOURCE_BITS-1:0] row_source,
+  output logic [WINDOW_SIZE*PIXEL_BITS-1:0]       column_pixels
 );
 
-  logic [3:0][15:0] read_data;
-  logic [3:0][15:0] captured;
-  logic [3:0][15:0] write_data;
-  logic [8:0][7:0]  line;
+  logic [3:0][15:0]                  read_data;
+  logic [3:0][15:0]                  captured;
+  logic [SLOTS-1:0][PIXEL_BITS-1:0]  slot_pixel;
 
-  // memories
+  // memories, write data copy m/2 and the masks of slots 2m and 2m+1
   for (genvar m = 0; m < 4; m++) begin : gen_ram
     eps_line_ram u_ram (
       .clk           (clk),
       .read_enable   (read_enable),
       .read_address  (read_address),
       .read_data     (read_data[m]),
-      .write_enable  (write_enable),
+      .write_enable  (write_enable[m]),
       .write_address (write_address),
-      .write_data    (write_data[m])
+      .write_data    ({write_pixel[m/2], write_pixel[m/2]}),
+      .write_mask    ({{PIXEL_BITS{write_mask[2*m]}}, {PIXEL_BITS{write_mask[2*m+1]}}})
     );
   end
 
@@ -44,29 +49,17 @@ module eps_line_buffer (
     end
   end
 
-  // lines of the column, line 0 is the new row
-  assign line[0] = virtual_slot ? captured[0][15:8] : new_pixel;
-
-  for (genvar m = 0; m < 4; m++) begin : gen_line
-    assign line[2*m+1] = captured[m][15:8];
-    assign line[2*m+2] = captured[m][7:0];
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    assign slot_pixel[s] = (s % 2 == 0) ? captured[s/2][15:8] : captured[s/2][7:0];
   end
 
-  // Write-back shifted by one line. The new byte passes one multiplexer, because a virtual
-  // slot writes line 1 again, and the negative DIN setup of the macro leaves room for it.
-  assign write_data[0] = {line[0], line[1]};
-  assign write_data[1] = {line[2], line[3]};
-  assign write_data[2] = {line[4], line[5]};
-  assign write_data[3] = {line[6], line[7]};
-
-  // vertical border multiplexer
+  // row select
   always_comb begin
-    for (int j = 0; j < 9; j++) begin
-      column_pixels[8*j +: 8] = line[j];
-      for (int m = 0; m < j; m++) begin
-        if (rows_since_sof == 4'(m)) begin
-          column_pixels[8*j +: 8] = line[m];
-        end
+    for (int j = 0; j < WINDOW_SIZE; j++) begin
+      if (row_source[j][SLOT_BITS]) begin
+        column_pixels[PIXEL_BITS*j +: PIXEL_BITS] = new_pixel;
+      end else begin
+        column_pixels[PIXEL_BITS*j +: PIXEL_BITS] = slot_pixel[row_source[j][SLOT_BITS-1:0]];
       end
     end
   end

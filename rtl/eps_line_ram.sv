@@ -1,4 +1,4 @@
-// One line-buffer SRAM, read on port B and written on port A
+// One line-buffer SRAM, read on port B and written on port A through the bit mask
 module eps_line_ram (
   input  logic        clk,
   input  logic        read_enable,
@@ -6,7 +6,8 @@ module eps_line_ram (
   output logic [15:0] read_data,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
-  input  logic [15:0] write_data
+  input  logic [15:0] write_data,
+  input  logic [15:0] write_mask
 );
 
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
@@ -19,7 +20,7 @@ module eps_line_ram (
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (),
-    .A_BM        (16'hFFFF),
+    .A_BM        (write_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),

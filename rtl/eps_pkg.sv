@@ -13,6 +13,9 @@ package eps_pkg;
   localparam int WINDOW_SIZE = 9;
   localparam int DIRECTIONS = 8;
   localparam int POSITIONS = 57;
+  localparam int SLOTS = 8;
+  localparam int SLOT_BITS = 3;
+  localparam int ROW_SOURCE_BITS = SLOT_BITS + 1;
 
   // column operations
   localparam logic [1:0] COLUMN_HOLD = 2'd0;

@@ -114,11 +114,12 @@ module smiltene_eps (
   // framer
   logic        read_enable;
   logic [8:0]  read_address;
-  logic        write_enable;
+  logic [3:0]  write_enable;
+  logic [7:0]  write_mask;
   logic [8:0]  write_address;
+  logic [1:0][7:0] write_pixel;
   logic [7:0]  new_pixel;
-  logic        virtual_slot;
-  logic [3:0]  rows_since_sof;
+  logic [8:0][3:0] row_source;
   logic [1:0]  column_op;
   logic        marker_valid;
   logic        marker_sof;
@@ -144,10 +145,11 @@ module smiltene_eps (
     .read_enable    (read_enable),
     .read_address   (read_address),
     .write_enable   (write_enable),
+    .write_mask     (write_mask),
     .write_address  (write_address),
+    .write_pixel    (write_pixel),
     .new_pixel      (new_pixel),
-    .virtual_slot   (virtual_slot),
-    .rows_since_sof (rows_since_sof),
+    .row_source     (row_source),
     .column_op      (column_op),
     .marker_valid   (marker_valid),
     .marker_sof     (marker_sof),
@@ -214,10 +216,11 @@ module smiltene_eps (
     .read_enable    (read_enable),
     .read_address   (read_address),
     .write_enable   (write_enable),
+    .write_mask     (write_mask),
     .write_address  (write_address),
+    .write_pixel    (write_pixel),
     .new_pixel      (new_pixel),
-    .virtual_slot   (virtual_slot),
-    .rows_since_sof (rows_since_sof),
+    .row_source     (row_source),
     .column_pixels  (column_pixels)
   );
 
