@@ -2,7 +2,7 @@
 //
 // The window register (E2) feeds eight direction units, which register their sums at E3 and their
 // variances at E4. The compare tree registers two candidates at E5, and the tap select takes the
-// taps of the winner from the delay line at E6. The output stage registers the pixel at E7, and the
+// pair sums of the winner from the delay line at E6. The output stage registers the pixel at E7, and the
 // markers travel alongside so that every slot leaves exactly LATENCY cycles after it entered.
 module eps_datapath
   import eps_pkg::*;
@@ -98,13 +98,15 @@ module eps_datapath
     .take_high      (take_high)
   );
 
-  // delay line, E3 to E5
-  logic [POSITIONS-1:0][PIXEL_BITS-1:0] delayed_pixels;
+  // pair-sum delay line, E3 to E5
+  logic [PAIRS-1:0][PIXEL_BITS:0] delayed_pair_sums;
+  logic [PIXEL_BITS-1:0]          delayed_centre;
 
   eps_delay_line u_delay_line (
-    .clk            (clk),
-    .window_pixels  (position_pixels),
-    .delayed_pixels (delayed_pixels)
+    .clk           (clk),
+    .window_pixels (position_pixels),
+    .pair_sums     (delayed_pair_sums),
+    .centre        (delayed_centre)
   );
 
   // tap select, E6
@@ -115,14 +117,15 @@ module eps_datapath
   eps_tap_select #(
     .DIRECTION_COPIES (DIRECTION_COPIES)
   ) u_tap_select (
-    .clk            (clk),
-    .delayed_pixels (delayed_pixels),
-    .low_direction  (low_direction),
-    .high_direction (high_direction),
-    .take_high      (take_high),
-    .pair_sums      (pair_sums),
-    .centre         (centre),
-    .across         (across)
+    .clk               (clk),
+    .delayed_pair_sums (delayed_pair_sums),
+    .delayed_centre    (delayed_centre),
+    .low_direction     (low_direction),
+    .high_direction    (high_direction),
+    .take_high         (take_high),
+    .pair_sums         (pair_sums),
+    .centre            (centre),
+    .across            (across)
   );
 
   // output stage, E7

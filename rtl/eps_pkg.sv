@@ -13,6 +13,8 @@ package eps_pkg;
   localparam int WINDOW_SIZE = 9;
   localparam int DIRECTIONS = 8;
   localparam int POSITIONS = 57;
+  localparam int PAIRS = POSITIONS / 2;
+  localparam int CENTRE_POSITION = POSITIONS / 2;
   localparam int SLOTS = 8;
   localparam int SLOT_BITS = 3;
   localparam int ROW_SOURCE_BITS = SLOT_BITS + 1;
@@ -98,6 +100,13 @@ package eps_pkg;
 
   function automatic int tap_position(input int direction, input int tap);
     return TAP_POSITION[direction * TAPS + tap];
+  endfunction
+
+  // Mirror pair of a window position
+  // Positions are numbered so that p and POSITIONS-1-p lie opposite each other about the centre, and
+  // every direction's taps k and -k, and its across taps, form such a pair.
+  function automatic int pair_index(input int position);
+    return (position < PAIRS) ? position : POSITIONS - 1 - position;
   endfunction
 
   // window position number of (dx, dy), -1 when unused
