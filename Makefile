@@ -202,6 +202,24 @@ signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FIN
 	$(if $(filter hold,$(LAYOUT)),$(MAKE) --no-print-directory layout-digests-check || touch $(SIGNOFF_FAILED))
 	test ! -e $(SIGNOFF_FAILED)
 
+# The floorplan check on a copy of the floorplan with the die 0.48 um wider, which it must fail, with the
+# placed layout (3_place) that CI builds
+FLOORPLAN_BAD_DIR = $(GRADE_BUILD)/floorplan_bad
+
+floorplan-check-bad:
+	rm -rf $(FLOORPLAN_BAD_DIR)
+	mkdir -p $(FLOORPLAN_BAD_DIR)
+	sed 's/^DIEAREA ( 0 0 ) ( 1805280 899640 ) ;/DIEAREA ( 0 0 ) ( 1805760 899640 ) ;/' $(FLOORPLAN_DEF) \
+	  > $(FLOORPLAN_BAD_DIR)/2_floorplan.def
+	grep -q '^DIEAREA ( 0 0 ) ( 1805760 899640 ) ;' $(FLOORPLAN_BAD_DIR)/2_floorplan.def
+	if CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_BAD_DIR)/2_floorplan.def \
+	  CHECK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD) CHECK_PLACED=$(PLACED_DEF) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+	  cat $(FLOORPLAN_BAD_DIR)/check.log; echo "floorplan-check-bad: the check passed another outline"; exit 1; \
+	fi
+	grep '^FAIL die' $(FLOORPLAN_BAD_DIR)/check.log
+	@echo "floorplan-check-bad: the check failed the wider outline, as it must"
+
 # The same with the release bars, under which nothing may be open
 release-grade:
 	$(MAKE) --no-print-directory signoff-grade SIGNOFF_BARS=--release
@@ -334,4 +352,5 @@ ci:
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report sram-path-report fill-report signoff-function signoff-early bench-grade \
+        floorplan-check-bad \
         ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset

@@ -62,32 +62,47 @@ set die [$floorplan getDieArea]
 set core [$floorplan getCoreArea]
 set die_text [format "0 0 %.2f %.2f" [um [$die xMax]] [um [$die yMax]]]
 set core_text [format "%.2f %.2f %.2f %.2f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-if { [$die xMin] == 0 && [$die yMin] == 0 && $die_text == [join [setting DIE_AREA]] } {
-  pass "die is the pinned outline $die_text"
+# The outline was frozen at RTL freeze, so it is held to those figures and not only to the settings.
+set frozen_die "0 0 1805.28 899.64"
+set frozen_core "10.08 11.34 1795.20 888.30"
+if { [$die xMin] == 0 && [$die yMin] == 0 && $die_text == $frozen_die && $die_text == [join [setting DIE_AREA]] } {
+  pass "die is the frozen outline $die_text"
 } else {
-  fail "die $die_text differs from DIE_AREA [setting DIE_AREA]"
+  fail "die $die_text differs from the frozen $frozen_die or from DIE_AREA [setting DIE_AREA]"
 }
-if { $core_text == [join [setting CORE_AREA]] } {
-  pass "core is the pinned outline $core_text"
+if { $core_text == $frozen_core && $core_text == [join [setting CORE_AREA]] } {
+  pass "core is the frozen outline $core_text"
 } else {
-  fail "core $core_text differs from CORE_AREA [setting CORE_AREA]"
+  fail "core $core_text differs from the frozen $frozen_core or from CORE_AREA [setting CORE_AREA]"
 }
+set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+puts [format "die area %.0f um2, core area %.0f um2" $die_area $core_area]
 set aspect [expr { double([$die dx]) / [$die dy] }]
 if { $aspect > 1.9 && $aspect < 2.1 } {
   pass [format "die aspect %.3f" $aspect]
 } else {
   fail [format "die aspect %.3f is not about 2" $aspect]
 }
+
+# Starting utilization
+# The outline was sized for 53.0% at RTL freeze. Release 1.5's pair-sum delay line and slot line buffer
+# take about 550 flops out, so the same outline now starts near 50.6%. The figure is reported against the
+# freeze figure, and only a start above the freeze band fails, because no logic is added to reach a size.
+set freeze_utilization 53.0
 set area 0.0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   set area [expr { $area + [um [$master getWidth]] * [um [$master getHeight]] }]
 }
-set utilization [expr { 100.0 * $area / ([um [$core dx]] * [um [$core dy]]) }]
-if { abs($utilization - 53.0) <= 1.5 } {
-  pass [format "starting utilization %.2f%% (cells and SRAMs %.0f um2)" $utilization $area]
+set utilization [expr { 100.0 * $area / $core_area }]
+set change [expr { $utilization - $freeze_utilization }]
+if { $utilization <= $freeze_utilization + 1.5 } {
+  pass [format "starting utilization %.2f%% (cells and SRAMs %.0f um2), %+.2f points from %.1f%% at RTL freeze" \
+    $utilization $area $change $freeze_utilization]
 } else {
-  fail [format "starting utilization %.2f%% is not near 53%%" $utilization]
+  fail [format "starting utilization %.2f%% is above %.1f%% at RTL freeze by more than 1.5 points" \
+    $utilization $freeze_utilization]
 }
 
 # Placed design
