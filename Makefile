@@ -93,6 +93,7 @@ include scripts/spare_checks.mk
 include scripts/spares.mk
 GDS_COMPARE_REF = $(if $(filter hold,$(LAYOUT)),$(HOLD_START_GDS))
 include scripts/gds_compare.mk
+include scripts/power.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
