@@ -23,7 +23,6 @@ else ifeq ($(GRADE),140)
   FLOW_VARIANT := 140
   DESIGN_FILE := designs/$(NAME).json
   SRAM_LEAD_NS := 0.4
-  VIEWS_COMPARE := views/$(TOP).lef
 else
   $(error GRADE must be one of $(GRADES))
 endif
@@ -51,7 +50,8 @@ SYNTH_DIR := $(GRADE_BUILD)/synth
 # Release 1.4's layouts are release 1.3's with the HOLD register put in by metal alone (LAYOUT=hold,
 # flow/hold.mk). Release 1.3's were release 1.2's with spare cells put in (LAYOUT=spare, flow/spare.mk),
 # and release 1.2's were functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes
-# the flow from the RTL instead. Each has a folder of its own.
+# the flow from the RTL instead, and its abstract must keep release 1.4's of the same grade in all but the
+# antenna figures. Each has a folder of its own.
 LAYOUT ?= hold
 ifeq ($(LAYOUT),hold)
   FLOW_WORK := $(GRADE_BUILD)/hold
@@ -66,6 +66,7 @@ else ifeq ($(LAYOUT),rtl)
   FLOW_WORK := $(GRADE_BUILD)/flow
   LAYOUT_FINAL := flow-final
   SIGNOFF_SUFFIX := _rtl
+  VIEWS_COMPARE := views/$(NAME).lef
 else
   $(error LAYOUT must be hold, spare, eco or rtl)
 endif

@@ -1,6 +1,6 @@
-# Whether one abstract of the block is a drop-in for another (tclsh check_views_compare.tcl FIRST.lef SECOND.lef)
-if { $argc != 2 } {
-  puts "usage: tclsh [file tail [info script]] FIRST.lef SECOND.lef"
+# Whether a new abstract is a drop-in for an old one (tclsh check_views_compare.tcl OLD.lef NEW.lef ?ANTENNA.txt?)
+if { $argc != 2 && $argc != 3 } {
+  puts "usage: tclsh [file tail [info script]] OLD.lef NEW.lef ?ANTENNA.txt?"
   exit 2
 }
 
@@ -146,13 +146,41 @@ proc read_macro { name } {
         set attributes {}
         set shapes {}
         set ports 0
+        set antennas {}
+        set model OXIDE1
         while { [set pin_keyword [next_token]] ne "END" } {
           switch -glob -- $pin_keyword {
             DIRECTION - USE - SHAPE - MUSTJOIN - NETEXPR - SUPPLYSENSITIVITY - GROUNDSENSITIVITY - TAPERRULE - PROPERTY {
               dict set attributes $pin_keyword [join [statement]]
             }
-            ANTENNA* {
-              statement
+            ANTENNAMODEL {
+              set model [statement]
+              if { ![regexp {^OXIDE[1-4]$} $model] } {
+                error "ANTENNAMODEL {$model} in pin $pin_name is not an oxide model"
+              }
+            }
+            ANTENNAPARTIALMETALAREA - ANTENNAPARTIALMETALSIDEAREA - ANTENNAPARTIALCUTAREA - ANTENNADIFFAREA -
+            ANTENNAGATEAREA - ANTENNAMAXAREACAR - ANTENNAMAXSIDEAREACAR - ANTENNAMAXCUTCAR {
+              set words [statement]
+              set value [lindex $words 0]
+              set layer -
+              if { [llength $words] == 3 && [lindex $words 1] eq "LAYER" } {
+                set layer [lindex $words 2]
+              } elseif { [llength $words] != 1 || [string match ANTENNAMAX* $pin_keyword] } {
+                error "$pin_keyword {$words} in pin $pin_name is not a value with a layer"
+              }
+              if { ![string is double -strict $value] } {
+                error "$pin_keyword {$words} in pin $pin_name has no number"
+              }
+              set oxide -
+              if { $pin_keyword eq "ANTENNAGATEAREA" || [string match ANTENNAMAX* $pin_keyword] } {
+                set oxide $model
+              }
+              set key [list $pin_keyword $layer $oxide]
+              if { [dict exists $antennas $key] } {
+                error "pin $pin_name has $key twice"
+              }
+              dict set antennas $key $value
             }
             PORT {
               lappend shapes {*}[geometry]
@@ -167,7 +195,7 @@ proc read_macro { name } {
           error "pin $pin_name ends with another name"
         }
         dict set attributes PORTS $ports
-        dict set pins $pin_name [list $attributes [lsort $shapes]]
+        dict set pins $pin_name [list $attributes [lsort $shapes] $antennas]
       }
       OBS {
         lappend obstructions {*}[geometry]
@@ -224,8 +252,8 @@ lassign $argv first_file second_file
 set first_name [file tail $first_file]
 set second_name [file tail $second_file]
 if { $first_name eq $second_name } {
-  set first_name first
-  set second_name second
+  set first_name old
+  set second_name new
 }
 set abstracts {}
 set misses {}
@@ -252,7 +280,15 @@ if { $misses ne {} } {
     set count
   }]
   set obstruction_shapes [lmap abstract $abstracts { llength [dict get $abstract obstructions] }]
-  row "compare read" pass "[join $pin_shapes { and }] pin shapes, [join $obstruction_shapes { and }] obstruction shapes"
+  set antenna_statements [lmap abstract $abstracts {
+    set count 0
+    foreach pin [dict values [dict get $abstract pins]] {
+      incr count [dict size [lindex $pin 2]]
+    }
+    set count
+  }]
+  row "compare read" pass "[join $pin_shapes { and }] pin shapes, [join $obstruction_shapes { and }] obstruction shapes,\
+    [join $antenna_statements { and }] antenna statements"
 
   # Footprint: name, class, foreign cell, origin, size, symmetry and site
   set misses {}
@@ -278,6 +314,7 @@ if { $misses ne {} } {
 
   # Pins: names, direction, use, and every shape by layer and rectangle
   set misses {}
+  set antenna_rows {}
   set first_pins [dict get $first pins]
   set second_pins [dict get $second pins]
   foreach name [lsort -dictionary [dict keys $first_pins]] {
@@ -285,8 +322,8 @@ if { $misses ne {} } {
       lappend misses "$name only in $first_name"
       continue
     }
-    lassign [dict get $first_pins $name] first_attributes first_shapes
-    lassign [dict get $second_pins $name] second_attributes second_shapes
+    lassign [dict get $first_pins $name] first_attributes first_shapes first_antennas
+    lassign [dict get $second_pins $name] second_attributes second_shapes second_antennas
     foreach keyword [lsort -unique [concat [dict keys $first_attributes] [dict keys $second_attributes]]] {
       set values [lmap attributes [list $first_attributes $second_attributes] {
         expr { [dict exists $attributes $keyword] ? [dict get $attributes $keyword] : "none" }
@@ -301,6 +338,17 @@ if { $misses ne {} } {
     foreach shape [only_in $second_shapes $first_shapes] {
       lappend misses "$name $shape only in $second_name"
     }
+
+    # Antenna figures follow the new wiring, so they are listed and not held equal.
+    foreach key [lsort -unique [concat [dict keys $first_antennas] [dict keys $second_antennas]]] {
+      set values [lmap antennas [list $first_antennas $second_antennas] {
+        if { [dict exists $antennas $key] } { dict get $antennas $key } else { string cat none }
+      }]
+      lassign $values first_value second_value
+      if { "none" in $values || $first_value != $second_value } {
+        lappend antenna_rows [list $name {*}$key $first_value $second_value]
+      }
+    }
   }
   foreach name [lsort -dictionary [dict keys $second_pins]] {
     if { ![dict exists $first_pins $name] } {
@@ -308,10 +356,15 @@ if { $misses ne {} } {
     }
   }
   if { $misses eq {} } {
-    row "compare pins" pass "[dict size $first_pins] pins equal in direction, use and shapes (antenna figures not compared)"
+    row "compare pins" pass "[dict size $first_pins] pins equal in direction, use and shapes (antenna figures listed apart)"
   } else {
     row "compare pins" FAIL [differences $misses]
   }
+  set antenna_pins [llength [lsort -unique [lmap antenna_row $antenna_rows { lindex $antenna_row 0 }]]]
+  set antenna_count "[llength $antenna_rows] antenna statements differ on $antenna_pins pins\
+    ([llength [lsearch -all -index 4 $antenna_rows none]] only in $second_name,\
+    [llength [lsearch -all -index 5 $antenna_rows none]] only in $first_name)"
+  row "compare antenna" pass "$antenna_count, listed and not held equal"
 
   # Obstructions by layer and rectangle
   set first_only [only_in [dict get $first obstructions] [dict get $second obstructions]]
@@ -326,9 +379,28 @@ if { $misses ne {} } {
   }
 }
 
+# Antenna list, also written to ANTENNA.txt when it is given
+set antenna_file [lindex $argv 2]
+if { $antenna_file ne "" } {
+  file delete $antenna_file
+}
+set lines [list "old: $first_file" "new: $second_file"]
+if { [info exists antenna_rows] } {
+  set table_format "%-18s %-28s %-10s %-7s %12s %12s"
+  lappend lines [format $table_format pin statement layer model old new]
+  foreach antenna_row $antenna_rows {
+    lappend lines [format $table_format {*}$antenna_row]
+  }
+  lappend lines $antenna_count
+  if { $antenna_file ne "" } {
+    set channel [open $antenna_file w]
+    puts $channel [join $lines \n]
+    close $channel
+  }
+}
+puts [join $lines \n]
+
 # Results
-puts "first:  $first_file"
-puts "second: $second_file"
 puts [format "%-20s %-6s %s" check result detail]
 set failed {}
 foreach entry $rows {

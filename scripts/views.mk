@@ -66,12 +66,54 @@ views-check: views
 views-check-bad: views
 	$(VIEWS_CHECK) tclsh scripts/check_views_bad.tcl
 
-# A faster grade's abstract against the committed one of the grade it replaces, which sign-off holds
-# equal to the one built from its layout
+# The abstract against the one that it replaces (VIEWS_COMPARE, set by the layout). The pins' antenna
+# figures may differ, and their list goes to the log and to the reports.
 VIEWS_COMPARE ?=
+VIEWS_ANTENNA = $(REPORTS)/lef_antenna.txt
 
 views-compare: views
 	test -n "$(VIEWS_COMPARE)" || { echo "views-compare: no abstract to compare with"; exit 1; }
-	tclsh scripts/check_views_compare.tcl $(VIEWS_COMPARE) $(VIEW).lef
+	mkdir -p $(REPORTS)
+	tclsh scripts/check_views_compare.tcl $(VIEWS_COMPARE) $(VIEW).lef $(VIEWS_ANTENNA)
 
-.PHONY: views views-files views-check views-check-bad views-compare
+# The same compare on copies of the new abstract with one pin rectangle moved 2 um and with one antenna
+# statement in a form that the check does not read, each of which must fail; the unchanged copy passes.
+# It takes the abstract as it is and builds nothing, so VIEWS_COMPARE_NEW can name a committed one.
+VIEWS_COMPARE_NEW ?= $(VIEW).lef
+VIEWS_COMPARE_BAD_DIR ?= $(VIEWS_WORK)/compare_bad
+VIEWS_COMPARE_BAD_PIN := s_axis_tvalid
+VIEWS_COMPARE_RUN = tclsh scripts/check_views_compare.tcl $(VIEWS_COMPARE)
+
+views-compare-bad:
+	test -n "$(VIEWS_COMPARE)" || { echo "views-compare-bad: no abstract to compare with"; exit 1; }
+	test -f $(VIEWS_COMPARE_NEW) || { echo "views-compare-bad: $(VIEWS_COMPARE_NEW) is missing"; exit 1; }
+	rm -rf $(VIEWS_COMPARE_BAD_DIR)
+	mkdir -p $(VIEWS_COMPARE_BAD_DIR)
+
+	$(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_NEW) > $(VIEWS_COMPARE_BAD_DIR)/unchanged.log 2>&1 \
+	  || { cat $(VIEWS_COMPARE_BAD_DIR)/unchanged.log; echo "views-compare-bad: the unchanged copy failed"; exit 1; }
+	grep '^compare antenna' $(VIEWS_COMPARE_BAD_DIR)/unchanged.log
+
+	awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  pin == "$(VIEWS_COMPARE_BAD_PIN)" && $$1 == "RECT" && !moved { $$3 = sprintf("%.3f", $$3 + 2); \
+	  $$5 = sprintf("%.3f", $$5 + 2); moved = 1 } { print } END { exit !moved }' \
+	  $(VIEWS_COMPARE_NEW) > $(VIEWS_COMPARE_BAD_DIR)/pin_moved.lef \
+	  || { echo "views-compare-bad: no rectangle of pin $(VIEWS_COMPARE_BAD_PIN) to move"; exit 1; }
+	if $(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_BAD_DIR)/pin_moved.lef > $(VIEWS_COMPARE_BAD_DIR)/pin_moved.log 2>&1; then \
+	  echo "views-compare-bad: the copy with a moved pin passed"; exit 1; \
+	fi
+	grep -e '^compare pins' -e '^FAILED' $(VIEWS_COMPARE_BAD_DIR)/pin_moved.log
+	grep -qx 'FAILED: compare pins' $(VIEWS_COMPARE_BAD_DIR)/pin_moved.log \
+	  || { echo "views-compare-bad: the moved pin failed other checks than the pins"; exit 1; }
+
+	sed '0,/ANTENNAGATEAREA/s//ANTENNASIZE/' $(VIEWS_COMPARE_NEW) > $(VIEWS_COMPARE_BAD_DIR)/unread.lef
+	grep -q ANTENNASIZE $(VIEWS_COMPARE_BAD_DIR)/unread.lef
+	if $(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_BAD_DIR)/unread.lef > $(VIEWS_COMPARE_BAD_DIR)/unread.log 2>&1; then \
+	  echo "views-compare-bad: the copy with an unread antenna statement passed"; exit 1; \
+	fi
+	grep -e '^compare read' -e '^FAILED' $(VIEWS_COMPARE_BAD_DIR)/unread.log
+	grep -qx 'FAILED: compare read' $(VIEWS_COMPARE_BAD_DIR)/unread.log \
+	  || { echo "views-compare-bad: the unread antenna statement failed other checks than the read"; exit 1; }
+	@echo "views-compare-bad: both bad copies failed where they must, and the unchanged copy passed"
+
+.PHONY: views views-files views-check views-check-bad views-compare views-compare-bad
