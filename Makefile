@@ -87,6 +87,7 @@ include flow/eco.mk
 include flow/spare.mk
 include flow/hold.mk
 include tb/bench.mk
+include tests/compare/compare.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk
