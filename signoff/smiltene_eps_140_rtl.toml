@@ -2,11 +2,17 @@ include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
 name = "smiltene_eps_140-rtl"
 design = "designs/smiltene_eps_140.json"
 
-# The layout from the RTL (make LAYOUT=rtl GRADE=140): the whole flow, from the current RTL's synthesis through
-# placement, the clock tree with its SRAM clock branch, routing and fill. It is not the released layout, which
-# is an ECO chain on release 1.1's base, and it has no [frozen] section: the frozen check compares a layout
-# with the one that it changes, and this layout is a new base, not a change. Every other check applies, with
-# its own record rows and committed views (views/rtl, written by make LAYOUT=rtl views and copied there).
+# Release 1.5 and the layout from the RTL (make LAYOUT=rtl GRADE=140): the whole flow, from the current RTL's synthesis
+# through placement, the clock tree with its SRAM clock branch, routing and fill. Release 1.4 and earlier were an
+# ECO chain on release 1.1's base; this layout is a new base, not a change of one, so it has no [frozen]
+# section. Every other check applies, with its own record rows and committed views (views/rtl, written by
+# make LAYOUT=rtl views and copied there).
+
+# Power of the workload run, at most 85% of release 1.4's 83.714 mW (specification, section Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 71.15
+
 [files]
 synth = "build/140/flow/results/ihp-sg13g2/smiltene_eps/140/1_2_yosys.v"
 def = "build/140/flow/results/ihp-sg13g2/smiltene_eps/140/6_final.def"

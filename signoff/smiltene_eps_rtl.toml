@@ -2,11 +2,17 @@ include = ["signoff/smiltene_eps.limits.toml", "signoff/block.toml"]
 name = "smiltene_eps-rtl"
 design = "design.json"
 
-# The layout from the RTL (make LAYOUT=rtl): the whole flow, from the current RTL's synthesis through
-# placement, the clock tree with its SRAM clock branch, routing and fill. It is not the released layout, which
-# is an ECO chain on release 1.1's base, and it has no [frozen] section: the frozen check compares a layout
-# with the one that it changes, and this layout is a new base, not a change. Every other check applies, with
-# its own record rows and committed views (views/rtl, written by make LAYOUT=rtl views and copied there).
+# Release 1.5 and the layout from the RTL (make LAYOUT=rtl): the whole flow, from the current RTL's synthesis
+# through placement, the clock tree with its SRAM clock branch, routing and fill. Release 1.4 and earlier were an
+# ECO chain on release 1.1's base; this layout is a new base, not a change of one, so it has no [frozen]
+# section. Every other check applies, with its own record rows and committed views (views/rtl, written by
+# make LAYOUT=rtl views and copied there).
+
+# Power of the workload run, at most 85% of release 1.4's 71.838 mW (specification, section Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 61.06
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/smiltene_eps/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/smiltene_eps/base/6_final.def"
