@@ -47,12 +47,12 @@ FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
 FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
 SYNTH_DIR := $(GRADE_BUILD)/synth
 # Layouts
-# Release 1.4's layouts are release 1.3's with the HOLD register put in by metal alone (LAYOUT=hold,
-# flow/hold.mk). Release 1.3's were release 1.2's with spare cells put in (LAYOUT=spare, flow/spare.mk),
-# and release 1.2's were functional ECOs on release 1.1's (LAYOUT=eco, flow/eco.mk). LAYOUT=rtl takes
-# the flow from the RTL instead, and its abstract must keep release 1.4's of the same grade in all but the
-# antenna figures. Each has a folder of its own.
-LAYOUT ?= hold
+# Release 1.5's layouts are built by the flow from the RTL (LAYOUT=rtl), and their abstract must keep release
+# 1.4's of the same grade in all but the antenna figures. Release 1.4's layouts are release 1.3's with the
+# HOLD register put in by metal alone (LAYOUT=hold, flow/hold.mk). Release 1.3's were release 1.2's with
+# spare cells put in (LAYOUT=spare, flow/spare.mk), and release 1.2's were functional ECOs on release 1.1's
+# (LAYOUT=eco, flow/eco.mk). Each has a folder of its own.
+LAYOUT ?= rtl
 ifeq ($(LAYOUT),hold)
   FLOW_WORK := $(GRADE_BUILD)/hold
   LAYOUT_FINAL := hold-final
@@ -291,21 +291,23 @@ bench-grade:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(PERIOD_NS) BENCH_DIR=$(GRADE_BUILD)/tb
 
 # Continuous integration
-# Steps that end in -140 run on the 140 MHz grade. The placement steps take the flow from the RTL
-# (LAYOUT=rtl) and check the spare grid that it places; the cts step takes the 120 MHz grade's flow on through
-# the clock tree, holds its SRAM clock lead to the window that the layout settings aim at, and sees the SRAM
-# clock branch stop on a window that it cannot meet. The hold steps rebuild release 1.3's layout, make the
-# metal-only change and hold the result to sign-off's frozen and equivalence checks, the spare check and the
-# GDS layer compare.
-CI_STEPS := rtl-check model-test grade-files signoff-function place cts equiv-place scan reset early hold hold-bad \
-            signoff-function-140 place-140 equiv-place-140 scan-140 early-140 hold-140
+# Steps that end in -140 run on the 140 MHz grade. The layout steps take the flow from the RTL (LAYOUT=rtl):
+# placement with the spare grid check and the floorplan check on a wider outline, the 120 MHz grade's clock
+# tree with its SRAM clock lead and the SRAM clock branch stopping on a window that it cannot meet, and the
+# final layout with the floorplan, fanout, spare and netlist checks on it. The compare steps run release 1.4's
+# RTL and the current RTL side by side. Release 1.4's layouts (LAYOUT=hold) are not built here.
+CI_STEPS := rtl-check model-test grade-files signoff-function compare compare-bad place floorplan-bad cts final \
+            equiv-place scan reset early signoff-function-140 place-140 final-140 equiv-place-140 scan-140 early-140
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
 ci-grade-files: grade-files-check
 ci-signoff-function: signoff-function
 
-ci-place ci-cts ci-equiv-place ci-early ci-scan ci-reset:
+ci-compare: compare
+ci-compare-bad: compare-bad
+
+ci-place ci-floorplan-bad ci-cts ci-final ci-equiv-place ci-early ci-scan ci-reset:
 	$(MAKE) --no-print-directory ci-rtl-$(patsubst ci-%,%,$@) LAYOUT=rtl
 
 ci-rtl-place: place
@@ -315,6 +317,25 @@ ci-rtl-place: place
 ci-rtl-cts: flow-cts-check
 	$(MAKE) --no-print-directory flow-sram-clock-bad
 
+ci-rtl-floorplan-bad: place
+	$(MAKE) --no-print-directory floorplan-check-bad
+
+# The final layout, with the checks that need no sign-off parasitics
+ci-rtl-final: flow-final
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_DEF) \
+	  CHECK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD) CHECK_PLACED=$(FLOW_RESULTS)/6_final.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_PLACED=$(FLOW_RESULTS)/6_final.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_fanout.tcl
+	$(MAKE) --no-print-directory spare-check
+	for check in scan reset capture; do \
+	  $(MAKE) --no-print-directory netlist-$$check NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) || exit 1; \
+	done
+	for check in latency hold; do \
+	  $(MAKE) --no-print-directory netlist-$$check NETLIST=$(FINAL_NETLIST) NETLIST_NAME=final$(GRADE_SUFFIX) \
+	    NETLIST_PERIOD_PS=$(PERIOD_PS) || exit 1; \
+	done
+
 ci-rtl-equiv-place: equiv-place
 ci-rtl-early: signoff-early
 
@@ -323,19 +344,6 @@ ci-rtl-scan: $(PLACED_NETLIST)
 
 ci-rtl-reset: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory netlist-reset NETLIST=$(PLACED_NETLIST) NETLIST_NAME=place$(GRADE_SUFFIX)
-
-ci-hold: hold-final
-	signoff run $(SIGNOFF_CONFIG) --only frozen,equiv -j $(THREADS) --out build/signoff/hold$(GRADE_SUFFIX)
-	$(MAKE) --no-print-directory spare-check SPARE_START_DEF=$(HOLD_START_DEF) SPARE_USED=$(HOLD_DIR)/used.txt
-	$(MAKE) --no-print-directory gds-compare
-
-# The checks of the metal-only change, each seen to fail on a bad copy
-ci-hold-bad: hold-final
-	$(MAKE) --no-print-directory hold-start-check-bad
-	$(MAKE) --no-print-directory spare-check-bad SPARE_USED=$(HOLD_DIR)/used.txt
-	$(MAKE) --no-print-directory scan-checks-bad
-	$(MAKE) --no-print-directory gds-compare-bad
-	$(MAKE) --no-print-directory layout-digests-bad
 
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140
@@ -356,4 +364,5 @@ ci:
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report sram-path-report fill-report signoff-function signoff-early bench-grade \
         floorplan-check-bad \
-        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset
+        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset \
+        ci-rtl-floorplan-bad ci-rtl-final
