@@ -35,7 +35,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RUN = $(FLOW_MAKE) run
 
 .PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-cts-check flow-sram-clock-bad flow-tree-report flow-route flow-eco flow-final flow-checks flow-pins \
-  flow-figures flow-picture flow-picture-branch \
+  flow-figures flow-picture flow-picture-branch flow-picture-power \
   flow-clean-floorplan flow-clean-place
 
 # A new netlist or SDC invalidates every stage from the first database on.
@@ -173,6 +173,18 @@ flow-picture-branch:
 	test -s $(FLOW_LOGS)/sram_clock_cells.txt
 	PICTURE_MARK=$(FLOW_LOGS)/sram_clock_cells.txt PICTURE_MARK_CLOCK=1 \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_BRANCH_PICTURE)
+
+# The layout from the RTL with the line buffer's write and row select registers and their nets marked
+# (runs/layout_power*.png): the write data copies, slot masks and SRAM enables that reach the SRAM pins across
+# the channel, and the row sources
+FLOW_POWER_PICTURE ?= runs/layout_power$(GRADE_SUFFIX).png
+
+flow-picture-power:
+	grep -o -E '^ *- u_framer\.(write_pixel|write_mask|write_enable|row_source)[^ ]* ' $(FLOW_PICTURE_DEF) \
+	  | sed 's/^ *- //; s/ $$//' > $(FLOW_LOGS)/line_buffer_cells.txt
+	test -s $(FLOW_LOGS)/line_buffer_cells.txt
+	PICTURE_MARK=$(FLOW_LOGS)/line_buffer_cells.txt \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_POWER_PICTURE)
 
 # One step again from the database before it (flow-redo-3_3_place_gp), after
 # which the stage's target redoes the steps that follow.
