@@ -16,19 +16,19 @@ smiltene_eps,timed_endpoints,17450
 smiltene_eps,wire_length_um,1.26868e+06
 smiltene_eps-rtl,bench_frames_per_second,450.7
 smiltene_eps-rtl,bench_latency_cycles,8
-smiltene_eps-rtl,cell_area_um2,498095
+smiltene_eps-rtl,cell_area_um2,459736
 smiltene_eps-rtl,core_area_um2,1.56548e+06
 smiltene_eps-rtl,die_area_um2,1.6241e+06
-smiltene_eps-rtl,excepted_endpoints,638
+smiltene_eps-rtl,excepted_endpoints,766
 smiltene_eps-rtl,exceptions,6
-smiltene_eps-rtl,hold_slack_ns,0.117389
+smiltene_eps-rtl,hold_slack_ns,0.110311
 smiltene_eps-rtl,max_delays_ns,24
 smiltene_eps-rtl,period_ns,8.333
-smiltene_eps-rtl,power_mw,72.2144
-smiltene_eps-rtl,setup_slack_ns,1.07789
-smiltene_eps-rtl,synth_cells,23654
-smiltene_eps-rtl,timed_endpoints,17450
-smiltene_eps-rtl,wire_length_um,1.26445e+06
+smiltene_eps-rtl,power_mw,55.9933
+smiltene_eps-rtl,setup_slack_ns,1.15572
+smiltene_eps-rtl,synth_cells,23490
+smiltene_eps-rtl,timed_endpoints,15514
+smiltene_eps-rtl,wire_length_um,1.21739e+06
 smiltene_eps_140,bench_frames_per_second,525.9
 smiltene_eps_140,bench_latency_cycles,8
 smiltene_eps_140,cell_area_um2,497039
@@ -46,16 +46,16 @@ smiltene_eps_140,timed_endpoints,17450
 smiltene_eps_140,wire_length_um,1.31362e+06
 smiltene_eps_140-rtl,bench_frames_per_second,525.9
 smiltene_eps_140-rtl,bench_latency_cycles,8
-smiltene_eps_140-rtl,cell_area_um2,499307
+smiltene_eps_140-rtl,cell_area_um2,464274
 smiltene_eps_140-rtl,core_area_um2,1.56548e+06
 smiltene_eps_140-rtl,die_area_um2,1.6241e+06
-smiltene_eps_140-rtl,excepted_endpoints,638
+smiltene_eps_140-rtl,excepted_endpoints,766
 smiltene_eps_140-rtl,exceptions,6
-smiltene_eps_140-rtl,hold_slack_ns,0.124738
+smiltene_eps_140-rtl,hold_slack_ns,0.137148
 smiltene_eps_140-rtl,max_delays_ns,24
 smiltene_eps_140-rtl,period_ns,7.142
-smiltene_eps_140-rtl,power_mw,84.6104
-smiltene_eps_140-rtl,setup_slack_ns,0.395203
-smiltene_eps_140-rtl,synth_cells,23807
-smiltene_eps_140-rtl,timed_endpoints,17450
-smiltene_eps_140-rtl,wire_length_um,1.27717e+06
+smiltene_eps_140-rtl,power_mw,65.5164
+smiltene_eps_140-rtl,setup_slack_ns,0.334458
+smiltene_eps_140-rtl,synth_cells,23677
+smiltene_eps_140-rtl,timed_endpoints,15514
+smiltene_eps_140-rtl,wire_length_um,1.23438e+06
