@@ -328,3 +328,77 @@ of 14 spares is 13 by its own table, and the tree of release 1.2 has room for to
      - The clock tree's nets keep their non-default spacing from new wiring by obstructions in the scratch
        session. The offset is -0.046 ns again (release 1.3: -0.042 ns).
      - the clock report of make signoff on both grades
+
+Power recovery (release 1.5)
+----------------------------
+
+The power recovery plan of release 1.5 was reviewed across operation, limits and budgets. It had four major
+faults and two minor ones, all fixed in the plan and in section Power recovery of the specification. The SRAM
+energies and the SRAM power of release 1.4, the bit mask as a write enable per bit in the SRAM model, the write
+two columns behind the read for line lengths 1 to 512, window rows above the frame in rows 0 to 7, virtual rows
+without writes for frames of 1, 3 and 5 rows and of multiples of 8, a start of frame in mid-line, in a border, in
+a gap and in the flush, each reset alone and together, BYPASS and HOLD frames, the across term as the k = 1 pair
+of direction (d + 4) mod 8 in all eight directions, the fanout of the pair sums, the stage rule at E2 and E6 in
+both grades and the SRAM input setup with the 140 MHz lead were worked through without a fault. The plan's count
+of flops saved in the delay line was also corrected, to 28 pairs and 588 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 35
+     - The cut was planned from the released layouts (71.84 and 83.71 mW), but the release is built by the flow
+       from the RTL, whose layouts of the same RTL draw 72.21 and 84.61 mW, since the SRAM clock branch makes the
+       insertion 0.3 ns longer at 120 MHz. With goals at 85% of the released figures the cut needed is 11.15 and
+       13.46 mW, not 10.78 and 12.56 mW, and the new flops were not counted either.
+     - major
+     - Every before figure and the breakdown come from the layouts from the RTL, with the released layouts for
+       comparison. The needed cut and the new flops are stated, and the measured breakdown decides any further
+       step.
+     - the run record Power recovery, with the breakdown on both bases (make power-breakdown) and each change's
+       measured gain, and the power goal in each grade's sign-off configuration
+   * - 36
+     - The floorplan check held the starting utilization to 53.0 ± 1.5%. About 550 fewer flops and their tie
+       cells leave about 50.6% in the frozen outline, so the check would fail a correct layout.
+     - major
+     - The outline stays frozen. The check holds the frozen die and core outline and reports the utilization
+       against the 53.0% of RTL freeze, and no logic is added to reach a size.
+     - the floorplan check (scripts/check_floorplan.tcl) on both grades, and make floorplan-check-bad, which
+       fails it on a copy with a wider die
+   * - 37
+     - The plan lowered the 120 MHz setup target from +1.0 to +0.5 ns to pay for downsizing. The worst path in
+       both grades is the SRAM read, which downsizing does not shorten, so the margin would be given up for
+       nothing.
+     - major
+     - The targets stay +1.0 ns (120 MHz) and +0.3 ns (140 MHz). Downsizing acts only on paths above them, and
+       the budget counts no saving from it.
+     - sign-off's setup figure in both grades against the targets, in the run record Power recovery
+   * - 38
+     - A new base routes the wiring behind every pin again. The layouts from the RTL already differ from the
+       released LEF in the antenna figures of most pins, the LEF compare left antenna figures out, and release
+       1.4's integration notes told the chip that its antenna check was unchanged.
+     - major
+     - Outline, pin shapes and layers, obstructions and supply pins stay release 1.4's. The pins' antenna
+       figures and the Liberty change, the compare lists every antenna change, and the integration notes tell
+       the chip to take the new LEF for its antenna check and the new Liberty.
+     - make views-compare (in make signoff) against release 1.4's LEF of each grade, with its antenna list, and
+       Smiltene-EPS Integration Notes, section New layouts of release 1.5
+   * - 39
+     - The 140 MHz goal was 71.16 mW. 85% of 83.714 mW is 71.157 mW, so 71.16 mW would pass a cut of 14.99%.
+     - minor
+     - The goal is 71.15 mW.
+     - the power goal in the 140 MHz grade's sign-off configuration (signoff/smiltene_eps_140_rtl.toml)
+   * - 40
+     - A new net on eight pins also drives the next flop's scan input once the chains are stitched, a ninth load
+       against the Liberty's fanout of 8. This holds for the new pixel on the eight A_DIN pins of a bit, a mask
+       bit on the eight A_BM pins of its byte and a select code bit on eight gates.
+     - minor
+     - The scan input is counted. The new pixel reaches A_DIN through two copies of four pins each, each mask
+       bit gets one repair buffer, and the specification lists every new net with its loads and its fix
+       (section Power recovery, subsection New flops and fanout).
+     - sign-off's electrical check on both grades

@@ -29,6 +29,9 @@ Release 1.4 adds the HOLD register at AXI offset 0x18 (section HOLD for software
 Metal1 to Metal4 and Via1 to Via3 of both grades (section Changed masks of release 1.4). Each grade's LEF is equal
 to its release 1.3 LEF byte for byte, so nothing changes for the chip's floorplan, pins or antenna check.
 
+Release 1.5 lowers the block's power and changes nothing at the ports or registers. Its layouts are new, so the
+chip takes all masks, the new LEF for its antenna check and the new Liberty (section New layouts of release 1.5).
+
 
 Clocks
 ======
@@ -511,10 +514,38 @@ GatPoly, the implants, Cont, Via4, Metal5, TopVia1 and TopMetal1 are unchanged, 
 empty. The fill shapes in the table are metal fill taken out within 1.5 µm of the new wiring; the chip's fill
 need not change around the block.
 
+New layouts of release 1.5
+==========================
+
+Release 1.5 lowers the block's power with a line buffer that writes one SRAM byte a slot and a narrower delay line
+(Smiltene-EPS Specification, section Power recovery). The ports, registers, timing and latency are release 1.4's
+(Smiltene-EPS Interface, section Registers). Both grades' layouts are new bases built from the RTL, so every mask
+changes and the chip takes all of them again.
+
+The outline, the pin shapes and their layers, the obstructions and the supply pins are those of release 1.4, and
+``make views-compare`` (in ``make signoff``) holds each grade's new LEF to its release 1.4 LEF in all of them. The
+wiring behind every pin is new, so the pins' antenna figures change, and the compare lists each changed figure.
+The chip must therefore run its antenna check with the new LEF of its grade. The Liberty models change with the
+layouts too, and the chip must time the block with the new ones.
+
+The power goal on the workload run is at most 61.06 mW at 120 MHz and 71.15 mW at 140 MHz, 85% of release 1.4's
+71.84 and 83.71 mW. Measured: see the README's table of targets.
+
+The scan chains are stitched anew over 548 fewer flops, and section Scan gives their new lengths. The SRAM
+capture flops to mask are the same. The spare
+grid of section Spare cells is placed again in the new layouts, with every spare unused, and each grade's spare
+list gives its places and clock nets. HOLD and the framer's settings_copied are ordinary logic there, not spares.
+
 Scan
 ====
 
-All 4,105 functional flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0], and so are
+In release 1.5 all 3,559 flops of the RTL are scan flops, in eight chains between scan_in[7:0] and
+scan_out[7:0]. The chains hold 445 flops each, and chain 7 holds 444, in both grades, so the longest chain, and
+the shift of one pattern, is 445 cycles. Chain 3 starts with the 78 axi_clk flops and holds one lockup latch
+after the last of them, as in earlier releases. The 85 spare flops of section Spare cells are on no chain, with
+scan enable and scan data tied low.
+
+In release 1.4 all 4,105 functional flops are scan flops, in eight chains between scan_in[7:0] and scan_out[7:0], and so are
 the two spare flops that release 1.4 uses, HOLD and the framer's settings_copied. Each joined a chain of its own
 clock behind the nearest flop of that clock. The chains now hold 513, 514, 515, 515, 513, 513, 512 and 512 flops
 in the 120 MHz grade and 513, 515, 514, 515, 513, 513, 512 and 512 in the 140 MHz grade (chains 0 to 7), so the

@@ -366,6 +366,9 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
 - Change from release 1.3: offset 0x18 was not mapped there, and a read or write of it was answered SLVERR. From
   release 1.4 it is HOLD and is answered OKAY. Offset 0x14 stays unmapped, and CONTROL's bits are unchanged, so
   software of release 1.3 that writes CONTROL = 0xFFFFFFFF still sets only BYPASS.
+- Release 1.5 changes nothing that is seen at the ports or registers. The ports, registers, timing, latency of 8
+  cycles and behavior in every case, broken input rules included, are those of release 1.4. Only the contents
+  of the line-buffer SRAMs differ, and they are not visible at the ports.
 - rdata and rresp are defined while rvalid is 1, and bresp while bvalid is 1.
 
 A write changes its register at the handshake edge, so a read with a later handshake returns the new value.
@@ -550,7 +553,7 @@ least one full cycle. One cycle is enough. Every control flop of the domain, and
 domain reads, clears asynchronously as soon as the internal reset asserts. The framer, the pipeline markers, the
 SRAM capture flops, the output register, the flags, the AXI handshake, the registers and the clear toggle and
 mask are therefore all cleared at once, and no pipeline or handshake needs further cycles. The data flops of the
-datapath (about 3,800) and the line buffers are not cleared and need not be. No output depends on the data flops
+datapath (about 3,200) and the line buffers are not cleared and need not be. No output depends on the data flops
 before valid data has passed, because the markers and the output register are reset, and the rows of a new frame
 never read lines from before its row 0. The only state that passes between the clocks, the clear
 toggle, is made harmless because the mask is cleared with it. A shorter low either resets the domain fully or is

@@ -22,49 +22,31 @@ Data flow
 
 Pixels move through the block from west to east. The framer places each arriving pixel in its frame and
 decides what each core cycle stands for (section Slots and borders). Four SRAMs hold the previous eight
-lines, and in each slot they return the column of the arriving pixel. The nine pixels of that column pass a
-vertical border multiplexer, are squared once, and enter the east column of a 9x9 window register together
-with their squares. Eight directional units take nine taps each from the window and form the variance along
-their line. A compare tree picks the direction with the smallest variance. A delay line carries the window
-positions that any direction uses, and the chosen direction selects its nine line taps and its two across
-taps from it for the output stage, which forms the output pixel.
+lines, and in each slot they return the column of the arriving pixel. The row select gives each of the nine
+window rows its pixel of that column, and the nine pixels are squared once and enter the east column of a 9x9
+window register together with their squares. Eight directional units take nine taps each from the window and
+form the variance along their line. A compare tree picks the direction with the smallest variance. A delay
+line carries the sums of opposite window positions and the center, and the chosen direction selects its four
+pair sums and its across pair from it for the output stage, which forms the output pixel.
 
 Line buffers
 ------------
 
-The line buffers are four RM_IHPSG13_2P_512x16_c2_bm_bist, two lines per 16-bit word, addressed by column.
-Line m of a column is image row k − m while row k arrives. For the slot of column c at edge n, port B reads
-column c at edge n, the data is captured at edge n + 1 in flops with no logic before them, and port A writes
-column c at edge n + 2, moved down by one line. Line 8 drops out.
+The line buffers are four RM_IHPSG13_2P_512x16_c2_bm_bist, addressed by column. Each SRAM holds two lines,
+one in each byte, so the four give eight byte slots. Row k of a frame is written to slot k mod 8 and stays
+there until row k + 8 takes its place. Slot s is the upper byte (bits 15:8) of SRAM s/2 for even s and the
+lower byte (bits 7:0) for odd s. Section Power recovery gives the slots in a table, with examples.
 
-.. list-table::
-   :header-rows: 1
+For the slot of column c at edge n, port B of every SRAM reads column c at edge n, and the data is captured at
+edge n + 1 in flops with no logic before them. Port A writes the new pixel into column c of its row's slot at
+edge n + 2, in one byte of one SRAM. The new pixel is the arriving pixel, held in framer flops at E1 (new_pixel
+for the row select and two copies in write_pixel for A_DIN). Both bytes of A_DIN carry it, the bit mask A_BM
+enables the byte of the slot, and the three other SRAMs keep A_MEN and A_WEN low. A virtual slot writes nothing.
 
-   * - SRAM
-     - Bits 15:8
-     - Bits 7:0
-     - Word written at edge n + 2
-   * - RAM0
-     - line 1
-     - line 2
-     - {new pixel, line 1}
-   * - RAM1
-     - line 3
-     - line 4
-     - {line 2, line 3}
-   * - RAM2
-     - line 5
-     - line 6
-     - {line 4, line 5}
-   * - RAM3
-     - line 7
-     - line 8
-     - {line 6, line 7}
-
-The new pixel is the arriving pixel, held in a framer flop at E1, or line 1 in a virtual slot. RAM0's upper write
-byte therefore passes one 2:1 multiplexer before A_DIN[15:8], which takes line 1 from the capture flops in a
-virtual slot and the new pixel otherwise. Every other write byte goes from the capture flops to A_DIN without
-logic.
+The row select then gives window row j either the new pixel or one of the eight slots, by a 4-bit source code
+that the framer registers at E1 for each row (bit 3 selects the new pixel, bits 2:0 name the slot). Section
+Slots and borders gives the rule. Row 8 of frame row k reads the slot that row k is about to write, and still
+gets row k − 8, because the write of a column trails its read by two edges.
 
 A read is enabled in every cycle in which a pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or
 in a virtual pixel slot) and never in a border slot. The SRAMs are on the gated clock, so in IDLE with BUSY at 0
@@ -72,14 +54,21 @@ no read takes place. The only slot that can follow is pixel (0, 0) of a new fram
 
 In traffic that keeps the input rules, port A writes a column two edges after port B read it, when the reads have
 moved on to a later column or, at the end of a row, paused for its four border slots. A read and a write
-therefore never meet on one address. A start of frame at the edge right after the pixel or virtual pixel slot of
-column 1 (in mid-line or mid-flush, which breaks the rules) makes port B read and port A write column 1 at one
-edge. Only data that the new frame never uses is involved. The read belongs to row 0 of the new frame, which
-takes no line from the SRAMs, and no row of a frame reads lines from before its row 0.
+therefore never meet on one address. A start of frame at the edge right after the pixel slot of column 1 (in
+mid-line, which breaks the rules) makes port B read and port A write column 1 at one edge. Only data that the
+new frame never uses is involved. The read belongs to row 0 of the new frame, which takes no line from the
+SRAMs, the write goes to the old row's slot, and no row of a frame reads lines from before its row 0. Virtual
+slots write nothing, so a start of frame in mid-flush meets no write.
 
 Both ports run on the gated core clock. Port B only reads and port A only writes. The pins are tied as
-follows: A_DLY = B_DLY = 1, A_BM = B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, all BIST inputs 0,
-A_MEN = A_WEN = write enable and B_MEN = B_REN = read enable. The SRAMs sit behind the wrapper eps_line_ram.
+follows: A_DLY = B_DLY = 1, B_BM = 0xFFFF, A_REN = 0, B_WEN = 0, all BIST inputs 0 and
+B_MEN = B_REN = read enable. A_MEN and A_WEN take the SRAM's own write enable, A_BM[15:8] and A_BM[7:0] the
+masks of its two slots, and A_DIN the new pixel in both bytes. The SRAMs sit behind the wrapper eps_line_ram.
+
+Release 1.4 and earlier kept the lines moving instead. Every slot wrote all four SRAMs with A_BM tied to 0xFFFF,
+each word moved down by one line, so that line 8 dropped out and the new pixel became line 1, and RAM0's upper
+write byte passed a 2:1 multiplexer that wrote line 1 again in a virtual slot. Section Power recovery gives the
+reason for the change.
 
 
 Filter
@@ -92,7 +81,7 @@ A tap is named by its offset (dx, dy) from the center, with dx and dy from −4 
 (later columns) and positive dy points up (earlier rows), as seen on the display. Offset (dx, dy) of output
 pixel (r, c) is input pixel (r − dy, c + dx), clamped to the frame as section Slots and borders describes.
 In the window register, column p = dx + 4 and row j = dy + 4. Column p = 8 is the newest (east) column, row
-j = 0 is the newest row (the arriving pixel) and row j = 8 is line 8.
+j = 0 is the newest row (the arriving pixel) and row j = 8 the oldest, eight rows above it.
 
 Directions and taps
 -------------------
@@ -302,9 +291,11 @@ The first output of a row comes from its slot c = 4, four shifts or repeats afte
 0 to 3 hold the new column as well. The outputs are therefore those of loading all nine columns, and the four
 west columns need no load input.
 
-Rows are handled by the vertical multiplexer. Window row j takes line min(j, s), where s = min(k, 8) counts the
-rows of the frame so far (line 0 is the new pixel, and virtual rows count on). Rows before row 0 therefore
-repeat row 0. In a virtual row the new pixel is line 1, so rows after R − 1 repeat row R − 1.
+Rows are handled by the row select (section Line buffers). In a slot of row k, window row j takes row
+max(k − j, 0) of the frame from its slot, and window row 0, like every window row in row 0 of the frame, takes
+the new pixel. Rows before row 0 therefore repeat row 0. A virtual row takes at most row R − 1, so rows after
+R − 1 repeat row R − 1, and its window row 0 takes slot (R − 1) mod 8. Release 1.4 and earlier had a vertical
+multiplexer here instead, in which window row j took line min(j, min(k, 8)) of the moving lines.
 
 Virtual rows
 ------------
@@ -316,7 +307,8 @@ of the bottom four output rows. An idle line of the input counts L + 4 cycles, s
 that the input leaves after a frame, and at full rate the next start of frame may come 5 + 4·(L + 4) cycles after
 the last pixel of a frame at the earliest. After the last border slot of row R + 3 the framer is idle. The gaps
 between real rows may vary, as long as each has its four border slots, but the virtual rows keep to this fixed
-timing.
+timing. Virtual pixel slots read the SRAMs but write nothing, since their window rows take row R − 1 and the
+rows above it through the row select.
 
 Framer
 ------
@@ -384,16 +376,17 @@ Edges are counted from the edge n at which the input register takes the slot.
      - pixel from the port, column counter
      -
    * - E1, n + 1
-     - SRAM capture flops at the macro pins, framer markers and column operation
+     - SRAM capture flops at the macro pins, framer markers, column operation, row source codes and SRAM
+       write pins
      - SRAM access
      - 7.33 ns (next section)
    * - E2, n + 2
      - window east column
-     - vertical multiplexer, nine squares, shift or load, wire across the channel
+     - row select, nine squares, shift or load, wire across the channel
      - 6.0 ns, plus about 0.5 ns of wire
    * - E3, n + 3
-     - directional sums
-     - S1 (12 bits) and S2 (20 bits) over nine taps, in each unit
+     - directional sums, pair sums of the delay line
+     - S1 (12 bits) and S2 (20 bits) over nine taps, in each unit, and the 28 pair sums (9 bits)
      - 5 ns
    * - E4, n + 4
      - variance
@@ -404,8 +397,9 @@ Edges are counted from the edge n at which the input register takes the slot.
      - two levels of compare and select
      - 5 ns
    * - E6, n + 6
-     - four pair sums of the selected taps, the center and 2·x_c − x_a − x_b
-     - last compare, 4-to-1 selects of both candidates' taps and a 2-to-1 select between them, pair sums
+     - four pair sums of the chosen direction, the center and 2·x_c − x_a − x_b
+     - last compare, 4-to-1 selects of both candidates' pair sums and across pairs and a 2-to-1 select
+       between them, one subtraction for the across term
      - 5.3 ns
    * - E7, n + 7
      - output register
@@ -415,6 +409,8 @@ Edges are counted from the edge n at which the input register takes the slot.
 The estimates are totals of a stage at the slow corner, clock-to-output, setup, uncertainty and derate
 included, from the kit's gate delays with short wires. The first synthesis (run record First synthesis, section
 Stage delays) used 7.13 ns at E1 and 5.60 to 6.07 ns at E2 to E7 without wires, which keeps the split.
+Release 1.5's synthesis uses 86% of the period at E1 and 60% to 72% at E2 to E7 before layout (section Power
+recovery, subsection Synthesis).
 
 The output register is transferred at E8, n + 8, so the latency is 8 cycles against the bound of 14, with six
 cycles to spare. Every output flag (tvalid, tuser, tlast) travels as a marker beside its pixel, set at E1 and
@@ -425,14 +421,17 @@ frame before has left, so one copy suffices.
 
 The tail from a registered direction to the clamp is about 7.3 ns of logic, too long for one stage and too
 short for two. With the last compare in a stage of its own, E6 would use about 2.95 ns and leave 65% of the
-period unused, so the last compare shares E6 with the select. To keep E6 short, the taps of both candidates are
-selected while the last compare settles, and the compare only picks one of the two. The center tap is the same
-in every direction and needs no select.
+period unused, so the last compare shares E6 with the select. To keep E6 short, the pair sums of both candidates
+are selected while the last compare settles, and the compare only picks one of the two. The center tap is the
+same in every direction and needs no select.
 
 The window register holds only the 77 positions that a tap uses or that shift into one, from the westmost
-used column of each row to p = 8, and each keeps its pixel and its square. The delay line carries the 57 used
-positions, 8 bits each, through E3, E4 and E5 (3 × 456 = 1,368 flops) to the select at E6. Each stage moved
-ahead of the select would save 456 flops.
+used column of each row to p = 8, and each keeps its pixel and its square. The output stage needs the taps only
+as sums of opposite pairs, so the delay line adds the 56 used positions around the center in their 28 mirror
+pairs at E3 and carries the 28 sums of 9 bits and the center pixel through E3, E4 and E5 (3 × 260 = 780 flops in
+the RTL, 756 after synthesis) to the select at E6 (section Power recovery, subsection Pair-sum delay line). Each
+stage moved ahead of the select would save 260 flops. Release 1.4 and earlier carried the 57 used pixels
+(3 × 456 = 1,368 flops) and selected 11 taps of 8 bits at E6, where the pair sums and x_a + x_b were formed.
 
 A center pixel bit feeds eight units, its shift multiplexer, the delay line and a scan input. After placement
 no flop in the window, the delay line or the direction select may drive more than 16 sinks, and the kit's
@@ -598,24 +597,34 @@ lower end, so this count replaces the planned size. No logic was added or remove
    * - Part
      - Plan (estimate)
      - First synthesis
+     - Release 1.5 synthesis
    * - Window
      - 81 × 8 pixel bits and 77 × 16 square bits, 1,880 flops
      - 77 positions with pixel and square, and two center copies, 1,896 flops
-   * - Delay line (57 × 8 bits, 3 stages)
-     - 1,370 flops
-     - 1,368 flops
+     - 1,896 flops
+   * - Delay line, 3 stages
+     - 57 × 8 bits, 1,370 flops
+     - 57 × 8 bits, 1,368 flops
+     - 28 pair sums of 9 bits and the center, 756 flops
    * - Directional units, 8
      - 12,000 to 20,000 cells, 600 flops
+     - 424 flops
      - 424 flops
    * - Squarers, compare tree, select, output stage
      - 3,000 cells
      - not counted by part
+     - not counted by part
    * - Line buffer control, AXI4-Lite slave, resets
      - 1,500 cells
      - not counted by part
+     - not counted by part, 64 framer flops more than release 1.4
    * - Total
      - 24,000 to 31,000 cells, about 4,600 flops
      - 23,579 cells, 4,101 flops
+     - 23,494 cells, 3,559 flops
+
+Release 1.5's RTL synthesizes to 23,494 cells and 3,559 flops, against 23,658 cells and 4,107 flops for release
+1.4's RTL, which has 6 flops more than the first synthesis for BYPASS and HOLD (section Power recovery).
 
 The sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, and the sign-off size check allows
 1.5 times that, 93,000 cells. That bar is far looser than the requirements' estimate, so the count is held to
@@ -717,7 +726,7 @@ edges. The flops that reset to 1 (LINE_LENGTH bit 9, FRAME_LINES bit 9 and GAIN 
 with a clear, because the kit's Liberty bars its only flop with a set pin.
 
 The data flops of the datapath (the window, the delay line, the sums, the variances, the compare and select
-registers and the output stage's gain and BYPASS copies, about 3,800 flops) have no reset. No output depends on them before
+registers and the output stage's gain and BYPASS copies, about 3,200 flops) have no reset. No output depends on them before
 valid data has passed, because the markers, the SRAM capture flops and the output register are reset, and
 m_axis_tdata is 0 while m_axis_tvalid is 0.
 
@@ -747,8 +756,8 @@ The clock gates are sg13g2_slgcp_1 behind the wrapper eps_clock_gate, with scan_
      - by an accepted write with a legal field to that register, or while the AXI reset is asserted
 
 BUSY is 1 while a frame is open, a slot is at E0 or E1, or an output pixel is in E2 to E7. The framer, with the
-E1 markers, the column operation and the SRAM write address and enable, runs on the ungated clock. Only the
-capture flops and everything after them are on the gated clock.
+E1 markers, the column operation, the row source codes and the SRAM write address, enables, masks and data, runs
+on the ungated clock. Only the capture flops and everything after them are on the gated clock.
 
 Each gate is also open while its domain's internal reset is asserted. A gated register then takes its reset
 value even in a simulation that starts in reset, where an asynchronous clear acts only at a clock edge.
@@ -853,33 +862,35 @@ layout, section Outline). The outline below was derived from the RTL freeze netl
 SRAMs
 -----
 
-Each SRAM writes into the next, so the four go round the group in the order of the line shift.
+The four SRAMs keep the places of release 1.4, in which each SRAM wrote into the next and the four went round
+the group in the order of the line shift. From release 1.5 no SRAM writes another, and the places stay so that
+the floorplan, the grid and the channel stay as released.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Lines
+     - Slots
      - Orientation
      - Lower left (µm)
      - Place
    * - gen_ram[0]
-     - 1, 2
+     - 0, 1
      - R0
      - (10.08, 668.53)
      - north-west
    * - gen_ram[1]
-     - 3, 4
+     - 2, 3
      - R0
      - (422.88, 668.53)
      - north-east
    * - gen_ram[2]
-     - 5, 6
+     - 4, 5
      - MX
      - (422.88, 11.34)
      - south-east
    * - gen_ram[3]
-     - 7, 8
+     - 6, 7
      - MX
      - (10.08, 11.34)
      - south-west
@@ -1069,7 +1080,8 @@ over 3.5 ns. Their hold does not depend on the period, and the axi_clk tree is b
 insertion as in the 120 MHz grade, within the 50 ps hold uncertainty at both corners.
 
 Power rises with the clock, by about 17% at the same activity. The requirements set no budget for it, and the
-sign-off run records it.
+sign-off run records it. From release 1.5 the chip's power budget sets a goal in both grades (section Power
+recovery).
 
 
 Smoothing bypass
@@ -1477,6 +1489,445 @@ after the scan chains are stitched and before the clock tree, so that a new base
 spares and the tree builder takes their clock pins. There each spare flop takes the clock net of the functional
 flop nearest to its grid point, and the whole cluster sits at the grid point. CI's placement step runs the
 spare check on the placed layout.
+
+
+Power recovery
+==============
+
+Both grades close timing with room, and the chip's power budget is now the tighter limit. Release 1.4 draws
+71.84 mW at 120 MHz and 83.71 mW at 140 MHz on the workload run, 20.5 and 23.9 mW of it in the four SRAMs.
+Release 1.5 takes at least 15% off both, to at most 61.06 and 71.15 mW on the same workload (85% of release
+1.4's figures). The ports see release 1.4's function cycle for cycle, with the same latency, outline, pins and
+targets. We get there with two changes of the RTL, a line buffer whose rows stay where they were written and a
+delay line that carries pair sums, and both grades are built as new bases from the RTL (LAYOUT=rtl), so the chip
+takes all masks again.
+
+``make compare`` runs release 1.4's RTL and the new RTL side by side under every test of the testbench (random
+traffic, broken input rules, each reset alone and together, register access, BYPASS, HOLD and the workload) and
+compares every output port in every cycle. The SRAM contents differ and are not compared.
+
+Line buffer slots
+-----------------
+
+In release 1.4 the eight lines moved down by one line through the SRAMs at every write, so every slot wrote all
+four SRAMs. The kit's typical Liberty gives 23.5 pJ for a write on A_CLK and 19.6 pJ for a read on B_CLK, so a
+slot cost 4 × (23.5 + 19.6) pJ, and at full rate the SRAMs are busy in 512 of every 516 cycles. That is
+4 × 43.1 pJ × 120 MHz × 0.99 = 20.5 mW, as measured. Now each row of a frame stays in the byte slot that it was
+written to, and row k + 8 later takes the place of row k. Every slot still reads all four SRAMs but writes one
+byte of one SRAM, 4 × 19.6 + 23.5 pJ a slot.
+
+.. list-table:: Slots of the line buffer
+   :header-rows: 1
+
+   * - Slot
+     - SRAM
+     - Byte (A_DIN and A_BM bits)
+     - Rows of the frame
+   * - 0
+     - gen_ram[0]
+     - 15:8
+     - 0, 8, 16, …
+   * - 1
+     - gen_ram[0]
+     - 7:0
+     - 1, 9, 17, …
+   * - 2
+     - gen_ram[1]
+     - 15:8
+     - 2, 10, 18, …
+   * - 3
+     - gen_ram[1]
+     - 7:0
+     - 3, 11, 19, …
+   * - 4
+     - gen_ram[2]
+     - 15:8
+     - 4, 12, 20, …
+   * - 5
+     - gen_ram[2]
+     - 7:0
+     - 5, 13, 21, …
+   * - 6
+     - gen_ram[3]
+     - 15:8
+     - 6, 14, 22, …
+   * - 7
+     - gen_ram[3]
+     - 7:0
+     - 7, 15, 23, …
+
+The vertical border multiplexer of release 1.4 becomes the row select. In a slot of row k, window row j takes row
+max(k − j, 0) from its slot, and window row 0, like every window row of row 0, takes the new pixel. A virtual row
+takes at most the last row R − 1, so its window row 0 takes slot (R − 1) mod 8. The framer registers the source
+code of each window row at E1 (bit 3 for the new pixel, bits 2:0 for the slot). It computes the codes from four
+figures that it registers at E0: slot_line (k mod 8), slot_rows (min(k, 8)), slot_flush (high in a virtual row)
+and slot_past (the index of the virtual row, 0 to 3). The codes therefore change only at the start of a row, and
+the select's path starts at a flop. Row 8 already chose among nine sources in release 1.4, so the deepest select
+keeps its depth.
+
+The table gives the codes for a few rows, as the slot that each window row takes or new for the new pixel. In
+row 3 the window rows 3 to 8 all take slot 0, which holds row 0, so row 0 is repeated upward. In row 10, window
+row 8 takes slot 2, which still holds row 2 when it is read, because row 10's write to that column comes two
+edges later. In a frame of R = 5 rows, the last row 4 lies in slot 4, and the four virtual rows take it for every
+window row that would lie below the frame.
+
+.. list-table:: Row sources
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row k
+     - Writes
+     - j = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - 3
+     - slot 3
+     - new
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 10
+     - slot 2
+     - new
+     - 1
+     - 0
+     - 7
+     - 6
+     - 5
+     - 4
+     - 3
+     - 2
+   * - 5, virtual, R = 5
+     - nothing
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 6, virtual
+     - nothing
+     - 4
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+   * - 7, virtual
+     - nothing
+     - 4
+     - 4
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+     - 0
+   * - 8, virtual
+     - nothing
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+
+Write
+-----
+
+Port A still writes a column two edges after port B read it. Beside the write address the framer registers at E1 a
+write enable for each SRAM, which drives its A_MEN and A_WEN, a mask bit for each slot, and two copies of the new
+pixel for A_DIN (copy 0 for gen_ram[0] and gen_ram[1], copy 1 for gen_ram[2] and gen_ram[3]). In a pixel slot of
+row k only the enable of the SRAM that holds slot k mod 8 is high, and the mask of that slot sets the eight A_BM
+bits of its byte, so the SRAM writes that byte and keeps the other. Both bytes of A_DIN carry the new pixel. The
+other three SRAMs keep A_MEN and A_WEN low, because an idle clock edge with A_WEN high still costs 0.53 pJ. The
+masks follow the row and stay constant over it, while the enables rise only in pixel slots, so border and virtual
+slots write nothing. For example, in each pixel slot of row 10, gen_ram[1] sees A_MEN = A_WEN = 1 and
+A_BM = 0xFF00, and the other three see both enables low.
+
+Pair-sum delay line
+-------------------
+
+The output stage uses the taps of the chosen direction only as the pair sums x(−k) + x(+k), k = 1 to 4, and the
+center, and its across term needs only x_a + x_b. The 57 used window positions are numbered 0 to 56 by row, from
+dy = −4 upward, and by column within a row (eps_pkg holds the list), so position 0 is (−4, −4), 28 is the center
+and 56 is (4, 4). The used positions are symmetric about the center, so position p at (dx, dy) and position 56 − p
+at (−dx, −dy) lie opposite each other, and pair p (p = 0 to 27) is their sum. Every direction's taps k and −k form
+such a pair, and so do its across taps, which are the k = ±1 taps of direction (d + 4) mod 8.
+
+.. list-table:: Pairs of each direction, as pair p with the offset of position p
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - d
+     - k = ±1
+     - k = ±2
+     - k = ±3
+     - k = ±4
+     - x_a + x_b
+   * - 0
+     - 27 (−1, 0)
+     - 26 (−2, 0)
+     - 25 (−3, 0)
+     - 24 (−4, 0)
+     - 20 (0, −1)
+   * - 1
+     - 27 (−1, 0)
+     - 18 (−2, −1)
+     - 17 (−3, −1)
+     - 10 (−4, −2)
+     - 20 (0, −1)
+   * - 2
+     - 19 (−1, −1)
+     - 11 (−2, −2)
+     - 5 (−3, −3)
+     - 0 (−4, −4)
+     - 21 (1, −1)
+   * - 3
+     - 20 (0, −1)
+     - 12 (−1, −2)
+     - 6 (−1, −3)
+     - 1 (−2, −4)
+     - 27 (−1, 0)
+   * - 4
+     - 20 (0, −1)
+     - 13 (0, −2)
+     - 7 (0, −3)
+     - 2 (0, −4)
+     - 27 (−1, 0)
+   * - 5
+     - 20 (0, −1)
+     - 14 (1, −2)
+     - 8 (1, −3)
+     - 3 (2, −4)
+     - 27 (−1, 0)
+   * - 6
+     - 21 (1, −1)
+     - 15 (2, −2)
+     - 9 (3, −3)
+     - 4 (4, −4)
+     - 19 (−1, −1)
+   * - 7
+     - 27 (−1, 0)
+     - 22 (2, −1)
+     - 23 (3, −1)
+     - 16 (4, −2)
+     - 20 (0, −1)
+
+The delay line forms the 28 pair sums (9 bits) at E3, beside the directional units' sums, which add the same
+pixels, and carries them with the center pixel through E3, E4 and E5. That is 28 × 9 + 8 = 260 bits a stage and
+780 flops, where the 57 pixels took 3 × 456 = 1,368, so the RTL has 588 flops fewer. Synthesis also leaves out
+bit 0 of the eight pairs that serve only as k = ±4 (pairs 0 to 4, 10, 16 and 24) in all three stages. Their
+weight is 1 and every other term of N is even, so that bit never reaches the rounded output, and 756 flops
+remain. At E6 the select takes five sums of 9 bits (the four pair sums and the across pair) where it took 11
+taps of 8 bits, and forms 2·x_c − (x_a + x_b) with one subtraction. Pairs 20 and 27 each feed six select inputs,
+the most of any pair. The E6 register (pair_sums, centre and across) and the output stage are unchanged.
+
+New flops and fanout
+--------------------
+
+The changes add 70 flops, all in the framer on the free core_clk, and remove 6 (rows_since_sof, virtual_slot
+and the single write enable) with RAM0's write-data multiplexer. The kit's Liberty allows 8 loads on a net, and
+once the chains are stitched each flop also drives the scan input of the next flop in its chain, so we count
+that input as a load. Gate counts marked at synthesis are those of the synthesized netlist, before scan
+stitching and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Edge
+     - Bits
+     - Loads of each bit
+     - Loads with the scan input
+     - Fanout fix
+   * - row_source
+     - E1
+     - 9 × 4
+     - the select of one window row, 2 to 6 gate inputs at synthesis
+     - 3 to 7
+     - none
+   * - write_mask
+     - E1
+     - 8
+     - the eight A_BM pins of one byte
+     - 9
+     - one repair buffer, which draws almost nothing because the net changes only at the start of a row
+   * - write_enable
+     - E1
+     - 4
+     - A_MEN and A_WEN of one SRAM
+     - 3
+     - none
+   * - write_pixel
+     - E1
+     - 2 × 8
+     - four A_DIN pins, both bytes of two SRAMs
+     - 5
+     - two copies, where one would drive eight pins and the scan input
+   * - new_pixel, kept from release 1.4
+     - E1
+     - 8
+     - the selects of the nine window rows, 5 to 8 gate inputs at synthesis
+     - 6 to 9
+     - one repair buffer on a bit with nine loads
+   * - slot_line, slot_flush, slot_past
+     - E0
+     - 3, 1, 2
+     - the row source, mask and enable logic, 5 to 8 gate inputs at synthesis
+     - 6 to 9
+     - one repair buffer on a bit with nine loads
+
+The repair buffers come from the flow's own repair, which holds the Liberty's fanout of 8, and sign-off's
+electrical check holds every net to that limit in both grades.
+
+Synthesis
+---------
+
+.. list-table:: Synthesis at 120 MHz, before layout
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4's RTL
+     - Release 1.5's RTL
+   * - Cells
+     - 23,658
+     - 23,494
+   * - Flops
+     - 4,107
+     - 3,559
+   * - E1 capture (SRAM read)
+     - 86%
+     - 86%
+   * - E2 window
+     - 64%
+     - 60%
+   * - E3 sums
+     - 70%
+     - 71%
+   * - E4 variance
+     - 65%
+     - 67%
+   * - E5 compare
+     - 71%
+     - 72%
+   * - E6 select
+     - 64%
+     - 69%
+   * - E7 output
+     - 66%
+     - 64%
+   * - Latency
+     - 8 cycles
+     - 8 cycles
+
+The stage figures are the share of the 8.333 ns period that each stage's worst path uses, by the stage report on
+the synthesized netlist with ideal clocks and wires estimated by fanout. The flops fall by 548, 612 in the delay
+line less the 64 that the framer gains. Because the codes are registered, E2's worst path now starts at a row
+source flop. E6 rises from 64% to 69%, and the stages between the window register and the output register use
+64% to 72%, above the 60% that the stage rule needs. These are synthesis figures, which the stage reports of the
+layouts replace.
+
+Layout
+------
+
+Each grade's layout is built from the RTL by the flow that signs off today, with the same outline, floorplan, pin
+table, grid, SRAM places and spare grid. About 550 flops and their tie cells go, so the starting utilization
+falls from 53.0% to about 50.6% inside the frozen outline. The floorplan check holds the frozen die and core
+outline and reports the utilization against the 53.0% of RTL freeze, and no logic is added to reach a size. The
+channel beside the SRAMs changes most, where the write data that ran from the capture flops to A_DIN becomes the
+new pixel's two copies and the masks. The LEF keeps release 1.4's outline, pin shapes and layers, obstructions
+and supply pins, while the pins' antenna figures and the Liberty change (Smiltene-EPS Integration Notes, section
+New layouts of release 1.5). Release 1.4's layouts stay buildable by their make target.
+
+On the routed layouts the stages from the window register to the output register use 79% to 86% of the period at
+120 MHz and 85% to 93% at 140 MHz, by the stage report on sign-off's slow-corner parasitics, and the SRAM read
+into the capture flops uses 85% and 95%. Setup is +1.156 ns at 120 MHz and +0.334 ns at 140 MHz, against
++1.078 and +0.395 ns on the base, and hold +0.110 and +0.137 ns (run record Power recovery).
+
+Budget
+------
+
+The goals are at most 61.06 mW at 120 MHz and 71.15 mW at 140 MHz, 85% of the released layouts' figures. The
+release is built by the flow from the RTL, whose layouts of release 1.4's RTL draw more than the released ones,
+because the SRAM clock branch loads the core gate's net and makes the insertion 0.3 ns longer at 120 MHz. Those
+layouts are the base, so the cut must be taken from them: 11.15 mW at 120 MHz and 13.46 mW at 140 MHz.
+
+The plan was made from the kit's typical Liberty. The SRAMs were to save 3 × 23.5 pJ a slot in 512 of every 516
+cycles, about 8.4 mW at 120 MHz and 9.8 mW at 140 MHz, the delay line about 4 mW for its 588 flops, and about 70
+new flops were to cost about 0.4 mW, for a cut of about 12.0 and 14.1 mW. The measured figures below are
+sign-off's power per instance on the workload run, summed by unit with ``make power-breakdown``, on the base and on
+release 1.5's layouts (run record Power recovery gives the whole breakdown).
+
+.. list-table:: Measured power on the workload run (mW)
+   :header-rows: 1
+
+   * - Item
+     - 120 MHz
+     - 140 MHz
+   * - Release 1.4, released layouts
+     - 71.84
+     - 83.71
+   * - Goal, 85% of release 1.4
+     - 61.06
+     - 71.15
+   * - Release 1.4's RTL, layouts from the RTL (the base)
+     - 72.21
+     - 84.61
+   * - SRAMs
+     - −10.36
+     - −12.09
+   * - Delay line
+     - −4.82
+     - −5.65
+   * - Clock tree, with the SRAM branch
+     - −0.96
+     - −1.48
+   * - Window, compare and select, line buffer logic
+     - −0.89
+     - −0.79
+   * - Direction units
+     - +0.31
+     - +0.35
+   * - AXI registers and framer (the new flops)
+     - +0.50
+     - +0.56
+   * - Release 1.5
+     - 55.99
+     - 65.52
+   * - Cut from release 1.4's released layouts
+     - 22.1%
+     - 21.7%
+
+The SRAMs save more than the plan expected: they draw 10.16 mW at 120 MHz, about 86 pJ a pixel slot, against the plan's
+4 × 19.6 + 23.5 = 101.9 pJ, and we have not traced which of the macro's power tables gives the difference. The
+delay line loses 612 flops in the netlist and saves about 7.9 µW for each, twice the plan's estimate. The clock tree loses 87 cells at 120 MHz and 232 at 140 MHz.
+The direction units gain a little, since the pair adders now hang on the window positions beside them. The setup
+targets stay at +1.0 ns (120 MHz) and +0.3 ns (140 MHz) at the slow corner, no downsizing was applied, and the
+power figure does not count glitches, so no glitch saving is claimed. The cut meets both goals with about 5 mW to
+spare, so the further steps that the plan held in reserve (the clock tree's buffer sizes by level, the SRAM
+branch's load on the core gate's net, cells that repair sized up beyond need) were not taken in this release.
 
 
 RTL freeze
