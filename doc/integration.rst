@@ -317,9 +317,10 @@ supply pins, the obstructions, that no obstruction lies on or within spacing of 
 empty TopMetal2), times one instance of each Liberty model against the grade's own timing of its netlist and
 parasitics with the interface's budgets, and reads both SDC files on the netlist. At release 1.1 the model and
 the layout agreed within 8 ps for setup and 39 ps for hold at every port in both grades, against the 2% of
-each grade's period that the check allows (run record Release 1.1). The 140 MHz grade's LEF is also compared
-with the committed 120 MHz one (``make views-compare``, in ``make signoff``): the footprint, every pin shape
-and every obstruction are equal. ``make views-check-bad`` runs the checks on 18 bad copies of the views, one
+each grade's period that the check allows (run record Release 1.1). From release 1.5 each grade's LEF is also
+compared with release 1.4's LEF of the same grade (``make views-compare``, in ``make signoff``): the footprint,
+every pin shape and every obstruction are equal, and the pins' antenna figures, which differ, are listed apart
+(section New layouts of release 1.5). ``make views-check-bad`` runs the checks on 18 bad copies of the views, one
 fault each, and on one unchanged copy, and passes when every bad copy fails and the unchanged one passes.
 
 The latency is also measured on the final netlist in simulation, in smoothed and in bypassed frames, and the
