@@ -14,7 +14,7 @@ proc um { value } {
   return [expr { round($value * [[ord::get_db_block] getDefUnits]) }]
 }
 
-# SRAMs, in the order of the line shift
+# SRAMs, in the order of their line slots
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
