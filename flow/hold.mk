@@ -117,23 +117,33 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 
 endif
 
-# Digests of release 1.4's final layouts, which hold the start of a later change. make layout-digests writes
+# Digests of a release's final layouts, which hold the start of a later change: release 1.5's from the flow
+# from the RTL (LAYOUT=rtl), release 1.4's from the metal-only change (LAYOUT=hold). make layout-digests writes
 # them for both grades once both are built; a GDS is digested with its dates set to zero.
-RELEASE_DIGESTS := flow/release_1_4.sha256
-RELEASE_LAYOUTS = $(foreach grade,build/hold/results/ihp-sg13g2/smiltene_eps/base build/140/hold/results/ihp-sg13g2/smiltene_eps/140,\
-  $(grade)/6_final.def $(grade)/6_final.gds)
+ifeq ($(LAYOUT),rtl)
+  RELEASE_TITLE := Release 1.5
+  RELEASE_DIGESTS := flow/release_1_5.sha256
+  RELEASE_WORK := flow
+else
+  RELEASE_TITLE := Release 1.4
+  RELEASE_DIGESTS := flow/release_1_4.sha256
+  RELEASE_WORK := hold
+endif
+RELEASE_LAYOUTS = $(foreach grade,build/$(RELEASE_WORK)/results/ihp-sg13g2/smiltene_eps/base \
+  build/140/$(RELEASE_WORK)/results/ihp-sg13g2/smiltene_eps/140,$(grade)/6_final.def $(grade)/6_final.gds)
+RELEASE_CHECK_DIR = build/digests$(GRADE_SUFFIX)
 
 layout-digests:
-	{ echo "# Release 1.4's final DEF and GDS of each grade, written by make layout-digests (scripts/layout_digest.py)"; \
+	{ echo "# $(RELEASE_TITLE)'s final DEF and GDS of each grade, written by make layout-digests (scripts/layout_digest.py)"; \
 	  python3 scripts/layout_digest.py $(RELEASE_LAYOUTS); } > $(RELEASE_DIGESTS).part
 	mv $(RELEASE_DIGESTS).part $(RELEASE_DIGESTS)
 	cat $(RELEASE_DIGESTS)
 
 # The grade's own lines of the committed digests
 layout-digests-check:
-	@mkdir -p $(HOLD_DIR)
-	@grep -e '^#' -e ' $(FLOW_RESULTS)/' $(RELEASE_DIGESTS) > $(HOLD_DIR)/digests.txt
-	@python3 scripts/layout_digest.py --check $(HOLD_DIR)/digests.txt
+	@mkdir -p $(RELEASE_CHECK_DIR)
+	@grep -e '^#' -e ' $(FLOW_RESULTS)/' $(RELEASE_DIGESTS) > $(RELEASE_CHECK_DIR)/digests.txt
+	@python3 scripts/layout_digest.py --check $(RELEASE_CHECK_DIR)/digests.txt
 
 # The same check on a GDS with one byte changed outside its dates, which must fail
 layout-digests-bad:
