@@ -88,6 +88,7 @@ include flow/spare.mk
 include flow/hold.mk
 include tb/bench.mk
 include tests/compare/compare.mk
+include tests/mutants/mutants.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk

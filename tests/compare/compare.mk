@@ -1,4 +1,5 @@
-# Release 1.4's RTL and the current RTL side by side in the testbench: make compare, make compare-bad
+# Release 1.4's RTL and the current RTL side by side in the testbench: make compare, make compare-bad,
+# make compare-patched
 
 # Release 1.4 of the block, taken out of the repository by git
 COMPARE_RELEASE := 4617742
@@ -11,8 +12,12 @@ COMPARE_WRAPPER := tests/compare/smiltene_eps.sv
 COMPARE_PATCH := tests/compare/bad.patch
 COMPARE_SEED := 1
 COMPARE_THREADS ?= 4
-# The tree under test: current, or bad (the current RTL with bad.patch)
+# The tree under test: current, or bad (the current RTL with COMPARE_PATCH)
 COMPARE_TREE ?= current
+# COMPARE_FOUR_STATE=no leaves out the team's simulator and runs Verilator alone.
+COMPARE_FOUR_STATE ?= yes
+# Further plusargs of the Verilator runs (+verilator+noassert turns the RTL's own assertions off)
+COMPARE_VERILATOR_PLUSARGS ?=
 
 # Runs of the testbench, each named by its test and, after a dot, a seed other than COMPARE_SEED. The
 # floors are the fewest compared core cycles that a run of each test must report, set to 90% of the
@@ -118,7 +123,8 @@ $(COMPARE_DIR)/verilator/%/$(BENCH_TOP): $(call COMPARE_INPUTS,%)
 	  $(call COMPARE_FILES,$*) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 define compare_verilator_run
-	$< +test=$(call compare_test,$*) +seed=$(call compare_seed,$*) +period_ns=$(BENCH_PERIOD_NS) > $@.run 2>&1 || true
+	$< +test=$(call compare_test,$*) +seed=$(call compare_seed,$*) +period_ns=$(BENCH_PERIOD_NS) $(COMPARE_VERILATOR_PLUSARGS) \
+	  > $@.run 2>&1 || true
 	$(call compare_judge,$@.run,$*,Verilator)
 	mv $@.run $@
 endef
@@ -133,7 +139,8 @@ $(COMPARE_DIR)/verilator/bad/%.log: $(COMPARE_DIR)/verilator/bad/$(BENCH_TOP) te
 # make include
 include tools/compare_sim.mk
 
-compare_logs = $(COMPARE_RUNS:%=$(COMPARE_DIR)/verilator/$(1)/%.log) $(call compare_sim_logs,$(1))
+compare_four_state_logs = $(if $(filter no,$(COMPARE_FOUR_STATE)),,$(call compare_sim_logs,$(1)))
+compare_logs = $(COMPARE_RUNS:%=$(COMPARE_DIR)/verilator/$(1)/%.log) $(call compare_four_state_logs,$(1))
 
 compare-runs: $(call compare_logs,$(COMPARE_TREE))
 
@@ -159,12 +166,37 @@ compare-bad:
 	fi; \
 	verilator_runs=$$(grep -l '^COMPARE FAIL' $(filter $(COMPARE_DIR)/verilator/%,$(COMPARE_BAD_RUNS)) 2>/dev/null | wc -l); \
 	other_runs=$$(grep -l '^COMPARE FAIL' $(filter-out $(COMPARE_DIR)/verilator/%,$(COMPARE_BAD_RUNS)) 2>/dev/null | wc -l); \
-	if [ $$verilator_runs -eq 0 ] || { [ -n "$(call compare_sim_logs,bad)" ] && [ $$other_runs -eq 0 ]; }; then \
+	if [ $$verilator_runs -eq 0 ] || { [ -n "$(call compare_four_state_logs,bad)" ] && [ $$other_runs -eq 0 ]; }; then \
 	  echo "compare-bad: COMPARE FAIL in $$verilator_runs Verilator runs and $$other_runs of the team's simulator, where both must show it"; \
 	  exit 1; \
 	fi; \
-	echo "compare-bad: the comparison failed as it must, with COMPARE FAIL in $$verilator_runs of $(words $(COMPARE_RUNS)) Verilator runs and $$other_runs of $(words $(call compare_sim_logs,bad)) runs of the team's simulator ($$(( $$(date +%s) - start )) s)"
+	echo "compare-bad: the comparison failed as it must, with COMPARE FAIL in $$verilator_runs of $(words $(COMPARE_RUNS)) Verilator runs and $$other_runs of $(words $(call compare_four_state_logs,bad)) runs of the team's simulator ($$(( $$(date +%s) - start )) s)"
+
+# The opposite check, for a change that the ports must not show: the comparison of the current RTL with
+# COMPARE_PATCH passes only when every run passes. Every run is tried, and the last line tells a difference at
+# the ports from a run that failed for another reason (a patch that does not apply or a build that fails
+# leaves no run).
+compare-patched:
+	@rm -f $(call compare_logs,bad) $(COMPARE_BAD_RUNS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(COMPARE_DIR)/verilator/bad/$(BENCH_TOP) COMPARE_TREE=bad || exit 1; \
+	if $(MAKE) --no-print-directory -k -j $(COMPARE_THREADS) compare-runs COMPARE_TREE=bad; then \
+	  grep -H '^COMPARE CYCLES' $(call compare_logs,bad); \
+	  echo "compare-patched: release 1.4 and the current RTL with $(COMPARE_PATCH) agree in every run ($$(( $$(date +%s) - start )) s)"; \
+	  exit 0; \
+	fi; \
+	differing=0; broken=0; \
+	for log in $(call compare_logs,bad); do \
+	  if [ -f $$log ]; then continue; fi; \
+	  if grep -q '^COMPARE FAIL' $$log.run 2>/dev/null; then differing=$$((differing + 1)); else broken=$$((broken + 1)); fi; \
+	done; \
+	if [ $$broken -ne 0 ]; then \
+	  echo "compare-patched: $$broken runs failed without a difference at the ports"; \
+	  exit 1; \
+	fi; \
+	echo "compare-patched: the current RTL with $(COMPARE_PATCH) differs from release 1.4 at the ports in $$differing of $(words $(call compare_logs,bad)) runs"; \
+	exit 1
 
 compare-force:
 
-.PHONY: compare compare-bad compare-runs compare-force
+.PHONY: compare compare-bad compare-patched compare-runs compare-force
