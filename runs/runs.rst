@@ -18,6 +18,78 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.5)
+     - bc26972
+     - sign-off FAIL on the mutant check alone (25 of 30, pending with a 'tool:' reason), 30 checks passed each with record, every own check passed, final DEF and GDS equal to flow/release_1_5.sha256; 28 min 8 s
+     - +1.156 / +0.334
+     - 0
+     - +0.110 / +0.137
+     - not read
+     - 0 (0)
+     - 459,736 (52.0%) / 464,274 (52.3%)
+   * - CI (.ci/run) on a clean clone with an empty HOME, before the pending list (Power recovery)
+     - c0769e6
+     - 17 of 20 steps passed in 23 min 51 s; signoff-function and signoff-function-140 failed on the mutant check, place on a stopped process
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - signoff run --only mutants with patience 4, 120 MHz (Power recovery)
+     - 9161b54
+     - the same five survivors, 25 of 30
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make -j2 LAYOUT=rtl signoff SIGNOFF_BARS=--record, both grades (Power recovery)
+     - 7562f71
+     - sign-off FAIL on the mutant check alone, record rows written, every own check passed; power 55.99 / 65.52 mW
+     - +1.156 / +0.334
+     - 0
+     - +0.110 / +0.137
+     - not read
+     - 0 (0)
+     - 459,736 (52.0%) / 464,274 (52.3%)
+   * - make -j2 LAYOUT=rtl signoff, the first layouts of the new RTL, both grades (Power recovery)
+     - 4521009
+     - sign-off FAIL on mutants, rebuilt and record (views and record not yet renewed); power 55.99 / 65.52 mW
+     - +1.156 / +0.334
+     - 0
+     - +0.110 / +0.137
+     - not read
+     - 0 (0)
+     - 459,736 / 464,274
+   * - make LAYOUT=rtl flow-final, the line buffer change alone, both grades (Power recovery)
+     - 7597c30
+     - stopped in the clock tree stage, FLW-0069: SRAM leads 0.205 to 0.323 ns against 0.150 to 0.300 ns
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make -j2 signoff, release 1.4's released layouts for the breakdown, both grades (Power recovery)
+     - 98ee515
+     - 120 MHz sign-off PASS, 32 checks, digests matched; 140 MHz failed rebuilt, and its DEF and GDS differed from flow/release_1_4.sha256; power 71.84 / 83.71 mW
+     - +1.155 / +0.437
+     - 0
+     - +0.101 / +0.131
+     - not read
+     - 0 (0)
+     - not read
+   * - make -j2 LAYOUT=rtl signoff, the base for the breakdown, both grades (Power recovery)
+     - 98ee515
+     - layouts of release 1.4's RTL; sign-off failed the rtl check only, since the new RTL entered the work tree during the run; power 72.21 / 84.61 mW
+     - +1.078 / +0.395
+     - 0
+     - +0.117 / +0.125
+     - not read
+     - 0 (0)
+     - 498,095 / 499,307
    * - CI (.ci/run) on a clean clone with an empty HOME
      - a537bc9
      - 18 of 18 steps passed in 34 min 40 s, cts 37 s, beside the sign-off run of the released layouts
