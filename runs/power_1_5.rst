@@ -208,5 +208,7 @@ What failed or went unchecked
 - Release 1.4's layouts were rebuilt at 98ee515 on this machine for the comparison above: the 120 MHz grade
   matched its committed digests and signed off; the 140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256
   and its views from the committed ones, so its breakdown is of that rebuild, whose power (83.712 mW) equals
-  the recorded 83.714 mW within 0.01%. Why the rebuild differed was not traced.
+  the recorded 83.714 mW within 0.01%. Its start matched release 1.3's digests, and a second run of the
+  metal-only change from that start gave the same DEF as the first (50071c19...), so the difference is steady on
+  this machine. Why it differs from the committed digests was not traced.
 - The density rules and the kit's extra DRC rules: run apart, see run record Release 1.5.

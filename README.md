@@ -79,8 +79,9 @@ the same layouts as the release run, bit for bit (flow/release_1_5.sha256).
   none moves a port. The RTL was not changed to remove a survivor.
 - CI no longer builds release 1.4's layouts. `make LAYOUT=hold release` still builds them from release 1.3's
   commit; a rebuild at 98ee515 on this machine matched the 120 MHz grade's digests and signed it off, but the
-  140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256, which was not traced (run record Power
-  recovery).
+  140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256, from a start that matched release 1.3's
+  digests, and a second run of the metal-only change gave the same DEF as the first. The cause was not traced
+  (run record Power recovery).
 - The gains of the two RTL changes are read per unit from the layouts with both: the layout of the line buffer
   change alone stopped in the clock tree stage on its SRAM lead (0.323 ns against the stage's aim of 0.300 ns).
 - The levers that the plan held in reserve (the clock tree's buffer sizes by level, the SRAM branch's load on
