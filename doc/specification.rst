@@ -1937,7 +1937,9 @@ RTL freeze is declared at the RTL of commit af619c3. The synthesized netlist of 
 4,101 flops) gives, by the method in section Outline, a core of 1785.12 × 876.96 µm and a die of
 1805.28 × 899.64 µm at a starting utilization of 53.01%. These figures are pinned in flow/config.mk and
 held by goals on the die and core size in the sign-off configuration. Later RTL changes need a reason from
-a report, a review or a failing test. The only one so far, at commit 341b642, adds assertions for the clock
-gate, the line-buffer reads and the framer's reset values, for three mutants that the sign-off report left
-(run record Closure). Synthesis ignores them, and the netlist is the same. The stage estimates with wires, the power and the IR drop in this
-document are estimates until the sign-off run gives them.
+a report, a review or a failing test. The first, at commit 341b642, adds assertions for the clock gate, the
+line-buffer reads and the framer's reset values, for three mutants that the sign-off report left (run record
+Closure); synthesis ignores them, and the netlist is the same. Later releases changed the RTL for CONTROL and
+BYPASS (release 1.2), HOLD (release 1.4) and power (release 1.5, section Power recovery), each from a reviewed
+plan. The stage estimates with wires, the power and the IR drop in this document are estimates until the
+sign-off run gives them.
