@@ -1940,6 +1940,6 @@ held by goals on the die and core size in the sign-off configuration. Later RTL 
 a report, a review or a failing test. The first, at commit 341b642, adds assertions for the clock gate, the
 line-buffer reads and the framer's reset values, for three mutants that the sign-off report left (run record
 Closure); synthesis ignores them, and the netlist is the same. Later releases changed the RTL for CONTROL and
-BYPASS (release 1.2), HOLD (release 1.4) and power (release 1.5, section Power recovery), each from a reviewed
-plan. The stage estimates with wires, the power and the IR drop in this document are estimates until the
+BYPASS (release 1.2), the bypass pixel's kept buffers (release 1.3), HOLD (release 1.4) and power (release 1.5,
+section Power recovery), each from a reviewed plan. The stage estimates with wires, the power and the IR drop in this document are estimates until the
 sign-off run gives them.
