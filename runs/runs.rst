@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME (Release 1.5)
+     - 7643b04
+     - 20 of 20 steps passed in 21 min 53 s, final 118 s and final-140 150 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - make -j2 release on a clean checkout beside the locked files, both grades (Release 1.5)
      - bc26972
      - sign-off FAIL on the mutant check alone (25 of 30, pending with a 'tool:' reason), 30 checks passed each with record, every own check passed, final DEF and GDS equal to flow/release_1_5.sha256; 28 min 8 s

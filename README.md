@@ -37,7 +37,8 @@ port in any run, so no testbench at the ports can catch them, and at a release o
 counts. signoff/pending lists the check with a 'tool:' reason, and `make mutant-survivors` stands in for it:
 it shows that no survivor moves a port, and catches two of them with white-box checks of the specification
 and two with the RTL's own assertions. The figures below come from the record run at 7562f71, which built
-the same layouts as the release run, bit for bit (flow/release_1_5.sha256).
+the same layouts as the release run, bit for bit (flow/release_1_5.sha256). CI (`bash .ci/run`, which calls
+`make ci`) passed 20 of 20 steps on a clean clone of 7643b04 with an empty HOME, in 21 min 53 s.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
