@@ -402,3 +402,12 @@ of flops saved in the delay line was also corrected, to 28 pairs and 588 flops.
        bit gets one repair buffer, and the specification lists every new net with its loads and its fix
        (section Power recovery, subsection New flops and fanout).
      - sign-off's electrical check on both grades
+   * - 41
+     - Found on the layouts, not in the review: sign-off's mutant check catches 25 of 30 mutants of the new RTL,
+       one under its bar. Three survivors are new: the row count saturating at 9, the new-pixel input of window
+       row 1 (used only in row 0 of a frame, where no output is formed) and a row source in a flush with a row
+       count of zero (which a FRAME_LINES of at most 1,024 never gives). None moves an output port.
+     - minor
+     - None in the design, which follows the specification's row rule and is not changed to remove a mutant.
+       White-box checks of the row sources catch the first two, and the check stays open in the pending list.
+     - make mutant-survivors, signoff/pending, and run record Power recovery, section Mutants
