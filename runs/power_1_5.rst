@@ -60,12 +60,29 @@ drew 10.9 mW where the plan had estimated about 4 mW. The needed cut from the ba
 Changes and their gains
 -----------------------
 
-Both changes went in as commits of their own (7597c30, the line buffer, and 4521009, the delay line). The
-layout of 7597c30 alone did not reach the routed stage: its clock tree stage stopped with FLW-0069 (the SRAM
-leads after legalisation were 0.205 to 0.323 ns, outside the 0.150 to 0.300 ns that the stage aims at), so the
-gains are read per unit from the layouts with both changes, where each change acts on units of its own: the
-SRAMs, the framer and the line buffer logic for the line buffer, the delay line and the compare and select for
-the pair sums. Base against release 1.5 (mW)::
+Both changes went in as commits of their own (7597c30, the line buffer, and 4521009, the delay line), and each
+was also built alone by the flow from the RTL, the line buffer on its own commit and the delay line cherry-picked
+onto 98ee515. Three of those four layouts stopped in the clock tree stage, on the SRAM clock branch's lead
+window: the line buffer at 120 MHz with FLW-0069 (leads after legalisation 0.205 to 0.323 ns, outside the
+stage's 0.150 to 0.300 ns), the delay line at 120 MHz with FLW-0069 (0.166 to 0.313 ns) and at 140 MHz with
+FLW-0066 (the best lead 0.499 ns, against 0.500 ns). The line buffer alone at 140 MHz routed, and sign-off's
+power check on it (``signoff run --only power``) gave 72.713 mW, so in that grade the two gains were measured
+one after the other::
+
+    unit                          base 140   line buffer   both     first step   second step
+    SRAMs                           23.939      11.853     11.854     -12.085       +0.001
+    window                          21.352      21.338     20.804      -0.014       -0.534
+    delay line                      12.761      12.746      7.108      -0.015       -5.638
+    direction units                 11.102      11.145     11.450      +0.043       +0.305
+    compare and select               1.939       1.921      1.686      -0.018       -0.235
+    line buffer logic                1.459       1.403      1.470      -0.056       +0.067
+    clock tree                       9.774       9.451      8.299      -0.323       -1.152
+    AXI registers and framer         1.224       1.795      1.786      +0.571       -0.009
+    total                           84.610      72.713     65.516     -11.897       -7.197
+
+At 120 MHz the gains are read per unit from the layouts with both changes, where each change acts on units of its
+own: the SRAMs, the framer and the line buffer logic for the line buffer, the delay line and the compare and
+select for the pair sums. Base against release 1.5 (mW)::
 
     unit                          base 120   1.5 120     diff   base 140   1.5 140     diff
     SRAMs                           20.522    10.162  -10.360     23.939    11.854  -12.085
@@ -82,11 +99,13 @@ the pair sums. Base against release 1.5 (mW)::
 
 - Line buffer: the SRAMs save 10.36 and 12.09 mW, half their power, more than the plan's 8.4 and 9.8 mW. The
   framer's 70 new flops (row sources, masks, enables, write data copies) cost 0.50 and 0.56 mW, about 7 µW
-  each, and the line buffer logic changes little. Net gain about 9.9 and 11.5 mW.
+  each, and the line buffer logic changes little. Net gain about 9.9 mW at 120 MHz by unit, and 11.90 mW
+  measured alone at 140 MHz.
 - Delay line: 612 flops fewer in the netlist (756 remain, since synthesis drops bit 0 of the eight pairs that
   only k = ±4 uses), 4.82 and 5.65 mW, and the select at E6 works on five sums instead of eleven taps (−0.28 and
   −0.25 mW). The pair adders at E3 load the window positions beside the direction units, which gain 0.31 and
-  0.35 mW. Net gain about 4.8 and 5.6 mW.
+  0.35 mW. Net gain about 4.8 mW at 120 MHz by unit; at 140 MHz, as the second step, 7.20 mW with the clock
+  tree's share.
 - The clock tree loses 87 cells at 120 MHz and 232 at 140 MHz, 0.96 and 1.48 mW, with 548 fewer sinks.
 
 By group, the macro group falls by 10.36 and 12.08 mW, sequential by 4.48 and 5.26 mW and clock by 0.96 and 1.48
@@ -203,8 +222,10 @@ What failed or went unchecked
 - Mutants: sign-off's mutant check caught 25 of 30 (83.3%, bar 85%) on the new RTL. Its five survivors change no
   output port in any run of the testbench (section Mutants), and at a release only the locked testbench counts,
   so the bar is open (pending, with a 'tool:' reason) and the release is not signed off.
-- The layout of the line buffer change alone stopped in the clock tree stage (above), so the two changes' gains are
-  read per unit rather than from two layouts.
+- Three of the four layouts of one change alone stopped in the clock tree stage on the SRAM clock branch's lead
+  window, by 1 to 23 ps (above), so the 120 MHz gains are read per unit. The branch's choice of level lands
+  close to its window's edges on some netlists, a weakness of flow/sram_clock.tcl that a future netlist may meet
+  again; the release's own netlists pass in both grades.
 - Release 1.4's layouts were rebuilt at 98ee515 on this machine for the comparison above: the 120 MHz grade
   matched its committed digests and signed off; the 140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256
   and its views from the committed ones, so its breakdown is of that rebuild, whose power (83.712 mW) equals

@@ -72,9 +72,18 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - not read
      - 0 (0)
      - 459,736 / 464,274
-   * - make LAYOUT=rtl flow-final, the line buffer change alone, both grades (Power recovery)
+   * - make LAYOUT=rtl flow-final and signoff run --only power, the delay line change alone on 98ee515, both grades (Power recovery)
+     - 98ee515 with 4521009
+     - stopped in the clock tree stage: 120 MHz FLW-0069, SRAM leads 0.166 to 0.313 ns against 0.150 to 0.300 ns; 140 MHz FLW-0066, best lead 0.499 ns against 0.500 ns
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make LAYOUT=rtl flow-final and signoff run --only power, the line buffer change alone, both grades (Power recovery)
      - 7597c30
-     - stopped in the clock tree stage, FLW-0069: SRAM leads 0.205 to 0.323 ns against 0.150 to 0.300 ns
+     - 120 MHz stopped in the clock tree stage, FLW-0069: SRAM leads 0.205 to 0.323 ns against 0.150 to 0.300 ns; 140 MHz routed, power 72.713 mW
      - not timed
      - not timed
      - not timed

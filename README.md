@@ -83,8 +83,10 @@ the same layouts as the release run, bit for bit (flow/release_1_5.sha256). CI (
   140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256, from a start that matched release 1.3's
   digests, and a second run of the metal-only change gave the same DEF as the first. The cause was not traced
   (run record Power recovery).
-- The gains of the two RTL changes are read per unit from the layouts with both: the layout of the line buffer
-  change alone stopped in the clock tree stage on its SRAM lead (0.323 ns against the stage's aim of 0.300 ns).
+- The two RTL changes were measured one after the other only at 140 MHz (line buffer -11.90 mW, then delay line
+  -7.20 mW); three of the four layouts of one change alone stopped in the clock tree stage on the SRAM clock
+  branch's lead window, by 1 to 23 ps, so the 120 MHz gains are read per unit. The branch lands close to its
+  window's edges on some netlists, which a future netlist may meet again.
 - The levers that the plan held in reserve (the clock tree's buffer sizes by level, the SRAM branch's load on
   the core gate's net, cells sized up beyond need) were not taken, since both goals were met with about 5 mW to
   spare; the SRAM branch still clocks every register later than the tree alone would, and the insertion is
