@@ -530,7 +530,9 @@ The chip must therefore run its antenna check with the new LEF of its grade. The
 layouts too, and the chip must time the block with the new ones.
 
 The power goal on the workload run is at most 61.06 mW at 120 MHz and 71.15 mW at 140 MHz, 85% of release 1.4's
-71.84 and 83.71 mW. Measured: see the README's table of targets.
+71.84 and 83.71 mW. Sign-off's power check gives 55.99 mW at 120 MHz and 65.52 mW at 140 MHz, of which the four
+SRAMs draw 10.16 and 11.85 mW and the clock tree 7.02 and 8.30 mW (run record Power recovery). The chip's power
+budget should take these figures for the block.
 
 The scan chains are stitched anew over 548 fewer flops, and section Scan gives their new lengths. The SRAM
 capture flops to mask are the same. The spare
