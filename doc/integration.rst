@@ -217,7 +217,8 @@ The requirement is a static IR drop within 3% of the supply on each rail, counte
 down to the cells, and the drops of the two levels add. The block takes 1% of it from its TopMetal1 pins and
 leaves 2% to the chip's grid down to those pins. At the release 1.1 sign-off, on the full-rate workload with
 the TopMetal1 pins taken as ideal sources, the 120 MHz grade drew 71.3 mW and dropped 0.09% on the worse rail,
-and the 140 MHz grade drew 83.2 mW and dropped 0.10% (run record Release 1.1).
+and the 140 MHz grade drew 83.2 mW and dropped 0.10% (run record Release 1.1). Release 1.5's layouts draw 55.99
+and 65.52 mW and drop 0.08% and 0.09% (run record Power recovery).
 
 
 Metal fill and density
