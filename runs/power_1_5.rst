@@ -232,4 +232,5 @@ What failed or went unchecked
   the recorded 83.714 mW within 0.01%. Its start matched release 1.3's digests, and a second run of the
   metal-only change from that start gave the same DEF as the first (50071c19...), so the difference is steady on
   this machine. Why it differs from the committed digests was not traced.
-- The density rules and the kit's extra DRC rules: run apart, see run record Release 1.5.
+- The density rules and the kit's extra DRC rules were run apart to completion: no extra-rule error, and only
+  the global minimums AFil.g and TM2.c failed (run record Release 1.5).

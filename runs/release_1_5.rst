@@ -52,3 +52,22 @@ written from the record run at 7562f71 (``make LAYOUT=rtl layout-digests-check``
     layout digests: build/140/flow/results/ihp-sg13g2/smiltene_eps/140/6_final.gds matches
 
 The commits after bc26972 change records, documents, the digests file and the README only.
+
+Density and extra rules
+-----------------------
+
+The sign-off command's drc check was run on both grades' final GDS of the record run (equal to the release run's
+by the digests), from scratch configurations that differ from the project's only in ``[decks] extra_rules =
+true`` and ``density = true`` and in taking copies of the layout files (``signoff run ... --only drc``, each with
+its own output folder, side by side beside the other runs of this release). Both ran to completion: 8,471 s
+(2 h 21 min) at 120 MHz and 8,847 s (2 h 27 min) at 140 MHz, of which the kit's extra rules took 8,314 and
+8,475 s. 862 rules ran; the extra rules found no error, and only the two global minimums failed, as on every
+earlier release::
+
+    FAIL  drc          3 of 5 items passed
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+    Number of DRC errors for maximum rule set: 0
+
+TopMetal2 is empty and belongs to the chip, and Activ is left to the chip's fill (Smiltene-EPS Integration
+Notes, section Metal fill and density). Neither deck is part of the release run.
