@@ -96,7 +96,8 @@ the same layouts as the release run, bit for bit (flow/release_1_5.sha256). CI (
 - Spare reach misses the 130 um aim by up to 4.6 um (15 and 9 cells by the SRAMs' pin edges).
 - The density rules and the kit's extra DRC rules are not part of the sign-off runs. Run apart on both grades'
   final GDS (2 h 21 min and 2 h 27 min), the extra rules found no error and only the two global minimums
-  failed, Activ (35%) and TopMetal2 (25%), which belong to the chip's fill (run record Release 1.5).
+  failed, the Activ minimum of 35% and the TopMetal2 minimum of 25%, which belong to the chip's fill (run
+  record Release 1.5).
 - The metal fill is not in sign-off's parasitics; make fill-report is our own estimate.
 - The sign-off rtl check proves all but about 355 of its compare points in each grade; those rest on random
   cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each routed
