@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME (Release 1.5)
+     - f319795
+     - 20 of 20 steps passed in 22 min 20 s, final 109 s and final-140 149 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - signoff run --only drc with the density rules and the kit's extra rules, final GDS of both grades (Release 1.5)
      - 7562f71
      - completed in 8,471 s and 8,847 s; extra rules 0 errors; only AFil.g and TM2.c (global minimums) failed

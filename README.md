@@ -38,7 +38,8 @@ counts. signoff/pending lists the check with a 'tool:' reason, and `make mutant-
 it shows that no survivor moves a port, and catches two of them with white-box checks of the specification
 and two with the RTL's own assertions. The figures below come from the record run at 7562f71, which built
 the same layouts as the release run, bit for bit (flow/release_1_5.sha256). CI (`bash .ci/run`, which calls
-`make ci`) passed 20 of 20 steps on a clean clone of 7643b04 with an empty HOME, in 21 min 53 s.
+`make ci`) passed 20 of 20 steps on a clean clone of f319795 with an empty HOME, in 22 min 20 s (7643b04: the
+same, in 21 min 53 s).
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
 |---|---|---|---|---|---|
