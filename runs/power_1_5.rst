@@ -230,7 +230,9 @@ What failed or went unchecked
   matched its committed digests and signed off; the 140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256
   and its views from the committed ones, so its breakdown is of that rebuild, whose power (83.712 mW) equals
   the recorded 83.714 mW within 0.01%. Its start matched release 1.3's digests, and a second run of the
-  metal-only change from that start gave the same DEF as the first (50071c19...), so the difference is steady on
-  this machine. Why it differs from the committed digests was not traced.
+  metal-only change from that start gave the same DEF as the first (50071c19...). Later, on a fresh clone of
+  b7ed2ab, ``make LAYOUT=hold hold-final`` of each grade, one after the other, gave DEFs and GDS files equal to
+  the committed digests in both grades, so the difference came with that one build of the start in the parallel
+  run. Its cause was not traced.
 - The density rules and the kit's extra DRC rules were run apart to completion: no extra-rule error, and only
   the global minimums AFil.g and TM2.c failed (run record Release 1.5).

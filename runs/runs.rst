@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make LAYOUT=hold hold-final and layout-digests-check, release 1.4's layouts, each grade in turn, on a fresh clone (Power recovery)
+     - b7ed2ab
+     - both grades' final DEF and GDS equal to flow/release_1_4.sha256; 4 min 29 s and 4 min 13 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - CI (.ci/run) on a clean clone with an empty HOME (Release 1.5)
      - f319795
      - 20 of 20 steps passed in 22 min 20 s, final 109 s and final-140 149 s

@@ -79,11 +79,11 @@ same, in 21 min 53 s).
   check run with patience 4 (the same verdicts), our own white-box checks, which catch 1 and 4 but cannot be
   carried by the check's flattened design, and the side-by-side simulation of each survivor, which shows that
   none moves a port. The RTL was not changed to remove a survivor.
-- CI no longer builds release 1.4's layouts. `make LAYOUT=hold release` still builds them from release 1.3's
-  commit; a rebuild at 98ee515 on this machine matched the 120 MHz grade's digests and signed it off, but the
-  140 MHz grade's DEF and GDS differed from flow/release_1_4.sha256, from a start that matched release 1.3's
-  digests, and a second run of the metal-only change gave the same DEF as the first. The cause was not traced
-  (run record Power recovery).
+- CI no longer builds release 1.4's layouts. `make LAYOUT=hold` still builds them from release 1.3's commit: on a
+  fresh clone of b7ed2ab, hold-final of each grade, one after the other, gave DEFs and GDS files equal to
+  flow/release_1_4.sha256 (4 min 29 s and 4 min 13 s). In a `make -j2 signoff` of both grades at 98ee515, run
+  beside other jobs, the 140 MHz grade's came out different, twice from the same start database, though that
+  start's DEF matched release 1.3's digests; the cause was not traced (run record Power recovery).
 - The two RTL changes were measured one after the other only at 140 MHz (line buffer -11.90 mW, then delay line
   -7.20 mW); three of the four layouts of one change alone stopped in the clock tree stage on the SRAM clock
   branch's lead window, by 1 to 23 ps, so the 120 MHz gains are read per unit. The branch lands close to its
