@@ -210,6 +210,25 @@ module smiltene_eps (
   // line buffer
   logic [71:0] column_pixels;
 
+`ifdef EPS_SINGLE_PORT
+  // Single-port derivative: two 256x64 SRAMs, written in the cycles that read nothing
+  eps_line_buffer_sp u_line_buffer (
+    .clk            (filter_clk),
+    .reset_n        (core_reset_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tuser   (s_axis_tuser),
+    .read_enable    (read_enable),
+    .read_address   (read_address),
+    .write_enable   (write_enable),
+    .write_mask     (write_mask),
+    .write_address  (write_address),
+    .write_pixel    (write_pixel),
+    .column_op      (column_op),
+    .new_pixel      (new_pixel),
+    .row_source     (row_source),
+    .column_pixels  (column_pixels)
+  );
+`else
   eps_line_buffer u_line_buffer (
     .clk            (filter_clk),
     .reset_n        (core_reset_n),
@@ -223,6 +242,7 @@ module smiltene_eps (
     .row_source     (row_source),
     .column_pixels  (column_pixels)
   );
+`endif
 
   // filter
   eps_datapath u_datapath (

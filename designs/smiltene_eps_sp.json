@@ -1,0 +1,95 @@
+{
+  "top": "smiltene_eps",
+  "files": [
+    "rtl/eps_pkg.sv",
+    "rtl/eps_clock_gate.sv",
+    "rtl/eps_keep_buffer.sv",
+    "rtl/eps_reset_sync.sv",
+    "rtl/eps_line_ram_sp.sv",
+    "rtl/eps_line_buffer_sp.sv",
+    "rtl/eps_framer.sv",
+    "rtl/eps_axi_regs.sv",
+    "rtl/eps_status.sv",
+    "rtl/eps_window.sv",
+    "rtl/eps_direction_unit.sv",
+    "rtl/eps_min_select.sv",
+    "rtl/eps_delay_line.sv",
+    "rtl/eps_tap_select.sv",
+    "rtl/eps_output_stage.sv",
+    "rtl/eps_datapath.sv",
+    "rtl/smiltene_eps.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "smiltene_eps_tb",
+    "files": [
+      "tb/smiltene_eps_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=filter",
+      "+test=geometry,bypass_frames,hold_settings",
+      "+test=registers,control_strobes,hold_registers",
+      "+test=input_errors,bypass_errors",
+      "+test=status_clear",
+      "+test=gain_timing,control_timing,control_burst,hold_timing",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets,bypass_resets,hold_resets",
+      "+test=random",
+      "+test=cases"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eps_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config_sp.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": [
+    "EPS_SINGLE_PORT"
+  ]
+}
