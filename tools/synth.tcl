@@ -4,17 +4,21 @@ set out [lindex $argv 0]
 set threads [lindex $argv 1]
 set sources [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_2P_512x16_c2_bm_bist
+if { [info exists ::env(SYNTH_SRAM)] && $::env(SYNTH_SRAM) ne "" } {
+  set sram $::env(SYNTH_SRAM)
+}
 
 set_thread_count $threads
 
 # Slow corner, cells first so that they set the units, then the SRAM
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # Wires from the technology LEF, in place of the Liberty's wire load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/${sram}.lef
 
 # Scan flops: synthesis maps plain flops, and the scan step swaps each for its twin. The Liberty
 # itself bars the set-and-clear scan flop, the only cell with a set pin, so a register that resets
@@ -45,7 +49,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design and constraints
-read_rtl -top $top {*}$sources
+# SYNTH_DEFINES selects a derivative's RTL, such as the single-port line buffer.
+set defines {}
+if { [info exists ::env(SYNTH_DEFINES)] } {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $top {*}$defines {*}$sources
 set sdc constraints/func.sdc
 if { [info exists ::env(SYNTH_SDC)] } {
   set sdc $::env(SYNTH_SDC)
