@@ -1,10 +1,7 @@
-# Sign-off settings that both speed grades of smiltene_eps share
+# Sign-off settings that every level of smiltene_eps shares: both speed grades and the single-port derivative
 
 # axi_clk is divided from core_clk outside the block, so the two keep a fixed phase
 related_clocks = [["axi_clk", "core_clk"]]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 # Resets
 [[crossing]]
@@ -80,24 +77,3 @@ reason = "the widest register field is FRAME_LINES, bits 10:0, so no field lies 
 # section What the sign-off leaves out).
 [decks]
 extra_rules = false
-
-# Outline, frozen at RTL freeze, within 0.01 um for rounding
-[[goal]]
-figure = "die_width_um"
-min = 1805.27
-max = 1805.29
-
-[[goal]]
-figure = "die_height_um"
-min = 899.63
-max = 899.65
-
-[[goal]]
-figure = "core_width_um"
-min = 1785.11
-max = 1785.13
-
-[[goal]]
-figure = "core_height_um"
-min = 876.95
-max = 876.97

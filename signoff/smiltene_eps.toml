@@ -1,4 +1,4 @@
-include = ["signoff/smiltene_eps.limits.toml", "signoff/block.toml"]
+include = ["signoff/smiltene_eps.limits.toml", "signoff/block.toml", "signoff/grades.toml"]
 design = "design.json"
 
 [files]

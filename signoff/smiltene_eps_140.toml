@@ -1,4 +1,4 @@
-include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
+include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml", "signoff/grades.toml"]
 design = "designs/smiltene_eps_140.json"
 
 [files]

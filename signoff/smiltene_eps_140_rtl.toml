@@ -1,4 +1,4 @@
-include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml"]
+include = ["signoff/smiltene_eps_140.limits.toml", "signoff/block.toml", "signoff/grades.toml"]
 name = "smiltene_eps_140-rtl"
 design = "designs/smiltene_eps_140.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/smiltene_eps.limits.toml", "signoff/block.toml"]
+include = ["signoff/smiltene_eps.limits.toml", "signoff/block.toml", "signoff/grades.toml"]
 name = "smiltene_eps-rtl"
 design = "design.json"
 
