@@ -7,17 +7,20 @@ proc is_buffer { inst } {
   return [expr { $cell != "" && [get_property $cell is_buffer] }]
 }
 
-# Flops that take an SRAM's read data, through buffers if repair put any in
+# Flops that take an SRAM's read data, through buffers if repair put any in, and through up to
+# SRAM_CAPTURE_LOGIC levels of other gates (flow/sram_clock.tcl)
 proc capture_flops { sram } {
+  set levels [expr { [info exists ::env(SRAM_CAPTURE_LOGIC)] ? $::env(SRAM_CAPTURE_LOGIC) : 0 }]
   set flops {}
   set nets {}
   foreach iterm [$sram getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
+      lappend nets [list [$iterm getNet] 0]
     }
   }
+  set seen [dict create]
   while { $nets != {} } {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net depth
     set nets [lrange $nets 1 end]
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } {
@@ -25,12 +28,19 @@ proc capture_flops { sram } {
       }
       set inst [$load getInst]
       if { [$inst findITerm CLK] != "NULL" && [[$load getMTerm] getName] == "D" } {
-        lappend flops $inst
-      } elseif { [is_buffer $inst] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
+        if { ![dict exists $seen $inst] } {
+          dict set seen $inst 1
+          lappend flops $inst
+        }
+        continue
+      }
+      set through [expr { [is_buffer $inst] ? $depth : $depth + 1 }]
+      if { $through > $levels || [$inst findITerm CLK] != "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [list [$output getNet] $through]
         }
       }
     }

@@ -110,17 +110,21 @@ proc sram_clock::by_name { a b } {
   return [string compare [$a getName] [$b getName]]
 }
 
-# Flops that take an SRAM's read data, through buffers and inverters if repair put any in
+# Flops that take an SRAM's read data, through buffers and inverters if repair put any in, and through up to
+# SRAM_CAPTURE_LOGIC levels of other gates where the read data pass a select on their way (the single-port
+# derivative's capture flops take either the read data or the holding register)
 proc sram_clock::capture_flops { sram } {
+  set levels [expr { [info exists ::env(SRAM_CAPTURE_LOGIC)] ? $::env(SRAM_CAPTURE_LOGIC) : 0 }]
   set flops {}
   set nets {}
   foreach iterm [$sram getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      lappend nets [$iterm getNet]
+      lappend nets [list [$iterm getNet] 0]
     }
   }
+  set seen [dict create]
   while { $nets != {} } {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net depth
     set nets [lrange $nets 1 end]
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } {
@@ -128,12 +132,19 @@ proc sram_clock::capture_flops { sram } {
       }
       set inst [$load getInst]
       if { [$inst findITerm CLK] != "NULL" && [[$load getMTerm] getName] == "D" } {
-        lappend flops $inst
-      } elseif { [is_buffer $inst] || [is_inverter $inst] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
+        if { ![dict exists $seen $inst] } {
+          dict set seen $inst 1
+          lappend flops $inst
+        }
+        continue
+      }
+      set through [expr { [is_buffer $inst] || [is_inverter $inst] ? $depth : $depth + 1 }]
+      if { $through > $levels || [$inst findITerm CLK] != "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [list [$output getNet] $through]
         }
       }
     }
