@@ -2,13 +2,17 @@
 
 TOP := smiltene_eps
 THREADS := 4
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Speed grades
+# Speed grades and the single-port derivative
 # Both grades are the same RTL, outline and pins. The 140 MHz grade has its own constraints, flow
-# settings and build folder, and every target below acts on the grade named by GRADE.
-GRADES := 120 140
+# settings and build folder, and every target below acts on the level named by GRADE. The single-port
+# derivative (GRADE=sp) is the 120 MHz grade's RTL and constraints with the single-port line buffer, which
+# the define in its design file selects, in an outline and layout of its own.
+GRADES := 120 140 sp
 GRADE ?= 120
+SRAM_NAME := RM_IHPSG13_2P_512x16_c2_bm_bist
+SRAM_CAPTURE_LOGIC := 0
+SDC_SUFFIX :=
 ifeq ($(GRADE),120)
   NAME := $(TOP)
   GRADE_SUFFIX :=
@@ -19,16 +23,36 @@ ifeq ($(GRADE),120)
 else ifeq ($(GRADE),140)
   NAME := $(TOP)_140
   GRADE_SUFFIX := _140
+  SDC_SUFFIX := _140
   GRADE_BUILD := build/140
   FLOW_VARIANT := 140
   DESIGN_FILE := designs/$(NAME).json
   SRAM_LEAD_NS := 0.4
+else ifeq ($(GRADE),sp)
+  NAME := $(TOP)_sp
+  GRADE_SUFFIX := _sp
+  GRADE_BUILD := build/sp
+  FLOW_VARIANT := sp
+  DESIGN_FILE := designs/$(NAME).json
+  SRAM_NAME := RM_IHPSG13_1P_256x64_c2_bm_bist
+  SRAM_CAPTURE_LOGIC := 2
+  SRAM_LEAD_NS := 0.5
+  SPARE_GRID := 7 4 7 6
+  SPARE_CLUSTERS := 70
 else
   $(error GRADE must be one of $(GRADES))
 endif
+# The scripts of the checks and reports read the SRAM's name, and the levels of gates between its read data and
+# the capture flops (scripts/clock_report.tcl), from the environment.
+export SRAM_NAME SRAM_CAPTURE_LOGIC
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# the kit's behavioural model behind the SRAM's own
+SRAM_MODELS := $(if $(findstring _1P_,$(SRAM_NAME)),RM_IHPSG13_1P_core_behavioral_bm_bist.v,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
 # The SRAM clock lead that the clock report holds a routed layout to, at the slow corner: at or before the
-# capture flops at 120 MHz and 0.4 ns ahead at 140 MHz (SRAM_LEAD_NS, above), and at most 1.2 ns in both, where
-# the SRAM inputs keep about 2 ns of setup at 140 MHz (specification, section SRAM read and clock lead)
+# capture flops at 120 MHz, 0.4 ns ahead at 140 MHz and 0.5 ns ahead in the single-port derivative, whose SRAM
+# inputs need the lead for hold (SRAM_LEAD_NS, above), and at most 1.2 ns in all, where the SRAM inputs keep
+# about 2 ns of setup at 140 MHz (specification, section SRAM read and clock lead)
 SRAM_LEAD_MAX_NS := 1.2
 # Release 1.1, the start of release 1.2's layouts: its commit, rebuilt by its own make in a folder of its
 # own (flow/eco.mk), and the digests of what it made. Synthesis builds its operators as that release's
@@ -36,14 +60,14 @@ SRAM_LEAD_MAX_NS := 1.2
 ECO_START_COMMIT := 12ce85c15a7d1efeff7b663a9b027d9b94132591
 ECO_START_SOURCE := build/start/src
 ECO_START_DIGESTS := flow/release_1_1.sha256
-SYNTH_LIKE_DIR := build/start/choices$(GRADE_SUFFIX)
+SYNTH_LIKE_DIR := build/start/choices$(SDC_SUFFIX)
 SYNTH_LIKE := $(SYNTH_LIKE_DIR)/choices.txt
-SYNTH_LIKE_NETLIST := $(ECO_START_SOURCE)/$(GRADE_BUILD)/synth/$(TOP).v
+SYNTH_LIKE_NETLIST := $(ECO_START_SOURCE)/$(if $(SDC_SUFFIX),build/140,build)/synth/$(TOP).v
 
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
-FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+FUNC_SDC := constraints/func$(SDC_SUFFIX).sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SDC := constraints/flow$(GRADE_SUFFIX).sdc
+FLOW_SDC := constraints/flow$(SDC_SUFFIX).sdc
 FLOW_CONFIG := flow/config$(GRADE_SUFFIX).mk
 SYNTH_DIR := $(GRADE_BUILD)/synth
 # Layouts
@@ -69,6 +93,14 @@ else ifeq ($(LAYOUT),rtl)
   VIEWS_COMPARE := views/$(NAME).lef
 else
   $(error LAYOUT must be hold, spare, eco or rtl)
+endif
+# The derivative has only its layout from the RTL, whose configuration, views and reports carry its own name.
+ifeq ($(GRADE),sp)
+  ifneq ($(LAYOUT),rtl)
+    $(error the single-port derivative has only LAYOUT=rtl)
+  endif
+  SIGNOFF_SUFFIX :=
+  VIEWS_COMPARE :=
 endif
 # The layout from the RTL has a sign-off configuration, views and reports of its own, named NAME-rtl.
 SIGNOFF_CONFIG := signoff/$(NAME)$(SIGNOFF_SUFFIX).toml
@@ -100,12 +132,11 @@ include scripts/power.mk
 
 # RTL lint, with the kit's models for the cells and SRAMs that the RTL places
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+              $(KIT)/sg13g2_sram/verilog/$(SRAM_NAME).v $(KIT)/sg13g2_sram/verilog/$(SRAM_MODELS)
 
 rtl-check:
 	verilator --lint-only -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(TOP) scripts/rtl_lint.vlt \
-	  $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS))
+	  $(addprefix -D,$(RTL_DEFINES)) $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS))
 
 # Synthesis and its stage delays
 synth: $(SYNTH_NETLIST)
@@ -213,9 +244,10 @@ FLOORPLAN_BAD_DIR = $(GRADE_BUILD)/floorplan_bad
 floorplan-check-bad:
 	rm -rf $(FLOORPLAN_BAD_DIR)
 	mkdir -p $(FLOORPLAN_BAD_DIR)
-	sed 's/^DIEAREA ( 0 0 ) ( 1805280 899640 ) ;/DIEAREA ( 0 0 ) ( 1805760 899640 ) ;/' $(FLOORPLAN_DEF) \
-	  > $(FLOORPLAN_BAD_DIR)/2_floorplan.def
-	grep -q '^DIEAREA ( 0 0 ) ( 1805760 899640 ) ;' $(FLOORPLAN_BAD_DIR)/2_floorplan.def
+	awk '/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;$$/ { $$7 += 480; wider++ } { print } END { exit wider != 1 }' \
+	  $(FLOORPLAN_DEF) > $(FLOORPLAN_BAD_DIR)/2_floorplan.def \
+	  || { echo "floorplan-check-bad: no single DIEAREA line to widen"; exit 1; }
+	grep '^DIEAREA' $(FLOORPLAN_BAD_DIR)/2_floorplan.def
 	if CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FLOORPLAN=$(FLOORPLAN_BAD_DIR)/2_floorplan.def \
 	  CHECK_CHAIN_SPREAD=$(CHECK_CHAIN_SPREAD) CHECK_PLACED=$(PLACED_DEF) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \

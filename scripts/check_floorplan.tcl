@@ -62,9 +62,20 @@ set die [$floorplan getDieArea]
 set core [$floorplan getCoreArea]
 set die_text [format "0 0 %.2f %.2f" [um [$die xMax]] [um [$die yMax]]]
 set core_text [format "%.2f %.2f %.2f %.2f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-# The outline was frozen at RTL freeze, so it is held to those figures and not only to the settings.
-set frozen_die "0 0 1805.28 899.64"
-set frozen_core "10.08 11.34 1795.20 888.30"
+# The outline was frozen at RTL freeze, so it is held to those figures and not only to the settings. The two
+# speed grades share one outline with four two-port SRAMs, two on each core edge; the single-port derivative
+# has its own, frozen at its own RTL freeze, with one SRAM on each edge. The SRAM master tells them apart.
+set levels {
+  RM_IHPSG13_2P_512x16_c2_bm_bist {"0 0 1805.28 899.64" "10.08 11.34 1795.20 888.30" 2}
+  RM_IHPSG13_1P_256x64_c2_bm_bist {"0 0 1584.48 790.02" "10.08 11.34 1574.40 778.68" 1}
+}
+set sram_masters [lsort -unique [lmap inst [$floorplan getInsts] {
+  expr { [[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue] }
+}]]
+if { [llength $sram_masters] != 1 || ![dict exists $levels $sram_masters] } {
+  utl::error CHK 3 "SRAM masters $sram_masters are not those of a known level."
+}
+lassign [dict get $levels $sram_masters] frozen_die frozen_core srams_per_edge
 if { [$die xMin] == 0 && [$die yMin] == 0 && $die_text == $frozen_die && $die_text == [join [setting DIE_AREA]] } {
   pass "die is the frozen outline $die_text"
 } else {
@@ -87,7 +98,7 @@ if { $aspect > 1.9 && $aspect < 2.1 } {
 
 # Starting utilization
 # The outline was sized for 53.0% at RTL freeze. Release 1.5's pair-sum delay line and slot line buffer
-# take about 550 flops out, so the same outline now starts near 50.6%. The figure is reported against the
+# take about 550 flops out, so the grades' outline now starts near 50.6%. The figure is reported against the
 # freeze figure, and only a start above the freeze band fails, because no logic is added to reach a size.
 set freeze_utilization 53.0
 set area 0.0
@@ -126,13 +137,13 @@ set grid [[ord::get_db_tech] getManufacturingGrid]
 set pin_halo [expr { round([setting FLOORPLAN_PIN_HALO] * [$block getDefUnits]) }]
 set side_halo [expr { round([setting FLOORPLAN_SIDE_HALO] * [$block getDefUnits]) }]
 
-# SRAMs: a 2x2 group at the west end, north pair R0 on the north core edge,
-# south pair MX on the south edge, every signal pin on the channel side
+# SRAMs: a group at the west end, two columns in the grades and one in the derivative, the north row R0 on
+# the north core edge, the south row MX on the south edge, every signal pin on the channel side
 set srams [macros]
-if { [llength $srams] == 4 } {
-  pass "four SRAMs"
+if { [llength $srams] == 2 * $srams_per_edge } {
+  pass "[llength $srams] SRAMs"
 } else {
-  fail "[llength $srams] SRAMs, not four"
+  fail "[llength $srams] SRAMs, not [expr { 2 * $srams_per_edge }]"
 }
 set north {}
 set south {}
@@ -183,8 +194,8 @@ foreach inst $srams {
     pass "all $pins signal pins of $name face the channel"
   }
 }
-if { [llength $north] == 2 && [llength $south] == 2 } {
-  pass "two SRAMs on each core edge"
+if { [llength $north] == $srams_per_edge && [llength $south] == $srams_per_edge } {
+  pass "$srams_per_edge SRAMs on each core edge"
 } else {
   fail "[llength $north] SRAMs on the north edge and [llength $south] on the south"
 }

@@ -75,11 +75,20 @@ if { [$block getDefUnits] != 1000 } {
 }
 
 # Cluster grid
-# The channel between the SRAM rows holds columns c00 to c06 in rows r00 to r02, the region east of the
-# SRAMs columns c07 to c14 in rows r00 to r07.
+# SPARE_GRID gives the columns and rows of the channel between the SRAM rows, then of the region east of the
+# SRAMs, as the layout settings SPARE_CHANNEL_GRID and SPARE_EAST_GRID do: 7 by 3 and 8 by 8 in both speed
+# grades, so columns c00 to c06 in rows r00 to r02 and c07 to c14 in rows r00 to r07.
+set grid_setting {7 3 8 8}
+if { [info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne "" } {
+  set grid_setting $::env(SPARE_GRID)
+}
+if { [llength $grid_setting] != 4 } {
+  stop "SPARE_GRID is '$grid_setting', not four numbers"
+}
+lassign $grid_setting channel_columns channel_rows east_columns east_rows
 set grid {}
-for { set column 0 } { $column <= 14 } { incr column } {
-  set rows [expr { $column <= 6 ? 3 : 8 }]
+for { set column 0 } { $column < $channel_columns + $east_columns } { incr column } {
+  set rows [expr { $column < $channel_columns ? $channel_rows : $east_rows }]
   for { set row 0 } { $row < $rows } { incr row } {
     lappend grid [format c%02dr%02d $column $row]
   }

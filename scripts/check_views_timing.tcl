@@ -112,7 +112,7 @@ set clocks {core_clk axi_clk}
 
 if { $role eq "netlist" } {
   read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
+  read_liberty $kit/sg13g2_sram/lib/$::env(SRAM_NAME)_[dict get $sram_corners $corner].lib
   read_verilog $netlist
   link_design $design
 

@@ -13,7 +13,7 @@ if {[info exists ::env(SDC)]} {
 
 # cells as the flow and sign-off read them
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $corners $corner].lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
+read_liberty $kit/sg13g2_sram/lib/$::env(SRAM_NAME)_[dict get $sram_corners $corner].lib
 if {[info exists ::env(CLOCK_DATABASE)]} {
   read_db $::env(RESULTS_DIR)/$::env(CLOCK_DATABASE).odb
   read_sdc $sdc
@@ -102,12 +102,15 @@ if {[dict size $cross] == 4} {
 }
 
 # Clock pins of the flops that a set of outputs reaches, through buffers and inverters (timing repair puts
-# inverter pairs on some read data nets)
+# inverter pairs on some read data nets), and through up to SRAM_CAPTURE_LOGIC levels of other gates where
+# the read data pass a select (the single-port derivative)
 proc capture_clock_pins { outputs } {
+  set levels [expr { [info exists ::env(SRAM_CAPTURE_LOGIC)] ? $::env(SRAM_CAPTURE_LOGIC) : 0 }]
   set found {}
-  set drivers $outputs
+  set drivers [lmap driver $outputs {list $driver 0}]
+  set seen [dict create]
   while {[llength $drivers] > 0} {
-    set driver [lindex $drivers 0]
+    lassign [lindex $drivers 0] driver depth
     set drivers [lrange $drivers 1 end]
     set net [get_nets -quiet -of_objects $driver]
     if {$net eq ""} {
@@ -117,10 +120,18 @@ proc capture_clock_pins { outputs } {
       set cell [get_cells -of_objects $load]
       set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
       if {$clock_pin ne ""} {
-        lappend found $clock_pin
-      } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]
-                || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
-        lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $load lib_pin_name] eq "D" && ![dict exists $seen [get_full_name $clock_pin]]} {
+          dict set seen [get_full_name $clock_pin] 1
+          lappend found $clock_pin
+        }
+        continue
+      }
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set through [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] ? $depth : $depth + 1}]
+      if {$through <= $levels} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend drivers [list $output $through]
+        }
       }
     }
   }

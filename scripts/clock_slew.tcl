@@ -15,11 +15,11 @@ foreach name { NETLIST SPEF SDC CORNER } {
   }
 }
 set corner $::env(CORNER)
-set corners {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C}
-  typ  {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C}
-}
+set sram $::env(SRAM_NAME)
+set corners [list \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram}_slow_1p08V_125C] \
+  typ  [list sg13g2_stdcell_typ_1p20V_25C ${sram}_typ_1p20V_25C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram}_fast_1p32V_m55C]]
 if { ![dict exists $corners $corner] } {
   puts "FAIL CORNER is $corner, not slow, typ or fast"
   puts "SPARE CLOCK SLEW FAIL"

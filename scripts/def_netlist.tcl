@@ -3,6 +3,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$::env(SRAM_NAME).lef
 read_def $::env(DEF)
 write_verilog $::env(NETLIST)

@@ -16,8 +16,8 @@ NETLIST_PYTHON ?= python3
 NETLIST_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETLIST_MODELS = $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-                 $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+                 $(NETLIST_KIT)/sg13g2_sram/verilog/$(SRAM_NAME).v \
+                 $(NETLIST_KIT)/sg13g2_sram/verilog/$(SRAM_MODELS)
 NETLIST_CASES ?= tests/cases/stream_frames.in.txt tests/cases/stream_rule_breaks.in.txt \
                  tests/cases/stream_bypass.in.txt
 SCAN_CHAIN_COUNT ?= 8

@@ -19,7 +19,7 @@ if {[info exists ::env(DELAY)]} {
 }
 
 read_liberty $platform/sg13g2_stdcell_[dict get $corners $corner].lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(SRAM_NAME)_[dict get $sram_corners $corner].lib
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }

@@ -3,7 +3,7 @@
 #   make power-breakdown-bad [LAYOUT=rtl] [GRADE=140]
 
 POWER_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+  $(KIT)/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 POWER_REPORT = build/signoff/$(SIGNOFF_NAME)
 POWER_DIR = build/power/$(SIGNOFF_NAME)
 POWER_BAD_DIR = build/power/bad/$(SIGNOFF_NAME)

@@ -6,7 +6,7 @@
 SPARE_BAD_DIR = $(GRADE_BUILD)/spare_checks_bad
 SPARE_GOOD_DIR = $(GRADE_BUILD)/spare_checks
 SPARE_SETUP_LIBS = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+  $(KIT)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 
 scan-checks scan-checks-bad: DEF ?= $(FLOW_RESULTS)/6_final.def
 scan-checks scan-checks-bad: NETLIST ?= $(FINAL_NETLIST)

@@ -7,6 +7,7 @@
 SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
 SPARE_STAGE ?= final
 SPARE_CLUSTERS ?= 85
+SPARE_GRID ?= 7 3 8 8
 SPARE_AIM_UM ?= 130
 SPARE_LIST ?= $(REPORTS)/spare_list.txt
 SPARE_USED ?=
@@ -17,7 +18,7 @@ SPARE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # $(call spare_check_run,LAYOUT,START,LIST,LOG,USED)
 spare_check_run = mkdir -p $(dir $(3)) $(dir $(4)) && SPARE_DEF=$(1) SPARE_START_DEF=$(2) \
-  SPARE_STAGE=$(SPARE_STAGE) SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_AIM_UM=$(SPARE_AIM_UM) SPARE_LIST=$(3) \
+  SPARE_STAGE=$(SPARE_STAGE) SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_GRID="$(SPARE_GRID)" SPARE_AIM_UM=$(SPARE_AIM_UM) SPARE_LIST=$(3) \
   SPARE_USED=$(5) SPARE_LEFS="$(FLOW_LEFS)" $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl > $(4) 2>&1
 
 # The start layout is compared only when it is named on the command line, because the layout flow's

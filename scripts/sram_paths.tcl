@@ -6,7 +6,7 @@ set delay $::env(DELAY)
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
 read_liberty $platform/sg13g2_stdcell_[dict get $corners $corner].lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_[dict get $sram_corners $corner].lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(SRAM_NAME)_[dict get $sram_corners $corner].lib
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }

@@ -7,7 +7,7 @@ if {[info exists ::env(SDC)]} {
 
 # cells as the flow and sign-off read them
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/$::env(SRAM_NAME)_slow_1p08V_125C.lib
 read_verilog $::env(NETLIST)
 link_design smiltene_eps
 read_sdc $sdc
