@@ -17,7 +17,8 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SYNTH_LIKE)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTHESIS_TOOL) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIKE=$(SYNTH_LIKE) SYNTH_SRAM=$(SRAM_NAME) SYNTH_DEFINES="$(RTL_DEFINES)" \
+	  $(SYNTHESIS_TOOL) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note|Warning): \[FLOW-0(4[0-2]|63)\]' $(SYNTH_DIR)/synth.log || true
 
