@@ -12,7 +12,12 @@ synthesis=${SYNTHESIS_TOOL:-gatesyn}
 equivalence=${EQUIVALENCE_TOOL:-eqcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+sram=$kit/sg13g2_sram/lib/${SRAM_NAME:-RM_IHPSG13_2P_512x16_c2_bm_bist}_slow_1p08V_125C.lib
+# RTL defines of the level, such as the single-port line buffer's
+defines=()
+for name in ${RTL_DEFINES:-}; do
+  defines+=(-D "$name")
+done
 
 for input in "$netlist" "$stages" "$@"; do
   test -e "$input" || { echo "equivalence: $input is missing"; exit 1; }
@@ -26,7 +31,7 @@ rm -rf "${work:?}"/*
 mkdir -p "$work/in"
 
 # Reference from the RTL, without the scan outputs that the chains drive
-"$synthesis" ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" \
+"$synthesis" ref --top "$top" --lib "$cells" --lib "$sram" --remove-port scan_out --threads "$threads" "${defines[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref.log"; exit 1; }
 

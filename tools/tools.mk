@@ -43,7 +43,7 @@ EQUIV_NAME ?= $(basename $(notdir $(NETLIST)))
 
 equiv-netlist:
 	@test -n "$(NETLIST)" || { echo "equivalence: no NETLIST given"; exit 1; }
-	THREADS=$(THREADS) TOP=$(TOP) STAGES=$(SYNTH_STAGES) \
+	THREADS=$(THREADS) TOP=$(TOP) STAGES=$(SYNTH_STAGES) RTL_DEFINES="$(RTL_DEFINES)" \
 	  SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) tools/equiv.sh $(NETLIST) build/equiv/$(EQUIV_NAME) $(RTL_FILES)
 
 .PHONY: equiv-netlist
