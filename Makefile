@@ -324,13 +324,18 @@ bench-grade:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(PERIOD_NS) BENCH_DIR=$(GRADE_BUILD)/tb
 
 # Continuous integration
-# Steps that end in -140 run on the 140 MHz grade. The layout steps take the flow from the RTL (LAYOUT=rtl):
-# placement with the spare grid check and the floorplan check on a wider outline, the 120 MHz grade's clock
-# tree with its SRAM clock lead and the SRAM clock branch stopping on a window that it cannot meet, and the
-# final layout with the floorplan, fanout, spare and netlist checks on it. The compare steps run release 1.4's
-# RTL and the current RTL side by side. Release 1.4's layouts (LAYOUT=hold) are not built here.
-CI_STEPS := rtl-check model-test grade-files signoff-function compare compare-bad place floorplan-bad cts final \
-            equiv-place scan reset early signoff-function-140 place-140 final-140 equiv-place-140 scan-140 early-140
+# Steps that end in -140 run on the 140 MHz grade and steps that end in -sp on the single-port derivative. The
+# layout steps take the flow from the RTL (LAYOUT=rtl): placement with the spare grid check and the floorplan
+# check on a wider outline, the 120 MHz grade's clock tree with its SRAM clock lead and the SRAM clock branch
+# stopping on a window that it cannot meet, and the final layout with the floorplan, fanout, spare and netlist
+# checks on it. The compare steps run release 1.4's RTL and the current RTL side by side, and compare-sp
+# release 1.5's RTL and the derivative's. Release 1.4's layouts (LAYOUT=hold) are not built here. The common
+# steps run first, then the three levels' steps side by side, each level's in order.
+CI_COMMON := rtl-check model-test grade-files
+CI_120 := signoff-function compare compare-bad place floorplan-bad cts final equiv-place scan reset early
+CI_140 := signoff-function-140 place-140 final-140 equiv-place-140 scan-140 early-140
+CI_SP := signoff-function-sp compare-sp compare-sp-bad place-sp floorplan-bad-sp final-sp equiv-place-sp early-sp
+CI_STEPS := $(CI_COMMON) $(CI_120) $(CI_140) $(CI_SP)
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
@@ -381,21 +386,54 @@ ci-rtl-reset: $(PLACED_NETLIST)
 ci-%-140:
 	$(MAKE) --no-print-directory ci-$* GRADE=140
 
-ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+ci-compare-sp: compare-sp
+ci-compare-sp-bad: compare-sp-bad
+
+ci-%-sp:
+	$(MAKE) --no-print-directory ci-$* GRADE=sp
+
+# $(call ci_steps,STEPS,SUMMARY): each step's log in build/ci, a line for each step in SUMMARY
+define ci_steps
+	passed=0; failed=0; : > $(2); \
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(2); \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -n 25 build/ci/$$step.log; \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(2); \
+	    tail -n 25 build/ci/$$step.log; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci-group-common:
+	@$(call ci_steps,$(CI_COMMON),build/ci/summary_common.txt)
+
+ci-group-120:
+	@$(call ci_steps,$(CI_120),build/ci/summary_120.txt)
+
+ci-group-140:
+	@$(call ci_steps,$(CI_140),build/ci/summary_140.txt)
+
+ci-group-sp:
+	@$(call ci_steps,$(CI_SP),build/ci/summary_sp.txt)
+
+# The level groups share nothing but the synthesis choices and the earlier releases' sources, which the
+# common group's first sign-off steps do not need: they are made once before the groups start.
+ci:
+	@mkdir -p build/ci; rm -f build/ci/summary_*.txt; start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-group-common; \
+	$(MAKE) --no-print-directory $(SYNTH_LIKE) $(ECO_START_SOURCE)/.commit > build/ci/prepare.log 2>&1 \
+	  || { echo "FAIL prepare"; tail -n 25 build/ci/prepare.log; }; \
+	$(MAKE) --no-print-directory -j3 -k ci-group-120 ci-group-140 ci-group-sp; \
+	passed=$$(cat build/ci/summary_*.txt | grep -c '^PASS'); failed=$$(cat build/ci/summary_*.txt | grep -c '^FAIL'); \
+	echo "$$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps ($$(( $$(date +%s) - start )) s)"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
 
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report sram-path-report fill-report signoff-function signoff-early bench-grade \
         floorplan-check-bad \
-        ci $(addprefix ci-,$(filter-out %-140,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset \
+        ci ci-group-common ci-group-120 ci-group-140 ci-group-sp ci-compare-sp ci-compare-sp-bad \
+        $(addprefix ci-,$(filter-out %-140 %-sp,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset \
         ci-rtl-floorplan-bad ci-rtl-final
