@@ -117,24 +117,30 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 
 endif
 
-# Digests of a release's final layouts, which hold the start of a later change: release 1.5's from the flow
-# from the RTL (LAYOUT=rtl), release 1.4's from the metal-only change (LAYOUT=hold). make layout-digests writes
-# them for both grades once both are built; a GDS is digested with its dates set to zero.
+# Digests of a release's final layouts, which hold the start of a later change: release 1.6's from the flow
+# from the RTL (LAYOUT=rtl), three levels, release 1.4's from the metal-only change (LAYOUT=hold), two grades.
+# make layout-digests writes them once every level is built; a GDS is digested with its dates set to zero.
+# Release 1.6 keeps release 1.5's two grades as they were, so the current commit also checks them against
+# flow/release_1_5.sha256 (make layout-digests-check RELEASE_DIGESTS=flow/release_1_5.sha256).
 ifeq ($(LAYOUT),rtl)
-  RELEASE_TITLE := Release 1.5
-  RELEASE_DIGESTS := flow/release_1_5.sha256
+  RELEASE_TITLE := Release 1.6
+  RELEASE_DIGESTS ?= flow/release_1_6.sha256
   RELEASE_WORK := flow
+  RELEASE_LEVELS := base 140/140 sp/sp
 else
   RELEASE_TITLE := Release 1.4
-  RELEASE_DIGESTS := flow/release_1_4.sha256
+  RELEASE_DIGESTS ?= flow/release_1_4.sha256
   RELEASE_WORK := hold
+  RELEASE_LEVELS := base 140/140
 endif
-RELEASE_LAYOUTS = $(foreach grade,build/$(RELEASE_WORK)/results/ihp-sg13g2/smiltene_eps/base \
-  build/140/$(RELEASE_WORK)/results/ihp-sg13g2/smiltene_eps/140,$(grade)/6_final.def $(grade)/6_final.gds)
+# level folder under build/ and flow variant, as folder/variant (the 120 MHz grade's folder is build/ itself)
+release_layout_dir = build/$(if $(findstring /,$(1)),$(firstword $(subst /, ,$(1)))/)$(RELEASE_WORK)/results/ihp-sg13g2/smiltene_eps/$(lastword $(subst /, ,$(1)))
+RELEASE_LAYOUTS = $(foreach level,$(RELEASE_LEVELS),$(call release_layout_dir,$(level))/6_final.def \
+  $(call release_layout_dir,$(level))/6_final.gds)
 RELEASE_CHECK_DIR = build/digests$(GRADE_SUFFIX)
 
 layout-digests:
-	{ echo "# $(RELEASE_TITLE)'s final DEF and GDS of each grade, written by make layout-digests (scripts/layout_digest.py)"; \
+	{ echo "# $(RELEASE_TITLE)'s final DEF and GDS of each level, written by make layout-digests (scripts/layout_digest.py)"; \
 	  python3 scripts/layout_digest.py $(RELEASE_LAYOUTS); } > $(RELEASE_DIGESTS).part
 	mv $(RELEASE_DIGESTS).part $(RELEASE_DIGESTS)
 	cat $(RELEASE_DIGESTS)
