@@ -34,9 +34,10 @@ module eps_line_ram_sp (
 
   // Access checks
   // A read and a write in one cycle would give write-through data on DOUT and lose the read. A read in a
-  // border cycle would take the port from the line's last writes.
+  // border cycle would take the port from the line's last writes. The checks judge only cycles with a pin
+  // high, so that the unknown pins before the first reset are not judged.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && (read || write || enable)) begin
       assert (!(read && write));
       assert (!(read && border));
       assert (enable == (read || write));
