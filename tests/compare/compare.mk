@@ -135,6 +135,10 @@ $(COMPARE_DIR)/verilator/current/%.log: $(COMPARE_DIR)/verilator/current/$(BENCH
 $(COMPARE_DIR)/verilator/bad/%.log: $(COMPARE_DIR)/verilator/bad/$(BENCH_TOP) tests/compare/compare.mk
 	$(compare_verilator_run)
 
+# Release 1.5 and the single-port derivative side by side, whose four-state rules are in the same tools'
+# make include
+include tests/compare/compare_sp.mk
+
 # The team's simulator, four-state; its rule and its list of logs (compare_sim_logs) are in the tools'
 # make include
 include tools/compare_sim.mk

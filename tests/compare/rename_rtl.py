@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of an RTL tree with a prefix on every module and package name, for side-by-side simulation."""
+"""Copy of an RTL tree with a prefix on every module and package name, and with its conditional directives
+resolved by the design's defines, for side-by-side simulation."""
 
 import argparse
 import hashlib
@@ -21,6 +22,8 @@ DECLARATION = re.compile(r"\b(module|macromodule|package|interface|program)\s+(?
 INSTANCE = re.compile(r"(?:^|[;\n])[ \t]*([A-Za-z_]\w*)\b\s*(?:#\s*\(|([A-Za-z_]\w*)\b\s*(?:\[[^\]]*\]\s*)*\()")
 SCOPE = re.compile(r"(?<![\w$])([A-Za-z_]\w*)\s*::")
 LEXEME = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\\n])*"', re.S)
+CONDITIONAL = re.compile(r"`(ifdef|ifndef|elsif|else|endif)\b")
+CONDITIONAL_LINE = re.compile(r"\s*`(?:(ifdef|ifndef|elsif)\s+([A-Za-z_]\w*)|(else|endif))\s*$")
 
 
 class RenameError(Exception):
@@ -52,8 +55,7 @@ def declared_modules(path):
     return names
 
 
-def read_tree(source):
-    description = source / "design.json"
+def read_tree(source, description):
     if not description.is_file():
         raise RenameError(f"{description} not found")
     try:
@@ -65,6 +67,9 @@ def read_tree(source):
         raise RenameError(f"{description} lists no files")
     if design.get("inc"):
         raise RenameError(f"{description} names include folders, which this script does not rename")
+    for name in design.get("defines", []):
+        if not isinstance(name, str) or not re.fullmatch(r"[A-Za-z_]\w*", name):
+            raise RenameError(f"{description} defines {name!r}, where only bare macro names are taken")
     texts = {}
     for name in files:
         path = source / name
@@ -74,11 +79,53 @@ def read_tree(source):
     return design, texts
 
 
+def resolve_conditionals(name, text, code, defines):
+    """The text as the design's defines select it. The directives and the branches left out become empty
+    lines, so that the simulators' line numbers still point into the source file."""
+    kept_lines = []
+    branches = []
+    active = True
+    for number, (line, code_line) in enumerate(zip(text.split("\n"), code.split("\n")), 1):
+        if not CONDITIONAL.search(code_line):
+            kept_lines.append(line if active else "")
+            continue
+        directive = CONDITIONAL_LINE.fullmatch(code_line)
+        if not directive:
+            raise RenameError(f"{name}:{number}: a conditional directive must stand on a line of its own")
+        kind = directive.group(1) or directive.group(3)
+        if kind in ("ifdef", "ifndef"):
+            taken = (directive.group(2) in defines) == (kind == "ifdef")
+            branches.append([active, taken])
+            active = active and taken
+        elif not branches:
+            raise RenameError(f"{name}:{number}: `{kind} without `ifdef")
+        elif kind == "elsif":
+            enclosing, done = branches[-1]
+            taken = not done and directive.group(2) in defines
+            branches[-1][1] = done or taken
+            active = enclosing and taken
+        elif kind == "else":
+            enclosing, done = branches[-1]
+            branches[-1][1] = True
+            active = enclosing and not done
+        else:
+            active = branches.pop()[0]
+        kept_lines.append("")
+    if branches:
+        raise RenameError(f"{name}: `ifdef without `endif")
+    return "\n".join(kept_lines)
+
+
+def tested_macros(code):
+    directives = (CONDITIONAL_LINE.fullmatch(line) for line in code.split("\n"))
+    return {directive.group(2) for directive in directives if directive and directive.group(2)}
+
+
 def check_tree(design, codes, kept):
     modules = {}
     packages = {}
     for name, code in codes.items():
-        for directive in ("include", "define"):
+        for directive in ("include", "define", "undef"):
             if re.search(rf"`{directive}\b", code):
                 raise RenameError(f"{name} uses `{directive}, which both trees would share in one compilation")
         for kind, declared in DECLARATION.findall(code):
@@ -118,7 +165,10 @@ def write_if_changed(path, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", required=True, type=Path, help="folder that holds design.json and the RTL")
+    parser.add_argument("--source", required=True, type=Path, help="folder that holds the RTL")
+    parser.add_argument("--design", type=Path,
+                        help="design description, with the RTL's files relative to --source (default: design.json "
+                             "in --source)")
     parser.add_argument("--prefix", required=True, help="prefix of every module and package name")
     parser.add_argument("--out", required=True, type=Path,
                         help="folder for the renamed files, their list files.f and its digest tree.sha256")
@@ -130,7 +180,16 @@ def main():
         kept = set()
         for model in args.keep:
             kept |= declared_modules(model)
-        design, texts = read_tree(args.source)
+        design, texts = read_tree(args.source, args.design or args.source / "design.json")
+        defines = set(design.get("defines", []))
+        tested = set()
+        for name, text in texts.items():
+            code = code_only(text)
+            tested |= tested_macros(code)
+            texts[name] = resolve_conditionals(name, text, code, defines)
+        untested = sorted(defines - tested)
+        if untested:
+            raise RenameError(f"the design defines {' '.join(untested)}, which no file of the tree tests")
         codes = {name: code_only(text) for name, text in texts.items()}
         names = check_tree(design, codes, kept)
 
@@ -149,7 +208,8 @@ def main():
         return 1
 
     print(f"rename_rtl: {len(texts)} files of {args.source} to {args.out}, {len(names)} names with prefix "
-          f"{args.prefix}, top {args.prefix}{design['top']}")
+          f"{args.prefix}, top {args.prefix}{design['top']}"
+          + (f", defines {' '.join(sorted(defines))}" if defines else ""))
     return 0
 
 
