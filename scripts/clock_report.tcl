@@ -151,6 +151,7 @@ if {[info exists ::env(SRAM_LEAD_MAX_NS)]} {
 puts [format "SRAM clock lead window at the slow corner: %.3f to %s ns" $least_lead \
   [expr {$most_lead < 1e9 ? [format %.3f $most_lead] : "no bound"}]]
 set leads 0
+set clock_pins 0
 set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"]
 if {[llength $srams] == 0} {
   puts "no SRAM instance"
@@ -173,6 +174,7 @@ foreach sram $srams {
     if {[string match *_BIST_CLK [get_full_name $pin]]} {
       continue
     }
+    incr clock_pins
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       puts "no arrival at [get_full_name $pin]"
@@ -194,9 +196,9 @@ foreach sram $srams {
   }
 }
 
-# Every SRAM has its two clock pins
-if {$leads != 2 * [llength $srams]} {
-  puts "$leads SRAM clock pins with a lead, not [expr {2 * [llength $srams]}]"
+# Every clock pin of every SRAM (two on a two-port SRAM, one on a single-port one) has its lead
+if {$leads != $clock_pins || $clock_pins < [llength $srams]} {
+  puts "$leads SRAM clock pins with a lead, of $clock_pins on [llength $srams] SRAMs"
   incr failures
 }
 
