@@ -34,7 +34,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 FLOW_RUN = $(FLOW_MAKE) run
 
-.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-cts-check flow-sram-clock-bad flow-tree-report flow-route flow-eco flow-final flow-checks flow-pins \
+.PHONY: flow-outline flow-synth flow-floorplan flow-place flow-cts flow-cts-check flow-sram-clock-bad flow-tree-report flow-route flow-eco flow-final flow-checks flow-pins flow-picture-sp \
   flow-figures flow-picture flow-picture-branch flow-picture-power \
   flow-clean-floorplan flow-clean-place
 
@@ -193,3 +193,15 @@ flow-redo-%:
 
 flow-clean-floorplan flow-clean-place:
 	$(FLOW_MAKE) $(patsubst flow-clean-%,clean_%,$@)
+
+# The single-port derivative's layout with its line buffer registers and their nets marked (runs/layout_sp.png):
+# the capture flops and the holding register on the SRAM pins, the write data, slot and word registers and the
+# flags of the write schedule
+FLOW_SP_PICTURE ?= runs/layout_sp.png
+
+flow-picture-sp:
+	grep -o -E '^ *- u_line_buffer\.(captured|holding|even_pixel|odd_pixel|pair_word|pair_slot|unpaired|odd_pending|start_in_e0|read_done|odd_next)[^ ]* ' \
+	  $(FLOW_PICTURE_DEF) | sed 's/^ *- //; s/ $$//' | sort -u > $(FLOW_LOGS)/line_buffer_sp_cells.txt
+	test -s $(FLOW_LOGS)/line_buffer_sp_cells.txt
+	PICTURE_MARK=$(FLOW_LOGS)/line_buffer_sp_cells.txt \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_SP_PICTURE)

@@ -13,6 +13,33 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 figure = "power_mw"
 max = 55.99
 
+# Outline, frozen at the derivative's RTL freeze (53.01% starting utilization, aspect 2.006), within 0.01 um
+# for rounding: 1.2518 mm2, 22.9% below the grades' 1.6241 mm2
+[[goal]]
+figure = "die_area_um2"
+min = 1251770
+max = 1251772
+
+[[goal]]
+figure = "die_width_um"
+min = 1584.47
+max = 1584.49
+
+[[goal]]
+figure = "die_height_um"
+min = 790.01
+max = 790.03
+
+[[goal]]
+figure = "core_width_um"
+min = 1564.31
+max = 1564.33
+
+[[goal]]
+figure = "core_height_um"
+min = 767.33
+max = 767.35
+
 [files]
 synth = "build/sp/flow/results/ihp-sg13g2/smiltene_eps/sp/1_2_yosys.v"
 def = "build/sp/flow/results/ihp-sg13g2/smiltene_eps/sp/6_final.def"
@@ -25,3 +52,20 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Hand-off views, committed in views/sp, against the ones that make GRADE=sp views builds from the layout
+[[rebuilt]]
+committed = "views/sp/smiltene_eps_sp.lef"
+built = "build/sp/views/smiltene_eps_sp.lef"
+
+[[rebuilt]]
+committed = "views/sp/smiltene_eps_sp_[fs]*.lib"
+built = "build/sp/views/smiltene_eps_sp_[fs]*.lib"
+
+[[rebuilt]]
+committed = "views/sp/smiltene_eps_sp_[fs]*.sdc"
+built = "build/sp/views/smiltene_eps_sp_[fs]*.sdc"
+
+[[rebuilt]]
+committed = "views/sp/smiltene_eps_sp_spares.txt"
+built = "build/sp/views/smiltene_eps_sp_spares.txt"
