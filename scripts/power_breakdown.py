@@ -59,7 +59,7 @@ PORT_PATTERNS = [
 PORT_RULES = [(re.compile(pattern), unit) for pattern, unit in PORT_PATTERNS]
 
 CLOCK_PORTS = ["core_clk", "axi_clk"]
-MACRO_CELL = re.compile(r"RM_IHPSG13_2P_")
+MACRO_CELL = re.compile(r"RM_IHPSG13_[12]P_")
 SYNTHESIS_NAME = re.compile(r"_\d+_$|remap\d+$")
 HIERARCHICAL_NAME = re.compile(r"u_\w+(\[\d+\])?\.")
 PIXEL_REGISTER = re.compile(r"u_datapath\.u_window\.(centre_)?pixel\[")
