@@ -411,3 +411,110 @@ of flops saved in the delay line was also corrected, to 28 pairs and 588 flops.
      - None in the design, which follows the specification's row rule and is not changed to remove a mutant.
        White-box checks of the row sources catch the first two, and the check stays open in the pending list.
      - make mutant-survivors, signoff/pending, and run record Power recovery, section Mutants
+
+Single-port derivative (release 1.6)
+------------------------------------
+
+The plan of the single-port derivative was reviewed across operation, limits and budgets. It had two major
+faults and three minor ones, all fixed in the plan and in section Single-port derivative of the specification.
+The macro areas, the outline arithmetic, the channel height, the pin edge with the R0 and MX placement, the gain
+of about 1.2 ns in clock to A_DOUT with the read's slack, the energy per pixel, and the schedule at full rate,
+with bubbles and at 512-pixel lines, where no read and write meet on one SRAM and every pair is written after
+its word's read, were worked through without a fault. Row 47 was found in the layout and row 48 by sign-off.
+
+``make compare-sp`` runs release 1.5's RTL and the derivative's side by side, in Verilator and in the four-state
+simulator, under every run of the testbench with a fourth random seed and under the directed cases of
+tests/compare/sp_cases_tb.sv (line lengths, line gaps, late and early tlast, bubbles, resets and register
+traffic), and compares every output port in every cycle. ``make compare-sp-bad`` runs the same on a copy of the
+derivative without the half-pair write and passes only when the comparison fails in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 42
+     - The plan gave no rule for the SRAMs and the capture flops in border cycles. With L = 5 at full rate the
+       last pixel (column 4) is captured from A_DOUT while the holding register takes column 5, which no line
+       wrote. Counted as cycles that await an even column, the border cycles read word 0 where the line's last
+       pairs must be written. Counted as cycles that await an odd column, they move column 5 into the capture
+       flops, which only the window's repeat of its own east column keeps from the outputs. Even lengths looked
+       right only because the holding register then holds column L − 1.
+     - major
+     - In border cycles no SRAM reads, and the capture flops and the holding register keep their values. The
+       wrapper asserts that no cycle reads while the framer's read enable is low.
+     - make compare-sp (the lengths case, 1 to 7, 511 and 512 pixels, with no two lines alike) and the
+       wrapper's assertions in every simulation
+   * - 43
+     - A line that starts inside the border meets the pending writes. With the next line's first pixel one
+       cycle after tlast, the slot's SRAM would have to write the last pair while both SRAMs read word 0.
+       Dropping the write leaves line n − 8's column 4 in the slot (40 wrong outputs), deferring it writes into
+       the next line's slot, and after odd lines without idle cycles the backlog grows by one pair a line.
+     - major
+     - The specification states the interface's rule, which release 1.5 already keeps: a pixel with tuser = 0
+       in the four border cycles is dropped and sets LINE_GAP, so the border cycles always happen, no read falls
+       in them and no backlog builds. A tuser = 1 there starts a new frame and drops the pending writes, whose
+       outputs are not produced.
+     - make compare-sp (the gaps case: 0 to 3 idle cycles after rows 2, 8 and 11 of lines of 4 to 7 pixels,
+       and after row 9 of lines of 511 and 512, each with tuser 0 and 1)
+   * - 44
+     - The single-port macro needs 1.05 ns of hold on A_DIN and A_BM at the slow corner and 0.41 ns at the
+       fast corner, so hold is hardest at the slow corner, where the plan set no hold target.
+     - minor
+     - Hold at least +0.05 ns at both corners in both modes. The SRAM clock leads its registers by 0.6 to
+       1.2 ns and pays most of the hold, and the hold buffers on those pins (66) are counted in the area and
+       power figures.
+     - sign-off's hold figures, +0.410 ns at the slow corner and +0.126 ns at the fast one in both modes
+       (+0.478 and +0.174 ns at the SRAM inputs), and its power figure, 54.16 mW against 55.99 mW
+   * - 45
+     - The grid text placed the VDD straps over the SRAMs by the two-port macro's VDD! band, 47 µm from the pin
+       edge. On the 256x64 macro VDD! reaches only 38.8 µm from the pin edge and VDDARRAY! runs from 45.5 to
+       118.8 µm, so a strap in the gap between them would connect to neither.
+     - minor
+     - The Metal5 straps over each SRAM are placed from that SRAM's own VDD! and VDDARRAY! shapes, found by
+       query, with at least two VDD straps wholly inside each band, and a check after the grid counts them.
+     - the grid check of the floorplan stage (2 and 3 straps over gen_ram[0], 2 and 4 over gen_ram[1]), and
+       sign-off's grid, IR (0.08%) and LVS checks on the derivative
+   * - 46
+     - The half pair of a line of odd length, written with the mask on its slot's 16 bits, would also write the
+       odd byte of its word, column L, with whatever the odd-byte select carries in that cycle.
+     - minor
+     - The half pair is written with the mask on its one column's 8 bits.
+     - make compare-sp (odd lengths, and the late_last case with tlast up to four pixels after LINE_LENGTH),
+       and make compare-sp-bad
+   * - 47
+     - Found in the layout: the SRAM clock window first started at 0.7 ns. After the spare grid of the channel
+       changed from 7 × 3 to 7 × 4, the clock tree stage found no level that put both SRAM clock pins 0.7 ns
+       ahead of their capture flops, the best being 0.681 ns at level 0 with two root stages, and stopped.
+     - minor
+     - The window's near end is 0.6 ns, and hold repair covers what the shorter lead leaves. The clock report
+       holds the routed layout to 0.5 to 1.2 ns.
+     - the clock tree stage's leads (0.682 and 0.686 ns), the routed leads in the clock report (0.717 and
+       0.719 ns), and sign-off's hold figures at both corners
+   * - 48
+     - Found by sign-off: the mutant check on the derivative catches 25 of 30 mutants, one under its bar of 26,
+       and the control draw passes with 18 of 20. The survivors are 2 (the row count saturating at 9, which
+       changes no row source), 7 (the core reset synchronizer's scan bypass inverted on the net that only
+       enables the SRAM wrapper's assertions, and only with scan_mode = 1), 14 (the core gate's enable held
+       high, so the filter clock never stops), 17 (bit 2 of the new pixel stuck at 0 at an input of the row
+       select, where window rows 1 to 8 take the new pixel only in row 0 of a frame, which forms no output) and
+       18 (the read enable high in the first border slot of each virtual row, where nothing writes and the
+       window repeats its own east column), and in the control draw 94 (the half-pair condition true in every free cycle of an
+       open pair, which writes the even byte early and the full pair after it) and 106 (column_op without its
+       reset, which it takes at the first edge in reset from the cleared slot kind anyway). The check's list
+       gives each as "survived". Its proof that a mutant changes no output ends with "No output failed in 7
+       frames" and "Reached limit on the number of timeframes (8)" on 2, 17 and 18, and with "Networks are not
+       equivalent" on 7 and 14 (frame 0) and on 94 and 106 (frame 3), from a start of zeros with every input
+       free.
+     - minor
+     - None in the design, and the RTL was not changed to remove a survivor. 2, 14, 17 and 18 are release
+       1.5's survivors 1, 14, 4 and 17 on the same lines of RTL, which moved no port there (make
+       mutant-survivors). The RTL's own assertions forbid 18 (a read in a border slot) and 94 (a half pair
+       meeting a full one): with 94 patched in, make compare-sp-patched stopped on that assertion in all 33
+       Verilator runs. The check's mutated design leaves assertions out. 7 was not simulated, because the
+       testbench never raises scan_mode. The check stays open in signoff/pending with its figures.
+     - sign-off's mutant check on the derivative (its list and proof logs), and signoff/pending

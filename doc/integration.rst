@@ -32,6 +32,10 @@ to its release 1.3 LEF byte for byte, so nothing changes for the chip's floorpla
 Release 1.5 lowers the block's power and changes nothing at the ports or registers. Its layouts are new, so the
 chip takes all masks, the new LEF for its antenna check and the new Liberty (section New layouts of release 1.5).
 
+Release 1.6 adds a single-port derivative, smiltene_eps_sp, with the same function, ports and registers in a
+smaller outline at 120 MHz. Its views are a third set, with the same cell name smiltene_eps, and a chip takes
+one set whole (section Single-port derivative). The two grades' views are unchanged.
+
 
 Clocks
 ======
@@ -539,6 +543,118 @@ The scan chains are stitched anew over 548 fewer flops, and section Scan gives t
 capture flops to mask are the same. The spare
 grid of section Spare cells is placed again in the new layouts, with every spare unused, and each grade's spare
 list gives its places and clock nets. HOLD and the framer's settings_copied are ordinary logic there, not spares.
+
+Single-port derivative
+======================
+
+Release 1.6 adds smiltene_eps_sp, a derivative for the chip's low-cost variant. It has two single-port SRAMs in
+place of the four two-port ones and a die 22.9% smaller (Smiltene-EPS Specification, section Single-port
+derivative). It runs at 120 MHz only. Its ports, registers, port budgets, clocks, resets, scan ports and latency
+are those of the 120 MHz grade, so everything in Smiltene-EPS Interface and in the other sections of these notes
+holds for it, apart from the outline, the pin places, the figures below and the scan masks. The cell in its
+views is still smiltene_eps, with another footprint and other timing. A chip must therefore take one of the
+three view sets (120 MHz, 140 MHz or the derivative) whole, and never mix the LEF of one with the Liberty, the
+netlist or the GDS of another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Single-port derivative
+     - 120 MHz grade
+   * - Die
+     - 1584.48 × 790.02 µm
+     - 1805.28 × 899.64 µm
+   * - West, pixel input (Metal3)
+     - y 379.58 to 388.18 µm, at the height of the channel between the SRAMs
+     - y 430.5 to 438.9 µm
+   * - East, pixel output (Metal3)
+     - y 375.38 to 383.98 µm
+     - y 430.5 to 438.9 µm
+   * - South, AXI4-Lite, clocks, resets and scan (Metal2)
+     - core_clk at x 819.36 µm, the AXI4-Lite pins at x 880.8 to 973.9 µm, the scan pins at x 1160.2 to
+       1535.5 µm, all east of the south SRAM
+     - core_clk at x 901.92 µm, the AXI4-Lite pins at x 975 to 1068 µm, the scan pins at x 1297 to 1758 µm
+   * - Supply pins (TopMetal1)
+     - 21 VDD and 21 VSS straps
+     - 25 VDD and 25 VSS straps
+
+The 142 pins keep the 120 MHz grade's edges, layers, shapes and order, and only their places move with the
+outline. The supply pins are the same vertical TopMetal1 straps as in the grades, 2.2 µm wide in pairs at a
+pitch of 75.6 µm over the whole block, and the chip connects them by TopVia2 anywhere along their length. The
+block draws nothing on TopMetal2, and the chip's TopMetal2 over it keeps the TM2.bR spacing, as for the grades.
+
+The committed views are in views/sp: the LEF (smiltene_eps_sp.lef), the Liberty models at the slow and fast
+corners (smiltene_eps_sp_slow.lib, smiltene_eps_sp_fast.lib), the SDC of both modes (smiltene_eps_sp_func.sdc,
+smiltene_eps_sp_shift.sdc) and the spare list (smiltene_eps_sp_spares.txt). ``make GRADE=sp views`` builds them
+in build/sp/views with the GDS, the netlist and the SPEF of both corners, and the derivative's sign-off run holds
+the committed files equal to the built ones. The view check passed on them: the LEF's outline, its 142 ports
+(west 11, east 11, south 120) and its 21 VDD and 21 VSS straps match the layout, and the models agree with the
+layout's own timing within 0.041 ns at every port.
+
+The SRAM clock pins lead their capture flops by 0.72 ns at the slow corner, because the single-port macro needs
+the lead for the hold of its inputs. The table gives the insertion delay from each clock pin to the registers
+and SRAMs, by the clock report on the sign-off run's parasitics with the 5% derates. The minimum of core_clk is
+an SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk, registers and SRAMs (min, mean, max)
+     - axi_clk, registers (min, mean, max)
+   * - slow (1.08 V, 125 °C)
+     - 0.848, 1.569, 1.597 ns
+     - 1.531, 1.544, 1.574 ns
+   * - fast (1.32 V, −40 °C)
+     - 0.369, 0.672, 0.686 ns
+     - 0.647, 0.654, 0.668 ns
+
+axi_clk may reach its pin at most 0.19 ns after core_clk and at most 0.17 ns before it, by the worst hold slacks
+of the transfers between the clocks at the fast corner, and the worst setup across the clocks is 4.8 ns.
+
+.. list-table:: Sign-off run of 2026-12-27 on the layout of commit cd8ffa3
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Power, workload run, typical corner
+     - 54.16 mW (SRAMs 7.41 mW, clock tree 7.07 mW)
+     - at most 55.99 mW
+   * - Setup, slow corner, func
+     - +1.408 ns
+     - at least +1.0 ns
+   * - Hold, slow and fast corners, func and shift
+     - +0.410 and +0.126 ns
+     - at least +0.05 ns
+   * - Static IR drop, worse rail, TopMetal1 pins as ideal sources
+     - 0.98 mV, 0.08% (VDD)
+     - the block's 1% of the 3%
+   * - DRC and LVS
+     - no violation, LVS clean
+     - clean
+   * - Latency in netlist simulation, smoothed and bypassed
+     - 8 cycles
+     - 8 cycles
+   * - Frames per second on the workload run
+     - 450.7
+     - at least 450
+   * - Placed cells
+     - 28,680
+     -
+
+The chip's power budget should take 54.16 mW for the derivative. The run ends in SIGNOFF FAIL on two checks,
+which do not touch the views: the mutant check, which catches 25 of 30 mutants against a bar of 26
+(Smiltene-EPS Design Review, row 48), and the record check, since runs/signoff.csv had no row for the derivative
+yet.
+
+All 3,668 flops are scan flops in eight chains of 459 (chains 0 to 3) and 458 flops (chains 4 to 7), so the
+shift of one pattern is 459 cycles, and chain 3 starts with the 78 axi_clk flops and their lockup latch. The
+flops that take A_DOUT are the capture flops and the holding register, u_line_buffer.captured[31:0] and
+holding[31:0] for gen_ram[0] and captured[63:32] and holding[63:32] for gen_ram[1], 128 in all. The test
+patterns must mask them until the SRAMs hold data. The scan capture check of the derivative's final netlist
+masked 112 of them in its 48 patterns and passed.
 
 Scan
 ====

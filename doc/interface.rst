@@ -369,6 +369,10 @@ when written. Responses are OKAY (0b00) and SLVERR (0b10).
 - Release 1.5 changes nothing that is seen at the ports or registers. The ports, registers, timing, latency of 8
   cycles and behavior in every case, broken input rules included, are those of release 1.4. Only the contents
   of the line-buffer SRAMs differ, and they are not visible at the ports.
+- Release 1.6 adds the single-port derivative, smiltene_eps_sp, with two single-port SRAMs in an outline of its
+  own (Smiltene-EPS Specification, section Single-port derivative). It changes nothing at the ports or
+  registers. Every statement of this document holds for it as it does for the 120 MHz grade, including the
+  timing, the latency and the outcome of every broken input rule.
 - rdata and rresp are defined while rvalid is 1, and bresp while bvalid is 1.
 
 A write changes its register at the handshake edge, so a read with a later handshake returns the new value.

@@ -8,7 +8,7 @@ per clock, and the display compositor, which takes the smoothed image at a fixed
 graphics on it. The chip has one smoother, so the block is built at its full size. It is a flat hard macro
 on IHP SG13G2, clocked at 120 MHz, with about 23,600 cells at its first synthesis and four two-port SRAMs.
 A 140 MHz grade of the same design, with the same outline and pins, is described in section Speed grade
-140 MHz.
+140 MHz, and a derivative with two single-port SRAMs in a smaller outline in section Single-port derivative.
 
 For each pixel the block measures how much the image varies along eight lines through it, picks the line
 with the least variance and averages along that line. Speckle along an edge is smoothed while the edge itself
@@ -1930,6 +1930,364 @@ spare, so the further steps that the plan held in reserve (the clock tree's buff
 branch's load on the core gate's net, cells that repair sized up beyond need) were not taken in this release.
 
 
+Single-port derivative
+======================
+
+The chip's low-cost variant needs a smaller block with the same function. Release 1.6 adds it as a third
+sign-off level, smiltene_eps_sp, at 120 MHz only and in an outline of its own. Two single-port
+RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 × 118.78 µm, 93,181 µm² each) replace the four two-port SRAMs, so the
+macros take 186,361 µm² where they took 353,926 µm². The ports, clocks, modes, port budgets, registers, function
+and latency (8 cycles) are those of release 1.5, cycle for cycle, and the rest of this specification holds for
+the derivative except where this section says otherwise. The two grades are unchanged and build from the same
+commit.
+
+Only the line buffer and its SRAM wrapper differ (eps_line_buffer_sp and eps_line_ram_sp). smiltene_eps
+instantiates them in place of eps_line_buffer where EPS_SINGLE_PORT is defined, and only the derivative's design
+file (designs/smiltene_eps_sp.json) defines it. The grades' design files do not, so their RTL elaborates as
+before, and the synthesized netlist of the 120 MHz grade came out byte for byte the same after the change. The
+top module and the cell name stay smiltene_eps, and the locked testbench runs on the derivative unchanged. The
+framer is unchanged too. The new line buffer takes its read enable and read address, its E1 write outputs
+(enables, slot mask, column and the two pixel copies) and its column operation, and keeps one flop of its own
+for a start of frame at E0.
+
+Slots and words
+---------------
+
+SRAM h (gen_ram[h], h = 0 north and 1 south) holds slots 4h to 4h + 3, and slot 4h + k takes bits 16k to
+16k + 15 of every word. Word w holds columns 2w and 2w + 1, the even column in bits 16k to 16k + 7 and the odd
+column in bits 16k + 8 to 16k + 15. Row k of a frame still goes to slot k mod 8, and the row select and its
+codes are those of release 1.5 (section Power recovery). For example, pixel (10, 7) lies in slot 2, so in word 3
+of gen_ram[0] at bits 47:40, beside pixel (10, 6) at bits 39:32. A slot's two bytes sit on adjacent pins, so
+the select between them at the capture flops stays local, although the 64 A_DOUT pins spread over 763 µm of the
+pin edge.
+
+Reads
+-----
+
+Before each edge the framer presents its read enable and the next possible column c, as it did for the
+two-port SRAMs (section Line buffers). While c is even and the read is enabled, both SRAMs read word c/2 at the
+edge, with A_MEN and A_REN high and A_WEN low. At the next edge the capture flops take the even column's byte of
+every slot and the 64-bit holding register takes the odd column's. While c is odd no SRAM reads, and at the next
+edge the capture flops take the holding register. A slot's column is thus in the capture flops at E1, as before.
+Two flops record what the edge before did (read_done after a read, odd_next after an odd column) and drive the
+selects, so each capture flop has two levels of select in front of it and each holding bit one.
+
+In a bubble the next column stays the same, so an even column reads its word again in every bubble cycle (no
+write touches that word meanwhile) and an odd one copies the holding register again. The framer's read enable
+is low in every border slot of a real or virtual row, and then no SRAM reads and neither the capture flops nor
+the holding register load. The window repeats its own east column in a border slot, so their values are not
+used there. After a line of odd length L the holding register holds column L, which no line wrote, and it never
+reaches the capture flops, because the next odd column comes only after a read of word 0. The framer also
+enables the read in gap cycles and in IDLE, so both SRAMs read word 0 in every gap cycle, as port B read column
+0 in release 1.5, and in IDLE until the core gate stops their clock.
+
+Writes
+------
+
+A cycle in which no SRAM reads is free, and only free cycles write. An even pixel at E1 is kept in two copies
+(even_pixel, one for each SRAM) with its word and slot (pair_word, pair_slot), and its pair is open (unpaired).
+When the odd pixel of the pair is at E1 the pair is complete. If that cycle is free, the pair is written at its
+end, straight from the framer's copy of the odd pixel. Otherwise the odd pixel goes into odd_pixel, odd_pending
+is set, and the pair is written in the next free cycle from that copy. The SRAM of the slot writes word w with
+A_MEN and A_WEN high and A_REN low. A_DIN carries the pair in the bits of all four slots, and A_BM enables the
+16 bits of the pair's slot. The other SRAM keeps A_MEN, A_REN and A_WEN low, because an idle edge with A_WEN high
+still costs 0.53 pJ.
+
+At full rate the framer already holds pixel 2w + 2 at E0 while pixel 2w + 1 is at E1, and names column 2w + 3 as
+the next, which is odd, so the cycle is free and pair w is written while column 2w + 3 is awaited. A pair waits
+only when pixel 2w + 2 has not yet come, since the next column is then 2w + 2, which reads in every cycle. The
+cycle after pixel 2w + 2 is taken names column 2w + 3, or a border slot at the end of a line, so it is free. The
+waiting pair is written in it, before pixel 2w + 2 reaches E1 and replaces even_pixel, and so at most one pair
+ever waits.
+
+A line of odd length ends with a half pair, its last column, whose odd partner never comes. Its even pixel
+reaches E1 with the first border slot at E0, and it is written in the next cycle, with the first border slot at
+E1 and A_BM on the even column's 8 bits alone, so the odd byte of that word keeps its value. The last full pair
+of a line is written at the latest at its second border edge and a half pair at its third, so the four border
+cycles always leave room. Virtual rows read like real rows and never write, because the framer's write enables
+are low in virtual slots.
+
+The two examples below give, for each edge, the slot that the input register takes, the column that the framer
+names before the edge (a dash where the read is disabled), what the SRAMs do at the edge, and the columns that
+the capture flops and the holding register hold after it. A line of 5 pixels at full rate, with the first pixel
+of the next line at edge 9, shows the half pair and the unwritten column 5 in the holding register:
+
+::
+
+    edge  input register   read  SRAMs at the edge                capture  holding
+     0    pixel 0          0     read word 0                      0        1
+     1    pixel 1          1     -                                0        1
+     2    pixel 2          2     read word 1                      1        1
+     3    pixel 3          3     write pair 0, from E1            2        3
+     4    pixel 4, last    4     read word 2                      3        3
+     5    border slot 5    -     write pair 1, from E1            4        5
+     6    border slot 6    -     -                                4        5
+     7    border slot 7    -     write column 4, even byte only   4        5
+     8    border slot 8    -     -                                4        5
+     9    next pixel 0     0     read word 0                      4        5
+
+In a line of 6 pixels in which pixel 2 comes two cycles late, pair 0 is complete at edge 3, but edges 3 and 4
+read word 1, so the pair waits in odd_pixel and goes out at edge 5, the one after pixel 2 is taken. The line's last
+pair goes out at its second border edge.
+
+::
+
+    edge  input register   read  SRAMs at the edge                capture  holding
+     0    pixel 0          0     read word 0                      0        1
+     1    pixel 1          1     -                                0        1
+     2    bubble           2     read word 1                      1        1
+     3    bubble           2     read word 1, pair 0 waits        2        3
+     4    pixel 2          2     read word 1                      2        3
+     5    pixel 3          3     write pair 0, from odd_pixel     2        3
+     6    pixel 4          4     read word 2                      3        3
+     7    pixel 5, last    5     write pair 1, from E1            4        5
+     8    border slot 6    -     -                                5        5
+     9    border slot 7    -     write pair 2, from E1            5        5
+    10    border slot 8    -     -                                5        5
+    11    border slot 9    -     -                                5        5
+
+Starts of frame, early lines and resets
+---------------------------------------
+
+A pixel with tuser = 1 starts a new frame in any state (section Framer). The line buffer keeps its own flop of
+that condition (start_in_e0), high while the start of frame is at E0, and in that cycle it writes nothing and
+drops the open pair, the waiting pair and the half pair. Those pixels belong to lines that no row of the new
+frame reads, since no row of a frame reads lines from before its row 0, and the old frame's outputs that needed
+them are not produced (Smiltene-EPS Interface, section Broken input rules). A core reset clears the same flops.
+
+A pixel with tuser = 0 in the four border cycles of a line is dropped and sets LINE_GAP, a rule that release 1.5
+already kept. The border cycles of every line therefore happen, no read falls in them, and the writes of one
+line never pile up behind those of the next.
+
+Assertions check the schedule in every simulation of the RTL. The wrapper eps_line_ram_sp asserts that no cycle
+both reads and writes, that no cycle reads while the framer's read enable is low (which covers every border
+cycle), and that A_MEN is high exactly when the SRAM reads or writes. The line buffer asserts that an odd pixel
+at E1 never finds a pair waiting, that a waiting pair is written before the next even pixel reaches E1, that a
+half pair never meets a full one, that the cycle of a half pair is free, and that an odd pixel at E1 finds its
+even partner unless a start of frame is at E0.
+
+New flops and fanout
+--------------------
+
+The line buffer gains 109 flops, all on the gated core clock: the holding register (64), even_pixel (2 × 8),
+odd_pixel (8), pair_word (8), pair_slot (8), and start_in_e0, unpaired, odd_pending, read_done and odd_next. The
+derivative's RTL synthesizes to 24,202 cells and 3,668 flops, against 23,494 cells and 3,559 flops for release
+1.5's. As in section Power recovery, the scan input of the next flop in a chain counts as a load against the
+Liberty's fanout of 8. The table gives the loads in the synthesized netlist and what the routed netlist of the
+final layout has on the same nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads at synthesis
+     - With the scan input
+     - Final layout
+   * - even_pixel, each bit of each copy
+     - four A_DIN pins (the even byte of one SRAM's four slots) and the flop's own hold select
+     - 6
+     - no fanout repair. Timing, slew and hold repair put 3 to 10 cells between the flop and the pins, and no
+       net of that tree has more than 4 loads
+   * - odd byte select (odd_pixel or the E1 copy), 8 gates
+     - eight A_DIN pins, the odd byte of four slots in both SRAMs, through one inverter
+     - 8, since a gate has no scan input
+     - 7 to 11 repair cells, no net over 4 loads
+   * - pair_slot, each bit
+     - the eight A_BM pins of its slot's even byte, the odd-byte mask gate, the SRAM select and its own hold
+       select, 11
+     - 12
+     - over the limit, so repair splits each net with 2 to 6 cells (up to 4 of them hold buffers), and no net
+       of that tree has more than 6 loads
+   * - odd-byte mask (pair_slot and a full pair), 8 gates
+     - the eight A_BM pins of its slot's odd byte
+     - 8
+     - 1 to 4 repair cells, one net still at 8 loads
+   * - address, read and write selects
+     - an address bit on one A_ADDR pin of each SRAM (2), the read select on A_REN of both SRAMs, both A_MEN
+       gates, read_done and the address selects (8), each SRAM's write enable on A_WEN and its A_MEN gate (2)
+     - the same, all gates
+     - 1 or 2 repair cells on each address bit and 6 on the read select, whose nets keep at most 7 loads, and
+       none on the enables
+   * - read_done, odd_next, odd_pending
+     - the selects of the capture flops, holding register and odd byte through synthesis's buffer trees, 8, 7
+       and 6 on the flops' own nets
+     - 9, 8 and 7
+     - read_done's net has 4 loads (it ends chain 2 and drives the scan output buffer), and no net of the
+       three trees has more than 8
+
+The other new flops (holding, odd_pixel, pair_word, start_in_e0, unpaired) have 1 to 3 loads and at most 4 with
+the scan input. Sign-off's electrical check holds every net of the final layout to the fanout of 8, and its
+worst net has exactly 8 loads (the inverter after odd_pending).
+
+SRAM timing
+-----------
+
+The single-port macro is faster to read and harder to hold than the two-port one. Its slow Liberty gives
+5.15 ns from A_CLK to A_DOUT at the smallest slew and load of its table, against 6.36 ns for the two-port macro.
+Counted as in section SRAM read, the read then leaves 8.333 − 5.15 − 0.26 (derate) − 0.25 (uncertainty) − 0.33
+(setup) = 2.34 ns for the select in front of the capture flops, the A_DOUT wire and clock skew, without any
+clock lead.
+
+Hold is the harder side. The macro needs 1.05 ns of hold on A_DIN and A_BM and 0.85 ns on A_ADDR at the slow
+corner with sharp slews, and 0.41 ns on A_DIN and A_BM at the fast corner, where a register's clock to Q and a
+short wire give about 0.4 ns at the slow corner. With the SRAM clocked together with its registers, each of the
+128 A_DIN and A_BM pins of a macro would need about 0.7 ns of delay cells. We therefore clock the SRAMs ahead of
+their registers, so the lead pays most of the hold and hold repair adds the rest. The cost falls on the inputs'
+setup, which loses the lead, but A_MEN and A_WEN need only 0.32 to 0.97 ns of setup over the slow table, and the
+address, data and mask less.
+
+The SRAM clock branch of section SRAM clock branch serves two clock pins (A_CLK of each macro) instead of eight,
+and its window is 0.6 to 1.2 ns ahead of the earliest capture flop at the slow corner on the placement's
+estimate. The clock report holds the routed layout to 0.5 to 1.2 ns, so the routed tree may come out 0.1 ns off
+the estimate, and 1.2 ns is the report's far end in all three levels. The tree stage put the branch on level 0
+of the core gate's tree with two root stages, which gave 0.682 ns (gen_ram[0], clock pins at 0.906 ns, capture
+flops at 1.587 to 1.615 ns) and 0.686 ns (gen_ram[1]). The window first started at 0.7 ns, and after the spare
+grid of the channel changed the best level gave 0.681 ns, so the stage stopped (Smiltene-EPS Design Review, row
+47).
+
+On the routed layout the SRAM clock pins lead their capture flops by 0.717 and 0.719 ns at the slow corner and
+by 0.303 and 0.304 ns at the fast corner (clock report on sign-off's parasitics). The flow's hold repair put 66
+buffers in front of the SRAM inputs, 54 on A_DIN and 12 on A_BM, of the block's 263 hold buffers. The table gives
+the worst slack of each kind of SRAM path over both SRAMs, in the sign-off run of 2026-12-27 on the layout of
+commit cd8ffa3. The block's worst setup is +1.408 ns at the slow corner (a window square into a direction
+unit's sum) and its worst hold +0.410 and +0.126 ns at the slow and fast corners (s_axi_wdata[0] into HOLD), in
+both modes. By the stage report on the slow corner's parasitics the SRAM read into the capture flops uses 73% of
+the period, and the stages from the window register to the output register use 78% to 83%.
+
+.. list-table:: SRAM paths of the final layout, worst slack (ns)
+   :header-rows: 1
+
+   * - Path
+     - Slow corner
+     - Fast corner
+   * - Read, A_CLK to the capture flops and holding register (setup)
+     - 2.264
+     - 5.983
+   * - Read (hold)
+     - 4.363
+     - 1.543
+   * - Inputs, setup (worst at A_MEN)
+     - 3.716
+     - 6.420
+   * - Inputs, hold (worst at A_DIN)
+     - 0.478
+     - 0.174
+
+Floorplan
+---------
+
+The derivative keeps the owner's rules for the outline: a rectangle about twice as wide as tall at 53% starting
+utilization, fixed at the derivative's own RTL freeze. By the method of section Outline, its first synthesis
+has 449,904.1 µm² of standard cells (with scan flops and a tie cell for each tied pin) and 186,361.1 µm² of
+SRAMs, 636,265.2 µm² in all, which needs 1,200,500 µm² of core at 53%. With the die twice as wide as tall and
+margins of 10.08 µm and 11.34 µm, the core height h solves (2(h + 22.68) − 20.16)·h = 1,200,500, so h = 768.5 µm,
+which rounds to 203 rows of 3.78 µm (767.34 µm). The width is then 1,200,500 / 767.34 = 1,564.5 µm, or 3,259
+sites of 0.48 µm (1,564.32 µm). The core runs from (10.08, 11.34) to (1574.40, 778.68) µm at a starting
+utilization of 53.01%, and the die is 1584.48 × 790.02 µm (width 2.006 × height, 1,251,771 µm²), 22.9% less
+than the grades' 1805.28 × 899.64 µm (1,624,102 µm²).
+
+The outline is pinned in flow/config_sp.mk and held by goals on the die and core sizes in the derivative's
+sign-off configuration. The floorplan check reads 52.89% on the placed netlist (634,855 µm² of cells and SRAMs),
+0.11 points from the freeze figure.
+
+The SRAMs lie at the west end, as the grades' pairs do, both starting at the west core edge (x 10.08 µm).
+gen_ram[0] is placed R0 against the north core edge (lower left at y 659.90 µm) and gen_ram[1] MX against the
+south edge (y 11.34 µm), so that all 346 signal pins of each face a channel 529.78 µm tall (y 130.12 to 659.90). The 20 µm halos on the
+pin edges leave 489.8 µm of rows, where the capture flops, the holding register and the write registers line
+the pins and the window sits at the channel's east mouth. East of the SRAMs and their 5 µm side halo
+(x 799.56 µm) the directional units, the compare tree, the select and the output stage follow the data flow as in
+the grades.
+
+The pins come from the 120 MHz grade's pin table, with the same edges, layers, shapes and order, mapped by the
+floorplan script. The pixel input keeps its spacing and is centred on the channel (west edge, y 379.58 to
+388.18 µm), and the pixel output on the die's middle (east edge, y 375.38 to 383.98 µm), both moved by whole
+tracks. The 120 south pins keep their order east of the south SRAM. Buses keep their pitch, and the gaps between
+groups shrink by a factor of 0.820 to fit between the SRAM's halo and the east end: core_clk at x 819.36 µm,
+then axi_clk, the resets, scan_mode and scan_en up to x 868.32 µm, the AXI4-Lite pins at x 880.8 to 973.9 µm and
+the scan pins at x 1160.2 to 1535.5 µm.
+
+The grid keeps the grades' layers and pitch: Metal1 followpins, and vertical TopMetal1 straps in VDD and VSS
+pairs, 2.2 µm wide at a pitch of 75.6 µm (21 of each), which are the supply pins. Over each SRAM, horizontal
+Metal5 straps cross its Metal4 supply pins and join TopMetal1. On this macro VDD! reaches only 38.8 µm from the
+pin edge and VDDARRAY! covers the far 73.3 µm, with a gap between them, so the grid script reads each SRAM's own
+VDD! and VDDARRAY! shapes by query and picks the one strap offset that puts at least two VDD straps wholly inside
+every band. It found 6.4 µm, with every such strap 5.4 µm or more inside its band, and the check after the grid
+counts 2 and 3 VDD straps over gen_ram[0]'s VDD! and VDDARRAY! bands and 2 and 4 over gen_ram[1]'s. The static
+IR drop is 0.98 mV (0.08%) on the worse rail, within the block's 1% share.
+
+Spares and scan
+---------------
+
+The spare clusters of section Spare cells sit on a grid of 7 × 4 in the channel and 7 × 6 east of the SRAMs, 70
+clusters and 1,260 cells, about one cluster per 17,000 µm² of core, near the grades' 18,400 µm². The channel is
+490 µm tall between the halos, and with three rows there, as in the grades, 312 logic cells lay up to 147.8 µm
+from the nearest spare of some kind. With four rows every logic cell has every kind within 128.9 µm, against the
+aim of 130 µm. Each spare flop sits on a leaf of the clock tree (68 of the gated core_clk, one of core_clk and
+one of axi_clk), and the spare list names them.
+
+All 3,668 flops are scan flops, in eight chains of 459 (chains 0 to 3) and 458 flops (chains 4 to 7), so the
+shift of one pattern is 459 cycles. Chain 3 starts with the 78 axi_clk flops and holds one lockup latch after
+them. The 70 spare flops are on no chain.
+
+Power
+-----
+
+The plan's figures come from the kit's typical Liberty and are estimates. A read of the single-port macro costs
+49.63 pJ and a write 63.44 pJ, so a pair of columns costs 2 × 49.63 + 63.44 = 162.7 pJ, or 81.35 pJ a pixel,
+where release 1.5's four macros cost 4 × 19.57 + 23.47 = 101.7 pJ a pixel. Release 1.5's SRAMs measured
+10.16 mW on the workload run, so at the same ratio the two macros should draw about 8.1 mW. The 109 new flops add
+about 0.6 mW at 5.9 µW each, and the block should draw about 54.4 to 54.9 mW against release 1.5's 55.99 mW,
+before the hold buffers on the SRAM inputs. The goal in the derivative's sign-off configuration is at most
+55.99 mW.
+
+Measured, the sign-off run of 2026-12-27 on the layout of commit cd8ffa3 gives 54.16 mW on the workload run,
+1.83 mW under the goal. The table sums sign-off's power per instance by unit with scripts/power_breakdown.py,
+beside release 1.5's 120 MHz figures (run record Power recovery). That script files the single-port macros
+under line buffer logic by their names, so the SRAM row here is sign-off's macro group, which equals the two
+macros' sum, and the line buffer row is the rest.
+
+.. list-table:: Measured power on the workload run (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5, 120 MHz
+     - Single-port derivative
+     - Difference
+   * - SRAMs
+     - 10.162
+     - 7.412
+     - −2.750
+   * - Line buffer logic
+     - 1.220
+     - 2.668
+     - +1.448
+   * - AXI registers and framer
+     - 1.550
+     - 1.300
+     - −0.250
+   * - Clock tree
+     - 7.020
+     - 7.067
+     - +0.047
+   * - Window, delay line, direction units, compare and select, output stage, spare cells and the rest
+     - 36.038
+     - 35.717
+     - −0.321
+   * - Total
+     - 55.993
+     - 54.164
+     - −1.829
+
+The SRAMs save 27%, more than the 20% of the estimate, and as in release 1.5 we have not traced which of the
+macro's power tables gives the difference. The line buffer logic gains 1.45 mW, more than the 0.6 mW planned for
+the new flops, since it now also holds the selects in front of the capture flops, the write data and mask
+selects and the 66 hold buffers on the SRAM inputs. The framer draws 0.25 mW less, which we have not traced
+either. The power figure counts no glitches.
+
+The other figures of the sign-off run and its verdict are given in Smiltene-EPS Integration Notes, section
+Single-port derivative.
+
+
 RTL freeze
 ==========
 
@@ -1941,5 +2299,7 @@ a report, a review or a failing test. The first, at commit 341b642, adds asserti
 line-buffer reads and the framer's reset values, for three mutants that the sign-off report left (run record
 Closure); synthesis ignores them, and the netlist is the same. Later releases changed the RTL for CONTROL and
 BYPASS (release 1.2), the bypass pixel's kept buffers (release 1.3), HOLD (release 1.4) and power (release 1.5,
-section Power recovery), each from a reviewed plan. The stage estimates with wires, the power and the IR drop in this document are estimates until the
+section Power recovery), each from a reviewed plan. Release 1.6 adds the single-port line buffer beside the
+two-port one, selected by the derivative's design file alone, and the derivative's outline is frozen at its own
+RTL freeze (section Single-port derivative). The stage estimates with wires, the power and the IR drop in this document are estimates until the
 sign-off run gives them.
