@@ -392,12 +392,13 @@ ci-compare-sp-bad: compare-sp-bad
 ci-%-sp:
 	$(MAKE) --no-print-directory ci-$* GRADE=sp
 
-# $(call ci_steps,STEPS,SUMMARY): each step's log in build/ci, a line for each step in SUMMARY
+# $(call ci_steps,STEPS,SUMMARY): each step's log in build/ci, a line for each step in SUMMARY. Each step runs
+# under -j1, because the layout flow's own make is not safe in parallel.
 define ci_steps
 	passed=0; failed=0; : > $(2); \
 	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) -j1 --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(2); \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(2); \
@@ -426,7 +427,7 @@ ci:
 	$(MAKE) --no-print-directory ci-group-common; \
 	$(MAKE) --no-print-directory $(SYNTH_LIKE) $(ECO_START_SOURCE)/.commit > build/ci/prepare.log 2>&1 \
 	  || { echo "FAIL prepare"; tail -n 25 build/ci/prepare.log; }; \
-	$(MAKE) --no-print-directory -j3 -k ci-group-120 ci-group-140 ci-group-sp; \
+	$(MAKE) --no-print-directory -j3 ci-group-120 ci-group-140 ci-group-sp; \
 	passed=$$(cat build/ci/summary_*.txt | grep -c '^PASS'); failed=$$(cat build/ci/summary_*.txt | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps ($$(( $$(date +%s) - start )) s)"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
