@@ -18,6 +18,51 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make GRADE=sp signoff-sp, the derivative's first full sign-off with the own checks (Single-port derivative)
+     - ab361ea
+     - sign-off FAIL on mutants (25 of 30) and record (no row yet), 29 checks passed; the clock report failed on its two-pins-per-SRAM count, fixed at 8f536a5, every other own check passed
+     - +1.408
+     - 0
+     - +0.126 (fast), +0.410 (slow)
+     - not read
+     - 0
+     - 468,317 (54.5%)
+   * - make GRADE=sp flow-final, the derivative with a 7 x 4 spare grid and the SRAM clock window at 0.6 to 1.2 ns (Single-port derivative)
+     - e23a0d7
+     - final; SRAM leads 0.682 and 0.686 ns at the tree stage, ECO setup +1.328 / hold +0.129 ns
+     - +1.328
+     - 0
+     - +0.129
+     - 0
+     - 0 router
+     - not read
+   * - make GRADE=sp flow-final with the 7 x 4 spare grid and the window at 0.7 to 1.2 ns (Single-port derivative)
+     - work tree before e23a0d7
+     - stopped in the clock tree stage, FLW-0066, best lead 0.681 ns with 2 root stages
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make GRADE=sp flow-final and views with a 7 x 3 spare grid in the channel (Single-port derivative)
+     - work tree before e23a0d7
+     - final; spare check failed, all kinds within 147.8 um and 312 cells beyond the 130 um aim, and the check's grades' grid
+     - +1.442
+     - 0
+     - +0.128
+     - 0
+     - 0 router
+     - not read
+   * - make GRADE=sp flow-place, the derivative's first placement (Single-port derivative)
+     - work tree before e23a0d7
+     - placed; floorplan and scan checks passed, 52.89% starting utilization, SRAM input hold -0.453 ns (slow) before the tree
+     - +1.150
+     - 0
+     - -0.191 (fast), -0.453 (slow), ideal clocks
+     - not read
+     - not run
+     - 455,030 (53.43%)
    * - make LAYOUT=hold hold-final and layout-digests-check, release 1.4's layouts, each grade in turn, on a fresh clone (Power recovery)
      - b7ed2ab
      - both grades' final DEF and GDS equal to flow/release_1_4.sha256; 4 min 29 s and 4 min 13 s

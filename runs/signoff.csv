@@ -59,3 +59,18 @@ smiltene_eps_140-rtl,setup_slack_ns,0.334458
 smiltene_eps_140-rtl,synth_cells,23677
 smiltene_eps_140-rtl,timed_endpoints,15514
 smiltene_eps_140-rtl,wire_length_um,1.23438e+06
+smiltene_eps_sp,bench_frames_per_second,450.7
+smiltene_eps_sp,bench_latency_cycles,8
+smiltene_eps_sp,cell_area_um2,468317
+smiltene_eps_sp,core_area_um2,1.20037e+06
+smiltene_eps_sp,die_area_um2,1.25177e+06
+smiltene_eps_sp,excepted_endpoints,984
+smiltene_eps_sp,exceptions,6
+smiltene_eps_sp,hold_slack_ns,0.125973
+smiltene_eps_sp,max_delays_ns,24
+smiltene_eps_sp,period_ns,8.333
+smiltene_eps_sp,power_mw,54.1639
+smiltene_eps_sp,setup_slack_ns,1.40758
+smiltene_eps_sp,synth_cells,24200
+smiltene_eps_sp,timed_endpoints,16292
+smiltene_eps_sp,wire_length_um,1.1965e+06
