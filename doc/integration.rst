@@ -613,7 +613,7 @@ an SRAM clock pin.
 axi_clk may reach its pin at most 0.19 ns after core_clk and at most 0.17 ns before it, by the worst hold slacks
 of the transfers between the clocks at the fast corner, and the worst setup across the clocks is 4.8 ns.
 
-.. list-table:: Sign-off run of 2026-12-27 on the layout of commit cd8ffa3
+.. list-table:: Sign-off of release 1.6 (run record Single-port derivative)
    :header-rows: 1
 
    * - Figure

@@ -2148,8 +2148,8 @@ grid of the channel changed the best level gave 0.681 ns, so the stage stopped (
 On the routed layout the SRAM clock pins lead their capture flops by 0.717 and 0.719 ns at the slow corner and
 by 0.303 and 0.304 ns at the fast corner (clock report on sign-off's parasitics). The flow's hold repair put 66
 buffers in front of the SRAM inputs, 54 on A_DIN and 12 on A_BM, of the block's 263 hold buffers. The table gives
-the worst slack of each kind of SRAM path over both SRAMs, in the sign-off run of 2026-12-27 on the layout of
-commit cd8ffa3. The block's worst setup is +1.408 ns at the slow corner (a window square into a direction
+the worst slack of each kind of SRAM path over both SRAMs, in the sign-off run of release 1.6 (run record
+Single-port derivative). The block's worst setup is +1.408 ns at the slow corner (a window square into a direction
 unit's sum) and its worst hold +0.410 and +0.126 ns at the slow and fast corners (s_axi_wdata[0] into HOLD), in
 both modes. By the stage report on the slow corner's parasitics the SRAM read into the capture flops uses 73% of
 the period, and the stages from the window register to the output register use 78% to 83%.
@@ -2240,11 +2240,10 @@ about 0.6 mW at 5.9 µW each, and the block should draw about 54.4 to 54.9 mW ag
 before the hold buffers on the SRAM inputs. The goal in the derivative's sign-off configuration is at most
 55.99 mW.
 
-Measured, the sign-off run of 2026-12-27 on the layout of commit cd8ffa3 gives 54.16 mW on the workload run,
+Measured, the sign-off run of release 1.6 (run record Single-port derivative) gives 54.16 mW on the workload run,
 1.83 mW under the goal. The table sums sign-off's power per instance by unit with scripts/power_breakdown.py,
-beside release 1.5's 120 MHz figures (run record Power recovery). That script files the single-port macros
-under line buffer logic by their names, so the SRAM row here is sign-off's macro group, which equals the two
-macros' sum, and the line buffer row is the rest.
+beside release 1.5's 120 MHz figures (run record Power recovery, make GRADE=sp power-breakdown-grade). The SRAM
+row equals sign-off's macro group.
 
 .. list-table:: Measured power on the workload run (mW)
    :header-rows: 1
