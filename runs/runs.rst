@@ -18,6 +18,51 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - signoff run --record of both grades, one after the other, beside the release run (Release 1.6)
+     - 027802a
+     - SIGNOFF OPEN on the mutant check alone in both grades; runs/signoff.csv unchanged, figure for figure
+     - +1.156 / +0.334
+     - 0
+     - +0.110 / +0.137
+     - not read
+     - 0
+     - 459,736 / 464,270
+   * - signoff run --only drc with the density rules and the kit's extra rules, the derivative's final GDS (Release 1.6)
+     - c4f9523
+     - completed in 3,112 s; extra rules 0 errors; only AFil.g and TM2.c (global minimums) failed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 global density rules
+     - not read
+   * - make -j3 release on a clean checkout beside the locked files, three levels side by side (Release 1.6)
+     - 027802a
+     - sign-off FAIL on the mutant check alone in each level (25 of 30, pending with a 'tool:' reason), 30 checks passed each with record, every own check passed, final DEF and GDS of all three equal to flow/release_1_6.sha256; 27 min 38 s
+     - +1.156 / +0.334 / +1.408
+     - 0
+     - +0.110 / +0.137 / +0.126
+     - not read
+     - 0
+     - 459,736 / 464,270 / 468,317
+   * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side, beside the derivative's record sign-off and density decks (Release 1.6)
+     - 71da987
+     - 28 of 28 steps passed in 14 min 53 s; final 129 s, final-140 161 s, compare-sp 141 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - CI (.ci/run) on a clean clone, first run with the level groups side by side (Release 1.6)
+     - c4f9523
+     - stopped by hand: every placement step failed at once, the layout flow's make under the groups' -j3 finding no rule for 2_1_floorplan.sdc; fixed at 71da987 by -j1 for each step
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - make GRADE=sp signoff-sp, the derivative's first full sign-off with the own checks (Single-port derivative)
      - ab361ea
      - sign-off FAIL on mutants (25 of 30) and record (no row yet), 29 checks passed; the clock report failed on its two-pins-per-SRAM count, fixed at 8f536a5, every other own check passed

@@ -6,101 +6,119 @@ over AXI4-Stream, and gives each pixel back smoothed along the direction of leas
 directions over a 9x9 window, with a programmable edge gain. Its CONTROL register's BYPASS bit passes
 whole frames through unchanged instead, with the same latency, which is fixed at 8 cycles, and its HOLD
 register makes a preset of several settings apply from one frame. The block is a flat hard macro on IHP
-SG13G2 with four RM_IHPSG13_2P_512x16_c2_bm_bist SRAMs holding eight lines, in two speed grades from the
-same RTL: smiltene_eps at 120 MHz (28,122 placed standard cells) and smiltene_eps_140 at 140 MHz (28,583
-placed). Each line stays in one byte of one SRAM, so a pixel writes one byte instead of all four SRAMs, and
-the delay line carries sums of opposite window pixels instead of the pixels: the block draws 22% less than
-release 1.4. Both grades have release 1.4's outline, pins and supply pins, and 85 clusters of spare cells
-in their base layers.
+SG13G2 in three sign-off levels from one RTL. Two speed grades hold eight lines in four
+RM_IHPSG13_2P_512x16_c2_bm_bist SRAMs: smiltene_eps at 120 MHz (28,122 placed standard cells) and
+smiltene_eps_140 at 140 MHz (28,583 placed), with one outline, pins and supply pins. Each line stays in one byte
+of one SRAM, so a pixel writes one byte instead of all four SRAMs, and the delay line carries sums of opposite
+window pixels instead of the pixels. The single-port derivative smiltene_eps_sp holds the same lines in two
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, reading a pair of columns at a time and writing in the cycles between,
+in an outline 22.9% smaller (28,680 placed cells, 120 MHz). Every level has spare cells in its base layers.
 
-![Release 1.5's layout of the 120 MHz grade, with the line buffer's write and row select registers and their nets marked](runs/layout_power.png)
+![The single-port derivative's layout, with the line buffer's capture, holding and write registers and their nets marked](runs/layout_sp.png)
 
-The picture shows the whole 120 MHz layout: the four SRAMs at the west end with their pins facing the channel
-between them, the window and direction units east of them, and the output stage and AXI logic at the east and
-south edges. The framer's write data copies, slot masks, SRAM enables and row sources are marked in the
-channel. The 140 MHz grade's picture is runs/layout_power_140.png.
+The picture shows the whole layout of the single-port derivative: its two SRAMs at the west end, the north one
+and the mirrored south one with their pins facing the channel between them, the window and direction units in
+the channel and east of it, and the output stage and AXI logic at the east and south edges. The line buffer's
+capture flops, holding register and write registers are marked along the SRAMs' pin edges. The 120 MHz grade's
+picture is runs/layout_power.png and the 140 MHz grade's runs/layout_power_140.png.
 
 ## Status
 
-This is release 1.5, built from commit bc26972 by the flow from the RTL (`make release`, LAYOUT=rtl by
-default). Its RTL keeps the eight lines in fixed byte slots of the SRAMs and carries the 28 mirror-pair sums
-through the delay line (Smiltene-EPS Specification, section Power recovery; run record Power recovery).
-The function at the ports is release 1.4's cycle for cycle: `make compare` runs release 1.4's RTL, taken
-from its commit, and the new RTL side by side under 26 runs of the testbench in two simulators and finds no
-difference. Both grades' layouts are new, so the chip takes all masks, the new LEF for its antenna check and
-the new Liberty (Smiltene-EPS Integration Notes, section New layouts of release 1.5).
+This is release 1.6, declared at commit 027802a. It adds the single-port derivative smiltene_eps_sp as a
+third sign-off level (Smiltene-EPS Specification, section Single-port derivative; run record Single-port
+derivative) and keeps release 1.5's two grades as they were: the current commit rebuilds their final DEF and GDS
+to flow/release_1_5.sha256 (`make layout-digests-check RELEASE_DIGESTS=flow/release_1_5.sha256`, for each
+grade). The derivative is release 1.5's RTL with the single-port line buffer, selected by the define in its
+design file designs/smiltene_eps_sp.json, so the top module and the cell name stay smiltene_eps. Its function
+at the ports is release 1.5's cycle for cycle: `make compare-sp` runs release 1.5's RTL, taken from its commit,
+and the derivative's side by side under 27 runs of the testbench and six directed runs, in two simulators, and
+finds no difference. Its views carry the cell name smiltene_eps with another footprint, so a chip takes one of
+the three view sets whole (Smiltene-EPS Integration Notes, section Single-port derivative).
 
-Release 1.5 is not signed off: `make -j2 release` on a clean checkout of bc26972 beside the locked files gave
-SIGNOFF FAIL in both grades on one check, the mutant check, with every other check passing (run record
-Release 1.5). That check catches 25 of its 30 mutants, one under its bar. The five survivors change no output
-port in any run, so no testbench at the ports can catch them, and at a release only the locked testbench
-counts. signoff/pending lists the check with a 'tool:' reason, and `make mutant-survivors` stands in for it:
-it shows that no survivor moves a port, and catches two of them with white-box checks of the specification
-and two with the RTL's own assertions. The figures below come from the record run at 7562f71, which built
-the same layouts as the release run, bit for bit (flow/release_1_5.sha256). CI (`bash .ci/run`, which calls
-`make ci`) passed 20 of 20 steps on a clean clone of f319795 with an empty HOME, in 22 min 20 s (7643b04: the
-same, in 21 min 53 s).
+Release 1.6 is not signed off: `make -j3 release` on a clean checkout of 027802a beside the locked files, the
+three levels side by side in 27 min 38 s, gave SIGNOFF FAIL in every level on one check, with every other check
+and every own check passing, and all three final DEFs and GDS files equal to flow/release_1_6.sha256 (run record
+Release 1.6). The one failing check in every level is the mutant check, which catches 25 of its 30 mutants, one
+under its bar; signoff/pending lists it with a 'tool:' reason that quotes the check's verdicts and its proofs,
+which stop undecided at 8 time frames or find a difference only from a start of zeros with every input free. At a
+release only the locked testbench counts. The figures below come from the record runs (the grades' at 027802a,
+which gave release 1.5's figures again, and the derivative's at fa12136), which built the same layouts as the
+release run (flow/release_1_6.sha256). CI (`bash .ci/run`, which calls `make ci`, the three levels' steps side by
+side) passed 28 of 28 steps on a clean clone of 71da987 with an empty HOME, in 14 min 53 s, beside the
+derivative's record sign-off and its density decks.
 
-| Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Source |
-|---|---|---|---|---|---|
-| Power, workload run, at most 85% of release 1.4's | 61.06 mW (release 1.4: 71.84 mW) | 55.99 mW (-22.1%) | 71.15 mW (release 1.4: 83.71 mW) | 65.52 mW (-21.7%) | sign-off |
-| Power of the flow from the RTL on release 1.4's RTL (the base) | | 72.21 mW | | 84.61 mW | sign-off, make power-breakdown |
-| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | at least +1.0 ns at 8.333 ns | +1.156 ns | at least +0.3 ns at 7.142 ns | +0.334 ns | sign-off |
-| Hold at the fast corner, 50 ps uncertainty | at least +0.05 ns | +0.110 ns, func and shift | at least +0.05 ns | +0.137 ns, func and shift | sign-off |
-| Setup and hold with the metal fill (own estimate) | above 0 | +0.892 / +0.114 ns | above 0 | +0.287 / +0.138 ns | make fill-report |
-| Scan shift mode at 25 MHz | slack >= 0 | +17.259 ns setup | slack >= 0 | +17.366 ns setup | sign-off |
-| Function at the ports against release 1.4's RTL | every port, every cycle | equal in 26 runs, two simulators | the same | the same | make compare |
-| Latency, every pixel the same, smoothed or bypassed | 8 cycles | 8 cycles, constant | 8 cycles | 8 cycles, constant | netlist simulation of each routed netlist at its period |
-| Stage use from the window to the output register | no stage over 40% unused | 79 to 86% used | no stage over 40% unused | 85 to 93% used (the SRAM capture 95%) | scripts/stage_report.tcl |
-| Fanout of window, delay-line and direction flops | at most 16 | 8 | at most 16 | 8 | scripts/check_fanout.tcl |
-| SRAM clock lead over the capture flops, slow corner | 0 to 1.2 ns | 0.252 to 0.340 ns | 0.4 to 1.2 ns | 0.581 to 0.646 ns | scripts/clock_report.tcl |
-| axi_clk against core_clk mean insertion, slow / fast | within 0.05 ns | -0.041 / +0.005 ns | within 0.05 ns | +0.001 / +0.016 ns | scripts/clock_report.tcl |
-| Clock insertion, skew and port skew (sign-off figures) | port skew at most 0.5 ns | 1.332, 0.094 and 0.043 ns | the same | 1.490, 0.096 and 0.039 ns | sign-off |
-| Clock pin slew, every corner | at most 150 ps | 95.3 ps (slow) | the same | 92.6 ps (slow) | make spare-clock-slew |
-| Outline frozen at RTL freeze, utilization reported | 1805.28 x 899.64 um, 53.0% at freeze | the same, starting at 50.59% | the same | the same, 50.59% | scripts/check_floorplan.tcl, sign-off goals |
-| Abstract against release 1.4's of the grade | outline, pins, layers, obstructions and supply pins equal | equal; 893 antenna statements on 113 pins listed | the same | equal; 954 on 112 pins listed | make views-compare |
-| Static IR drop per rail | 3% | 0.08% (block share) | 3% | 0.09% (block share) | sign-off |
-| DRC, LVS, router | clean | 0 markers, LVS clean, 0 router violations | clean | the same | sign-off |
-| Scan shift and capture, reset | all chains | 8 chains of 444 to 445 flops, 48 capture patterns, reset check passed | all chains | the same | netlist simulations (tests/netlist) |
-| Spare cells | 85 clusters, flops on leaves, within 130 um | 85 of 85 flops on leaves, all kinds within 134.6 um | the same | within 134.1 um | make spare-check |
-| Coverage | 90% lines and branches | passed | the same | passed | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control passed; open, see above | the same | the same | sign-off, make mutant-survivors |
-| Cells | about 31,000 | 28,122 placed, 23,490 synthesized | | 28,583 placed, 23,677 synthesized | sign-off, synthesis |
-| Throughput | 450 frames/s at 512x512 | 450.7 frames/s | 525 frames/s | 525.9 frames/s | testbench workload run |
-| Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC, spare list | views/rtl, checked against the layout | the same | the same | scripts/check_views.tcl, sign-off rebuilt |
-| Final DEF and GDS digests | committed | flow/release_1_5.sha256 | the same | the same | make layout-digests-check |
+| Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Specification, smiltene_eps_sp | Measured, smiltene_eps_sp | Source |
+|---|---|---|---|---|---|---|---|
+| Power, workload run | 61.06 mW, 85% of release 1.4's 71.84 mW | 55.99 mW (-22.1%) | 71.15 mW, 85% of release 1.4's 83.71 mW | 65.52 mW (-21.7%) | 55.99 mW, release 1.5's 120 MHz figure | 54.16 mW (-3.3%) | sign-off |
+| Die area | 1805.28 x 899.64 um frozen at RTL freeze | 1.6241 mm2 | the same | the same | 53.0% starting utilization, aspect 1.9 to 2.1, at least 20% below 1.624 mm2 | 1584.48 x 790.02 um, 1.2518 mm2 (-22.9%), 53.01% at freeze | scripts/check_floorplan.tcl, sign-off goals |
+| Core clock, setup at 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | at least +1.0 ns at 8.333 ns | +1.156 ns | at least +0.3 ns at 7.142 ns | +0.334 ns | at least +1.0 ns at 8.333 ns | +1.408 ns | sign-off |
+| Hold, 50 ps uncertainty | at least +0.05 ns at the fast corner | +0.110 ns, func and shift | the same | +0.137 ns, func and shift | at least +0.05 ns at both corners | +0.126 ns fast, +0.410 ns slow, func and shift | sign-off |
+| Setup and hold with the metal fill (own estimate) | above 0 | +0.892 / +0.114 ns | above 0 | +0.287 / +0.138 ns | above 0 | +1.240 / +0.132 ns | make fill-report |
+| Scan shift mode at 25 MHz | slack >= 0 | +17.259 ns setup | slack >= 0 | +17.366 ns setup | slack >= 0 | +17.420 ns setup | sign-off |
+| Function at the ports against the earlier RTL | every port, every cycle | equal to release 1.4's in 26 runs, two simulators | the same | the same | every port, every cycle, against release 1.5's | equal in 33 runs in each of two simulators | make compare, make compare-sp |
+| Latency, every pixel the same, smoothed or bypassed | 8 cycles | 8 cycles, constant | 8 cycles | 8 cycles, constant | 8 cycles | 8 cycles, constant | netlist simulation of each routed netlist at its period |
+| Stage use from the window to the output register | no stage over 40% unused | 79 to 86% used | no stage over 40% unused | 85 to 93% used (the SRAM capture 95%) | no stage over 40% unused | 78 to 83% used (the SRAM capture 73%) | scripts/stage_report.tcl |
+| Fanout of window, delay-line and direction flops | at most 16 | 8 | at most 16 | 8 | at most 16 | 10 | scripts/check_fanout.tcl |
+| SRAM clock lead over the capture flops, slow corner | 0 to 1.2 ns | 0.252 to 0.340 ns | 0.4 to 1.2 ns | 0.581 to 0.646 ns | 0.5 to 1.2 ns | 0.717 to 0.719 ns | scripts/clock_report.tcl |
+| axi_clk against core_clk mean insertion, slow / fast | within 0.05 ns | -0.041 / +0.005 ns | within 0.05 ns | +0.001 / +0.016 ns | within 0.05 ns | -0.025 / -0.019 ns | scripts/clock_report.tcl |
+| Clock insertion, skew and port skew (sign-off figures) | port skew at most 0.5 ns | 1.332, 0.094 and 0.043 ns | the same | 1.490, 0.096 and 0.039 ns | the same | 1.495, 0.175 and 0.039 ns | sign-off |
+| Clock pin slew, every corner | at most 150 ps | 95.3 ps (slow) | the same | 92.6 ps (slow) | the same | 90.8 ps (slow) | make spare-clock-slew |
+| Abstract | outline, pins, layers, obstructions and supply pins of release 1.4 | equal; 893 antenna statements on 113 pins listed | the same | equal; 954 on 112 pins listed | its own, checked against its layout | 142 pins on their edges, 21 VDD and 21 VSS straps | make views-compare, make views-check |
+| Static IR drop per rail | 3% | 0.08% (block share) | 3% | 0.09% (block share) | 3% | 0.08% (block share) | sign-off |
+| DRC, LVS, router | clean | 0 markers, LVS clean, 0 router violations | clean | the same | clean | the same | sign-off |
+| Scan shift and capture, reset | all chains | 8 chains of 444 to 445 flops, 48 capture patterns, reset check passed | all chains | the same | all chains | 8 chains of 458 to 459 flops, 48 capture patterns, reset check passed | netlist simulations (tests/netlist) |
+| Spare cells | 85 clusters, flops on leaves, within 130 um | 85 of 85 flops on leaves, all kinds within 134.6 um | the same | within 134.1 um | 70 clusters at the same density, within 130 um | 70 of 70 flops on leaves, all kinds within 128.9 um | make spare-check |
+| Coverage | 90% lines and branches | passed | the same | passed | the same | 99.1% lines, 98.4% branches | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control passed; open, see above | the same | the same | the same | 83.3% (25 of 30), control 90%; open | sign-off, make mutant-survivors |
+| Cells | about 31,000 | 28,122 placed, 23,490 synthesized | | 28,583 placed, 23,677 synthesized | | 28,680 placed, 24,200 synthesized | sign-off, synthesis |
+| Throughput | 450 frames/s at 512x512 | 450.7 frames/s | 525 frames/s | 525.9 frames/s | 450 frames/s | 450.7 frames/s | testbench workload run |
+| Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC, spare list | views/rtl, checked against the layout | the same | the same | the same | views/sp, checked against the layout | scripts/check_views.tcl, sign-off rebuilt |
+| Final DEF and GDS digests | committed | flow/release_1_5.sha256 and flow/release_1_6.sha256 | the same | the same | committed | flow/release_1_6.sha256 | make layout-digests-check |
 
 ## What is still open
 
-- The mutant check, as above: 25 of 30 against a bar of 26 in both grades. Survivors 1 (the row count
-  saturating at 9 instead of 8) and 4 (the new-pixel input of window row 1, used only in line 0, where no
-  output is formed) are new with this RTL, 30 (a row source in a flush with a row count of zero) needs a
+- The mutant check, as above: 25 of 30 against a bar of 26 in every level. In the grades, survivors 1 (the row
+  count saturating at 9 instead of 8) and 4 (the new-pixel input of window row 1, used only in line 0, where no
+  output is formed) came with release 1.5's RTL, 30 (a row source in a flush with a row count of zero) needs a
   FRAME_LINES above 1,024, which the register refuses, and 14 and 17 are release 1.1's. Three attempts: the
-  check run with patience 4 (the same verdicts), our own white-box checks, which catch 1 and 4 but cannot be
-  carried by the check's flattened design, and the side-by-side simulation of each survivor, which shows that
-  none moves a port. The RTL was not changed to remove a survivor.
+  check run with patience 4 and 16 (the same verdicts; its proof stops at 8 time frames either way), our own
+  white-box checks, which catch 1 and 4 but cannot be carried by the check's flattened design, and the
+  side-by-side simulation of each survivor, which shows that none moves a port. The derivative's survivors 2,
+  14, 17 and 18 are the grades' 1, 14, 4 and 17 on the same lines; 7 inverts the core reset synchronizer's scan
+  bypass, which the testbench never selects, and was not simulated; 94 in the control draw (whose bar passes)
+  stops on the line buffer's own assertion in all 33 Verilator runs of make compare-sp-patched. The RTL was not
+  changed to remove a survivor.
+- The bad copy that the derivative's side-by-side simulation was first to fail on, with the capture flops
+  loading the holding register in border cycles, passes all 33 Verilator runs: the window repeats its own east
+  column in a border slot and ignores the line buffer there. make compare-sp-bad drops an odd line's half-pair
+  write instead, which fails in 29 of 33 runs of each simulator (run record Single-port derivative).
+- The density rules and the kit's extra DRC rules are not part of the sign-off runs. Run apart on the
+  derivative's final GDS (52 min), the extra rules found no error and only the same two global minimums failed
+  as in the grades (run record Release 1.6).
 - CI no longer builds release 1.4's layouts. `make LAYOUT=hold` still builds them from release 1.3's commit: on a
   fresh clone of b7ed2ab, hold-final of each grade, one after the other, gave DEFs and GDS files equal to
   flow/release_1_4.sha256 (4 min 29 s and 4 min 13 s). In a `make -j2 signoff` of both grades at 98ee515, run
   beside other jobs, the 140 MHz grade's came out different, twice from the same start database, though that
   start's DEF matched release 1.3's digests; the cause was not traced (run record Power recovery).
-- The two RTL changes were measured one after the other only at 140 MHz (line buffer -11.90 mW, then delay line
-  -7.20 mW); three of the four layouts of one change alone stopped in the clock tree stage on the SRAM clock
-  branch's lead window, by 1 to 23 ps, so the 120 MHz gains are read per unit. The branch lands close to its
-  window's edges on some netlists, which a future netlist may meet again.
+- Release 1.5's two RTL changes were measured one after the other only at 140 MHz (line buffer -11.90 mW, then
+  delay line -7.20 mW); three of the four layouts of one change alone stopped in the clock tree stage on the
+  SRAM clock branch's lead window, by 1 to 23 ps, so the 120 MHz gains are read per unit. The branch lands close
+  to its window's edges on some netlists: the derivative's first window of 0.7 ns stopped the same way (best
+  0.681 ns) after its spare grid changed, and its window starts at 0.6 ns.
 - The levers that the plan held in reserve (the clock tree's buffer sizes by level, the SRAM branch's load on
   the core gate's net, cells sized up beyond need) were not taken, since both goals were met with about 5 mW to
   spare; the SRAM branch still clocks every register later than the tree alone would, and the insertion is
   1.33 and 1.49 ns.
 - The 140 MHz grade's setup is +0.334 ns against the base's +0.395 ns, above its +0.3 ns target; its worst path
   is the SRAM read, and with the fill estimate the worst is +0.287 ns, in the window's sums.
-- Spare reach misses the 130 um aim by up to 4.6 um (15 and 9 cells by the SRAMs' pin edges).
+- Spare reach misses the 130 um aim by up to 4.6 um in the grades (15 and 9 cells by the SRAMs' pin edges); the
+  derivative's four rows of clusters in its channel keep every cell within 128.9 um.
 - The density rules and the kit's extra DRC rules are not part of the sign-off runs. Run apart on both grades'
   final GDS (2 h 21 min and 2 h 27 min), the extra rules found no error and only the two global minimums
   failed, the Activ minimum of 35% and the TopMetal2 minimum of 25%, which belong to the chip's fill (run
-  record Release 1.5).
+  record Release 1.5). The grades' layouts are unchanged since.
 - The metal fill is not in sign-off's parasitics; make fill-report is our own estimate.
-- The sign-off rtl check proves all but about 355 of its compare points in each grade; those rest on random
+- The sign-off rtl check proves all but about 355 of its compare points in each level; those rest on random
   cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each routed
   netlist.
 - The testbench never raises scan_mode, so the reset bypass and capture are covered only by the netlist scan
@@ -112,35 +130,40 @@ same, in 21 min 53 s).
 
 ## Earlier releases
 
-Release 1.4 is commit 4617742 (the HOLD register by a metal-only change on release 1.3's spares), release
-1.3 is 8af4d23, release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b; each was signed off under
-the release bars on its own commit, and its run record in runs/ gives its figures. `make LAYOUT=hold signoff`
+Release 1.5 is commit bc26972 (the power recovery, a new base of both grades from the RTL; not signed off on the
+mutant check alone), release 1.4 is 4617742 (the HOLD register by a metal-only change on release 1.3's spares),
+release 1.3 is 8af4d23, release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b; each was signed off under
+the release bars on its own commit up to release 1.4, and its run record in runs/ gives its figures. `make LAYOUT=hold signoff`
 builds release 1.4's layouts from release 1.3's commit, but its sign-off compares them with the current RTL,
 which they no longer implement.
 
 ## Use
 
     bash .ci/run        # CI: installs what it needs, then runs the test command
-    make ci             # the test command: RTL lint, model test, the grade files, and for both grades
-                        # bench, mutants and coverage, the side-by-side simulation against release 1.4's
-                        # RTL, placement from the RTL with its checks and the spare check, the clock
-                        # tree with its SRAM lead check (120 MHz), the final layout with the floorplan,
-                        # fanout, spare and netlist checks, equivalence, scan checks and early sign-off;
-                        # the bad copies of the compare and floorplan checks once
-    make signoff        # both grades: synthesis, the flow from the RTL, the views, the sign-off command
-                        # and the project's own checks (make -j2 signoff runs the grades side by side)
+    make ci             # the test command: RTL lint, model test and the grade files, then the three levels
+                        # side by side: bench, mutants and coverage, the side-by-side simulations against
+                        # release 1.4's RTL (120 MHz) and release 1.5's (derivative) with their bad copies,
+                        # placement from the RTL with its checks and the spare check, the floorplan check on
+                        # a wider outline, the clock tree with its SRAM lead check (120 MHz), the final
+                        # layout with the floorplan, fanout, spare and netlist checks, equivalence, scan
+                        # checks and early sign-off
+    make signoff        # every level: synthesis, the flow from the RTL, the views, the sign-off command
+                        # and the project's own checks (make -j3 signoff runs the levels side by side)
     make release        # the same under the sign-off command's release bars
     make compare        # release 1.4's RTL and the current RTL side by side; compare-bad fails on a
                         # copy with one slot mapped wrong
+    make compare-sp     # release 1.5's RTL and the derivative's side by side, with directed cases;
+                        # compare-sp-bad fails on a copy without the half-pair write
     make mutant-survivors   # the sign-off mutant check's survivors: ports and white-box checks
-    make power-breakdown    # power by group and by unit of both grades' sign-off runs
+    make power-breakdown    # power by group and by unit of every level's sign-off run
     make views          # hand-off views in build/views_rtl: GDS, LEF, Liberty and SPEF at both corners,
                         # netlist, the SDC of both modes and the spare list (committed in views/rtl)
     make views-check    # the views against the final layout; views-check-bad shows each check failing
     make spare-check    # the spare cells of the final layout; spare-check-bad and scan-checks-bad show
                         # the checks failing on bad copies
-    make layout-digests-check    # the final DEF and GDS against flow/release_1_5.sha256;
-                                 # layout-digests-bad fails on a changed GDS
+    make layout-digests-check    # the final DEF and GDS against flow/release_1_6.sha256 (with
+                                 # RELEASE_DIGESTS=flow/release_1_5.sha256, a grade's against release
+                                 # 1.5's); layout-digests-bad fails on a changed GDS
     make floorplan-check-bad     # the floorplan check failing on a wider outline
     make flow-cts-check          # the clock tree from the RTL and its SRAM clock lead;
                                  # flow-sram-clock-bad shows the branch stopping on a bad window
@@ -148,8 +171,10 @@ which they no longer implement.
     make fill-report             # setup and hold on the views' SPEF with the metal fill, our estimate
     make LAYOUT=hold signoff     # release 1.4's layouts, rebuilt from release 1.3's commit
 
-Every target acts on the 120 MHz grade unless `GRADE=140` is given (`make GRADE=140 views`, into
-build/140). `make signoff-120` and `make signoff-140` sign off one grade. `LAYOUT=rtl`, the default, runs
+Every target acts on the 120 MHz grade unless `GRADE=140` or `GRADE=sp` is given (`make GRADE=140 views`,
+into build/140, and `make GRADE=sp views`, into build/sp, whose views are committed in views/sp). `make
+signoff-120`, `make signoff-140` and `make signoff-sp` sign off one level; the derivative has only the layout
+from the RTL. `LAYOUT=rtl`, the default, runs
 the flow from the RTL, with the spare grid, into build/flow. The released layouts of release 1.4 are release
 1.3's with the HOLD register put in by metal alone (`LAYOUT=hold`, flow/hold.mk, with make hold-report and
 gds-compare): make takes release 1.3's commit into build/start13/src and rebuilds its layouts there by its own
@@ -167,13 +192,13 @@ tools, whose versions and steps are in tools/README.rst.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking top-level testbench, 22 runs in the twelve groups that sign-off runs |
-| model/, tests/ | reference model, its generated cases in tests/cases, netlist benches in tests/netlist, the side-by-side simulation against release 1.4's RTL in tests/compare, the mutant survivors' check in tests/mutants |
+| model/, tests/ | reference model, its generated cases in tests/cases, netlist benches in tests/netlist, the side-by-side simulations against release 1.4's RTL and of the derivative against release 1.5's, with the derivative's directed cases, in tests/compare, the mutant survivors' check in tests/mutants |
 | constraints/ | functional, scan shift and flow constraints; the 140 MHz grade's are written by scripts/grade_files.py |
-| designs/ | the 140 MHz grade's design description, written by scripts/grade_files.py |
-| flow/ | floorplan, pin table, grid, scan, clock tree, repair, routing, ECO and fill settings and hooks, per grade, the functional ECO of release 1.2 with release 1.1's digests, the spare stage with release 1.2's digests, and the metal-only change with release 1.3's digests and release 1.4's, and release 1.5's digests |
+| designs/ | the 140 MHz grade's design description, written by scripts/grade_files.py, and the single-port derivative's, which defines EPS_SINGLE_PORT |
+| flow/ | floorplan, pin table, grid, scan, clock tree, repair, routing, ECO and fill settings and hooks, per level (the derivative's in config_sp.mk, floorplan_sp.tcl and pdn_sp.tcl), the functional ECO of release 1.2 with release 1.1's digests, the spare stage with release 1.2's digests, the metal-only change with release 1.3's digests and release 1.4's, and release 1.5's and 1.6's digests |
 | scripts/ | the project's own checks and reports, and the views |
-| views/ | committed hand-off views of both grades: release 1.5's in views/rtl, release 1.4's at the top (LEF, Liberty at both corners, SDC of both modes, spare list) |
-| signoff/ | sign-off configurations of both grades (release 1.5: *_rtl.toml), their shared settings, the locked limits and the pending list |
+| views/ | committed hand-off views (LEF, Liberty at both corners, SDC of both modes, spare list): the grades' of release 1.5 in views/rtl, the derivative's in views/sp, release 1.4's at the top |
+| signoff/ | sign-off configurations of every level (the grades' layouts from the RTL: *_rtl.toml; the derivative: smiltene_eps_sp.toml), the settings that all levels share (block.toml) and that the grades share (grades.toml), the locked limits and the pending list |
 | tools/ | everything that names the team's tools |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs, run records, the layout picture and the recorded sign-off figures |
