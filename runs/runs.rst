@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side (Release 1.6)
+     - a3e49c5
+     - 28 of 28 steps passed in 11 min 8 s; final 102 s, final-140 126 s, final-sp 111 s, compare-sp 106 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - signoff run --record of both grades, one after the other, beside the release run (Release 1.6)
      - 027802a
      - SIGNOFF OPEN on the mutant check alone in both grades; runs/signoff.csv unchanged, figure for figure

@@ -44,8 +44,8 @@ which stop undecided at 8 time frames or find a difference only from a start of 
 release only the locked testbench counts. The figures below come from the record runs (the grades' at 027802a,
 which gave release 1.5's figures again, and the derivative's at fa12136), which built the same layouts as the
 release run (flow/release_1_6.sha256). CI (`bash .ci/run`, which calls `make ci`, the three levels' steps side by
-side) passed 28 of 28 steps on a clean clone of 71da987 with an empty HOME, in 14 min 53 s, beside the
-derivative's record sign-off and its density decks.
+side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 11 min 8 s (71da987: the same, in
+14 min 53 s, beside the derivative's record sign-off and its density decks).
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Specification, smiltene_eps_sp | Measured, smiltene_eps_sp | Source |
 |---|---|---|---|---|---|---|---|
