@@ -121,6 +121,7 @@ include flow/hold.mk
 include tb/bench.mk
 include tests/compare/compare.mk
 include tests/mutants/mutants.mk
+include tests/scan_reset/scan_reset.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk
@@ -329,11 +330,13 @@ bench-grade:
 # check on a wider outline, the 120 MHz grade's clock tree with its SRAM clock lead and the SRAM clock branch
 # stopping on a window that it cannot meet, and the final layout with the floorplan, fanout, spare and netlist
 # checks on it. The compare steps run release 1.4's RTL and the current RTL side by side, and compare-sp
-# release 1.5's RTL and the derivative's. Release 1.4's layouts (LAYOUT=hold) are not built here. The common
-# steps run first, then the three levels' steps side by side, each level's in order.
+# release 1.5's RTL and the derivative's. scan-reset-bad runs the scan-mode reset test on a copy of the RTL
+# without the reset bypass, in the 140 MHz group, which is the shortest. Release 1.4's layouts (LAYOUT=hold)
+# are not built here. The common steps run first, then the three levels' steps side by side, each level's in
+# order.
 CI_COMMON := rtl-check model-test grade-files
 CI_120 := signoff-function compare compare-bad place floorplan-bad cts final equiv-place scan reset early
-CI_140 := signoff-function-140 place-140 final-140 equiv-place-140 scan-140 early-140
+CI_140 := signoff-function-140 scan-reset-bad place-140 final-140 equiv-place-140 scan-140 early-140
 CI_SP := signoff-function-sp compare-sp compare-sp-bad place-sp floorplan-bad-sp final-sp equiv-place-sp early-sp
 CI_STEPS := $(CI_COMMON) $(CI_120) $(CI_140) $(CI_SP)
 
@@ -344,6 +347,7 @@ ci-signoff-function: signoff-function
 
 ci-compare: compare
 ci-compare-bad: compare-bad
+ci-scan-reset-bad: scan-reset-bad
 
 ci-place ci-floorplan-bad ci-cts ci-final ci-equiv-place ci-early ci-scan ci-reset:
 	$(MAKE) --no-print-directory ci-rtl-$(patsubst ci-%,%,$@) LAYOUT=rtl

@@ -67,7 +67,7 @@
       "+test=gain_timing,control_timing,control_burst,hold_timing",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets,bypass_resets,hold_resets",
+      "+test=both_resets,bypass_resets,hold_resets,scan_resets",
       "+test=random",
       "+test=cases"
     ]

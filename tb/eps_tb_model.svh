@@ -460,7 +460,7 @@
     bit next_awready;
     bit next_arready;
     transfer_t transfer;
-    run = axi_known && axi_sync1 && axi_sync2;
+    run = scan_mode ? axi_rst_n : (axi_known && axi_sync1 && axi_sync2);
     if (!run) begin
       axi_model_reset();
     end else begin
@@ -502,7 +502,7 @@
   function automatic void core_edge(bit [9:0] line_length, bit [10:0] frame_lines, bit [5:0] gain,
                                     bit bypass, bit hold, bit toggle, bit [6:0] mask);
     bit run;
-    run = core_known && core_sync1 && core_sync2;
+    run = scan_mode ? core_rst_n : (core_known && core_sync1 && core_sync2);
     if (!run) begin
       core_model_reset();
     end else begin
@@ -530,6 +530,11 @@
     bit [6:0]  flags;
     bit        busy;
     edge_count++;
+
+    // In scan mode a low port has cleared its domain since the port fell, ahead of this edge
+    if (scan_mode && !core_rst_n) core_model_reset();
+    if (scan_mode && !axi_rst_n) axi_model_reset();
+
     line_length = reg_line_length;
     frame_lines = reg_frame_lines;
     gain = reg_gain;
@@ -537,7 +542,7 @@
     hold = reg_hold;
     toggle = clear_toggle;
     mask = clear_mask;
-    core_in_reset = !(core_known && core_sync2);
+    core_in_reset = scan_mode ? !core_rst_n : !(core_known && core_sync2);
     flags = status_flags;
     busy = model_busy;
     if (edge_count % 2 == 1) axi_edge(core_in_reset, flags, busy);

@@ -117,6 +117,7 @@
   `include "eps_tb_runs.svh"
   `include "eps_tb_bypass.svh"
   `include "eps_tb_hold.svh"
+  `include "eps_tb_scan.svh"
 
   task automatic run_tests();
     foreach (test_names[i]) begin
@@ -151,6 +152,7 @@
       "hold_settings": test_hold_settings();
       "hold_resets": test_hold_resets();
       "hold_registers": test_hold_registers();
+      "scan_resets": test_scan_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -38,7 +38,7 @@ module smiltene_eps_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
 
-  // Scan, held in functional mode
+  // Scan: scan_mode rises in the scan-mode reset run alone, and scan_en and the chains stay idle
   logic       scan_mode = 1'b0;
   logic       scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
@@ -107,6 +107,19 @@ module smiltene_eps_tb;
       axi_clk = ~axi_clk;
       #(half_high_ps * 1ps);
       core_clk = 1'b0;
+    end
+  end
+
+  // Reset ports change only at a falling edge of core_clk, or 1 ps after it as in scan mode, so never at
+  // the falling edge of axi_clk, which meets a rising edge of core_clk
+  always @(core_rst_n or axi_rst_n) begin : reset_edge_check
+    real    now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    if (now_ps > 0 && now_ps % (half_low_ps + half_high_ps) > 1) begin
+      fail($sformatf("reset port changed %0d ps after a falling edge of core_clk",
+                     now_ps % (half_low_ps + half_high_ps)));
     end
   end
 
