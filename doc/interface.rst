@@ -628,3 +628,30 @@ First access after a reset
    * - core reset
      - HOLD write or read at the first axi_clk edge after the core's edge m + 2
      - Answered OKAY, and HOLD is kept. The first frame after the reset copies the registers whatever HOLD is.
+
+Resets in scan mode
+-------------------
+
+Scan mode is a test mode, and its resets are not timed. With scan_mode at 1 the synchronizers are bypassed and
+each reset port drives its domain's internal reset directly. The ports must then change at a falling edge of
+core_clk, half a period away from every rising edge of either clock. A change at the falling edge of axi_clk
+would meet a rising edge of core_clk, and the core's start-of-frame copy of the registers would race the AXI
+domain's clear.
+
+With scan_mode = 1 and scan_en = 0 the block works as in functional use, except at the resets:
+
+- A domain is in reset from the fall of its port. Its outputs clear at once (m_axis_tvalid, tdata, tuser and
+  tlast for the core, awready, wready, bvalid and arready and rvalid for the AXI domain), so a receiver sees 0
+  at the next rising edge. A pixel or an AXI handshake at that edge and at every edge while the port is low is
+  lost, and a response that was pending is lost too.
+- A STATUS access whose handshake comes while only the core's port is low is answered SLVERR and changes
+  nothing. The other registers answer as usual.
+- The domain works from the first rising edge after its port rises. A pixel with tuser = 1 there starts a frame
+  as pixel (0, 0), and its outputs follow at the usual latency. A pixel with tuser = 0 there is dropped and sets
+  UNFRAMED. A STATUS read with its handshake at that edge, if it is an axi_clk edge, is answered OKAY with the
+  flags and BUSY 0.
+- After an AXI reset, a write or a read whose valid is at 1 when the port rises sees ready after the first
+  axi_clk edge that the domain works, and its handshake at the next axi_clk edge, returning the reset values.
+
+So a low port at a single rising edge resets its domain, where the synchronizer in functional use needs two.
+What each reset clears and keeps is the same as in functional use.

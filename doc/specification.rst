@@ -735,7 +735,8 @@ reset directly. The timing of assertion and release, the minimum lengths and wha
 are given in Smiltene-EPS Interface, section Resets.
 
 In scan mode (scan_mode = 1) the synchronizers are bypassed inside the wrapper, so the internal resets come
-straight from the ports.
+straight from the ports. What that gives at the ports, as a test mode that is not timed, is given in
+Smiltene-EPS Interface, section Resets in scan mode.
 
 Clock gates
 -----------

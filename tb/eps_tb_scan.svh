@@ -116,7 +116,9 @@
       begin
         play_script();
         if (core) begin
-          wait_until_edge(frame_edge);
+          // a pixel with tuser = 0 at the first working edge is dropped as UNFRAMED
+          wait_until_edge(work_edge);
+          if (frame_edge > work_edge) script_pixel(8'($urandom), 1'b0, 1'b0);
           script_pad(frame_edge);
           if (kind == 2) begin
             content = $urandom;
@@ -191,6 +193,12 @@
     join
 
     wait_idle();
+    if (core) begin
+      axi_read(ADDRESS_STATUS, data, response);
+      scan_check(response == OKAY && data[5] == (frame_edge > work_edge),
+                 $sformatf("%s: STATUS 0x%02h %b after %s at the first working edge", label, data, response,
+                           frame_edge > work_edge ? "a pixel with tuser = 0" : "a start of frame"));
+    end
     stream_idle(4);
     clear_status();
   endtask
