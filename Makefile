@@ -122,6 +122,7 @@ include tb/bench.mk
 include tests/compare/compare.mk
 include tests/mutants/mutants.mk
 include tests/scan_reset/scan_reset.mk
+include tests/edges/edges.mk
 include model/model.mk
 include scripts/netlist.mk
 include scripts/views.mk

@@ -43,9 +43,9 @@
       "+test=input_errors,bypass_errors",
       "+test=status_clear",
       "+test=gain_timing,control_timing,control_burst,hold_timing",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=both_resets,bypass_resets,hold_resets,scan_resets",
+      "+test=core_reset,core_reset_edges",
+      "+test=axi_reset,axi_reset_edges",
+      "+test=both_resets,bypass_resets,hold_resets,both_reset_edges,scan_resets",
       "+test=random",
       "+test=cases"
     ]

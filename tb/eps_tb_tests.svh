@@ -117,6 +117,7 @@
   `include "eps_tb_runs.svh"
   `include "eps_tb_bypass.svh"
   `include "eps_tb_hold.svh"
+  `include "eps_tb_edges.svh"
   `include "eps_tb_scan.svh"
 
   task automatic run_tests();
@@ -152,6 +153,9 @@
       "hold_settings": test_hold_settings();
       "hold_resets": test_hold_resets();
       "hold_registers": test_hold_registers();
+      "core_reset_edges": test_core_reset_edges();
+      "axi_reset_edges": test_axi_reset_edges();
+      "both_reset_edges": test_both_reset_edges();
       "scan_resets": test_scan_resets();
       default: fail($sformatf("unknown test %s", name));
     endcase
