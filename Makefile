@@ -194,8 +194,10 @@ release: $(GRADES:%=release-%)
 # Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
 # Release 1.1's, 1.2's and 1.3's sources come out once, before the grades start side by side, and for the
 # released layouts also the trees that release 1.3's make and release 1.2's take out below them (flow/hold.mk).
+# The synthesis choices of the functional constraints come out once too, since the 120 MHz grade and the
+# derivative share them; two levels that made them side by side raced in one folder.
 signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SPARE_START_SOURCE)/.commit $(HOLD_START_SOURCE)/.commit \
-  $(if $(filter hold,$(LAYOUT)),hold-start-sources)
+  $(SYNTH_LIKE) $(if $(filter hold,$(LAYOUT)),hold-start-sources)
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
 signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views
