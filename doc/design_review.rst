@@ -518,3 +518,90 @@ derivative without the half-pair write and passes only when the comparison fails
        Verilator runs. The check's mutated design leaves assertions out. 7 was not simulated, because the
        testbench never raises scan_mode. The check stays open in signoff/pending with its figures.
      - sign-off's mutant check on the derivative (its list and proof logs), and signoff/pending
+
+Verification closure (release 1.7)
+----------------------------------
+
+The plan of the verification closure, which changes only the testbench, was reviewed across operation, limits
+and budgets. It had three major faults and two minor ones, all fixed in the plan. The edge outcomes of the
+interface's section Resets against the two-flop synchronizer, the STATUS answers around a core reset, the reason
+for survivor 1, the bound behind survivor 30, the mapping of the survivors between the two draws, and that a
+scan-mode run can pass on the netlists from random starts were worked through without a fault. Rows 54 to 56
+were found while the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 49
+     - The plan read the derivative's survivor 7 as a change of the function-mode reset, which the edge tests in
+       function mode would catch. The core_reset run already puts a start of frame at edges m and m + 1, which a
+       reset taken straight from the port would accept, so the survivor changes only the bypass arm, which
+       scan mode alone selects.
+     - major
+     - The mutant's change was read in the check's list and repeated from its run's command file (the bypass
+       arm gives core_rst_n inverted with scan_mode at 1). The interface states what a reset does in scan mode,
+       and a scan-mode run tests it.
+     - +test=scan_resets in every level, make scan-reset-bad (a copy without the bypass fails it), and the
+       derivative's mutant check, which catches 7 in that run
+   * - 50
+     - New runs as new entries of the design files would pass the command's limit of twelve bench runs, which
+       every level already reaches.
+     - major
+     - New tests are appended to the names of existing entries, after the tests already there, so that their
+       stimulus and random order stay.
+     - sign-off's design check (12 runs in each level), and the earlier tests' end edges and mismatch counts,
+       equal to release 1.6's in every entry
+   * - 51
+     - Some edge checks could not fail. A core reset with a single pixel at edge n and nothing in flight leaves
+       every output at 0 whatever the design does, the STATUS clear was missing from the list, and the 2:1
+       clock relation offers AXI handshakes only on every other core edge.
+     - major
+     - Each reset falls while output lines are valid from n − 1 to n + 2, each pixel is paired with a STATUS read
+       at the next axi_clk edge, a STATUS clear crosses to the core at n, n + 1 and n + 2, the core reset runs in
+       both phases, and a check that no design could fail is run but not counted.
+     - +test=core_reset_edges, axi_reset_edges and both_reset_edges with their tallies, and make edges-bad
+   * - 52
+     - With the synchronizers bypassed, a reset port changed at the falling edge of axi_clk meets a rising edge of
+       core_clk and races the core's start-of-frame copy of the registers, so the RTL and a netlist without
+       delays may disagree.
+     - minor
+     - Every reset port changes at a falling edge of core_clk, and the interface calls resets in scan mode a
+       test mode that is not timed.
+     - the testbench's reset edge check, which fails any other change in every run, and sign-off's gate-level
+       check of every run on the synthesized and final netlists
+   * - 53
+     - Two targets contradicted the plan or the owner's aims. Every level was to sign off PASS, though the plan
+       expects none of the grades' survivors to be reachable, and CI was allowed 30 minutes against an aim of
+       20.
+     - minor
+     - Only the derivative is expected to sign off PASS. The grades keep their pending row with each survivor's
+       verdict and reason unless a new test reaches one, and CI is aimed at 20 minutes.
+     - the release run and the CI record (run record Verification closure)
+   * - 54
+     - Found on the way: row 48 says that the derivative's survivor 7 inverts the bypass on a net that only
+       enables the SRAM wrapper's assertions. The check's mutated design shows that the net, named after one of
+       its loads, is the core's internal reset, which clears 69 of the design's 88 reset processes.
+     - minor
+     - None in the design. The record of the verification closure gives the net, and the scan-mode run catches
+       the mutant.
+     - the derivative's mutant check, which gives 7 as caught by the run that holds scan_resets
+   * - 55
+     - Found on the way: the grades' survivor 4 and the derivative's survivor 17 sit on window row 7's select,
+       not row 1's as row 41 and the run record Power recovery say, so tests/mutants/survivor_4.patch patched
+       another multiplexer than the check's.
+     - minor
+     - The patch is on row 7. The reason for the survivor holds for every row from 1 to 8, because those rows
+       take the new pixel only in frame line 0.
+     - make mutant-survivors
+   * - 56
+     - Found on the way: the four-state simulator prints a summary of its warnings after BENCH PASS, so the judge
+       of make bench-sim failed every run, whatever its result.
+     - minor
+     - The simulator's warnings go to a file of their own, and a non-zero exit still adds a failure line.
+     - make bench-sim

@@ -18,6 +18,69 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side (Verification closure)
+     - 702b4fb
+     - 29 of 29 steps passed in 10 min 45 s; signoff-function 307 / 310 / 288 s, scan-reset-bad 52 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make -j3 release on a clean checkout beside the locked files, three levels side by side (Verification closure)
+     - 702b4fb
+     - smiltene_eps_sp SIGNOFF PASS (31 checks, mutants 26 of 30); both grades FAIL on the mutant check alone (25 of 30, pending with a 'tool:' reason), 30 checks passed each with record; every own check passed; final DEF and GDS of all three equal to flow/release_1_6.sha256; 21 min 54 s
+     - +1.156 / +0.334 / +1.408
+     - 0
+     - +0.110 / +0.137 / +0.126
+     - not read
+     - 0
+     - 459,736 / 464,270 / 468,317
+   * - make -j3 release on a clean checkout (Verification closure)
+     - b7c42ff
+     - the 120 MHz grade stopped before synthesis (the synthesis choices made by two levels side by side in one folder); the derivative PASS and the 140 MHz grade FAIL on the mutant check alone, as in the run above
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - make mutant-survivors, survivor 4 on window row 7 (Verification closure)
+     - dc6981a
+     - ports the same for 1, 4, 14, 17 and 30; the row checks catch 1 and 4; 437 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - make -j3 edges-bad (Verification closure)
+     - 4520033
+     - the one-stage and three-stage synchronizers and the clear mask kept through an AXI reset miss 16 to 631 named edge checks each; 1 min 38 s
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - signoff run --only lock,design,bench,mutants,coverage, the derivative and the 120 MHz grade side by side (Verification closure)
+     - 25f61e1
+     - the derivative's mutants 26 of 30 (7 caught by the run with scan_resets) and 18 of 20, PASS; the grade's 25 of 30, unchanged; coverage of the bypass arm reached
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - signoff run --only gatesim, the 120 MHz grade and the derivative (Verification closure)
+     - e2702d5
+     - 24 of 24 items passed in each, the scan-mode run included, on the synthesized and final netlists
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
    * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side (Release 1.6)
      - a3e49c5
      - 28 of 28 steps passed in 11 min 8 s; final 102 s, final-140 126 s, final-sp 111 s, compare-sp 106 s

@@ -24,28 +24,26 @@ picture is runs/layout_power.png and the 140 MHz grade's runs/layout_power_140.p
 
 ## Status
 
-This is release 1.6, declared at commit 027802a. It adds the single-port derivative smiltene_eps_sp as a
-third sign-off level (Smiltene-EPS Specification, section Single-port derivative; run record Single-port
-derivative) and keeps release 1.5's two grades as they were: the current commit rebuilds their final DEF and GDS
-to flow/release_1_5.sha256 (`make layout-digests-check RELEASE_DIGESTS=flow/release_1_5.sha256`, for each
-grade). The derivative is release 1.5's RTL with the single-port line buffer, selected by the define in its
-design file designs/smiltene_eps_sp.json, so the top module and the cell name stay smiltene_eps. Its function
-at the ports is release 1.5's cycle for cycle: `make compare-sp` runs release 1.5's RTL, taken from its commit,
-and the derivative's side by side under 27 runs of the testbench and six directed runs, in two simulators, and
-finds no difference. Its views carry the cell name smiltene_eps with another footprint, so a chip takes one of
-the three view sets whole (Smiltene-EPS Integration Notes, section Single-port derivative).
+This is release 1.7, declared at commit 702b4fb. It changes the testbench alone (run record Verification
+closure): a run of resets in scan mode, with the synchronizers bypassed (Smiltene-EPS Interface, section Resets
+in scan mode), runs that place each kind of transfer at every reset edge in function mode in mid-traffic, a check
+that every reset port changes at a falling edge of core_clk, and an answer to each mutant survivor of the three
+levels. The RTL, the netlists, the layouts, the views and flow/release_1_6.sha256 are release 1.6's, so the chip
+takes nothing new. The levels are release 1.5's two grades, smiltene_eps at 120 MHz and smiltene_eps_140 at
+140 MHz, and the single-port derivative smiltene_eps_sp of release 1.6 (Smiltene-EPS Specification, section
+Single-port derivative).
 
-Release 1.6 is not signed off: `make -j3 release` on a clean checkout of 027802a beside the locked files, the
-three levels side by side in 27 min 38 s, gave SIGNOFF FAIL in every level on one check, with every other check
-and every own check passing, and all three final DEFs and GDS files equal to flow/release_1_6.sha256 (run record
-Release 1.6). The one failing check in every level is the mutant check, which catches 25 of its 30 mutants, one
-under its bar; signoff/pending lists it with a 'tool:' reason that quotes the check's verdicts and its proofs,
-which stop undecided at 8 time frames or find a difference only from a start of zeros with every input free. At a
-release only the locked testbench counts. The figures below come from the record runs (the grades' at 027802a,
-which gave release 1.5's figures again, and the derivative's at fa12136), which built the same layouts as the
-release run (flow/release_1_6.sha256). CI (`bash .ci/run`, which calls `make ci`, the three levels' steps side by
-side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 11 min 8 s (71da987: the same, in
-14 min 53 s, beside the derivative's record sign-off and its density decks).
+`make -j3 release` on a clean checkout of 702b4fb beside the locked files, the three levels side by side in
+21 min 54 s, gave SIGNOFF PASS for smiltene_eps_sp (31 checks passed), whose mutant check now catches 26 of 30,
+and SIGNOFF FAIL for both grades on the mutant check alone (25 of 30, bar 26), with every other check and every
+own check passing and all three final DEFs and GDS files equal to flow/release_1_6.sha256. The grades' five
+survivors each have a reason at the RTL lines why no input that the interface allows moves a port, and a search
+of about 66 million cycles each found none that does, so no test could be added for them. signoff/pending keeps
+their mutant rows with a 'tool:' reason that gives each survivor's verdict and reason. The figures below are
+release 1.6's, from the record runs (the grades' at 027802a and the derivative's at fa12136), since the layouts
+are the same; the record check of the release run passed without a figure moving. CI (`bash .ci/run`, which calls
+`make ci`, the three levels' steps side by side) passed 29 of 29 steps on a clean clone of 702b4fb with an
+empty HOME, in 10 min 45 s.
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Specification, smiltene_eps_sp | Measured, smiltene_eps_sp | Source |
 |---|---|---|---|---|---|---|---|
@@ -59,7 +57,8 @@ side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 1
 | Latency, every pixel the same, smoothed or bypassed | 8 cycles | 8 cycles, constant | 8 cycles | 8 cycles, constant | 8 cycles | 8 cycles, constant | netlist simulation of each routed netlist at its period |
 | Stage use from the window to the output register | no stage over 40% unused | 79 to 86% used | no stage over 40% unused | 85 to 93% used (the SRAM capture 95%) | no stage over 40% unused | 78 to 83% used (the SRAM capture 73%) | scripts/stage_report.tcl |
 | Fanout of window, delay-line and direction flops | at most 16 | 8 | at most 16 | 8 | at most 16 | 10 | scripts/check_fanout.tcl |
-| SRAM clock lead over the capture flops, slow corner | 0 to 1.2 ns | 0.252 to 0.340 ns | 0.4 to 1.2 ns | 0.581 to 0.646 ns | 0.5 to 1.2 ns | 0.717 to 0.719 ns | scripts/clock_report.tcl |
+| SRAM clock lead over the capture flops, slow corner, the clock tree stage's window on the placement's estimate | 0.15 to 0.3 ns | met (flow/sram_clock.tcl) | 0.5 to 1.2 ns | met | 0.6 to 1.2 ns | 0.682 and 0.686 ns | the clock tree stage |
+| SRAM clock lead over the capture flops, slow corner, routed | 0 to 1.2 ns | 0.252 to 0.340 ns | 0.4 to 1.2 ns | 0.581 to 0.646 ns | 0.5 to 1.2 ns | 0.717 to 0.719 ns | scripts/clock_report.tcl |
 | axi_clk against core_clk mean insertion, slow / fast | within 0.05 ns | -0.041 / +0.005 ns | within 0.05 ns | +0.001 / +0.016 ns | within 0.05 ns | -0.025 / -0.019 ns | scripts/clock_report.tcl |
 | Clock insertion, skew and port skew (sign-off figures) | port skew at most 0.5 ns | 1.332, 0.094 and 0.043 ns | the same | 1.490, 0.096 and 0.039 ns | the same | 1.495, 0.175 and 0.039 ns | sign-off |
 | Clock pin slew, every corner | at most 150 ps | 95.3 ps (slow) | the same | 92.6 ps (slow) | the same | 90.8 ps (slow) | make spare-clock-slew |
@@ -68,26 +67,27 @@ side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 1
 | DRC, LVS, router | clean | 0 markers, LVS clean, 0 router violations | clean | the same | clean | the same | sign-off |
 | Scan shift and capture, reset | all chains | 8 chains of 444 to 445 flops, 48 capture patterns, reset check passed | all chains | the same | all chains | 8 chains of 458 to 459 flops, 48 capture patterns, reset check passed | netlist simulations (tests/netlist) |
 | Spare cells | 85 clusters, flops on leaves, within 130 um | 85 of 85 flops on leaves, all kinds within 134.6 um | the same | within 134.1 um | 70 clusters at the same density, within 130 um | 70 of 70 flops on leaves, all kinds within 128.9 um | make spare-check |
-| Coverage | 90% lines and branches | passed | the same | passed | the same | 99.1% lines, 98.4% branches | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control passed; open, see above | the same | the same | the same | 83.3% (25 of 30), control 90%; open | sign-off, make mutant-survivors |
+| Coverage | 90% lines and branches | 98.95% lines, 98.80% branches | the same | the same | the same | 99.08% lines, 98.94% branches | sign-off (release run of 702b4fb) |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), control 95%; open, see above | the same | the same | the same | 86.7% (26 of 30), control 90%; passed | sign-off (release run of 702b4fb), make mutant-survivors |
+| Reset edges and scan-mode resets (testbench) | every transfer at every edge that can show it | 2,972 counted edge checks and 107 scan-mode checks passed, on the RTL and both netlists | the same | the same | the same | the same | testbench, make edges-bad, make scan-reset-bad |
+| Sign-off under the release bars | SIGNOFF PASS | FAIL on the mutant check alone | the same | the same | SIGNOFF PASS | PASS, 31 checks | sign-off (release run of 702b4fb) |
 | Cells | about 31,000 | 28,122 placed, 23,490 synthesized | | 28,583 placed, 23,677 synthesized | | 28,680 placed, 24,200 synthesized | sign-off, synthesis |
 | Throughput | 450 frames/s at 512x512 | 450.7 frames/s | 525 frames/s | 525.9 frames/s | 450 frames/s | 450.7 frames/s | testbench workload run |
 | Hand-off views | GDS, LEF, netlist, Liberty at both corners, SPEF, SDC, spare list | views/rtl, checked against the layout | the same | the same | the same | views/sp, checked against the layout | scripts/check_views.tcl, sign-off rebuilt |
-| Final DEF and GDS digests | committed | flow/release_1_5.sha256 and flow/release_1_6.sha256 | the same | the same | committed | flow/release_1_6.sha256 | make layout-digests-check |
+| Final DEF and GDS digests | release 1.6's | equal to flow/release_1_5.sha256 and flow/release_1_6.sha256 | the same | the same | release 1.6's | equal to flow/release_1_6.sha256 | make layout-digests-check |
 
 ## What is still open
 
-- The mutant check, as above: 25 of 30 against a bar of 26 in every level. In the grades, survivors 1 (the row
-  count saturating at 9 instead of 8) and 4 (the new-pixel input of window row 1, used only in line 0, where no
-  output is formed) came with release 1.5's RTL, 30 (a row source in a flush with a row count of zero) needs a
-  FRAME_LINES above 1,024, which the register refuses, and 14 and 17 are release 1.1's. Three attempts: the
-  check run with patience 4 and 16 (the same verdicts; its proof stops at 8 time frames either way), our own
-  white-box checks, which catch 1 and 4 but cannot be carried by the check's flattened design, and the
-  side-by-side simulation of each survivor, which shows that none moves a port. The derivative's survivors 2,
-  14, 17 and 18 are the grades' 1, 14, 4 and 17 on the same lines; 7 inverts the core reset synchronizer's scan
-  bypass, which the testbench never selects, and was not simulated; 94 in the control draw (whose bar passes)
-  stops on the line buffer's own assertion in all 33 Verilator runs of make compare-sp-patched. The RTL was not
-  changed to remove a survivor.
+- The grades' mutant check, as above: 25 of 30 against a bar of 26, which fails under the release bars and stays
+  open in signoff/pending without them. Survivors 1
+  (the row count saturating at 9 instead of 8), 4 (bit 2 of the new pixel at window row 7's select, used only in
+  frame line 0, where no output is formed), 14 (the core gate's enable held high), 17 (one more flush read,
+  which only border slots see) and 30 (a row source in a flush with a row count of zero, which a FRAME_LINES of
+  at most 1,024 never gives) have their reasons at the RTL lines in the run record Verification closure. Three
+  attempts in earlier releases (patience 4 and 16, our white-box checks, the side-by-side simulation of each
+  survivor) and this release's search of about 66 million cycles each under the interface's rules found no port
+  that moves. The derivative's 2, 14, 17 and 18 are the same lines and have the same reasons, and its check
+  passes at 26. The RTL was not changed to remove a survivor.
 - The bad copy that the derivative's side-by-side simulation was first to fail on, with the capture flops
   loading the holding register in border cycles, passes all 33 Verilator runs: the window repeats its own east
   column in a border slot and ignores the line buffer there. make compare-sp-bad drops an odd line's half-pair
@@ -99,7 +99,9 @@ side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 1
   fresh clone of b7ed2ab, hold-final of each grade, one after the other, gave DEFs and GDS files equal to
   flow/release_1_4.sha256 (4 min 29 s and 4 min 13 s). In a `make -j2 signoff` of both grades at 98ee515, run
   beside other jobs, the 140 MHz grade's came out different, twice from the same start database, though that
-  start's DEF matched release 1.3's digests; the cause was not traced (run record Power recovery).
+  start's DEF matched release 1.3's digests. Release 1.6's finding that the layout flow's own make is not safe
+  under an outer -j does not explain it: the Makefile at 98ee515 already ran each grade's stages under -j1. The
+  cause was not traced (run record Power recovery).
 - Release 1.5's two RTL changes were measured one after the other only at 140 MHz (line buffer -11.90 mW, then
   delay line -7.20 mW); three of the four layouts of one change alone stopped in the clock tree stage on the
   SRAM clock branch's lead window, by 1 to 23 ps, so the 120 MHz gains are read per unit. The branch lands close
@@ -121,8 +123,14 @@ side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 1
 - The sign-off rtl check proves all but about 355 of its compare points in each level; those rest on random
   cycles. It compares with scan_en low only; the scan capture check simulates capture mode on each routed
   netlist.
-- The testbench never raises scan_mode, so the reset bypass and capture are covered only by the netlist scan
-  checks.
+- The testbench tests scan mode with scan_en at 0 (resets with the synchronizers bypassed); shift and capture
+  are covered only by the netlist scan checks.
+- The testbench's model does not compare scan_out, nor rdata and bresp while their valid is 0, which the
+  interface leaves undefined; a mutant that changed only those would pass it.
+- After an AXI reset alone, no pixel at m to m + 3 is a counted test of its edge, since a start of frame there
+  copies the reset values whatever the design does (run record Verification closure, section Reset edges).
+- The reset-edge runs doubled the testbench's build in sign-off's bench check (74 s against 40 s), which every
+  build of the bench in sign-off pays; their run adds about 1.6 s to the twelve runs' 4.7 s.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its own share
   (doc/integration.rst).
 - The locked sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, so the sign-off size bar
@@ -130,7 +138,8 @@ side) passed 28 of 28 steps on a clean clone of a3e49c5 with an empty HOME, in 1
 
 ## Earlier releases
 
-Release 1.5 is commit bc26972 (the power recovery, a new base of both grades from the RTL; not signed off on the
+Release 1.6 is commit 027802a (the single-port derivative; not signed off on the mutant check alone in every
+level), release 1.5 is bc26972 (the power recovery, a new base of both grades from the RTL; not signed off on the
 mutant check alone), release 1.4 is 4617742 (the HOLD register by a metal-only change on release 1.3's spares),
 release 1.3 is 8af4d23, release 1.2 eb3b817, release 1.1 12ce85c and release 1.0 bcc313b; each was signed off under
 the release bars on its own commit up to release 1.4, and its run record in runs/ gives its figures. `make LAYOUT=hold signoff`
@@ -146,7 +155,8 @@ which they no longer implement.
                         # placement from the RTL with its checks and the spare check, the floorplan check on
                         # a wider outline, the clock tree with its SRAM lead check (120 MHz), the final
                         # layout with the floorplan, fanout, spare and netlist checks, equivalence, scan
-                        # checks and early sign-off
+                        # checks and early sign-off, and the scan-mode reset run on a copy without the
+                        # reset bypass
     make signoff        # every level: synthesis, the flow from the RTL, the views, the sign-off command
                         # and the project's own checks (make -j3 signoff runs the levels side by side)
     make release        # the same under the sign-off command's release bars
@@ -155,6 +165,9 @@ which they no longer implement.
     make compare-sp     # release 1.5's RTL and the derivative's side by side, with directed cases;
                         # compare-sp-bad fails on a copy without the half-pair write
     make mutant-survivors   # the sign-off mutant check's survivors: ports and white-box checks
+    make scan-reset-bad     # the scan-mode reset run failing on a copy without the reset bypass
+    make edges-bad          # the reset-edge runs missing named checks on three bad copies
+    make bench-sim          # every testbench run alone in the four-state simulator
     make power-breakdown    # power by group and by unit of every level's sign-off run
     make views          # hand-off views in build/views_rtl: GDS, LEF, Liberty and SPEF at both corners,
                         # netlist, the SDC of both modes and the spare list (committed in views/rtl)
@@ -191,8 +204,8 @@ tools, whose versions and steps are in tools/README.rst.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | self-checking top-level testbench, 22 runs in the twelve groups that sign-off runs |
-| model/, tests/ | reference model, its generated cases in tests/cases, netlist benches in tests/netlist, the side-by-side simulations against release 1.4's RTL and of the derivative against release 1.5's, with the derivative's directed cases, in tests/compare, the mutant survivors' check in tests/mutants |
+| tb/ | self-checking top-level testbench, 26 runs in the twelve groups that sign-off runs |
+| model/, tests/ | reference model, its generated cases in tests/cases, netlist benches in tests/netlist, the side-by-side simulations against release 1.4's RTL and of the derivative against release 1.5's, with the derivative's directed cases, in tests/compare, the mutant survivors' check in tests/mutants, and the bad copies of the scan-mode and reset-edge runs in tests/scan_reset and tests/edges |
 | constraints/ | functional, scan shift and flow constraints; the 140 MHz grade's are written by scripts/grade_files.py |
 | designs/ | the 140 MHz grade's design description, written by scripts/grade_files.py, and the single-port derivative's, which defines EPS_SINGLE_PORT |
 | flow/ | floorplan, pin table, grid, scan, clock tree, repair, routing, ECO and fill settings and hooks, per level (the derivative's in config_sp.mk, floorplan_sp.tcl and pdn_sp.tcl), the functional ECO of release 1.2 with release 1.1's digests, the spare stage with release 1.2's digests, the metal-only change with release 1.3's digests and release 1.4's, and release 1.5's and 1.6's digests |
