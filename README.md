@@ -29,7 +29,8 @@ closure): a run of resets in scan mode, with the synchronizers bypassed (Smilten
 in scan mode), runs that place each kind of transfer at every reset edge in function mode in mid-traffic, a check
 that every reset port changes at a falling edge of core_clk, and an answer to each mutant survivor of the three
 levels. The RTL, the netlists, the layouts, the views and flow/release_1_6.sha256 are release 1.6's, so the chip
-takes nothing new. The levels are release 1.5's two grades, smiltene_eps at 120 MHz and smiltene_eps_140 at
+takes nothing new. This release's testbench is the one to lock again before the next change that pushes speed,
+power or area. The levels are release 1.5's two grades, smiltene_eps at 120 MHz and smiltene_eps_140 at
 140 MHz, and the single-port derivative smiltene_eps_sp of release 1.6 (Smiltene-EPS Specification, section
 Single-port derivative).
 
