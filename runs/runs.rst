@@ -18,6 +18,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - signoff run --only mutants of each grade alone, again, on a newly started machine (Verification closure)
+     - f2be5c0
+     - 25 of 30 in each grade, the same survivors 1, 4, 14, 17, 30 and control 104; 254 s and 240 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side, newly started machine (Verification closure)
+     - f2be5c0
+     - 29 of 29 steps passed in 22 min 51 s; signoff-function 610 / 597 / 583 s, scan-reset-bad 111 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - CI (.ci/run) on a clean clone with an empty HOME, the three levels' groups side by side (Verification closure)
      - 702b4fb
      - 29 of 29 steps passed in 10 min 45 s; signoff-function 307 / 310 / 288 s, scan-reset-bad 52 s

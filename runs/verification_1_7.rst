@@ -344,6 +344,11 @@ synthesis: the grade and the derivative made release 1.1's synthesis choices sid
 removed the other's file. They are now made once before the levels start (702b4fb). The derivative and the 140 MHz
 grade of that run gave the same verdicts.
 
+The grades' check was run again at f2be5c0 on a newly started machine, each level alone with ``signoff run
+signoff/NAME.toml --only mutants`` and the same command version (1.6d): 25 of 30 in each grade (254 s and 240 s),
+with the same survivors 1, 4, 14, 17 and 30, control survivor 104, and the same changes in mutants/mutants.csv.
+The pending rows stay.
+
 Bench time and CI
 -----------------
 
@@ -371,9 +376,16 @@ CI (``bash .ci/run`` on a clean clone with an empty HOME, the three levels' grou
      - 29 of 29 passed
      - 10 min 45 s
      - 307 / 310 / 288 s
+   * - f2be5c0 (records only since 702b4fb), newly started machine
+     - 29 of 29 passed
+     - 22 min 51 s
+     - 610 / 597 / 583 s
 
 The new step scan-reset-bad took 52 s in the 140 MHz group, which was the shortest; the 120 MHz group still
-sets the total.
+sets the total. On the newly started machine every step took about twice as long as at 702b4fb (scan-reset-bad
+111 s, the function steps 583 to 610 s), with 15 cores and about 5.6 of them busy on average, so CI passed its
+limit of 180 minutes but not the aim of 20. The 120 MHz and derivative groups end within a minute of each
+other there (about 1,300 s each), so moving steps between groups would gain little.
 
 What stays unchecked
 --------------------

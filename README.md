@@ -44,7 +44,9 @@ their mutant rows with a 'tool:' reason that gives each survivor's verdict and r
 release 1.6's, from the record runs (the grades' at 027802a and the derivative's at fa12136), since the layouts
 are the same; the record check of the release run passed without a figure moving. CI (`bash .ci/run`, which calls
 `make ci`, the three levels' steps side by side) passed 29 of 29 steps on a clean clone of 702b4fb with an
-empty HOME, in 10 min 45 s.
+empty HOME, in 10 min 45 s, and at f2be5c0 on a newly started machine, where every step took about twice as
+long, in 22 min 51 s. There the grades' mutant check, run again alone with the same command version, gave the
+same 25 of 30 and the same survivors (run record Verification closure).
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Specification, smiltene_eps_sp | Measured, smiltene_eps_sp | Source |
 |---|---|---|---|---|---|---|---|
@@ -130,6 +132,9 @@ empty HOME, in 10 min 45 s.
   interface leaves undefined; a mutant that changed only those would pass it.
 - After an AXI reset alone, no pixel at m to m + 3 is a counted test of its edge, since a start of frame there
   copies the reset values whatever the design does (run record Verification closure, section Reset edges).
+- CI's aim of 20 minutes was met at 702b4fb (10 min 45 s) but not at f2be5c0 on a newly started machine
+  (22 min 51 s), where every step took about twice as long; the function steps (583 to 610 s, side by side) and
+  the 120 MHz and derivative groups' layout steps set the total.
 - The reset-edge runs doubled the testbench's build in sign-off's bench check (74 s against 40 s), which every
   build of the bench in sign-off pays; their run adds about 1.6 s to the twelve runs' 4.7 s.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its own share
