@@ -408,3 +408,7 @@ What stays unchecked
 - The edge runs make the testbench slower to build: sign-off's bench check took 74 s at 4520033 against 40 s at
   027802a, run one after the other on this machine, most of it in the C++ build of the large edge case task.
   Every build of the bench in sign-off (bench, coverage, mutants and the two netlists of gatesim) pays it.
+  At f2be5c0 the bench's C++ holds one file of 17 MB, the test tasks inlined into the initial process, which took
+  75 s alone at sign-off's -O1 on the newly started machine. Marking the tasks not to be inlined, tried on a
+  scratch copy, stops Verilator: it refuses a task that is not inlined and uses the module's variables
+  (IMPURE), which every driver task does. The tasks were left as they are.
