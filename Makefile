@@ -338,10 +338,13 @@ bench-grade:
 # are not built here. The common steps run first, then the three levels' steps side by side, each level's in
 # order.
 CI_COMMON := rtl-check model-test grade-files
-CI_120 := signoff-function compare compare-bad place floorplan-bad cts final equiv-place scan reset early
+CI_120 := signoff-function place floorplan-bad cts final equiv-place scan reset early
 CI_140 := signoff-function-140 scan-reset-bad place-140 final-140 equiv-place-140 scan-140 early-140
-CI_SP := signoff-function-sp compare-sp compare-sp-bad place-sp floorplan-bad-sp final-sp equiv-place-sp early-sp
-CI_STEPS := $(CI_COMMON) $(CI_120) $(CI_140) $(CI_SP)
+CI_SP := signoff-function-sp place-sp floorplan-bad-sp final-sp equiv-place-sp early-sp
+# The side-by-side simulations need only the RTL and git's history, and run as a group of their own beside the
+# levels' groups.
+CI_COMPARE := compare compare-bad compare-sp compare-sp-bad
+CI_STEPS := $(CI_COMMON) $(CI_120) $(CI_140) $(CI_SP) $(CI_COMPARE)
 
 ci-rtl-check: rtl-check
 ci-model-test: model-test
@@ -427,6 +430,9 @@ ci-group-140:
 ci-group-sp:
 	@$(call ci_steps,$(CI_SP),build/ci/summary_sp.txt)
 
+ci-group-compare:
+	@$(call ci_steps,$(CI_COMPARE),build/ci/summary_compare.txt)
+
 # The level groups share nothing but the synthesis choices and the earlier releases' sources, which the
 # common group's first sign-off steps do not need: they are made once before the groups start.
 ci:
@@ -434,7 +440,7 @@ ci:
 	$(MAKE) --no-print-directory ci-group-common; \
 	$(MAKE) --no-print-directory $(SYNTH_LIKE) $(ECO_START_SOURCE)/.commit > build/ci/prepare.log 2>&1 \
 	  || { echo "FAIL prepare"; tail -n 25 build/ci/prepare.log; }; \
-	$(MAKE) --no-print-directory -j3 ci-group-120 ci-group-140 ci-group-sp; \
+	$(MAKE) --no-print-directory -j4 ci-group-120 ci-group-140 ci-group-sp ci-group-compare; \
 	passed=$$(cat build/ci/summary_*.txt | grep -c '^PASS'); failed=$$(cat build/ci/summary_*.txt | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed, of $(words $(CI_STEPS)) steps ($$(( $$(date +%s) - start )) s)"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
@@ -442,6 +448,6 @@ ci:
 .PHONY: rtl-check synth equiv equiv-place grade-files grade-files-check stage-report place views signoff release \
         signoff-grade release-grade path-report sram-path-report fill-report signoff-function signoff-early bench-grade \
         floorplan-check-bad \
-        ci ci-group-common ci-group-120 ci-group-140 ci-group-sp ci-compare-sp ci-compare-sp-bad \
+        ci ci-group-common ci-group-120 ci-group-140 ci-group-sp ci-group-compare ci-compare-sp ci-compare-sp-bad \
         $(addprefix ci-,$(filter-out %-140 %-sp,$(CI_STEPS))) ci-rtl-place ci-rtl-cts ci-rtl-equiv-place ci-rtl-early ci-rtl-scan ci-rtl-reset \
         ci-rtl-floorplan-bad ci-rtl-final
