@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME, the side-by-side simulations as a fourth group beside the levels' groups, newly started machine (Verification closure)
+     - c6f45a0
+     - 29 of 29 steps passed in 17 min 16 s; signoff-function 617 / 609 / 578 s, compare group 705 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - signoff run --only mutants of each grade alone, again, on a newly started machine (Verification closure)
      - f2be5c0
      - 25 of 30 in each grade, the same survivors 1, 4, 14, 17, 30 and control 104; 254 s and 240 s

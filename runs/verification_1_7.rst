@@ -380,12 +380,19 @@ CI (``bash .ci/run`` on a clean clone with an empty HOME, the three levels' grou
      - 29 of 29 passed
      - 22 min 51 s
      - 610 / 597 / 583 s
+   * - c6f45a0 (the side-by-side simulations in a fourth group), the same machine
+     - 29 of 29 passed
+     - 17 min 16 s
+     - 617 / 609 / 578 s
 
 The new step scan-reset-bad took 52 s in the 140 MHz group, which was the shortest; the 120 MHz group still
 sets the total. On the newly started machine every step took about twice as long as at 702b4fb (scan-reset-bad
 111 s, the function steps 583 to 610 s), with 15 cores and about 5.6 of them busy on average, so CI passed its
-limit of 180 minutes but not the aim of 20. The 120 MHz and derivative groups end within a minute of each
-other there (about 1,300 s each), so moving steps between groups would gain little.
+limit of 180 minutes but not the aim of 20. The 120 MHz and derivative groups ended within a minute of each
+other (about 1,300 s each), each with two side-by-side simulations after its function step. The four
+side-by-side simulations need only the RTL and git's history, so at c6f45a0 they run as a fourth group beside the
+three levels' groups, from the start: CI then took 17 min 16 s, the load peaked at 15.6 on the 15 cores for two
+minutes, the function steps took as long as before, and the 140 MHz group (1,014 s of steps) sets the total.
 
 What stays unchecked
 --------------------

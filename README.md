@@ -45,7 +45,8 @@ release 1.6's, from the record runs (the grades' at 027802a and the derivative's
 are the same; the record check of the release run passed without a figure moving. CI (`bash .ci/run`, which calls
 `make ci`, the three levels' steps side by side) passed 29 of 29 steps on a clean clone of 702b4fb with an
 empty HOME, in 10 min 45 s, and at f2be5c0 on a newly started machine, where every step took about twice as
-long, in 22 min 51 s. There the grades' mutant check, run again alone with the same command version, gave the
+long, in 22 min 51 s; with the side-by-side simulations moved to a fourth group beside the levels', it passed
+29 of 29 at c6f45a0 on that machine in 17 min 16 s. There the grades' mutant check, run again alone with the same command version, gave the
 same 25 of 30 and the same survivors (run record Verification closure).
 
 | Target | Specification, 120 MHz grade | Measured, 120 MHz | Specification, 140 MHz grade | Measured, 140 MHz | Specification, smiltene_eps_sp | Measured, smiltene_eps_sp | Source |
@@ -132,9 +133,6 @@ same 25 of 30 and the same survivors (run record Verification closure).
   interface leaves undefined; a mutant that changed only those would pass it.
 - After an AXI reset alone, no pixel at m to m + 3 is a counted test of its edge, since a start of frame there
   copies the reset values whatever the design does (run record Verification closure, section Reset edges).
-- CI's aim of 20 minutes was met at 702b4fb (10 min 45 s) but not at f2be5c0 on a newly started machine
-  (22 min 51 s), where every step took about twice as long; the function steps (583 to 610 s, side by side) and
-  the 120 MHz and derivative groups' layout steps set the total.
 - The reset-edge runs doubled the testbench's build in sign-off's bench check (74 s against 40 s), which every
   build of the bench in sign-off pays; their run adds about 1.6 s to the twelve runs' 4.7 s.
 - The IR figure counts only the block's own drop from its TopMetal1 pins. The chip's grid adds its own share
@@ -155,9 +153,10 @@ which they no longer implement.
 ## Use
 
     bash .ci/run        # CI: installs what it needs, then runs the test command
-    make ci             # the test command: RTL lint, model test and the grade files, then the three levels
-                        # side by side: bench, mutants and coverage, the side-by-side simulations against
-                        # release 1.4's RTL (120 MHz) and release 1.5's (derivative) with their bad copies,
+    make ci             # the test command: RTL lint, model test and the grade files, then four groups
+                        # side by side: the side-by-side simulations against release 1.4's RTL (120 MHz)
+                        # and release 1.5's (derivative) with their bad copies, and for each of the three
+                        # levels bench, mutants and coverage,
                         # placement from the RTL with its checks and the spare check, the floorplan check on
                         # a wider outline, the clock tree with its SRAM lead check (120 MHz), the final
                         # layout with the floorplan, fanout, spare and netlist checks, equivalence, scan
