@@ -673,9 +673,12 @@ cells of the SRAMs' unused pins, 8,216 µm²). Sharing is the better design here
 constant and its wire to eight clear pins nearby costs no timing, and the 3,265 cells saved leave room for the
 repair buffers.
 
-The table is release 1.0's layout. At release 1.1 the 120 MHz grade holds 27,332 placed cells and the 140 MHz
+The table is release 1.0's layout. At release 1.1 the 120 MHz grade held 27,332 placed cells and the 140 MHz
 grade 27,423, by sign-off's count with the antenna diodes (run record Speed grade 140 MHz, section Figures).
-The clock tree's SRAM buffers and the balance of the axi_clk chain moved the count, and the logic is the same.
+The clock tree's SRAM buffers and the balance of the axi_clk chain moved the count, and the logic was the same.
+From release 1.5 the grades are built from the RTL of section Power recovery. The 120 MHz grade's layout holds
+28,122 placed cells, 9% below the 31,000 of the plan, and the derivative's 28,680 (run record Single-port
+derivative, section Sign-off).
 
 Clocks and resets
 =================
@@ -799,8 +802,11 @@ The tree builder is given buffers only. Left to its own choice it took inverters
 netlists, and a net below an odd number of inverters carries the clock inverted, which the branch cannot take.
 
 The branch was designed for the flow from the RTL of release 1.4 (run record Flow from RTL), where the search for
-a tree net with room in the window, which release 1.1's layouts used, found none. The released layouts are ECOs
-on release 1.1's base and keep that release's SRAM clock buffers.
+a tree net with room in the window, which release 1.1's layouts used, found none. Release 1.4 and earlier were
+ECOs on release 1.1's base and kept that release's SRAM clock buffers. From release 1.5 every level is built from
+the RTL with this branch. On release 1.5's routed layouts the SRAM clock pins lead their capture flops by 0.252 to
+0.340 ns at 120 MHz and 0.581 to 0.646 ns at 140 MHz at the slow corner, inside the clock report's bounds of 0 to
+1.2 ns and 0.4 to 1.2 ns (run record Power recovery, section Timing, clocks and floorplan).
 
 Modes and scan
 --------------
@@ -1052,9 +1058,9 @@ The SRAM clock pins are therefore clocked ahead of their capture flops by at lea
 which leaves about 0.2 ns for the DOUT wire and the skew among the capture flops. The flow from the RTL gives
 the SRAM clock pins a branch of their own (section SRAM clock branch) and asks for a lead of 0.5 ns, so that the
 routed tree may come out 0.1 ns off its estimate, and accepts at most 1.2 ns; the 120 MHz grade asks for 0.15
-to 0.3 ns. In the released layouts, built on release 1.1's base, each SRAM has a clock buffer of its own beside
+to 0.3 ns. In release 1.4 and earlier, built on release 1.1's base, each SRAM had a clock buffer of its own beside
 the driver of a net high in the tree, picked by the lead measured with the buffer and its wire in place, within
-the same windows.
+the same windows. From release 1.5 the layouts are built from the RTL with the branch.
 
 The lead moves three other budgets:
 
@@ -1144,12 +1150,12 @@ receives for the weighted sum (E6, section Pipeline), in place of the clamped re
     out = clamp(floor((N + 128) / 256), 0, 255)   BYPASS copy = 0
 
 x_c is the pixel at the slot's own position, which lies inside the frame at every border, so the output is the
-input pixel for pixel. m_axis_tdata stays 0 while m_axis_tvalid is 0. In the layout the selection is eight
-2:1 multiplexers between the clamp and the output register, selected by the copy AND the E6 valid marker, so
-that a pixel slot takes x_c and every other cycle keeps the released stage's 0. The AND gate, not the copy,
-drives the eight selects, and the copy drives only that gate and its own hold multiplexer, so no net of the
-change has more than the kit's 8 loads. In the RTL x_c reaches the selection through kept kit buffers (section
-Layout change of release 1.2).
+input pixel for pixel. m_axis_tdata stays 0 while m_axis_tvalid is 0. In the layouts of releases 1.2 to 1.4 the
+selection was eight 2:1 multiplexers between the clamp and the output register, selected by the copy AND the E6
+valid marker, so that a pixel slot took x_c and every other cycle kept the released stage's 0. The AND gate, not
+the copy, drove the eight selects, and the copy drove only that gate and its own hold multiplexer, so no net of
+the change had more than the kit's 8 loads. From release 1.5 synthesis builds the selection from the RTL. In the
+RTL x_c reaches the selection through kept kit buffers (section Layout change of release 1.2).
 
 Hold multiplexer, not a clock gate
 ----------------------------------
@@ -1245,8 +1251,10 @@ rebuild was held to what it committed: a whole sign-off run in the rebuilt check
 its rebuilt check (LEF, Liberty, SDC and spare list views equal to the committed ones) and its record check.
 The DEF digests of that rebuild are committed in flow/release_1_3.sha256, and hold-start-check holds every
 later rebuild to them (hold-start-check-bad changes one wire's coordinate in a copy and sees it fail). From
-this release on, each release commits the digests of its final DEF and GDS (flow/release_1_4.sha256, with the
-GDS's dates set to zero), and make signoff holds the final layouts to them.
+this release on, each release with new layouts commits the digests of its final DEF and GDS
+(flow/release_1_4.sha256, with the GDS's dates set to zero). make signoff holds release 1.4's final layouts to
+them, and make layout-digests-check holds the layouts from the RTL to release 1.6's digests, whose grades' lines
+are release 1.5's.
 
 Plan. scripts/hold_eco_plan.py reads the start's DEF and the cells' Liberty and finds every net by query. It
 simulates the start netlist on biased random values of its ports, register outputs and SRAM outputs and gives
@@ -1308,8 +1316,8 @@ report and GDS follow. There is no timing repair, since no cell changes.
      - 111, 609, 1027, 897
      - 135, 999, 1658, 1853
 
-Each grade's spare list (Smiltene-EPS Integration Notes, section Spare cells) names every used spare and what it
-now does.
+Release 1.4's spare list of each grade (views/smiltene_eps_spares.txt and views/smiltene_eps_140_spares.txt)
+names every used spare and what it does.
 
 Frozen. Sign-off's frozen check compares each grade's final layout with release 1.3's and keeps
 placement, base_layers, clock_tree, pins, pin_order and outline, and the layers Via4, Metal5, TopVia1 and
@@ -1403,8 +1411,8 @@ same points.
 
 Each cluster sits at the centre of its grid cell, so a point of the region is at most half a pitch in x plus
 half a pitch in y from a grid point: 125 µm in the channel and 115 µm east of the SRAMs. That is 85 clusters,
-1,105 spares and 425 ties, 1,530 cells and about 18,500 µm², 1.2% of the core. Utilization rises from 53.1% to
-54.3% (120 MHz) and 54.4% (140 MHz), inside the frozen outline.
+1,105 spares and 425 ties, 1,530 cells and about 18,500 µm², 1.2% of the core. In release 1.3 utilization rose
+from 53.1% to 54.3% (120 MHz) and 54.4% (140 MHz), inside the frozen outline.
 
 Spare flops and the clock tree
 ------------------------------
@@ -1418,29 +1426,34 @@ metal-only change can't do, mended it.
 The tree of release 1.2 is built with up to eight sinks per leaf, the kit's fanout limit, and few nets have
 room left. In the 120 MHz layout, leaves have room for 18 flops, and the nets one level above the leaves,
 which drive the leaf buffers, for 91. So each cluster's flop takes either a leaf or a net one level above the
-leaves, counting the latter as 60 µm (half a pitch) farther. In the 120 MHz grade 14 flops are on leaves and 71
-one level above, in the 140 MHz grade 15 and 70. The assignment keeps the largest distance from a
-grid point to its flop's net as small as it can be and then shortens the others. The flop and its tie sit
-beside the loads of that net. A flop on a net one level above the leaves gets its clock one buffer earlier than
-the flops around it, by about 0.1 ns at the typical corner and 0.2 ns at the slow one. A change that uses it
-times that difference like any other skew.
+leaves, counting the latter as 60 µm (half a pitch) farther. In release 1.3's layouts 14 flops of the 120 MHz
+grade were on leaves and 71 one level above, and 15 and 70 in the 140 MHz grade. The assignment keeps the
+largest distance from a grid point to its flop's net as small as it can be and then shortens the others. The
+flop and its tie sit beside the loads of that net. A flop on a net one level above the leaves gets its clock one
+buffer earlier than the flops around it, by about 0.1 ns at the typical corner and 0.2 ns at the slow one. A
+change that uses it times that difference like any other skew. The layouts from the RTL, from release 1.5 on,
+build the tree with the spare flops among its sinks, and every spare flop is on a leaf. In each grade 78 are on
+the gated core_clk, 6 on the free core_clk and 1 on axi_clk, by the spare lists of release 1.5's layouts.
 
 A spare flop draws power at every clock edge even with its inputs tied, about 5.9 µW on core_clk at
 140 MHz by sign-off's power per instance, and half that on axi_clk. With all 85 on core_clk the spares
-raised the 140 MHz grade's power by 0.57 mW, over the 0.5 mW allowed, so there 28 flops take nets of axi_clk first
-(SPARE_AXI_FLOPS), the clusters nearest to them, and the block's power then rises by 0.49 mW over release
-1.2's. The axi_clk tree has room only by the AXI logic at the south edge, so those flops sit there. The
-120 MHz grade's power rises by 0.48 mW with every flop on core_clk.
+raised the 140 MHz grade's power by 0.57 mW, over the 0.5 mW allowed, so in release 1.3's layouts 28 flops of that
+grade took nets of axi_clk first (SPARE_AXI_FLOPS), the clusters nearest to them, and the block's power then rose
+by 0.49 mW over release 1.2's. The axi_clk tree had room only by the AXI logic at the south edge, so those flops
+sat there. The 120 MHz grade's power rose by 0.48 mW with every flop on core_clk. The flow from the RTL does not
+apply SPARE_AXI_FLOPS. In release 1.5's layouts the spare cells draw 0.426 mW at 120 MHz and 0.496 mW at
+140 MHz (run record Power recovery, section Changes and their gains).
 
 The flop's clock is the free core_clk, core_clk behind the core gate, or the free axi_clk. Nets behind a
 register's clock gate, the SRAMs' clock nets and the axi_clk balancing chain are left alone. Each flop's clock
 and net are listed in the spare list of each grade (Smiltene-EPS Integration Notes, section Spare cells). A change that
 needs a flop of another domain moves the clock pin to a leaf of that domain and must measure that leaf again.
 
-The rest of the cluster stays at its grid point. Built around their flops, clusters moved up to 335 µm off the
-grid, because the nets with room lie where the tree had a remainder, and logic cells were left up to 380 µm from
-every kind of spare. At the grid points the gates cover the block as planned, and only the flops follow the
-tree. The flops' own coverage is limited by where the tree has room (run record Spare cells).
+In release 1.3's layouts the rest of the cluster stays at its grid point. Built around their flops, clusters moved
+up to 335 µm off the grid, because the nets with room lie where the tree had a remainder, and logic cells were
+left up to 380 µm from every kind of spare. At the grid points the gates cover the block as planned, and only the
+flops follow the tree. The flops' own coverage is limited by where the tree has room (run record Spare cells). In
+the layouts from the RTL the whole cluster sits at its grid point.
 
 Spare flops are outside the function and outside full scan. They are on no chain, and the project's scan and
 setup checks leave out instances named spare_* by name, print how many they left out (85 flops) and still fail
@@ -1503,9 +1516,10 @@ targets. We get there with two changes of the RTL, a line buffer whose rows stay
 delay line that carries pair sums, and both grades are built as new bases from the RTL (LAYOUT=rtl), so the chip
 takes all masks again.
 
-``make compare`` runs release 1.4's RTL and the new RTL side by side under every test of the testbench (random
-traffic, broken input rules, each reset alone and together, register access, BYPASS, HOLD and the workload) and
-compares every output port in every cycle. The SRAM contents differ and are not compared.
+``make compare`` runs release 1.4's RTL and the new RTL side by side under the 22 tests that the testbench had at
+release 1.5 (random traffic, broken input rules, each reset alone and together, register access, BYPASS, HOLD and
+the workload), 26 runs in all, and compares every output port in every cycle. The reset-edge and scan-mode runs
+that release 1.7 added to the testbench are not among them. The SRAM contents differ and are not compared.
 
 Line buffer slots
 -----------------
@@ -1859,8 +1873,8 @@ falls from 53.0% to about 50.6% inside the frozen outline. The floorplan check h
 outline and reports the utilization against the 53.0% of RTL freeze, and no logic is added to reach a size. The
 channel beside the SRAMs changes most, where the write data that ran from the capture flops to A_DIN becomes the
 new pixel's two copies and the masks. The LEF keeps release 1.4's outline, pin shapes and layers, obstructions
-and supply pins, while the pins' antenna figures and the Liberty change (Smiltene-EPS Integration Notes, section
-New layouts of release 1.5). Release 1.4's layouts stay buildable by their make target.
+and supply pins, while the pins' antenna figures and the Liberty change (Smiltene-EPS Release Notes, section
+Release 1.5). Release 1.4's layouts stay buildable by their make target.
 
 On the routed layouts the stages from the window register to the output register use 79% to 86% of the period at
 120 MHz and 85% to 93% at 140 MHz, by the stage report on sign-off's slow-corner parasitics, and the SRAM read
@@ -1870,8 +1884,8 @@ into the capture flops uses 85% and 95%. Setup is +1.156 ns at 120 MHz and +0.33
 Budget
 ------
 
-The goals are at most 61.06 mW at 120 MHz and 71.15 mW at 140 MHz, 85% of the released layouts' figures. The
-release is built by the flow from the RTL, whose layouts of release 1.4's RTL draw more than the released ones,
+The goals are at most 61.06 mW at 120 MHz and 71.15 mW at 140 MHz, 85% of the figures of release 1.4's layouts.
+Release 1.5 is built by the flow from the RTL, whose layouts of release 1.4's RTL draw more than release 1.4's own,
 because the SRAM clock branch loads the core gate's net and makes the insertion 0.3 ns longer at 120 MHz. Those
 layouts are the base, so the cut must be taken from them: 11.15 mW at 120 MHz and 13.46 mW at 140 MHz.
 
@@ -1928,7 +1942,7 @@ The direction units gain a little, since the pair adders now hang on the window 
 targets stay at +1.0 ns (120 MHz) and +0.3 ns (140 MHz) at the slow corner, no downsizing was applied, and the
 power figure does not count glitches, so no glitch saving is claimed. The cut meets both goals with about 5 mW to
 spare, so the further steps that the plan held in reserve (the clock tree's buffer sizes by level, the SRAM
-branch's load on the core gate's net, cells that repair sized up beyond need) were not taken in this release.
+branch's load on the core gate's net, cells that repair sized up beyond need) were not taken in release 1.5.
 
 
 Single-port derivative
@@ -2284,8 +2298,8 @@ the new flops, since it now also holds the selects in front of the capture flops
 selects and the 66 hold buffers on the SRAM inputs. The framer draws 0.25 mW less, which we have not traced
 either. The power figure counts no glitches.
 
-The other figures of the sign-off run and its verdict are given in Smiltene-EPS Integration Notes, section
-Single-port derivative.
+The other figures of the sign-off run and its verdict are given in run record Single-port derivative, section
+Sign-off, and the derivative's views in Smiltene-EPS Integration Notes, section Levels and views.
 
 
 RTL freeze
