@@ -133,7 +133,7 @@ Masks
 
 ``make gds-compare`` XORs each layer of the final GDS with release 1.3's. Both grades changed Metal1, Via1,
 Metal2, Via2, Metal3, Via3 and Metal4 only, with drawn shapes and fill shapes (datatype 22) on the metals; the
-counts are in Smiltene-EPS Integration Notes, section Changed masks of release 1.4. ``make gds-compare-bad`` adds
+counts are in Smiltene-EPS Release Notes, section Release 1.4. ``make gds-compare-bad`` adds
 one Activ shape to a copy, which fails::
 
     Activ 1/0 changed 1 0.250
