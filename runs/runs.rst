@@ -18,6 +18,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - signoff run --only drc with the density rules, the final GDS of each level of the release run below, side by side (Hand-off documentation)
+     - 3e289d7
+     - only AFil.g and TM2.c (global minimums) failed in each level; Activ 30.21 / 30.29 / 30.27%; 34 min 38 s, 34 min 46 s and 29 min 29 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 global density rules
+     - not read
+   * - make -j3 release on a clean clone, not beside the locked files, three levels side by side, with the clock report, views check, fanout check and fill report read again per level (Hand-off documentation)
+     - 3e289d7
+     - smiltene_eps_sp SIGNOFF PASS (30 checks, lock not applicable); both grades FAIL on the mutant check alone (25 of 30), 29 checks passed each; every own check passed; final DEF and GDS of all three equal to flow/release_1_6.sha256; 39 min 28 s
+     - +1.156 / +0.334 / +1.408
+     - 0
+     - +0.110 / +0.137 / +0.126
+     - not read
+     - 0
+     - 459,736 / 464,274 / 468,317
    * - CI (.ci/run) on a clean clone with an empty HOME, the side-by-side simulations as a fourth group beside the levels' groups, newly started machine (Verification closure)
      - c6f45a0
      - 29 of 29 steps passed in 17 min 16 s; signoff-function 617 / 609 / 578 s, compare group 705 s
