@@ -387,7 +387,7 @@ of flops saved in the delay line was also corrected, to 28 pairs and 588 flops.
        figures and the Liberty change, the compare lists every antenna change, and the integration notes tell
        the chip to take the new LEF for its antenna check and the new Liberty.
      - make views-compare (in make signoff) against release 1.4's LEF of each grade, with its antenna list, and
-       Smiltene-EPS Integration Notes, section New layouts of release 1.5
+       Smiltene-EPS Release Notes, section Release 1.5
    * - 39
      - The 140 MHz goal was 71.16 mW. 85% of 83.714 mW is 71.157 mW, so 71.16 mW would pass a cut of 14.99%.
      - minor
@@ -605,3 +605,60 @@ were found while the tests were written.
      - minor
      - The simulator's warnings go to a file of their own, and a non-zero exit still adds a failure line.
      - make bench-sim
+
+Hand-off documentation (release 1.7)
+------------------------------------
+
+The plan of the hand-off documents, which changes no design file, was reviewed against the requirements'
+deliverables. It had three major faults and two minor ones, all fixed in the plan. That CI calls ``make ci`` and
+no make step reads the README, that the lock holds only tb/ and the limits files, and that runs/layout_power.png
+is the 120 MHz grade's current layout were checked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 57
+     - The plan named the release run of 702b4fb as the source of every figure. That run only checked the
+       recorded figures, which come from the record runs at 027802a (grades) and fa12136 (derivative), and
+       other figures come from runs of their own.
+     - major
+     - The README's state names the record runs for the physical figures and the release run for verdicts,
+       coverage and mutants, and each table row names its report or run.
+     - the README's table and state against runs/signoff.csv and the release run at 3e289d7 (run record
+       Hand-off documentation), which also found two wrong cells
+   * - 58
+     - The integration notes were stale since release 1.5 and the plan corrected only what release 1.7 had
+       changed. They sent the grades' views to the top of views/, ``make views`` to build/views, and gave release
+       1.4's spare use, SRAM lead, insertion table and densities, so an integrator would take release 1.4's LEF
+       and Liberty.
+     - major
+     - The integration notes are written again for the three current view sets and read against views/rtl,
+       views/sp and a new release run, and they state the open items that touch the chip.
+     - the integration notes against the clock report, views check, spare check, fill report and density run
+       at 3e289d7 (run record Hand-off documentation)
+   * - 59
+     - One target column for three levels would lose the 140 MHz grade's period, setup bar, power goal and
+       frame rate and the derivative's area and power goals, and without its qualifier the IR figure would read
+       as the total drop.
+     - major
+     - A target and a result cell for each level, from its own limits and goals, with the short qualifiers kept.
+     - the README's table against each level's limits and sign-off configuration
+   * - 60
+     - Shortened pending rows could lose their figure and cause.
+     - minor
+     - A row keeps its figure against its bar, its 'tool:' cause, the check's verdict words and the section with
+       each survivor's reason. The rows were kept whole.
+     - signoff/pending read against the mutant check's report of the release run at 3e289d7
+   * - 61
+     - "The tools that the project needs" would name the team's own tools in the README and drop the pointer to
+       tools/.
+     - minor
+     - The README names the sign-off command and the open tools, describes the others in general terms and
+       points to tools/README.rst.
+     - a search of the README for the tools' names (none found)
