@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME, after the documents changed (Hand-off documentation)
+     - 4a63f6e
+     - 29 of 29 steps passed in 17 min 20 s; signoff-function 622 / 625 / 588 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - signoff run --only drc with the density rules, the final GDS of each level of the release run below, side by side (Hand-off documentation)
      - 3e289d7
      - only AFil.g and TM2.c (global minimums) failed in each level; Activ 30.21 / 30.29 / 30.27%; 34 min 38 s, 34 min 46 s and 29 min 29 s
