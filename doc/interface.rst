@@ -174,12 +174,17 @@ are the values of LINE_LENGTH and FRAME_LINES that its start of frame copies (se
 3. After the last pixel of a line at edge n, no pixel is transferred before edge n + 5 (at least four idle
    cycles).
 4. The frame has R lines.
-5. After the last pixel of the frame at edge n, no pixel is transferred before edge n + 5 + 4·(L + 4) (four
-   idle cycles and four idle lines, each of which counts L + 4 cycles).
+5. After the last pixel of the frame at edge n, no pixel is transferred before edge n + 5 + 4·P (four idle
+   cycles and four idle lines of the frame's line period P, below).
 
 s_axis_tvalid may be low inside a line. Such a bubble moves nothing, and the line continues with the next
 transferred pixel. The gaps between lines may vary as long as each keeps rule 3. At full rate a frame of
 512-pixel lines has a line every 516 cycles and a frame every 516 lines, 266,256 cycles.
+
+The line period P of a frame is the number of core cycles from the first pixel of line R − 2 to the first pixel
+of line R − 1, the frame's last two lines. In a frame of one line P is L + 4. The block counts P up to 65,535
+cycles, and a longer period is taken as 65,535. A scan converter that leaves g idle cycles after every line,
+with no bubbles, gives P = L + g.
 
 
 Pixel output
@@ -187,16 +192,22 @@ Pixel output
 
 The block gives R lines of L output pixels in raster order for each frame. Output pixel (r, c) is
 transferred, with m_axis_tvalid = 1, 8 core cycles after the slot (r + 4, c + 4), so a slot at edge n gives
-its output at edge n + 8. The slots are the following, with e_k the edge of the last pixel of input row k:
+its output at edge n + 8. The slots are the following, with s_k the edge of the first pixel of input row k
+and e_k that of its last:
 
 - for c + 4 < L and r + 4 < R, the edge that transferred input pixel (r + 4, c + 4),
 - for c + 4 ≥ L and r + 4 < R, edge e_k + 1 + (c + 4 − L) with k = r + 4 (a border slot of that row),
-- for r + 4 ≥ R, edge e_(R−1) + 5 + (r + 4 − R)·(L + 4) + (c + 4) (a slot of the virtual rows that the block
-  makes after the last line).
+- for r + 4 ≥ R, edge v + (r + 4 − R)·P + (c + 4), with v the later of s_(R−1) + P and e_(R−1) + 5 (a slot of
+  the virtual rows that the block makes after the last line).
 
-The latency is therefore the same for all pixels. At full rate it puts output pixel (r, c) 2,076 cycles after
-input pixel (r, c) for 512-pixel lines, at the same place in the image. Output lines keep the bubbles of the
-input line from which they come.
+The block makes the four virtual rows at the input's line period, so they stand for the four idle lines that
+follow the frame. Each output pixel therefore leaves 8 cycles after its slot, which is the input pixel, or the
+border or idle cycle, four lines below and four columns right of it. Where every line of the frame starts P
+cycles after the one before, output pixel (r, c) leaves 4·P + 12 cycles after input pixel (r, c), the bottom
+four output lines included. At full rate with 512-pixel lines that is 2,076 cycles, at the same place in the
+image. A line that starts later than P after the one before, a bubble in the last line, or a period over
+65,535 cycles shifts the bottom lines against that fixed offset, while each pixel still leaves 8 cycles after
+its slot. Output lines keep the bubbles of the input line from which they come.
 
 m_axis_tuser is 1 on output pixel (0, 0) only, and m_axis_tlast is 1 on output pixel (r, L − 1) of every
 output line. While m_axis_tvalid is 0, m_axis_tdata, m_axis_tuser and m_axis_tlast are 0. The receiver cannot
@@ -241,7 +252,7 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
        pixels are dropped.
      - UNFRAMED
    * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it, including the border cycles of
-       the virtual lines
+       the virtual lines and the idle cycles between them
      - The flush stops and the new frame starts. The bottom output lines not yet produced are dropped.
      - FLUSH_CUT
    * - Pixels with tuser = 0 during the bottom flush, its border cycles included, or while no frame is open, for

@@ -48,8 +48,8 @@ that the framer registers at E1 for each row (bit 3 selects the new pixel, bits 
 Slots and borders gives the rule. Row 8 of frame row k reads the slot that row k is about to write, and still
 gets row k − 8, because the write of a column trails its read by two edges.
 
-A read is enabled in every cycle in which a pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE, or
-in a virtual pixel slot) and never in a border slot. The SRAMs are on the gated clock, so in IDLE with BUSY at 0
+A read is enabled in every cycle in which a pixel or a virtual pixel can arrive (framer in LINE, GAP or IDLE,
+in a virtual pixel slot, or waiting in FLUSH for a virtual row) and never in a border slot. The SRAMs are on the gated clock, so in IDLE with BUSY at 0
 no read takes place. The only slot that can follow is pixel (0, 0) of a new frame, which uses no SRAM data.
 
 In traffic that keeps the input rules, port A writes a column two edges after port B read it, when the reads have
@@ -300,15 +300,24 @@ multiplexer here instead, in which window row j took line min(j, min(k, 8)) of t
 Virtual rows
 ------------
 
-The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual row R starts in the
-cycle after the fourth border slot of row R − 1. Rows R to R + 3 follow back to back, each with L virtual pixel
-slots and four border slots, so a virtual row takes L + 4 cycles and the four take 4·(L + 4). These are the slots
-of the bottom four output rows. An idle line of the input counts L + 4 cycles, so they fit in the four idle lines
-that the input leaves after a frame, and at full rate the next start of frame may come 5 + 4·(L + 4) cycles after
-the last pixel of a frame at the earliest. After the last border slot of row R + 3 the framer is idle. The gaps
-between real rows may vary, as long as each has its four border slots, but the virtual rows keep to this fixed
-timing. Virtual pixel slots read the SRAMs but write nothing, since their window rows take row R − 1 and the
-rows above it through the row select.
+The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual rows R to R + 3
+each have L virtual pixel slots and four border slots, and they follow one another at the input's line period
+P, the cycles from the first pixel of row R − 2 to the first pixel of row R − 1 (Smiltene-EPS Interface,
+section Pixel input). So they stand in for the four idle lines that the input leaves after a frame, and the
+bottom four output lines keep the offset of the lines above them. Virtual row R starts P cycles after the first
+pixel of row R − 1, or in the cycle after its fourth border slot if that comes later, and each further virtual
+row starts P cycles after the one before. In between, the framer stays in FLUSH with empty cycles. At full rate
+P is L + 4, and the four rows then follow back to back, each right after the border slots of the row before.
+After the last border slot of row R + 3 the framer is idle, at edge e_(R−1) + 4 + 4·P at the latest, so the
+next start of frame may come 5 + 4·P cycles after the last pixel of a frame. Virtual pixel slots read the SRAMs
+but write nothing, since their window rows take row R − 1 and the rows above it through the row select.
+
+A timer and a register of 16 bits time the rows. The row timer counts the cycles since the first slot of the current row,
+real or virtual, and stops at 65,535. When a real row starts after row 0, the framer copies the timer plus one
+(at most 65,535) into the period register, and a start of frame clears the register, so that a one-row frame
+runs its virtual rows back to back at L + 4. In FLUSH at column 0 the framer makes the virtual row's first slot
+once the timer plus one reaches the period, and waits otherwise. The SRAMs are read in each of these waiting
+cycles, as in GAP.
 
 Framer
 ------
@@ -316,9 +325,10 @@ Framer
 The framer acts in each core cycle according to its state before the cycle. Its states are IDLE (no frame
 open), LINE (row k in progress, 1 to L − 1 pixels received), BORDER (one of the four border slots after a
 real row), GAP (row k < R − 1 has ended with its border slots, and row k + 1 has not begun) and FLUSH (virtual
-rows, their pixel and border slots). The border slots of the virtual rows belong to FLUSH, so a tuser there sets
-FLUSH_CUT and a pixel without tuser sets UNFRAMED. A cycle without an accepted pixel is a bubble in LINE, waits in
-GAP and IDLE, and is a slot in BORDER and FLUSH.
+rows, their pixel and border slots, and the empty cycles before each virtual row). The border slots of the
+virtual rows and the empty cycles between them belong to FLUSH, so a tuser there sets FLUSH_CUT and a pixel
+without tuser sets UNFRAMED. A cycle without an accepted pixel is a bubble in LINE, waits in GAP and IDLE, and is
+a slot in BORDER. In FLUSH it is a slot, or an empty cycle before a virtual row that is not yet due.
 
 .. list-table::
    :header-rows: 1
