@@ -634,11 +634,9 @@ lower end, so this count replaces the planned size. No logic was added or remove
      - 23,494 cells, 3,559 flops
 
 Release 1.5's RTL synthesizes to 23,494 cells and 3,559 flops, against 23,658 cells and 4,107 flops for release
-1.4's RTL, which has 6 flops more than the first synthesis for BYPASS and HOLD (section Power recovery).
-
-The sign-off limits plan 62,000 cells, twice the 31,000 of the requirements, and the sign-off size check allows
-1.5 times that, 93,000 cells. That bar is far looser than the requirements' estimate, so the count is held to
-31,000 here instead.
+1.4's RTL, which has 6 flops more than the first synthesis for BYPASS and HOLD (section Power recovery). The
+sign-off limits plan the requirements' 31,000 cells, and sign-off's size check holds the synthesized netlist to
+1.5 times that, 46,500 cells.
 
 The final layout (run record Closure) holds 27,551 placed standard cells. That is 11% below the 31,000 of the
 plan, and it replaces the planned size. The kernel length sets the size, and 9 taps is the only length that the

@@ -1,7 +1,7 @@
 # Smiltene-EPS sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

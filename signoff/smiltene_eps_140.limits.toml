@@ -2,7 +2,7 @@
 # The same block, pins and outline as the 120 MHz grade, closed at a 140 MHz core clock.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

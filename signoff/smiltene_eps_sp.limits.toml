@@ -3,7 +3,7 @@
 # outline of its own; that outline is fixed at the derivative's RTL freeze, so its area is not a limit here.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000
 
 [limits]
 ir_drop_pct = 3

@@ -68,7 +68,6 @@ Release Notes describe each release.
 - No counted pixel check at m to m + 3 after an AXI reset alone (run record Verification closure, section Reset edges).
 - The reset-edge and scan-mode reset runs ran in the four-state simulator on the 120 MHz RTL only (run record Verification closure, section What stays unchecked).
 - The reset-edge runs double the bench build in sign-off, 74 s against 40 s (run record Verification closure, section Bench time and CI).
-- The locked limits plan 62,000 cells, twice the requirements' 31,000 (Smiltene-EPS Specification, section Cells).
 
 ## Use
 
