@@ -11,6 +11,7 @@ DIRECTIONS = 8
 LATENCY = 8
 LATENCY_BOUND = 14
 BORDER_SLOTS = 4
+MAX_PERIOD = 65535
 WEIGHTS = (1, 8, 28, 56, 70, 56, 28, 8, 1)
 MAX_LINE_LENGTH = 512
 MAX_FRAME_LINES = 1024
@@ -262,6 +263,7 @@ def expected_stream(beats, registers=RESET_REGISTERS, writes=()):
     outputs, flags = [], []
     frame, state = None, "IDLE"
     row = column = border = 0
+    row_start = period = 0
     index = 0
     cycle = cycles[0] if cycles else 0
 
@@ -297,10 +299,13 @@ def expected_stream(beats, registers=RESET_REGISTERS, writes=()):
             else:
                 frame = Frame(*registers.settings()[:4])
             row, column, pixel = 0, 0, True
+            row_start, period = cycle, 0
         elif state == "LINE" and beat is not None:
             pixel = True
         elif state == "GAP" and beat is not None:
             row, column, pixel = row + 1, 0, True
+            period = min(cycle - row_start, MAX_PERIOD)
+            row_start = cycle
         elif state == "BORDER":
             if beat is not None:
                 flags.append((cycle, "LINE_GAP" if named == "BORDER" else "UNFRAMED"))
@@ -316,10 +321,14 @@ def expected_stream(beats, registers=RESET_REGISTERS, writes=()):
         elif state == "FLUSH":
             if beat is not None:
                 flags.append((cycle, "UNFRAMED"))
-            frame.slot(cycle, row, column)
-            column += 1
-            if column == frame.line_length:
-                state, border = "BORDER", 0
+            # A virtual row waits at column 0 until the line period since the row before has passed
+            if column > 0 or cycle - row_start >= period:
+                if column == 0:
+                    row_start = cycle
+                frame.slot(cycle, row, column)
+                column += 1
+                if column == frame.line_length:
+                    state, border = "BORDER", 0
         elif beat is not None:
             flags.append((cycle, "UNFRAMED"))
 
@@ -357,6 +366,13 @@ def frame_beats(pixels, start=0, line_gap=BORDER_SLOTS, registers=None):
     return beats
 
 
-def next_frame_start(last_pixel_cycle, line_length):
-    """Earliest tuser after a frame whose last pixel came at last_pixel_cycle, without FLUSH_CUT."""
-    return last_pixel_cycle + 1 + BORDER_SLOTS + HALF * (line_length + BORDER_SLOTS)
+def line_period(row_starts, line_length):
+    """Line period P of a frame whose rows' first pixels came at row_starts."""
+    if len(row_starts) < 2:
+        return line_length + BORDER_SLOTS
+    return min(row_starts[-1] - row_starts[-2], MAX_PERIOD)
+
+
+def next_frame_start(last_pixel_cycle, period):
+    """Earliest tuser without FLUSH_CUT after a frame of line period P whose last pixel came at last_pixel_cycle."""
+    return last_pixel_cycle + 1 + BORDER_SLOTS + HALF * period

@@ -165,11 +165,15 @@ def frame_cases():
 # Streams
 
 def send_frame(beats, rng, pixels, start, gain, gaps=(4, 4), bubble=0.0, bypass=None):
-    """Append one frame from cycle start with random line gaps and bubbles, return the last pixel's cycle."""
+    """Append one frame from cycle start with random line gaps and bubbles.
+
+    Returns the earliest cycle of the next start of frame."""
     rows, columns = pixels.shape
     registers = (columns, rows, gain) if bypass is None else (columns, rows, gain, bypass)
     cycle = start
+    row_starts = []
     for r in range(rows):
+        row_starts.append(cycle)
         for c in range(columns):
             beats.append(model.Beat(cycle, int(pixels[r, c]), int(r == 0 and c == 0), int(c == columns - 1),
                                     registers if r == 0 and c == 0 else None))
@@ -177,7 +181,7 @@ def send_frame(beats, rng, pixels, start, gain, gaps=(4, 4), bubble=0.0, bypass=
             if c < columns - 1 and rng.random() < bubble:
                 cycle += 1 + int(rng.random() * 2)
         cycle += gaps[0] + int(rng.random() * (gaps[1] - gaps[0] + 1))
-    return beats[-1].cycle
+    return model.next_frame_start(beats[-1].cycle, model.line_period(row_starts, columns))
 
 
 def stream_frames(rng):
@@ -188,8 +192,7 @@ def stream_frames(rng):
             ((3, 2), 40, (4, 4), 0.0, 0), ((12, 5), 23, (4, 6), 0.2, 0), ((2, 1), 5, (4, 4), 0.0, 0))
     for (columns, rows), gain, gaps, bubble, extra in plan:
         pixels = uniform_pixels(rng, (rows, columns))
-        last = send_frame(beats, rng, pixels, start, gain, gaps, bubble)
-        start = model.next_frame_start(last, columns) + extra
+        start = send_frame(beats, rng, pixels, start, gain, gaps, bubble) + extra
     return beats
 
 
@@ -229,9 +232,9 @@ def stream_rule_breaks(rng):
     line(at, 3, True, (3, 2, 60))
     last = line(at + 7, 3) - 1
     line(at + 14, 3)
-    cut = model.next_frame_start(last, 3) - 3
+    cut = model.next_frame_start(last, 3 + 4) - 3
     line(cut, 3, True, (3, 1, 2))
-    beats.append(model.Beat(model.next_frame_start(cut + 2, 3) + 5, 99, 0, 1))
+    beats.append(model.Beat(model.next_frame_start(cut + 2, 3 + 4) + 5, 99, 0, 1))
 
     # tlast missing, and early
     at = 500
@@ -250,8 +253,7 @@ def stream_bypass(rng):
             ((7, 3), 45, 0, (4, 4), 0.0))
     for (columns, rows), gain, bypass, gaps, bubble in plan:
         pixels = uniform_pixels(rng, (rows, columns))
-        last = send_frame(beats, rng, pixels, start, gain, gaps, bubble, bypass)
-        start = model.next_frame_start(last, columns)
+        start = send_frame(beats, rng, pixels, start, gain, gaps, bubble, bypass)
 
     def line(at, columns, first=False, registers=None, tlast_at=None):
         last = columns - 1 if tlast_at is None else tlast_at
@@ -270,10 +272,10 @@ def stream_bypass(rng):
     last = line(at + 56, 5) - 1
 
     # a smoothed frame cut in its flush by a bypassed one, and a stray pixel after it
-    cut = model.next_frame_start(last, 5) - 6
+    cut = model.next_frame_start(last, 5 + 4) - 6
     line(cut, 4, True, (4, 2, 12, 1))
     last = line(cut + 8, 4, tlast_at=2) - 1
-    beats.append(model.Beat(model.next_frame_start(last, 4) + 3, 77, 0, 1))
+    beats.append(model.Beat(model.next_frame_start(last, 4 + 4) + 3, 77, 0, 1))
     return beats
 
 

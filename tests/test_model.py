@@ -156,7 +156,7 @@ def test_stream_back_to_back_frames():
         pixels = rng.integers(0, 256, (rows, columns))
         beats += model.frame_beats(pixels, start, registers=(columns, rows, gain))
         images.append(model.filter_frame(pixels, gain))
-        start = model.next_frame_start(beats[-1].cycle, columns)
+        start = model.next_frame_start(beats[-1].cycle, columns + 4)
     outputs, flags = model.expected_stream(beats)
     assert flags == []
     assert [out.data for out in outputs] == np.concatenate([image.ravel() for image in images]).tolist()
@@ -183,7 +183,7 @@ def test_stream_rule_breaks():
     outputs, flags = model.expected_stream(beats)
     assert flags[0] == (9, "FRAME_SHORT")
     assert outputs == []
-    end = model.next_frame_start(3 + 8, 4)
+    end = model.next_frame_start(3 + 8, 4 + 4)
     beats = line + [model.Beat(8 + c, 10, 0, int(c == 3)) for c in range(4)] + [model.Beat(end, 10, 0, 0)]
     outputs, flags = model.expected_stream(beats)
     assert flags == [(end, "UNFRAMED")]
@@ -199,6 +199,66 @@ def test_stream_rule_breaks():
         outputs, flags = model.expected_stream(rows + [model.Beat(cut, 10, 1, 0)])
         assert flags[0] == (cut, "FLUSH_CUT")
         assert outputs == []
+
+
+
+def test_stream_line_period():
+    # With one gap after every line, each output pixel leaves 4P + 12 cycles after its input pixel
+    rng = np.random.default_rng(5)
+    for gap in (4, 5, 16, 40):
+        for rows, columns in ((1, 3), (2, 6), (3, 1), (4, 9), (6, 5)):
+            pixels = rng.integers(0, 256, (rows, columns))
+            registers = (columns, rows, 16)
+            beats = model.frame_beats(pixels, start=50, line_gap=gap, registers=registers)
+            period = columns + gap if rows > 1 else columns + 4
+            outputs, flags = model.expected_stream(beats)
+            assert flags == []
+            assert [out.cycle - beat.cycle for out, beat in zip(outputs, beats)] == [4 * period + 12] * len(beats)
+
+            # the next start of frame is free from rule 5's edge on, and cuts the flush one edge before
+            end = model.next_frame_start(beats[-1].cycle, period)
+            assert end == beats[-1].cycle + 5 + 4 * period
+            for at, wanted in ((end - 1, [(end - 1, "FLUSH_CUT")]), (end, [])):
+                _, flags = model.expected_stream(beats + [model.Beat(at, 1, 1, int(columns == 1), registers)])
+                assert flags == wanted
+
+
+def test_stream_virtual_row_wait():
+    # Rows of 6 every 22 cycles: row 1 takes 22..27 and its border slots 28..31, virtual rows start at 44,
+    # 66, 88 and 110, each with its slots in the first 10 cycles
+    pixels = np.arange(12).reshape(2, 6)
+    beats = model.frame_beats(pixels, line_gap=16, registers=(6, 2, 16))
+    outputs, _ = model.expected_stream(beats)
+    assert [out.slot for out in outputs] == [88 + c + 4 for c in range(6)] + [110 + c + 4 for c in range(6)]
+
+    # the empty cycles before a virtual row belong to the flush
+    for at in (32, 43, 54, 65):
+        _, flags = model.expected_stream(beats + [model.Beat(at, 5, 1, 0)])
+        assert flags[0] == (at, "FLUSH_CUT")
+        stray, flags = model.expected_stream(beats + [model.Beat(at, 5, 0, 0)])
+        assert flags == [(at, "UNFRAMED")]
+        assert stray == outputs
+
+
+def test_stream_period_of_last_lines():
+    # The virtual rows keep the period of the last two lines, 35 here, whatever the lines before
+    starts = (0, 9, 18, 53)
+    beats = [model.Beat(start + c, 10 * r + c, int(r == 0 and c == 0), int(c == 4), (5, 4, 16) if r + c == 0 else None)
+             for r, start in enumerate(starts) for c in range(5)]
+    outputs, flags = model.expected_stream(beats)
+    assert flags == []
+    assert [out.slot for out in outputs] == [53 + 35 + r * 35 + c + 4 for r in range(4) for c in range(5)]
+
+    # a bubble late in the last line delays virtual row 2 to five cycles after the line's end
+    beats = model.frame_beats(np.zeros((2, 4)), registers=(4, 2, 16))
+    beats[-1] = beats[-1]._replace(cycle=beats[-1].cycle + 3)
+    outputs, _ = model.expected_stream(beats)
+    assert [out.slot for out in outputs[:4]] == [14 + 5 + 2 * 8 + c + 4 for c in range(4)]
+
+    # a period beyond 65,535 cycles is taken as 65,535
+    beats = model.frame_beats(np.zeros((2, 2)), line_gap=70000, registers=(2, 2, 16))
+    outputs, _ = model.expected_stream(beats)
+    assert outputs[0].slot == 70002 + 3 * model.MAX_PERIOD + 4
 
 
 # Smoothing bypass
@@ -226,7 +286,7 @@ def test_stream_bypass():
         for index, frame in enumerate(pixels):
             rows, columns = frame.shape
             result += model.frame_beats(frame, start, registers=(columns, rows, 20, bypass[index]))
-            start = model.next_frame_start(result[-1].cycle, columns)
+            start = model.next_frame_start(result[-1].cycle, columns + 4)
         return result
 
     smoothed, flags = model.expected_stream(beats((0, 0, 0)))
@@ -248,7 +308,7 @@ def test_stream_bypass():
     # Registers given without BYPASS keep the value in force
     frame = rng.integers(0, 256, (2, 3))
     kept = model.frame_beats(frame, 0, registers=(3, 2, 16, 1))
-    kept += model.frame_beats(frame, model.next_frame_start(kept[-1].cycle, 3), registers=(3, 2, 16))
+    kept += model.frame_beats(frame, model.next_frame_start(kept[-1].cycle, 3 + 4), registers=(3, 2, 16))
     outputs, _ = model.expected_stream(kept)
     assert [o.data for o in outputs] == frame.ravel().tolist() * 2
 
@@ -306,7 +366,7 @@ def hold_sequence_frame(offset, first_write):
     before = rng.integers(0, 256, (3, 6))
     pixels = rng.integers(0, 256, (3, 6))
     beats = model.frame_beats(before, 0, registers=(6, 3, 20, 0, 0))
-    start = model.next_frame_start(beats[-1].cycle, 6) + 20
+    start = model.next_frame_start(beats[-1].cycle, 6 + 4) + 20
     t1 = start - offset - 6 * first_write
     writes = [model.Write(t1 - 6, 0x08, 30), model.Write(t1, HOLD, 1), model.Write(t1 + 6, 0x10, 1),
               model.Write(t1 + 12, HOLD, 0)]
@@ -340,7 +400,7 @@ def test_hold_keeps_line_length():
         before = rng.integers(0, 256, (3, old))
         pixels = rng.integers(0, 256, (3, old))
         beats = model.frame_beats(before, 0, registers=(old, 3, 20, 0, 1))
-        start = model.next_frame_start(beats[-1].cycle, old)
+        start = model.next_frame_start(beats[-1].cycle, old + 4)
         writes = [model.Write(start - 30, 0x00, new), model.Write(start - 24, 0x04, 2),
                   model.Write(start - 18, 0x08, 40), model.Write(start - 12, 0x10, 1)]
         kept = model.frame_beats(pixels, start)
@@ -356,7 +416,7 @@ def test_hold_keeps_line_length():
 
         # with HOLD cleared the next frame takes all four new values
         after = rng.integers(0, 256, (2, new))
-        later = model.next_frame_start(kept[-1].cycle, old)
+        later = model.next_frame_start(kept[-1].cycle, old + 4)
         outputs, flags = model.expected_stream(beats + kept + model.frame_beats(after, later),
                                                writes=writes + [model.Write(later - 6, HOLD, 0)])
         assert flags == []
@@ -368,7 +428,7 @@ def test_hold_first_frame_after_core_reset():
     rng = np.random.default_rng(12)
     first, second = rng.integers(0, 256, (2, 3)), rng.integers(0, 256, (2, 3))
     beats = model.frame_beats(first, 0, registers=(3, 2, 25, 1, 1))
-    start = model.next_frame_start(beats[-1].cycle, 3)
+    start = model.next_frame_start(beats[-1].cycle, 3 + 4)
     beats += model.frame_beats(second, start, registers=(4, 5, 50, 0))
     outputs, flags = model.expected_stream(beats)
     assert flags == []
@@ -381,7 +441,7 @@ def test_hold_axi_reset():
     rng = np.random.default_rng(13)
     before, pixels = rng.integers(0, 256, (1, 4)), rng.integers(0, 256, (1, 4))
     beats = model.frame_beats(before, 0, registers=(4, 1, 30, 1, 1))
-    start = model.next_frame_start(beats[-1].cycle, 4)
+    start = model.next_frame_start(beats[-1].cycle, 4 + 4)
     beats += model.frame_beats(pixels, start)
     written = [model.Write(start - 20, 0x00, 3), model.Write(start - 14, 0x10, 0)]
     outputs, flags = model.expected_stream(beats, writes=written + [model.Write(start, None, 0)])
