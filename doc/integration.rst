@@ -572,9 +572,10 @@ software:
 - HOLD (0x18, bit 0, reset 0 with the AXI domain) makes a preset change apply at one frame. Write HOLD = 1,
   write the registers of the preset (LINE_LENGTH, FRAME_LINES, GAIN, CONTROL in any order), then write HOLD = 0.
   Frames that start before the last write's handshake keep the settings of the frame before the sequence, and
-  the first frame that starts after it takes every new value. The registers read back their new values at once.
-  Leaving HOLD at 1 freezes the settings of every later frame, and an AXI reset clears it. The timing of each
-  edge is given in Smiltene-EPS Interface, section Frame settings hold.
+  the first frame that starts after it takes every new value. A core reset between the writes breaks this,
+  because the first start of frame after it copies the registers as they stand. The registers read back their
+  new values at once. Leaving HOLD at 1 freezes the settings of every later frame, and an AXI reset clears it.
+  The timing of each edge is given in Smiltene-EPS Interface, section Frame settings hold.
 
 
 Scan

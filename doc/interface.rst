@@ -454,7 +454,9 @@ A preset change is three or more writes:
 A start of frame at T1 itself sees HOLD at 0 and copies the registers, which step 2 has not changed yet. One at
 T3 itself still sees HOLD at 1 and keeps the copies. The last register write of step 2 and the HOLD = 0 write
 are at least three axi_clk cycles apart, like any two writes, so no start of frame can take some of the new
-values and not others. A frame in progress is never changed by HOLD, since HOLD acts only at a start of frame.
+values and not others, unless a core reset comes between the writes, after which the first start of frame
+copies the registers as they stand. A frame in progress is never changed by HOLD, since HOLD acts only at a start
+of frame.
 
 The first start of frame after a core reset copies the registers whatever HOLD is, because the core reset clears
 the copies. An AXI reset alone clears HOLD and the registers at one time, so a start of frame at that time sees either
