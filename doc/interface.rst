@@ -618,7 +618,7 @@ First access after a reset
      - Dropped, UNFRAMED set at edge m + 3.
    * - core reset
      - STATUS read with its handshake at core edge m + 2
-     - OKAY, with the flags and BUSY 0. A handshake at an earlier edge is answered SLVERR.
+     - OKAY, with the flags and BUSY 0. A handshake at edges n + 2 to m + 1 is answered SLVERR.
    * - core reset
      - m_axis
      - tvalid stays 0 until the first output of a new frame.
