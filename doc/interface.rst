@@ -249,7 +249,7 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
      - FRAME_SHORT
    * - A frame with more lines than FRAME_LINES
      - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
-       pixels are dropped.
+       pixels are dropped. A pixel in the four border cycles after line R − 1 sets LINE_GAP instead.
      - UNFRAMED
    * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it, including the border cycles of
        the virtual lines and the idle cycles between them
@@ -349,7 +349,7 @@ Registers
    * - 5
      - UNFRAMED
      - R, W1C
-     - a pixel came while no frame was open, or after the frame's last line
+     - a pixel came while no frame was open, or during the bottom flush
    * - 6
      - TLAST_ERR
      - R, W1C
