@@ -172,9 +172,14 @@ Resets
 
 core_rst_n and axi_rst_n are active low and asynchronous at the pins, one for each clock domain. Each is
 synchronized inside the block, so the chip does not need to time them. The domains need no order. Either reset
-may be asserted alone at any time, and the other domain goes on working. The clocks must run during a reset,
+may be asserted without the other, and the other domain goes on working. The clocks must run during a reset,
 and each reset must be low for at least two rising edges of its own clock. Smiltene-EPS Interface, section
 Resets, gives the lengths and the behavior cycle by cycle.
+
+core_rst_n may be asserted at any time. axi_rst_n is the reset of the AXI4-Lite interface. Assert it together
+with the reset of the AXI master, or only while no access to the block is outstanding and none starts. A
+transfer that meets the AXI reset can lose its response, and a master that is not reset would then wait for it
+for ever (Smiltene-EPS Interface, section AXI reset alone).
 
 A simple power-up sequence is the following:
 

@@ -591,6 +591,14 @@ Core reset alone
 AXI reset alone
 ---------------
 
+axi_rst_n is the reset of the AXI4-Lite interface. Assert it together with the reset of the AXI master, or only
+while no access to the block is outstanding and none starts. A transfer can lose its response to the reset
+(section Requests that meet), and a master that is not reset then waits for it for ever. For example, awvalid
+and wvalid rise after axi_clk edge 18, and axi_rst_n falls half a core cycle later and is first sampled low at
+edge 19 (n). awready and wready are 1 at edge 20, the write handshakes there, and no edge sees bvalid at 1.
+
+With core_rst_n high, an AXI reset does the following:
+
 - awready, wready, bvalid, arready and rvalid are 0, and no transfer is accepted.
 - LINE_LENGTH, FRAME_LINES, GAIN, CONTROL and HOLD return to 512, 512, 0x10, 0 and 0, and the clear toggle and
   mask to 0.
