@@ -172,9 +172,14 @@ Resets
 
 core_rst_n and axi_rst_n are active low and asynchronous at the pins, one for each clock domain. Each is
 synchronized inside the block, so the chip does not need to time them. The domains need no order. Either reset
-may be asserted alone at any time, and the other domain goes on working. The clocks must run during a reset,
+may be asserted without the other, and the other domain goes on working. The clocks must run during a reset,
 and each reset must be low for at least two rising edges of its own clock. Smiltene-EPS Interface, section
 Resets, gives the lengths and the behavior cycle by cycle.
+
+core_rst_n may be asserted at any time. axi_rst_n is the reset of the AXI4-Lite interface. Assert it together
+with the reset of the AXI master, or only while no access to the block is outstanding and none starts. A
+transfer that meets the AXI reset can lose its response, and a master that is not reset would then wait for it
+for ever (Smiltene-EPS Interface, section AXI reset alone).
 
 A simple power-up sequence is the following:
 
@@ -572,9 +577,10 @@ software:
 - HOLD (0x18, bit 0, reset 0 with the AXI domain) makes a preset change apply at one frame. Write HOLD = 1,
   write the registers of the preset (LINE_LENGTH, FRAME_LINES, GAIN, CONTROL in any order), then write HOLD = 0.
   Frames that start before the last write's handshake keep the settings of the frame before the sequence, and
-  the first frame that starts after it takes every new value. The registers read back their new values at once.
-  Leaving HOLD at 1 freezes the settings of every later frame, and an AXI reset clears it. The timing of each
-  edge is given in Smiltene-EPS Interface, section Frame settings hold.
+  the first frame that starts after it takes every new value. A core reset between the writes breaks this,
+  because the first start of frame after it copies the registers as they stand. The registers read back their
+  new values at once. Leaving HOLD at 1 freezes the settings of every later frame, and an AXI reset clears it.
+  The timing of each edge is given in Smiltene-EPS Interface, section Frame settings hold.
 
 
 Scan

@@ -249,7 +249,7 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
      - FRAME_SHORT
    * - A frame with more lines than FRAME_LINES
      - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
-       pixels are dropped.
+       pixels are dropped. A pixel in the four border cycles after line R − 1 sets LINE_GAP instead.
      - UNFRAMED
    * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it, including the border cycles of
        the virtual lines and the idle cycles between them
@@ -349,7 +349,7 @@ Registers
    * - 5
      - UNFRAMED
      - R, W1C
-     - a pixel came while no frame was open, or after the frame's last line
+     - a pixel came while no frame was open, or during the bottom flush
    * - 6
      - TLAST_ERR
      - R, W1C
@@ -454,7 +454,9 @@ A preset change is three or more writes:
 A start of frame at T1 itself sees HOLD at 0 and copies the registers, which step 2 has not changed yet. One at
 T3 itself still sees HOLD at 1 and keeps the copies. The last register write of step 2 and the HOLD = 0 write
 are at least three axi_clk cycles apart, like any two writes, so no start of frame can take some of the new
-values and not others. A frame in progress is never changed by HOLD, since HOLD acts only at a start of frame.
+values and not others, unless a core reset comes between the writes, after which the first start of frame
+copies the registers as they stand. A frame in progress is never changed by HOLD, since HOLD acts only at a start
+of frame.
 
 The first start of frame after a core reset copies the registers whatever HOLD is, because the core reset clears
 the copies. An AXI reset alone clears HOLD and the registers at one time, so a start of frame at that time sees either
@@ -589,6 +591,14 @@ Core reset alone
 AXI reset alone
 ---------------
 
+axi_rst_n is the reset of the AXI4-Lite interface. Assert it together with the reset of the AXI master, or only
+while no access to the block is outstanding and none starts. A transfer can lose its response to the reset
+(section Requests that meet), and a master that is not reset then waits for it for ever. For example, awvalid
+and wvalid rise after axi_clk edge 18, and axi_rst_n falls half a core cycle later and is first sampled low at
+edge 19 (n). awready and wready are 1 at edge 20, the write handshakes there, and no edge sees bvalid at 1.
+
+With core_rst_n high, an AXI reset does the following:
+
 - awready, wready, bvalid, arready and rvalid are 0, and no transfer is accepted.
 - LINE_LENGTH, FRAME_LINES, GAIN, CONTROL and HOLD return to 512, 512, 0x10, 0 and 0, and the clear toggle and
   mask to 0.
@@ -616,7 +626,7 @@ First access after a reset
      - Dropped, UNFRAMED set at edge m + 3.
    * - core reset
      - STATUS read with its handshake at core edge m + 2
-     - OKAY, with the flags and BUSY 0. A handshake at an earlier edge is answered SLVERR.
+     - OKAY, with the flags and BUSY 0. A handshake at edges n + 2 to m + 1 is answered SLVERR.
    * - core reset
      - m_axis
      - tvalid stays 0 until the first output of a new frame.
