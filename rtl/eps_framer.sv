@@ -4,7 +4,8 @@
 // as a pixel slot, a border slot, a virtual pixel slot or an empty cycle. Its column and row
 // counters always hold the position of the next possible slot, so the counter is the SRAM read
 // address for the next edge. After the last line of a frame it runs four virtual rows of
-// LINE_LENGTH + 4 cycles on its own, and it reports every broken input rule as a one-cycle event.
+// LINE_LENGTH + 4 slots on its own, one every line period of the input, and it reports every broken input
+// rule as a one-cycle event.
 // At E1 it names the line-buffer slot that each window row takes, and the one SRAM byte that a pixel
 // slot writes.
 module eps_framer
@@ -112,6 +113,22 @@ module eps_framer
   assign flush_reads_next = last_border | (!in_border && !last_pixel);
   assign rows_clamped = (row > 11'd8) ? 4'd8 : row[3:0];
 
+  // Row timing
+  // The virtual rows follow one another at the line period of the frame's last two lines, so that they
+  // take the place of the input's idle lines. A start of frame clears the period, which runs a one-row
+  // frame's virtual rows back to back. The timer stops at its top value, and so does the period.
+  localparam int TIMER_BITS = 16;
+
+  logic [TIMER_BITS-1:0] row_timer;
+  logic [TIMER_BITS-1:0] line_period;
+  logic [TIMER_BITS:0]   row_timer_plus_one;
+  logic                  row_due;
+  logic                  flush_waits;
+
+  assign row_timer_plus_one = {1'b0, row_timer} + 1'b1;
+  assign row_due = row_timer_plus_one >= {1'b0, line_period};
+  assign flush_waits = column == '0 && !row_due;
+
   // input classification
   logic accepted;
   logic start;
@@ -134,6 +151,8 @@ module eps_framer
   logic [9:0]  column_next;
   logic [10:0] row_next;
   slot_t       slot_kind_next;
+  logic        row_begins;
+  logic        period_load;
   logic        taken;
   logic        expect_last;
   logic        read_enable_next;
@@ -144,6 +163,8 @@ module eps_framer
     column_next = column;
     row_next = row;
     slot_kind_next = SLOT_NONE;
+    row_begins = 1'b0;
+    period_load = 1'b0;
     taken = 1'b0;
     expect_last = last_pixel;
     events_next = '0;
@@ -180,6 +201,8 @@ module eps_framer
         events_next[FRAME_SHORT] = start;
         if (pixel) begin
           slot_kind_next = SLOT_PIXEL;
+          row_begins = 1'b1;
+          period_load = 1'b1;
           taken = 1'b1;
           column_next = column_plus_one;
           state_next = last_pixel ? BORDER : LINE;
@@ -189,14 +212,17 @@ module eps_framer
       FLUSH: begin
         events_next[FLUSH_CUT] = start;
         events_next[UNFRAMED] = pixel;
-        slot_kind_next = in_border ? SLOT_BORDER : SLOT_VIRTUAL;
-        column_next = column_plus_one;
-        if (last_border) begin
-          column_next = '0;
-          row_next = row + 11'd1;
-          if (last_virtual_row) begin
-            row_next = '0;
-            state_next = IDLE;
+        if (!flush_waits) begin
+          slot_kind_next = in_border ? SLOT_BORDER : SLOT_VIRTUAL;
+          row_begins = column == '0;
+          column_next = column_plus_one;
+          if (last_border) begin
+            column_next = '0;
+            row_next = row + 11'd1;
+            if (last_virtual_row) begin
+              row_next = '0;
+              state_next = IDLE;
+            end
           end
         end
       end
@@ -209,6 +235,7 @@ module eps_framer
     // A start of frame overrides whatever the old frame had left.
     if (start) begin
       slot_kind_next = SLOT_PIXEL;
+      row_begins = 1'b1;
       taken = 1'b1;
       expect_last = single_column_frame;
       column_next = 10'd1;
@@ -220,7 +247,7 @@ module eps_framer
 
     unique case (state_next)
       BORDER: read_enable_next = 1'b0;
-      FLUSH: read_enable_next = flush_reads_next;
+      FLUSH: read_enable_next = flush_reads_next || (state == FLUSH && flush_waits);
       default: read_enable_next = 1'b1;
     endcase
   end
@@ -231,6 +258,8 @@ module eps_framer
       state <= IDLE;
       column <= '0;
       row <= '0;
+      row_timer <= '0;
+      line_period <= '0;
       read_enable <= 1'b0;
       line_length_shadow <= '0;
       frame_lines_shadow <= '0;
@@ -250,6 +279,16 @@ module eps_framer
       state <= state_next;
       column <= column_next;
       row <= row_next;
+      if (row_begins) begin
+        row_timer <= '0;
+      end else if (state != IDLE && row_timer != '1) begin
+        row_timer <= row_timer + 1'b1;
+      end
+      if (start) begin
+        line_period <= '0;
+      end else if (period_load) begin
+        line_period <= row_timer_plus_one[TIMER_BITS] ? '1 : row_timer_plus_one[TIMER_BITS-1:0];
+      end
       read_enable <= read_enable_next;
       if (settings_load) begin
         line_length_shadow <= line_length;
