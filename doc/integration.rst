@@ -666,13 +666,15 @@ Latency for the overlay
 The output image has the same geometry as the input. Output pixel (r, c) lies at the same place as input pixel
 (r, c), so the overlay needs no spatial offset, only a time offset. Output pixel (r, c) leaves 8 core cycles
 after the input slot (r + 4, c + 4), for all pixels of the frame. The bottom four output lines come from
-virtual lines that the block runs itself at the same line period.
+virtual lines that the block runs itself at the input's line period P, the cycles from the first pixel of the
+frame's second-last line to the first pixel of its last line (Smiltene-EPS Interface, section Pixel output).
 
-With the input at full rate, lines of L pixels every L + 4 cycles, that puts each output pixel
-4·(L + 4) + 12 core cycles after the input pixel at the same place. For 512-pixel lines this is 2,076 cycles,
-four lines and 12 cycles. Where the input's line gaps are longer, the output keeps the same relation to the
-input slots, and a compositor that aligns to m_axis_tuser and m_axis_tlast needs no count at all. The output
-cannot be stalled, so the compositor must take each pixel as it comes.
+With lines of L pixels that start every P cycles, each output pixel therefore leaves 4·P + 12 core cycles after
+the input pixel at the same place, the bottom four lines included. At full rate P is L + 4, and for 512-pixel
+lines this is 2,076 cycles, four lines and 12 cycles. With 16 idle cycles after each 512-pixel line P is 528,
+and the offset is 2,124 cycles. The block counts P up to 65,535 cycles. A compositor that aligns to
+m_axis_tuser and m_axis_tlast needs no count at all. The output cannot be stalled, so the compositor must take
+each pixel as it comes.
 
 
 Open items for the chip

@@ -573,9 +573,9 @@ four idle cycles after each line and four idle lines after the frame, takes (L +
 multi-plane cardiac mode. The output stream has the same frame period. The workload run of the testbench
 measures the rate, and the latency is measured in netlist simulation.
 
-The latency is 8 core cycles from each slot to its output (section Pipeline), the same for all pixels. At
-full rate this puts output pixel (r, c) 4·(L + 4) + 4 + 8 cycles after input pixel (r, c), which is 2,076
-cycles for 512-pixel lines. For example, with the start of frame at edge 0, output pixel (0, 0) leaves at edge
+The latency is 8 core cycles from each slot to its output (section Pipeline), the same for all pixels. With
+lines of one period P, the virtual rows included (section Virtual rows), this puts output pixel (r, c) 4·P + 4 + 8
+cycles after input pixel (r, c). At full rate P is L + 4, which gives 2,076 cycles for 512-pixel lines. For example, with the start of frame at edge 0, output pixel (0, 0) leaves at edge
 2,076 and the last output pixel (511, 511) at edge 266,263, seven cycles after the next frame's start at edge
 266,256.
 

@@ -1,5 +1,5 @@
-# Release 1.4's RTL and the current RTL side by side in the testbench: make compare, make compare-bad,
-# make compare-patched
+# Release 1.4's RTL, with the current virtual-row timing, and the current RTL side by side in the testbench:
+# make compare, make compare-bad, make compare-patched
 
 # Release 1.4 of the block, taken out of the repository by git
 COMPARE_RELEASE := 4617742
@@ -65,12 +65,25 @@ define compare_take_out
 	fi
 endef
 
+# The releases ran the four virtual rows back to back, and the current RTL runs them at the input's line
+# period, so each release tree is compared with that change patched into its framer. The patch leaves the
+# rest of the framer as the release has it.
+COMPARE_TIMING_PATCH := tests/compare/virtual_rows.patch
+
+# $(call compare_timed_copy,FROM,TO): a copy of a release tree with COMPARE_TIMING_PATCH applied
+define compare_timed_copy
+	rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/rtl $(1)/design.json $(2)
+	patch -d $(2) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath $(COMPARE_TIMING_PATCH)) \
+	  > $(2).patch.log || { cat $(2).patch.log; echo "compare: $(COMPARE_TIMING_PATCH) does not apply to $(1)"; exit 1; }
+endef
+
 # Renamed trees
 # These recipes run every time, and the script rewrites only files whose content changed, so the
 # simulators rebuild only after a change of either RTL.
 $(COMPARE_DIR)/release/tree.sha256: compare-force
 	$(call compare_take_out,$(COMPARE_RELEASE),$(COMPARE_DIR)/source/release)
-	$(COMPARE_RENAME) --source $(COMPARE_DIR)/source/release --prefix r14_ --out $(COMPARE_DIR)/release
+	$(call compare_timed_copy,$(COMPARE_DIR)/source/release,$(COMPARE_DIR)/source/release_timed)
+	$(COMPARE_RENAME) --source $(COMPARE_DIR)/source/release_timed --prefix r14_ --out $(COMPARE_DIR)/release
 
 $(COMPARE_DIR)/current/tree.sha256: compare-force
 	$(if $(COMPARE_CURRENT),$(call compare_take_out,$(COMPARE_CURRENT),$(COMPARE_DIR)/source/current))
@@ -98,7 +111,7 @@ compare_seed = $(or $(word 2,$(subst ., ,$(1))),$(COMPARE_SEED))
 define compare_judge
 	@if grep -q '^COMPARE FAIL' $(1); then \
 	  grep '^COMPARE FAIL' $(1) | head -n 5; \
-	  echo "$(2) ($(3)): the current RTL differs from release 1.4, see $(1)"; exit 1; \
+	  echo "$(2) ($(3)): the current RTL differs from release 1.4 with the current virtual-row timing, see $(1)"; exit 1; \
 	fi
 	@grep -v '^COMPARE CYCLES ' $(1) > $(1).bench
 	$(call bench_judge,$(1).bench,$(2) ($(3)) testbench)
@@ -154,7 +167,7 @@ compare:
 	$(MAKE) --no-print-directory $(COMPARE_DIR)/verilator/current/$(BENCH_TOP) COMPARE_TREE=current || exit 1; \
 	$(MAKE) --no-print-directory -j $(COMPARE_THREADS) compare-runs COMPARE_TREE=current || exit 1; \
 	grep -H '^COMPARE CYCLES' $(call compare_logs,current); \
-	echo "compare: release 1.4 and the current RTL agree in every run ($$(( $$(date +%s) - start )) s)"
+	echo "compare: release 1.4, with the current virtual-row timing, and the current RTL agree in every run ($$(( $$(date +%s) - start )) s)"
 
 # The comparison must fail on the current RTL with bad.patch, by a COMPARE FAIL line in a run of each
 # simulator. A patch that does not apply, or a build that fails, leaves no such line and fails this target.

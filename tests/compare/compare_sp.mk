@@ -34,7 +34,8 @@ COMPARE_SP_FLOOR_control := 20900
 # Renamed trees
 $(COMPARE_SP_DIR)/release/tree.sha256: compare-force
 	$(call compare_take_out,$(COMPARE_SP_RELEASE),$(COMPARE_SP_DIR)/source/release)
-	$(COMPARE_SP_RENAME) --source $(COMPARE_SP_DIR)/source/release --prefix r15_ --out $(COMPARE_SP_DIR)/release
+	$(call compare_timed_copy,$(COMPARE_SP_DIR)/source/release,$(COMPARE_SP_DIR)/source/release_timed)
+	$(COMPARE_SP_RENAME) --source $(COMPARE_SP_DIR)/source/release_timed --prefix r15_ --out $(COMPARE_SP_DIR)/release
 
 $(COMPARE_SP_DIR)/sp/tree.sha256: compare-force
 	$(COMPARE_SP_RENAME) --source . --design $(COMPARE_SP_DESIGN) --prefix sp_ --out $(COMPARE_SP_DIR)/sp
@@ -57,7 +58,7 @@ COMPARE_SP_FILES = $(addprefix -v ,$(COMPARE_SP_MODELS)) -f $(COMPARE_SP_DIR)/re
 define compare_sp_judge
 	@if grep -q '^COMPARE FAIL' $(1); then \
 	  grep '^COMPARE FAIL' $(1) | head -n 5; \
-	  echo "$(2) ($(3)): the derivative differs from release 1.5, see $(1)"; exit 1; \
+	  echo "$(2) ($(3)): the derivative differs from release 1.5 with the current virtual-row timing, see $(1)"; exit 1; \
 	fi
 	@grep -v '^COMPARE CYCLES ' $(1) > $(1).bench
 	$(call bench_judge,$(1).bench,$(2) ($(3)) testbench)
