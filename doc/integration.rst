@@ -666,15 +666,20 @@ Latency for the overlay
 The output image has the same geometry as the input. Output pixel (r, c) lies at the same place as input pixel
 (r, c), so the overlay needs no spatial offset, only a time offset. Output pixel (r, c) leaves 8 core cycles
 after the input slot (r + 4, c + 4), for all pixels of the frame. The bottom four output lines come from
-virtual lines that the block runs itself at the input's line period P, the cycles from the first pixel of the
-frame's second-last line to the first pixel of its last line (Smiltene-EPS Interface, section Pixel output).
+virtual lines that the block runs itself at the frame's line period P, the fewest cycles from the first pixel of
+one line to the first pixel of the next (Smiltene-EPS Interface, section Pixel output).
 
-With lines of L pixels that start every P cycles, each output pixel therefore leaves 4·P + 12 core cycles after
-the input pixel at the same place, the bottom four lines included. At full rate P is L + 4, and for 512-pixel
-lines this is 2,076 cycles, four lines and 12 cycles. With 16 idle cycles after each 512-pixel line P is 528,
-and the offset is 2,124 cycles. The block counts P up to 65,535 cycles. A compositor that aligns to
+When every line of L pixels starts P cycles after the one before, with no bubbles and P at most 65,535, each
+output pixel leaves 4·P + 12 core cycles after the input pixel at the same place, the bottom four lines
+included. At full rate P is L + 4, and for 512-pixel lines this is 2,076 cycles, four lines and 12 cycles. With
+16 idle cycles after each 512-pixel line P is 528, and the offset is 2,124 cycles. A compositor that aligns to
 m_axis_tuser and m_axis_tlast needs no count at all. The output cannot be stalled, so the compositor must take
 each pixel as it comes.
+
+The scan converter must leave four idle lines of the frame's own line period after each frame, not of L + 4
+cycles (Smiltene-EPS Interface, section Pixel input, rule 5). With 16 idle cycles after each 512-pixel line,
+the next start of frame may come 2,117 cycles after the frame's last pixel at the earliest. One that comes
+sooner cuts the flush, sets FLUSH_CUT and loses the end of the bottom output lines.
 
 
 Open items for the chip

@@ -181,10 +181,10 @@ s_axis_tvalid may be low inside a line. Such a bubble moves nothing, and the lin
 transferred pixel. The gaps between lines may vary as long as each keeps rule 3. At full rate a frame of
 512-pixel lines has a line every 516 cycles and a frame every 516 lines, 266,256 cycles.
 
-The line period P of a frame is the number of core cycles from the first pixel of line R − 2 to the first pixel
-of line R − 1, the frame's last two lines. In a frame of one line P is L + 4. The block counts P up to 65,535
-cycles, and a longer period is taken as 65,535. A scan converter that leaves g idle cycles after every line,
-with no bubbles, gives P = L + g.
+The line period P of a frame is the fewest core cycles from the first pixel of one of its lines to the first
+pixel of the next. In a frame of one line P is L + 4. The block counts P up to 65,535 cycles, and a longer period
+is taken as 65,535. A scan converter that leaves g idle cycles after every line, with no bubbles, gives
+P = L + g, and it must then leave four idle lines of L + g cycles after the frame.
 
 
 Pixel output
@@ -200,14 +200,14 @@ and e_k that of its last:
 - for r + 4 ≥ R, edge v + (r + 4 − R)·P + (c + 4), with v the later of s_(R−1) + P and e_(R−1) + 5 (a slot of
   the virtual rows that the block makes after the last line).
 
-The block makes the four virtual rows at the input's line period, so they stand for the four idle lines that
+The block makes the four virtual rows at the frame's line period, so they stand for the four idle lines that
 follow the frame. Each output pixel therefore leaves 8 cycles after its slot, which is the input pixel, or the
 border or idle cycle, four lines below and four columns right of it. Where every line of the frame starts P
-cycles after the one before, output pixel (r, c) leaves 4·P + 12 cycles after input pixel (r, c), the bottom
-four output lines included. At full rate with 512-pixel lines that is 2,076 cycles, at the same place in the
-image. A line that starts later than P after the one before, a bubble in the last line, or a period over
-65,535 cycles shifts the bottom lines against that fixed offset, while each pixel still leaves 8 cycles after
-its slot. Output lines keep the bubbles of the input line from which they come.
+cycles after the one before and has no bubble, output pixel (r, c) leaves 4·P + 12 cycles after input pixel
+(r, c), the bottom four output lines included. At full rate with 512-pixel lines that is 2,076 cycles, at the
+same place in the image. Lines of unequal periods, bubbles, or a period over 65,535 cycles shift output lines
+against that fixed offset, while each pixel still leaves 8 cycles after its slot. Output lines keep the bubbles
+of the input line from which they come.
 
 m_axis_tuser is 1 on output pixel (0, 0) only, and m_axis_tlast is 1 on output pixel (r, L − 1) of every
 output line. While m_axis_tvalid is 0, m_axis_tdata, m_axis_tuser and m_axis_tlast are 0. The receiver cannot
@@ -251,8 +251,8 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
      - The bottom rows are produced from line R − 1 as usual, so the frame's output is complete. The extra
        pixels are dropped. A pixel in the four border cycles after line R − 1 sets LINE_GAP instead.
      - UNFRAMED
-   * - A new frame (tuser = 1) during the bottom flush, before rule 5 allows it, including the border cycles of
-       the virtual lines and the idle cycles between them
+   * - A new frame (tuser = 1) during the bottom flush, which ends with the last border slot of virtual row
+       R + 3, including the border cycles of the virtual lines and the empty cycles before each
      - The flush stops and the new frame starts. The bottom output lines not yet produced are dropped.
      - FLUSH_CUT
    * - Pixels with tuser = 0 during the bottom flush, its border cycles included, or while no frame is open, for
@@ -262,6 +262,10 @@ to 8 cycles of them) still leave with their own gain, and its outputs whose slot
    * - Pixels during a core reset
      - Ignored, as if tvalid were 0.
      - none
+
+Rule 5 keeps a new frame clear of the bottom flush. A bubble in the frame's last line can end the flush before
+the edge that rule 5 gives, and a start of frame after the flush has ended is then taken without a flag and
+without loss.
 
 Each flag of a pixel is set at the first core edge after the edge that transferred the pixel. The framer
 registers the broken rule at the pixel's edge n, and the flag takes it at edge n + 1. TLAST_ERR is checked only

@@ -301,21 +301,24 @@ Virtual rows
 ------------
 
 The framer counts rows against R, so it knows the last row of a frame when it starts. Virtual rows R to R + 3
-each have L virtual pixel slots and four border slots, and they follow one another at the input's line period
-P, the cycles from the first pixel of row R − 2 to the first pixel of row R − 1 (Smiltene-EPS Interface,
+each have L virtual pixel slots and four border slots, and they follow one another at the frame's line period
+P, the fewest cycles from the first pixel of one row to the first pixel of the next (Smiltene-EPS Interface,
 section Pixel input). So they stand in for the four idle lines that the input leaves after a frame, and the
 bottom four output lines keep the offset of the lines above them. Virtual row R starts P cycles after the first
 pixel of row R − 1, or in the cycle after its fourth border slot if that comes later, and each further virtual
 row starts P cycles after the one before. In between, the framer stays in FLUSH with empty cycles. At full rate
 P is L + 4, and the four rows then follow back to back, each right after the border slots of the row before.
 After the last border slot of row R + 3 the framer is idle, at edge e_(R−1) + 4 + 4·P at the latest, so the
-next start of frame may come 5 + 4·P cycles after the last pixel of a frame. Virtual pixel slots read the SRAMs
+next start of frame may come 5 + 4·P cycles after the last pixel of a frame. We take the shortest period rather
+than the last one, so that a line that comes late, or a bubble, cannot stretch the flush beyond the idle lines
+that the rest of the frame's timing promises. Virtual pixel slots read the SRAMs
 but write nothing, since their window rows take row R − 1 and the rows above it through the row select.
 
 A timer and a register of 16 bits time the rows. The row timer counts the cycles since the first slot of the current row,
 real or virtual, and stops at 65,535. When a real row starts after row 0, the framer copies the timer plus one
-(at most 65,535) into the period register, and a start of frame clears the register, so that a one-row frame
-runs its virtual rows back to back at L + 4. In FLUSH at column 0 the framer makes the virtual row's first slot
+(at most 65,535) into the period register if that is shorter than the register or the register is clear. A
+start of frame clears the register, and a clear register lets a one-row frame run its virtual rows back to back
+at L + 4. In FLUSH at column 0 the framer makes the virtual row's first slot
 once the timer plus one reaches the period, and waits otherwise. The SRAMs are read in each of these waiting
 cycles, as in GAP.
 
@@ -326,7 +329,7 @@ The framer acts in each core cycle according to its state before the cycle. Its 
 open), LINE (row k in progress, 1 to L − 1 pixels received), BORDER (one of the four border slots after a
 real row), GAP (row k < R − 1 has ended with its border slots, and row k + 1 has not begun) and FLUSH (virtual
 rows, their pixel and border slots, and the empty cycles before each virtual row). The border slots of the
-virtual rows and the empty cycles between them belong to FLUSH, so a tuser there sets FLUSH_CUT and a pixel
+virtual rows and the empty cycles before each belong to FLUSH, so a tuser there sets FLUSH_CUT and a pixel
 without tuser sets UNFRAMED. A cycle without an accepted pixel is a bubble in LINE, waits in GAP and IDLE, and is
 a slot in BORDER. In FLUSH it is a slot, or an empty cycle before a virtual row that is not yet due.
 
@@ -1960,8 +1963,8 @@ The chip's low-cost variant needs a smaller block with the same function. Releas
 sign-off level, smiltene_eps_sp, at 120 MHz only and in an outline of its own. Two single-port
 RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 × 118.78 µm, 93,181 µm² each) replace the four two-port SRAMs, so the
 macros take 186,361 µm² where they took 353,926 µm². The ports, clocks, modes, port budgets, registers, function
-and latency (8 cycles) are those of release 1.5, cycle for cycle, and the rest of this specification holds for
-the derivative except where this section says otherwise. The two grades are unchanged and build from the same
+and latency (8 cycles) are those of the 120 MHz grade at the same commit, cycle for cycle, and the rest of this
+specification holds for the derivative except where this section says otherwise. The two grades are unchanged and build from the same
 commit.
 
 Only the line buffer and its SRAM wrapper differ (eps_line_buffer_sp and eps_line_ram_sp). smiltene_eps
@@ -2001,8 +2004,9 @@ is low in every border slot of a real or virtual row, and then no SRAM reads and
 the holding register load. The window repeats its own east column in a border slot, so their values are not
 used there. After a line of odd length L the holding register holds column L, which no line wrote, and it never
 reaches the capture flops, because the next odd column comes only after a read of word 0. The framer also
-enables the read in gap cycles and in IDLE, so both SRAMs read word 0 in every gap cycle, as port B read column
-0 in release 1.5, and in IDLE until the core gate stops their clock.
+enables the read in gap cycles, in the empty FLUSH cycles before a virtual row and in IDLE, so both SRAMs read
+word 0 in every such cycle, as port B of the grades reads column 0, and in IDLE until the core gate stops their
+clock.
 
 Writes
 ------

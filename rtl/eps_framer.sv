@@ -114,18 +114,23 @@ module eps_framer
   assign rows_clamped = (row > 11'd8) ? 4'd8 : row[3:0];
 
   // Row timing
-  // The virtual rows follow one another at the line period of the frame's last two lines, so that they
-  // take the place of the input's idle lines. A start of frame clears the period, which runs a one-row
-  // frame's virtual rows back to back. The timer stops at its top value, and so does the period.
+  // The virtual rows follow one another at the frame's shortest line period, so that they take the place
+  // of the input's idle lines, and a late line or a bubble cannot stretch the flush. A start of frame
+  // clears the period, and a cleared period runs a one-row frame's virtual rows back to back. The timer
+  // stops at its top value, and so does the period.
   localparam int TIMER_BITS = 16;
 
   logic [TIMER_BITS-1:0] row_timer;
   logic [TIMER_BITS-1:0] line_period;
   logic [TIMER_BITS:0]   row_timer_plus_one;
+  logic [TIMER_BITS-1:0] row_period;
+  logic                  period_shorter;
   logic                  row_due;
   logic                  flush_waits;
 
   assign row_timer_plus_one = {1'b0, row_timer} + 1'b1;
+  assign row_period = row_timer_plus_one[TIMER_BITS] ? '1 : row_timer_plus_one[TIMER_BITS-1:0];
+  assign period_shorter = line_period == '0 || row_period < line_period;
   assign row_due = row_timer_plus_one >= {1'b0, line_period};
   assign flush_waits = column == '0 && !row_due;
 
@@ -286,8 +291,8 @@ module eps_framer
       end
       if (start) begin
         line_period <= '0;
-      end else if (period_load) begin
-        line_period <= row_timer_plus_one[TIMER_BITS] ? '1 : row_timer_plus_one[TIMER_BITS-1:0];
+      end else if (period_load && period_shorter) begin
+        line_period <= row_period;
       end
       read_enable <= read_enable_next;
       if (settings_load) begin
