@@ -192,12 +192,13 @@ signoff: $(GRADES:%=signoff-%)
 release: $(GRADES:%=release-%)
 
 # Each grade builds one stage after the other, because the layout flow's own make is not safe in parallel.
-# Release 1.1's, 1.2's and 1.3's sources come out once, before the grades start side by side, and for the
-# released layouts also the trees that release 1.3's make and release 1.2's take out below them (flow/hold.mk).
-# The synthesis choices of the functional constraints come out once too, since the 120 MHz grade and the
-# derivative share them; two levels that made them side by side raced in one folder.
-signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SPARE_START_SOURCE)/.commit $(HOLD_START_SOURCE)/.commit \
-  $(SYNTH_LIKE) $(if $(filter hold,$(LAYOUT)),hold-start-sources)
+# Release 1.1's sources, from which synthesis takes its operator choices, come out once before the levels start
+# side by side, and so do the choices themselves, since the 120 MHz grade and the derivative share them; two
+# levels that made them side by side raced in one folder. The older releases' layouts (LAYOUT=eco, spare or
+# hold) also take out release 1.2's and 1.3's sources and the trees below them (flow/hold.mk).
+signoff-% release-%: $(ECO_START_SOURCE)/.commit $(SYNTH_LIKE) \
+  $(if $(filter spare hold,$(LAYOUT)),$(SPARE_START_SOURCE)/.commit) \
+  $(if $(filter hold,$(LAYOUT)),$(HOLD_START_SOURCE)/.commit hold-start-sources)
 	$(MAKE) -j1 --no-print-directory $(firstword $(subst -, ,$@))-grade GRADE=$*
 
 signoff-grade: $(if $(filter eco spare hold,$(LAYOUT)),,flow-place) $(LAYOUT_FINAL) views

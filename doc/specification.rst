@@ -795,7 +795,7 @@ it they get a branch of their own:
 
 The tree's levels are counted from the gate's own net (level 0). The branch goes on the latest level whose
 branch puts every SRAM within the lead window, measured from the SRAM's earliest capture flop at the slow corner
-on the placement's wire estimate: 0.15 to 0.3 ns at 120 MHz, where the read binds setup and the lead adds to
+on the placement's wire estimate: 0.15 to 0.6 ns at 120 MHz, where the read binds setup and the lead adds to
 its slack, and 0.5 to 1.2 ns at 140 MHz, whose near end leaves 0.1 ns for the routed tree to differ from the
 estimate. Where the branch then leads by more than the far end, delay cells go in front of an SRAM's buffer, each
 the one that brings the lead nearest to the window's middle. Where even the gate's own net is too late, a root
@@ -806,8 +806,8 @@ on; where that moves the gated registers' mean arrival against the free core_clk
 0.03 ns, as on the gate's own net, the free registers get such a buffer too. The axi_clk tree is balanced to the
 later insertion like any other, and the port budgets count from the registers' mean clock arrival, so no budget
 moves. The clock tree script finds the SRAMs, their capture flops and the tree's levels by query, prints each
-level that it tried with the leads that its branch gave, and stops with an error where no level within two root
-stages reaches the window.
+level that it tried with the leads that its branch gave, and stops with an error where no level within the root
+stages allowed (two, and three at 140 MHz) reaches the window.
 
 The tree builder is given buffers only. Left to its own choice it took inverters for most of the tree of some
 netlists, and a net below an odd number of inverters carries the clock inverted, which the branch cannot take.
@@ -1069,7 +1069,7 @@ The SRAM clock pins are therefore clocked ahead of their capture flops by at lea
 which leaves about 0.2 ns for the DOUT wire and the skew among the capture flops. The flow from the RTL gives
 the SRAM clock pins a branch of their own (section SRAM clock branch) and asks for a lead of 0.5 ns, so that the
 routed tree may come out 0.1 ns off its estimate, and accepts at most 1.2 ns; the 120 MHz grade asks for 0.15
-to 0.3 ns. In release 1.4 and earlier, built on release 1.1's base, each SRAM had a clock buffer of its own beside
+to 0.6 ns. In release 1.4 and earlier, built on release 1.1's base, each SRAM had a clock buffer of its own beside
 the driver of a net high in the tree, picked by the lead measured with the buffer and its wire in place, within
 the same windows. From release 1.5 the layouts are built from the RTL with the branch.
 

@@ -103,9 +103,11 @@ export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # long; and up to CTS_SRAM_CLOCK_ROOT_STAGES buffers between the core gate and its tree where no level is early
 # enough. At 120 MHz the SRAM read binds setup (specification, section SRAM read), so the window's near end of
 # 0.15 ns gives it lead; the first layout from the RTL, at 0.08 ns, led by 0.12 ns and missed +1.0 ns of setup
-# on the read (run record Flow from RTL).
+# on the read (run record Flow from RTL). The far end of 0.6 ns leaves room for the 0.1 ns by which the four
+# SRAMs' leads differ on one level and for the smallest delay cell (over 0.15 ns); a lead costs only setup at
+# the SRAM inputs, which have about 5 ns to spare, and the clock report still bounds the routed lead at 1.2 ns.
 export CTS_SRAM_CLOCK_TCL = $(FLOW_DIR)sram_clock.tcl
-export CTS_SRAM_CLOCK_LEAD = 0.15 0.3
+export CTS_SRAM_CLOCK_LEAD = 0.15 0.6
 export CTS_SRAM_CLOCK_BUFFER = sg13g2_buf_16
 export CTS_SRAM_CLOCK_PIN_OFFSET = 25
 export CTS_SRAM_CLOCK_ROOT_STAGES = 2

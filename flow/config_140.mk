@@ -8,6 +8,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # routed tree to differ from its estimate. The SRAM inputs pay for the lead, and with up to 1.2 ns of
 # it they keep about 2 ns of setup slack (specification, section Speed grade 140 MHz).
 export CTS_SRAM_CLOCK_LEAD = 0.5 1.2
+# With two root stages the gate's own net gave the SRAMs at most 0.491 ns of lead on one netlist,
+# so a third may go in.
+export CTS_SRAM_CLOCK_ROOT_STAGES = 3
 
 # Spare cells
 # With every spare flop on core_clk the spares drew 0.57 mW, over their 0.5 mW bar; each flop moved to
