@@ -304,7 +304,9 @@ def expected_stream(beats, registers=RESET_REGISTERS, writes=()):
             pixel = True
         elif state == "GAP" and beat is not None:
             row, column, pixel = row + 1, 0, True
-            period = min(cycle - row_start, MAX_PERIOD)
+            # The virtual rows take the frame's shortest line period
+            since = min(cycle - row_start, MAX_PERIOD)
+            period = since if period == 0 else min(period, since)
             row_start = cycle
         elif state == "BORDER":
             if beat is not None:
@@ -370,7 +372,7 @@ def line_period(row_starts, line_length):
     """Line period P of a frame whose rows' first pixels came at row_starts."""
     if len(row_starts) < 2:
         return line_length + BORDER_SLOTS
-    return min(row_starts[-1] - row_starts[-2], MAX_PERIOD)
+    return min(min(later - earlier for earlier, later in zip(row_starts, row_starts[1:])), MAX_PERIOD)
 
 
 def next_frame_start(last_pixel_cycle, period):

@@ -240,20 +240,38 @@ def test_stream_virtual_row_wait():
         assert stray == outputs
 
 
-def test_stream_period_of_last_lines():
-    # The virtual rows keep the period of the last two lines, 35 here, whatever the lines before
-    starts = (0, 9, 18, 53)
-    beats = [model.Beat(start + c, 10 * r + c, int(r == 0 and c == 0), int(c == 4), (5, 4, 16) if r + c == 0 else None)
-             for r, start in enumerate(starts) for c in range(5)]
-    outputs, flags = model.expected_stream(beats)
-    assert flags == []
-    assert [out.slot for out in outputs] == [53 + 35 + r * 35 + c + 4 for r in range(4) for c in range(5)]
+def test_stream_shortest_period():
+    # The virtual rows take the shortest line period of the frame, wherever it is
+    for starts, period in (((0, 9, 18, 53), 9), ((0, 30, 39, 74), 9), ((0, 40, 80, 91), 11), ((0, 20, 40, 60), 20)):
+        beats = [model.Beat(start + c, 10 * r + c, int(r + c == 0), int(c == 4), (5, 4, 16) if r + c == 0 else None)
+                 for r, start in enumerate(starts) for c in range(5)]
+        assert model.line_period(starts, 5) == period
+        outputs, flags = model.expected_stream(beats)
+        assert flags == []
+        virtual = max(starts[-1] + period, starts[-1] + 4 + 5)
+        assert [out.slot for out in outputs] == [virtual + r * period + c + 4 for r in range(4) for c in range(5)]
+        end = model.next_frame_start(beats[-1].cycle, period)
+        assert model.expected_stream(beats + [model.Beat(end - 1, 1, 1, 0)])[1] == [(end - 1, "FLUSH_CUT")]
+        assert model.expected_stream(beats + [model.Beat(end, 1, 1, 0)])[1] == []
 
+
+def test_stream_period_limits():
     # a bubble late in the last line delays virtual row 2 to five cycles after the line's end
     beats = model.frame_beats(np.zeros((2, 4)), registers=(4, 2, 16))
     beats[-1] = beats[-1]._replace(cycle=beats[-1].cycle + 3)
     outputs, _ = model.expected_stream(beats)
     assert [out.slot for out in outputs[:4]] == [14 + 5 + 2 * 8 + c + 4 for c in range(4)]
+
+    # with 16 idle cycles after a line a bubble of 3 leaves virtual row 2 at s + P, so the flush ends at
+    # s + 87, before rule 5's edge e + 5 + 4P = s + 91, and a start of frame in between is taken without a flag
+    beats = model.frame_beats(np.zeros((2, 4)), line_gap=16, registers=(4, 2, 16))
+    beats[-1] = beats[-1]._replace(cycle=beats[-1].cycle + 3)
+    start = beats[4].cycle
+    assert model.next_frame_start(beats[-1].cycle, 20) == start + 91
+    outputs, flags = model.expected_stream(beats + [model.Beat(start + 87, 1, 1, 0)])
+    assert flags == [(start + 87, "FLUSH_CUT")]
+    outputs, flags = model.expected_stream(beats + [model.Beat(start + 88, 1, 1, 0)])
+    assert flags == [] and len(outputs) == 8
 
     # a period beyond 65,535 cycles is taken as 65,535
     beats = model.frame_beats(np.zeros((2, 2)), line_gap=70000, registers=(2, 2, 16))
