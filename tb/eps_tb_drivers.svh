@@ -87,6 +87,16 @@
     while (script.size() > 0 && script_end_edge() > stop_edge) void'(script.pop_back());
   endfunction
 
+  // First-pixel edge of the last line pushed, and the fewest edges between two line starts since row 0
+  longint line_start_last = -1;
+  longint line_start_fewest = -1;
+
+  // The line period that the framer takes for the frame just pushed, and so its virtual rows' spacing
+  function automatic int script_line_period(int columns);
+    if (line_start_fewest < 0) return columns + 4;
+    return (line_start_fewest < MAX_PERIOD) ? int'(line_start_fewest) : MAX_PERIOD;
+  endfunction
+
   // `count` pixels of a line (all by default), tlast on column `last_column` (the line's end by default)
   function automatic void script_line(int kind, int unsigned content_seed, int row, int columns, bit user,
                                       int count = -1, int last_column = -2, int first_column = 0);
@@ -96,18 +106,26 @@
       if (!(user && c == 0)) begin
         while (bubble_percent > 0 && chance(bubble_percent)) script_idle(1);
       end
+      if (c == 0) begin
+        if (row == 0) line_start_fewest = -1;
+        else if (line_start_fewest < 0 || script_end_edge() - line_start_last < line_start_fewest) begin
+          line_start_fewest = script_end_edge() - line_start_last;
+        end
+        line_start_last = script_end_edge();
+      end
       script_pixel(content_pixel(kind, content_seed, row, c), user && c == 0, c == last_column);
     end
   endfunction
 
-  // `rows` lines of `columns` pixels with their line gaps, then the frame blanking
+  // `rows` lines of `columns` pixels with their line gaps, then the frame blanking of `blank_lines` line
+  // periods
   function automatic void script_frame(int kind, int unsigned content_seed, int columns, int rows,
                                        int first_row = 0);
     for (int r = first_row; r < rows; r++) begin
       script_line(kind, content_seed, r, columns, r == 0);
       script_idle(line_gap + random_range(0, line_gap_extra));
     end
-    script_idle(blank_lines * (columns + 4));
+    script_idle(blank_lines * script_line_period(columns));
   endfunction
 
   // Wait until every pushed beat has been driven; returns on the falling edge after the last
@@ -149,7 +167,7 @@
       script_line(kind, content_seed, r, columns, r == 0);
       script_idle(line_gap + random_range(0, line_gap_extra));
     end
-    if (rows == frame_rows) script_idle(blank_lines * (columns + 4));
+    if (rows == frame_rows) script_idle(blank_lines * script_line_period(columns));
     play_script();
   endtask
 

@@ -151,10 +151,10 @@
     endcase
   endfunction
 
-  // First sample edge at which the frame whose tuser is at `start` shows tuser, 8 columns wide
-  function automatic longint first_output_sample(longint start, int rows);
-    if (rows >= 5) return start + 4 * EDGE_PERIOD + 4 + LATENCY;
-    return start + (rows - 1) * EDGE_PERIOD + EDGE_COLUMNS - 1 + 5 + (4 - rows) * (EDGE_COLUMNS + 4) + 4 + LATENCY;
+  // First sample edge at which the frame whose tuser is at `start` shows tuser, 8 columns wide at full
+  // rate; the virtual rows keep the line period, so the frame's height does not matter
+  function automatic longint first_output_sample(longint start);
+    return start + 4 * EDGE_PERIOD + 4 + LATENCY;
   endfunction
 
   task automatic on_edge(longint target, string what);
@@ -485,7 +485,7 @@
 
     // Samples that the checks need must have been taken
     last_sample = has_axi ? ma + 8 : mc + 4;
-    if (full_frame) last_sample = first_output_sample(pixel_edge, rows) + 1;
+    if (full_frame) last_sample = first_output_sample(pixel_edge) + 1;
     if (!has_core && variant == CASE_SOF) last_sample = pixel_edge + 4 * 8 + 1;
     wait_until_edge(last_sample + 1);
     play_script();
@@ -592,7 +592,7 @@
       if (full_frame || (!has_core && variant == CASE_SOF)) begin
         longint at;
         int     got;
-        at = full_frame ? first_output_sample(pixel_edge, rows) : pixel_edge + 4 * 8;
+        at = full_frame ? first_output_sample(pixel_edge) : pixel_edge + 4 * 8;
         got = sampled(at, 1);
         if (got != (reset_copy ? 0 : 1)) passed = 1'b0;
         seen = {seen, $sformatf(" tuser output at %0d: %0d", at, got)};

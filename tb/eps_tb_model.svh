@@ -8,6 +8,7 @@
   localparam int STATE_BORDER = 2;
   localparam int STATE_GAP = 3;
   localparam int STATE_FLUSH = 4;
+  localparam int MAX_PERIOD = 65535;
 
   // STATUS bits
   localparam bit [6:0] STATUS_BUSY = 7'h01;
@@ -90,6 +91,8 @@
   int framer_row;
   int framer_column;
   int framer_border;
+  int row_timer;
+  int line_period;
   int shadow_columns;
   int shadow_rows;
   int shadow_gain;
@@ -200,6 +203,8 @@
     framer_row = 0;
     framer_column = 0;
     framer_border = 0;
+    row_timer = 0;
+    line_period = 0;
     shadow_columns = 512;
     shadow_rows = 512;
     shadow_gain = 16;
@@ -255,7 +260,10 @@
                                       bit bypass, bit hold);
     frame_record_t record;
     bit            keep;
+    bit            row_starts;
+    int            since;
     slot_happens = 1'b0;
+    row_starts = 1'b0;
     slot_events = '0;
     if (s_axis_tvalid && s_axis_tuser) begin
       case (framer_state)
@@ -286,6 +294,8 @@
       record.bypass = shadow_bypass;
       record.kept = keep;
       frame_records.push_back(record);
+      line_period = 0;
+      row_starts = 1'b1;
       take_pixel(0, 0);
     end else begin
       case (framer_state)
@@ -312,22 +322,37 @@
           end
         end
         STATE_GAP: begin
-          if (s_axis_tvalid) take_pixel(framer_row + 1, 0);
+          if (s_axis_tvalid) begin
+            // The virtual rows take the frame's shortest line period
+            since = (row_timer + 1 < MAX_PERIOD) ? row_timer + 1 : MAX_PERIOD;
+            if (line_period == 0 || since < line_period) line_period = since;
+            row_starts = 1'b1;
+            take_pixel(framer_row + 1, 0);
+          end
         end
         default: begin
           if (s_axis_tvalid) slot_events |= UNFRAMED;
-          slot_happens = 1'b1;
-          slot_row = framer_row;
-          slot_column = framer_column;
-          framer_column++;
-          if (framer_column == shadow_columns + 4) begin
-            framer_column = 0;
-            framer_row++;
-            if (framer_row == shadow_rows + 4) framer_state = STATE_IDLE;
+
+          // A virtual row waits at column 0 until one line period has passed since the row before
+          if (framer_column > 0 || row_timer + 1 >= line_period) begin
+            row_starts = (framer_column == 0);
+            slot_happens = 1'b1;
+            slot_row = framer_row;
+            slot_column = framer_column;
+            framer_column++;
+            if (framer_column == shadow_columns + 4) begin
+              framer_column = 0;
+              framer_row++;
+              if (framer_row == shadow_rows + 4) framer_state = STATE_IDLE;
+            end
           end
         end
       endcase
     end
+
+    // Row timer: cycles since the first slot of the row, real or virtual
+    if (row_starts) row_timer = 0;
+    else if (row_timer < MAX_PERIOD) row_timer++;
 
     if (slot_happens && slot_row >= 4 && slot_column >= 4) begin
       expected_t entry;

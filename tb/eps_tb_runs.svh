@@ -967,6 +967,7 @@
     int unsigned content_seed;
     int cut_row;
     int cut_column;
+    int period;
     kind = $urandom % CONTENT_KINDS;
     content_seed = $urandom;
     error = $urandom % 14;
@@ -987,13 +988,14 @@
                   (error == 7 && r == cut_row) ? int'($urandom % (columns + 1)) - 1 : columns - 1);
       if (error == 10 && r == cut_row && r < rows - 1) script_idle(random_range(0, 3));
       else if (r == rows - 1 && error == 11) begin
-        script_idle(random_range(4, 3 + 4 * (columns + 4)));
+        script_idle(random_range(4, 3 + 4 * script_line_period(columns)));
         script_frame(kind, content_seed + 1, columns, rows);
         return;
       end else begin
         script_idle(line_gap + random_range(0, line_gap_extra));
       end
     end
+    period = script_line_period(columns);
     if (error == 12) begin
       for (int r = 0; r < random_range(1, 3); r++) begin
         script_line(kind, content_seed, rows + r, columns, 1'b0);
@@ -1001,10 +1003,10 @@
       end
     end
     if (error == 13) begin
-      script_idle(random_range(0, 4 * (columns + 4)));
+      script_idle(random_range(0, 4 * period));
       repeat (random_range(1, 4)) script_pixel(8'($urandom), 1'b0, 1'($urandom));
     end
-    script_idle(blank_lines * (columns + 4));
+    script_idle(blank_lines * period);
   endtask
 
   task automatic test_random();
