@@ -7,7 +7,7 @@ BENCH_HEADERS := $(wildcard tb/*.svh)
 BENCH_TESTS := workload filter geometry registers input_errors status_clear gain_timing core_reset axi_reset \
                both_resets random cases bypass_frames control_timing control_burst bypass_resets \
                control_strobes bypass_errors hold_timing hold_settings hold_resets hold_registers \
-               core_reset_edges axi_reset_edges both_reset_edges scan_resets
+               core_reset_edges axi_reset_edges both_reset_edges scan_resets line_period
 BENCH_PERIOD_NS := 8.333
 BENCH_THREADS ?= 4
 BENCH_DIR := build/tb

@@ -119,6 +119,7 @@
   `include "eps_tb_hold.svh"
   `include "eps_tb_edges.svh"
   `include "eps_tb_scan.svh"
+  `include "eps_tb_period.svh"
 
   task automatic run_tests();
     foreach (test_names[i]) begin
@@ -157,6 +158,7 @@
       "axi_reset_edges": test_axi_reset_edges();
       "both_reset_edges": test_both_reset_edges();
       "scan_resets": test_scan_resets();
+      "line_period": test_line_period();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
