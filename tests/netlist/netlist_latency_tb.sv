@@ -8,6 +8,7 @@ module netlist_latency_tb;
 
   localparam int MAX_BEATS = 4096;
   localparam int MAX_FRAMES = 64;
+  localparam int MAX_PERIOD_PIXELS = 1024;
 
   // Clocks: core_clk at +period_ps (8333 ps by default), and axi_clk rising on every other rising edge
   // of core_clk. The high phase of core_clk takes the odd picosecond.
@@ -184,6 +185,95 @@ module netlist_latency_tb;
   bit after_last = 1'b0;
   bit watching = 1'b0;
 
+  // Frames of one line period after the case. Output (r, c) leaves `latency` edges after its slot, the
+  // input pixel or idle cycle four lines below and four columns right, so at input (r, c) + 4P + 4 +
+  // latency. The first frame is at full rate, the others leave more than four idle cycles after a line.
+  localparam int PERIOD_FRAMES = 3;
+  localparam int PERIOD_COLUMNS [PERIOD_FRAMES] = '{24, 24, 10};
+  localparam int PERIOD_ROWS [PERIOD_FRAMES] = '{8, 8, 3};
+  localparam int PERIOD_GAPS [PERIOD_FRAMES] = '{4, 20, 9};
+
+  function automatic int latency_plusarg();
+    int value = 8;
+    void'($value$plusargs("latency=%d", value));
+    return value;
+  endfunction
+
+  int latency = latency_plusarg();
+  bit period_active = 1'b0;
+  int period_columns;
+  int period_line;
+  int period_input [MAX_PERIOD_PIXELS];
+  int period_outputs = 0;
+  int period_expected = 0;
+  int period_errors = 0;
+
+  function automatic void check_period_output();
+    int slot;
+    if (row * period_columns + column >= MAX_PERIOD_PIXELS) begin
+      period_errors++;
+      return;
+    end
+    slot = period_input[row * period_columns + column] + 4 * period_line + 4;
+    if (edge_count + 1 - slot != latency) begin
+      if (period_errors < 10) begin
+        $display("ERROR: period frame output (%0d, %0d) at cycle %0d, %0d cycles after its slot at %0d, expected %0d",
+                 row, column, edge_count + 1, edge_count + 1 - slot, slot, latency);
+      end
+      period_errors++;
+    end
+    period_outputs++;
+  endfunction
+
+  task automatic period_frame(int columns, int rows, int gap);
+    int unsigned content = 32'h1d5;
+    if (columns != line_length) write_register(ADDRESS_LINE_LENGTH, columns);
+    if (rows != frame_lines) write_register(ADDRESS_FRAME_LINES, rows);
+    if (bypass != 0) write_control(0);
+    line_length = columns;
+    frame_lines = rows;
+    bypass = 0;
+    repeat (4) @(negedge core_clk);
+    period_columns = columns;
+    period_line = (rows == 1) ? columns + 4 : columns + gap;
+    period_active = 1'b1;
+    for (int r = 0; r < rows; r++) begin
+      for (int c = 0; c < columns; c++) begin
+        content = content * 1103515245 + 12345;
+        period_input[r * columns + c] = edge_count + 1;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = 8'(content >> 16);
+        s_axis_tuser = (r == 0 && c == 0);
+        s_axis_tlast = (c == columns - 1);
+        $display("IN %0d %0d %0d %0d %0d %0d %0d %0d", edge_count + 1, s_axis_tdata, s_axis_tuser, s_axis_tlast,
+                 line_length, frame_lines, gain, bypass);
+        @(negedge core_clk);
+      end
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = 8'h00;
+      s_axis_tuser = 1'b0;
+      s_axis_tlast = 1'b0;
+      repeat (gap) @(negedge core_clk);
+    end
+    repeat (4 * period_line + 4 + latency) @(negedge core_clk);
+    period_active = 1'b0;
+    period_expected += columns * rows;
+    $display("period frame %0dx%0d with %0d idle cycles after each line (P = %0d): output (r, c) due at input (r, c) + %0d",
+             columns, rows, gap, period_line, 4 * period_line + 4 + latency);
+  endtask
+
+  // BUSY falls once the flush of the case's last frame has ended and its outputs have left, unless that
+  // frame is still open
+  task automatic wait_not_busy(int limit);
+    bit [31:0] data;
+    bit [1:0] response;
+    for (int waited = 0; waited < limit; waited += 16) begin
+      axi_read(ADDRESS_STATUS, data, response);
+      if (response === 2'b00 && data[0] === 1'b0) return;
+      repeat (16) @(negedge core_clk);
+    end
+  endtask
+
   always @(negedge core_clk) begin
     if (watching && $isunknown({m_axis_tvalid, m_axis_tuser, m_axis_tlast})) begin
       if (unknown_count < 10) begin
@@ -215,6 +305,7 @@ module netlist_latency_tb;
       $display("OUT %0d %0d %0d %0d %0d %0d", edge_count + 1, row, column, m_axis_tdata, m_axis_tuser,
                m_axis_tlast);
       output_count++;
+      if (period_active) check_period_output();
     end
   end
 
@@ -259,11 +350,21 @@ module netlist_latency_tb;
       stream_player();
     join
 
-    // drain: four virtual rows of the longest line, and the pipeline
+    // drain: four virtual rows of the longest line, the pipeline, and the longer flush of lines with gaps
     repeat (5 * (longest_line + 4) + 64) @(negedge core_clk);
+    wait_not_busy(20000);
+    for (int frame = 0; frame < PERIOD_FRAMES; frame++) begin
+      period_frame(PERIOD_COLUMNS[frame], PERIOD_ROWS[frame], PERIOD_GAPS[frame]);
+    end
     $display("%0d output transfers, %0d cycles added ahead of frames for register writes", output_count,
              delayed_cycles);
-    if (unknown_count > 0 || idle_count > 0 || axi_errors > 0) begin
+    $display("period frames: %0d of %0d outputs seen, %0d off their slot", period_outputs, period_expected,
+             period_errors);
+    if (period_outputs != period_expected) begin
+      $display("ERROR: period frames gave %0d outputs, expected %0d", period_outputs, period_expected);
+    end
+    if (unknown_count > 0 || idle_count > 0 || axi_errors > 0 || period_errors > 0 ||
+        period_outputs != period_expected) begin
       $display("STREAM FAIL");
     end else begin
       $display("STREAM DONE");
