@@ -91,7 +91,7 @@ netlist-latency:
 	  rm -f $$log.check; \
 	  start=$$(date +%s); \
 	  $(call netlist_simulate,netlist_latency_tb,$(NETLIST_DIR)/netlist_latency_tb.f,+case=$$case \
-	    +period_ps=$(NETLIST_PERIOD_PS),$$log); \
+	    +period_ps=$(NETLIST_PERIOD_PS) +latency=$(NETLIST_LATENCY),$$log); \
 	  status=$$?; \
 	  $(call netlist_report,$$name,$$log); \
 	  grep -E '^(ERROR|case|core_clk period|[0-9]+ output)' $$log | sed 's/^/  /'; \
@@ -105,10 +105,10 @@ netlist-latency:
 	  $(NETLIST_PYTHON) scripts/check_output_stream.py --input-tag IN --output-tag OUT --latency $(NETLIST_LATENCY) \
 	    $$log $$log > $$log.check 2>&1 || failed=1; \
 	  sed 's/^/  /' $$log.check; \
-	  latencies="$$latencies $$(sed -n 's/^latency: //p' $$log.check | grep -oE '[0-9]+ cycles' | cut -d' ' -f1)"; \
-	  smoothed="$$smoothed $$(sed -n 's/^latency of smoothed frames: //p' $$log.check | grep -oE '[0-9]+ cycles' \
+	  latencies="$$latencies $$(sed -n 's/^latency: //p' $$log.check | grep -oE -- '-?[0-9]+ cycles' | cut -d' ' -f1)"; \
+	  smoothed="$$smoothed $$(sed -n 's/^latency of smoothed frames: //p' $$log.check | grep -oE -- '-?[0-9]+ cycles' \
 	    | cut -d' ' -f1)"; \
-	  bypassed="$$bypassed $$(sed -n 's/^latency of bypassed frames: //p' $$log.check | grep -oE '[0-9]+ cycles' \
+	  bypassed="$$bypassed $$(sed -n 's/^latency of bypassed frames: //p' $$log.check | grep -oE -- '-?[0-9]+ cycles' \
 	    | cut -d' ' -f1)"; \
 	  ! grep -q '^bypass was not seen' $$log.check || unseen=1; \
 	done; \
