@@ -47,8 +47,7 @@
       "+test=axi_reset,axi_reset_edges",
       "+test=both_resets,bypass_resets,hold_resets,both_reset_edges,scan_resets",
       "+test=random",
-      "+test=cases",
-      "+test=line_period"
+      "+test=cases,line_period"
     ]
   },
   "spec": "doc/specification.rst",

@@ -662,3 +662,71 @@ is the 120 MHz grade's current layout were checked without a fault.
      - The README names the sign-off command and the open tools, describes the others in general terms and
        points to tools/README.rst.
      - a search of the README for the tools' names (none found)
+
+Virtual-row timing (release 1.8)
+--------------------------------
+
+The bottom four output lines left early whenever the input left more than four idle cycles after each line,
+because the framer ran its virtual rows back to back at L + 4 cycles. The plan to run them at the input's line
+period was reviewed by working its cases cycle by cycle in the reference model and in the RTL. It had one major
+fault and three minor ones, all fixed. Gaps of 4, 5, 16 and 40 cycles with 1 to 512 lines of 1 to 512 pixels, the
+cap of 65,535 cycles, the row sources of the virtual rows, the reads of both line buffers in the empty cycles and
+a start of frame or pixel in each cycle of the flush were worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 62
+     - L = 16, R = 8, 40 idle cycles after each line: output (4, 0) left at edge 424 and (7, 0) at 484, against
+       460 and 628 at the offset of the rows above (4·56 + 12 = 236 cycles after the input pixel). Output row
+       R − 4 + k left k·(g − 4) cycles early.
+     - major
+     - The virtual rows follow one another at the frame's line period, with empty FLUSH cycles before a row
+       that is not yet due.
+     - testbench run line_period, which fails on the framer of release 1.7; netlist latency simulation with
+       frames of 9 and 20 idle cycles per line
+   * - 63
+     - With the period of the last two lines, a stall of 1,000 cycles before the last 512-pixel line stretched
+       the flush to e + 2,513, so a start of frame at e + 2,069, which keeps four idle lines of L + 4, cut it
+       and lost output rows 9 to 11.
+     - major
+     - The period is the shortest of the frame, between the first pixels of two successive lines. The
+       Interface and the integration notes state the blanking of four idle lines of that period.
+     - the reference model's self-test (shortest period anywhere in the frame), testbench run line_period
+       (last gaps longer and shorter than the rest)
+   * - 64
+     - A 10-cycle bubble in line R − 2 raised the last two lines' period to 526, and the bottom lines left up
+       to 40 cycles after the fixed offset.
+     - minor
+     - The shortest period ignores a bubble in any line but one. The Interface lists bubbles and unequal
+       periods as what shifts output lines.
+     - the reference model's self-test, testbench run line_period (bubbles in the last line)
+   * - 65
+     - A 20-cycle bubble in the last line with 16 idle cycles after each line ends the flush at e + 2,104,
+       before rule 5's edge e + 2,117, and a start of frame in between was taken without a flag.
+     - minor
+     - The Interface states that a start of frame after the flush has ended is taken without a flag and
+       without loss.
+     - the reference model's self-test, testbench run line_period
+   * - 66
+     - The derivative's section still said its function was release 1.5's cycle for cycle, its reads left out
+       the empty FLUSH cycles, the FLUSH_CUT row named only the cycles between virtual rows, and the
+       integration notes gave 4·P + 12 without its conditions.
+     - minor
+     - Each statement corrected.
+     - make compare-sp against release 1.5 with the new timing patched into its framer
+   * - 67
+     - Found on the way: on the new netlist the SRAM clock branch missed its window in both grades. At 120 MHz
+       the gate's own net gave leads of 0.305 to 0.411 ns against a far end of 0.3, and the smallest delay
+       cell took them under 0.15 (FLW-0067). At 140 MHz two root stages gave at most 0.491 ns against 0.5
+       (FLW-0066).
+     - minor
+     - The 120 MHz window is 0.15 to 0.6 ns, since the lead only costs setup at the SRAM inputs, and the 140
+       MHz grade may take a third root stage. The clock report's routed bounds are unchanged.
+     - the clock report of each grade's release run

@@ -186,6 +186,17 @@ flow-picture-power:
 	PICTURE_MARK=$(FLOW_LOGS)/line_buffer_cells.txt \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_POWER_PICTURE)
 
+# The layout from the RTL with the framer's row timer and line period registers marked
+# (runs/layout_period*.png), which time the virtual rows
+FLOW_PERIOD_PICTURE ?= runs/layout_period$(GRADE_SUFFIX).png
+
+flow-picture-period:
+	grep -o -E '^ *- u_framer\.(row_timer|line_period)[^ ]* ' $(FLOW_PICTURE_DEF) \
+	  | sed 's/^ *- //; s/ $$//' > $(FLOW_LOGS)/period_cells.txt
+	test -s $(FLOW_LOGS)/period_cells.txt
+	PICTURE_MARK=$(FLOW_LOGS)/period_cells.txt \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-picture FLOW_PICTURE=$(FLOW_PERIOD_PICTURE)
+
 # One step again from the database before it (flow-redo-3_3_place_gp), after
 # which the stage's target redoes the steps that follow.
 flow-redo-%:

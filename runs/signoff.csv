@@ -16,19 +16,19 @@ smiltene_eps,timed_endpoints,17450
 smiltene_eps,wire_length_um,1.26868e+06
 smiltene_eps-rtl,bench_frames_per_second,450.7
 smiltene_eps-rtl,bench_latency_cycles,8
-smiltene_eps-rtl,cell_area_um2,459736
+smiltene_eps-rtl,cell_area_um2,463824
 smiltene_eps-rtl,core_area_um2,1.56548e+06
 smiltene_eps-rtl,die_area_um2,1.6241e+06
-smiltene_eps-rtl,excepted_endpoints,766
+smiltene_eps-rtl,excepted_endpoints,830
 smiltene_eps-rtl,exceptions,6
-smiltene_eps-rtl,hold_slack_ns,0.110311
+smiltene_eps-rtl,hold_slack_ns,0.136838
 smiltene_eps-rtl,max_delays_ns,24
 smiltene_eps-rtl,period_ns,8.333
-smiltene_eps-rtl,power_mw,55.9933
-smiltene_eps-rtl,setup_slack_ns,1.15572
-smiltene_eps-rtl,synth_cells,23490
-smiltene_eps-rtl,timed_endpoints,15514
-smiltene_eps-rtl,wire_length_um,1.21739e+06
+smiltene_eps-rtl,power_mw,56.1385
+smiltene_eps-rtl,setup_slack_ns,1.34751
+smiltene_eps-rtl,synth_cells,23730
+smiltene_eps-rtl,timed_endpoints,15706
+smiltene_eps-rtl,wire_length_um,1.20584e+06
 smiltene_eps_140,bench_frames_per_second,525.9
 smiltene_eps_140,bench_latency_cycles,8
 smiltene_eps_140,cell_area_um2,497039
@@ -46,31 +46,31 @@ smiltene_eps_140,timed_endpoints,17450
 smiltene_eps_140,wire_length_um,1.31362e+06
 smiltene_eps_140-rtl,bench_frames_per_second,525.9
 smiltene_eps_140-rtl,bench_latency_cycles,8
-smiltene_eps_140-rtl,cell_area_um2,464274
+smiltene_eps_140-rtl,cell_area_um2,465604
 smiltene_eps_140-rtl,core_area_um2,1.56548e+06
 smiltene_eps_140-rtl,die_area_um2,1.6241e+06
-smiltene_eps_140-rtl,excepted_endpoints,766
+smiltene_eps_140-rtl,excepted_endpoints,830
 smiltene_eps_140-rtl,exceptions,6
-smiltene_eps_140-rtl,hold_slack_ns,0.137148
+smiltene_eps_140-rtl,hold_slack_ns,0.127564
 smiltene_eps_140-rtl,max_delays_ns,24
 smiltene_eps_140-rtl,period_ns,7.142
-smiltene_eps_140-rtl,power_mw,65.5164
-smiltene_eps_140-rtl,setup_slack_ns,0.334458
-smiltene_eps_140-rtl,synth_cells,23677
-smiltene_eps_140-rtl,timed_endpoints,15514
-smiltene_eps_140-rtl,wire_length_um,1.23438e+06
+smiltene_eps_140-rtl,power_mw,65.5779
+smiltene_eps_140-rtl,setup_slack_ns,0.433602
+smiltene_eps_140-rtl,synth_cells,23842
+smiltene_eps_140-rtl,timed_endpoints,15706
+smiltene_eps_140-rtl,wire_length_um,1.21749e+06
 smiltene_eps_sp,bench_frames_per_second,450.7
 smiltene_eps_sp,bench_latency_cycles,8
-smiltene_eps_sp,cell_area_um2,468317
+smiltene_eps_sp,cell_area_um2,471579
 smiltene_eps_sp,core_area_um2,1.20037e+06
 smiltene_eps_sp,die_area_um2,1.25177e+06
-smiltene_eps_sp,excepted_endpoints,984
+smiltene_eps_sp,excepted_endpoints,1048
 smiltene_eps_sp,exceptions,6
-smiltene_eps_sp,hold_slack_ns,0.125973
+smiltene_eps_sp,hold_slack_ns,0.123474
 smiltene_eps_sp,max_delays_ns,24
 smiltene_eps_sp,period_ns,8.333
-smiltene_eps_sp,power_mw,54.1639
-smiltene_eps_sp,setup_slack_ns,1.40758
-smiltene_eps_sp,synth_cells,24200
-smiltene_eps_sp,timed_endpoints,16292
-smiltene_eps_sp,wire_length_um,1.1965e+06
+smiltene_eps_sp,power_mw,54.5384
+smiltene_eps_sp,setup_slack_ns,1.4
+smiltene_eps_sp,synth_cells,24431
+smiltene_eps_sp,timed_endpoints,16484
+smiltene_eps_sp,wire_length_um,1.24432e+06

@@ -25,7 +25,7 @@ COMPARE_VERILATOR_PLUSARGS ?=
 COMPARE_RUNS := random random.2 random.3 core_reset axi_reset both_resets both_resets.2 registers \
                 control_strobes control_timing control_burst bypass_frames bypass_resets bypass_errors \
                 hold_timing hold_settings hold_resets hold_registers geometry geometry.2 input_errors \
-                status_clear gain_timing filter cases workload
+                status_clear gain_timing filter cases workload line_period
 COMPARE_FLOOR_random := 108400
 COMPARE_FLOOR_core_reset := 8100
 COMPARE_FLOOR_axi_reset := 16000
@@ -48,6 +48,7 @@ COMPARE_FLOOR_gain_timing := 3400
 COMPARE_FLOOR_filter := 27300
 COMPARE_FLOOR_cases := 40900
 COMPARE_FLOOR_workload := 479300
+COMPARE_FLOOR_line_period := 57300
 
 ifeq ($(COMPARE_CURRENT),)
   COMPARE_CURRENT_SOURCE := .
