@@ -637,9 +637,11 @@ lower end, so this count replaces the planned size. No logic was added or remove
      - 23,494 cells, 3,559 flops
 
 Release 1.5's RTL synthesizes to 23,494 cells and 3,559 flops, against 23,658 cells and 4,107 flops for release
-1.4's RTL, which has 6 flops more than the first synthesis for BYPASS and HOLD (section Power recovery). The
-sign-off limits plan the requirements' 31,000 cells, and sign-off's size check holds the synthesized netlist to
-1.5 times that, 46,500 cells.
+1.4's RTL, which has 6 flops more than the first synthesis for BYPASS and HOLD (section Power recovery). The framer's
+row timer and period register (section Virtual rows) add 32 flops, and the current RTL synthesizes to 23,730
+cells with 3,591 flops at 120 MHz, 23,842 cells at 140 MHz and 24,431 cells with 3,700 flops in the derivative.
+The sign-off limits plan the requirements' 31,000 cells, and sign-off's size check holds the synthesized netlist
+to 1.5 times that, 46,500 cells, which every level meets.
 
 The final layout (run record Closure) holds 27,551 placed standard cells. That is 11% below the 31,000 of the
 plan, and it replaces the planned size. The kernel length sets the size, and 9 taps is the only length that the
