@@ -117,14 +117,13 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_1_fill.odb
 
 endif
 
-# Digests of a release's final layouts, which hold the start of a later change: release 1.6's from the flow
+# Digests of a release's final layouts, which hold the start of a later change: release 1.8's from the flow
 # from the RTL (LAYOUT=rtl), three levels, release 1.4's from the metal-only change (LAYOUT=hold), two grades.
 # make layout-digests writes them once every level is built; a GDS is digested with its dates set to zero.
-# Release 1.6 keeps release 1.5's two grades as they were, so the current commit also checks them against
-# flow/release_1_5.sha256 (make layout-digests-check RELEASE_DIGESTS=flow/release_1_5.sha256).
+# The digests of releases 1.5 and 1.6 hold the layouts that their own commits build.
 ifeq ($(LAYOUT),rtl)
-  RELEASE_TITLE := Release 1.6
-  RELEASE_DIGESTS ?= flow/release_1_6.sha256
+  RELEASE_TITLE := Release 1.8
+  RELEASE_DIGESTS ?= flow/release_1_8.sha256
   RELEASE_WORK := flow
   RELEASE_LEVELS := base 140/140 sp/sp
 else
