@@ -46,7 +46,8 @@
 
   // A frame of `rows` lines with `gap` idle cycles after each, `last_gap` after line R - 2 where it is
   // 0 or more, a bubble of `bubble` cycles before the last pixel of line R - 1, and `tail` idle cycles
-  // after the last pixel. Returns the frame's line period, the fewest edges between two line starts.
+  // after the last pixel. Returns the frame's line period, the fewest edges between two line starts, at
+  // most 65,535.
   function automatic int period_frame(int columns, int rows, int gap, int tail, int last_gap = -1,
                                       int bubble = 0);
     int unsigned content_seed;
@@ -124,6 +125,7 @@
     int rows;
     int period;
     longint flush_start;
+    longint cap_start;
     idle_noise = 1'b1;
     period_watch = 1'b1;
 
@@ -158,6 +160,21 @@
     wait_idle();
     period_done("frames with a bubble in their last line");
     expect_status(0, ALL_FLAGS);
+
+    // Period cap
+    // Two lines 65,600 edges apart take the 65,535 cap, so the virtual rows follow one another 65,535
+    // edges apart and the bottom outputs leave against that spacing, not the input's.
+    configure(6, 2, 20);
+    cap_start = script_end_edge();
+    period = period_frame(6, 2, 65594, 4 + 4 * MAX_PERIOD);
+    if (period != MAX_PERIOD) fail($sformatf("line period: the cap frame took period %0d", period));
+    period_expect(6, 2, period, 0);
+    play_script();
+    wait_idle();
+    period_done("a frame over the period cap");
+    expect_status(0, ALL_FLAGS);
+    $display("line period: a frame of 2 lines of 6 pixels with lines 65,600 edges apart, %0d edges",
+             script_end_edge() - cap_start);
 
     // flags in the flush of 6-pixel lines every 22 edges: a pixel with tuser = 0 in an empty cycle is
     // dropped and the outputs keep their edges; a start of frame at the first empty cycle before virtual

@@ -20,6 +20,7 @@
   function automatic longint run_cycles(string name);
     if (name == "workload") return 620000;
     if (name == "bypass_frames") return 500000;
+    if (name == "line_period") return 600000;
     return 400000;
   endfunction
 
