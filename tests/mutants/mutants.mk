@@ -1,10 +1,12 @@
-# Survivors of sign-off's mutant check, at the ports and under the row checks: make mutant-survivors
+# Survivors of sign-off's mutant check, at the ports, under the row checks and in the testbench: make mutant-survivors
 
 MUTANT_DIR := build/mutants
-MUTANT_SURVIVORS := 1 4 14 17 30
-# Survivors that the row checks must catch. Survivor 30 needs a virtual row with slot_rows at 0, which no
-# FRAME_LINES up to 1,024 gives, and 14 and 17 lie outside the row select.
+MUTANT_SURVIVORS := 1 4 14 17 26
+# Survivors that the row checks must catch. 14, 17 and 26 lie outside the row select.
 MUTANT_CAUGHT := 1 4
+# Survivors of the draw that a testbench run now fails, and that run. It must pass on the unpatched RTL.
+MUTANT_BENCH_CAUGHT := 20
+MUTANT_BENCH_RUN := line_period
 MUTANT_ROW_RUNS := random geometry input_errors filter
 MUTANT_THREADS ?= 4
 MUTANT_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -21,8 +23,8 @@ $(MUTANT_DIR)/survivor_%/source/design.json: tests/mutants/survivor_%.patch $(BE
 # Ports
 # The side-by-side comparison with release 1.4 in Verilator alone, one thread each. The team's four-state
 # simulator is left out here, because its runs take many times longer than the whole of this check. The RTL's
-# own assertions are turned off, because they stop the runs of survivors 14 and 17 within the first frame and
-# would hide the rest of the comparison; the row check runs below report them.
+# own assertions are turned off, because they stop the runs of survivors 14, 17 and 26 within the first frame
+# and would hide the rest of the comparison; the row check runs below report them.
 $(MUTANT_DIR)/survivor_%/ports.txt: tests/mutants/survivor_%.patch mutant-force
 	@rm -f $@
 	@mkdir -p $(@D)
@@ -79,9 +81,23 @@ $(MUTANT_DIR)/%/rows.txt: $(MUTANT_DIR)/%/verilator/$(BENCH_TOP) mutant-force
 	if [ -n "$$caught" ]; then echo "caught$$caught" > $@; else echo passed > $@; fi; \
 	[ -z "$$asserted" ] || echo "asserted$$asserted" >> $@
 
+# Testbench run
+# bench.txt holds passed, or failed with the run's first failure.
+$(MUTANT_DIR)/%/bench.txt: $(MUTANT_DIR)/%/verilator/$(BENCH_TOP) mutant-force
+	@rm -f $@
+	@log=$(@D)/$(MUTANT_BENCH_RUN).log; \
+	$< +test=$(MUTANT_BENCH_RUN) +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log || \
+	   [ "$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "failed: $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log)" > $@; \
+	else \
+	  echo passed > $@; \
+	fi
+
 # Summary
 MUTANT_RESULTS := $(MUTANT_SURVIVORS:%=$(MUTANT_DIR)/survivor_%/ports.txt) $(MUTANT_DIR)/unpatched/rows.txt \
-                  $(MUTANT_SURVIVORS:%=$(MUTANT_DIR)/survivor_%/rows.txt)
+                  $(MUTANT_SURVIVORS:%=$(MUTANT_DIR)/survivor_%/rows.txt) $(MUTANT_DIR)/unpatched/bench.txt \
+                  $(MUTANT_BENCH_CAUGHT:%=$(MUTANT_DIR)/survivor_%/bench.txt)
 
 # Every build runs on one thread, where Verilator's make compiles all the C++ in one file about a quarter
 # faster than in parts with precompiled headers. VM_PARALLEL_BUILDS=0 reaches that make through MAKEFLAGS.
@@ -101,6 +117,17 @@ mutant-survivors:
 	if grep -q '^asserted' $(MUTANT_DIR)/unpatched/rows.txt 2>/dev/null; then \
 	  echo "unpatched RTL: RTL assertion in $$(sed -n 's/^asserted //p' $(MUTANT_DIR)/unpatched/rows.txt)"; failed=1; \
 	fi; \
+	bench=$$(cat $(MUTANT_DIR)/unpatched/bench.txt 2>/dev/null); \
+	echo "unpatched RTL: run $(MUTANT_BENCH_RUN) $${bench:-no result}"; \
+	[ "$$bench" = passed ] || failed=1; \
+	for number in $(MUTANT_BENCH_CAUGHT); do \
+	  bench=$$(cat $(MUTANT_DIR)/survivor_$$number/bench.txt 2>/dev/null); \
+	  echo "survivor $$number: run $(MUTANT_BENCH_RUN) $${bench:-no result}"; \
+	  case "$$bench" in \
+	    failed*) ;; \
+	    *) echo "mutants: survivor $$number must fail run $(MUTANT_BENCH_RUN)"; failed=1 ;; \
+	  esac; \
+	done; \
 	for number in $(MUTANT_SURVIVORS); do \
 	  folder=$(MUTANT_DIR)/survivor_$$number; \
 	  ports=$$(cat $$folder/ports.txt 2>/dev/null); \
