@@ -54,20 +54,20 @@ registers, port budgets, resets and latency are the same in all three.
      - build/140/views_rtl
      - build/sp/views
    * - Layout built in
-     - release 1.5
-     - release 1.5
-     - release 1.6
+     - release 1.8
+     - release 1.8
+     - release 1.8
 
 The cell in every view is smiltene_eps, with another footprint or other timing in each set. A chip must take one
-set whole and never mix the LEF of one with the Liberty, netlist or GDS of another. Release 1.7 changed only the
-testbench, so these views are the ones that releases 1.5 and 1.6 handed over, and every final DEF and GDS is
-equal to the digests in flow/release_1_6.sha256.
+set whole and never mix the LEF of one with the Liberty, netlist or GDS of another. These views are release 1.8's,
+laid out from its RTL, and every final DEF and GDS is equal to the digests in flow/release_1_8.sha256.
 
 The LEF, Liberty, SDC and spare list files of the top of views/ are release 1.4's of the two grades. They stay
 because the LEF compare of each grade reads them (section Hand-off views), and no chip should take them.
 
-The derivative is signed off. The two grades pass every check of sign-off but the mutant check, a measure of the
-testbench that does not touch the views (README, section Status).
+No level is signed off. Each passes all checks of sign-off but the mutant check, a measure of the testbench that
+does not touch the views, which catches 24 of 30 mutants in each level against a bar of 26 (release run at
+fe30598, run record Virtual-row timing).
 
 
 Clocks
@@ -99,12 +99,12 @@ this section gives how much the block allows.
 Inside the block, core_clk runs up a trunk from the south edge to the middle of the die, and the axi_clk tree
 is balanced to the insertion delay of core_clk's registers. The SRAM clock pins take a branch of their own off
 the register tree (Smiltene-EPS Specification, section SRAM clock branch), so that they are clocked ahead of
-the flops that capture their read data. The routed leads at the slow corner are 0.252 to 0.340 ns at 120 MHz,
-0.581 to 0.646 ns at 140 MHz and 0.717 to 0.719 ns in the derivative (clock report of the record runs, run
-records Power recovery and Single-port derivative).
+the flops that capture their read data. The routed leads at the slow corner are 0.410 to 0.473 ns at 120 MHz,
+0.695 to 0.771 ns at 140 MHz and 0.660 to 0.670 ns in the derivative (clock report of the release run at
+fe30598, run record Virtual-row timing).
 
 The table gives the insertion delay from each clock pin to the registers and SRAMs, on sign-off's parasitics
-with the 5% derates (clock report of the release run at 3e289d7, run record Hand-off documentation). The
+with the 5% derates (clock report of the release run at fe30598, run record Virtual-row timing). The
 Liberty views carry the same trees as min and max clock tree paths, without the derates. The minimum of
 core_clk is an SRAM clock pin in every level.
 
@@ -117,28 +117,28 @@ core_clk is an SRAM clock pin in every level.
      - axi_clk, registers (min, mean, max)
    * - 120 MHz grade
      - slow (1.08 V, 125 °C)
-     - 1.059, 1.395, 1.438 ns
-     - 1.337, 1.355, 1.388 ns
+     - 0.997, 1.475, 1.515 ns
+     - 1.405, 1.451, 1.472 ns
    * - 120 MHz grade
      - fast (1.32 V, −40 °C)
-     - 0.455, 0.584, 0.602 ns
-     - 0.582, 0.590, 0.603 ns
+     - 0.460, 0.635, 0.658 ns
+     - 0.599, 0.616, 0.629 ns
    * - 140 MHz grade
      - slow
-     - 0.902, 1.561, 1.595 ns
-     - 1.549, 1.562, 1.589 ns
+     - 0.950, 1.712, 1.748 ns
+     - 1.647, 1.674, 1.738 ns
    * - 140 MHz grade
      - fast
-     - 0.399, 0.665, 0.685 ns
-     - 0.673, 0.681, 0.691 ns
+     - 0.419, 0.724, 0.740 ns
+     - 0.685, 0.704, 0.727 ns
    * - Derivative
      - slow
-     - 0.848, 1.569, 1.597 ns
-     - 1.531, 1.544, 1.574 ns
+     - 0.842, 1.528, 1.558 ns
+     - 1.493, 1.508, 1.539 ns
    * - Derivative
      - fast
-     - 0.369, 0.672, 0.686 ns
-     - 0.647, 0.654, 0.668 ns
+     - 0.368, 0.648, 0.667 ns
+     - 0.632, 0.638, 0.654 ns
 
 The transfers between the two clocks leave room for skew between their pins. Their worst hold slacks, at the
 fast corner where they are smallest, bound how far axi_clk may reach its pin after or before core_clk, with
@@ -152,17 +152,17 @@ the 50 ps uncertainty kept (same clock report).
      - axi_clk before core_clk, at most
      - Setup across the clocks, worst
    * - 120 MHz grade
-     - 0.207 ns
-     - 0.168 ns
-     - 3.210 ns
+     - 0.206 ns
+     - 0.165 ns
+     - 2.930 ns
    * - 140 MHz grade
-     - 0.214 ns
-     - 0.160 ns
-     - 3.044 ns
+     - 0.180 ns
+     - 0.167 ns
+     - 2.115 ns
    * - Derivative
-     - 0.195 ns
-     - 0.173 ns
-     - 4.762 ns
+     - 0.190 ns
+     - 0.167 ns
+     - 4.621 ns
 
 The clock report of ``make signoff`` prints these bounds for each level and corner.
 
@@ -298,20 +298,20 @@ pins taken as ideal sources, gives the block's own share only:
      - Static IR drop, worse rail (block's share)
      - Run
    * - 120 MHz grade
-     - 55.99 mW
-     - 10.16, 7.02 mW
-     - 0.08%
-     - record run at 027802a, run record Release 1.6
+     - 56.14 mW
+     - 10.16, 7.04 mW
+     - 0.09% (1.12 mV, VDD)
+     - release run at fe30598, run record Virtual-row timing
    * - 140 MHz grade
-     - 65.52 mW
-     - 11.85, 8.30 mW
-     - 0.09%
-     - record run at 027802a, run record Release 1.6
+     - 65.58 mW
+     - 11.85, 8.24 mW
+     - 0.11% (1.34 mV, VSS)
+     - release run at fe30598, run record Virtual-row timing
    * - Derivative
-     - 54.16 mW
-     - 7.41, 7.07 mW
-     - 0.08% (0.98 mV, VDD)
-     - record run at fa12136, run record Single-port derivative
+     - 54.54 mW
+     - 7.42, 7.04 mW
+     - 0.08% (0.91 mV, VDD)
+     - release run at fe30598, run record Virtual-row timing
 
 The power is sign-off's on the testbench's workload run (full rate, 512 × 512 frames) at the typical corner
 (1.20 V, 25 °C), and the SRAMs' share rests on the kit's typical Liberty. The chip's power budget should take
@@ -327,9 +327,9 @@ to Metal5 and TopMetal1, in the fill datatype of each layer, inserted by the flo
 in flow/fill.json. It carries no Activ, GatPoly or TopMetal2 fill. The block's fill stays inside its core,
 10 µm or more from its edge.
 
-The kit's density deck was run on the three final layouts of the release run at 3e289d7 (sign-off's drc check
-with density on, run record Hand-off documentation). Every 800 × 800 µm window inside the block meets the kit's
-window rules, and only the two global minimums fail, Activ (AFil.g) and TopMetal2 (TM2.c).
+The kit's density deck was run on the three final layouts with sign-off's drc check, density on (the density run
+on release 1.8's layouts, run record Virtual-row timing). Every 800 × 800 µm window inside the block meets the
+kit's window rules, and only the two global minimums fail, Activ (AFil.g) and TopMetal2 (TM2.c).
 
 .. list-table::
    :header-rows: 1
@@ -341,22 +341,22 @@ window rules, and only the two global minimums fail, Activ (AFil.g) and TopMetal
      - Kit's global range
      - What the chip's fill must add
    * - Activ
-     - 30.21%
+     - 30.28%
      - 30.29%
-     - 30.27%
+     - 30.34%
      - 35 to 55%
-     - Activ elsewhere on the die, about 0.078, 0.077 or 0.059 mm² more than 35% of the rest of the die
+     - Activ elsewhere on the die, about 0.077, 0.077 or 0.058 mm² more than 35% of the rest of the die
        would hold, so that the die as a whole reaches 35%
    * - GatPoly
-     - 18.69%
-     - 18.67%
-     - 18.28%
+     - 18.68%
+     - 18.66%
+     - 18.26%
      - at least 15%
      - nothing
    * - Metal1 to Metal5
-     - 44.1 to 47.2%
-     - 44.0 to 47.0%
-     - 39.8 to 45.1%
+     - 44.1 to 47.4%
+     - 44.0 to 46.8%
+     - 39.7 to 43.7%
      - 35 to 60%
      - nothing over the block
    * - TopMetal1
@@ -419,24 +419,24 @@ the netlist and the SPEF are built only.
 
 The models count from the block's clock pins with the insertion delay inside them. Time the chip with
 propagated clocks: with ideal clocks the timer takes the models' insertion delay off every arc, and the port
-timing moves by the mean insertion of core_clk, 1.40 to 1.57 ns at the slow corner (section Clocks).
+timing moves by the mean insertion of core_clk, 1.48 to 1.71 ns at the slow corner (section Clocks).
 
 ``make views-check`` compares the LEF with the final layout (outline, every port's edge, layer and position, the
 supply pins, the obstructions, that no obstruction lies on or within spacing of a pin of its layer, and an empty
 TopMetal2), times one instance of each Liberty model against the level's own timing of its netlist and parasitics
 with the interface's budgets, and reads both SDC files on the netlist. It allows the model and the layout 2% of
-the level's period apart at each port. In the release run at 3e289d7 the models and the layout agreed within 10 ps
-for setup and 41 ps for hold at each of the 111 ports with a path, in every level and at both corners. ``make
-views-check-bad`` runs the checks on 18 bad copies of the views, one fault each, and on one unchanged copy, and
-passes when every bad copy fails and the unchanged one passes.
+the level's period apart at each port. In the release run at fe30598 (run record Virtual-row timing) the models
+and the layout agreed within 8 ps for setup and 41 ps for hold at each of the 111 ports with a path, in every
+level and at both corners. ``make views-check-bad`` runs the checks on 18 bad copies of the views, one fault
+each, and on one unchanged copy, and passes when every bad copy fails and the unchanged one passes.
 
 Each grade's LEF is also compared with release 1.4's LEF of the same grade at the top of views/ (``make
 views-compare``, in ``make signoff``). The footprint, the 144 pins with their 190 shapes, and the 206
 obstruction shapes are equal. The pins' antenna figures differ, because the wiring behind every pin is new since
 release 1.5, so the chip must run its antenna check with the LEF of the set that it takes. The compare lists the
-changed figures (893 statements on 113 pins at 120 MHz, 954 on 112 pins at 140 MHz, in runs/lef_antenna.txt and
-runs/lef_antenna_140.txt, run record Power recovery). The derivative has no earlier LEF and is held to its own
-layout only.
+changed figures in build/reports/smiltene_eps-rtl/lef_antenna.txt and its 140 MHz counterpart, 922 statements on
+112 pins at 120 MHz and 921 on 112 pins at 140 MHz (release run at fe30598, run record Virtual-row timing). The
+derivative has no earlier LEF and is held to its own layout only.
 
 The latency is also measured on each final netlist in simulation, in smoothed and in bypassed frames. It is 8
 core cycles in every level and both settings of BYPASS, so 66.7 ns at 120 MHz and 57.1 ns at 140 MHz.
@@ -518,7 +518,8 @@ on a leaf net of the clock tree.
 Each level's spare list is a hand-off view, written by the spare check from the final layout and held equal to
 the committed one by sign-off. It gives, for each cluster, the centre of its cells, the flop's place, the flop's
 clock (core_clk, core_clk_gated behind u_core_gate, or axi_clk) and its clock net, and whether that net is a
-leaf of the tree. Places are in µm from the block's origin. In the current lists every flop is on a leaf:
+leaf of the tree. Places are in µm from the block's origin. In the current lists every flop is on a leaf. The
+last column is the reach that the spare check found in the release run at fe30598, run record Virtual-row timing:
 
 .. list-table::
    :header-rows: 1
@@ -529,20 +530,20 @@ leaf of the tree. Places are in µm from the block's origin. In the current list
      - axi_clk
      - Farthest logic cell from the nearest spare of a kind
    * - 120 MHz grade
-     - 78
-     - 6
+     - 76
+     - 8
      - 1
-     - 134.6 µm (15 cells beyond 130 µm, by the SRAMs' pin edges)
+     - 136.0 µm (12 cells beyond 130 µm, 10 of them tie cells on the SRAMs' unused pins)
    * - 140 MHz grade
      - 78
      - 6
      - 1
-     - 134.1 µm (9 cells beyond 130 µm)
+     - 137.4 µm (24 cells beyond 130 µm, 14 of them tie cells on the SRAMs' unused pins)
    * - Derivative
-     - 68
+     - 61
+     - 8
      - 1
-     - 1
-     - 128.9 µm
+     - 132.7 µm (1 cell beyond 130 µm, a tie cell on an SRAM's unused pins)
 
 .. include:: ../views/rtl/smiltene_eps_spares.txt
    :literal:
@@ -599,13 +600,13 @@ data tied low.
      - Chains 0 to 7
      - Shift of one pattern
    * - 120 MHz and 140 MHz grades
-     - 3,559
-     - 445 each, chain 7 444
-     - 445 cycles
+     - 3,591
+     - 449 each, chain 7 448
+     - 449 cycles
    * - Derivative
-     - 3,668
-     - 459 (chains 0 to 3) and 458 (chains 4 to 7)
-     - 459 cycles
+     - 3,700
+     - 463 (chains 0 to 3) and 462 (chains 4 to 7)
+     - 463 cycles
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +641,7 @@ chosen in turn so that each register gate's write is accepted in some patterns a
 others, and the check fails where a clock gate's enable or CONTROL's hold multiplexer is open or closed in fewer
 than 8 patterns. It is a zero-delay simulation at 40 ns, so it shows the chains, the scan multiplexers, the
 gates and the resets in capture, not the logic function (which the equivalence check covers) or capture at
-speed. Every unmasked flop matched in every level in the release run at 3e289d7.
+speed. Every unmasked flop matched in every level in the release run at fe30598, run record Virtual-row timing.
 
 The only unknown next states belong to the flops that take the SRAMs' read data while the read port has not
 yet read a written word. The test patterns must mask them until the SRAMs hold data.
@@ -690,18 +691,20 @@ These items are left to the chip or are known limits of the figures above:
 - The grades' current views are in views/rtl. The top of views/ still holds release 1.4's, because the LEF
   compare reads them, so a chip that copies views/ whole takes two sets of one name.
 - Activ and TopMetal2 density are left to the chip's fill (section Metal fill and density). The block's Activ
-  density is 30.2 to 30.3%, so the chip's fill must add about 0.06 to 0.08 mm² of Activ elsewhere on the die.
+  density is 30.3%, so the chip's fill must add about 0.06 to 0.08 mm² of Activ elsewhere on the die.
 - The block's metal fill is not in sign-off's parasitics. ``make fill-report`` times the worst paths on the
-  views' SPEF, which the flow extracts with the fill, as our own estimate: setup and hold stay at +0.892 and
-  +0.114 ns at 120 MHz, +0.287 and +0.138 ns at 140 MHz and +1.240 and +0.132 ns in the derivative (make
-  fill-report on the release run at 3e289d7, run record Hand-off documentation).
+  views' SPEF, which the flow extracts with the fill, as our own estimate: setup and hold stay at +1.121 and
+  +0.140 ns at 120 MHz, +0.226 and +0.130 ns at 140 MHz and +1.205 and +0.129 ns in the derivative (the fill
+  report on release 1.8's layouts, run record Virtual-row timing).
 - The IR figures are the block's share from its TopMetal1 pins (section Pins and supplies). The chip's grid down
   to those pins must stay within the remaining 2%.
 - The derivative has its own outline and pin places (section Pins and supplies), so a floorplan made for the
   grades does not take it.
-- The kit's density rules and extra DRC rules are not part of the sign-off runs. They were run apart on every
-  current layout and found no error beyond the two global minimums above (run records Release 1.5 and Release
-  1.6).
+- The kit's density rules and extra DRC rules are not part of the sign-off runs. The density rules were run apart
+  on every current layout and found no error beyond the two global minimums above (the density run on release
+  1.8's layouts, run record Virtual-row timing). The extra rules were last run on the layouts of releases 1.5
+  and 1.6, where they found no error (run records Release 1.5 and Release 1.6), and have not been run on
+  release 1.8's.
 
 
 Make targets
@@ -731,7 +734,7 @@ first.
    * - ``views-check``
      - the views against the final layout
    * - ``layout-digests-check``
-     - the final DEF and GDS against flow/release_1_6.sha256 (``RELEASE_DIGESTS=`` names another file)
+     - the final DEF and GDS against flow/release_1_8.sha256 (``RELEASE_DIGESTS=`` names another file)
    * - ``synth``, ``place``
      - synthesis with its stage delays, and the layout through placement with the chains stitched
    * - ``flow-floorplan``, ``flow-place``, ``flow-cts``, ``flow-route``, ``flow-eco``, ``flow-final``
