@@ -18,6 +18,60 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - make -j3 release on a clean clone, not beside the locked files, three levels side by side (Virtual-row timing)
+     - fe30598
+     - every level SIGNOFF FAIL on the mutant check alone (24 of 30), 29 checks passed each; every own check passed; final DEF and GDS of all three equal to those of a335698 (flow/release_1_8.sha256); 31 min 52 s
+     - +1.348 / +0.434 / +1.400
+     - 0
+     - +0.137 / +0.128 / +0.123
+     - not read
+     - 0
+     - 463,824 / 465,604 / 471,579
+   * - signoff run --only drc with the density rules, the final GDS of each level, side by side (Virtual-row timing)
+     - a335698
+     - only AFil.g and TM2.c (global minimums) failed in each level; Activ 30.28 / 30.29 / 30.34%; 755, 771 and 699 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 2 global density rules
+     - not read
+   * - make fill-report on the final layouts, each level (Virtual-row timing)
+     - a335698
+     - own estimate with the metal fill: setup +1.121 / +0.226 / +1.205 ns, hold +0.140 / +0.130 / +0.129 ns
+     - +1.121 / +0.226 / +1.205
+     - not read
+     - +0.140 / +0.130 / +0.129
+     - not read
+     - not run
+     - not read
+   * - signoff run --record, each level in a clone of its own on the layouts of a335698 (Virtual-row timing)
+     - 583fef1
+     - SIGNOFF FAIL in each level on the design check alone (13 bench runs, at most 12) and mutants open or failed; figures recorded in runs/signoff.csv
+     - +1.348 / +0.434 / +1.400
+     - 0
+     - +0.137 / +0.128 / +0.123
+     - not read
+     - 0
+     - 463,824 / 465,604 / 471,579
+   * - make signoff-120 signoff-140 again from the clock tree stage, with the SRAM branch's 120 MHz window at 0.15 to 0.6 ns and a third root stage at 140 MHz (Virtual-row timing)
+     - a335698
+     - GDS in both grades; physical checks passed; bench, coverage, mutants and gatesim failed on the testbench of release 1.7, views and record not yet renewed
+     - +1.348 / +0.434
+     - 0
+     - +0.137 / +0.128
+     - not read
+     - 0
+     - 463,824 / 465,604
+   * - make -j3 signoff on a clean clone of the shortest-period framer (Virtual-row timing)
+     - f9e73cd
+     - both grades stopped at the clock tree (FLW-0067 at 120 MHz, leads 0.305 to 0.411 ns against 0.15 to 0.3; FLW-0066 at 140 MHz, 0.491 ns against 0.5); the derivative reached GDS with +1.400 ns
+     - +1.400 (derivative)
+     - 0
+     - +0.123 (derivative)
+     - not read
+     - 0
+     - 471,579 (derivative)
    * - CI (.ci/run) on a clean clone with an empty HOME, after the documents changed (Hand-off documentation)
      - 4a63f6e
      - 29 of 29 steps passed in 17 min 20 s; signoff-function 622 / 625 / 588 s
