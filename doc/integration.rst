@@ -66,8 +66,8 @@ The LEF, Liberty, SDC and spare list files of the top of views/ are release 1.4'
 because the LEF compare of each grade reads them (section Hand-off views), and no chip should take them.
 
 No level is signed off. Each passes all checks of sign-off but the mutant check, a measure of the testbench that
-does not touch the views, which catches 24 of 30 mutants in each level against a bar of 26 (release run at
-fe30598, run record Virtual-row timing).
+does not touch the views, which catches 25 of 30 mutants in each level against a bar of 26 (run record
+Virtual-row timing, section Mutants).
 
 
 Clocks

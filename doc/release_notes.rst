@@ -16,6 +16,11 @@ project's own checks. Each release's run record gives the full reports and figur
      - Levels
      - Sign-off under the release bars
      - Run record
+   * - 1.8
+     - d6799c2
+     - smiltene_eps, smiltene_eps_140, smiltene_eps_sp
+     - FAIL on the mutant check alone in every level (25 of 30, bar 26)
+     - Virtual-row timing
    * - 1.7
      - 702b4fb
      - smiltene_eps, smiltene_eps_140, smiltene_eps_sp
@@ -57,9 +62,35 @@ project's own checks. Each release's run record gives the full reports and figur
      - SIGNOFF PASS
      - Release 1.0
 
-Releases 1.0 to 1.4 were signed off on their own commit. Releases 1.5 and 1.6 were not, and in release 1.7 only
-the derivative is, because the grades' mutant check stays at 25 of 30. Its survivors stay in signoff/pending with
-a 'tool:' reason, and under the release bars nothing may stay open.
+Releases 1.0 to 1.4 were signed off on their own commit. Releases 1.5 and 1.6 were not, in release 1.7 only the
+derivative is, and release 1.8 has no signed-off level, because each level's mutant check stays at 25 of 30. Its
+survivors stay in signoff/pending with a 'tool:' reason, and under the release bars nothing may stay open.
+
+Release 1.8
+===========
+
+Release 1.8 changes the timing of the bottom four output lines (run record Virtual-row timing). The framer now
+runs its four virtual rows at the frame's line period, the fewest cycles between the first pixels of two
+successive lines, where it ran them back to back at L + 4 cycles. With more than four idle cycles after each
+line, the bottom four output lines used to leave up to 4·(g − 4) cycles early, and the compositor's overlay
+landed shifted on them. Now every output pixel leaves 4·P + 12 cycles after its input pixel when the lines keep
+one period P (Smiltene-EPS Interface, sections Pixel input and Pixel output). The chip must leave four idle lines
+of its own line period after each frame, not of L + 4 cycles, or the flush is cut and FLUSH_CUT is set. Nothing
+changes at full rate.
+
+All three levels are new layouts from the RTL, so the chip takes every mask and view again, from views/rtl and
+views/sp. The outlines, pins and supply pins are unchanged. The sign-off limits now plan the requirements' 31,000
+cells, and the size check of 46,500 cells passes in every level.
+
+``make -j3 release`` on a clean checkout of d6799c2 built the three levels side by side in 23 min 59 s. Every level
+gave SIGNOFF FAIL on the mutant check alone, 25 of 30 against a bar of 26, and the derivative, signed off in
+release 1.7, is not signed off in this one: the new RTL gave the check a new draw, whose survivors no allowed
+input moves at a port (run record Virtual-row timing, section Mutants). Every project check passed, and every
+final DEF and GDS file was equal to flow/release_1_8.sha256. The chip's power budget should take 56.14, 65.58 and
+54.54 mW from the record runs.
+
+The layouts are rebuilt by ``make -j3 release`` on a checkout of this release, and ``make GRADE=120|140|sp
+layout-digests-check`` compares each level's final DEF and GDS with flow/release_1_8.sha256.
 
 Release 1.7
 ===========
@@ -78,7 +109,7 @@ mutant check reaches 26 of 30. Both grades gave SIGNOFF FAIL on the mutant check
 allowed input moves a port, and a search of about 66 million cycles each found no such input. Every project
 check passed, and every final DEF and GDS file was equal to flow/release_1_6.sha256.
 
-The layouts are rebuilt as for release 1.6.
+The layouts are rebuilt as for release 1.6, at 702b4fb.
 
 Release 1.6
 ===========
@@ -97,10 +128,10 @@ record Release 1.6). Every level gave SIGNOFF FAIL on the mutant check alone, 25
 each, the record check included. Every project check passed, and every final DEF and GDS file was equal to
 flow/release_1_6.sha256.
 
-The current commit rebuilds these layouts. ``make -j3 release`` builds all three levels, and ``make
-signoff-sp`` (or signoff-120, signoff-140) builds one. ``make GRADE=sp layout-digests-check`` (or ``GRADE=120``,
-``GRADE=140``) then compares that level's final DEF and GDS with flow/release_1_6.sha256. The release run of
-702b4fb matched them in all three levels (run record Verification closure).
+Commits 027802a to 702b4fb rebuild these layouts. ``make -j3 release`` on a checkout of one builds all three
+levels, and ``make signoff-sp`` (or signoff-120, signoff-140) builds one. ``make GRADE=sp layout-digests-check``
+(or ``GRADE=120``, ``GRADE=140``) then compares that level's final DEF and GDS with flow/release_1_6.sha256. The
+release run of 702b4fb matched them in all three levels (run record Verification closure).
 
 Release 1.5
 ===========
@@ -122,8 +153,9 @@ check must use the new LEF of its grade. The LEF compare lists 893 changed anten
 Release 1.5). Both gave SIGNOFF FAIL on the mutant check alone, 25 of 30 against a bar of 26, with 30 checks
 passed each. Every project check passed, and the final DEF and GDS files were equal to flow/release_1_5.sha256.
 
-The current commit still builds these two layouts, since release 1.6 left them unchanged. Build each grade as for
-release 1.6 and check it with ``make layout-digests-check RELEASE_DIGESTS=flow/release_1_5.sha256``.
+Commits bc26972 to 702b4fb build these two layouts, since releases 1.6 and 1.7 left them unchanged. Build each
+grade as for release 1.6 at one of them and check it with ``make layout-digests-check
+RELEASE_DIGESTS=flow/release_1_5.sha256``.
 
 Release 1.4
 ===========

@@ -105,8 +105,8 @@ path, against 0.05 ns on release 1.7's layout. The density deck (sign-off's drc 
 min a level) failed only the global minimums AFil.g and TM2.c, as at every release, with Activ at 30.28, 30.29
 and 30.34%.
 
-Release run
------------
+Release runs
+------------
 
 ``make -j3 release`` on a clean clone of fe30598, the three levels side by side, took 31 min 52 s::
 
@@ -115,7 +115,10 @@ Release run
     SIGNOFF FAIL smiltene_eps_sp (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults
 
 Every project check passed. Coverage was 99% of lines and 98.3% of branches in the grades and 99.1% and 98.5% in
-the derivative. The lines left are the framer state machine's default branch, which no state code reaches, the
+the derivative. The same command on a clean clone of d6799c2, whose testbench has the frame over the period cap
+and whose pending rows carry the new survivors, took 23 min 59 s. It gave the same three verdicts with 25 of 30
+mutants caught in every level, rebuilt all six layout files equal to flow/release_1_8.sha256, passed every project
+check and the record check, and raised branch coverage to 98.86% in the grades and 99.00% in the derivative. The lines left are the framer state machine's default branch, which no state code reaches, the
 period register's cap, which the testbench reached only later (section Mutants), and the core gate's assertion,
 whose condition only scan shift meets. Sign-off's rtl check proved the next state of all but 360 of 11,562
 compare points in each grade and 356 of 11,717 in the derivative, which rest on 20,000 random cycles, against

@@ -19,6 +19,24 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - DRC
      - Area um2 (utilization)
    * - make -j3 release on a clean clone, not beside the locked files, three levels side by side (Virtual-row timing)
+     - d6799c2
+     - every level SIGNOFF FAIL on the mutant check alone (25 of 30), 29 checks passed each, record check included; every own check passed; final DEF and GDS of all three equal to flow/release_1_8.sha256; 23 min 59 s
+     - +1.348 / +0.434 / +1.400
+     - 0
+     - +0.137 / +0.128 / +0.123
+     - not read
+     - 0
+     - 463,824 / 465,604 / 471,579
+   * - signoff run --only lock,design,bench,mutants,coverage of each level, side by side, with the frame over the period cap (Virtual-row timing)
+     - 1931bd6
+     - mutants 25 of 30 in every level (open in the grades, fail in the derivative before its pending row), control 19 / 19 / 18 of 20; 413 to 429 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+   * - make -j3 release on a clean clone, not beside the locked files, three levels side by side (Virtual-row timing)
      - fe30598
      - every level SIGNOFF FAIL on the mutant check alone (24 of 30), 29 checks passed each; every own check passed; final DEF and GDS of all three equal to those of a335698 (flow/release_1_8.sha256); 31 min 52 s
      - +1.348 / +0.434 / +1.400
