@@ -170,6 +170,12 @@ derivative, signed off in release 1.7 at 26 of 30, is no longer signed off: its 
     survivor 17: ports same, white-box not caught, RTL assertion in random:eps_framer.sv:327 ...
     survivor 26: ports same, white-box not caught, RTL assertion in random:eps_framer.sv:327 ...
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 60b534d with an empty HOME passed 29 of 29 steps in 12 min 18 s, the
+function sign-off of the three levels taking 420, 433 and 438 s with the mutant check open on the pending rows.
+
 What failed or went unchecked
 -----------------------------
 

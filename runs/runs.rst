@@ -18,6 +18,15 @@ brackets). Area is the standard-cell area without fill, and utilization counts t
      - Overflow
      - DRC
      - Area um2 (utilization)
+   * - CI (.ci/run) on a clean clone with an empty HOME (Virtual-row timing)
+     - 60b534d
+     - 29 of 29 steps passed in 12 min 18 s; signoff-function 420 / 433 / 438 s
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
    * - make -j3 release on a clean clone, not beside the locked files, three levels side by side (Virtual-row timing)
      - d6799c2
      - every level SIGNOFF FAIL on the mutant check alone (25 of 30), 29 checks passed each, record check included; every own check passed; final DEF and GDS of all three equal to flow/release_1_8.sha256; 23 min 59 s

@@ -61,7 +61,7 @@ passes in every level. Smiltene-EPS Release Notes describe each release.
 - The power levers held in reserve were not taken (run record Power recovery, section Changes and their gains).
 - Release 1.4's 140 MHz layout was once rebuilt differently under make -j2, and the cause was not traced (run record Power recovery, section What failed or went unchecked).
 - The derivative's first bad copy for compare-sp-bad passes, so another is used (run record Single-port derivative, section Function).
-- Sign-off's rtl check leaves 360, 360 and 356 compare points to random cycles, with scan_en low (run record Virtual-row timing, section Release run).
+- Sign-off's rtl check leaves 360, 360 and 356 compare points to random cycles, with scan_en low (run record Virtual-row timing, section Release runs).
 - The testbench runs scan mode only with scan_en 0, and shift and capture are left to the netlist checks (run record Verification closure, section What stays unchecked).
 - The model does not compare scan_out, nor rdata and bresp while their valid is 0 (run record Verification closure, section What stays unchecked).
 - No counted pixel check at m to m + 3 after an AXI reset alone (run record Verification closure, section Reset edges).
